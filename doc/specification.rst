@@ -1,0 +1,434 @@
+Router specification
+====================
+
+The router forwards IPv4 multicast between eight RGMII gigabit ports. A
+received frame is written once into a 128 KiB shared buffer while its header is
+classified and looked up. The lookup walks a group trie and then the source
+trie of that group. The tries are bitmap-compressed multibit tries with a
+stride of four bits, in the manner of the Tree Bitmap engine described in
+*Field Programmable Port Extender (FPX) for Distributed Routing and Queuing*,
+section 4.2, with one child bitmap per node and the child array addressed by
+counting set bits. The final entry gives the expected incoming port and the
+outgoing-port list. A frame that passes the RPF check is queued once per
+outgoing port and read out by each egress port, which rewrites the header on
+the fly.
+
+This document fixes every table format, internal interface and behaviour
+that the RTL, the reference model and the table builder share. The pins,
+registers and the outcome of colliding requests are given in the interface
+reference (``interface.rst``). Table updates are described in the table
+commit chapter (``table_commit.rst``), and clocks and resets in the clock and
+reset plan (``clocks_resets.rst``).
+
+Rates
+-----
+
+A minimum frame takes 84 bytes on the wire (64 bytes of frame, 8 of preamble
+and 12 of gap), which is 672 ns at 1 Gb/s. One port carries 1.488 Mframes/s
+and eight ports 11.905 Mframes/s. Engine 0 serves ports 0 to 3 and engine 1
+ports 4 to 7, so each engine must sustain 5.952 M lookups/s, one lookup every
+15.75 cycles of the 93.75 MHz lookup clock.
+
+A worst-case lookup makes 6 reads in bank A and 7 in bank B. Eight ports at
+minimum frames therefore need 7 x 11.905 = 83.3 M reads/s in bank B, against
+150 M reads/s raw, or 105 M reads/s at 70% efficiency.
+
+Table words
+-----------
+
+Every table word is 36 bits, in the EBR top level and in both SRAM banks.
+Bank addresses are 20 bits. Address 0 of each bank is the null pointer and is
+never a chunk.
+
+Node word
+~~~~~~~~~
+
+========  ======  ===============================================
+Bits      Name    Meaning
+========  ======  ===============================================
+35:20     bitmap  bit *n* set when the child for nibble value *n* exists
+19:0      base    bank address of the first child of the chunk
+========  ======  ===============================================
+
+A node resolves four key bits (the nibble). The child for nibble *n* exists
+when ``bitmap[n]`` is set, and lies at::
+
+    child = base + size * popcount(bitmap & ((1 << n) - 1))
+
+where *size* is 2 for group records and 1 for every other child. A node whose
+bitmap is zero has no children, and its base is ignored.
+
+Group record
+~~~~~~~~~~~~
+
+A group record is two consecutive words at an even or odd address.
+
+======  ========  ======================================================
+Word    Bits      Meaning
+======  ========  ======================================================
+0       35:21     zero
+0       20        star_valid, the group has a (\*,G) entry
+0       19:0      star_ptr, bank B address of the (\*,G) entry
+1       35:0      source root, a node word resolving S[31:28], whose base
+                  is a bank A address
+======  ========  ======================================================
+
+Entry
+~~~~~
+
+An (S,G) entry and a (\*,G) entry have the same format, and both live in
+bank B.
+
+======  ==========  =====================================================
+Bits    Name        Meaning
+======  ==========  =====================================================
+35      valid       entry in use
+34:32   iif         expected incoming port
+31:24   oif         outgoing-port list, bit *p* for port *p*
+23      forward     forward to the outgoing ports
+22      punt_copy   also send one copy to the host
+21      drop        drop every frame, overriding forward and punt_copy
+20:0    zero        reserved, written as zero
+======  ==========  =====================================================
+
+An entry with ``valid`` clear is a no-route result.
+
+Key
+---
+
+G is the low 28 bits of the destination group address (the top four bits of
+every multicast address are ``1110``). S is the 32-bit source address.
+
+====================  ===========  =====================  ==========  =======
+Step                  Resolves     Memory                 Reads A     Reads B
+====================  ===========  =====================  ==========  =======
+top level             G[15:12]     EBR, index G[27:16]
+group node 1          G[11:8]      bank A                 1
+group node 2          G[7:4]       bank A                 1
+group node 3          G[3:0]       bank A                 1
+group record          (2 words)    bank A                 2
+source root           S[31:28]     inline in record word 1
+source node 1         S[27:24]     bank A                 1
+source nodes 2 to 7   S[23:20] to  bank B                             6
+                      S[3:0]
+entry                              bank B                             1
+worst case                                                6           7
+====================  ===========  =====================  ==========  =======
+
+The top-level word at index G[27:16] is a node word whose bitmap is tested with
+G[15:12] and whose base points into bank A. Each group node is tested with its
+nibble in turn. The children of the node tested with G[3:0] are group records
+(size 2). The source root is tested with S[31:28] and its children are bank A
+nodes. The bank A source node is tested with S[27:24]; its children are bank B
+nodes. The bank B node tested with S[3:0] has entries as children.
+
+A source trie held wholly in bank B would need eight node reads and the entry,
+nine in all, against the limit of seven per bank. The root and first source
+level therefore sit with the group record in bank A.
+
+Lookup procedure
+~~~~~~~~~~~~~~~~
+
+1. Read the top-level word at G[27:16]. A clear bitmap bit for G[15:12] gives
+   no route.
+2. Walk group nodes 1 to 3 in bank A. A clear bit at any node gives no route.
+3. Read both record words. If ``star_valid`` is clear, a later source miss
+   gives no route.
+4. Test the source root with S[31:28]. A clear bit is a source miss.
+5. Read the bank A source node and test it with S[27:24]. A clear bit is a
+   source miss. Otherwise the child address is the bank B address of the
+   node tested with S[23:20], and the group unit hands the lookup to the
+   source unit.
+6. Walk the six bank B nodes. A clear bit is a source miss.
+7. Read the (S,G) entry. On a source miss at any step, read the (\*,G) entry at
+   ``star_ptr`` instead, or give no route if ``star_valid`` is clear.
+
+A source miss reads the (\*,G) entry in place of the (S,G) entry, so the count
+in bank B never exceeds seven. The reads per bank are the same on every path
+that reaches an entry of the same depth.
+
+Result
+~~~~~~
+
+The source unit checks the entry and forms the result.
+
+================  ===========================================================
+Kind              Condition
+================  ===========================================================
+``FWD``           entry valid, ``drop`` clear, ``iif`` equals the port
+``RPF_FAIL``      entry valid, ``drop`` clear, ``iif`` differs from the port
+``NO_ROUTE``      no group, or a source miss without (\*,G), or entry not valid
+``ENTRY_DROP``    entry valid with ``drop`` set (checked before RPF)
+``ABORT``         the lookup was ended by a reset
+================  ===========================================================
+
+A ``FWD`` result with ``forward`` clear and ``punt_copy`` set punts one copy
+and forwards none. The outgoing list used for forwarding is
+``oif & ~(1 << port)``, because a frame is never sent back out of its incoming
+port. ``RPF_FAIL`` and ``NO_ROUTE`` punt the frame.
+
+Frame classes
+-------------
+
+The parser classifies each received frame from its Ethernet and IPv4 headers.
+The first rule that matches in this table gives the class. Frame-level errors
+reported by the MAC override the parser's class at retirement.
+
+====  ==================  =========================================================
+Code  Reason              Rule
+====  ==================  =========================================================
+12    ``NON_IPV4``        EtherType is not 0x0800, or IP version is not 4
+13    ``UNICAST``         destination MAC is unicast (I/G bit clear) or broadcast
+17    ``BAD_LENGTH``      IHL below 5, total length below IHL x 4, or the frame is
+                          shorter than 14 + total length + 4 bytes
+15    ``HDR_CSUM``        one's-complement sum of the IHL x 4 header bytes is not
+                          0xFFFF
+14    ``BAD_DA``          destination IP not in 224.0.0.0/4, or destination MAC is
+                          not 01:00:5E followed by the low 23 bits of the group
+2     ``PUNT_IGMP``       protocol 2
+3     ``PUNT_PIM``        protocol 103
+4     ``PUNT_LINK_LOCAL`` destination in 224.0.0.0/24
+16    ``TTL``             TTL at or below 1
+5     ``PUNT_OPTIONS``    IHL above 5
+--    lookup              every other frame
+====  ==================  =========================================================
+
+Control traffic (IGMP, PIM, link-local) is punted before the TTL check
+because it is sent with a TTL of 1. VLAN-tagged frames fall under
+``NON_IPV4``. A non-first fragment carries the same S and G and is looked up
+like any other frame.
+
+The MAC reports these frame-level errors, which take priority over every
+parser class in the order given:
+
+====  ====================  ====================================================
+Code  Reason                Rule
+====  ====================  ====================================================
+21    ``RX_ABORT``          frame cut short by a lost receive clock or a port reset
+22    ``FIFO_OVERFLOW``     receive CDC FIFO overflowed during the frame
+9     ``BAD_FCS``           FCS mismatch, or RX_ER asserted during the frame
+10    ``RUNT``              fewer than 64 bytes from destination MAC to FCS
+11    ``GIANT``             more than 1,518 bytes; storage stops at 1,518 bytes
+20    ``NO_BUFFER``         no free cell while the frame was stored
+====  ====================  ====================================================
+
+A frame that the parser sends to lookup is then given its final reason by the
+lookup result:
+
+====  ==================  ==============================================
+Code  Reason              Cause
+====  ==================  ==============================================
+0     ``FWD``             forwarded to at least one port, or punt copy only
+1     ``FWD_EMPTY``       ``FWD`` with nothing to send after removing the
+                          incoming port and without ``punt_copy``
+6     ``PUNT_RPF``        ``RPF_FAIL``
+7     ``PUNT_NO_ROUTE``   ``NO_ROUTE``
+8     ``ENTRY_DROP``      ``ENTRY_DROP``
+18    ``LOOKUP_ABORT``    ``ABORT``
+19    ``NO_CONTEXT``      eight frames of the port already pending
+====  ==================  ==============================================
+
+Each retired frame increments exactly one reason counter of its incoming port.
+Codes 23 to 31 are unused. The reason code is five bits wide everywhere.
+
+Buffer
+------
+
+The buffer holds 4,096 cells of 32 bytes (256 bits) in 64 EBR, each mapped
+4,096 x 4, so the data path has no depth multiplexer. A frame occupies a chain
+of cells. The cell links are kept in two copies of a 4,096 x 12 link memory,
+one read by the egress ports and one by the free-list walker. Free cells are
+held in a 4,096-entry free FIFO.
+
+Write and read slots follow a fixed ten-cycle rotation of clk_core. Slot *p*
+(0 to 7) belongs to port *p*, slot 8 to the punt path and slot 9 to host
+transmit. A port writes at most one cell and reads at most one cell per
+rotation, which gives 3.2 Gb/s in each direction against 1 Gb/s of traffic.
+
+Retirement
+~~~~~~~~~~
+
+Each port keeps a ring of eight pending frames. A frame takes the next slot
+when its first byte reaches the core, and the slot number is also the lookup
+sequence number. A frame that finds all eight slots busy is not stored and is
+counted as ``NO_CONTEXT``. A frame retires when it is at the head of its ring,
+its last byte has been received and its lookup result (if any) has arrived.
+Frames of one port therefore retire in arrival order, and the frames of one
+(S,G), which all arrive on one port, leave in order. One frame retires per
+clk_core cycle, chosen round-robin over the ports.
+
+At retirement a frame is dropped (its cells are freed), punted, or queued to
+each port of its outgoing list in the same cycle. The reference count of the
+frame is set to the number of copies admitted.
+
+Admission
+~~~~~~~~~
+
+Each copy is admitted against the queue of its egress port (ports 0 to 7, and
+the punt queue as port 8). With *Q* the cells queued for the port, *F* the free
+cells and *n* the cells of the frame, the copy is admitted when::
+
+    Q + n <= max(R, F >> shift)
+
+where R is ``ADMIT_CTRL.reserve`` (reset 96 cells, two maximum frames) and
+shift is ``ADMIT_CTRL.shift`` (reset 1). The cells of a frame are already
+stored when it retires, so admission takes no cells; it bounds what each
+congested port may hold. With the reset values, one congested port holds at
+most about a third of the buffer and eight congested ports leave about a
+fifth of it free for frames to idle ports.
+
+The descriptor queue of each port holds 512 frames, and a copy that finds it
+full is dropped as well. A dropped copy increments the ``ADMIT_DROP`` counter
+of its egress port, the other copies of the frame go ahead, and retirement
+never waits for space.
+
+Egress
+~~~~~~
+
+Each egress port reads its queue in order. The cells of a frame pass to the
+egress unit, which rewrites the header on the fly and fills the port's transmit
+FIFO. Forwarded frames are rewritten as follows; frames sent by the host go out
+as written.
+
+* Bytes 6 to 11 (source MAC) take the port's ``PORT_MAC`` value.
+* Byte 22 (TTL) is decremented.
+* Bytes 24 and 25 (header checksum) are updated incrementally (RFC 1624).
+* The stored FCS is dropped and a new FCS is appended.
+
+Transmit starts only when the whole frame is in the buffer, so a frame with a
+bad FCS is never sent. The minimum inter-frame gap is 12 bytes and the
+preamble is seven bytes of 0x55 followed by 0xD5.
+
+Punt path
+~~~~~~~~~
+
+Punted frames and punt copies are queued to the punt queue (port 8) with their
+reason and incoming port. At the head of the queue a token bucket is checked:
+every 128 clk_core cycles (1.024 us) ``PUNT_RATE`` bytes are added, up to
+``PUNT_BURST``. A frame whose length exceeds the tokens is dropped and counted
+in ``PUNT_RATE_DROP``; otherwise its length is taken from the bucket and the
+frame is copied into the punt memory (8 KiB), where the host reads it. A frame
+that does not fit in the punt memory waits at the head of the queue.
+
+The host sends a frame by writing it to ``HOST_TX_DATA`` and then writing its
+length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in
+slot 9 and queued to the ports of the mask without rewrite, with its FCS
+appended by the transmit MAC. The host writes the frame without FCS.
+
+Counters
+--------
+
+Counters are read through the register map. Every frame counter is 32 bits and
+wraps. Every byte counter is 64 bits and wraps; reading its low word latches
+the high word into ``COUNTER_HI``, so the pair reads atomically. A counter read
+in the same cycle as an increment returns the value before that increment.
+Counters are cleared by the reset pin and by ``COUNTER_CTRL``, and survive
+every other reset.
+
+Receive counters count every frame that reached the core, by incoming port and
+reason, and the bytes of those frames from destination MAC to FCS. Transmit
+counters count frames and bytes sent, and copies dropped at admission.
+
+Internal interfaces
+-------------------
+
+These formats cross between units and clock domains. Field positions are
+given from the most significant end. ``rtl/include/mfib_defs.vh`` holds the
+same widths and positions.
+
+Receive stream
+~~~~~~~~~~~~~~
+
+The core side of each MAC gives one byte per cycle at most, on clk_core.
+
+=============  =====  =========================================================
+Signal         Width  Meaning
+=============  =====  =========================================================
+rx_valid       1      a byte, or an end marker, is present this cycle
+rx_data        8      frame byte, destination MAC first
+rx_sop         1      first byte of a frame
+rx_eop         1      last beat of a frame; carries no byte when rx_data_ok is 0
+rx_data_ok     1      rx_data holds a byte (clear only on an eop that ends an
+                      aborted frame)
+rx_status      2      at eop: 0 good, 1 FCS or RX_ER error, 2 FIFO overflow,
+                      3 aborted by clock loss or port reset
+=============  =====  =========================================================
+
+The stream always closes a started frame with an eop, including when the
+port is reset. The FCS bytes are part of the stream.
+
+Lookup key
+~~~~~~~~~~
+
+=====  ======  ===========================================
+Bits   Name    Meaning
+=====  ======  ===========================================
+77:75  port    incoming port
+74:72  seq     retirement slot of the frame
+71:64  ttl     received TTL, carried for the scope and TTL filters
+63:32  src     S
+31:4   group   G[27:0]
+3:0    zero
+=====  ======  ===========================================
+
+The engine's context number is ``{port[1:0], seq}``, so a context is never
+allocated and no two lookups in flight share one.
+
+Lookup result
+~~~~~~~~~~~~~
+
+=====  =========  ============================================
+Bits   Name       Meaning
+=====  =========  ============================================
+19:17  port       incoming port
+16:14  seq        retirement slot
+13:11  kind       0 FWD, 1 RPF_FAIL, 2 NO_ROUTE, 3 ENTRY_DROP,
+                  4 ABORT
+10     star       the result came from the (\*,G) entry
+9      punt_copy  entry's punt_copy bit
+8      forward    entry's forward bit
+7:0    oif        entry's outgoing-port list
+=====  =========  ============================================
+
+The core-side lookup interface delivers exactly one result for every key that
+it accepted. After a reset of the lookup domain or an SRAM domain it delivers
+``ABORT`` for every key still outstanding before it accepts a new key.
+
+SRAM request and return
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine has one request FIFO and one return FIFO per bank. The group unit
+uses bank A and the source unit bank B.
+
+=======  ======================================  =====
+FIFO     Fields                                  Width
+=======  ======================================  =====
+request  epoch[1:0], context[4:0], address[19:0]  27
+return   epoch[1:0], context[4:0], data[35:0]     43
+=======  ======================================  =====
+
+The epoch changes at every reset of the engine, and a return whose epoch does
+not match is discarded. An engine holds one credit per return FIFO entry and
+issues a request only when it holds a credit, so a return never waits.
+
+Host table access
+~~~~~~~~~~~~~~~~~
+
+The table-write queue in the host partition sends one access at a time to
+the SRAM domain of a bank or to the top-level write port in the lookup domain.
+
+=========  ======  ==================================================
+Field      Width   Meaning
+=========  ======  ==================================================
+write      1       1 write, 0 read
+address    20      word address (12 bits for the top level)
+data       36      write data
+=========  ======  ==================================================
+
+The request is a four-phase handshake. The request, address and data
+registers on the sending side have no reset and change only while no request
+is outstanding. The receiving side answers every request, also while its own
+logic is in reset, with ``done`` and a status of completed or aborted, and
+with read data. A write is completed once it has been driven on the SRAM bus,
+or written to the EBR; a read or write that meets the receiving logic in reset
+is aborted without touching the memory.

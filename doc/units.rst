@@ -1,0 +1,307 @@
+Unit interfaces
+===============
+
+The top level ``mfib_top`` instantiates one of each unit below, or eight for
+the per-port units. Every unit is plain Verilog-2005 with
+``default_nettype none`` and takes its widths and field positions from
+``rtl/include/mfib_defs.vh``. Per-port signals are packed into vectors with
+port *p* in the slice ``[W*p + W-1 : W*p]``.
+
+Reset signals are active high. ``rst_core`` and ``rst_host`` are asserted
+asynchronously and released in step with clk_core. ``rst_lookup``,
+``rst_sram_a`` and ``rst_sram_b`` are synchronous levels in their own clocks,
+because the top-level EBR and the SRAM contents must survive them. Each of
+these resets lasts at least 64 cycles of its clock.
+
+=============  ===========  ===================================================
+Unit           Files        Function
+=============  ===========  ===================================================
+mfib_clocks    rtl/top      EHXPLLL: clk_core, clk_lookup, clk_sram, clk_sram_rd
+mfib_resets    rtl/top      per-domain resets from the pin, the PLL lock and
+                            ``RESET_CTRL``
+mfib_rx_mac    rtl/mac      RGMII receive, preamble, FCS, CDC FIFO, clock-loss
+                            detector
+mfib_parser    rtl/parser   header checks, frame class, lookup key
+mfib_lookup    rtl/lookup,  key and result crossings, two engines, top-level
+               rtl/sram     EBR, two SRAM controllers
+mfib_buffer    rtl/buffer   cell buffer, retirement, admission, egress queues
+mfib_egress    rtl/egress   header rewrite, transmit FIFO, RGMII transmit
+mfib_punt      rtl/punt     punt memory, token bucket, host transmit
+mfib_host      rtl/host     SPI, command processor, registers, counters,
+                            table-access queue, drain, MDIO
+=============  ===========  ===================================================
+
+Shared cells in ``rtl/common``: ``mfib_sync`` (two-stage synchronizer),
+``mfib_reset_sync`` (asynchronous assert, synchronous release) and
+``mfib_async_fifo`` (gray-pointer FIFO with the flush barrier of
+``mfib_flush_fsm``, so a reset of either end empties both ends before either
+runs again).
+
+mfib_clocks
+-----------
+
+.. code-block:: verilog
+
+    input  wire clk_ref,        // 25 MHz
+    output wire clk_core,       // 125 MHz
+    output wire clk_lookup,     // 93.75 MHz
+    output wire clk_sram,       // 150 MHz
+    output wire clk_sram_rd,    // 150 MHz, capture phase
+    output wire pll_lock
+
+mfib_resets
+-----------
+
+.. code-block:: verilog
+
+    input  wire        clk_core, clk_lookup, clk_sram,
+    input  wire        rst_n,          // pin
+    input  wire        pll_lock,
+    input  wire [11:0] rst_req,        // clk_core pulses: 7:0 rx ports, 8 core,
+                                       // 9 lookup, 10 SRAM A, 11 SRAM B
+    output wire        rst_host,       // pin and PLL lock only
+    output wire        rst_core,
+    output wire [7:0]  port_reset,     // clk_core levels, 64 cycles
+    output wire        rst_lookup,     // synchronous, clk_lookup
+    output wire        rst_sram_a,     // synchronous, clk_sram
+    output wire        rst_sram_b,
+    output wire [3:0]  dom_in_reset    // clk_core: core, lookup, SRAM A, SRAM B
+
+mfib_rx_mac
+-----------
+
+.. code-block:: verilog
+
+    input  wire       rgmii_rxc, rgmii_rx_ctl,
+    input  wire [3:0] rgmii_rxd,
+    input  wire       clk_core, rst_core, port_reset,
+    output wire       rx_valid, rx_sop, rx_eop, rx_data_ok,
+    output wire [7:0] rx_data,
+    output wire [1:0] rx_status,
+    output wire       clk_present,     // clk_core level
+    output wire       in_reset         // clk_core level
+
+The receive stream is described in the specification. Each rxc drives a
+free-running gray edge counter that no reset touches. The core side declares
+the clock lost when the counter has not moved for 64 clk_core cycles, and
+present again after 16 further edges. While the clock is lost or
+``port_reset`` is high, the receive domain and both ends of the CDC FIFO are
+held in reset, and a frame in progress is closed with status 3.
+
+mfib_parser
+-----------
+
+.. code-block:: verilog
+
+    parameter PORT = 0
+    input  wire        clk, rst,
+    input  wire        rx_valid, rx_sop, rx_eop, rx_data_ok,
+    input  wire [7:0]  rx_data,
+    input  wire [1:0]  rx_status,
+    input  wire        slot_valid,     // from mfib_buffer
+    input  wire [2:0]  slot,
+    output wire        cls_valid,
+    output wire [4:0]  cls_reason,     // class, or MFIB_RSN_LOOKUP
+    output wire [2:0]  cls_slot,
+    output wire        key_valid,
+    output wire [77:0] key,
+    input  wire        key_ready
+
+``slot`` and ``slot_valid`` are valid from the cycle after the frame's sop
+beat. A frame without a slot gets no class and no key. Every other frame gets
+exactly one ``cls_valid`` pulse, no later than four cycles after its eop beat,
+with the slot captured at its sop. A frame of class lookup presents its key
+from that pulse until ``key_ready``. If the key of the previous frame is
+still waiting when a new key is due, the new frame gets ``NO_CONTEXT`` and no
+key.
+
+mfib_lookup
+-----------
+
+.. code-block:: verilog
+
+    input  wire          clk_core, rst_core, clk_lookup, rst_lookup,
+    input  wire          clk_sram, clk_sram_rd, rst_sram_a, rst_sram_b,
+    input  wire [7:0]    key_valid,
+    input  wire [623:0]  key_data,      // 78 bits per port
+    output wire [7:0]    key_ready,
+    output wire [1:0]    res_valid,     // clk_core, one per engine
+    output wire [39:0]   res_data,      // 20 bits per engine
+    input  wire          lk_drain_start,
+    output wire          lk_drain_done,
+    input  wire [2:0]    ta_req,        // 0 SRAM A, 1 SRAM B, 2 top level
+    input  wire          ta_write,
+    input  wire [19:0]   ta_addr,
+    input  wire [35:0]   ta_wdata,
+    output wire [2:0]    ta_ack,        // in the receiving domain
+    output wire [2:0]    ta_abort,
+    output wire [107:0]  ta_rdata,
+    output wire [1:0]    cnt_lookup,    // clk_core pulse per completed lookup
+    output wire          sram_a_clk, sram_a_ce1_n, sram_a_ce2,
+    output wire          sram_a_we_n, sram_a_adv_ld, sram_a_oe_n,
+    output wire [19:0]   sram_a_addr,
+    output wire [35:0]   sram_a_dq_o, sram_a_dq_oe,
+    input  wire [35:0]   sram_a_dq_i,
+    ...                                 // the same for bank B
+
+Results need no ready: the buffer takes one per engine per cycle. Keys and
+results cross with an epoch of the core side, which changes at every release
+of ``rst_core``, so a result for a key sent before a core reset is dropped.
+``lk_drain_done`` falls in the cycle after ``lk_drain_start`` and rises when
+every lookup that the engines held at the start has ended.
+
+The table-access handshake is four-phase. The host raises one ``ta_req`` bit
+with ``ta_write``, ``ta_addr`` and ``ta_wdata`` stable. The receiver raises
+``ta_ack`` with ``ta_abort`` and ``ta_rdata`` stable, the host lowers the
+request, and the receiver lowers ``ta_ack``. The host synchronizes
+``ta_ack`` and samples the other two only after it has seen ``ta_ack`` high.
+
+mfib_buffer
+-----------
+
+.. code-block:: verilog
+
+    input  wire          clk, rst,                  // clk_core, rst_core
+    input  wire [7:0]    rx_valid, rx_sop, rx_eop, rx_data_ok,
+    input  wire [63:0]   rx_data,
+    input  wire [15:0]   rx_status,
+    output wire [7:0]    slot_valid,
+    output wire [23:0]   slot,
+    input  wire [7:0]    cls_valid,
+    input  wire [39:0]   cls_reason,
+    input  wire [23:0]   cls_slot,
+    input  wire [1:0]    res_valid,
+    input  wire [39:0]   res_data,
+    output wire [7:0]    eg_valid,                  // cell for port p
+    output wire          pq_valid,                  // cell for the punt path
+    output wire [255:0]  eg_data,                   // shared by all readers
+    output wire          eg_sof, eg_eof,
+    output wire [5:0]    eg_bytes,                  // bytes in the last cell, 1 to 32
+    output wire          eg_rewrite,
+    output wire [10:0]   eg_len,                    // frame length, with FCS
+    output wire [2:0]    eg_port,                   // incoming port
+    output wire [4:0]    eg_reason,
+    input  wire [7:0]    eg_ready,                  // room for four more cells
+    input  wire          pq_ready,                  // room for a whole frame
+    input  wire          htx_valid,
+    input  wire [255:0]  htx_data,
+    input  wire          htx_sof, htx_eof,
+    input  wire [10:0]   htx_len,                   // without FCS
+    input  wire [7:0]    htx_mask,
+    output wire          htx_ready,
+    input  wire [3:0]    cfg_admit_shift,
+    input  wire [7:0]    cfg_admit_reserve,
+    input  wire          ret_drain_start,
+    output wire          ret_drain_done,
+    output wire          cnt_rx_valid,
+    output wire [2:0]    cnt_rx_port,
+    output wire [4:0]    cnt_rx_reason,
+    output wire [13:0]   cnt_rx_bytes,
+    output wire [8:0]    cnt_admit_drop
+
+Cell bytes are little-endian in the word: byte *k* of a cell is in bits
+``8k+7`` to ``8k``. ``eg_len``, ``eg_port`` and ``eg_reason`` are valid with
+``eg_sof``. ``ret_drain_done`` falls in the cycle after
+``ret_drain_start`` and rises when every frame that held a slot at the start
+has retired.
+
+mfib_egress
+-----------
+
+.. code-block:: verilog
+
+    input  wire         clk, rst,
+    input  wire         cell_valid,
+    input  wire [255:0] cell_data,
+    input  wire         cell_sof, cell_eof,
+    input  wire [5:0]   cell_bytes,
+    input  wire         cell_rewrite,
+    input  wire [10:0]  cell_len,
+    output wire         cell_ready,
+    input  wire [47:0]  port_mac,       // first byte in 47:40
+    output wire         rgmii_txc, rgmii_tx_ctl,
+    output wire [3:0]   rgmii_txd,
+    output wire         cnt_tx_frame,
+    output wire [10:0]  cnt_tx_bytes    // with the FCS sent
+
+mfib_punt
+---------
+
+.. code-block:: verilog
+
+    input  wire         clk, rst,
+    input  wire         cell_valid,     // pq_valid
+    input  wire [255:0] cell_data,
+    input  wire         cell_sof, cell_eof,
+    input  wire [5:0]   cell_bytes,
+    input  wire [10:0]  cell_len,
+    input  wire [2:0]   cell_port,
+    input  wire [4:0]   cell_reason,
+    output wire         cell_ready,     // pq_ready
+    output wire         htx_valid,
+    output wire [255:0] htx_data,
+    output wire         htx_sof, htx_eof,
+    output wire [10:0]  htx_len,
+    output wire [7:0]   htx_mask,
+    input  wire         htx_ready,
+    input  wire [15:0]  cfg_punt_rate,
+    input  wire [23:0]  cfg_punt_burst,
+    output wire [31:0]  punt_status,    // PUNT_STATUS
+    output wire [31:0]  punt_data,      // word at the read position
+    input  wire         punt_data_rd,   // advance; next word valid 3 cycles later
+    input  wire         punt_pop,
+    input  wire         htx_data_wr,
+    input  wire [31:0]  htx_wdata,
+    input  wire         htx_ctrl_wr,
+    input  wire [31:0]  htx_ctrl,
+    output wire         htx_busy,
+    output wire         cnt_punt_rate_drop, cnt_punt_frame, cnt_host_tx
+
+mfib_host
+---------
+
+.. code-block:: verilog
+
+    input  wire          clk, rst,                  // clk_core, rst_host
+    input  wire          spi_sck, spi_cs_n, spi_mosi,
+    output wire          spi_miso,
+    output wire          mdc, mdio_o, mdio_oe,
+    input  wire          mdio_i,
+    input  wire          pll_lock,
+    output wire [11:0]   rst_req,
+    input  wire [7:0]    port_in_reset, port_clk_present,
+    input  wire [3:0]    dom_in_reset,
+    output wire [2:0]    ta_req,
+    output wire          ta_write,
+    output wire [19:0]   ta_addr,
+    output wire [35:0]   ta_wdata,
+    input  wire [2:0]    ta_ack, ta_abort,
+    input  wire [107:0]  ta_rdata,
+    output wire          lk_drain_start,
+    input  wire          lk_drain_done,
+    output wire          ret_drain_start,
+    input  wire          ret_drain_done,
+    output wire [3:0]    cfg_admit_shift,
+    output wire [7:0]    cfg_admit_reserve,
+    output wire [15:0]   cfg_punt_rate,
+    output wire [23:0]   cfg_punt_burst,
+    output wire [383:0]  cfg_port_mac,
+    input  wire [31:0]   punt_status, punt_data,
+    output wire          punt_data_rd, punt_pop,
+    output wire          htx_data_wr,
+    output wire [31:0]   htx_wdata,
+    output wire          htx_ctrl_wr,
+    output wire [31:0]   htx_ctrl,
+    input  wire          htx_busy,
+    input  wire          cnt_rx_valid,
+    input  wire [2:0]    cnt_rx_port,
+    input  wire [4:0]    cnt_rx_reason,
+    input  wire [13:0]   cnt_rx_bytes,
+    input  wire [8:0]    cnt_admit_drop,
+    input  wire [7:0]    cnt_tx_frame,
+    input  wire [87:0]   cnt_tx_bytes,
+    input  wire          cnt_punt_rate_drop, cnt_punt_frame, cnt_host_tx,
+    input  wire [1:0]    cnt_lookup
+
+The host partition runs on clk_core and is reset only by ``rst_host``, so a
+core reset neither clears the counters nor cuts a table access in flight.

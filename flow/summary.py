@@ -1,0 +1,41 @@
+import sys
+from pathlib import Path
+
+results = Path(sys.argv[1])
+known = {}
+known_file = Path(__file__).resolve().parent.parent / "tests" / "known_misses.txt"
+if known_file.exists():
+    for line in known_file.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            name, _, why = line.partition(" ")
+            known[name] = why.strip()
+
+passed = failed = missed = 0
+unexpected = []
+for path in sorted(results.glob("*.txt")):
+    for line in path.read_text().splitlines():
+        if not line.strip():
+            continue
+        status, _, name = line.partition(" ")
+        name = name.strip()
+        if status == "PASS":
+            passed += 1
+        elif status == "FAIL" and name in known:
+            missed += 1
+            print(f"known miss: {name} ({known[name]})")
+        elif status == "FAIL":
+            failed += 1
+            unexpected.append(name)
+        else:
+            failed += 1
+            unexpected.append(f"{path.name}: unparsed line '{line}'")
+
+for name in unexpected:
+    print(f"FAILED: {name}")
+if passed + failed + missed == 0:
+    print("no check reported a result")
+    failed = 1
+print(f"known misses: {missed}")
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
