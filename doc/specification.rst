@@ -432,3 +432,18 @@ logic is in reset, with ``done`` and a status of completed or aborted, and
 with read data. A write is completed once it has been driven on the SRAM bus,
 or written to the EBR; a read or write that meets the receiving logic in reset
 is aborted without touching the memory.
+
+Field upgrade
+-------------
+
+The field upgrade adds a TTL threshold per egress port and administrative
+scope boundaries. Both are applied in the engine's result stage, before
+admission: the stage removes from the outgoing list every port whose
+threshold exceeds the received TTL and every port that bounds the scope of
+the group, and gives ``RPF_FAIL`` treatment to a frame that enters through a
+boundary of its group's scope. A blocked copy therefore takes no queue space
+and no buffer read. The key carries the received TTL from this release on,
+so the upgrade changes no format and no crossing. Filtering after admission
+would not hold line rate: with seven ports sending minimum frames to one port
+that blocks six of the streams, that port would be queued 10.4 M copies/s of
+two cells each, against 12.5 M cell reads/s from its read slot.

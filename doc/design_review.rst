@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix (or the reason for none) and the test or run that covers it. Rows DR-14
+to DR-17 come from a second reading of the plan, and later rows from changes
+made during the design. The status of each cover is kept in the README's
+known issues while it is open.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - Row
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-1
+     - The host resets port 3 while its PHY clock runs. A clock-alive toggle
+       in the reset domain stops, the detector declares the clock lost and
+       holds the reset, and the port never resumes.
+     - A free-running gray edge counter on each rxc that no reset touches.
+       The core declares the clock present after 16 edges.
+     - Top-level test: one port reset alone and one RXC stopped and restarted
+       mid-frame, the other seven checked frame by frame. Receive MAC unit
+       test.
+   * - DR-2
+     - A lookup reset alone with the result FIFO at write pointer 21 and read
+       pointer 19. The write end restarts at 0, the core reads 13 stale
+       results whose tags match live frames, credits return while returns
+       are in flight and the return FIFO overflows.
+     - A flush barrier in every FIFO empties both ends before either runs.
+       Keys, requests and results carry an epoch. Credits return after the
+       SRAM pipeline drains.
+     - FIFO unit test with each end reset alone in mid-traffic. Lookup unit
+       test and top-level test with each domain reset alone and a scoreboard
+       that fails on a stale or duplicated result.
+   * - DR-3
+     - An SRAM write puts its address at edge *n* and data at *n* + 2. An
+       asynchronous reset at *n* + 1 turns the drivers off and the SRAM
+       stores a floating bus into a live parent word.
+     - The SRAM domain and the top-level write port reset synchronously,
+       finish writes on the bus, then deselect. Each host access reports
+       completed or aborted.
+     - Lookup unit test and top-level test: SRAM and lookup resets during
+       host writes, then a read-back of every word.
+   * - DR-4
+     - After the reset pin SCK is idle, so a synchronizer on SCK releases
+       only on the first edges of the first transfer and every word shifts by
+       two bits.
+     - CS_N high resets the sck domain. A transfer acts only at CS_N rising
+       with whole bytes. A short transfer is discarded and flagged.
+     - Host unit test and top-level test: a register write as the first
+       transfer after reset, and a transfer cut short followed by a good one.
+   * - DR-5
+     - Ports 0 and 4 send 1,518-byte frames to port 7 only. Port 7 drains
+       half of that, 128 KiB fills in about 1 ms and a frame from port 2 to
+       idle port 3 finds no cell.
+     - A dynamic admission threshold per egress port with a reserve of two
+       maximum frames. An over-limit copy is dropped and counted, the others
+       go ahead and retirement never waits.
+     - Buffer unit test and top-level test: 7-to-1 fan-in with a concurrent
+       stream to an idle port, no loss there and latency under 20 us.
+   * - DR-6
+     - 64 buffer EBR span two rows, so a read crosses up to 73 columns:
+       4.07 ns of EBR output plus 5.2 ns of route against 8 ns.
+     - EBR output register on, no depth multiplexer, registers at mid-die and
+       at each band edge on both 256-bit buses, replicated write address and
+       enable.
+     - Out-of-context timing of the buffer at 167 MHz, and the full place
+       and route.
+   * - DR-7
+     - SRAM B needs 62 pins, and the bottom side has 14 general-purpose and
+       13 configuration pins. A x18 part needs about 44 pins and twice the
+       reads, 167 M/s against 150 M/s raw.
+     - None on this package. SRAM B takes bank 4 and the lowest 24 balls of
+       banks 6 and 3, and the requirement stays unmet.
+     - Pin plan and the LPF check against the device database.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - Row
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-8
+     - Groups 239.1.1.1 and 239.1.1.2 under one G[3:0] node. With one-word
+       offsets, record 2 starts on the second word of record 1.
+     - A child's offset is the count times the child's size, two for group
+       records.
+     - Reference model and table builder tests with adjacent groups, and the
+       lookup unit test.
+   * - DR-9
+     - The source unit had no bank A path but the S[27:24] node is in bank A.
+     - The group unit makes every bank A read and hands over the bank B
+       address of the S[23:20] node.
+     - Lookup unit test counts the reads per bank of every lookup.
+   * - DR-10
+     - A (\*,G) entry expects port 5 and the host commits an (S,G) entry
+       expecting port 2. A long frame from port 5 looked up before the commit
+       retires after a short frame from port 2 looked up after it.
+     - Retirement drain and the host procedure: commit with drop, wait for
+       the drain, commit forwarding.
+     - Table builder test of the procedure, and a top-level test that moves
+       the incoming port mid-stream and checks order per (S,G).
+   * - DR-11
+     - With the clock forwarded at 180 degrees the SRAM drives read data
+       about 2 ns before the FPGA's drivers turn off.
+     - One idle cycle between a write and a following read.
+     - SRAM interface budget, and the SRAM model's contention flag in every
+       testbench.
+   * - DR-12
+     - Private 4,096 x 36 top levels need 16 EBR against 14, and the buffer
+       needs about 13 EBR beyond its data.
+     - One shared true dual-port top level, and the measured buffer count
+       replaces the estimate.
+     - Utilization report of the full place and route.
+   * - DR-13
+     - No receive-clock insertion delay or input delay was budgeted for
+       RGMII, so 125 MHz DDR capture was not shown either way.
+     - A budget for each external interface with its assumptions marked.
+     - RGMII receive budget in the I/O timing document.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - Row
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-14
+     - After the field upgrade, ports 0 to 6 send minimum frames at line rate
+       and every entry lists port 7, whose scope boundary blocks six streams.
+       Filtering in the egress unit happens after admission and buffer read,
+       so port 7 is queued 7 x 1.488 = 10.4 M copies/s of two cells each,
+       20.8 M cell reads/s against 12.5 M/s from its read slot. The queue
+       fills and about 40% of copies are dropped, permitted ones included.
+       (serious)
+     - TTL thresholds and scope boundaries are applied in the engine's result
+       stage, removing ports from the outgoing list before admission. The
+       key carries the TTL from this release on.
+     - Specification rule and a planned top-level test of the upgrade; the
+       upgrade itself is not built.
+   * - DR-15
+     - The core has raised a host table write towards an SRAM domain when the
+       core alone is reset. Address and data clear asynchronously while the
+       SRAM side, not in reset, captures them, and a live node is
+       overwritten with a partly cleared word. (serious)
+     - The host partition (command processor, registers, counters and the
+       table-access queue) is reset only by the pin. Its request, address and
+       data registers have no reset, and the request falls only after the
+       acknowledge.
+     - Host unit test with a reset of the sending side during a request, and
+       a top-level core reset during host writes followed by a read-back.
+   * - DR-16
+     - The host resets the lookup domain while engine 0 reads the top-level
+       EBR. Read-address registers cleared asynchronously change inside the
+       EBR's setup window and can corrupt a stored word, which simulation
+       and static timing do not show. (serious)
+     - The whole lookup domain takes a synchronous reset, so no register
+       feeding the EBR is cleared asynchronously.
+     - A structural check of the synthesized netlist that no register
+       driving a top-level EBR input has an asynchronous reset, run in CI.
+   * - DR-17
+     - One transfer holds 60 bank B chunk words and the bank A commit. An
+       SRAM B reset aborts one chunk write, and the queue then writes the
+       rest and the commit, publishing a chunk with a stale word. (serious)
+     - After an aborted table access every later access, commits included,
+       is discarded and reported aborted until the host clears the sticky
+       abort flag.
+     - Commit message model, host unit test with an aborting responder, and
+       a top-level SRAM reset during a commit transfer.
