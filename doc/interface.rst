@@ -105,6 +105,11 @@ and an unknown command are all a bad command. Register words and table words
 go most significant byte first, and a table word read back is
 ``{4'b0, data[35:32]}`` followed by ``data[31:0]``.
 
+The top-level EBR holds zeros after configuration (every group misses) and
+the SRAM contents are undefined at power-up, so the host writes every word
+that a lookup can reach before it relies on a result. No reset changes a
+table word.
+
 Table writes and table reads execute strictly in order, each one after the
 previous has completed. Register writes and reads execute at once when their
 transfer ends, except ``DRAIN_CTRL``, which waits until every earlier table
@@ -156,9 +161,11 @@ Address      Name                Acc  Reset      Contents
 0x0005       DOMAIN_STATUS       RO   --         7:0 receive port in reset; 15:8 receive clock
                                                  present; 16 core, 17 lookup, 18 SRAM A,
                                                  19 SRAM B in reset
-0x0006       DRAIN_CTRL          WO   --         write 1: start a drain after every earlier
-                                                 table access has completed
-0x0007       DRAIN_STATUS        RO   00000003   0 lookup drain done; 1 retirement drain done
+0x0006       DRAIN_CTRL          WO   --         write 1: clear DRAIN_STATUS at once and start
+                                                 a drain after every earlier table access
+                                                 has completed
+0x0007       DRAIN_STATUS        RO   00000003   0 lookup drain done; 1 retirement drain done;
+                                                 both clear when DRAIN_CTRL is written
 0x0008       TABLE_STATUS        RO   00000000   0 busy; 1 abort (sticky); 15:8 aborted
                                                  accesses (saturating); 31:16 completed
                                                  accesses (wrapping)

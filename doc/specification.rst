@@ -325,8 +325,14 @@ in the same cycle as an increment returns the value before that increment.
 Counters are cleared by the reset pin and by ``COUNTER_CTRL``, and survive
 every other reset.
 
-Receive counters count every frame that reached the core, by incoming port and
-reason, and the bytes of those frames from destination MAC to FCS. Transmit
+Receive counters count every frame that took a retirement slot, by incoming
+port and reason, and every byte of those frames from destination MAC to FCS,
+including the bytes of a giant beyond the 1,518 that are stored. A frame
+refused for want of a slot is counted as ``NO_CONTEXT`` and its bytes are not
+counted. ``LOOKUPS`` counts every lookup that an engine completes, also for a
+frame later dropped for a MAC error, and not the lookups ended by a reset.
+A punt copy keeps reason ``FWD``. The punt length and ``PUNT_STATUS`` include
+the FCS. The token bucket is full after the reset pin. Transmit
 counters count frames and bytes sent, and copies dropped at admission.
 
 Internal interfaces
