@@ -112,8 +112,10 @@ table word.
 
 Table writes and table reads execute strictly in order, each one after the
 previous has completed. Register writes and reads execute at once when their
-transfer ends, except ``DRAIN_CTRL``, which waits until every earlier table
-access has completed.
+transfer ends, except ``DRAIN_CTRL`` and ``TABLE_CTRL``, which wait until every
+earlier table access has completed or been discarded. A ``TABLE_CTRL`` that
+took effect at once could let a queued commit publish a chunk whose words
+were discarded.
 
 Status byte and read turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,12 +167,15 @@ Address      Name                Acc  Reset      Contents
                                                  a drain after every earlier table access
                                                  has completed
 0x0007       DRAIN_STATUS        RO   00000003   0 lookup drain done; 1 retirement drain done;
-                                                 both clear when DRAIN_CTRL is written
+                                                 both clear when DRAIN_CTRL is written, and
+                                                 only the drain started by the latest write
+                                                 sets them
 0x0008       TABLE_STATUS        RO   00000000   0 busy; 1 abort (sticky); 15:8 aborted
                                                  accesses (saturating); 31:16 completed
                                                  accesses (wrapping)
 0x0009       TABLE_CTRL          WO   --         write bit 0: clear the abort flag and the
-                                                 aborted count
+                                                 aborted count, after every earlier table
+                                                 access has completed or been discarded
 0x000A       COUNTER_CTRL        WO   --         write bit 0: clear every counter
 0x000B       COUNTER_HI          RO   00000000   high word latched by the last low-word read
                                                  of a 64-bit counter

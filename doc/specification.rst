@@ -413,8 +413,12 @@ request  epoch[1:0], context[4:0], address[19:0]  27
 return   epoch[1:0], context[4:0], data[35:0]     43
 =======  ======================================  =====
 
-The epoch changes at every reset of the engine, and a return whose epoch does
-not match is discarded. An engine holds one credit per return FIFO entry and
+The epoch changes at every reset of the engine and every time the engine ends
+its lookups for an SRAM reset, and a return whose epoch does not match is
+discarded. At the same points the engine's credits drop to zero, and they are
+restored only when no request or return of the old epoch remains in the
+controller or the FIFOs. In the SRAM controller the host access has priority
+over lookup requests. An engine holds one credit per return FIFO entry and
 issues a request only when it holds a credit, so a return never waits.
 
 Host table access
