@@ -49,10 +49,10 @@ aborted, until the host clears the flag through ``TABLE_CTRL``. A commit
 queued behind an aborted chunk write is therefore never executed, and the
 half-built chunk stays unpublished.
 
-``TABLE_CTRL`` is a register write and acts at once, not in queue order.
-The host must clear the flag only when ``TABLE_BUSY`` is clear, because
-accesses still queued behind the aborted one would otherwise run after the
-clear, and a commit among them would publish an incomplete chunk.
+``TABLE_CTRL`` waits in the queue behind every earlier table access, as
+``DRAIN_CTRL`` does. A clear that acted at once would let accesses still
+queued behind the aborted one run after it, and a commit among them would
+publish an incomplete chunk. The host rebuilds the change after the clear.
 
 Drain register
 --------------
