@@ -361,7 +361,10 @@ rx_status      2      at eop: 0 good, 1 FCS or RX_ER error, 2 FIFO overflow,
 =============  =====  =========================================================
 
 The stream always closes a started frame with an eop, including when the
-port is reset. The FCS bytes are part of the stream.
+port is reset or its clock is lost, but not while ``rst_core`` is asserted,
+because every reader of the stream is then in reset too. The stream carries
+every byte of a giant, and the buffer stops storing it after 1,518 bytes.
+The FCS bytes are part of the stream.
 
 Lookup key
 ~~~~~~~~~~
