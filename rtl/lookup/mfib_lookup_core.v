@@ -1,0 +1,198 @@
+`default_nettype none
+`include "mfib_defs.vh"
+
+module mfib_lookup_core #(
+    parameter ENGINE = 0
+) (
+    input  wire          clk,
+    input  wire          rst,
+
+    input  wire [3:0]    key_valid,
+    // verilator lint_off UNUSEDSIGNAL
+    // the port, TTL and zero fields of each key are not needed here
+    input  wire [311:0]  key_data,
+    // verilator lint_on UNUSEDSIGNAL
+    output wire [3:0]    key_ready,
+
+    output wire          kf_push,
+    output wire [67:0]   kf_word,
+    input  wire          kf_full,
+    input  wire          kf_run,
+
+    input  wire          rf_empty,
+    input  wire [22:0]   rf_word,
+    output wire          rf_pop,
+    input  wire          rf_run,
+
+    input  wire          sram_reset,
+
+    output reg           res_valid,
+    output reg  [19:0]   res_data,
+    output reg           cnt_lookup,
+
+    input  wire          drain_start,
+    output wire          drain_idle
+);
+
+    // the epoch moves at every release of rst_core and at every reset
+    // seen on the lookup or SRAM side, so results of older keys are dropped
+    reg [2:0] epoch;
+    reg       rst_q;
+    reg       down_q;
+
+    // no reset, because the epoch must survive one. The device loads these
+    // values at configuration.
+    initial begin
+        epoch = 3'd0;
+        rst_q = 1'b1;
+    end
+
+    wire down      = ~kf_run | ~rf_run | sram_reset;
+    wire down_rise = down & ~down_q & ~rst;
+
+    always @(posedge clk) begin
+        rst_q <= rst;
+        if ((rst_q & ~rst) | down_rise)
+            epoch <= epoch + 3'd1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            down_q <= 1'b1;
+        else
+            down_q <= down;
+    end
+
+    // outstanding keys, bit {port[1:0], seq}
+    reg  [31:0] outstanding;
+    reg         aborting;
+
+    // key arbiter, round robin over the four ports
+    reg  [1:0]  last_port;
+    wire [3:0]  eligible;
+
+    wire [62:0] fields [0:3];
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : ports
+            // seq, src and group, in key order. The port is taken from the
+            // slice index, and the TTL is not used by the lookup.
+            assign fields[p]   = {key_data[78*p + 74 : 78*p + 72], key_data[78*p + 63 : 78*p + 4]};
+            assign eligible[p] = key_valid[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
+        end
+    endgenerate
+
+    wire accept_ok = ~rst & ~down & ~aborting & ~kf_full;
+
+    reg [1:0] pick, turn;
+    reg       pick_valid;
+    integer   k;
+    always @(*) begin
+        pick       = 2'd0;
+        pick_valid = 1'b0;
+        for (k = 4; k >= 1; k = k - 1) begin
+            turn = last_port + k[1:0];
+            if (eligible[turn]) begin
+                pick       = turn;
+                pick_valid = 1'b1;
+            end
+        end
+    end
+
+    wire        accept   = accept_ok & pick_valid;
+    wire [62:0] pick_fields = fields[pick];
+    wire [2:0]  pick_seq    = pick_fields[62:60];
+    wire [31:0] pick_src    = pick_fields[59:28];
+    wire [27:0] pick_group  = pick_fields[27:0];
+    wire [4:0]  pick_ctx   = {pick, pick_seq};
+
+    assign key_ready = accept ? (4'b0001 << pick) : 4'b0000;
+    assign kf_push   = accept;
+    assign kf_word   = {epoch, pick_ctx, pick_src, pick_group};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            last_port <= 2'd0;
+        else if (accept)
+            last_port <= pick;
+    end
+
+    // results, and ABORT for every outstanding key after a reset
+    wire [4:0] rf_ctx   = {rf_word[18:17], rf_word[16:14]};
+    wire       rf_match = (rf_word[22:20] == epoch) & outstanding[rf_ctx];
+
+    assign rf_pop = ~rf_empty;
+
+    reg [4:0] abort_ctx;
+    reg       abort_any;
+    integer   j;
+    always @(*) begin
+        abort_ctx = 5'd0;
+        abort_any = 1'b0;
+        for (j = 31; j >= 0; j = j - 1) begin
+            if (outstanding[j]) begin
+                abort_ctx = j[4:0];
+                abort_any = 1'b1;
+            end
+        end
+    end
+
+    wire deliver = ~rst & ~aborting & ~down & ~rf_empty & rf_match;
+    wire emit    = aborting & abort_any;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            outstanding <= 32'd0;
+            aborting    <= 1'b0;
+        end else begin
+            if (down_rise)
+                aborting <= 1'b1;
+            else if (~abort_any & ~down)
+                aborting <= 1'b0;
+            if (emit)
+                outstanding[abort_ctx] <= 1'b0;
+            else if (deliver)
+                outstanding[rf_ctx] <= 1'b0;
+            if (accept)
+                outstanding[pick_ctx] <= 1'b1;
+        end
+    end
+
+    wire [2:0] engine_port = ENGINE[0] ? 3'd4 : 3'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            res_valid  <= 1'b0;
+            cnt_lookup <= 1'b0;
+        end else begin
+            res_valid  <= emit | deliver;
+            cnt_lookup <= deliver & (rf_word[13:11] != `MFIB_KIND_ABORT);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (emit)
+            res_data <= {engine_port | {1'b0, abort_ctx[4:3]}, abort_ctx[2:0],
+                         `MFIB_KIND_ABORT, 11'd0};
+        else
+            res_data <= rf_word[19:0];
+    end
+
+    // the drain waits for the result of every key outstanding at its start
+    reg [31:0] drain_set;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            drain_set <= 32'd0;
+        else if (drain_start)
+            drain_set <= outstanding;
+        else
+            drain_set <= drain_set & outstanding;
+    end
+
+    assign drain_idle = ~|drain_set;
+
+endmodule
+
+`default_nettype wire

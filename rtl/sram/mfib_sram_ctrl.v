@@ -1,0 +1,285 @@
+`default_nettype none
+`include "mfib_defs.vh"
+
+module mfib_sram_ctrl #(
+    // clk_sram edges from the address launch to the transfer of the read
+    // word into clk_sram. 3 holds while clk_sram_rd lags clk_sram by 90 to
+    // 270 degrees, so that its edge falls inside the data window around
+    // SRAM edge n+2 and the capture-to-transfer path keeps half a period.
+    parameter READ_CYCLES = 3
+) (
+    input  wire         clk,
+    input  wire         clk_rd,
+    input  wire         rst,
+
+    input  wire         e0_empty,
+    input  wire [26:0]  e0_word,
+    output wire         e0_pop,
+    output wire         e0_ret_push,
+    output wire [42:0]  e0_ret_word,
+
+    input  wire         e1_empty,
+    input  wire [26:0]  e1_word,
+    output wire         e1_pop,
+    output wire         e1_ret_push,
+    output wire [42:0]  e1_ret_word,
+
+    input  wire         ta_req,
+    input  wire         ta_write,
+    input  wire [19:0]  ta_addr,
+    input  wire [35:0]  ta_wdata,
+    output reg          ta_ack,
+    output reg          ta_abort,
+    output reg  [35:0]  ta_rdata,
+
+    output wire         sram_ce1_n,
+    output wire         sram_ce2,
+    output wire         sram_we_n,
+    output wire         sram_adv_ld,
+    output wire         sram_oe_n,
+    output wire [19:0]  sram_addr,
+    output wire [35:0]  sram_dq_o,
+    output wire [35:0]  sram_dq_oe,
+    input  wire [35:0]  sram_dq_i
+);
+
+    localparam SRC_E0 = 2'd0, SRC_E1 = 2'd1, SRC_HOST = 2'd2;
+
+    // engine request heads
+    reg        head0_valid, head1_valid;
+    reg [26:0] head0_word, head1_word;
+    wire       grant0, grant1;
+
+    assign e0_pop = ~e0_empty & (~head0_valid | grant0);
+    assign e1_pop = ~e1_empty & (~head1_valid | grant1);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head0_valid <= 1'b0;
+            head1_valid <= 1'b0;
+        end else begin
+            if (e0_pop)
+                head0_valid <= 1'b1;
+            else if (grant0)
+                head0_valid <= 1'b0;
+            if (e1_pop)
+                head1_valid <= 1'b1;
+            else if (grant1)
+                head1_valid <= 1'b0;
+        end
+        if (e0_pop)
+            head0_word <= e0_word;
+        if (e1_pop)
+            head1_word <= e1_word;
+    end
+
+    // host access handshake
+    wire req_sync;
+    mfib_sync sync_req (.clk(clk), .d(ta_req), .q(req_sync));
+
+    localparam H_IDLE = 2'd0, H_PEND = 2'd1, H_BUSY = 2'd2, H_DONE = 2'd3;
+
+    reg [1:0]  host_state;
+    reg [1:0]  host_count;
+    reg        host_write;
+    reg [19:0] host_addr;
+    reg [35:0] host_wdata;
+    wire       grant_host;
+    wire       host_rvalid;
+    wire [35:0] host_rdata;
+
+    always @(posedge clk) begin
+        if (rst & ~req_sync) begin
+            host_state <= H_IDLE;
+            ta_ack     <= 1'b0;
+            ta_abort   <= 1'b0;
+        end else begin
+            case (host_state)
+                H_IDLE:
+                    if (req_sync & ~ta_ack) begin
+                        host_write <= ta_write;
+                        host_addr  <= ta_addr;
+                        host_wdata <= ta_wdata;
+                        if (rst) begin
+                            host_state <= H_DONE;
+                            ta_ack     <= 1'b1;
+                            ta_abort   <= 1'b1;
+                        end else begin
+                            host_state <= H_PEND;
+                        end
+                    end else if (~req_sync) begin
+                        ta_ack <= 1'b0;
+                    end
+                H_PEND:
+                    if (rst) begin
+                        host_state <= H_DONE;
+                        ta_ack     <= 1'b1;
+                        ta_abort   <= 1'b1;
+                    end else if (grant_host) begin
+                        host_state <= H_BUSY;
+                        host_count <= 2'd0;
+                    end
+                H_BUSY: begin
+                    host_count <= host_count + 2'd1;
+                    // a write reaches the pins one cycle after the grant
+                    // unless the reset stops it there. Once on the pins it
+                    // is always driven to the end.
+                    if (rst && (host_count == 2'd0 || !host_write)) begin
+                        host_state <= H_DONE;
+                        ta_ack     <= 1'b1;
+                        ta_abort   <= 1'b1;
+                    end else if (host_write && host_count == 2'd3) begin
+                        host_state <= H_DONE;
+                        ta_ack     <= 1'b1;
+                        ta_abort   <= 1'b0;
+                    end else if (!host_write && host_rvalid) begin
+                        host_state <= H_DONE;
+                        ta_rdata   <= host_rdata;
+                        ta_ack     <= 1'b1;
+                        ta_abort   <= 1'b0;
+                    end
+                end
+                default:
+                    if (~req_sync) begin
+                        host_state <= H_IDLE;
+                        ta_ack     <= 1'b0;
+                    end
+            endcase
+        end
+    end
+
+    // arbiter: host first, then the engines in turn. A read never follows
+    // a write directly, because the FPGA still drives the bus for about
+    // 2 ns after the SRAM starts to.
+    reg        cmd_valid, cmd_write;
+    reg [19:0] cmd_addr;
+    reg [35:0] cmd_wdata;
+    reg [1:0]  cmd_src;
+    reg [6:0]  cmd_tag;
+    reg        prefer1;
+
+    wire host_pend  = (host_state == H_PEND) & ~rst;
+    wire after_wr   = cmd_valid & cmd_write;
+    assign grant_host = host_pend & (host_write | ~after_wr);
+    wire engine_ok  = ~rst & ~host_pend & ~after_wr;
+    assign grant0   = engine_ok & head0_valid & (~head1_valid | ~prefer1);
+    assign grant1   = engine_ok & head1_valid & ~grant0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cmd_valid <= 1'b0;
+            cmd_write <= 1'b0;
+            prefer1   <= 1'b0;
+        end else begin
+            cmd_valid <= grant_host | grant0 | grant1;
+            cmd_write <= grant_host & host_write;
+            if (grant0 | grant1)
+                prefer1 <= grant0;
+        end
+        cmd_src   <= grant_host ? SRC_HOST : (grant1 ? SRC_E1 : SRC_E0);
+        cmd_addr  <= grant_host ? host_addr : (grant1 ? head1_word[19:0] : head0_word[19:0]);
+        cmd_tag   <= grant1 ? head1_word[26:20] : head0_word[26:20];
+        cmd_wdata <= host_wdata;
+    end
+
+    // pin registers, each packed into its I/O cell
+    wire issue = cmd_valid & ~rst;
+
+    (* syn_useioff *) reg        pin_ce1_n;
+    (* syn_useioff *) reg        pin_ce2;
+    (* syn_useioff *) reg        pin_we_n;
+    (* syn_useioff *) reg        pin_adv_ld;
+    (* syn_useioff *) reg        pin_oe_n;
+    (* syn_useioff *) reg [19:0] pin_addr;
+    (* syn_useioff *) reg [35:0] pin_dq_o;
+    (* syn_useioff *) reg [35:0] pin_dq_oe;
+
+    always @(posedge clk) begin
+        pin_ce1_n  <= ~issue;
+        pin_ce2    <= issue;
+        pin_we_n   <= ~(issue & cmd_write);
+        pin_adv_ld <= 1'b0;
+        if (issue)
+            pin_addr <= cmd_addr;
+    end
+
+    // write data two cycles behind its address. These stages have no
+    // reset, so a write already on the pins is driven whole.
+    reg        wr_1, wr_2;
+    reg [35:0] wdata_1, wdata_2;
+
+    always @(posedge clk) begin
+        wr_1     <= issue & cmd_write;
+        wdata_1  <= cmd_wdata;
+        wr_2     <= wr_1;
+        wdata_2  <= wdata_1;
+        pin_dq_o  <= wdata_2;
+        pin_dq_oe <= {36{wr_2}};
+    end
+
+    // output enable over the two cycles around the read data
+    reg rd_1, rd_2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rd_1     <= 1'b0;
+            rd_2     <= 1'b0;
+            pin_oe_n <= 1'b1;
+        end else begin
+            rd_1     <= issue & ~cmd_write;
+            rd_2     <= rd_1;
+            pin_oe_n <= ~(rd_1 | rd_2);
+        end
+    end
+
+    assign sram_ce1_n  = pin_ce1_n;
+    assign sram_ce2    = pin_ce2;
+    assign sram_we_n   = pin_we_n;
+    assign sram_adv_ld = pin_adv_ld;
+    assign sram_oe_n   = pin_oe_n;
+    assign sram_addr   = pin_addr;
+    assign sram_dq_o   = pin_dq_o;
+    assign sram_dq_oe  = pin_dq_oe;
+
+    // read capture
+    (* syn_useioff *) reg [35:0] capture;
+
+    always @(posedge clk_rd) begin
+        capture <= sram_dq_i;
+    end
+
+    reg [READ_CYCLES-1:0]   rtag_valid;
+    reg [9*READ_CYCLES-1:0] rtag;
+
+    always @(posedge clk) begin
+        if (rst)
+            rtag_valid <= {READ_CYCLES{1'b0}};
+        else
+            rtag_valid <= {rtag_valid[READ_CYCLES-2:0], issue & ~cmd_write};
+        rtag <= {rtag[9*READ_CYCLES-10:0], cmd_src, cmd_tag};
+    end
+
+    reg        xfer_valid;
+    reg [1:0]  xfer_src;
+    reg [6:0]  xfer_tag;
+    reg [35:0] xfer_data;
+
+    always @(posedge clk) begin
+        if (rst)
+            xfer_valid <= 1'b0;
+        else
+            xfer_valid <= rtag_valid[READ_CYCLES-1];
+        {xfer_src, xfer_tag} <= rtag[9*READ_CYCLES-1 -: 9];
+        xfer_data <= capture;
+    end
+
+    assign e0_ret_push = xfer_valid & (xfer_src == SRC_E0);
+    assign e1_ret_push = xfer_valid & (xfer_src == SRC_E1);
+    assign e0_ret_word = {xfer_tag, xfer_data};
+    assign e1_ret_word = {xfer_tag, xfer_data};
+    assign host_rvalid = xfer_valid & (xfer_src == SRC_HOST);
+    assign host_rdata  = xfer_data;
+
+endmodule
+
+`default_nettype wire
