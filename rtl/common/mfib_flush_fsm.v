@@ -4,7 +4,8 @@
 // states form a gray sequence (run 00, flush 01, cleared 11, leaving 10), so
 // the other side can sample them through a plain synchronizer. A reset of
 // either end walks both ends through flush and cleared before either runs
-// again, so neither end replays an entry written before the reset.
+// again. An end clears its pointers only once the other end has stopped, so
+// a running end never sees a pointer jump back.
 module mfib_flush_fsm (
     input  wire       clk,
     input  wire       rst,
@@ -16,6 +17,8 @@ module mfib_flush_fsm (
 
     localparam RUN = 2'b00, FLUSH = 2'b01, CLEARED = 2'b11, LEAVING = 2'b10;
 
+    wire other_stopped = (other == FLUSH) || (other == CLEARED);
+
     reg [1:0] settle;
 
     always @(posedge clk or posedge rst) begin
@@ -25,31 +28,33 @@ module mfib_flush_fsm (
         end else begin
             case (state)
                 RUN:
-                    if (other == FLUSH || other == CLEARED)
+                    if (other_stopped)
                         state <= FLUSH;
                 FLUSH:
-                    state <= CLEARED;
+                    if (other_stopped)
+                        state <= CLEARED;
                 CLEARED:
                     if (other == CLEARED || other == LEAVING)
                         state <= LEAVING;
-                default: begin
-                    // hold a few cycles so the cleared pointer of the other
-                    // end has passed its synchronizer before we run
-                    if (other == LEAVING || other == RUN) begin
+                default:
+                    if (other == FLUSH) begin
+                        state <= FLUSH;
+                    end else if (other == LEAVING || other == RUN) begin
+                        // hold a few cycles so the cleared pointer of the
+                        // other end has passed its synchronizer before we run
                         if (settle == 2'd3)
                             state <= RUN;
                         settle <= settle + 2'd1;
                     end else begin
                         settle <= 2'd0;
                     end
-                end
             endcase
             if (state != LEAVING)
                 settle <= 2'd0;
         end
     end
 
-    assign clear = (state == FLUSH);
+    assign clear = (state == FLUSH) && other_stopped;
     assign run   = (state == RUN);
 
 endmodule
