@@ -15,22 +15,20 @@ rgmii_rxc[n]   125 MHz        PHY *n*, PCLKT pin      IDDR capture, receive MAC,
 clk_core       125 MHz        PLL, 750 / 6            parsers, buffer, egress, transmit MACs and
                                                       TXC, punt path, host partition
 clk_lookup     93.75 MHz      PLL, 750 / 8            lookup engines, top-level EBR
-clk_sram       150 MHz        PLL, 750 / 5            SRAM controllers, pin registers
-clk_sram_rd    150 MHz        PLL, 750 / 5, shifted   read capture registers of both banks
+clk_sram       150 MHz        PLL, 750 / 5            SRAM controllers, pin and capture registers
 spi_sck        up to 25 MHz   host, bursty            SPI shift register, command ring write end
 =============  =============  ======================  ==========================================
 
-Thirteen clocks use the primary network. MDC is clk_core divided by 64
+Twelve clocks use the primary network. The PLL's fourth output is unused. MDC is clk_core divided by 64
 through a clock enable, so the MDIO logic is clocked by clk_core and is timed
 at that clock.
 
 Crossings
 ---------
 
-Every crossing is one of four kinds: a gray-pointer FIFO (``mfib_async_fifo``),
-a four-phase handshake whose data are held stable while the request is up, a
-two-stage synchronizer on a single bit or a gray-coded bus, or a fixed-phase
-transfer between two PLL outputs of one frequency.
+Every crossing is one of three kinds: a gray-pointer FIFO (``mfib_async_fifo``),
+a four-phase handshake whose data are held stable while the request is up, or
+a two-stage synchronizer on a single bit or a gray-coded bus.
 
 ====================================  =====  ==================  ======================================
 Crossing                              Count  Kind                Bound on the routed delay
@@ -54,8 +52,6 @@ SPI transfer end, sck to core         1      synchronizer on     ring pointer st
                                              CS_N                first byte of the next transfer
 SPI status and read buffer, core to   1      held stable         written only while no transfer reads
 sck                                                              them
-read capture, clk_sram_rd to          2      fixed phase         within the setup window set by the
-clk_sram                                                         phase in the I/O timing budget
 MDIO input, pin to core               1      synchronizer        none
 ====================================  =====  ==================  ======================================
 

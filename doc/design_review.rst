@@ -183,3 +183,36 @@ Second reading
        abort flag.
      - Commit message model, host unit test with an aborting responder, and
        a top-level SRAM reset during a commit transfer.
+
+Changes during the design
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - Row
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-18
+     - The plan captured SRAM read data on clk_sram_rd in the DQ I/O cells,
+       whose output and tristate flops run on clk_sram. An ECP5 I/O cell has
+       one clock, so the pack stops ("IOLOGIC has conflicting clocks"), and
+       36 tristate flops fed from one signal merge into one flop that cannot
+       sit in 36 cells. (serious)
+     - Capture in the I/O cell on clk_sram at edge *n* + 3, which the read
+       budget centres within 0.02 ns, with 1.80 and 1.77 ns of margin. One
+       active-low tristate flop per pin drives the pad's T input directly.
+       clk_sram_rd is removed and twelve clocks remain.
+     - I/O timing budget, the pack in the synthesis step, and the lookup
+       unit testbench with the budget's pin delays.
+   * - DR-19
+     - The FIFO flush barrier cleared an end's published pointer while the
+       other end still ran, so after a write-end reset the read end saw a
+       pointer jump back and read entries a second time (found by the FIFO
+       unit test). (serious)
+     - An end clears its pointers only once the other end has stopped, and
+       an end that is leaving rejoins a new flush.
+     - FIFO unit test with each end reset alone, both ends, and one clock
+       stopped, and an assertion on the barrier's settle hold.

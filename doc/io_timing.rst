@@ -38,9 +38,9 @@ t_CHZ          3.0 ns     *(a)* SRAM clock to output high impedance, max
 =============  =========  ====================================================
 
 The SRAM figures are those of a 200 MHz pipelined NoBL part run at 150 MHz.
-The clk_sram and clk_sram_rd I/O registers sit on the same primary clock
-network, so its insertion delay cancels out of every SRAM budget. The two
-PLL outputs are taken to be aligned within 0.1 ns *(a)*.
+Every SRAM I/O register, the capture registers included, sits on clk_sram,
+so the insertion delay of its primary clock network cancels out of every
+SRAM budget.
 
 SRAM address, control and write data
 ------------------------------------
@@ -62,8 +62,8 @@ hold at the SRAM, T/2 - 0.5    2.83 ns   0.4 ns    2.43 ns
 Write data for a command at edge *n* is launched at clk_sram edge *n* + 2 and
 meets the SRAM at its edge *n* + 2 with the same margins.
 
-Read return and the clk_sram_rd phase
--------------------------------------
+Read return
+-----------
 
 Times are taken from the clk_sram edge *n* that launches a read. The SRAM
 takes the address at its clock edge, which reaches it at
@@ -73,43 +73,31 @@ valid from 1.5 T + d_out + 2 t_fl(max) + t_CO = 16.90 ns to
 2.5 T + d_out + 2 t_fl(min) + t_DOH = 21.07 ns. After the input buffer and
 the register's own setup and hold, a capture edge must fall between 18.20 ns
 and 21.77 ns. The centre of that window, 19.98 ns, lies 0.02 ns before
-clk_sram edge *n* + 3.
-
-The word then crosses from clk_sram_rd to clk_sram at the next clk_sram
-edge. That path has T minus the phase of clk_sram_rd, and it needs hold
-margin of its own, so a phase at or just before 0 degrees cannot be used even
-though it centres the capture. clk_sram_rd therefore lags clk_sram by three
-FPHASE steps, 0.50 ns or 27 degrees (CLKOS3_CPHASE equal to CLKOS2_CPHASE and
-CLKOS3_FPHASE 3).
+clk_sram edge *n* + 3, so the I/O cell captures the word on that edge of
+clk_sram itself and the controller takes it at edge *n* + 4
+(``READ_CYCLES`` = 4).
 
 =======================================  ========  =======
 Check                                    Value     Margin
 =======================================  ========  =======
-capture edge, clk_sram_rd edge *n* + 3   20.50 ns
-earliest allowed capture                 18.20 ns  2.30 ns
-latest allowed capture                   21.77 ns  1.27 ns
-capture register to clk_sram, routed     5.9 ns    bound
+capture edge, clk_sram edge *n* + 3      20.00 ns
+earliest allowed capture                 18.20 ns  1.80 ns
+latest allowed capture                   21.77 ns  1.77 ns
 =======================================  ========  =======
 
-The bound for the capture-to-clk_sram path is T less the phase, less 0.27 ns
-for the setup of the clk_sram register and the alignment of the two PLL
-outputs. nextpnr does not time this path,
-because it treats the two PLL outputs as unrelated clocks, so
-``flow/pnr_report.py`` reads the routed delay from the nextpnr log and fails
-the run when the delay of any clk_sram_rd to clk_sram path exceeds 5.9 ns.
-
-A word read at clk_sram edge *n* is therefore captured at clk_sram_rd edge
-*n* + 3 and taken into clk_sram at edge *n* + 4. A controller that takes the
-word at edge *n* + 3 samples the capture register before the word arrives.
-
 An ECP5 I/O cell has one clock for its input and output registers, so a DQ
-pin cannot hold its output and tristate registers on clk_sram and its capture
-register on clk_sram_rd. On a two-clock test design nextpnr stops with
-"IOLOGIC has conflicting clocks". The capture register can instead sit in the
-I/O cell on clk_sram, where the window above leaves 1.80 ns before and 1.77 ns
-after clk_sram edge *n* + 3 and there is no crossing, or in the fabric next
-to the pin on clk_sram_rd, where the untimed route from the pad adds to d_in
-and the phase must be derived again with its routed value.
+pin cannot hold its output and tristate registers on clk_sram and a capture
+register on a second, shifted clock. On a two-clock test design nextpnr
+stops with "IOLOGIC has conflicting clocks". A shifted capture clock in the
+fabric next to the pin would add an untimed route from the pad to d_in. The
+capture therefore stays in the I/O cell on clk_sram, which needs no crossing
+and frees the PLL's fourth output. If the measured figures move the window
+by more than its margin, the input delay cell of each DQ pin (DELAYG) can
+delay the data in steps of about 25 ps.
+
+The lookup unit testbench uses these figures: 3.0 ns from a register to the
+SRAM pins, 1.5 ns back, and the SRAM's t_CO and t_DOH, and a controller that
+takes the word one edge early fails it.
 
 Bus turnaround
 --------------

@@ -16,7 +16,7 @@ these resets lasts at least 64 cycles of its clock.
 =============  ===========  ===================================================
 Unit           Files        Function
 =============  ===========  ===================================================
-mfib_clocks    rtl/top      EHXPLLL: clk_core, clk_lookup, clk_sram, clk_sram_rd
+mfib_clocks    rtl/top      EHXPLLL: clk_core, clk_lookup, clk_sram
 mfib_resets    rtl/top      per-domain resets from the pin, the PLL lock and
                             ``RESET_CTRL``
 mfib_rx_mac    rtl/mac      RGMII receive, preamble, FCS, CDC FIFO, clock-loss
@@ -46,7 +46,6 @@ mfib_clocks
     output wire clk_core,       // 125 MHz
     output wire clk_lookup,     // 93.75 MHz
     output wire clk_sram,       // 150 MHz
-    output wire clk_sram_rd,    // 150 MHz, capture phase
     output wire pll_lock
 
 mfib_resets
@@ -121,7 +120,7 @@ mfib_lookup
 .. code-block:: verilog
 
     input  wire          clk_core, rst_core, clk_lookup, rst_lookup,
-    input  wire          clk_sram, clk_sram_rd, rst_sram_a, rst_sram_b,
+    input  wire          clk_sram, rst_sram_a, rst_sram_b,
     input  wire [7:0]    key_valid,
     input  wire [623:0]  key_data,      // 78 bits per port
     output wire [7:0]    key_ready,
@@ -140,7 +139,8 @@ mfib_lookup
     output wire          sram_a_clk, sram_a_ce1_n, sram_a_ce2,
     output wire          sram_a_we_n, sram_a_adv_ld, sram_a_oe_n,
     output wire [19:0]   sram_a_addr,
-    output wire [35:0]   sram_a_dq_o, sram_a_dq_oe,
+    output wire [35:0]   sram_a_dq_o,
+    output wire [35:0]   sram_a_dq_t,   // 1 releases the pin; drives BB T
     input  wire [35:0]   sram_a_dq_i,
     ...                                 // the same for bank B
 
@@ -148,7 +148,14 @@ Results need no ready: the buffer takes one per engine per cycle. Keys and
 results cross with an epoch of the core side, which changes at every release
 of ``rst_core``, so a result for a key sent before a core reset is dropped.
 ``lk_drain_done`` falls in the cycle after ``lk_drain_start`` and rises when
-every lookup that the engines held at the start has ended.
+every lookup that the engines held at the start has ended. ``ta_rdata``
+carries the word read from target *t* in bits ``36t+35`` to ``36t``.
+
+Every SRAM address, control, data and tristate bit is a flop packed into its
+I/O cell on clk_sram, one tristate flop per data pin, and the top level puts
+a ``BB`` on each data pin with ``T`` taken straight from that flop. The read
+data are captured in the same I/O cells on clk_sram, because an ECP5 I/O cell
+has one clock for its input and output flops.
 
 The table-access handshake is four-phase. The host raises one ``ta_req`` bit
 with ``ta_write``, ``ta_addr`` and ``ta_wdata`` stable. The receiver raises

@@ -9,7 +9,6 @@ module mfib_lookup (
     input  wire          clk_lookup,
     input  wire          rst_lookup,
     input  wire          clk_sram,
-    input  wire          clk_sram_rd,
     input  wire          rst_sram_a,
     input  wire          rst_sram_b,
     // verilator lint_on SYNCASYNCNET
@@ -39,7 +38,7 @@ module mfib_lookup (
     output wire          sram_a_oe_n,
     output wire [19:0]   sram_a_addr,
     output wire [35:0]   sram_a_dq_o,
-    output wire [35:0]   sram_a_dq_oe,
+    output wire [35:0]   sram_a_dq_t,
     input  wire [35:0]   sram_a_dq_i,
 
     output wire          sram_b_clk,
@@ -50,7 +49,7 @@ module mfib_lookup (
     output wire          sram_b_oe_n,
     output wire [19:0]   sram_b_addr,
     output wire [35:0]   sram_b_dq_o,
-    output wire [35:0]   sram_b_dq_oe,
+    output wire [35:0]   sram_b_dq_t,
     input  wire [35:0]   sram_b_dq_i
 );
 
@@ -192,7 +191,7 @@ module mfib_lookup (
 
     // SRAM controllers
     mfib_sram_ctrl sram_a (
-        .clk(clk_sram), .clk_rd(clk_sram_rd), .rst(rst_sram_a),
+        .clk(clk_sram), .rst(rst_sram_a),
         .e0_empty(a_req_empty[0]), .e0_word(a_req_rdata[0]), .e0_pop(a_req_pop[0]),
         .e0_ret_push(a_ret_push[0]), .e0_ret_word(a_ret_wdata[0]),
         .e1_empty(a_req_empty[1]), .e1_word(a_req_rdata[1]), .e1_pop(a_req_pop[1]),
@@ -201,11 +200,11 @@ module mfib_lookup (
         .ta_ack(ta_ack[0]), .ta_abort(ta_abort[0]), .ta_rdata(ta_rdata[35:0]),
         .sram_ce1_n(sram_a_ce1_n), .sram_ce2(sram_a_ce2), .sram_we_n(sram_a_we_n),
         .sram_adv_ld(sram_a_adv_ld), .sram_oe_n(sram_a_oe_n), .sram_addr(sram_a_addr),
-        .sram_dq_o(sram_a_dq_o), .sram_dq_oe(sram_a_dq_oe), .sram_dq_i(sram_a_dq_i)
+        .sram_dq_o(sram_a_dq_o), .sram_dq_t(sram_a_dq_t), .sram_dq_i(sram_a_dq_i)
     );
 
     mfib_sram_ctrl sram_b (
-        .clk(clk_sram), .clk_rd(clk_sram_rd), .rst(rst_sram_b),
+        .clk(clk_sram), .rst(rst_sram_b),
         .e0_empty(b_req_empty[0]), .e0_word(b_req_rdata[0]), .e0_pop(b_req_pop[0]),
         .e0_ret_push(b_ret_push[0]), .e0_ret_word(b_ret_wdata[0]),
         .e1_empty(b_req_empty[1]), .e1_word(b_req_rdata[1]), .e1_pop(b_req_pop[1]),
@@ -214,7 +213,7 @@ module mfib_lookup (
         .ta_ack(ta_ack[1]), .ta_abort(ta_abort[1]), .ta_rdata(ta_rdata[71:36]),
         .sram_ce1_n(sram_b_ce1_n), .sram_ce2(sram_b_ce2), .sram_we_n(sram_b_we_n),
         .sram_adv_ld(sram_b_adv_ld), .sram_oe_n(sram_b_oe_n), .sram_addr(sram_b_addr),
-        .sram_dq_o(sram_b_dq_o), .sram_dq_oe(sram_b_dq_oe), .sram_dq_i(sram_b_dq_i)
+        .sram_dq_o(sram_b_dq_o), .sram_dq_t(sram_b_dq_t), .sram_dq_i(sram_b_dq_i)
     );
 
     mfib_sram_clock clock_a (.clk(clk_sram), .sram_clk(sram_a_clk));

@@ -2,14 +2,13 @@
 `include "mfib_defs.vh"
 
 module mfib_sram_ctrl #(
-    // clk_sram edges from the address launch to the transfer of the read
-    // word into clk_sram. 3 holds while clk_sram_rd lags clk_sram by 90 to
-    // 270 degrees, so that its edge falls inside the data window around
-    // SRAM edge n+2 and the capture-to-transfer path keeps half a period.
-    parameter READ_CYCLES = 3
+    // clk_sram edges from the address launch at edge n to the transfer of
+    // the read word out of the capture register. The I/O timing budget puts
+    // the read window around clk_sram edge n+3, where the I/O cell captures
+    // it, so the word is taken one edge later.
+    parameter READ_CYCLES = 4
 ) (
     input  wire         clk,
-    input  wire         clk_rd,
     input  wire         rst,
 
     input  wire         e0_empty,
@@ -39,7 +38,7 @@ module mfib_sram_ctrl #(
     output wire         sram_oe_n,
     output wire [19:0]  sram_addr,
     output wire [35:0]  sram_dq_o,
-    output wire [35:0]  sram_dq_oe,
+    output wire [35:0]  sram_dq_t,
     input  wire [35:0]  sram_dq_i
 );
 
@@ -185,6 +184,8 @@ module mfib_sram_ctrl #(
     // pin registers, each packed into its I/O cell
     wire issue = cmd_valid & ~rst;
 
+    // the initial values deselect the SRAM from configuration until the
+    // first clk_sram edge
     (* syn_useioff *) reg        pin_ce1_n;
     (* syn_useioff *) reg        pin_ce2;
     (* syn_useioff *) reg        pin_we_n;
@@ -192,15 +193,23 @@ module mfib_sram_ctrl #(
     (* syn_useioff *) reg        pin_oe_n;
     (* syn_useioff *) reg [19:0] pin_addr;
     (* syn_useioff *) reg [35:0] pin_dq_o;
-    (* syn_useioff *) reg [35:0] pin_dq_oe;
 
+    initial begin
+        pin_ce1_n  = 1'b1;
+        pin_ce2    = 1'b0;
+        pin_we_n   = 1'b1;
+        pin_adv_ld = 1'b0;
+        pin_oe_n   = 1'b1;
+    end
+
+    // the address loads every cycle, because a load enable from the reset
+    // would fan out to pins on three sides of the die for bank B
     always @(posedge clk) begin
         pin_ce1_n  <= ~issue;
         pin_ce2    <= issue;
         pin_we_n   <= ~(issue & cmd_write);
         pin_adv_ld <= 1'b0;
-        if (issue)
-            pin_addr <= cmd_addr;
+        pin_addr   <= cmd_addr;
     end
 
     // write data two cycles behind its address. These stages have no
@@ -214,8 +223,31 @@ module mfib_sram_ctrl #(
         wr_2     <= wr_1;
         wdata_2  <= wdata_1;
         pin_dq_o  <= wdata_2;
-        pin_dq_oe <= {36{wr_2}};
     end
+
+    // one active-low tristate flop per data pin, so each packs into its own
+    // I/O cell and drives the buffer's T input with no gate between
+    wire [35:0] pin_dq_t;
+
+`ifndef SYNTHESIS
+    reg [35:0] dq_t_model;
+
+    initial dq_t_model = {36{1'b1}};
+
+    always @(posedge clk)
+        dq_t_model <= {36{~wr_2}};
+
+    assign pin_dq_t = dq_t_model;
+`else
+    genvar dq_bit;
+    generate
+        for (dq_bit = 0; dq_bit < 36; dq_bit = dq_bit + 1) begin : dq_t_reg
+            (* keep *) OFS1P3BX t_ff (
+                .D(~wr_2), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pin_dq_t[dq_bit])
+            );
+        end
+    endgenerate
+`endif
 
     // output enable over the two cycles around the read data
     reg rd_1, rd_2;
@@ -239,12 +271,13 @@ module mfib_sram_ctrl #(
     assign sram_oe_n   = pin_oe_n;
     assign sram_addr   = pin_addr;
     assign sram_dq_o   = pin_dq_o;
-    assign sram_dq_oe  = pin_dq_oe;
+    assign sram_dq_t   = pin_dq_t;
 
-    // read capture
+    // read capture in the I/O cells, on the same clock as the output and
+    // tristate flops of the pin, since an ECP5 I/O cell has one clock
     (* syn_useioff *) reg [35:0] capture;
 
-    always @(posedge clk_rd) begin
+    always @(posedge clk) begin
         capture <= sram_dq_i;
     end
 

@@ -5,20 +5,16 @@ module mfib_clocks (
     output wire clk_core,
     output wire clk_lookup,
     output wire clk_sram,
-    output wire clk_sram_rd,
     output wire pll_lock
 );
 
-    wire unused_intlock, unused_refclk, unused_clkintfb;
+    wire unused_intlock, unused_refclk, unused_clkintfb, unused_clkos3;
 
     // 25 MHz x 30 = 750 MHz vco, fed back through clk_core
-    // clk_sram_rd lags clk_sram by 3/8 of a vco cycle (0.5 ns, 27 degrees)
-    // to centre the read capture window
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "93.75" *)
     (* FREQUENCY_PIN_CLKOS2 = "150" *)
-    (* FREQUENCY_PIN_CLKOS3 = "150" *)
     (* ICP_CURRENT = "12" *)
     (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
@@ -39,10 +35,7 @@ module mfib_clocks (
         .CLKOS2_DIV     (5),
         .CLKOS2_CPHASE  (4),
         .CLKOS2_FPHASE  (0),
-        .CLKOS3_ENABLE  ("ENABLED"),
-        .CLKOS3_DIV     (5),
-        .CLKOS3_CPHASE  (4),
-        .CLKOS3_FPHASE  (3),
+        .CLKOS3_ENABLE  ("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"),
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
@@ -69,7 +62,7 @@ module mfib_clocks (
         .CLKOP        (clk_core),
         .CLKOS        (clk_lookup),
         .CLKOS2       (clk_sram),
-        .CLKOS3       (clk_sram_rd),
+        .CLKOS3       (unused_clkos3),
         .LOCK         (pll_lock),
         .INTLOCK      (unused_intlock),
         .REFCLK       (unused_refclk),

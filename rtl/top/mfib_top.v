@@ -40,14 +40,13 @@ module mfib_top (
 );
 
     // clocks and resets
-    wire clk_core, clk_lookup, clk_sram, clk_sram_rd, pll_lock;
+    wire clk_core, clk_lookup, clk_sram, pll_lock;
 
     mfib_clocks clocks (
         .clk_ref     (clk_ref),
         .clk_core    (clk_core),
         .clk_lookup  (clk_lookup),
         .clk_sram    (clk_sram),
-        .clk_sram_rd (clk_sram_rd),
         .pll_lock    (pll_lock)
     );
 
@@ -137,8 +136,8 @@ module mfib_top (
     wire [35:0]  ta_wdata;
     wire [107:0] ta_rdata;
     wire [1:0]   cnt_lookup;
-    wire [35:0]  sram_a_dq_o, sram_a_dq_oe, sram_a_dq_i;
-    wire [35:0]  sram_b_dq_o, sram_b_dq_oe, sram_b_dq_i;
+    wire [35:0]  sram_a_dq_o, sram_a_dq_t, sram_a_dq_i;
+    wire [35:0]  sram_b_dq_o, sram_b_dq_t, sram_b_dq_i;
 
     mfib_lookup lookup (
         .clk_core       (clk_core),
@@ -146,7 +145,6 @@ module mfib_top (
         .clk_lookup     (clk_lookup),
         .rst_lookup     (rst_lookup),
         .clk_sram       (clk_sram),
-        .clk_sram_rd    (clk_sram_rd),
         .rst_sram_a     (rst_sram_a),
         .rst_sram_b     (rst_sram_b),
         .key_valid      (key_valid),
@@ -172,7 +170,7 @@ module mfib_top (
         .sram_a_oe_n    (sram_a_oe_n),
         .sram_a_addr    (sram_a_addr),
         .sram_a_dq_o    (sram_a_dq_o),
-        .sram_a_dq_oe   (sram_a_dq_oe),
+        .sram_a_dq_t   (sram_a_dq_t),
         .sram_a_dq_i    (sram_a_dq_i),
         .sram_b_clk     (sram_b_clk),
         .sram_b_ce1_n   (sram_b_ce1_n),
@@ -182,21 +180,32 @@ module mfib_top (
         .sram_b_oe_n    (sram_b_oe_n),
         .sram_b_addr    (sram_b_addr),
         .sram_b_dq_o    (sram_b_dq_o),
-        .sram_b_dq_oe   (sram_b_dq_oe),
+        .sram_b_dq_t   (sram_b_dq_t),
         .sram_b_dq_i    (sram_b_dq_i)
     );
 
-    // sram data tristates, one enable per bit
+    // sram data pads. The tristate flop of each bit drives T straight, as
+    // any gate between them stops the flop from packing into the I/O cell.
+`ifndef SYNTHESIS
     genvar i;
     generate
         for (i = 0; i < 36; i = i + 1) begin : dq
-            assign sram_a_dq[i] = sram_a_dq_oe[i] ? sram_a_dq_o[i] : 1'bz;
-            assign sram_b_dq[i] = sram_b_dq_oe[i] ? sram_b_dq_o[i] : 1'bz;
+            assign sram_a_dq[i] = sram_a_dq_t[i] ? 1'bz : sram_a_dq_o[i];
+            assign sram_b_dq[i] = sram_b_dq_t[i] ? 1'bz : sram_b_dq_o[i];
         end
     endgenerate
 
     assign sram_a_dq_i = sram_a_dq;
     assign sram_b_dq_i = sram_b_dq;
+`else
+    genvar i;
+    generate
+        for (i = 0; i < 36; i = i + 1) begin : dq
+            BB pad_a (.I(sram_a_dq_o[i]), .T(sram_a_dq_t[i]), .O(sram_a_dq_i[i]), .B(sram_a_dq[i]));
+            BB pad_b (.I(sram_b_dq_o[i]), .T(sram_b_dq_t[i]), .O(sram_b_dq_i[i]), .B(sram_b_dq[i]));
+        end
+    endgenerate
+`endif
 
     // shared buffer
     wire [7:0]   eg_valid, eg_ready;

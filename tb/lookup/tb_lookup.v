@@ -10,21 +10,22 @@ module tb_lookup;
     localparam SRAM_LOW    = 3333, SRAM_HIGH = 3334;
     localparam SRAM_PERIOD = SRAM_LOW + SRAM_HIGH;
 
-    // assumed board flight times, ps
-    localparam BOARD_CLK = 600;
-    localparam BOARD_OUT = 600;
-    localparam BOARD_IN  = 600;
+    // assumed pin-to-pin delays, ps: the FPGA output buffer (2.5 ns) plus
+    // the flight time (0.5 ns) outwards, and the flight time plus the input
+    // buffer (1.0 ns) back, as in the I/O timing budget
+    localparam BOARD_CLK = 3000;
+    localparam BOARD_OUT = 3000;
+    localparam BOARD_IN  = 1500;
 
     // assumed figures of the SRAM part, ps
     localparam T_CO = 3000, T_OH = 1300, T_CLZ = 1300, T_CHZ = 3000;
 
     // The SRAM samples at the falling edge of clk_sram plus the clock
-    // flight. Its data is valid from T_CO after the next edge to T_OH after
-    // the one after, and reaches the FPGA BOARD_IN later. The middle of that
-    // window falls RD_PHASE after a rising edge of clk_sram (181 degrees).
-    localparam RD_PHASE = (((SRAM_LOW + BOARD_CLK + SRAM_PERIOD + T_CO + BOARD_IN) +
-                            (SRAM_LOW + BOARD_CLK + 2 * SRAM_PERIOD + T_OH + BOARD_IN)) / 2)
-                          % SRAM_PERIOD;
+    // delay. Its data is valid from T_CO after the next edge to T_OH after
+    // the one after, and reaches the capture register BOARD_IN later. The
+    // window edges, relative to the address launch, are printed at start.
+    localparam WINDOW_OPEN  = SRAM_LOW + BOARD_CLK + SRAM_PERIOD + T_CO + BOARD_IN;
+    localparam WINDOW_CLOSE = SRAM_LOW + BOARD_CLK + 2 * SRAM_PERIOD + T_OH + BOARD_IN;
 
     localparam MAX_POOL = 1 << 18;
     localparam MAX_ISOLATED = 256;
@@ -33,7 +34,7 @@ module tb_lookup;
     localparam MAX_SPARE = 1024;
     localparam RATE_TARGET = 5.952;
 
-    reg clk_core = 1'b0, clk_lookup = 1'b0, clk_sram = 1'b0, clk_sram_rd = 1'b0;
+    reg clk_core = 1'b0, clk_lookup = 1'b0, clk_sram = 1'b0;
 
     always #(CORE_HALF) clk_core = ~clk_core;
 
@@ -45,15 +46,6 @@ module tb_lookup;
     always begin
         #(SRAM_LOW) clk_sram = 1'b1;
         #(SRAM_HIGH) clk_sram = 1'b0;
-    end
-
-    initial begin
-        #(SRAM_LOW + RD_PHASE);
-        forever begin
-            clk_sram_rd = 1'b1;
-            #(SRAM_HIGH) clk_sram_rd = 1'b0;
-            #(SRAM_LOW);
-        end
     end
 
     reg rst_core = 1'b1, rst_lookup = 1'b1, rst_sram_a = 1'b1, rst_sram_b = 1'b1;
@@ -76,16 +68,18 @@ module tb_lookup;
 
     wire        a_clk, a_ce1_n, a_ce2, a_we_n, a_adv_ld, a_oe_n;
     wire [19:0] a_addr;
-    wire [35:0] a_dq_o, a_dq_oe;
+    wire [35:0] a_dq_o, a_dq_t;
+    wire [35:0] a_dq_oe = ~a_dq_t;
     reg  [35:0] a_dq_i;
     wire        b_clk, b_ce1_n, b_ce2, b_we_n, b_adv_ld, b_oe_n;
     wire [19:0] b_addr;
-    wire [35:0] b_dq_o, b_dq_oe;
+    wire [35:0] b_dq_o, b_dq_t;
+    wire [35:0] b_dq_oe = ~b_dq_t;
     reg  [35:0] b_dq_i;
 
     mfib_lookup dut (
         .clk_core(clk_core), .rst_core(rst_core), .clk_lookup(clk_lookup),
-        .rst_lookup(rst_lookup), .clk_sram(clk_sram), .clk_sram_rd(clk_sram_rd),
+        .rst_lookup(rst_lookup), .clk_sram(clk_sram),
         .rst_sram_a(rst_sram_a), .rst_sram_b(rst_sram_b),
         .key_valid(key_valid), .key_data(key_data), .key_ready(key_ready),
         .res_valid(res_valid), .res_data(res_data),
@@ -95,11 +89,11 @@ module tb_lookup;
         .cnt_lookup(cnt_lookup),
         .sram_a_clk(a_clk), .sram_a_ce1_n(a_ce1_n), .sram_a_ce2(a_ce2),
         .sram_a_we_n(a_we_n), .sram_a_adv_ld(a_adv_ld), .sram_a_oe_n(a_oe_n),
-        .sram_a_addr(a_addr), .sram_a_dq_o(a_dq_o), .sram_a_dq_oe(a_dq_oe),
+        .sram_a_addr(a_addr), .sram_a_dq_o(a_dq_o), .sram_a_dq_t(a_dq_t),
         .sram_a_dq_i(a_dq_i),
         .sram_b_clk(b_clk), .sram_b_ce1_n(b_ce1_n), .sram_b_ce2(b_ce2),
         .sram_b_we_n(b_we_n), .sram_b_adv_ld(b_adv_ld), .sram_b_oe_n(b_oe_n),
-        .sram_b_addr(b_addr), .sram_b_dq_o(b_dq_o), .sram_b_dq_oe(b_dq_oe),
+        .sram_b_addr(b_addr), .sram_b_dq_o(b_dq_o), .sram_b_dq_t(b_dq_t),
         .sram_b_dq_i(b_dq_i));
 
     // board
@@ -844,7 +838,8 @@ module tb_lookup;
             $display("stream of %0d lookups", lookups);
         if ($value$plusargs("rate_window_ns=%d", rate_window_ns))
             $display("rate window %0d ns", rate_window_ns);
-        $display("clk_sram_rd lags clk_sram by %0d ps", RD_PHASE);
+        $display("read window %0d to %0d ps after the address launch; capture at %0d ps",
+                 WINDOW_OPEN, WINDOW_CLOSE, 3 * SRAM_PERIOD);
         #1;
         if (!sram_a.four_state)
             $display("two-state simulator: the X and Z checks of the SRAM model and lookup:no_unknown_outputs cannot run");
