@@ -139,8 +139,11 @@ The status byte is sampled when byte 0 of MISO ends. A read command fills the
 read buffer after its transfer ends, so its data are fetched by a later
 transfer (a NOP of 2 + *n* bytes). The data that follow a status byte are
 valid only if READ_READY is set in that byte; the host otherwise repeats the
-fetch. A register read is ready 1 us after CS_N rises and a table read 1 us
-after every earlier table access has completed. The read buffer holds 256
+fetch. A register read is ready 1 us after CS_N rises. A table read of *n*
+words is ready 1 us plus 0.25 us per word after every earlier table access
+has completed. A table read discarded under the abort flag sets READ_READY
+with zeros in place of the words and counts as aborted. Table addresses wrap
+within 20 bits, and within 12 bits for the top level. The read buffer holds 256
 bytes and keeps its contents until the next read command.
 
 Registers
@@ -155,7 +158,8 @@ Address      Name                Acc  Reset      Contents
 0x0000       ID                  RO   4D464942   "MFIB"
 0x0001       VERSION             RO   00010000   image version
 0x0002       HOST_STATUS         RO   --         status byte in bits 7:0
-0x0003       HOST_STATUS_CLEAR   W1C  --         clears sticky bits 5:2 of the status byte
+0x0003       HOST_STATUS_CLEAR   W1C  --         clears sticky bits 4:2 of the status byte;
+                                                 TABLE_ABORT clears only through TABLE_CTRL
 0x0004       RESET_CTRL          WO   --         bit *n* (0 to 7): reset receive port *n*;
                                                  8 core; 9 lookup; 10 SRAM A; 11 SRAM B.
                                                  Each bit starts one reset of 64 cycles of
