@@ -460,3 +460,29 @@ so the upgrade changes no format and no crossing. Filtering after admission
 would not hold line rate: with seven ports sending minimum frames to one port
 that blocks six of the streams, that port would be queued 10.4 M copies/s of
 two cells each, against 12.5 M cell reads/s from its read slot.
+
+Figures that contradict
+-----------------------
+
+Three of the plan's figures contradict each other or the requirements. In
+each case the external figure is kept and the shortfall is recorded.
+
+SRAM B on the bottom side
+    The requirements place the SRAMs on the top and bottom sides. The bottom
+    of the CABGA554 has 27 pins (bank 4 with 14 general-purpose pins and bank
+    8 with 13 configuration pins), against 62 for an SRAM interface, and a x18
+    part would need about 44 pins and twice the reads (167 M reads/s against
+    150 M/s raw). SRAM B therefore takes bank 4 and the lowest 24 balls of
+    banks 6 and 3. The requirement is unmet.
+
+Source-trie levels in bank A
+    A source trie held wholly in bank B would need eight node reads and the
+    entry, nine reads against the limit of seven per bank. The source root
+    sits in the group record and the S[27:24] node in bank A, which gives six
+    reads in bank A and seven in bank B.
+
+Pin count
+    The requirements estimate 236 of 259 pins, with about 66 per SRAM. The
+    design uses 96 RGMII pins, two SRAM interfaces of 62 pins (20 address,
+    36 data, clock and five controls, with byte writes, clock enable, mode and
+    sleep tied on the board) and 8 others, 228 in all.
