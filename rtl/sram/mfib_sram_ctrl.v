@@ -157,9 +157,13 @@ module mfib_sram_ctrl #(
     reg [6:0]  cmd_tag;
     reg        prefer1;
 
+    // A write never follows a read directly either: the SRAM drives the
+    // read word until t_CHZ after its edge, which the write data of the
+    // next command would overlap at the FPGA pads.
     wire host_pend  = (host_state == H_PEND) & ~rst;
     wire after_wr   = cmd_valid & cmd_write;
-    assign grant_host = host_pend & (host_write | ~after_wr);
+    wire after_rd   = cmd_valid & ~cmd_write;
+    assign grant_host = host_pend & (host_write ? ~after_rd : ~after_wr);
     wire engine_ok  = ~rst & ~host_pend & ~after_wr;
     assign grant0   = engine_ok & head0_valid & (~head1_valid | ~prefer1);
     assign grant1   = engine_ok & head1_valid & ~grant0;

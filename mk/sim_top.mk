@@ -1,0 +1,60 @@
+SIM_TOP       := $(BUILD)/sim_top
+SIM_TOP_CASES := $(patsubst tests/cases/top_%.py,%,$(sort $(wildcard tests/cases/top_*.py)))
+SIM_TOP_TB    := tb/top/tb_top.v tb/top/tb_rgmii_rx.v tb/top/tb_rgmii_tx.v \
+                 tb/models/sram_nobl.v tb/models/ecp5_ddr.v tb/models/ecp5_pll.v
+SIM_TOP_BIN   := $(SIM_TOP)/obj/tb_top
+# wall-clock limit of one scenario, in seconds
+SIM_TOP_LIMIT ?= 420
+
+TEST_STEPS += sim-top
+
+.PHONY: sim-top sim-top-long sim-top-build
+
+sim-top-build:
+	@command -v verilator >/dev/null || { echo "sim-top: verilator not found"; exit 1; }
+	@mkdir -p $(SIM_TOP)
+	@verilator --binary --timing -O2 -CFLAGS -O2 -j $$(nproc) --timescale 1ps/1fs \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+		-I$(RTL_INC) --top-module tb_top -Mdir $(SIM_TOP)/obj -o tb_top \
+		$(SIM_TOP_TB) $(RTL_SRC) > $(SIM_TOP)/build.log 2>&1 \
+		|| { tail -20 $(SIM_TOP)/build.log; echo "sim-top: verilator build failed"; exit 1; }
+
+# every scenario runs side by side; a scenario that fails is recorded, one
+# that cannot be generated or checked stops the step
+sim-top: sim-top-build
+	@mkdir -p $(RESULTS)
+	@rm -f $(RESULTS)/sim_top.txt
+	@pids=""; for case in $(SIM_TOP_CASES); do \
+		( run=$(SIM_TOP)/$$case; rm -rf $$run; \
+		  $(PYTHON) tb/top/gen.py $$case $$run > $(SIM_TOP)/$$case.gen.log 2>&1 \
+			|| { cat $(SIM_TOP)/$$case.gen.log; echo "sim-top: $$case: generator failed"; exit 1; }; \
+		  rc=0; timeout $(SIM_TOP_LIMIT) $(SIM_TOP_BIN) +dir=$$run +timeout_ns=$$(cat $$run/timeout.txt) \
+			+verilator+error+limit+1000000 > $$run/sim.log 2>&1 || rc=$$?; \
+		  echo $$rc > $$run/sim.rc; \
+		  $(PYTHON) tb/top/check.py $$run $$case $$run/results.txt > $$run/check.log 2>&1 \
+			|| { cat $$run/check.log; echo "FAIL sim-top:$$case:checker" >> $$run/results.txt; exit 1; } \
+		) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for case in $(SIM_TOP_CASES); do \
+		if [ -s $(SIM_TOP)/$$case/results.txt ]; then cat $(SIM_TOP)/$$case/results.txt; \
+		else echo "FAIL sim-top:$$case:no-results"; status=1; fi; \
+	done > $(RESULTS)/sim_top.txt; \
+	for case in $(SIM_TOP_CASES); do tail -1 $(SIM_TOP)/$$case/check.log 2>/dev/null; done; \
+	grep -c '^PASS' $(RESULTS)/sim_top.txt | sed 's/$$/ sim-top checks passed/'; \
+	grep '^FAIL' $(RESULTS)/sim_top.txt || true; \
+	exit $$status
+
+# full-length traffic at line rate on every port; outside CI
+sim-top-long: sim-top-build
+	@mkdir -p $(SIM_TOP)/long
+	@rm -f $(SIM_TOP)/long/results.txt
+	@for case in rate; do \
+		run=$(SIM_TOP)/long/$$case; rm -rf $$run; \
+		$(PYTHON) tb/top/gen.py $$case $$run --long || exit 1; \
+		rc=0; $(SIM_TOP_BIN) +dir=$$run +timeout_ns=$$(cat $$run/timeout.txt) \
+			+verilator+error+limit+1000000 > $$run/sim.log 2>&1 || rc=$$?; \
+		echo $$rc > $$run/sim.rc; \
+		$(PYTHON) tb/top/check.py $$run $$case $(SIM_TOP)/long/results.txt || exit 1; \
+	done
+	@cat $(SIM_TOP)/long/results.txt

@@ -1,0 +1,335 @@
+"""Stimulus for the top-level testbench of the router.
+
+A Scenario holds what the testbench plays: a frame list per receive port and
+one host program, which runs the SPI bus and the testbench's own actions
+(clocks, reset pin, marks). Table changes come from the table builder and
+are recorded with the program steps that carry them, so that the checker can
+replay them in the reference model at the times that the simulation logged.
+
+Frame times are in ns from the start of their traffic phase (go()), and
+the reset pin is released 1 us into the simulation.
+"""
+
+import json
+from dataclasses import dataclass, field
+
+from mfib import packets, spi, tables
+
+BYTE_NS = 8
+GAP_BYTES = 12
+PREAMBLE_BYTES = 8
+
+PORT_MACS = [f"02:4d:46:49:42:{port:02x}" for port in range(8)]
+SOURCE_MAC = "02:00:00:00:00:{:02x}"
+
+# register blocks read back at the end of a run
+COUNTER_BLOCKS = [(0x0000, 12), (0x0020, 3), (0x0040, 16), (0x0100, 64), (0x0140, 64),
+                  (0x0180, 64), (0x01C0, 64), (0x0200, 64), (0x0240, 64), (0x0280, 6)]
+
+
+@dataclass
+class Frame:
+    port: int
+    data: bytes
+    phase: int
+    start_ns: int = 0
+    er_at: int = -1
+    label: str = ""
+
+
+@dataclass
+class Step:
+    """One line of the host program."""
+
+    text: str
+    kind: str
+    info: dict = field(default_factory=dict)
+
+
+class Scenario:
+    def __init__(self, name, timeout_ns=20_000_000):
+        self.name = name
+        self.timeout_ns = timeout_ns
+        self.builder = tables.TableBuilder()
+        self.frames = [[] for _ in range(8)]
+        self.steps = []
+        self.next_tag = 1
+        self.port_free_ns = [0] * 8
+        self.punt_rate = 0x0080
+        self.punt_burst = 0x2000
+        self.phase = 0
+        self.checks = []
+        self.notes = {}
+
+    # program
+
+    def _add(self, text, kind, **info):
+        self.steps.append(Step(text, kind, info))
+        return len(self.steps) - 1
+
+    def transfer(self, data, bits=None, kind="xfer", **info):
+        data = list(data)
+        bits = 8 * len(data) if bits is None else bits
+        text = f"XFER {bits} {len(data)} " + " ".join(f"{byte:02x}" for byte in data)
+        return self._add(text, kind, data=data, bits=bits, **info)
+
+    def fetch(self, count, kind="fetch", timeout_ns=200_000, **info):
+        return self._add(f"FETCH {count} {timeout_ns}", kind, count=count, **info)
+
+    def read_registers(self, address, count=1, label=None, expect=None, mask=None):
+        """REG_READ and its fetch; the checker compares the words with expect."""
+        self.transfer(spi.reg_read(address, count))
+        return self.fetch(2 + 4 * count, kind="reg_read", address=address, words=count,
+                          label=label, expect=expect, mask=mask)
+
+    def write_registers(self, address, words, label=None):
+        return self.transfer(spi.reg_write(address, list(words)), kind="reg_write",
+                             address=address, words=list(words), label=label)
+
+    def wait(self, ns):
+        self._add(f"WAIT {int(ns)}", "wait")
+
+    def until(self, ns):
+        """Wait until ns from the start of the simulation."""
+        self._add(f"UNTIL {int(ns)}", "until", time=int(ns))
+
+    def go(self):
+        """Start a traffic phase; its frame times and after() count from here.
+
+        Frames queued after this call wait for it, so a phase can follow
+        host steps of unknown length.
+        """
+        self.phase += 1
+        for port in range(8):
+            self.port_free_ns[port] = 0
+        return self._add(f"PHASE {self.phase}", "go", phase=self.phase)
+
+    def after(self, ns):
+        """Wait until ns after the start of the current phase."""
+        return self._add(f"AFTER {int(ns)}", "after", time=int(ns))
+
+    def mark(self, name):
+        return self._add(f"MARK {name}", "mark", name=name)
+
+    def idle(self, timeout_ns=2_000_000):
+        return self._add(f"IDLE {timeout_ns}", "idle")
+
+    def poll(self, register, mask, value, timeout_ns=2_000_000, label=None):
+        return self._add(f"POLL {register:04x} {mask:08x} {value:08x} {timeout_ns}", "poll",
+                         register=register, mask=mask, value=value, label=label)
+
+    def stop_rxc(self, port):
+        return self._add(f"STOP_RXC {port}", "clock", port=port, action="stop")
+
+    def start_rxc(self, port):
+        return self._add(f"START_RXC {port}", "clock", port=port, action="start")
+
+    def rxc_ppm(self, port, ppm):
+        period_fs = round(8_000_000 * (1 - ppm * 1e-6))
+        return self._add(f"PERIOD {port} {period_fs}", "clock", port=port, action="period",
+                         period_fs=period_fs)
+
+    def reset_pin(self, ns=2000):
+        return self._add(f"RST_N {ns}", "reset_pin", length=ns)
+
+    def traffic_done(self, timeout_ns=5_000_000):
+        return self._add(f"TRAFFIC {timeout_ns}", "traffic")
+
+    def punt_drain(self, frames=256, timeout_ns=200_000):
+        return self._add(f"PUNT_DRAIN {frames} {timeout_ns}", "punt_drain")
+
+    def end(self):
+        return self._add("END", "end")
+
+    # setup
+
+    def configure(self, punt_rate=0xFFFF, punt_burst=0xFFFFFF):
+        """Port MAC addresses and a token bucket that never limits."""
+        words = []
+        for address in PORT_MACS:
+            value = int.from_bytes(packets.mac(address), "big")
+            words += [value >> 32, value & 0xFFFFFFFF]
+        self.write_registers(spi.port_mac_hi(0), words, label="port_mac")
+        self.write_registers(spi.PUNT_RATE, [punt_rate, punt_burst], label="punt_config")
+        self.punt_rate = punt_rate
+        self.punt_burst = punt_burst
+
+    def table_change(self, operations, label):
+        """Play builder operations; the checker replays every TABLE_WRITE."""
+        for item in spi.operations_to_transfers(operations):
+            if isinstance(item, spi.Poll):
+                self.poll(item.register, item.mask, item.value, label=f"{label}:drain")
+            elif item[0] == spi.TABLE_WRITE:
+                records = [(item[1 + 8 * index] >> 6,
+                            (item[1 + 8 * index] & 0xF) << 16 | item[2 + 8 * index] << 8
+                            | item[3 + 8 * index],
+                            (item[4 + 8 * index] & 0xF) << 32
+                            | int.from_bytes(bytes(item[5 + 8 * index:9 + 8 * index]), "big"))
+                           for index in range((len(item) - 1) // 8)]
+                self.transfer(item, kind="table_write", records=records, label=label)
+            else:
+                self.transfer(item, kind="drain_ctrl", label=label)
+        return operations
+
+    def table_batch(self, records, label, reset_bits=0, expect="abort", tail=3, drain=False):
+        """Table writes with a domain reset landing in the middle of them.
+
+        TABLE_STATUS is read before and after, so the checker knows how many
+        of the writes completed; since they execute in order, those are the
+        first ones. The abort is then cleared with TABLE_CTRL.
+        """
+        self.idle()
+        before = self.read_registers(spi.TABLE_STATUS, label=f"{label}-before")
+        # The command processor takes a transfer only when every record of
+        # the one before has been sent to its target, so the reset goes
+        # between the bulk of the writes and the last few. Those follow as
+        # two transfers of one record and one of the rest, because the
+        # processor holds no more than eight transfers while it is busy.
+        # The reset is written twice to stretch it over the first of them.
+        tail = tail if reset_bits else 0
+        bulk, last = records[:len(records) - tail], records[len(records) - tail:]
+        for start in range(0, len(bulk), spi.RECORDS_PER_TRANSFER):
+            chunk = bulk[start:start + spi.RECORDS_PER_TRANSFER]
+            self.transfer(spi.table_write(chunk), kind="table_write",
+                          records=[list(record) for record in chunk], label=label, batch=label)
+        for _ in range(2 if reset_bits else 0):
+            self.write_registers(spi.RESET_CTRL, [reset_bits], label="reset_ctrl")
+        for chunk in ([record] for record in last[:2]):
+            self.transfer(spi.table_write(chunk), kind="table_write",
+                          records=[list(record) for record in chunk], label=label, batch=label)
+        for start in range(2, len(last), spi.RECORDS_PER_TRANSFER):
+            chunk = last[start:start + spi.RECORDS_PER_TRANSFER]
+            self.transfer(spi.table_write(chunk), kind="table_write",
+                          records=[list(record) for record in chunk], label=label, batch=label)
+        if drain:
+            self.write_registers(spi.DRAIN_CTRL, [1], label=f"{label}-drain")
+        self.idle()
+        after = self.read_registers(spi.TABLE_STATUS, label=f"{label}-after")
+        self.write_registers(spi.TABLE_CTRL, [1], label="table_ctrl")
+        self.checks.append(("table_batch", label, before, after))
+        self.checks.append(("batch_outcome", label, before, after, len(records), expect))
+
+    def read_back(self, words, label="readback"):
+        """TABLE_READ of every (target, address), in runs of up to 32 words."""
+        runs = []
+        for target, address in sorted(set(words)):
+            if runs and runs[-1][0] == target and runs[-1][1] + runs[-1][2] == address \
+                    and runs[-1][2] < spi.TABLE_READ_MAX:
+                runs[-1][2] += 1
+            else:
+                runs.append([target, address, 1])
+        for target, address, count in runs:
+            self.table_read(target, address, count, label=label)
+
+    def table_read(self, target, address, count, label=None):
+        self.transfer(spi.table_read(target, address, count), kind="table_read_cmd")
+        return self.fetch(2 + 5 * count, kind="table_read", target=target, address=address,
+                          words=count, label=label)
+
+    # traffic
+
+    def tag(self):
+        self.next_tag += 1
+        return self.next_tag - 1
+
+    def send(self, port, frame, at_ns=None, er_at=-1, label=""):
+        """Queue a frame; without a time it follows the previous one at line rate."""
+        frame = bytes(frame)
+        start = self.port_free_ns[port] if at_ns is None else max(int(at_ns), 0)
+        if self.phase == 0:
+            raise ValueError("frames are queued after go()")
+        self.frames[port].append(Frame(port, frame, self.phase, start, er_at, label))
+        wire = (PREAMBLE_BYTES + len(frame) + GAP_BYTES) * BYTE_NS
+        self.port_free_ns[port] = max(self.port_free_ns[port], start) + wire
+        return frame
+
+    def mcast(self, port, source, group, length=64, **fields):
+        return packets.ipv4_mcast_frame(SOURCE_MAC.format(port), source, group,
+                                        length=length, tag=self.tag(), **fields)
+
+    def idle_until(self, port, ns):
+        self.port_free_ns[port] = max(self.port_free_ns[port], int(ns))
+
+    # output
+
+    def write(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        for port in range(8):
+            data = bytearray()
+            lines = []
+            for frame in self.frames[port]:
+                er_at = 0xFFFF if frame.er_at < 0 else frame.er_at
+                lines.append(f"{frame.phase:02x}{frame.start_ns * 1000:014x}{len(data):08x}"
+                             f"{len(frame.data):04x}{er_at:04x}")
+                data += frame.data
+            (directory / f"rx{port}.desc").write_text("".join(line + "\n" for line in lines))
+            (directory / f"rx{port}.hex").write_text(
+                "".join(f"{byte:02x}\n" for byte in data) or "00\n")
+        (directory / "program.txt").write_text("".join(step.text + "\n" for step in self.steps))
+        (directory / "timeout.txt").write_text(f"{self.timeout_ns}\n")
+        record = {
+            "name": self.name,
+            "frames": [[{"data": frame.data.hex(), "start_ns": frame.start_ns,
+                         "er_at": frame.er_at, "label": frame.label}
+                        for frame in self.frames[port]] for port in range(8)],
+            "steps": [{"kind": step.kind, "info": step.info} for step in self.steps],
+            "checks": self.checks,
+            "notes": self.notes,
+            "punt_rate": self.punt_rate,
+            "punt_burst": self.punt_burst,
+        }
+        (directory / "scenario.json").write_text(json.dumps(record))
+
+
+def finish(scenario, settle_ns=40_000):
+    """Wait for the traffic to leave, empty the punt memory and read every counter."""
+    scenario.traffic_done()
+    scenario.wait(settle_ns)
+    scenario.mark("final")
+    scenario.punt_drain()
+    for address, count in COUNTER_BLOCKS:
+        scenario.read_registers(address, count, label="final")
+    scenario.end()
+
+
+# shared stimulus
+
+def flow_group(port):
+    """Group of port's own flow; the eight records sit under one G[3:0] node."""
+    return packets.ip(f"239.1.1.{port + 1}")
+
+
+def flow_source(port):
+    return packets.ip(f"10.0.{port}.1")
+
+
+def flow_out(port):
+    return 1 << (port + 1) % 8
+
+
+def load_flows(scenario, ports=range(8)):
+    """One (S,G) entry per port, forwarding to the next port up."""
+    operations = []
+    for port in ports:
+        operations += scenario.builder.add_sg(flow_group(port), flow_source(port), port,
+                                              flow_out(port))
+    scenario.table_change(operations, "load")
+    scenario.idle()
+
+
+def stream(scenario, port, until_ns, length=64, label="", source=None, group=None,
+           lengths=None, rng=None):
+    """Frames of one flow at line rate until until_ns (relative to GO)."""
+    source = flow_source(port) if source is None else source
+    group = flow_group(port) if group is None else group
+    count = 0
+    while scenario.port_free_ns[port] < until_ns:
+        size = rng.choice(lengths) if lengths else length
+        scenario.send(port, scenario.mcast(port, source, group, length=size), label=label)
+        count += 1
+    return count
+
+
+def reset_domains(scenario, bits):
+    """RESET_CTRL write; each bit starts one 64-cycle reset of its domain."""
+    return scenario.write_registers(spi.RESET_CTRL, [bits], label="reset_ctrl")

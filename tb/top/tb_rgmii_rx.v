@@ -1,0 +1,176 @@
+`timescale 1ps/1fs
+`default_nettype none
+
+// One PHY's receive side. The clock is centred in the data eye (the PHY adds
+// its own receive delay), so data change a quarter period before each edge.
+module tb_rgmii_rx #(
+    parameter PORT = 0,
+    parameter BYTES = 1 << 22,
+    parameter FRAMES = 1 << 16
+) (
+    output reg       rxc,
+    output reg       rx_ctl,
+    output reg [3:0] rxd
+);
+
+    // controlled by the host program
+    real     period;
+    reg      clock_run;
+    // traffic phases: a frame of phase k waits for the host program to
+    // reach phase k and counts its start time from there
+    integer  phase;
+    realtime phase_time [0:255];
+    integer log_fd;
+
+    // stimulus: descriptors {phase[7:0], start_ps[55:0], offset[31:0], length[15:0], er_at[15:0]}
+    reg [7:0]   data [0:BYTES-1];
+    reg [127:0] desc [0:FRAMES-1];
+    integer     frame_count;
+    reg         done;
+
+    reg [1023:0] dir;
+    integer      i;
+
+    initial begin
+        period    = 8000.0;
+        clock_run = 1'b1;
+        phase     = 0;
+        rxc       = 1'b0;
+        rx_ctl    = 1'b0;
+        rxd       = 4'd0;
+        done      = 1'b0;
+        frame_count = 0;
+        for (i = 0; i < FRAMES; i = i + 1)
+            desc[i] = {128{1'b1}};
+        if (!$value$plusargs("dir=%s", dir)) begin
+            $display("tb_rgmii_rx: +dir= missing");
+            $finish;
+        end
+        $readmemh($sformatf("%0s/rx%0d.hex", dir, PORT), data);
+        $readmemh($sformatf("%0s/rx%0d.desc", dir, PORT), desc);
+        while (frame_count < FRAMES && desc[frame_count] !== {128{1'b1}})
+            frame_count = frame_count + 1;
+        log_fd = $fopen($sformatf("%0s/rxlog%0d.txt", dir, PORT), "w");
+        if (frame_count == 0)
+            done = 1'b1;
+    end
+
+    // byte sequencer
+    localparam GAP = 0, PREAMBLE = 1, BODY = 2;
+
+    integer    state = GAP;
+    integer    gap_bytes = 12;
+    integer    frame = 0;
+    integer    position = 0;
+    reg [7:0]  frame_phase;
+    reg [55:0] start_ps;
+    reg [31:0] offset;
+    reg [15:0] length, er_at;
+    reg        byte_dv = 1'b0, byte_er = 1'b0;
+    reg [7:0]  byte_value = 8'd0;
+    realtime   next_rise;
+
+    task load_frame;
+        begin
+            {frame_phase, start_ps, offset, length, er_at} = desc[frame];
+        end
+    endtask
+
+    // decide the byte sent at the coming rising edge
+    task advance;
+        begin
+            byte_dv = 1'b0;
+            byte_er = 1'b0;
+            byte_value = 8'd0;
+            if (state == BODY && position == length) begin
+                $fwrite(log_fd, "E %0d %0d %0.0f ok\n", PORT, frame, next_rise);
+                frame = frame + 1;
+                state = GAP;
+                gap_bytes = 0;
+                if (frame >= frame_count)
+                    done = 1'b1;
+            end
+            if (state == GAP) begin
+                if (frame < frame_count) begin
+                    load_frame;
+                    if (gap_bytes >= 12 && phase >= frame_phase
+                            && next_rise >= phase_time[frame_phase] + start_ps) begin
+                        state = PREAMBLE;
+                        position = 0;
+                        $fwrite(log_fd, "S %0d %0d %0.0f\n", PORT, frame, next_rise);
+                    end
+                end
+                gap_bytes = gap_bytes + 1;
+            end
+            if (state == PREAMBLE) begin
+                byte_dv = 1'b1;
+                byte_value = (position == 7) ? 8'hD5 : 8'h55;
+                position = position + 1;
+                if (position == 8) begin
+                    state = BODY;
+                    position = 0;
+                end
+            end else if (state == BODY) begin
+                byte_dv = 1'b1;
+                byte_value = data[offset + position];
+                byte_er = (er_at != 16'hFFFF) && (position == er_at);
+                position = position + 1;
+            end
+        end
+    endtask
+
+    // a stopped clock cuts the frame on the wire; what is left of it is
+    // never sent, and the next frame starts after the clock returns
+    task cut_frame;
+        begin
+            if (state != GAP) begin
+                $fwrite(log_fd, "E %0d %0d %0.0f cut\n", PORT, frame, $realtime);
+                frame = frame + 1;
+                if (frame >= frame_count)
+                    done = 1'b1;
+            end
+            state = GAP;
+            gap_bytes = 0;
+        end
+    endtask
+
+    initial begin
+        #(1000.0);
+        next_rise = $realtime + period / 4.0;
+        advance;
+        rxd = byte_value[3:0];
+        rx_ctl = byte_dv;
+        #(period / 4.0);
+        forever begin
+            if (!clock_run) begin
+                cut_frame;
+                rxc = 1'b0;
+                rx_ctl = 1'b0;
+                rxd = 4'd0;
+                while (!clock_run)
+                    #(1000.0);
+                next_rise = $realtime + period / 4.0;
+                advance;
+                rxd = byte_value[3:0];
+                rx_ctl = byte_dv;
+                #(period / 4.0);
+            end else begin
+                rxc = 1'b1;
+                #(period / 4.0);
+                rxd = byte_value[7:4];
+                rx_ctl = byte_dv ^ byte_er;
+                #(period / 4.0);
+                rxc = 1'b0;
+                #(period / 4.0);
+                next_rise = $realtime + period / 4.0;
+                advance;
+                rxd = byte_value[3:0];
+                rx_ctl = byte_dv;
+                #(period / 4.0);
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
