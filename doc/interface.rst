@@ -139,7 +139,8 @@ The status byte is sampled when byte 0 of MISO ends. A read command fills the
 read buffer after its transfer ends, so its data are fetched by a later
 transfer (a NOP of 2 + *n* bytes). The data that follow a status byte are
 valid only if READ_READY is set in that byte; the host otherwise repeats the
-fetch. A register read is ready 1 us after CS_N rises. A table read of *n*
+fetch. A register read is ready 1 us after CS_N rises, plus 32 ns for each word
+read from ``PUNT_DATA``. A table read of *n*
 words is ready 1 us plus 0.25 us per word after every earlier table access
 has completed. A table read discarded under the abort flag sets READ_READY
 with zeros in place of the words and counts as aborted. Table addresses wrap

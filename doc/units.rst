@@ -229,7 +229,7 @@ mfib_egress
     output wire         rgmii_txc, rgmii_tx_ctl,
     output wire [3:0]   rgmii_txd,
     output wire         cnt_tx_frame,
-    output wire [10:0]  cnt_tx_bytes    // with the FCS sent
+    output wire [10:0]  cnt_tx_bytes    // with the FCS sent, valid with cnt_tx_frame
 
 mfib_punt
 ---------

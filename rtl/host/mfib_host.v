@@ -73,6 +73,29 @@ module mfib_host (
     localparam KIND_WRITE = 2'd0, KIND_READ = 2'd1, KIND_DRAIN = 2'd2, KIND_CLEAR = 2'd3;
     localparam ADDR_TABLE_CTRL   = 16'h0009;
 
+    // register writes are decoded when they are issued and arrive one-hot
+    localparam W_STATUS_CLEAR = 0, W_RESET = 1, W_COUNTER = 2, W_MDIO = 3, W_ADMIT = 4;
+    localparam W_PUNT_RATE = 5, W_PUNT_BURST = 6, W_PUNT_POP = 7, W_HTX_DATA = 8;
+    localparam W_HTX_CTRL = 9, W_MAC = 10, W_COUNT = 26;
+
+    function [W_COUNT-1:0] write_select(input [15:0] address);
+        begin
+            write_select = {W_COUNT{1'b0}};
+            write_select[W_STATUS_CLEAR] = (address == ADDR_STATUS_CLEAR);
+            write_select[W_RESET]        = (address == 16'h0004);
+            write_select[W_COUNTER]      = (address == 16'h000A);
+            write_select[W_MDIO]         = (address == 16'h0010);
+            write_select[W_ADMIT]        = (address == 16'h0020);
+            write_select[W_PUNT_RATE]    = (address == 16'h0021);
+            write_select[W_PUNT_BURST]   = (address == 16'h0022);
+            write_select[W_PUNT_POP]     = (address == 16'h0032);
+            write_select[W_HTX_DATA]     = (address == 16'h0038);
+            write_select[W_HTX_CTRL]     = (address == 16'h0039);
+            if (address[15:4] == 12'h004)
+                write_select[W_MAC + address[3:0]] = 1'b1;
+        end
+    endfunction
+
     // spi side
     wire [10:0] ring_raddr;
     wire [7:0]  ring_rdata;
@@ -116,37 +139,63 @@ module mfib_host (
     mfib_sync #(.WIDTH(12)) sync_wptr  (.clk(clk), .d(wptr_gray), .q(wptr_gray_sync));
     mfib_sync #(.WIDTH(16)) sync_edges (.clk(clk), .d(edge_gray), .q(edge_gray_sync));
 
-    reg [11:0] wptr_seen;
-    reg [15:0] edges_seen;
+    // gray to binary in two steps: the xor of each bit with the bits above
+    // it in its own nibble, then with the parity of every higher nibble
+    reg [11:0] wptr_part, wptr_seen;
+    reg [2:0]  wptr_nibble;
+    reg [15:0] edges_part, edges_seen;
+    reg [3:0]  edges_nibble;
     integer    k, m;
 
     always @(posedge clk) begin
-        for (k = 0; k < 12; k = k + 1)
-            wptr_seen[k] <= ^(wptr_gray_sync >> k);
-        for (k = 0; k < 16; k = k + 1)
-            edges_seen[k] <= ^(edge_gray_sync >> k);
+        for (k = 0; k < 12; k = k + 1) begin
+            wptr_part[k] <= ^((wptr_gray_sync >> k) & (12'hF >> (k % 4)));
+            wptr_seen[k] <= wptr_part[k] ^ (^(wptr_nibble >> (k / 4 + 1)));
+        end
+        for (k = 0; k < 3; k = k + 1)
+            wptr_nibble[k] <= ^wptr_gray_sync[4*k +: 4];
+        for (k = 0; k < 16; k = k + 1) begin
+            edges_part[k] <= ^((edge_gray_sync >> k) & (16'hF >> (k % 4)));
+            edges_seen[k] <= edges_part[k] ^ (^(edges_nibble >> (k / 4 + 1)));
+        end
+        for (k = 0; k < 4; k = k + 1)
+            edges_nibble[k] <= ^edge_gray_sync[4*k +: 4];
     end
 
-    // transfer boundaries
-    localparam T_RESYNC = 2'd0, T_IDLE = 2'd1, T_XFER = 2'd2, T_END = 2'd3;
+    // transfer boundaries. The counts are compared a few cycles after cs_n
+    // is seen high, so every step between the pointers and the push is
+    // registered.
+    localparam T_RESYNC = 3'd0, T_IDLE = 3'd1, T_XFER = 3'd2, T_SETTLE = 3'd3, T_END = 3'd4;
 
-    reg  [1:0]  track;
+    reg  [2:0]  track;
+    reg  [1:0]  track_wait;
     reg  [11:0] last_end;
     reg  [15:0] last_edges;
+    reg  [15:0] xfer_edges;
+    reg  [11:0] xfer_bytes;
+    reg         xfer_short, xfer_lost, xfer_empty;
+    reg         first_nop, first_is_read;
     reg         short_flag, bad_flag, overflow_flag;
     reg  [23:0] xfer_fifo [0:7];
     reg  [3:0]  fifo_wr, fifo_rd;
     wire        fifo_empty = (fifo_wr == fifo_rd);
     wire        fifo_full  = (fifo_wr == {~fifo_rd[3], fifo_rd[2:0]});
     wire [23:0] fifo_head  = xfer_fifo[fifo_rd[2:0]];
-    wire [15:0] xfer_edges = edges_seen - last_edges;
-    wire [11:0] xfer_bytes = wptr_seen - last_end;
-    wire        xfer_short = (xfer_edges[2:0] != 3'd0);
-    wire        xfer_lost  = (xfer_edges[15:3] != {1'b0, xfer_bytes});
     wire        fifo_push  = (track == T_END) && !xfer_short && !xfer_lost &&
-                             (xfer_bytes != 12'd0) && !fifo_full;
+                             !xfer_empty && !fifo_full;
     reg         clear_short, clear_bad, clear_overflow;
     reg         set_bad;
+
+    always @(posedge clk) begin
+        xfer_edges    <= edges_seen - last_edges;
+        xfer_bytes    <= wptr_seen - last_end;
+        xfer_short    <= (xfer_edges[2:0] != 3'd0);
+        xfer_lost     <= (xfer_edges[15:3] != {1'b0, xfer_bytes});
+        xfer_empty    <= (xfer_bytes == 12'd0);
+        first_nop     <= (first_byte == CMD_NOP);
+        first_is_read <= (first_byte == CMD_REG_READ) || (first_byte == CMD_REG_RFIFO) ||
+                         (first_byte == CMD_TAB_READ);
+    end
 
     always @(posedge clk) begin
         if (fifo_push)
@@ -156,6 +205,7 @@ module mfib_host (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             track         <= T_RESYNC;
+            track_wait    <= 2'd0;
             last_end      <= 12'd0;
             last_edges    <= 16'd0;
             fifo_wr       <= 4'd0;
@@ -175,14 +225,21 @@ module mfib_host (
                     if (!cs_high)
                         track <= T_XFER;
                 T_XFER:
-                    if (cs_high)
+                    if (cs_high) begin
+                        track_wait <= 2'd3;
+                        track      <= T_SETTLE;
+                    end
+                T_SETTLE:
+                    if (track_wait == 2'd0)
                         track <= T_END;
+                    else
+                        track_wait <= track_wait - 2'd1;
                 default: begin
                     if (xfer_short)
                         short_flag <= 1'b1;
                     // a status poll (NOP) that met a full ring is not an error
-                    if ((xfer_lost && first_byte != CMD_NOP) ||
-                        (xfer_bytes != 12'd0 && fifo_full && !xfer_short))
+                    if ((xfer_lost && !first_nop) ||
+                        (!xfer_empty && fifo_full && !xfer_short))
                         overflow_flag <= 1'b1;
                     if (fifo_push)
                         fifo_wr <= fifo_wr + 4'd1;
@@ -212,7 +269,7 @@ module mfib_host (
     reg  [3:0]  pstate;
     reg  [11:0] cur_ptr, xfer_start, xfer_end;
     reg  [7:0]  cmd;
-    reg  [11:0] offset;
+    reg  [2:0]  rec_off;
     reg  [2:0]  part;
     reg  [15:0] reg_addr;
     reg  [31:0] word;
@@ -220,30 +277,33 @@ module mfib_host (
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [63:0] record;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [6:0]  count, issued;
+    reg  [6:0]  issued, left;
+    reg         left_one;
     reg  [1:0]  gap;
     reg  [2:0]  settle;
     reg         scan_bad, scan_top;
     reg  [7:0]  serial;
-    reg         reg_wr;
-    reg  [15:0] reg_waddr;
+    reg  [W_COUNT-1:0] reg_wsel, wsel_next;
     reg  [31:0] reg_wdata;
     reg         rd_en;
     reg  [15:0] rd_addr;
     reg  [5:0]  rd_index;
     reg         ready_clear, ready_set;
 
-    // the ring address comes from a register and the byte is registered
-    // once more after the EBR, so a byte is usable three cycles after its
-    // pointer moved
+    // The ring address comes from a register and the byte is registered
+    // once more after the EBR, so a byte arrives three cycles after its
+    // pointer moved. It is used a cycle later still, so the checks on it
+    // below can be registered as well.
     reg  [7:0]  rx_byte;
-    reg  [1:0]  moved;
-    wire        byte_fresh = (moved == 2'd0);
+    reg  [2:0]  moved;
+    wire        byte_fresh = (moved == 3'd0);
     // registered, and valid by the time a byte is fresh
-    reg  [11:0] xfer_len;
+    reg  [11:0] xfer_len, end_before;
     reg         last_byte;
+    reg         len_write_ok, len_read_ok, len_table_write_ok, len_table_read_ok;
+    reg         byte_nop, byte_write, byte_read, byte_table_write, byte_table_read;
+    reg         byte_zero, byte_one, byte_over, byte_bad;
     wire        at_end    = (cur_ptr == xfer_end);
-    wire [2:0]  rec_off   = offset[2:0] - 3'd1;
     wire        rbuf_free;
     wire        table_full, table_busy;
 
@@ -278,16 +338,35 @@ module mfib_host (
     assign ring_raddr = cur_ptr[10:0];
 
     always @(posedge clk) begin
-        rx_byte   <= ring_rdata;
-        xfer_len  <= xfer_end - xfer_start;
-        last_byte <= (cur_ptr + 12'd1 == xfer_end);
+        rx_byte    <= ring_rdata;
+        xfer_len   <= xfer_end - xfer_start;
+        end_before <= xfer_end - 12'd1;
+        last_byte  <= (cur_ptr == end_before);
+
+        // reg_addr is still for at least the four data bytes before a write
+        wsel_next <= write_select(reg_addr);
+
+        len_write_ok       <= (xfer_len >= 12'd7 && xfer_len[1:0] == 2'd3);
+        len_read_ok        <= (xfer_len == 12'd4);
+        len_table_write_ok <= (xfer_len >= 12'd9 && xfer_len[2:0] == 3'd1);
+        len_table_read_ok  <= (xfer_len == 12'd5);
+
+        byte_nop         <= (rx_byte == CMD_NOP);
+        byte_write       <= (rx_byte == CMD_REG_WRITE) || (rx_byte == CMD_REG_WFIFO);
+        byte_read        <= (rx_byte == CMD_REG_READ) || (rx_byte == CMD_REG_RFIFO);
+        byte_table_write <= (rx_byte == CMD_TAB_WRITE);
+        byte_table_read  <= (rx_byte == CMD_TAB_READ);
+        byte_zero        <= (rx_byte == 8'd0);
+        byte_one         <= (rx_byte == 8'd1);
+        byte_over        <= (rx_byte > 8'd64);
+        byte_bad         <= scan_fail;
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            moved <= 2'b11;
+            moved <= 3'b111;
         else
-            moved <= {moved[0], consume || jump};
+            moved <= {moved[1:0], consume || jump};
     end
 
     // table records
@@ -304,8 +383,11 @@ module mfib_host (
     reg  [4:0]  tq_index;
     reg         tq_last;
 
-    // DRAIN_CTRL and TABLE_CTRL take their turn in the table queue
-    wire queued_reg = word[0] && (reg_addr == ADDR_DRAIN_CTRL || reg_addr == ADDR_TABLE_CTRL);
+    // DRAIN_CTRL and TABLE_CTRL take their turn in the table queue. The
+    // address compares are kept in flags that are set with reg_addr.
+    reg  addr_drain, addr_table_ctrl, addr_punt;
+    wire queued_reg = word[0] && (addr_drain || addr_table_ctrl);
+    wire [15:0] addr_loaded = {reg_addr[7:0], rx_byte};
 
     always @* begin
         tq_push   = 1'b0;
@@ -319,7 +401,7 @@ module mfib_host (
             P_WISSUE:
                 if (queued_reg) begin
                     tq_push = !table_full;
-                    tq_kind = (reg_addr == ADDR_DRAIN_CTRL) ? KIND_DRAIN : KIND_CLEAR;
+                    tq_kind = addr_drain ? KIND_DRAIN : KIND_CLEAR;
                 end
             P_TPUSH:
                 tq_push = !table_full;
@@ -328,7 +410,7 @@ module mfib_host (
                 tq_kind   = KIND_READ;
                 tq_target = trd_target;
                 tq_addr   = trd_addr;
-                tq_last   = (issued + 7'd1 == count);
+                tq_last   = left_one;
             end
             default: ;
         endcase
@@ -342,20 +424,20 @@ module mfib_host (
             xfer_end    <= 12'd0;
             fifo_rd     <= 4'd0;
             serial      <= 8'd0;
-            reg_wr      <= 1'b0;
+            reg_wsel    <= {W_COUNT{1'b0}};
             rd_en       <= 1'b0;
             set_bad     <= 1'b0;
             ready_clear <= 1'b0;
             ready_set   <= 1'b0;
         end else begin
             cur_ptr     <= cur_next;
-            reg_wr      <= 1'b0;
+            reg_wsel    <= {W_COUNT{1'b0}};
             rd_en       <= 1'b0;
             set_bad     <= 1'b0;
             ready_clear <= 1'b0;
             ready_set   <= 1'b0;
             if (consume)
-                offset <= offset + 12'd1;
+                rec_off <= rec_off + 3'd1;
 
             if (!byte_state || byte_fresh) case (pstate)
                 P_IDLE:
@@ -363,7 +445,7 @@ module mfib_host (
                         fifo_rd    <= fifo_rd + 4'd1;
                         xfer_start <= fifo_head[23:12];
                         xfer_end   <= fifo_head[11:0];
-                        offset     <= 12'd0;
+                        rec_off    <= 3'd7;
                         pstate     <= P_CMD;
                     end
 
@@ -372,43 +454,25 @@ module mfib_host (
                     part     <= 3'd0;
                     scan_bad <= 1'b0;
                     pstate   <= P_IDLE;
-                    case (rx_byte)
-                        CMD_NOP: ;
-                        CMD_REG_WRITE, CMD_REG_WFIFO:
-                            if (xfer_len >= 12'd7 && xfer_len[1:0] == 2'd3)
-                                pstate <= P_ADDR;
-                            else
-                                set_bad <= 1'b1;
-                        CMD_REG_READ, CMD_REG_RFIFO:
-                            if (xfer_len == 12'd4)
-                                pstate <= P_ADDR;
-                            else
-                                set_bad <= 1'b1;
-                        CMD_TAB_WRITE:
-                            if (xfer_len >= 12'd9 && xfer_len[2:0] == 3'd1)
-                                pstate <= P_SCAN;
-                            else
-                                set_bad <= 1'b1;
-                        CMD_TAB_READ:
-                            if (xfer_len == 12'd5)
-                                pstate <= P_SCAN;
-                            else
-                                set_bad <= 1'b1;
-                        default:
-                            set_bad <= 1'b1;
-                    endcase
+                    if ((byte_write && len_write_ok) || (byte_read && len_read_ok))
+                        pstate <= P_ADDR;
+                    else if ((byte_table_write && len_table_write_ok) ||
+                             (byte_table_read && len_table_read_ok))
+                        pstate <= P_SCAN;
+                    else if (!byte_nop)
+                        set_bad <= 1'b1;
                 end
 
                 // check every record before any of them is queued
                 P_SCAN: begin
-                    if (scan_fail)
+                    if (byte_bad)
                         scan_bad <= 1'b1;
                     if (rec_off == 3'd0)
                         scan_top <= (rx_byte[7:6] == `MFIB_TGT_TOP);
                     if (last_byte) begin
                         part   <= 3'd0;
                         issued <= 7'd0;
-                        if (scan_bad || scan_fail) begin
+                        if (scan_bad || byte_bad) begin
                             set_bad <= 1'b1;
                             pstate  <= P_IDLE;
                         end else begin
@@ -418,8 +482,11 @@ module mfib_host (
                 end
 
                 P_ADDR: begin
-                    reg_addr <= {reg_addr[7:0], rx_byte};
-                    part     <= part + 3'd1;
+                    reg_addr        <= addr_loaded;
+                    addr_drain      <= (addr_loaded == ADDR_DRAIN_CTRL);
+                    addr_table_ctrl <= (addr_loaded == ADDR_TABLE_CTRL);
+                    addr_punt       <= (addr_loaded == ADDR_PUNT_DATA);
+                    part            <= part + 3'd1;
                     if (part == 3'd1) begin
                         part   <= 3'd0;
                         pstate <= (cmd == CMD_REG_READ || cmd == CMD_REG_RFIFO) ? P_COUNT : P_WDATA;
@@ -437,21 +504,26 @@ module mfib_host (
 
                 P_WISSUE:
                     if (!(queued_reg && table_full)) begin
-                        reg_wr    <= !queued_reg;
-                        reg_waddr <= reg_addr;
+                        if (!queued_reg)
+                            reg_wsel <= wsel_next;
                         reg_wdata <= word;
-                        if (cmd == CMD_REG_WRITE)
-                            reg_addr <= reg_addr + 16'd1;
+                        if (cmd == CMD_REG_WRITE) begin
+                            reg_addr        <= reg_addr + 16'd1;
+                            addr_drain      <= (reg_addr == ADDR_DRAIN_CTRL - 16'd1);
+                            addr_table_ctrl <= (reg_addr == ADDR_TABLE_CTRL - 16'd1);
+                            addr_punt       <= (reg_addr == ADDR_PUNT_DATA - 16'd1);
+                        end
                         pstate <= at_end ? P_IDLE : P_WDATA;
                     end
 
                 P_COUNT:
-                    if (rx_byte > 8'd64) begin
+                    if (byte_over) begin
                         set_bad <= 1'b1;
                         pstate  <= P_IDLE;
                     end else begin
-                        count  <= (rx_byte == 8'd0) ? 7'd64 : rx_byte[6:0];
-                        pstate <= P_RSTART;
+                        left     <= byte_zero ? 7'd64 : rx_byte[6:0];
+                        left_one <= byte_one;
+                        pstate   <= P_RSTART;
                     end
 
                 P_RSTART: begin
@@ -476,12 +548,18 @@ module mfib_host (
                         rd_addr  <= reg_addr;
                         rd_index <= issued[5:0];
                         issued   <= issued + 7'd1;
+                        left     <= left - 7'd1;
+                        left_one <= (left == 7'd2);
                         // punt_data needs three cycles to show the next word
-                        if (reg_addr == ADDR_PUNT_DATA)
+                        if (addr_punt)
                             gap <= 2'd3;
-                        if (cmd == CMD_REG_READ)
-                            reg_addr <= reg_addr + 16'd1;
-                        if (issued + 7'd1 == count) begin
+                        if (cmd == CMD_REG_READ) begin
+                            reg_addr        <= reg_addr + 16'd1;
+                            addr_drain      <= (reg_addr == ADDR_DRAIN_CTRL - 16'd1);
+                            addr_table_ctrl <= (reg_addr == ADDR_TABLE_CTRL - 16'd1);
+                            addr_punt       <= (reg_addr == ADDR_PUNT_DATA - 16'd1);
+                        end
+                        if (left_one) begin
                             settle <= 3'd6;
                             pstate <= P_RDRAIN;
                         end
@@ -514,15 +592,18 @@ module mfib_host (
                 P_TRSTART: begin
                     serial      <= serial + 8'd1;
                     ready_clear <= 1'b1;
-                    count       <= (record[7:0] == 8'd0) ? 7'd32 : record[6:0];
+                    left        <= (record[7:0] == 8'd0) ? 7'd32 : record[6:0];
+                    left_one    <= (record[7:0] == 8'd1);
                     issued      <= 7'd0;
                     pstate      <= P_TRPUSH;
                 end
 
                 P_TRPUSH:
                     if (!table_full) begin
-                        issued <= issued + 7'd1;
-                        if (issued + 7'd1 == count)
+                        issued   <= issued + 7'd1;
+                        left     <= left - 7'd1;
+                        left_one <= (left == 7'd2);
+                        if (left_one)
                             pstate <= P_IDLE;
                     end
 
@@ -569,8 +650,6 @@ module mfib_host (
 
     // read commands queued or running, so READ_READY is hidden from the
     // first status byte after such a command
-    wire       first_is_read = (first_byte == CMD_REG_READ) || (first_byte == CMD_REG_RFIFO) ||
-                               (first_byte == CMD_TAB_READ);
     wire       cmd_is_read   = (cmd == CMD_REG_READ) || (cmd == CMD_REG_RFIFO) ||
                                (cmd == CMD_TAB_READ);
     reg        proc_active;
@@ -632,42 +711,42 @@ module mfib_host (
             clear_bad      <= 1'b0;
             clear_overflow <= 1'b0;
             mdio_start     <= 1'b0;
-            if (reg_wr) begin
-                case (reg_waddr)
-                    ADDR_STATUS_CLEAR: begin
-                        clear_short    <= reg_wdata[4];
-                        clear_bad      <= reg_wdata[3];
-                        clear_overflow <= reg_wdata[2];
-                    end
-                    16'h0004: rst_req <= reg_wdata[11:0];
-                    16'h000A: counter_clear <= reg_wdata[0];
-                    16'h0010: begin
-                        mdio_ctrl  <= reg_wdata[26:0];
-                        mdio_start <= reg_wdata[31];
-                    end
-                    16'h0020: begin
-                        admit_shift   <= reg_wdata[3:0];
-                        admit_reserve <= reg_wdata[15:8];
-                    end
-                    16'h0021: punt_rate  <= reg_wdata[15:0];
-                    16'h0022: punt_burst <= reg_wdata[23:0];
-                    16'h0032: punt_pop   <= reg_wdata[0];
-                    16'h0038: begin
-                        htx_data_wr <= 1'b1;
-                        htx_wdata   <= reg_wdata;
-                    end
-                    16'h0039: begin
-                        htx_ctrl_wr <= 1'b1;
-                        htx_ctrl    <= reg_wdata;
-                    end
-                    default:
-                        if (reg_waddr[15:4] == 12'h004) begin
-                            if (reg_waddr[0])
-                                mac_lo[reg_waddr[3:1]] <= reg_wdata;
-                            else
-                                mac_hi[reg_waddr[3:1]] <= reg_wdata[15:0];
-                        end
-                endcase
+            if (reg_wsel[W_STATUS_CLEAR]) begin
+                clear_short    <= reg_wdata[4];
+                clear_bad      <= reg_wdata[3];
+                clear_overflow <= reg_wdata[2];
+            end
+            if (reg_wsel[W_RESET])
+                rst_req <= reg_wdata[11:0];
+            if (reg_wsel[W_COUNTER])
+                counter_clear <= reg_wdata[0];
+            if (reg_wsel[W_MDIO]) begin
+                mdio_ctrl  <= reg_wdata[26:0];
+                mdio_start <= reg_wdata[31];
+            end
+            if (reg_wsel[W_ADMIT]) begin
+                admit_shift   <= reg_wdata[3:0];
+                admit_reserve <= reg_wdata[15:8];
+            end
+            if (reg_wsel[W_PUNT_RATE])
+                punt_rate <= reg_wdata[15:0];
+            if (reg_wsel[W_PUNT_BURST])
+                punt_burst <= reg_wdata[23:0];
+            if (reg_wsel[W_PUNT_POP])
+                punt_pop <= reg_wdata[0];
+            if (reg_wsel[W_HTX_DATA]) begin
+                htx_data_wr <= 1'b1;
+                htx_wdata   <= reg_wdata;
+            end
+            if (reg_wsel[W_HTX_CTRL]) begin
+                htx_ctrl_wr <= 1'b1;
+                htx_ctrl    <= reg_wdata;
+            end
+            for (m = 0; m < 8; m = m + 1) begin
+                if (reg_wsel[W_MAC + 2*m])
+                    mac_hi[m] <= reg_wdata[15:0];
+                if (reg_wsel[W_MAC + 2*m + 1])
+                    mac_lo[m] <= reg_wdata;
             end
         end
     end
@@ -832,37 +911,46 @@ module mfib_host (
 
     assign rbuf_free = rbuf_free_q;
 
-    // register read, three cycles from rd_en to the data
-    reg [31:0] misc_value;
+    // register read, three cycles from rd_en to the data. The address is
+    // decoded in the first cycle and the word chosen in the second.
+    localparam R_ID = 0, R_VERSION = 1, R_STATUS = 2, R_DOMAIN = 3, R_DRAIN = 4, R_TABLE = 5;
+    localparam R_COUNTER_HI = 6, R_MDIO_CTRL = 7, R_MDIO_DATA = 8, R_ADMIT = 9;
+    localparam R_PUNT_RATE = 10, R_PUNT_BURST = 11, R_PUNT_STATUS = 12, R_PUNT_DATA = 13;
+    localparam R_HTX = 14, R_MAC_HI = 15, R_MAC_LO = 16, R_COUNT = 17;
 
-    always @* begin
-        case (rd_addr)
-            16'h0000: misc_value = 32'h4D46_4942;
-            16'h0001: misc_value = 32'h0001_0000;
-            16'h0002: misc_value = {24'd0, status};
-            16'h0005: misc_value = {12'd0, dom_in_reset, port_clk_present, port_in_reset};
-            16'h0007: misc_value = {30'd0, drain_status};
-            16'h0008: misc_value = {completed, aborted, 6'd0, abort_flag, table_busy};
-            16'h000B: misc_value = counter_hi;
-            16'h0010: misc_value = {mdio_busy, 4'd0, mdio_ctrl};
-            16'h0011: misc_value = {15'd0, mdio_rvalid, mdio_rdata};
-            16'h0020: misc_value = {16'd0, admit_reserve, 4'd0, admit_shift};
-            16'h0021: misc_value = {16'd0, punt_rate};
-            16'h0022: misc_value = {8'd0, punt_burst};
-            16'h0030: misc_value = punt_status;
-            16'h0031: misc_value = punt_data;
-            16'h003A: misc_value = {31'd0, htx_busy};
-            default:
-                if (rd_addr[15:4] == 12'h004)
-                    misc_value = rd_addr[0] ? mac_lo[rd_addr[3:1]] : {16'd0, mac_hi[rd_addr[3:1]]};
-                else
-                    misc_value = 32'd0;
-        endcase
+    reg [R_COUNT-1:0] read_sel;
+    reg [15:0]        mac_hi_a;
+    reg [31:0]        mac_lo_a;
+    reg [7:0]         status_q;
+    reg [1:0]         drain_status_q;
+
+    always @(posedge clk) begin
+        read_sel[R_ID]          <= (rd_addr == 16'h0000);
+        read_sel[R_VERSION]     <= (rd_addr == 16'h0001);
+        read_sel[R_STATUS]      <= (rd_addr == 16'h0002);
+        read_sel[R_DOMAIN]      <= (rd_addr == 16'h0005);
+        read_sel[R_DRAIN]       <= (rd_addr == 16'h0007);
+        read_sel[R_TABLE]       <= (rd_addr == 16'h0008);
+        read_sel[R_COUNTER_HI]  <= (rd_addr == 16'h000B);
+        read_sel[R_MDIO_CTRL]   <= (rd_addr == 16'h0010);
+        read_sel[R_MDIO_DATA]   <= (rd_addr == 16'h0011);
+        read_sel[R_ADMIT]       <= (rd_addr == 16'h0020);
+        read_sel[R_PUNT_RATE]   <= (rd_addr == 16'h0021);
+        read_sel[R_PUNT_BURST]  <= (rd_addr == 16'h0022);
+        read_sel[R_PUNT_STATUS] <= (rd_addr == 16'h0030);
+        read_sel[R_PUNT_DATA]   <= (rd_addr == ADDR_PUNT_DATA);
+        read_sel[R_HTX]         <= (rd_addr == 16'h003A);
+        read_sel[R_MAC_HI]      <= (rd_addr[15:4] == 12'h004) && !rd_addr[0];
+        read_sel[R_MAC_LO]      <= (rd_addr[15:4] == 12'h004) && rd_addr[0];
+        mac_hi_a       <= mac_hi[rd_addr[3:1]];
+        mac_lo_a       <= mac_lo[rd_addr[3:1]];
+        status_q       <= status;
+        drain_status_q <= drain_status;
     end
 
     reg        read_a, read_b, read_c;
     reg [5:0]  index_a, index_b, index_c;
-    reg [31:0] misc_a, misc_b;
+    reg [31:0] misc_b, misc_c;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -878,18 +966,30 @@ module mfib_host (
         end
     end
 
+    // punt_data is taken in the cycle of punt_data_rd, before it moves
     always @(posedge clk) begin
-        misc_a  <= misc_value;
-        misc_b  <= misc_a;
+        misc_b <= ({32{read_sel[R_ID]}}          & 32'h4D46_4942) |
+                  ({32{read_sel[R_VERSION]}}     & 32'h0001_0000) |
+                  ({32{read_sel[R_STATUS]}}      & {24'd0, status_q}) |
+                  ({32{read_sel[R_DOMAIN]}}      & {12'd0, dom_in_reset, port_clk_present, port_in_reset}) |
+                  ({32{read_sel[R_DRAIN]}}       & {30'd0, drain_status_q}) |
+                  ({32{read_sel[R_TABLE]}}       & {completed, aborted, 6'd0, abort_flag, status_q[6]}) |
+                  ({32{read_sel[R_COUNTER_HI]}}  & counter_hi) |
+                  ({32{read_sel[R_MDIO_CTRL]}}   & {mdio_busy, 4'd0, mdio_ctrl}) |
+                  ({32{read_sel[R_MDIO_DATA]}}   & {15'd0, mdio_rvalid, mdio_rdata}) |
+                  ({32{read_sel[R_ADMIT]}}       & {16'd0, admit_reserve, 4'd0, admit_shift}) |
+                  ({32{read_sel[R_PUNT_RATE]}}   & {16'd0, punt_rate}) |
+                  ({32{read_sel[R_PUNT_BURST]}}  & {8'd0, punt_burst}) |
+                  ({32{read_sel[R_PUNT_STATUS]}} & punt_status) |
+                  ({32{read_sel[R_PUNT_DATA]}}   & punt_data) |
+                  ({32{read_sel[R_HTX]}}         & {31'd0, htx_busy}) |
+                  ({32{read_sel[R_MAC_HI]}}      & {16'd0, mac_hi_a}) |
+                  ({32{read_sel[R_MAC_LO]}}      & mac_lo_a);
+        misc_c  <= misc_b;
         index_a <= rd_index;
         index_b <= index_a;
         index_c <= index_b;
     end
-
-    reg [31:0] misc_c;
-
-    always @(posedge clk)
-        misc_c <= misc_b;
 
     wire [31:0] read_word = misc_c | counter_data;
 

@@ -26,20 +26,21 @@ module mfib_host_counters (
 
     integer i, j;
 
-    // rx bytes, one event per cycle, shared adder. The counters take rst
-    // and clear as one synchronous reset, so they map to the flip-flops' own
-    // reset input. An event in the cycle of a clear is not counted.
+    // rx bytes, one event per cycle. Each port has its own adder, which
+    // costs about what a shared adder and its 64-bit port mux did, and keeps
+    // the mux out of the carry path. The counters take rst and clear as one
+    // synchronous reset, so they map to the flip-flops' own reset input. An
+    // event in the cycle of a clear is not counted.
     wire wipe = rst || clear;
 
-    reg  [63:0] rx_bytes [0:7];
-    wire [63:0] rx_bytes_sum = rx_bytes[cnt_rx_port] + {50'd0, cnt_rx_bytes};
+    reg [63:0] rx_bytes [0:7];
 
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (wipe)
                 rx_bytes[i] <= 64'd0;
             else if (cnt_rx_valid && cnt_rx_port == i[2:0])
-                rx_bytes[i] <= rx_bytes_sum;
+                rx_bytes[i] <= rx_bytes[i] + {50'd0, cnt_rx_bytes};
         end
     end
 
@@ -58,7 +59,7 @@ module mfib_host_counters (
                 tx_bytes[j]  <= 64'd0;
             end else begin
                 tx_frames[j] <= tx_frames[j] + {31'd0, cnt_tx_frame[j]};
-                tx_bytes[j]  <= tx_bytes[j] + {53'd0, cnt_tx_bytes[11*j +: 11]};
+                tx_bytes[j]  <= tx_bytes[j] + {53'd0, cnt_tx_bytes[11*j +: 11] & {11{cnt_tx_frame[j]}}};
             end
         end
         for (j = 0; j < 9; j = j + 1) begin
@@ -79,7 +80,7 @@ module mfib_host_counters (
     // other. Both copies take every write.
     reg        s1_valid, s2_valid, s3_valid, s4_valid, w1_valid;
     reg [7:0]  s1_addr, s2_addr, s3_addr, s4_addr, w1_addr;
-    reg [31:0] s4_value, w1_value, w2_value;
+    reg [31:0] s4_value, w1_value;
     reg [31:0] count_ram  [0:255];
     reg [31:0] shadow_ram [0:255];
     reg [31:0] count_q, count_q2;
@@ -108,33 +109,35 @@ module mfib_host_counters (
         end
     end
 
-    // the zero flag is looked up one stage early. It misses only the write
-    // at the end of that stage, which is forwarded from w1 anyway.
-    // The forwarding matches are also found one stage early, against the
-    // events that will sit in s4, w1 and w2 when this one reaches s3.
-    reg s3_zero;
-    reg hit_s4, hit_w1, hit_w2;
+    // The zero flag is looked up in two steps from s1, a 16-bit group and
+    // then the bit. It misses the writes at the end of s1 and s2, which are
+    // forwarded from w2 and w1 anyway. The forwarding matches are found one
+    // stage early, against the events that will sit in s4, w1 and w2 when
+    // this one reaches s3, and the w1 and w2 words are chosen there too.
+    reg [15:0] s2_zero_group;
+    reg        s3_zero;
+    reg        hit_s4, hit_fwd;
+    reg [31:0] fwd_value;
 
-    wire [31:0] base = hit_s4  ? s4_value :
-                       hit_w1  ? w1_value :
-                       hit_w2  ? w2_value :
-                       s3_zero ? 32'd0    : count_q2;
+    wire [31:0] base = hit_s4  ? s4_value  :
+                       hit_fwd ? fwd_value :
+                       s3_zero ? 32'd0     : count_q2;
 
     always @(posedge clk) begin
-        s1_addr  <= {cnt_rx_port, cnt_rx_reason};
-        s2_addr  <= s1_addr;
-        s3_addr  <= s2_addr;
-        s3_zero  <= zero[s2_addr];
-        hit_s4   <= s3_valid && s3_addr == s2_addr && !clear;
-        hit_w1   <= s4_valid && s4_addr == s2_addr && !clear;
-        hit_w2   <= w1_valid && w1_addr == s2_addr && !clear;
-        s4_addr  <= s3_addr;
-        s4_value <= base + 32'd1;
-        w1_addr  <= s4_addr;
-        w1_value <= s4_value;
-        w2_value <= w1_value;
-        count_q  <= count_ram[s1_addr];
-        count_q2 <= count_q;
+        s1_addr       <= {cnt_rx_port, cnt_rx_reason};
+        s2_addr       <= s1_addr;
+        s3_addr       <= s2_addr;
+        s2_zero_group <= zero[16*s1_addr[7:4] +: 16];
+        s3_zero       <= s2_zero_group[s2_addr[3:0]];
+        hit_s4        <= s3_valid && s3_addr == s2_addr && !clear;
+        hit_fwd       <= (s4_valid && s4_addr == s2_addr || w1_valid && w1_addr == s2_addr) && !clear;
+        fwd_value     <= (s4_valid && s4_addr == s2_addr) ? s4_value : w1_value;
+        s4_addr       <= s3_addr;
+        s4_value      <= base + 32'd1;
+        w1_addr       <= s4_addr;
+        w1_value      <= s4_value;
+        count_q       <= count_ram[s1_addr];
+        count_q2      <= count_q;
     end
 
     wire ram_write = s4_valid && !clear;
@@ -149,13 +152,26 @@ module mfib_host_counters (
             shadow_ram[s4_addr] <= s4_value;
     end
 
+    // the write to a zero flag is decoded from s3, as a group and a bit
+    reg [15:0] s4_group_hit, s4_bit_hit;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            s4_group_hit[i] <= (s3_addr[7:4] == i[3:0]);
+            s4_bit_hit[i]   <= (s3_addr[3:0] == i[3:0]);
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             zero <= {256{1'b1}};
-        else if (clear)
+        end else if (clear) begin
             zero <= {256{1'b1}};
-        else if (s4_valid)
-            zero[s4_addr] <= 1'b0;
+        end else if (s4_valid) begin
+            for (i = 0; i < 256; i = i + 1)
+                if (s4_group_hit[i / 16] && s4_bit_hit[i % 16])
+                    zero[i] <= 1'b0;
+        end
     end
 
     // host read, stage a: sample everything at the read cycle
@@ -171,36 +187,34 @@ module mfib_host_counters (
         {1'b0, s3_valid && s3_addr == index};
 
     reg        a_valid, a_reason, a_fwd;
-    reg [7:0]  a_index;
+    reg [3:0]  a_index;
+    reg [15:0] a_zero_group;
     reg [1:0]  a_hits;
     reg [31:0] a_fwd_value;
 
-    // flip-flop counters in two steps: one word per group by port, then
-    // the group
-    localparam G_NONE = 3'd0, G_RX_LO = 3'd1, G_RX_HI = 3'd2, G_TX_FRAMES = 3'd3;
-    localparam G_TX_LO = 3'd4, G_TX_HI = 3'd5, G_ADMIT = 3'd6, G_MISC = 3'd7;
+    // Flip-flop counters in two steps: two words per group, each from four
+    // ports, and then the word. The second step is chosen one-hot by group
+    // and half of the ports.
+    localparam G_RX_LO = 0, G_RX_HI = 1, G_TX_FRAMES = 2, G_TX_LO = 3, G_TX_HI = 4;
+    localparam G_ADMIT = 5, G_MISC = 6, G_COUNT = 7;
 
-    reg [2:0]  group;
-    reg [2:0]  a_group;
-    reg [31:0] a_rx_lo, a_rx_hi, a_tx_frames, a_tx_lo, a_tx_hi, a_admit, a_misc;
-
-    always @* begin
-        group = G_NONE;
-        if (in_rx && rd_addr[4:0] == 5'd24)
-            group = G_RX_LO;
-        else if (in_rx && rd_addr[4:0] == 5'd25)
-            group = G_RX_HI;
-        else if (in_tx && rd_addr[3:0] == 4'd0)
-            group = G_TX_FRAMES;
-        else if (in_tx && rd_addr[3:0] == 4'd1)
-            group = G_TX_LO;
-        else if (in_tx && rd_addr[3:0] == 4'd2)
-            group = G_TX_HI;
-        else if (in_tx && rd_addr[3:0] == 4'd3)
-            group = G_ADMIT;
-        else if (in_pt)
-            group = G_MISC;
-    end
+    wire [G_COUNT-1:0] group = {in_pt,
+                                in_tx && rd_addr[3:0] == 4'd3,
+                                in_tx && rd_addr[3:0] == 4'd2,
+                                in_tx && rd_addr[3:0] == 4'd1,
+                                in_tx && rd_addr[3:0] == 4'd0,
+                                in_rx && rd_addr[4:0] == 5'd25,
+                                in_rx && rd_addr[4:0] == 5'd24};
+    reg [G_COUNT-1:0] a_group;
+    reg [2*G_COUNT-1:0] a_word;
+    reg [31:0] a_rx_lo [0:1];
+    reg [31:0] a_rx_hi [0:1];
+    reg [31:0] a_tx_frames [0:1];
+    reg [31:0] a_tx_lo [0:1];
+    reg [31:0] a_tx_hi [0:1];
+    reg [31:0] a_admit [0:1];
+    reg [31:0] a_misc;
+    reg        a_port_hi;
 
     always @(posedge clk) begin
         shadow_q  <= shadow_ram[index];
@@ -209,17 +223,25 @@ module mfib_host_counters (
 
     always @(posedge clk) begin
         a_reason    <= is_reason;
-        a_index     <= index;
+        a_index     <= index[3:0];
+        a_zero_group <= zero[16*index[7:4] +: 16];
         a_fwd       <= s4_valid && s4_addr == index;
         a_fwd_value <= s4_value;
         a_hits      <= pipe_hits;
         a_group     <= group;
-        a_rx_lo     <= rx_bytes[rd_addr[7:5]][31:0];
-        a_rx_hi     <= rx_bytes[rd_addr[7:5]][63:32];
-        a_tx_frames <= tx_frames[rd_addr[6:4]];
-        a_tx_lo     <= tx_bytes[rd_addr[6:4]][31:0];
-        a_tx_hi     <= tx_bytes[rd_addr[6:4]][63:32];
-        a_admit     <= admit_drop[{1'b0, rd_addr[6:4]}];
+        a_port_hi   <= in_rx ? rd_addr[7] : rd_addr[6];
+        for (j = 0; j < G_COUNT; j = j + 1) begin
+            a_word[2*j]     <= rd_en && group[j] && !(in_rx ? rd_addr[7] : rd_addr[6]);
+            a_word[2*j + 1] <= rd_en && group[j] && (in_rx ? rd_addr[7] : rd_addr[6]);
+        end
+        for (j = 0; j < 2; j = j + 1) begin
+            a_rx_lo[j]     <= rx_bytes[{j[0], rd_addr[6:5]}][31:0];
+            a_rx_hi[j]     <= rx_bytes[{j[0], rd_addr[6:5]}][63:32];
+            a_tx_frames[j] <= tx_frames[{j[0], rd_addr[5:4]}];
+            a_tx_lo[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][31:0];
+            a_tx_hi[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][63:32];
+            a_admit[j]     <= admit_drop[{1'b0, j[0], rd_addr[5:4]}];
+        end
         case (rd_addr[2:0])
             3'd0:    a_misc <= admit_drop[8];
             3'd1:    a_misc <= misc_count[0];
@@ -237,10 +259,10 @@ module mfib_host_counters (
             counter_hi <= 32'd0;
         end else begin
             a_valid <= rd_en;
-            if (a_valid && a_group == G_RX_LO)
-                counter_hi <= a_rx_hi;
-            else if (a_valid && a_group == G_TX_LO)
-                counter_hi <= a_tx_hi;
+            if (a_valid && a_group[G_RX_LO])
+                counter_hi <= a_rx_hi[a_port_hi];
+            else if (a_valid && a_group[G_TX_LO])
+                counter_hi <= a_tx_hi[a_port_hi];
         end
     end
 
@@ -253,22 +275,25 @@ module mfib_host_counters (
     always @(posedge clk) begin
         b_reason    <= a_valid && a_reason;
         b_fwd       <= a_fwd;
-        // a cycle late, so this also sees the write at the end of the read
-        // cycle, which a_fwd covers. A clear is never within a cycle of a
-        // read, because both come from separate host commands.
-        b_zero      <= zero[a_index];
+        // the group is taken in the read cycle and misses the write at its
+        // end, which a_fwd covers. A clear is never within a cycle of a read,
+        // because both come from separate host commands.
+        b_zero      <= a_zero_group[a_index];
         b_hits      <= a_hits;
         b_fwd_value <= a_fwd_value;
-        case (a_valid ? a_group : G_NONE)
-            G_RX_LO:     b_ff_value <= a_rx_lo;
-            G_RX_HI:     b_ff_value <= a_rx_hi;
-            G_TX_FRAMES: b_ff_value <= a_tx_frames;
-            G_TX_LO:     b_ff_value <= a_tx_lo;
-            G_TX_HI:     b_ff_value <= a_tx_hi;
-            G_ADMIT:     b_ff_value <= a_admit;
-            G_MISC:      b_ff_value <= a_misc;
-            default:     b_ff_value <= 32'd0;
-        endcase
+        b_ff_value  <= ({32{a_word[2*G_RX_LO]}}         & a_rx_lo[0]) |
+                       ({32{a_word[2*G_RX_LO + 1]}}     & a_rx_lo[1]) |
+                       ({32{a_word[2*G_RX_HI]}}         & a_rx_hi[0]) |
+                       ({32{a_word[2*G_RX_HI + 1]}}     & a_rx_hi[1]) |
+                       ({32{a_word[2*G_TX_FRAMES]}}     & a_tx_frames[0]) |
+                       ({32{a_word[2*G_TX_FRAMES + 1]}} & a_tx_frames[1]) |
+                       ({32{a_word[2*G_TX_LO]}}         & a_tx_lo[0]) |
+                       ({32{a_word[2*G_TX_LO + 1]}}     & a_tx_lo[1]) |
+                       ({32{a_word[2*G_TX_HI]}}         & a_tx_hi[0]) |
+                       ({32{a_word[2*G_TX_HI + 1]}}     & a_tx_hi[1]) |
+                       ({32{a_word[2*G_ADMIT]}}         & a_admit[0]) |
+                       ({32{a_word[2*G_ADMIT + 1]}}     & a_admit[1]) |
+                       ({32{a_word[2*G_MISC] || a_word[2*G_MISC + 1]}} & a_misc);
     end
 
     wire [31:0] reason_base = b_fwd ? b_fwd_value : (b_zero ? 32'd0 : shadow_q2);

@@ -21,16 +21,20 @@ module mfib_host_mdio (
     // mdc is clk / 64. The frame moves with the falling edge of mdc, and read
     // data are taken through the synchronizer on the cycle before the rising
     // edge, which leaves the phy most of a period after its own rising edge.
+    // Both edges are decoded a count early and registered.
     reg  [5:0] divider;
-    wire       fall = (divider == 6'd63);
-    wire       rise = (divider == 6'd31);
+    reg        fall, rise;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             divider <= 6'd0;
+            fall    <= 1'b0;
+            rise    <= 1'b0;
             mdc     <= 1'b0;
         end else begin
             divider <= divider + 6'd1;
+            fall    <= (divider == 6'd62);
+            rise    <= (divider == 6'd30);
             if (rise)
                 mdc <= 1'b1;
             else if (fall)
@@ -46,6 +50,15 @@ module mfib_host_mdio (
     reg        pending, active, reading;
     reg [6:0]  bit_index;
     reg [63:0] frame;
+
+    // bit_index moves only at fall, so its compares are taken a cycle late
+    reg        last_bit, phy_drives, read_bit;
+
+    always @(posedge clk) begin
+        last_bit   <= (bit_index == 7'd64);
+        phy_drives <= (bit_index >= 7'd46);
+        read_bit   <= (bit_index >= 7'd49);
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -75,7 +88,7 @@ module mfib_host_mdio (
                     mdio_o    <= frame[63];
                     mdio_oe   <= 1'b1;
                     frame     <= {frame[62:0], 1'b1};
-                end else if (active && bit_index == 7'd64) begin
+                end else if (active && last_bit) begin
                     active  <= 1'b0;
                     mdio_o  <= 1'b1;
                     mdio_oe <= 1'b0;
@@ -84,12 +97,12 @@ module mfib_host_mdio (
                     bit_index <= bit_index + 7'd1;
                     mdio_o    <= frame[63];
                     // the phy drives turnaround and data of a read
-                    mdio_oe   <= !(reading && bit_index >= 7'd46);
+                    mdio_oe   <= !(reading && phy_drives);
                     frame     <= {frame[62:0], 1'b1};
                 end
             end
 
-            if (rise && active && reading && bit_index >= 7'd49)
+            if (rise && active && reading && read_bit)
                 rdata <= {rdata[14:0], mdio_sync};
         end
     end

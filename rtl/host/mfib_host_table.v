@@ -58,7 +58,17 @@ module mfib_host_table (
                                    push_index, push_last, push_serial};
     end
 
-    wire [ENTRY_W-1:0] head = queue[rd_ptr[3:0]];
+    // the head entry is registered, so it is valid one cycle after the
+    // pointers have settled and never in the cycle after a pop
+    reg [ENTRY_W-1:0] head;
+    reg               head_valid;
+    wire              pop;
+
+    always @(posedge clk) begin
+        head       <= queue[rd_ptr[3:0]];
+        head_valid <= (wr_ptr != rd_ptr) && !pop && !rst_sync;
+    end
+
     wire [1:0]  head_kind   = head[73:72];
     wire [1:0]  head_target = head[71:70];
     wire [19:0] head_addr   = head[69:50];
@@ -81,10 +91,6 @@ module mfib_host_table (
     reg         hs_abort;
     reg  [35:0] hs_rdata;
     reg         start;
-    reg  [1:0]  start_target;
-    reg         start_write;
-    reg  [19:0] start_addr;
-    reg  [35:0] start_data;
     wire [2:0]  ack_sync;
 
     initial begin
@@ -100,10 +106,10 @@ module mfib_host_table (
         case (hs_state)
             HS_IDLE:
                 if (start) begin
-                    hs_target <= start_target;
-                    ta_write  <= start_write;
-                    ta_addr   <= start_addr;
-                    ta_wdata  <= start_data;
+                    hs_target <= head_target;
+                    ta_write  <= (head_kind == KIND_WRITE);
+                    ta_addr   <= head_addr;
+                    ta_wdata  <= head_data;
                     hs_state  <= HS_RAISE;
                 end
             HS_RAISE: begin
@@ -131,6 +137,7 @@ module mfib_host_table (
     reg [1:0] state;
     reg       read_pending;
 
+    assign pop = (state == D_IDLE) && head_valid && hs_state == HS_IDLE && !start;
 
     // the result fields follow the head until it is taken
     always @(posedge clk) begin
@@ -142,13 +149,6 @@ module mfib_host_table (
         end else if (state == D_WAIT && hs_done) begin
             res_data <= hs_abort ? 36'd0 : hs_rdata;
         end
-    end
-
-    always @(posedge clk) begin
-        start_target <= head_target;
-        start_write  <= (head_kind == KIND_WRITE);
-        start_addr   <= head_addr;
-        start_data   <= head_data;
     end
 
     always @(posedge clk) begin
@@ -172,7 +172,7 @@ module mfib_host_table (
 
             case (state)
                 D_IDLE:
-                    if (!empty && hs_state == HS_IDLE && !start) begin
+                    if (pop) begin
                         rd_ptr <= rd_ptr + 5'd1;
                         if (head_kind == KIND_DRAIN) begin
                             drain_start <= 1'b1;

@@ -2,11 +2,12 @@
 `include "mfib_defs.vh"
 
 module mfib_sram_ctrl #(
-    // clk_sram edges from the address launch at edge n to the transfer of
-    // the read word out of the capture register. The I/O timing budget puts
-    // the read window around clk_sram edge n+3, where the I/O cell captures
-    // it, so the word is taken one edge later.
-    parameter READ_CYCLES = 4
+    // clk_sram edges from the command at edge n to the transfer of the read
+    // word. The command reaches the pins at n+1 through the near stage, the
+    // I/O timing budget puts the read window around three edges after that,
+    // where the I/O cell captures it, and the near stage behind the capture
+    // adds one more.
+    parameter READ_CYCLES = 6
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -79,7 +80,7 @@ module mfib_sram_ctrl #(
     localparam H_IDLE = 2'd0, H_PEND = 2'd1, H_BUSY = 2'd2, H_DONE = 2'd3;
 
     reg [1:0]  host_state;
-    reg [1:0]  host_count;
+    reg [2:0]  host_count;
     reg        host_write;
     reg [19:0] host_addr;
     reg [35:0] host_wdata;
@@ -116,18 +117,18 @@ module mfib_sram_ctrl #(
                         ta_abort   <= 1'b1;
                     end else if (grant_host) begin
                         host_state <= H_BUSY;
-                        host_count <= 2'd0;
+                        host_count <= 3'd0;
                     end
                 H_BUSY: begin
-                    host_count <= host_count + 2'd1;
+                    host_count <= host_count + 3'd1;
                     // a write reaches the pins one cycle after the grant
                     // unless the reset stops it there. Once on the pins it
                     // is always driven to the end.
-                    if (rst && (host_count == 2'd0 || !host_write)) begin
+                    if (rst && (host_count == 3'd0 || !host_write)) begin
                         host_state <= H_DONE;
                         ta_ack     <= 1'b1;
                         ta_abort   <= 1'b1;
-                    end else if (host_write && host_count == 2'd3) begin
+                    end else if (host_write && host_count == 3'd4) begin
                         host_state <= H_DONE;
                         ta_ack     <= 1'b1;
                         ta_abort   <= 1'b0;
@@ -188,8 +189,15 @@ module mfib_sram_ctrl #(
     // pin registers, each packed into its I/O cell
     wire issue = cmd_valid & ~rst;
 
-    // the initial values deselect the SRAM from configuration until the
-    // first clk_sram edge
+    // One register stage in the fabric ahead of every pin register and one
+    // behind every capture register, so the route across the die to the
+    // pin groups of bank B, on three sides, has a cycle of its own in each
+    // direction. The initial values deselect the SRAM from configuration
+    // until the first clk_sram edges.
+    reg        near_ce1_n, near_ce2, near_we_n, near_oe_n;
+    reg [19:0] near_addr;
+    reg [35:0] near_dq_o;
+
     (* syn_useioff *) reg        pin_ce1_n;
     (* syn_useioff *) reg        pin_ce2;
     (* syn_useioff *) reg        pin_we_n;
@@ -199,6 +207,10 @@ module mfib_sram_ctrl #(
     (* syn_useioff *) reg [35:0] pin_dq_o;
 
     initial begin
+        near_ce1_n = 1'b1;
+        near_ce2   = 1'b0;
+        near_we_n  = 1'b1;
+        near_oe_n  = 1'b1;
         pin_ce1_n  = 1'b1;
         pin_ce2    = 1'b0;
         pin_we_n   = 1'b1;
@@ -209,45 +221,60 @@ module mfib_sram_ctrl #(
     // the address loads every cycle, because a load enable from the reset
     // would fan out to pins on three sides of the die for bank B
     always @(posedge clk) begin
-        pin_ce1_n  <= ~issue;
-        pin_ce2    <= issue;
-        pin_we_n   <= ~(issue & cmd_write);
+        near_ce1_n <= ~issue;
+        near_ce2   <= issue;
+        near_we_n  <= ~(issue & cmd_write);
+        near_addr  <= cmd_addr;
+        pin_ce1_n  <= near_ce1_n;
+        pin_ce2    <= near_ce2;
+        pin_we_n   <= near_we_n;
         pin_adv_ld <= 1'b0;
-        pin_addr   <= cmd_addr;
+        pin_addr   <= near_addr;
     end
 
     // write data two cycles behind its address. These stages have no
-    // reset, so a write already on the pins is driven whole.
+    // reset, so a write already past the command register is driven whole.
     reg        wr_1, wr_2;
     reg [35:0] wdata_1, wdata_2;
 
     always @(posedge clk) begin
-        wr_1     <= issue & cmd_write;
-        wdata_1  <= cmd_wdata;
-        wr_2     <= wr_1;
-        wdata_2  <= wdata_1;
-        pin_dq_o  <= wdata_2;
+        wr_1      <= issue & cmd_write;
+        wdata_1   <= cmd_wdata;
+        wr_2      <= wr_1;
+        wdata_2   <= wdata_1;
+        near_dq_o <= wdata_2;
+        pin_dq_o  <= near_dq_o;
     end
 
     // one active-low tristate flop per data pin, so each packs into its own
-    // I/O cell and drives the buffer's T input with no gate between
-    wire [35:0] pin_dq_t;
+    // I/O cell and drives the buffer's T input with no gate between, each
+    // fed by a near flop of its own so the flops stay apart
+    wire [35:0] near_dq_t, pin_dq_t;
 
 `ifndef SYNTHESIS
-    reg [35:0] dq_t_model;
+    reg [35:0] near_t_model, pin_t_model;
 
-    initial dq_t_model = {36{1'b1}};
+    initial begin
+        near_t_model = {36{1'b1}};
+        pin_t_model  = {36{1'b1}};
+    end
 
-    always @(posedge clk)
-        dq_t_model <= {36{~wr_2}};
+    always @(posedge clk) begin
+        near_t_model <= {36{~wr_2}};
+        pin_t_model  <= near_dq_t;
+    end
 
-    assign pin_dq_t = dq_t_model;
+    assign near_dq_t = near_t_model;
+    assign pin_dq_t  = pin_t_model;
 `else
     genvar dq_bit;
     generate
         for (dq_bit = 0; dq_bit < 36; dq_bit = dq_bit + 1) begin : dq_t_reg
+            (* keep *) FD1S3BX near_ff (
+                .D(~wr_2), .CK(clk), .PD(1'b0), .Q(near_dq_t[dq_bit])
+            );
             (* keep *) OFS1P3BX t_ff (
-                .D(~wr_2), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pin_dq_t[dq_bit])
+                .D(near_dq_t[dq_bit]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pin_dq_t[dq_bit])
             );
         end
     endgenerate
@@ -258,13 +285,15 @@ module mfib_sram_ctrl #(
 
     always @(posedge clk) begin
         if (rst) begin
-            rd_1     <= 1'b0;
-            rd_2     <= 1'b0;
-            pin_oe_n <= 1'b1;
+            rd_1      <= 1'b0;
+            rd_2      <= 1'b0;
+            near_oe_n <= 1'b1;
+            pin_oe_n  <= 1'b1;
         end else begin
-            rd_1     <= issue & ~cmd_write;
-            rd_2     <= rd_1;
-            pin_oe_n <= ~(rd_1 | rd_2);
+            rd_1      <= issue & ~cmd_write;
+            rd_2      <= rd_1;
+            near_oe_n <= ~(rd_1 | rd_2);
+            pin_oe_n  <= near_oe_n;
         end
     end
 
@@ -280,9 +309,11 @@ module mfib_sram_ctrl #(
     // read capture in the I/O cells, on the same clock as the output and
     // tristate flops of the pin, since an ECP5 I/O cell has one clock
     (* syn_useioff *) reg [35:0] capture;
+    reg [35:0] near_capture;
 
     always @(posedge clk) begin
-        capture <= sram_dq_i;
+        capture      <= sram_dq_i;
+        near_capture <= capture;
     end
 
     reg [READ_CYCLES-1:0]   rtag_valid;
@@ -307,7 +338,7 @@ module mfib_sram_ctrl #(
         else
             xfer_valid <= rtag_valid[READ_CYCLES-1];
         {xfer_src, xfer_tag} <= rtag[9*READ_CYCLES-1 -: 9];
-        xfer_data <= capture;
+        xfer_data <= near_capture;
     end
 
     assign e0_ret_push = xfer_valid & (xfer_src == SRC_E0);

@@ -533,7 +533,7 @@ module tb_mfib_host;
             end
             for (mi = 0; mi < 8; mi = mi + 1) begin
                 m_tx_frames[mi] = m_tx_frames[mi] + cnt_tx_frame[mi];
-                m_tx_bytes[mi]  = m_tx_bytes[mi] + cnt_tx_bytes[11*mi +: 11];
+                m_tx_bytes[mi]  = m_tx_bytes[mi] + (cnt_tx_frame[mi] ? cnt_tx_bytes[11*mi +: 11] : 11'd0);
             end
             for (mi = 0; mi < 9; mi = mi + 1)
                 m_admit[mi] = m_admit[mi] + cnt_admit_drop[mi];
