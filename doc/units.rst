@@ -185,7 +185,8 @@ mfib_buffer
     output wire          eg_sof, eg_eof,
     output wire [5:0]    eg_bytes,                  // bytes in the last cell, 1 to 32
     output wire          eg_rewrite,
-    output wire [10:0]   eg_len,                    // frame length, with FCS
+    output wire [10:0]   eg_len,                    // frame length with FCS, also for host
+                                                    // frames, which are stored without one
     output wire [2:0]    eg_port,                   // incoming port
     output wire [4:0]    eg_reason,
     input  wire [7:0]    eg_ready,                  // room for four more cells

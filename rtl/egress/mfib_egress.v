@@ -55,10 +55,9 @@ module mfib_egress (
             unpack_head  <= cell_sof;
             if (cell_sof) begin
                 frame_rewrite <= cell_rewrite;
-                // a forwarded frame is stored with its FCS, which is replaced
-                if (!cell_rewrite)
-                    frame_remaining <= cell_len;
-                else if (cell_len > 11'd4)
+                // cell_len counts an FCS: a forwarded frame's stored FCS is
+                // replaced, and a host frame is stored without one
+                if (cell_len > 11'd4)
                     frame_remaining <= cell_len - 11'd4;
                 else
                     frame_remaining <= 11'd0;

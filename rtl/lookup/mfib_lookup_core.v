@@ -71,22 +71,44 @@ module mfib_lookup_core #(
     reg  [1:0]  last_port;
     wire [3:0]  eligible;
 
-    wire [62:0] fields [0:3];
+    // one key register per port, so the route from a parser, which may sit
+    // at the far side of the die, ends in a flop before the arbiter
+    reg  [3:0]  held;
+    reg  [62:0] fields [0:3];
+    reg  [1:0]  pick, turn;
+    reg         pick_valid;
+    wire        accept;
+    wire [31:0] held_ctx;
 
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : ports
             // seq, src and group, in key order. The port is taken from the
             // slice index, and the TTL is not used by the lookup.
-            assign fields[p]   = {key_data[78*p + 74 : 78*p + 72], key_data[78*p + 63 : 78*p + 4]};
-            assign eligible[p] = key_valid[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    held[p] <= 1'b0;
+                else if (down_rise)
+                    held[p] <= 1'b0;
+                else if (key_valid[p] & key_ready[p])
+                    held[p] <= 1'b1;
+                else if (accept & (pick == p))
+                    held[p] <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (~held[p])
+                    fields[p] <= {key_data[78*p + 74 : 78*p + 72], key_data[78*p + 63 : 78*p + 4]};
+            end
+
+            assign eligible[p]  = held[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
+            assign key_ready[p] = ~held[p] & ~rst & ~down & ~aborting;
+            assign held_ctx[8*p +: 8] = held[p] ? (8'd1 << fields[p][62:60]) : 8'd0;
         end
     endgenerate
 
     wire accept_ok = ~rst & ~down & ~aborting & ~kf_full;
 
-    reg [1:0] pick, turn;
-    reg       pick_valid;
     integer   k;
     always @(*) begin
         pick       = 2'd0;
@@ -100,14 +122,13 @@ module mfib_lookup_core #(
         end
     end
 
-    wire        accept   = accept_ok & pick_valid;
+    assign      accept   = accept_ok & pick_valid;
     wire [62:0] pick_fields = fields[pick];
     wire [2:0]  pick_seq    = pick_fields[62:60];
     wire [31:0] pick_src    = pick_fields[59:28];
     wire [27:0] pick_group  = pick_fields[27:0];
     wire [4:0]  pick_ctx   = {pick, pick_seq};
 
-    assign key_ready = accept ? (4'b0001 << pick) : 4'b0000;
     assign kf_push   = accept;
     assign kf_word   = {epoch, pick_ctx, pick_src, pick_group};
 
@@ -150,7 +171,10 @@ module mfib_lookup_core #(
                 aborting <= 1'b1;
             else if (~abort_any & ~down)
                 aborting <= 1'b0;
-            if (emit)
+            // a key held at the reset was accepted, so it is aborted too
+            if (down_rise)
+                outstanding <= outstanding | held_ctx;
+            else if (emit)
                 outstanding[abort_ctx] <= 1'b0;
             else if (deliver)
                 outstanding[rf_ctx] <= 1'b0;
@@ -179,16 +203,17 @@ module mfib_lookup_core #(
             res_data <= rf_word[19:0];
     end
 
-    // the drain waits for the result of every key outstanding at its start
+    // the drain waits for the result of every key outstanding or held at
+    // its start
     reg [31:0] drain_set;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
             drain_set <= 32'd0;
         else if (drain_start)
-            drain_set <= outstanding;
+            drain_set <= outstanding | held_ctx;
         else
-            drain_set <= drain_set & outstanding;
+            drain_set <= drain_set & (outstanding | held_ctx);
     end
 
     assign drain_idle = ~|drain_set;

@@ -144,7 +144,9 @@ module tb_egress;
             cell_eof     = (sent_offset + take == len);
             cell_bytes   = take;
             cell_rewrite = stored_rewrite[sent_frames % 1024];
-            cell_len     = (sent_offset == 0) ? len : 11'bx;
+            // the length on the bus counts an FCS, also for a host frame
+            // that is stored without one
+            cell_len     = (sent_offset == 0) ? (cell_rewrite ? len : len + 4) : 11'bx;
             sent_offset  = sent_offset + take;
             if (sent_offset == len) begin
                 sent_frames = sent_frames + 1;

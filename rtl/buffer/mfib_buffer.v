@@ -1,0 +1,1277 @@
+`default_nettype none
+`include "mfib_defs.vh"
+
+module mfib_buffer (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire [7:0]    rx_valid,
+    input  wire [7:0]    rx_sop,
+    input  wire [7:0]    rx_eop,
+    input  wire [7:0]    rx_data_ok,
+    input  wire [63:0]   rx_data,
+    input  wire [15:0]   rx_status,
+    output wire [7:0]    slot_valid,
+    output wire [23:0]   slot,
+    input  wire [7:0]    cls_valid,
+    input  wire [39:0]   cls_reason,
+    input  wire [23:0]   cls_slot,
+    input  wire [1:0]    res_valid,
+    input  wire [39:0]   res_data,
+    output wire [7:0]    eg_valid,
+    output wire          pq_valid,
+    output wire [255:0]  eg_data,
+    output wire          eg_sof,
+    output wire          eg_eof,
+    output wire [5:0]    eg_bytes,
+    output wire          eg_rewrite,
+    output wire [10:0]   eg_len,
+    output wire [2:0]    eg_port,
+    output wire [4:0]    eg_reason,
+    input  wire [7:0]    eg_ready,
+    input  wire          pq_ready,
+    input  wire          htx_valid,
+    input  wire [255:0]  htx_data,
+    input  wire          htx_sof,
+    input  wire          htx_eof,
+    input  wire [10:0]   htx_len,
+    input  wire [7:0]    htx_mask,
+    output wire          htx_ready,
+    input  wire [3:0]    cfg_admit_shift,
+    input  wire [7:0]    cfg_admit_reserve,
+    input  wire          ret_drain_start,
+    output wire          ret_drain_done,
+    output wire          cnt_rx_valid,
+    output wire [2:0]    cnt_rx_port,
+    output wire [4:0]    cnt_rx_reason,
+    output wire [13:0]   cnt_rx_bytes,
+    output wire [8:0]    cnt_admit_drop
+);
+
+    localparam [13:0] MAX_STORE = 14'd1518;
+    localparam [13:0] MIN_FRAME = 14'd64;
+    localparam [12:0] ALL_CELLS = 13'd4096;
+
+    integer i, ri, ni, fi, di, bi;
+
+    // slot rotation
+    reg [3:0] rot;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            rot <= 4'd0;
+        else
+            rot <= (rot == 4'd9) ? 4'd0 : rot + 4'd1;
+    end
+
+    wire       rot_port = ~rot[3];
+    wire [2:0] rot_p    = rot[2:0];
+    reg        port_go_q;
+    reg        port_drop_q;
+    reg  [7:0] port_pop_q;
+
+    // free list
+    reg  [12:0] fresh_next;
+    wire        fresh_left = ~fresh_next[12];
+    wire [11:0] free_fifo_head;
+    wire        free_fifo_valid;
+    wire [12:0] free_fifo_count;
+    wire        free_avail = fresh_left | free_fifo_valid;
+    wire [11:0] free_cell  = fresh_left ? fresh_next[11:0] : free_fifo_head;
+    wire        alloc;
+
+    wire        walk_push;
+    wire [11:0] walk_cell;
+
+    mfib_buffer_fifo #(.WIDTH(12), .ADDR_W(12)) free_fifo (
+        .clk(clk), .rst(rst),
+        .push(walk_push), .push_data(walk_cell),
+        .pop(alloc & ~fresh_left),
+        .head(free_fifo_head), .head_valid(free_fifo_valid),
+        .count(free_fifo_count)
+    );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            fresh_next <= 13'd0;
+        else if (alloc & fresh_left)
+            fresh_next <= fresh_next + 13'd1;
+    end
+
+    wire [12:0] free_count = (ALL_CELLS - fresh_next) + free_fifo_count;
+    reg  [12:0] free_count_q;
+    reg  [12:0] free_scaled;
+
+    // ingress state
+    reg [7:0]    in_store;
+    reg [7:0]    in_noslot;
+    reg [23:0]   in_slot;
+    reg [39:0]   in_fill;
+    reg [111:0]  in_bytes;
+    reg [7:0]    in_first;
+    reg [7:0]    in_room;
+    reg [2047:0] in_data;
+    reg [23:0]   ring_head;
+    reg [23:0]   ring_tail;
+    reg [31:0]   ring_count;
+    reg [7:0]    slot_valid_q;
+    reg [23:0]   slot_q;
+
+    reg [15:0]   hold_valid;
+    reg [4095:0] hold_data;
+    reg [47:0]   hold_slot;
+    reg [15:0]   hold_first;
+
+    reg [63:0]   fr_busy;
+    reg [63:0]   fr_eop;
+    reg [63:0]   fr_cls;
+    reg [63:0]   fr_wait_res;
+    reg [63:0]   fr_res;
+    reg [63:0]   fr_nobuf;
+    reg [63:0]   fr_written;
+
+    reg [7:0]    nc_pending;
+    reg [111:0]  nc_bytes;
+
+    wire [7:0]    ig_overflow;
+    wire [7:0]    ig_alloc, ig_take, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
+    wire [23:0]   ig_slot;
+    wire [111:0]  ig_bytes;
+    wire [47:0]   ig_fill;
+    wire [39:0]   ig_at;
+    reg  [7:0]    push_q;
+    reg  [23:0]   push_slot_q;
+    reg  [7:0]    push_first_q;
+
+    genvar gp;
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : ingress
+            wire        sop     = rx_valid[gp] & rx_sop[gp];
+            wire        eop     = rx_valid[gp] & rx_eop[gp];
+            wire        room    = ~ring_count[4*gp+3];
+            wire        store   = rx_sop[gp] ? room : in_store[gp];
+            wire [13:0] seen  = rx_sop[gp] ? 14'd0 : in_bytes[14*gp +: 14];
+            wire [4:0]  fill    = rx_sop[gp] ? 5'd0 : in_fill[5*gp +: 5];
+            wire        got     = rx_valid[gp] & rx_data_ok[gp];
+            wire        take    = got & store & (rx_sop[gp] | in_room[gp]);
+            wire [5:0]  after   = {1'b0, fill} + {5'd0, take};
+
+            assign ig_alloc[gp]          = sop & room;
+            assign ig_take[gp]           = take;
+            assign ig_slot[3*gp +: 3]    = rx_sop[gp] ? ring_tail[3*gp +: 3] : in_slot[3*gp +: 3];
+            assign ig_bytes[14*gp +: 14] = seen + {13'd0, got & (seen != 14'h3fff)};
+            assign ig_fill[6*gp +: 6]    = after;
+            assign ig_at[5*gp +: 5]      = fill;
+            assign ig_push[gp]           = rx_valid[gp] & store & ((take & (fill == 5'd31))
+                                                                 | (rx_eop[gp] & (take | (fill != 5'd0))));
+            assign ig_pop[gp]            = port_pop_q[gp];
+            assign ig_space[gp]          = ~hold_valid[2*gp+1] | ig_pop[gp];
+            assign ig_overflow[gp]       = push_q[gp] & ~ig_space[gp];
+            assign ig_eop_write[gp]      = eop & store;
+            assign ig_nc[gp]             = eop & ~store & (rx_sop[gp] | in_noslot[gp]);
+        end
+    endgenerate
+
+    // indexed views of the packed per-port state
+    wire [2:0]   hold_slot_w  [0:7];
+    wire [11:0]  wr_prev_w    [0:7];
+    wire [5:0]   wr_cells_w   [0:7];
+    wire [11:0]  wr_first_w   [0:7];
+    wire [13:0]  nc_bytes_w   [0:7];
+    wire [17:0]  eop_rd_w     [0:7];
+    wire [4:0]   cls_rd_w     [0:7];
+    wire [12:0]  res_rd_w     [0:7];
+    wire [11:0]  rdr_cell_w   [0:8];
+    wire [10:0]  rdr_left_w   [0:8];
+    wire [10:0]  rdr_len_w    [0:8];
+    wire [2:0]   rdr_port_w   [0:8];
+    wire [4:0]   rdr_reason_w [0:8];
+    wire [11:0]  rdr_id_w     [0:8];
+
+    // write stage, one cell per slot
+    // the write decision for a port is taken in the cycle before its slot;
+    // its hold entry cannot leave in between, and a frame that turns
+    // NO_BUFFER meanwhile only gets one more cell, which is freed with it
+    wire [3:0]   rot_next     = (rot == 4'd9) ? 4'd0 : rot + 4'd1;
+    wire [2:0]   next_p       = rot_next[2:0];
+    wire         port_go      = port_go_q;
+    reg  [5:0]   port_frame;
+    reg          port_first;
+    reg  [11:0]  port_prev;
+    reg  [5:0]   port_cells;
+    reg  [11:0]  port_head;
+    wire         port_write   = port_go & ~port_drop_q & free_avail;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            port_go_q   <= 1'b0;
+            port_drop_q <= 1'b0;
+            port_pop_q  <= 8'd0;
+            port_frame  <= 6'd0;
+            port_first  <= 1'b0;
+            port_prev   <= 12'd0;
+            port_cells  <= 6'd0;
+            port_head   <= 12'd0;
+        end else begin
+            port_go_q   <= ~rot_next[3] & hold_valid[2*next_p];
+            port_pop_q  <= (~rot_next[3] & hold_valid[2*next_p]) ? (8'd1 << next_p) : 8'd0;
+            port_drop_q <= fr_nobuf[{next_p, hold_slot_w[next_p]}];
+            port_frame  <= {next_p, hold_slot_w[next_p]};
+            port_first  <= hold_first[2*next_p];
+            port_prev   <= wr_prev_w[next_p];
+            port_cells  <= wr_cells_w[next_p];
+            port_head   <= wr_first_w[next_p];
+        end
+    end
+
+    reg          host_pending;
+    reg  [11:0]  host_first_cell, host_prev;
+    reg  [5:0]   host_cells;
+    reg  [10:0]  host_len_q;
+    reg  [7:0]   host_mask_q;
+
+    assign htx_ready = (rot == 4'd9) & free_avail & ~host_pending & ~rst;
+
+    wire         host_write   = htx_valid & htx_ready;
+
+    assign alloc = port_write | host_write;
+
+    reg  [95:0]  wr_prev;
+    reg  [47:0]  wr_cells;
+    reg  [95:0]  wr_first_cell;
+
+    wire         link_we   = (port_write & ~port_first) | (host_write & ~htx_sof);
+    wire [11:0]  link_wa   = host_write ? host_prev : port_prev;
+    wire [5:0]   port_cells_next = port_first ? 6'd1 : port_cells + 6'd1;
+    wire [11:0]  port_first_next = port_first ? free_cell : port_head;
+
+    reg  [17:0]  chain_mem [0:63];
+
+    always @(posedge clk) begin
+        if (port_write)
+            chain_mem[port_frame] <= {port_first_next, port_cells_next};
+    end
+
+    // cell links, one copy for the egress readers and one for the free walker
+    reg  [11:0]  link_a [0:4095];
+    reg  [11:0]  link_b [0:4095];
+    reg  [11:0]  link_a_q, link_b_q;
+    wire [11:0]  link_a_ra;
+
+    always @(posedge clk) begin
+        if (link_we) begin
+            link_a[link_wa] <= free_cell;
+            link_b[link_wa] <= free_cell;
+        end
+        link_a_q <= link_a[link_a_ra];
+        link_b_q <= link_b[walk_cell];
+    end
+
+    // write bus: band edge, then mid-die with the address fanned out per group
+    reg  [255:0] wr_edge_left_data;
+    reg  [255:0] wr_edge_right_data;
+    reg  [255:0] wr_edge_host_data;
+    reg  [11:0]  wr_edge_addr;
+    reg  [1:0]   wr_edge_sel;
+    reg          wr_edge_en;
+    reg  [255:0] wr_mid_data;
+    wire [255:0] rd_ebr_data;
+    wire [11:0]  rq_cell;
+
+    always @(posedge clk) begin
+        wr_edge_left_data  <= hold_data[512*{1'b0, rot_p[1:0]} +: 256];
+        wr_edge_right_data <= hold_data[512*{1'b1, rot_p[1:0]} +: 256];
+        wr_edge_host_data  <= htx_data;
+        wr_edge_addr       <= free_cell;
+        wr_edge_sel        <= host_write ? 2'd2 : {1'b0, rot_p[2]};
+        case (wr_edge_sel)
+            2'd0:    wr_mid_data <= wr_edge_left_data;
+            2'd1:    wr_mid_data <= wr_edge_right_data;
+            default: wr_mid_data <= wr_edge_host_data;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            wr_edge_en <= 1'b0;
+        else
+            wr_edge_en <= alloc;
+    end
+
+    // cell data in eight groups of eight blocks
+    genvar gg;
+    generate
+        for (gg = 0; gg < 8; gg = gg + 1) begin : group
+            mfib_buffer_group cells (
+                .clk(clk),
+                .rst(rst),
+                .wr_en(wr_edge_en),
+                .wr_addr(wr_edge_addr),
+                .wr_data(wr_mid_data[32*gg +: 32]),
+                .rd_addr(rq_cell),
+                .rd_data(rd_ebr_data[32*gg +: 32])
+            );
+        end
+    endgenerate
+
+    // read bus: ebr output register, mid-die, band edge
+    reg  [255:0] rd_mid_data;
+    reg  [255:0] rd_edge_data;
+
+    always @(posedge clk) begin
+        rd_mid_data  <= rd_ebr_data;
+        rd_edge_data <= rd_mid_data;
+    end
+
+    assign eg_data = rd_edge_data;
+
+    // the star bit of each result has no use in the buffer
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]   res_star = {res_data[30], res_data[10]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // per-frame fields written once, read at retirement
+    reg  [2:0]   r1_slot;
+    wire [143:0] eop_rd;
+    wire [39:0]  cls_rd;
+    wire [103:0] res_rd;
+    wire [7:0]   res_hit0, res_hit1;
+
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : fields
+            reg [17:0] eop_mem [0:7];
+            wire [13:0] total = ig_bytes[14*gp +: 14];
+            reg [4:0]  cls_mem [0:7];
+            reg [12:0] res_mem [0:7];
+
+            assign res_hit0[gp] = res_valid[0] & (res_data[19:17] == gp);
+            assign res_hit1[gp] = res_valid[1] & (res_data[39:37] == gp);
+
+            always @(posedge clk) begin
+                if (ig_eop_write[gp])
+                    eop_mem[ig_slot[3*gp +: 3]] <= {total < MIN_FRAME, total > MAX_STORE,
+                                                    rx_status[2*gp +: 2], total};
+                if (cls_valid[gp])
+                    cls_mem[cls_slot[3*gp +: 3]] <= cls_reason[5*gp +: 5];
+                if (res_hit0[gp])
+                    res_mem[res_data[16:14]] <= {res_data[13:11], res_data[9:0]};
+                else if (res_hit1[gp])
+                    res_mem[res_data[36:34]] <= {res_data[33:31], res_data[29:20]};
+            end
+
+            assign eop_rd[18*gp +: 18] = eop_mem[r1_slot];
+            assign cls_rd[5*gp +: 5]   = cls_mem[r1_slot];
+            assign res_rd[13*gp +: 13] = res_mem[r1_slot];
+        end
+    endgenerate
+
+    // retirement pick, one frame per cycle round-robin
+    reg  [8:0]   ret_ready;
+    reg  [8:0]   ready_q;
+    reg  [8:0]   rr_upper;
+    reg  [8:0]   last_pick, last_pick2;
+    reg          dec1_valid, dec2_valid;
+    reg          block_q;
+    wire [6:0]   freeq_count;
+    reg  [5:0]   head_frame;
+
+    always @(*) begin
+        head_frame = 6'd0;
+        for (ri = 0; ri < 8; ri = ri + 1) begin
+            head_frame = {ri[2:0], ring_head[3*ri +: 3]};
+            ret_ready[ri] = fr_busy[head_frame] & fr_eop[head_frame] & fr_cls[head_frame]
+                          & (~fr_wait_res[head_frame] | fr_res[head_frame])
+                          & ~(hold_valid[2*ri]   & (hold_slot[6*ri +: 3]   == ring_head[3*ri +: 3]))
+                          & ~(hold_valid[2*ri+1] & (hold_slot[6*ri+3 +: 3] == ring_head[3*ri +: 3]))
+                          & ~(push_q[ri] & (push_slot_q[3*ri +: 3] == ring_head[3*ri +: 3]));
+        end
+        ret_ready[8] = host_pending;
+    end
+
+    // readiness is registered and the ring advances in the cycle after the
+    // pick, so a picked port is masked for the next two cycles, while its
+    // registered readiness still shows the old head
+    wire [8:0]   candidates  = ready_q & ~last_pick & ~last_pick2;
+    wire [8:0]   upper       = candidates & rr_upper;
+    wire [8:0]   pool        = (|upper) ? upper : candidates;
+    wire         pick_block  = dec1_valid | block_q;
+    wire [8:0]   pick_onehot = pool & (~pool + 9'd1) & {9{~pick_block}};
+    wire         pick_valid  = |pool & ~pick_block;
+    wire [3:0]   pick_port   = {pick_onehot[8],
+                                |pick_onehot[7:4],
+                                pick_onehot[3] | pick_onehot[2] | pick_onehot[7] | pick_onehot[6],
+                                pick_onehot[1] | pick_onehot[3] | pick_onehot[5] | pick_onehot[7]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ready_q   <= 9'd0;
+            rr_upper  <= 9'h1ff;
+            last_pick <= 9'd0;
+            last_pick2 <= 9'd0;
+            block_q   <= 1'b0;
+        end else begin
+            ready_q   <= ret_ready;
+            last_pick <= pick_onehot;
+            last_pick2 <= last_pick;
+            block_q   <= (freeq_count >= 7'd48) | (|nc_pending);
+            // the round-robin point follows the pick of the cycle before,
+            // which keeps the subtraction off the pick path
+            if (|last_pick)
+                rr_upper <= ~(last_pick | (last_pick - 9'd1));
+        end
+    end
+
+    reg  [2:0]   pick_slot;
+
+    always @(*) begin
+        pick_slot = 3'd0;
+        for (ri = 0; ri < 8; ri = ri + 1)
+            pick_slot = pick_slot | (ring_head[3*ri +: 3] & {3{pick_onehot[ri]}});
+    end
+
+    // retirement, final reason
+    reg          r1_valid;
+    reg  [3:0]   r1_port;
+    wire [5:0]   r1_frame  = {r1_port[2:0], r1_slot};
+    wire         r1_host   = r1_port[3];
+    wire [17:0]  r1_eop    = eop_rd_w[r1_port[2:0]];
+    wire [4:0]   r1_cls    = cls_rd_w[r1_port[2:0]];
+    wire [12:0]  r1_res    = res_rd_w[r1_port[2:0]];
+    wire [17:0]  r1_chain  = chain_mem[r1_frame];
+    // the fields of the picked frame are registered before the reason is
+    // worked out
+    reg          q1_valid, q1_host, q1_nobuf, q1_written;
+    reg  [2:0]   q1_port;
+    reg  [17:0]  q1_eop;
+    reg  [4:0]   q1_cls;
+    reg  [12:0]  q1_res;
+    reg  [17:0]  q1_chain;
+    reg  [7:0]   q1_host_mask;
+    reg  [5:0]   q1_host_cells;
+    reg  [11:0]  q1_host_first;
+    reg  [10:0]  q1_host_len;
+    wire         q1_short  = q1_eop[17];
+    wire         q1_long   = q1_eop[16];
+    wire [1:0]   q1_status = q1_eop[15:14];
+    wire [13:0]  q1_bytes  = q1_eop[13:0];
+
+    always @(posedge clk) begin
+        q1_port       <= r1_port[2:0];
+        q1_eop        <= r1_eop;
+        q1_cls        <= r1_cls;
+        q1_res        <= r1_res;
+        q1_chain      <= r1_chain;
+        q1_nobuf      <= fr_nobuf[r1_frame];
+        q1_written    <= fr_written[r1_frame];
+        q1_host_mask  <= host_mask_q;
+        q1_host_cells <= host_cells;
+        q1_host_first <= host_first_cell;
+        q1_host_len   <= host_len_q;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            q1_valid <= 1'b0;
+            q1_host  <= 1'b0;
+        end else begin
+            q1_valid <= r1_valid;
+            q1_host  <= r1_host;
+        end
+    end
+
+    wire [7:0]   q1_oif    = q1_res[8] ? (q1_res[7:0] & ~(8'd1 << q1_port)) : 8'd0;
+    reg  [4:0]   q1_reason;
+    reg  [8:0]   q1_mask;
+
+    always @(*) begin
+        q1_mask = 9'd0;
+        if (q1_status == `MFIB_RXST_ABORT)
+            q1_reason = `MFIB_RSN_RX_ABORT;
+        else if (q1_status == `MFIB_RXST_OVF)
+            q1_reason = `MFIB_RSN_FIFO_OVERFLOW;
+        else if (q1_status == `MFIB_RXST_FCS)
+            q1_reason = `MFIB_RSN_BAD_FCS;
+        else if (q1_cls == `MFIB_RSN_RUNT || q1_short)
+            q1_reason = `MFIB_RSN_RUNT;
+        else if (q1_cls == `MFIB_RSN_GIANT || q1_long)
+            q1_reason = `MFIB_RSN_GIANT;
+        else if (q1_nobuf)
+            q1_reason = `MFIB_RSN_NO_BUFFER;
+        else if (q1_cls != `MFIB_RSN_LOOKUP) begin
+            q1_reason = q1_cls;
+            if (q1_cls == `MFIB_RSN_PUNT_IGMP || q1_cls == `MFIB_RSN_PUNT_PIM ||
+                q1_cls == `MFIB_RSN_PUNT_LINK_LOCAL || q1_cls == `MFIB_RSN_PUNT_OPTIONS)
+                q1_mask = 9'h100;
+        end else begin
+            case (q1_res[12:10])
+                `MFIB_KIND_FWD: begin
+                    if (q1_oif == 8'd0 && !q1_res[9])
+                        q1_reason = `MFIB_RSN_FWD_EMPTY;
+                    else begin
+                        q1_reason = `MFIB_RSN_FWD;
+                        q1_mask   = {q1_res[9], q1_oif};
+                    end
+                end
+                `MFIB_KIND_RPF_FAIL: begin
+                    q1_reason = `MFIB_RSN_PUNT_RPF;
+                    q1_mask   = 9'h100;
+                end
+                `MFIB_KIND_NO_ROUTE: begin
+                    q1_reason = `MFIB_RSN_PUNT_NO_ROUTE;
+                    q1_mask   = 9'h100;
+                end
+                `MFIB_KIND_ENTRY_DROP:
+                    q1_reason = `MFIB_RSN_ENTRY_DROP;
+                default:
+                    q1_reason = `MFIB_RSN_LOOKUP_ABORT;
+            endcase
+        end
+    end
+
+    // admission
+    reg          r2_valid, r2_count, r2_rewrite;
+    reg  [2:0]   r2_port;
+    reg  [4:0]   r2_reason;
+    reg  [8:0]   r2_mask;
+    reg  [5:0]   r2_cells;
+    reg  [11:0]  r2_first;
+    reg  [10:0]  r2_len;
+    reg  [13:0]  r2_bytes;
+
+    reg  [116:0] queued_cells;
+    reg  [89:0]  queued_frames;
+    reg  [12:0]  admit_limit;
+    reg  [8:0]   r2_fits;
+
+    wire [8:0]   r2_admit = r2_mask & r2_fits & {9{r2_valid}};
+
+    reg          r3_valid, r3_count;
+    reg  [8:0]   r3_admit, r3_drop;
+    reg  [2:0]   r3_port;
+    reg  [4:0]   r3_reason;
+    reg  [5:0]   r3_cells;
+    reg  [11:0]  r3_first;
+    reg  [13:0]  r3_bytes;
+    reg  [31:0]  r3_desc;
+    wire [3:0]   r3_copies = {3'd0, r3_admit[0]} + {3'd0, r3_admit[1]} + {3'd0, r3_admit[2]}
+                           + {3'd0, r3_admit[3]} + {3'd0, r3_admit[4]} + {3'd0, r3_admit[5]}
+                           + {3'd0, r3_admit[6]} + {3'd0, r3_admit[7]} + {3'd0, r3_admit[8]};
+
+    // egress readers, 0 to 7 and the punt queue as 8
+    reg  [8:0]   rdr_active, rdr_loading, rdr_loading2, rdr_sof;
+    reg  [107:0] rdr_cell;
+    reg  [98:0]  rdr_left;
+    reg  [98:0]  rdr_len;
+    reg  [8:0]   rdr_rewrite;
+    reg  [26:0]  rdr_port;
+    reg  [44:0]  rdr_reason;
+    reg  [107:0] rdr_id;
+
+    wire [8:0]   dq_fetch;
+    wire [287:0] dq_head;
+    wire [8:0]   dq_we = r3_admit & {9{r3_valid}};
+
+    generate
+        for (gp = 0; gp < 9; gp = gp + 1) begin : queue
+            reg [31:0] dq_mem [0:511];
+            reg [31:0] dq_q, dq_reg;
+            reg [9:0]  dq_wr, dq_rd;
+            reg        dq_avail;
+
+            // the queue state is seen a cycle late; a reader that has just
+            // fetched stays busy loading for longer than that
+            assign dq_fetch[gp] = ~rdr_active[gp] & ~rdr_loading[gp] & ~rdr_loading2[gp] & dq_avail;
+
+            always @(posedge clk) begin
+                if (dq_we[gp])
+                    dq_mem[dq_wr[8:0]] <= r3_desc;
+                if (dq_fetch[gp])
+                    dq_q <= dq_mem[dq_rd[8:0]];
+                dq_reg <= dq_q;
+            end
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    dq_wr    <= 10'd0;
+                    dq_rd    <= 10'd0;
+                    dq_avail <= 1'b0;
+                end else begin
+                    dq_avail <= (dq_wr != dq_rd) & ~dq_fetch[gp];
+                    if (dq_we[gp])
+                        dq_wr <= dq_wr + 10'd1;
+                    if (dq_fetch[gp])
+                        dq_rd <= dq_rd + 10'd1;
+                end
+            end
+
+            // the unregistered block output only reaches this register
+            assign dq_head[32*gp +: 32] = dq_reg;
+        end
+    endgenerate
+
+    reg  [3:0]   rq;
+    reg  [8:0]   read_onehot_q;
+    reg  [10:0]  rq_left;
+    reg          rq_sof, rq_rewrite;
+    reg  [10:0]  rq_len;
+    reg  [2:0]   rq_port;
+    reg  [4:0]   rq_reason;
+    reg  [11:0]  rq_id;
+    reg  [8:0]   rdr_last;
+    reg          freeq_high;
+    reg          rq_eof;
+
+    // the read for a slot is decided in the cycle before it from the ready
+    // inputs of that cycle; a reader only changes state in its own slot, so
+    // the decision still holds, and a reader loaded meanwhile waits a turn
+    reg          read_go_q;
+    reg  [11:0]  read_cell_q;
+    wire         rn_ok       = (rot_next != 4'd9);
+    wire [3:0]   rn          = rn_ok ? rot_next : 4'd0;
+    wire         rn_ready    = rot_next[3] ? (~rdr_sof[8] | pq_ready) : eg_ready[rot_next[2:0]];
+    wire         issue       = read_go_q;
+
+    assign rq_cell = read_cell_q;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_go_q     <= 1'b0;
+            read_cell_q   <= 12'd0;
+            rq_left       <= 11'd0;
+            rq_eof        <= 1'b0;
+            rq_sof        <= 1'b0;
+            rq_rewrite    <= 1'b0;
+            rq_len        <= 11'd0;
+            rq_port       <= 3'd0;
+            rq_reason     <= 5'd0;
+            rq_id         <= 12'd0;
+            rq            <= 4'd0;
+            read_onehot_q <= 9'd0;
+        end else begin
+            read_go_q   <= rn_ok & rdr_active[rn] & rn_ready & ~(rdr_last[rn] & freeq_high);
+            read_cell_q <= rdr_cell_w[rn];
+            rq_left     <= rdr_left_w[rn];
+            rq_eof      <= rdr_last[rn];
+            rq_sof      <= rdr_sof[rn];
+            rq_rewrite  <= rdr_rewrite[rn];
+            rq_len      <= rdr_len_w[rn];
+            rq_port     <= rdr_port_w[rn];
+            rq_reason   <= rdr_reason_w[rn];
+            rq_id       <= rdr_id_w[rn];
+            rq          <= rn;
+            read_onehot_q <= (rn_ok & rdr_active[rn] & rn_ready & ~(rdr_last[rn] & freeq_high))
+                           ? (9'd1 << rn) : 9'd0;
+        end
+    end
+
+    // the sums with and without this frame are formed beside the compare,
+    // so the admit decision only selects between them
+    reg  [12:0]  q_sum, q_read;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [13:0]  q_room;                // only its borrow is used
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [116:0] q_if_admit, q_if_not;
+    reg  [89:0]  f_if_admit, f_if_not;
+
+    always @(*) begin
+        for (fi = 0; fi < 9; fi = fi + 1) begin
+            q_sum  = queued_cells[13*fi +: 13] + {7'd0, r2_cells};
+            q_read = {12'd0, read_onehot_q[fi]};
+            q_room = {1'b0, admit_limit} - {1'b0, q_sum};
+            r2_fits[fi] = ~q_room[13] & ~queued_frames[10*fi+9];
+            q_if_admit[13*fi +: 13] = q_sum - q_read;
+            q_if_not[13*fi +: 13]   = queued_cells[13*fi +: 13] - q_read;
+            f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, dq_fetch[fi]};
+            f_if_not[10*fi +: 10]   = queued_frames[10*fi +: 10] - {9'd0, dq_fetch[fi]};
+        end
+    end
+
+    assign link_a_ra = rq_cell;
+
+    reg          issue_more, issue_more2;
+    reg  [3:0]   issue_q, issue_q2;
+    reg  [11:0]  link_a_reg;
+
+    // the next-cell link is registered once more before it reaches the
+    // reader, because the unregistered block output takes over 4 ns
+    always @(posedge clk)
+        link_a_reg <= link_a_q;
+
+    // cell metadata, aligned with the data pipeline
+    reg  [3:0]   m_valid;
+    reg  [15:0]  m_q;
+    reg  [3:0]   m_sof, m_eof, m_rewrite;
+    reg  [23:0]  m_bytes;
+    reg  [43:0]  m_len;
+    reg  [11:0]  m_port;
+    reg  [19:0]  m_reason;
+    reg  [7:0]   eg_valid_q;
+    reg          pq_valid_q, eg_sof_q, eg_eof_q, eg_rewrite_q;
+    reg  [5:0]   eg_bytes_q;
+    reg  [10:0]  eg_len_q;
+    reg  [2:0]   eg_port_q;
+    reg  [4:0]   eg_reason_q;
+
+    // reference counts
+    reg  [3:0]   ref_mem [0:4095];
+    reg  [3:0]   ref_q;
+    reg  [3:0]   ref_hold;
+    reg          dec3_valid, dec4_valid, dec5_valid;
+    reg  [11:0]  dec1_id, dec2_id, dec3_id, dec4_id, dec5_id;
+    reg  [10:0]  dec1_len, dec2_len, dec3_len, dec4_len, dec5_len;
+    reg          last1_valid, last2_valid;
+    reg  [11:0]  last1_id, last2_id;
+    reg  [3:0]   last1_value, last2_value;
+
+    // a count read up to two cycles before a write of the same frame is
+    // stale, so the last two written counts are forwarded
+    wire [3:0]   dec_now   = (last1_valid & (last1_id == dec5_id)) ? last1_value
+                           : (last2_valid & (last2_id == dec5_id)) ? last2_value : ref_hold;
+    wire [3:0]   dec_new   = dec_now - 4'd1;
+    wire         dec_free  = dec5_valid & (dec_new == 4'd0);
+    wire [5:0]   dec_cells = dec5_len[10:5] + {5'd0, |dec5_len[4:0]};
+    wire         ref_set   = r3_valid & (|r3_admit);
+    wire         ref_we    = dec5_valid | ref_set;
+    wire [11:0]  ref_wa    = dec5_valid ? dec5_id : r3_first;
+    wire [3:0]   ref_wd    = dec5_valid ? dec_new : r3_copies;
+
+    always @(posedge clk) begin
+        if (ref_we)
+            ref_mem[ref_wa] <= ref_wd;
+        ref_q    <= ref_mem[dec3_id];
+        ref_hold <= ref_q;
+    end
+
+    // chains to free
+    wire         r3_free   = r3_valid & ~(|r3_admit) & (r3_cells != 6'd0);
+    wire         freeq_push = r3_free | dec_free;
+    wire [17:0]  freeq_data = dec_free ? {dec5_id, dec_cells} : {r3_first, r3_cells};
+    wire [17:0]  freeq_head;
+    wire         freeq_valid;
+
+    // the walker frees one cell every second cycle, which leaves the link
+    // memory output a whole cycle to reach a register; eight ports at line
+    // rate use at most two thirds of it (65-byte frames, seven cycles each)
+    reg          walk_active, walk_wait;
+    reg  [11:0]  walk_reg;
+    reg  [5:0]   walk_left;
+    wire         walk_start = ~walk_active & freeq_valid;
+
+    mfib_buffer_fifo #(.WIDTH(18), .ADDR_W(6)) free_queue (
+        .clk(clk), .rst(rst),
+        .push(freeq_push), .push_data(freeq_data),
+        .pop(walk_start),
+        .head(freeq_head), .head_valid(freeq_valid),
+        .count(freeq_count)
+    );
+
+    assign walk_cell = walk_reg;
+    assign walk_push = walk_active & ~walk_wait;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            walk_active <= 1'b0;
+            walk_wait   <= 1'b0;
+            walk_reg    <= 12'd0;
+            walk_left   <= 6'd0;
+        end else if (walk_start) begin
+            walk_active <= 1'b1;
+            walk_wait   <= 1'b0;
+            walk_reg    <= freeq_head[17:6];
+            walk_left   <= freeq_head[5:0];
+        end else if (walk_active & ~walk_wait) begin
+            walk_active <= (walk_left != 6'd1);
+            walk_wait   <= 1'b1;
+            walk_left   <= walk_left - 6'd1;
+        end else if (walk_active) begin
+            walk_wait   <= 1'b0;
+            walk_reg    <= link_b_q;
+        end
+    end
+
+    // retirement drain
+    reg  [63:0]  drain_mask;
+    reg          drain_done_q;
+
+    // counter events
+    reg          cnt_valid_q;
+    reg  [2:0]   cnt_port_q;
+    reg  [4:0]   cnt_reason_q;
+    reg  [13:0]  cnt_bytes_q;
+    reg  [8:0]   cnt_drop_q;
+    reg          nc_emit;
+    reg  [2:0]   nc_port;
+
+    always @(*) begin
+        nc_emit = 1'b0;
+        nc_port = 3'd0;
+        for (ni = 7; ni >= 0; ni = ni - 1) begin
+            if (nc_pending[ni]) begin
+                nc_emit = ~(r3_valid & r3_count);
+                nc_port = ni[2:0];
+            end
+        end
+    end
+
+    // cell assembly and hold data, no reset; a finished cell moves to the
+    // hold queue in the cycle after its last byte, so no byte merge is needed
+    always @(posedge clk) begin
+        for (di = 0; di < 8; di = di + 1) begin
+            for (bi = 0; bi < 32; bi = bi + 1)
+                if (ig_take[di] && ig_at[5*di +: 5] == bi[4:0])
+                    in_data[256*di + 8*bi +: 8] <= rx_data[8*di +: 8];
+            if (ig_pop[di])
+                hold_data[512*di +: 256] <= hold_data[512*di+256 +: 256];
+            if (push_q[di] & ig_space[di]) begin
+                if ((hold_valid[2*di] & ~ig_pop[di]) | (hold_valid[2*di+1] & ig_pop[di]))
+                    hold_data[512*di+256 +: 256] <= in_data[256*di +: 256];
+                else
+                    hold_data[512*di +: 256] <= in_data[256*di +: 256];
+            end
+        end
+    end
+
+    // main state
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            in_store      <= 8'd0;
+            in_noslot     <= 8'd0;
+            in_slot       <= 24'd0;
+            in_fill       <= 40'd0;
+            in_bytes      <= 112'd0;
+            in_first      <= 8'd0;
+            in_room       <= 8'd0;
+            ring_head     <= 24'd0;
+            ring_tail     <= 24'd0;
+            ring_count    <= 32'd0;
+            slot_valid_q  <= 8'd0;
+            slot_q        <= 24'd0;
+            hold_valid    <= 16'd0;
+            hold_slot     <= 48'd0;
+            hold_first    <= 16'd0;
+            push_q        <= 8'd0;
+            push_slot_q   <= 24'd0;
+            push_first_q  <= 8'd0;
+            fr_busy       <= 64'd0;
+            fr_eop        <= 64'd0;
+            fr_cls        <= 64'd0;
+            fr_wait_res   <= 64'd0;
+            fr_res        <= 64'd0;
+            fr_nobuf      <= 64'd0;
+            fr_written    <= 64'd0;
+            nc_pending    <= 8'd0;
+            nc_bytes      <= 112'd0;
+            wr_prev       <= 96'd0;
+            wr_cells      <= 48'd0;
+            wr_first_cell <= 96'd0;
+            host_pending  <= 1'b0;
+            host_first_cell <= 12'd0;
+            host_prev     <= 12'd0;
+            host_cells    <= 6'd0;
+            host_len_q    <= 11'd0;
+            host_mask_q   <= 8'd0;
+            r1_valid      <= 1'b0;
+            r1_port       <= 4'd0;
+            r1_slot       <= 3'd0;
+            r2_valid      <= 1'b0;
+            r2_count      <= 1'b0;
+            r2_rewrite    <= 1'b0;
+            r2_port       <= 3'd0;
+            r2_reason     <= 5'd0;
+            r2_mask       <= 9'd0;
+            r2_cells      <= 6'd0;
+            r2_first      <= 12'd0;
+            r2_len        <= 11'd0;
+            r2_bytes      <= 14'd0;
+            r3_valid      <= 1'b0;
+            r3_count      <= 1'b0;
+            r3_admit      <= 9'd0;
+            r3_drop       <= 9'd0;
+            r3_port       <= 3'd0;
+            r3_reason     <= 5'd0;
+            r3_cells      <= 6'd0;
+            r3_first      <= 12'd0;
+            r3_bytes      <= 14'd0;
+            r3_desc       <= 32'd0;
+            queued_cells  <= 117'd0;
+            queued_frames <= 90'd0;
+            admit_limit   <= 13'd0;
+            free_count_q  <= 13'd0;
+            free_scaled   <= 13'd0;
+            rdr_active    <= 9'd0;
+            rdr_loading   <= 9'd0;
+            rdr_loading2  <= 9'd0;
+            rdr_sof       <= 9'd0;
+            rdr_cell      <= 108'd0;
+            rdr_left      <= 99'd0;
+            rdr_last      <= 9'd0;
+            freeq_high    <= 1'b0;
+            rdr_len       <= 99'd0;
+            rdr_rewrite   <= 9'd0;
+            rdr_port      <= 27'd0;
+            rdr_reason    <= 45'd0;
+            rdr_id        <= 108'd0;
+            issue_more    <= 1'b0;
+            issue_q       <= 4'd0;
+            issue_more2   <= 1'b0;
+            issue_q2      <= 4'd0;
+            m_valid       <= 4'd0;
+            m_q           <= 16'd0;
+            m_sof         <= 4'd0;
+            m_eof         <= 4'd0;
+            m_rewrite     <= 4'd0;
+            m_bytes       <= 24'd0;
+            m_len         <= 44'd0;
+            m_port        <= 12'd0;
+            m_reason      <= 20'd0;
+            eg_valid_q    <= 8'd0;
+            pq_valid_q    <= 1'b0;
+            eg_sof_q      <= 1'b0;
+            eg_eof_q      <= 1'b0;
+            eg_rewrite_q  <= 1'b0;
+            eg_bytes_q    <= 6'd0;
+            eg_len_q      <= 11'd0;
+            eg_port_q     <= 3'd0;
+            eg_reason_q   <= 5'd0;
+            dec1_valid    <= 1'b0;
+            dec2_valid    <= 1'b0;
+            dec3_valid    <= 1'b0;
+            dec4_valid    <= 1'b0;
+            dec5_valid    <= 1'b0;
+            dec5_id       <= 12'd0;
+            dec5_len      <= 11'd0;
+            dec1_id       <= 12'd0;
+            dec2_id       <= 12'd0;
+            dec3_id       <= 12'd0;
+            dec4_id       <= 12'd0;
+            dec1_len      <= 11'd0;
+            dec2_len      <= 11'd0;
+            dec3_len      <= 11'd0;
+            dec4_len      <= 11'd0;
+            last1_valid   <= 1'b0;
+            last2_valid   <= 1'b0;
+            last1_id      <= 12'd0;
+            last2_id      <= 12'd0;
+            last1_value   <= 4'd0;
+            last2_value   <= 4'd0;
+            drain_mask    <= 64'd0;
+            drain_done_q  <= 1'b1;
+            cnt_valid_q   <= 1'b0;
+            cnt_port_q    <= 3'd0;
+            cnt_reason_q  <= 5'd0;
+            cnt_bytes_q   <= 14'd0;
+            cnt_drop_q    <= 9'd0;
+        end else begin
+            // receive side, per port
+            for (i = 0; i < 8; i = i + 1) begin
+                if (rx_valid[i]) begin
+                    if (rx_sop[i]) begin
+                        in_store[i]  <= ig_alloc[i];
+                        in_noslot[i] <= ~ig_alloc[i];
+                        in_slot[3*i +: 3] <= ring_tail[3*i +: 3];
+                        in_first[i]  <= 1'b1;
+                        slot_valid_q[i] <= ig_alloc[i];
+                        slot_q[3*i +: 3] <= ring_tail[3*i +: 3];
+                    end
+                    in_bytes[14*i +: 14] <= ig_bytes[14*i +: 14];
+                    in_room[i]           <= (ig_bytes[14*i +: 14] < MAX_STORE);
+                    in_fill[5*i +: 5]    <= ig_fill[6*i +: 5];
+                    if (ig_push[i])
+                        in_first[i] <= 1'b0;
+                    if (rx_eop[i]) begin
+                        in_store[i]  <= 1'b0;
+                        in_noslot[i] <= 1'b0;
+                    end
+                end
+                if (ig_nc[i]) begin
+                    nc_pending[i] <= 1'b1;
+                    nc_bytes[14*i +: 14] <= ig_bytes[14*i +: 14];
+                end
+
+                // hold queue of two cells per port
+                if (ig_pop[i]) begin
+                    hold_valid[2*i]   <= hold_valid[2*i+1];
+                    hold_valid[2*i+1] <= 1'b0;
+                    hold_slot[6*i +: 3]     <= hold_slot[6*i+3 +: 3];
+                    hold_first[2*i]         <= hold_first[2*i+1];
+                end
+                push_q[i]             <= ig_push[i];
+                push_slot_q[3*i +: 3] <= ig_slot[3*i +: 3];
+                push_first_q[i]       <= in_first[i] | rx_sop[i];
+                if (push_q[i] & ig_space[i]) begin
+                    if ((hold_valid[2*i] & ~ig_pop[i]) | (hold_valid[2*i+1] & ig_pop[i])) begin
+                        hold_valid[2*i+1] <= 1'b1;
+                        hold_slot[6*i+3 +: 3] <= push_slot_q[3*i +: 3];
+                        hold_first[2*i+1] <= push_first_q[i];
+                    end else begin
+                        hold_valid[2*i] <= 1'b1;
+                        hold_slot[6*i +: 3] <= push_slot_q[3*i +: 3];
+                        hold_first[2*i] <= push_first_q[i];
+                    end
+                end
+                if (ig_overflow[i])
+                    fr_nobuf[{i[2:0], push_slot_q[3*i +: 3]}] <= 1'b1;
+
+                if (ig_eop_write[i])
+                    fr_eop[{i[2:0], ig_slot[3*i +: 3]}] <= 1'b1;
+
+                if (cls_valid[i]) begin
+                    fr_cls[{i[2:0], cls_slot[3*i +: 3]}] <= 1'b1;
+                    fr_wait_res[{i[2:0], cls_slot[3*i +: 3]}] <= (cls_reason[5*i +: 5] == `MFIB_RSN_LOOKUP);
+                end
+            end
+
+            if (res_valid[0])
+                fr_res[{res_data[19:17], res_data[16:14]}] <= 1'b1;
+            if (res_valid[1])
+                fr_res[{res_data[39:37], res_data[36:34]}] <= 1'b1;
+
+            // cell writes
+            if (port_go & rot_port) begin
+                if (port_write) begin
+                    for (i = 0; i < 8; i = i + 1) begin
+                        if (rot_p == i[2:0]) begin
+                            wr_prev[12*i +: 12]       <= free_cell;
+                            wr_cells[6*i +: 6]        <= port_cells_next;
+                            wr_first_cell[12*i +: 12] <= port_first_next;
+                        end
+                    end
+                    fr_written[port_frame]        <= 1'b1;
+                end else begin
+                    fr_nobuf[port_frame] <= 1'b1;
+                end
+            end
+            if (host_write) begin
+                host_prev <= free_cell;
+                if (htx_sof) begin
+                    host_first_cell <= free_cell;
+                    host_cells      <= 6'd1;
+                end else begin
+                    host_cells <= host_cells + 6'd1;
+                end
+                if (htx_eof) begin
+                    host_pending <= 1'b1;
+                    host_len_q   <= htx_len;
+                    host_mask_q  <= htx_mask;
+                end
+            end
+
+            // retirement pick
+            r1_valid <= pick_valid;
+            r1_port  <= pick_port;
+            r1_slot  <= pick_slot;
+            if (ret_drain_start)
+                drain_mask <= fr_busy & ~({63'd0, r1_valid & ~r1_port[3]} << r1_frame);
+            if (r1_valid) begin
+                if (r1_port[3]) begin
+                    host_pending <= 1'b0;
+                end else begin
+                    fr_busy[r1_frame] <= 1'b0;
+                    if (!ret_drain_start)
+                        drain_mask[r1_frame] <= 1'b0;
+                    for (i = 0; i < 8; i = i + 1)
+                        if (r1_port[2:0] == i[2:0])
+                            ring_head[3*i +: 3] <= r1_slot + 3'd1;
+                end
+            end
+            drain_done_q <= ~ret_drain_start & (drain_mask == 64'd0);
+
+            // ring occupancy and slot allocation; allocation comes last so it
+            // overrides any stale flag of the slot it takes
+            for (i = 0; i < 8; i = i + 1) begin
+                ring_count[4*i +: 4] <= ring_count[4*i +: 4] + {3'd0, ig_alloc[i]}
+                                      - {3'd0, r1_valid & (r1_port == i[3:0])};
+                if (ig_alloc[i]) begin
+                    ring_tail[3*i +: 3] <= ring_tail[3*i +: 3] + 3'd1;
+                    fr_busy[{i[2:0], ring_tail[3*i +: 3]}]     <= 1'b1;
+                    fr_eop[{i[2:0], ring_tail[3*i +: 3]}]      <= ig_eop_write[i];
+                    fr_cls[{i[2:0], ring_tail[3*i +: 3]}]      <= 1'b0;
+                    fr_wait_res[{i[2:0], ring_tail[3*i +: 3]}] <= 1'b0;
+                    fr_res[{i[2:0], ring_tail[3*i +: 3]}]      <= 1'b0;
+                    fr_nobuf[{i[2:0], ring_tail[3*i +: 3]}]    <= 1'b0;
+                    fr_written[{i[2:0], ring_tail[3*i +: 3]}]  <= 1'b0;
+                end
+            end
+
+            // retirement reason
+            r2_valid <= q1_valid;
+            if (q1_host) begin
+                r2_count   <= 1'b0;
+                r2_rewrite <= 1'b0;
+                r2_port    <= 3'd0;
+                r2_reason  <= `MFIB_RSN_FWD;
+                r2_mask    <= {1'b0, q1_host_mask};
+                r2_cells   <= q1_host_cells;
+                r2_first   <= q1_host_first;
+                r2_len     <= q1_host_len;
+                r2_bytes   <= 14'd0;
+            end else begin
+                r2_count   <= 1'b1;
+                r2_rewrite <= 1'b1;
+                r2_port    <= q1_port;
+                r2_reason  <= q1_reason;
+                r2_mask    <= q1_mask;
+                r2_cells   <= q1_written ? q1_chain[5:0] : 6'd0;
+                r2_first   <= q1_chain[17:6];
+                r2_len     <= q1_long ? MAX_STORE[10:0] : q1_bytes[10:0];
+                r2_bytes   <= q1_bytes;
+            end
+
+            // admission
+            free_count_q <= free_count;
+            free_scaled  <= free_count_q >> cfg_admit_shift;
+            admit_limit  <= (free_scaled > {5'd0, cfg_admit_reserve}) ? free_scaled : {5'd0, cfg_admit_reserve};
+            for (i = 0; i < 9; i = i + 1) begin
+                queued_cells[13*i +: 13]  <= r2_admit[i] ? q_if_admit[13*i +: 13] : q_if_not[13*i +: 13];
+                queued_frames[10*i +: 10] <= r2_admit[i] ? f_if_admit[10*i +: 10] : f_if_not[10*i +: 10];
+            end
+            r3_valid  <= r2_valid;
+            r3_count  <= r2_valid & r2_count;
+            r3_admit  <= r2_admit;
+            r3_drop   <= r2_mask & ~r2_fits & {9{r2_valid}};
+            r3_port   <= r2_port;
+            r3_reason <= r2_reason;
+            r3_cells  <= r2_cells;
+            r3_first  <= r2_first;
+            r3_bytes  <= r2_bytes;
+            r3_desc   <= {r2_first, r2_len, r2_rewrite, r2_port, r2_reason};
+
+            // counter events
+            cnt_drop_q <= r3_drop;
+            if (r3_valid & r3_count) begin
+                cnt_valid_q  <= 1'b1;
+                cnt_port_q   <= r3_port;
+                cnt_reason_q <= r3_reason;
+                cnt_bytes_q  <= r3_bytes;
+            end else if (nc_emit) begin
+                cnt_valid_q  <= 1'b1;
+                cnt_port_q   <= nc_port;
+                cnt_reason_q <= `MFIB_RSN_NO_CONTEXT;
+                cnt_bytes_q  <= nc_bytes_w[nc_port];
+                nc_pending[nc_port] <= ig_nc[nc_port];
+            end else begin
+                cnt_valid_q <= 1'b0;
+            end
+
+            // egress readers
+            freeq_high <= (freeq_count >= 7'd56);
+            for (i = 0; i < 9; i = i + 1) begin
+                rdr_loading[i]  <= dq_fetch[i];
+                rdr_loading2[i] <= rdr_loading[i];
+                if (rdr_loading2[i]) begin
+                    rdr_active[i]           <= 1'b1;
+                    rdr_sof[i]              <= 1'b1;
+                    rdr_cell[12*i +: 12]    <= dq_head[32*i+20 +: 12];
+                    rdr_id[12*i +: 12]      <= dq_head[32*i+20 +: 12];
+                    rdr_left[11*i +: 11]    <= dq_head[32*i+9 +: 11];
+                    rdr_last[i]             <= (dq_head[32*i+9 +: 11] <= 11'd32);
+                    rdr_len[11*i +: 11]     <= dq_head[32*i+9 +: 11];
+                    rdr_rewrite[i]          <= dq_head[32*i+8];
+                    rdr_port[3*i +: 3]      <= dq_head[32*i+5 +: 3];
+                    rdr_reason[5*i +: 5]    <= dq_head[32*i +: 5];
+                end
+            end
+            if (issue_more2)
+                for (i = 0; i < 9; i = i + 1)
+                    if (issue_q2 == i[3:0])
+                        rdr_cell[12*i +: 12] <= link_a_reg;
+            issue_more2 <= issue_more;
+            issue_q2    <= issue_q;
+            issue_more <= issue & ~rq_eof;
+            issue_q    <= rq;
+            if (issue) begin
+                rdr_sof[rq] <= 1'b0;
+                for (i = 0; i < 9; i = i + 1)
+                    if (rq == i[3:0])
+                        rdr_left[11*i +: 11] <= rq_left - 11'd32;
+                rdr_last[rq] <= (rq_left <= 11'd64);
+                if (rq_eof)
+                    rdr_active[rq] <= 1'b0;
+            end
+
+            m_valid  <= {m_valid[2:0], issue};
+            m_q      <= {m_q[11:0], rq};
+            m_sof    <= {m_sof[2:0], rq_sof};
+            m_eof    <= {m_eof[2:0], rq_eof};
+            m_bytes  <= {m_bytes[17:0], rq_eof ? rq_left[5:0] : 6'd32};
+            m_rewrite <= {m_rewrite[2:0], rq_rewrite};
+            m_len    <= {m_len[32:0], rq_rewrite ? rq_len : rq_len + 11'd4};
+            m_port   <= {m_port[8:0], rq_port};
+            m_reason <= {m_reason[14:0], rq_reason};
+
+            eg_valid_q   <= (m_valid[3] & ~m_q[15]) ? (8'd1 << m_q[14:12]) : 8'd0;
+            pq_valid_q   <= m_valid[3] & m_q[15];
+            eg_sof_q     <= m_sof[3];
+            eg_eof_q     <= m_eof[3];
+            eg_bytes_q   <= m_bytes[23:18];
+            eg_rewrite_q <= m_rewrite[3];
+            eg_len_q     <= m_len[43:33];
+            eg_port_q    <= m_port[11:9];
+            eg_reason_q  <= m_reason[19:15];
+
+            // reference count updates
+            dec1_valid <= issue & rq_eof;
+            dec1_id    <= rq_id;
+            dec1_len   <= rq_len;
+            dec2_valid <= dec1_valid;
+            dec2_id    <= dec1_id;
+            dec2_len   <= dec1_len;
+            dec3_valid <= dec2_valid;
+            dec3_id    <= dec2_id;
+            dec3_len   <= dec2_len;
+            dec4_valid <= dec3_valid;
+            dec4_id    <= dec3_id;
+            dec4_len   <= dec3_len;
+            dec5_valid <= dec4_valid;
+            dec5_id    <= dec4_id;
+            dec5_len   <= dec4_len;
+            last1_valid <= dec5_valid;
+            last1_id    <= dec5_id;
+            last1_value <= dec_new;
+            last2_valid <= last1_valid;
+            last2_id    <= last1_id;
+            last2_value <= last1_value;
+        end
+    end
+
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : views
+            assign hold_slot_w[gp] = hold_slot[6*gp +: 3];
+            assign wr_prev_w[gp]   = wr_prev[12*gp +: 12];
+            assign wr_cells_w[gp]  = wr_cells[6*gp +: 6];
+            assign wr_first_w[gp]  = wr_first_cell[12*gp +: 12];
+            assign nc_bytes_w[gp]  = nc_bytes[14*gp +: 14];
+            assign eop_rd_w[gp]    = eop_rd[18*gp +: 18];
+            assign cls_rd_w[gp]    = cls_rd[5*gp +: 5];
+            assign res_rd_w[gp]    = res_rd[13*gp +: 13];
+        end
+        for (gp = 0; gp < 9; gp = gp + 1) begin : reader_views
+            assign rdr_cell_w[gp]   = rdr_cell[12*gp +: 12];
+            assign rdr_left_w[gp]   = rdr_left[11*gp +: 11];
+            assign rdr_len_w[gp]    = rdr_len[11*gp +: 11];
+            assign rdr_port_w[gp]   = rdr_port[3*gp +: 3];
+            assign rdr_reason_w[gp] = rdr_reason[5*gp +: 5];
+            assign rdr_id_w[gp]     = rdr_id[12*gp +: 12];
+        end
+    endgenerate
+
+    assign slot_valid     = slot_valid_q;
+    assign slot           = slot_q;
+    assign eg_valid       = eg_valid_q;
+    assign pq_valid       = pq_valid_q;
+    assign eg_sof         = eg_sof_q;
+    assign eg_eof         = eg_eof_q;
+    assign eg_bytes       = eg_bytes_q;
+    assign eg_rewrite     = eg_rewrite_q;
+    assign eg_len         = eg_len_q;
+    assign eg_port        = eg_port_q;
+    assign eg_reason      = eg_reason_q;
+    assign ret_drain_done = drain_done_q;
+    assign cnt_rx_valid   = cnt_valid_q;
+    assign cnt_rx_port    = cnt_port_q;
+    assign cnt_rx_reason  = cnt_reason_q;
+    assign cnt_rx_bytes   = cnt_bytes_q;
+    assign cnt_admit_drop = cnt_drop_q;
+
+endmodule
+
+`default_nettype wire
