@@ -11,13 +11,15 @@ export PYTHONPATH := $(CURDIR)/sw
 # into $(RESULTS)/<step>.txt
 TEST_STEPS :=
 
-.PHONY: test venv clean-results
-test: clean-results
-
 include $(sort $(wildcard mk/*.mk))
 
-test: $(TEST_STEPS)
-	$(PYTHON) flow/summary.py $(RESULTS)
+# the steps run in a make of their own, after the results are cleared; a
+# step that cannot run stops it, and the summary still prints
+.PHONY: test venv clean-results
+test: clean-results
+	$(MAKE) --no-print-directory $(TEST_STEPS); steps=$$?; \
+	$(PYTHON) flow/summary.py $(RESULTS); summary=$$?; \
+	test $$steps -eq 0 -a $$summary -eq 0
 
 venv:
 	python3 -m venv $(VENV)

@@ -238,6 +238,9 @@ def run_all(build):
         if row["status"] == "equivalent":
             log.write(f"{row['id']}: listed as equivalent ({row['note']}), not run\n")
             continue
+        if row["status"] == "gone":
+            log.write(f"{row['id']}: its line is gone ({row['note']}), not run\n")
+            continue
         copy = build / row["id"]
         copy_tree(copy)
         steps = steps_for(copy, row["checks"])
