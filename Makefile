@@ -10,6 +10,7 @@ export PYTHONPATH := $(CURDIR)/sw
 # each fragment adds its steps to TEST_STEPS and writes one line per check
 # into $(RESULTS)/<step>.txt
 TEST_STEPS :=
+.DEFAULT_GOAL := test
 
 include $(sort $(wildcard mk/*.mk))
 
