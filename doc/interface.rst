@@ -110,10 +110,14 @@ the SRAM contents are undefined at power-up, so the host writes every word
 that a lookup can reach before it relies on a result. No reset changes a
 table word.
 
-Table writes and table reads execute strictly in order, each one after the
-previous has completed. Register writes and reads execute at once when their
-transfer ends, except ``DRAIN_CTRL`` and ``TABLE_CTRL``, which wait until every
-earlier table access has completed or been discarded. A ``TABLE_CTRL`` that
+Transfers execute in the order they were received. A transfer's table
+records enter a 16-entry table queue, and the command processor takes the
+next transfer once every record of the current one is in the queue, which
+takes about 0.52 us per record. Table writes and table reads execute
+strictly in order, each one after the previous has completed. Register
+writes and reads act when the command processor reaches their transfer,
+except ``DRAIN_CTRL`` and ``TABLE_CTRL``, which wait until every earlier table
+access has completed or been discarded. A ``TABLE_CTRL`` that
 took effect at once could let a queued commit publish a chunk whose words
 were discarded.
 
@@ -139,8 +143,8 @@ The status byte is sampled when byte 0 of MISO ends. A read command fills the
 read buffer after its transfer ends, so its data are fetched by a later
 transfer (a NOP of 2 + *n* bytes). The data that follow a status byte are
 valid only if READ_READY is set in that byte; the host otherwise repeats the
-fetch. A register read is ready 1 us after CS_N rises, plus 32 ns for each word
-read from ``PUNT_DATA``. A table read of *n*
+fetch. With no earlier transfer pending, a register read is ready 1 us after CS_N
+rises, plus 32 ns for each word read from ``PUNT_DATA``. A table read of *n*
 words is ready 1 us plus 0.25 us per word after every earlier table access
 has completed. A table read discarded under the abort flag sets READ_READY
 with zeros in place of the words and counts as aborted. Table addresses wrap

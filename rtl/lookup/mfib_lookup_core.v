@@ -77,6 +77,9 @@ module mfib_lookup_core #(
     reg  [62:0] fields [0:3];
     reg  [1:0]  pick, turn;
     reg         pick_valid;
+    reg         cand_valid;
+    reg  [1:0]  cand_port;
+    reg  [62:0] cand_fields;
     wire        accept;
     wire [31:0] held_ctx;
 
@@ -92,7 +95,7 @@ module mfib_lookup_core #(
                     held[p] <= 1'b0;
                 else if (key_valid[p] & key_ready[p])
                     held[p] <= 1'b1;
-                else if (accept & (pick == p))
+                else if (accept & (cand_port == p))
                     held[p] <= 1'b0;
             end
 
@@ -122,12 +125,30 @@ module mfib_lookup_core #(
         end
     end
 
-    assign      accept   = accept_ok & pick_valid;
-    wire [62:0] pick_fields = fields[pick];
-    wire [2:0]  pick_seq    = pick_fields[62:60];
-    wire [31:0] pick_src    = pick_fields[59:28];
-    wire [27:0] pick_group  = pick_fields[27:0];
-    wire [4:0]  pick_ctx   = {pick, pick_seq};
+    // the pick is registered as a candidate and pushed a cycle later, so the
+    // round robin and the FIFO write are not one path. A key takes two
+    // cycles this way, against one every 21 cycles that an engine needs.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            cand_valid <= 1'b0;
+        else if (down_rise | accept)
+            cand_valid <= 1'b0;
+        else if (~cand_valid & pick_valid)
+            cand_valid <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (~cand_valid) begin
+            cand_port   <= pick;
+            cand_fields <= fields[pick];
+        end
+    end
+
+    assign      accept   = accept_ok & cand_valid;
+    wire [2:0]  pick_seq    = cand_fields[62:60];
+    wire [31:0] pick_src    = cand_fields[59:28];
+    wire [27:0] pick_group  = cand_fields[27:0];
+    wire [4:0]  pick_ctx    = {cand_port, pick_seq};
 
     assign kf_push   = accept;
     assign kf_word   = {epoch, pick_ctx, pick_src, pick_group};
@@ -136,7 +157,7 @@ module mfib_lookup_core #(
         if (rst)
             last_port <= 2'd0;
         else if (accept)
-            last_port <= pick;
+            last_port <= cand_port;
     end
 
     // results, and ABORT for every outstanding key after a reset

@@ -175,29 +175,34 @@ class Scenario:
         """Table writes with a domain reset landing in the middle of them.
 
         TABLE_STATUS is read before and after, so the checker knows how many
-        of the writes completed; since they execute in order, those are the
+        of the accesses completed; since they execute in order, those are the
         first ones. The abort is then cleared with TABLE_CTRL.
         """
         self.idle()
         before = self.read_registers(spi.TABLE_STATUS, label=f"{label}-before")
-        # The command processor takes a transfer only when every record of
-        # the one before has been sent to its target, so the reset goes
-        # between the bulk of the writes and the last few. Those follow as
-        # two transfers of one record and one of the rest, because the
-        # processor holds no more than eight transfers while it is busy.
-        # The reset is written twice to stretch it over the first of them.
+        # A write finishes at its target in about 18 clk_core cycles, while
+        # the command processor needs about 64 to check and queue a record,
+        # so writes never wait in the table queue and a reset written behind
+        # them arrives after the last one. A read-back of bulk words in the
+        # reset's own memory is queued at one word a cycle and takes about 24
+        # cycles a word, so the first tail write and the reset are taken
+        # while it drains. The reset then ends one of those reads, with the
+        # first tail write queued behind it.
         tail = tail if reset_bits else 0
         bulk, last = records[:len(records) - tail], records[len(records) - tail:]
         for start in range(0, len(bulk), spi.RECORDS_PER_TRANSFER):
             chunk = bulk[start:start + spi.RECORDS_PER_TRANSFER]
             self.transfer(spi.table_write(chunk), kind="table_write",
                           records=[list(record) for record in chunk], label=label, batch=label)
-        for _ in range(2 if reset_bits else 0):
+        words = 0
+        if reset_bits:
+            target, address, words = reset_backlog(bulk, reset_bits)
+            self.queue_read(target, address, words, batch=label)
+            if last:
+                self.transfer(spi.table_write(last[:1]), kind="table_write",
+                              records=[list(last[0])], label=label, batch=label)
             self.write_registers(spi.RESET_CTRL, [reset_bits], label="reset_ctrl")
-        for chunk in ([record] for record in last[:2]):
-            self.transfer(spi.table_write(chunk), kind="table_write",
-                          records=[list(record) for record in chunk], label=label, batch=label)
-        for start in range(2, len(last), spi.RECORDS_PER_TRANSFER):
+        for start in range(1 if reset_bits else 0, len(last), spi.RECORDS_PER_TRANSFER):
             chunk = last[start:start + spi.RECORDS_PER_TRANSFER]
             self.transfer(spi.table_write(chunk), kind="table_write",
                           records=[list(record) for record in chunk], label=label, batch=label)
@@ -207,7 +212,8 @@ class Scenario:
         after = self.read_registers(spi.TABLE_STATUS, label=f"{label}-after")
         self.write_registers(spi.TABLE_CTRL, [1], label="table_ctrl")
         self.checks.append(("table_batch", label, before, after))
-        self.checks.append(("batch_outcome", label, before, after, len(records), expect))
+        self.checks.append(("batch_outcome", label, before, after, len(records) + words, expect,
+                            len(bulk), len(bulk) + words))
 
     def read_back(self, words, label="readback"):
         """TABLE_READ of every (target, address), in runs of up to 32 words."""
@@ -220,6 +226,11 @@ class Scenario:
                 runs.append([target, address, 1])
         for target, address, count in runs:
             self.table_read(target, address, count, label=label)
+
+    def queue_read(self, target, address, count, **info):
+        """TABLE_READ without a fetch, which only occupies the table queue."""
+        return self.transfer(spi.table_read(target, address, count), kind="table_read_cmd",
+                             target=target, address=address, words=count, **info)
 
     def table_read(self, target, address, count, label=None):
         self.transfer(spi.table_read(target, address, count), kind="table_read_cmd")
@@ -333,3 +344,18 @@ def stream(scenario, port, until_ns, length=64, label="", source=None, group=Non
 def reset_domains(scenario, bits):
     """RESET_CTRL write; each bit starts one 64-cycle reset of its domain."""
     return scenario.write_registers(spi.RESET_CTRL, [bits], label="reset_ctrl")
+
+
+def reset_backlog(records, reset_bits, words=spi.TABLE_READ_MAX):
+    """Read-back that fills the table queue ahead of a reset: bulk words of the reset's memory.
+
+    The words must all have been written, because the SRAM models flag a
+    read of an unwritten word.
+    """
+    target = {1 << 9: spi.TARGET_TOP, 1 << 10: spi.TARGET_A, 1 << 11: spi.TARGET_B}.get(
+        reset_bits, records[0][0])
+    written = {address for record_target, address, _ in records if record_target == target}
+    for first in sorted(written):
+        if all(first + offset in written for offset in range(words)):
+            return target, first, words
+    raise ValueError(f"no {words} consecutive written words of target {target} for the read-back")

@@ -21,9 +21,10 @@ from mfib import packets, refmodel, scenario, spi
 # within this many ns
 LOOKUP_TO_NS = 6000
 # A TABLE_WRITE transfer is checked whole before its records go out, about
-# 190 ns apiece for each step, so its last record lands within this from
-# CS_N rising, unless earlier transfers are still queued.
-RECORD_NS = 400
+# 260 ns apiece for each step (four clk_core cycles a byte), so its last
+# record lands within this from CS_N rising, unless earlier transfers are
+# still queued.
+RECORD_NS = 520
 LANDING_NS = 2000
 
 
@@ -248,25 +249,36 @@ def batch_counts(record, steps):
     return done
 
 
-def landed_records(step, batch_done, applied):
-    """Records of a TABLE_WRITE step that reached memory."""
-    records = step["info"]["records"]
-    batch = step["info"].get("batch")
-    if batch is None:
-        return records
-    limit = batch_done.get(batch)
-    if limit is None:
-        return records
-    start = applied.get(batch, 0)
-    taken = records[:max(0, limit - start)]
-    applied[batch] = start + len(records)
-    return taken
+def batch_landing(record, batch_done):
+    """Writes and read-back words of each checked batch that completed, per step.
+
+    A batch's accesses execute in program order and an abort discards every
+    later one, so the first ones, up to the completed count, reached memory.
+    """
+    landed = {}
+    used = {}
+    for index, step in enumerate(record["steps"]):
+        batch = step["info"].get("batch")
+        if batch is None or step["kind"] not in ("table_write", "table_read_cmd"):
+            continue
+        limit = batch_done.get(batch)
+        start = used.get(batch, 0)
+        if step["kind"] == "table_write":
+            records = step["info"]["records"]
+            landed[index] = records if limit is None else records[:max(0, limit - start)]
+            used[batch] = start + len(records)
+        else:
+            words = step["info"]["words"]
+            landed[index] = words if limit is None else min(words, max(0, limit - start))
+            used[batch] = start + words
+    return landed
 
 
 def replay(record, rx, steps, events, tx_seen, punts_seen, results):
     config = {"punt_rate": record["punt_rate"], "punt_burst": record["punt_burst"]}
     optional_ports = tuple(record["notes"].get("admission_ports", ()))
     batch_done = batch_counts(record, steps)
+    landing = batch_landing(record, batch_done)
     router = refmodel.Router(port_mac=scenario.PORT_MACS, punt_rate=config["punt_rate"],
                              punt_burst=config["punt_burst"])
     router.configure(port_mac=scenario.PORT_MACS)
@@ -282,6 +294,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             timeline.append((logged[0]["time"], 0, "table", index))
         elif step["kind"] == "table_read" and logged:
             timeline.append((logged[0]["time"], 0, "table_read", index))
+        elif step["kind"] == "table_read_cmd" and logged and "words" in step["info"]:
+            timeline.append((logged[0]["time"], 0, "queued_read", index))
         elif step["kind"] == "reset_pin" and logged:
             timeline.append((logged[0]["time"], 0, "reset_pin", index))
         elif step["kind"] == "reg_write" and logged and step["info"]["address"] == spi.COUNTER_CTRL:
@@ -291,12 +305,11 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             timeline.append((logged[0]["time"], 0, step["info"]["label"], index))
 
     tables = refmodel.Tables()
-    applied = {}
     landed = {}
     for time, _, kind, index in sorted(timeline):
         if kind == "table":
             step = record["steps"][index]
-            landed[index] = landed_records(step, batch_done, applied)
+            landed[index] = landing.get(index, step["info"]["records"])
             for target, address, data in landed[index]:
                 tables.write(target, address, data)
             records = len(step["info"]["records"])
@@ -364,6 +377,9 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
                     readback_errors.append(f"target {info['target']} {address:#x} reads {word:#x}, "
                                            f"model {memory[address]:#x}")
             readbacks += 1
+            continue
+        if kind == "queued_read":
+            router.table_accesses += landing.get(item, record["steps"][item]["info"]["words"])
             continue
         if kind == "counter_clear":
             router.clear_counters()
@@ -782,7 +798,7 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
         elif kind == "table_batch":
             pass
         elif kind == "batch_outcome":
-            _, label, before, after, count, expect = check
+            _, label, before, after, count, expect, first, last = check
             words = []
             for index in (before, after):
                 entry = steps.get(index)
@@ -795,12 +811,17 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
             aborted = words[1] >> 8 & 0xFF
             flag = bool(words[1] & 2)
             if expect == "abort":
-                ok = 0 < done < count and flag and aborted == count - done
+                # The reset must end one of accesses first to last - 1 (the
+                # read-back), which the tail writes wait behind. The counts do
+                # not show which accesses completed; the read-back of the
+                # table words does.
+                ok = first <= done < last and flag and aborted == count - done
             else:
                 ok = done == count and not flag and aborted == 0
             results.check(f"batch-{label}", ok,
                           f"{done} of {count} completed, {aborted} aborted, abort flag {int(flag)}, "
-                          f"expected {expect}")
+                          f"expected {expect}" + (f" with {first} to {last - 1} completed"
+                                                  if expect == "abort" else ""))
         elif kind == "all_forwarded":
             _, label, minimum = check
             chosen = [decision for decision in decisions.values() if decision["label"] == label]

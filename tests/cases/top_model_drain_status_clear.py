@@ -1,9 +1,10 @@
-"""DRAIN_STATUS read at once after DRAIN_CTRL, with table writes still queued."""
+"""DRAIN_STATUS read at once after DRAIN_CTRL, with table accesses still queued."""
 
 from mfib import spi
 from mfib.scenario import Scenario, finish, load_flows, stream
 
 SPARE = 0x90000
+WRITES = 16
 
 
 def build(long=False):
@@ -13,18 +14,23 @@ def build(long=False):
     load_flows(scenario)
     scenario.read_registers(spi.DRAIN_STATUS, label="drain-reset-value", expect=[3])
 
+    # lookups run on every port until well after the drain
     scenario.go()
     for port in range(8):
         scenario.idle_until(port, 1_000)
-        stream(scenario, port, 60_000, length=64)
+        stream(scenario, port, 120_000, length=64)
 
-    # spare bank A words, DRAIN_CTRL in the next transfer and the status in
-    # the one after. The case names sixteen writes; 48 keep them queued
-    # until the read has been taken, at the speed of the SPI bus.
+    # Sixteen spare bank A writes, DRAIN_CTRL in the next transfer but one
+    # and the status in the one after. A write finishes at its target
+    # faster than the command processor queues the next, so the writes
+    # alone never keep TABLE_BUSY set. The read-back of the same words in
+    # between is queued a word a cycle and holds DRAIN_CTRL in the table
+    # queue for about 3 us, while the status read is taken at once.
     scenario.after(10_000)
-    records = [(spi.TARGET_A, SPARE + index, index) for index in range(48)]
+    records = [(spi.TARGET_A, SPARE + index, index) for index in range(WRITES)]
     scenario.transfer(spi.table_write(records), kind="table_write",
                       records=[list(record) for record in records], label="spare")
+    scenario.queue_read(spi.TARGET_A, SPARE, WRITES)
     scenario.write_registers(spi.DRAIN_CTRL, [1], label="drain")
     scenario.read_registers(spi.DRAIN_STATUS, label="drain-cleared", expect=[0], mask=[3])
     scenario.poll(spi.DRAIN_STATUS, 3, 3, label="drain-done")

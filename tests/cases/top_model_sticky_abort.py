@@ -35,13 +35,14 @@ def build(long=False):
             number += 1
 
     # SRAM A is reset after the first bank A chunk word and before the
-    # second, so the second and the top-level commit are discarded
-    # Spare bank B words go first, so that the command processor is still
-    # busy with them when the reset and the last writes arrive.
+    # second, so the second and the top-level commit are discarded. Spare
+    # bank A words go first, so that the command processor is still busy
+    # with them when the reset and the last writes arrive, and the
+    # read-back of them holds the second chunk word in the table queue.
     change = scenario.builder.add_sg(NEW_GROUP, source(0), 0, 0b100)
     writes = [tuple(operation[1:]) for operation in change if operation[0] == "write"]
     first_a = next(number for number, record in enumerate(writes) if record[0] == tables.TARGET_A)
-    spare = [(tables.TARGET_B, SPARE + index, index) for index in range(32)]
+    spare = [(tables.TARGET_A, SPARE + index, index) for index in range(32)]
     clear = [("write", target, address, 0) for target, address, _ in writes[:-1]]
     scenario.table_change([("write",) + record for record in spare] + clear, "spare")
     scenario.after(10_000)
