@@ -39,7 +39,7 @@ spi_miso            1      out   router to host, always driven
 ==================  =====  ====  ==========================================
 
 The design uses 96 RGMII, 124 SRAM and 8 other pins, 228 in all. The bank
-and ball of every pin are given in the pin plan (``pin_plan.rst``).
+and ball of every pin are given in the Pin and bank plan.
 
 SRAM bus
 ~~~~~~~~
@@ -219,3 +219,43 @@ Address      Name                Acc  Reset      Contents
 0x0283       HOST_TX_FRAMES      RO   0          host frames queued
 0x0284       LOOKUPS[0]          RO   0          lookups completed by engine 0; 0x0285 engine 1
 ===========  ==================  ===  =========  =============================================
+
+Colliding requests
+------------------
+
+Where two requests meet on one address or resource, the outcome is as
+follows. Where the order is free, a test must accept either order.
+
+================================  ==========================================================
+Requests                          Outcome
+================================  ==========================================================
+host write and lookup read on     The SRAM controller serves one access per cycle, the host
+one SRAM word                     first. A lookup read served before the write returns the
+                                  old word and one served after it the new word; a word is
+                                  never mixed. Which of the two a pending lookup gets is free.
+host write and top-level read in  The host write takes the EBR port, and every engine read of
+one cycle                         that cycle is stalled one cycle, so a read of the same word
+                                  returns the new word.
+both engines on one bank          The controller alternates between the engines' request
+                                  FIFOs. The order between engines is free; each engine's
+                                  requests are served in its own order.
+copies from several ports to one  One frame retires per cycle, round-robin over the ports.
+egress queue                      The order of frames from different ingress ports in one
+                                  queue is free; frames of one ingress port keep their
+                                  arrival order.
+frame both punted and forwarded   The punt copy and the forwarded copies are queued in the
+(``punt_copy`` with ``forward``)  same retirement cycle. Each is admitted on its own, so a
+                                  punt copy dropped by admission or the token bucket leaves
+                                  the forwarded copies unchanged. The frame counts once, as
+                                  ``FWD``.
+counter read while it increments  The read returns the value before that increment. The
+                                  low-word read of a 64-bit counter latches the high word of
+                                  the same value.
+``PORT_MAC`` written during a     A frame passing bytes 6 to 11 at the write can carry bytes
+frame                             of both values. The host changes ``PORT_MAC`` only while the
+                                  port carries no traffic.
+``ADMIT_CTRL``, ``PUNT_RATE`` or  Takes effect from the next admission or token decision.
+``PUNT_BURST`` written
+table access and a reset of its   The access is completed or aborted as the Clock and reset
+target domain                     plan states, and an aborted access sets the sticky abort.
+================================  ==========================================================

@@ -15,10 +15,10 @@ the fly.
 
 This document fixes every table format, internal interface and behaviour
 that the RTL, the reference model and the table builder share. The pins,
-registers and the outcome of colliding requests are given in the interface
-reference (``interface.rst``). Table updates are described in the table
-commit chapter (``table_commit.rst``), and clocks and resets in the clock and
-reset plan (``clocks_resets.rst``).
+registers and the outcome of colliding requests are given in the Interface
+reference. Table updates, and the models that check their protocol, are
+described in Table commit, and clocks and resets in the Clock and reset
+plan.
 
 Rates
 -----
