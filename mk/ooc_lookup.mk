@@ -4,7 +4,7 @@ OOC_LOOKUP_SRC := rtl/common/mfib_sync.v rtl/common/mfib_flush_fsm.v \
 
 # the engine at 125 MHz (93.75 MHz in the design), the controller at 200 MHz
 # (150 MHz in the design)
-OOC_LOOKUP_UNITS := mfib_lookup_engine:125 mfib_sram_ctrl:200
+OOC_LOOKUP_UNITS := mfib_lookup_engine:125 mfib_sram_ctrl:200 mfib_lookup_core:167
 
 .PHONY: ooc-lookup
 ooc-lookup: $(foreach unit,$(OOC_LOOKUP_UNITS),$(OOC_LOOKUP_DIR)/$(word 1,$(subst :, ,$(unit))).log)
