@@ -73,6 +73,8 @@ module mfib_lookup (
     wire [42:0] a_ret_wdata [0:1];
     wire [42:0] b_ret_wdata [0:1];
 
+    wire [1:0] abort_busy;
+
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : engines
@@ -91,7 +93,8 @@ module mfib_lookup (
                 .sram_reset(sram_reset_core),
                 .res_valid(res_valid[e]), .res_data(res_data[20*e +: 20]),
                 .cnt_lookup(cnt_lookup[e]),
-                .drain_start(lk_drain_start), .drain_idle(drain_idle[e])
+                .drain_start(lk_drain_start), .drain_idle(drain_idle[e]),
+                .abort_busy(abort_busy[e]), .peer_abort_busy(abort_busy[1 - e])
             );
 
             mfib_async_fifo #(.WIDTH(68), .ADDR_W(4)) key_fifo (

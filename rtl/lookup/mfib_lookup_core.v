@@ -31,7 +31,11 @@ module mfib_lookup_core #(
     output reg           cnt_lookup,
 
     input  wire          drain_start,
-    output wire          drain_idle
+    output wire          drain_idle,
+
+    // the two engines take no new key until both have sent their aborts
+    output wire          abort_busy,
+    input  wire          peer_abort_busy
 );
 
     // the epoch moves at every release of rst_core and at every reset
@@ -67,15 +71,15 @@ module mfib_lookup_core #(
     reg  [31:0] outstanding;
     reg         aborting;
 
-    // key arbiter, round robin over the four ports
-    reg  [1:0]  last_port;
+    // key arbiter over the four ports
     wire [3:0]  eligible;
 
     // one key register per port, so the route from a parser, which may sit
     // at the far side of the die, ends in a flop before the arbiter
     reg  [3:0]  held;
+    reg  [3:0]  eligible_q;
     reg  [62:0] fields [0:3];
-    reg  [1:0]  pick, turn;
+    reg  [1:0]  pick;
     reg         pick_valid;
     reg         cand_valid;
     reg  [1:0]  cand_port;
@@ -104,26 +108,31 @@ module mfib_lookup_core #(
                     fields[p] <= {key_data[78*p + 74 : 78*p + 72], key_data[78*p + 63 : 78*p + 4]};
             end
 
-            assign eligible[p]  = held[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
-            assign key_ready[p] = ~held[p] & ~rst & ~down & ~aborting;
+            // the context test is registered, and the live held bit keeps a
+            // key that was pushed in the cycle before from being picked again
+            always @(posedge clk)
+                eligible_q[p] <= held[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
+
+            assign eligible[p]  = eligible_q[p] & held[p];
+            assign key_ready[p] = ~held[p] & ~rst & ~down & ~aborting & ~peer_abort_busy;
             assign held_ctx[8*p +: 8] = held[p] ? (8'd1 << fields[p][62:60]) : 8'd0;
         end
     endgenerate
 
     wire accept_ok = ~rst & ~down & ~aborting & ~kf_full;
 
-    integer   k;
-    always @(*) begin
-        pick       = 2'd0;
-        pick_valid = 1'b0;
-        for (k = 4; k >= 1; k = k - 1) begin
-            turn = last_port + k[1:0];
-            if (eligible[turn]) begin
-                pick       = turn;
-                pick_valid = 1'b1;
-            end
-        end
+    // The arbiter looks at one port per cycle in turn, which is fair and
+    // needs no priority search. A port waits at most four cycles, against
+    // one key every 21 cycles that an engine needs.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            pick <= 2'd0;
+        else
+            pick <= pick + 2'd1;
     end
+
+    always @(*)
+        pick_valid = eligible[pick];
 
     // the pick is registered as a candidate and pushed a cycle later, so the
     // round robin and the FIFO write are not one path. A key takes two
@@ -153,12 +162,6 @@ module mfib_lookup_core #(
     assign kf_push   = accept;
     assign kf_word   = {epoch, pick_ctx, pick_src, pick_group};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            last_port <= 2'd0;
-        else if (accept)
-            last_port <= cand_port;
-    end
 
     // results, and ABORT for every outstanding key after a reset
     wire [4:0] rf_ctx   = {rf_word[18:17], rf_word[16:14]};
@@ -166,37 +169,37 @@ module mfib_lookup_core #(
 
     assign rf_pop = ~rf_empty;
 
-    reg [4:0] abort_ctx;
-    reg       abort_any;
-    integer   j;
-    always @(*) begin
-        abort_ctx = 5'd0;
-        abort_any = 1'b0;
-        for (j = 31; j >= 0; j = j - 1) begin
-            if (outstanding[j]) begin
-                abort_ctx = j[4:0];
-                abort_any = 1'b1;
-            end
-        end
+    // After a reset the contexts are scanned one per cycle and every
+    // outstanding one is answered with ABORT, so no priority search is
+    // needed. The abort ends once no context has been outstanding for a
+    // cycle, a full cycle after the reset began.
+    reg [4:0] abort_scan;
+    reg       none_q, rose_q;
+
+    always @(posedge clk) begin
+        none_q <= ~|outstanding;
+        rose_q <= down_rise;
     end
 
     wire deliver = ~rst & ~aborting & ~down & ~rf_empty & rf_match;
-    wire emit    = aborting & abort_any;
+    wire emit    = aborting & outstanding[abort_scan];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             outstanding <= 32'd0;
             aborting    <= 1'b0;
+            abort_scan  <= 5'd0;
         end else begin
+            abort_scan <= aborting ? abort_scan + 5'd1 : 5'd0;
             if (down_rise)
                 aborting <= 1'b1;
-            else if (~abort_any & ~down)
+            else if (none_q & ~rose_q & ~down)
                 aborting <= 1'b0;
             // a key held at the reset was accepted, so it is aborted too
             if (down_rise)
                 outstanding <= outstanding | held_ctx;
             else if (emit)
-                outstanding[abort_ctx] <= 1'b0;
+                outstanding[abort_scan] <= 1'b0;
             else if (deliver)
                 outstanding[rf_ctx] <= 1'b0;
             if (accept)
@@ -218,7 +221,7 @@ module mfib_lookup_core #(
 
     always @(posedge clk) begin
         if (emit)
-            res_data <= {engine_port | {1'b0, abort_ctx[4:3]}, abort_ctx[2:0],
+            res_data <= {engine_port | {1'b0, abort_scan[4:3]}, abort_scan[2:0],
                          `MFIB_KIND_ABORT, 11'd0};
         else
             res_data <= rf_word[19:0];
@@ -238,6 +241,8 @@ module mfib_lookup_core #(
     end
 
     assign drain_idle = ~|drain_set;
+    assign abort_busy = aborting;
+
 
 endmodule
 

@@ -79,3 +79,33 @@ the capture window against the SRAM clock. Hold time is not reported. The
 clk_sram_rd to clk_sram transfer assumes a capture edge 90 to 270 degrees
 after clk_sram, and nothing here checks the phase that the PLL sets. All of
 these need the full place and route.
+
+## Core side, and the controller with near stages
+
+After the first full place and route the core side of the lookup unit
+(`mfib_lookup_core`, clk_core) was added to `make ooc-lookup` at 167 MHz, a
+third above clk_core, and the SRAM controller was run again with its near
+stages.
+
+| Run | Unit | Change | Fmax after routing | Target |
+|---|---|---|---|---|
+| 4 | controller | near stages ahead of the pins and behind the capture | 278.16 MHz | 200 MHz |
+| 4 | engine | no logic change | 151.88 MHz | 125 MHz |
+| 4 | core side | key register per port, registered candidate | 97.00 MHz | 167 MHz |
+| 5 | core side | abort search pipelined, one abort every second cycle | 133.07 MHz | 167 MHz |
+| 6 | core side | context test registered | 143.60 MHz | 167 MHz |
+| 7 | core side | ports scanned one per cycle instead of a round-robin search | 138.93 MHz | 167 MHz |
+| 8 | core side | contexts scanned one per cycle for aborts | 169.35 MHz | 167 MHz |
+
+Run 4's worst path ran from the outstanding-context register through a
+32-way find-first built as a chain of ten LUTs into the abort result. Runs 6
+and 7 moved it to the round-robin pick and back to the find-first. Both
+searches are now scans of one port or one context per cycle: a key waits at
+most four cycles, against one key every 21 cycles that an engine needs, and
+the aborts after a reset take up to 32 cycles.
+
+    Info: Max frequency for clock 'clk': 169.35 MHz (PASS at 167.00 MHz)
+
+The lookup unit testbench gave one failure with run 5's RTL: engine 1 took
+new keys while engine 0 still had aborts to send. The two core sides now
+take no key until both have sent their aborts, and all 77 checks pass.
