@@ -20,7 +20,7 @@ endef
 # run one testbench: name, sources. A bench that does not compile stops
 # make; one that stops early or runs out of time leaves a FAIL line.
 define sim_ports_bench
-	iverilog -g2005 -Wall -I$(RTL_INC) -o $(SIM_PORTS_DIR)/$(1).vvp $(2) \
+	iverilog -g2005 -Wall -I$(RTL_INC) -Itb/common -o $(SIM_PORTS_DIR)/$(1).vvp $(2) \
 	    > $(SIM_PORTS_DIR)/$(1).compile.log 2>&1 \
 	    || { cat $(SIM_PORTS_DIR)/$(1).compile.log; echo "FAIL sim_ports:$(1):compile" \
 	         >> $(SIM_PORTS_RESULT); exit 1; }

@@ -28,18 +28,7 @@ module tb_egress;
     integer cycle = 0;
     always @(posedge clk) cycle <= cycle + 1;
 
-    function [31:0] crc_byte(input [31:0] crc, input [7:0] data);
-        integer k;
-        begin
-            crc_byte = crc;
-            for (k = 0; k < 8; k = k + 1) begin
-                if (crc_byte[0] ^ data[k])
-                    crc_byte = (crc_byte >> 1) ^ 32'hEDB88320;
-                else
-                    crc_byte = crc_byte >> 1;
-            end
-        end
-    endfunction
+    `include "crc_byte.vh"
 
     // frames queued to the buffer model, and the bytes expected on the wire
     reg [7:0] stored [0:262143];
