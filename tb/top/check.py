@@ -566,14 +566,16 @@ def check_run(run, name, results_path):
 
     # transmit framing
     framing = []
+    core_windows = [window for window in intervals(events["resets"].get("core", []))
+                    if window[0] > 2000]
     for port in range(8):
         for number, frame in enumerate(tx[port]):
-            if frame["preamble_bad"]:
+            # a core reset stops transmit at once, also inside a preamble
+            cut = any(window[0] - 20000 <= frame["time"] <= window[1] for window in core_windows)
+            if frame["preamble_bad"] and not cut:
                 framing.append(f"port {port} frame {number}: preamble")
             if number and frame["gap"] < scenario.GAP_BYTES:
                 framing.append(f"port {port} frame {number}: gap {frame['gap']}")
-    core_windows = [window for window in intervals(events["resets"].get("core", []))
-                    if window[0] > 2000]
     cut_on_wire = []
     observed = [[] for _ in range(8)]
     for port in range(8):
