@@ -51,20 +51,29 @@ module mfib_buffer (
     localparam [13:0] MIN_FRAME = 14'd64;
     localparam [12:0] ALL_CELLS = 13'd4096;
 
-    integer i, ri, ni, fi, di, bi;
+    integer i, ri, ni, fi, di, bi, wi, si, oi, hi;
 
-    // slot rotation
-    reg [3:0] rot;
+    // slot rotation, the slot of the next cycle for the write and read
+    // decisions
+    // slot 9 has no reader, and only the low slot bits select a port
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0] wr_soon;
+    wire [3:0] wr_soon_slot;
+    wire [9:0] rd_soon_go, rd_soon_cell, rd_soon_meta;
+    wire [3:0] rd_soon_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            rot <= 4'd0;
-        else
-            rot <= (rot == 4'd9) ? 4'd0 : rot + 4'd1;
-    end
+    /* verilator lint_off PINCONNECTEMPTY */
+    mfib_buffer_rotor #(.AHEAD(1)) wr_rotor (
+        .clk(clk), .rst(rst), .onehot(wr_soon), .slot(wr_soon_slot));
+    mfib_buffer_rotor #(.AHEAD(1)) rd_go_rotor (
+        .clk(clk), .rst(rst), .onehot(rd_soon_go), .slot(rd_soon_slot));
+    mfib_buffer_rotor #(.AHEAD(1)) rd_cell_rotor (
+        .clk(clk), .rst(rst), .onehot(rd_soon_cell), .slot());
+    mfib_buffer_rotor #(.AHEAD(1)) rd_meta_rotor (
+        .clk(clk), .rst(rst), .onehot(rd_soon_meta), .slot());
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    wire       rot_port = ~rot[3];
-    wire [2:0] rot_p    = rot[2:0];
     reg        port_go_q;
     reg        port_drop_q;
     reg  [7:0] port_pop_q;
@@ -75,7 +84,8 @@ module mfib_buffer (
     wire [11:0] free_fifo_head;
     wire        free_fifo_valid;
     wire [12:0] free_fifo_count;
-    wire        free_avail = fresh_left | free_fifo_valid;
+    wire        free_fifo_next;
+    reg         free_avail;
     wire [11:0] free_cell  = fresh_left ? fresh_next[11:0] : free_fifo_head;
     wire        alloc;
 
@@ -87,8 +97,20 @@ module mfib_buffer (
         .push(walk_push), .push_data(walk_cell),
         .pop(alloc & ~fresh_left),
         .head(free_fifo_head), .head_valid(free_fifo_valid),
-        .count(free_fifo_count)
+        .head_next(free_fifo_next), .count(free_fifo_count)
     );
+
+    // a free cell is promised a cycle ahead, from registers only, when one
+    // is left even after an allocation in this cycle
+    wire        fresh_two  = fresh_left & (fresh_next[11:0] != 12'hfff);
+    wire        avail_next = fresh_two | (fresh_left & free_fifo_valid) | free_fifo_next;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            free_avail <= 1'b0;
+        else
+            free_avail <= avail_next;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -105,14 +127,18 @@ module mfib_buffer (
     reg [7:0]    in_store;
     reg [7:0]    in_noslot;
     reg [23:0]   in_slot;
-    reg [39:0]   in_fill;
+    reg [255:0]  in_pos;
     reg [111:0]  in_bytes;
     reg [7:0]    in_first;
     reg [7:0]    in_room;
+    reg [7:0]    in_short;
+    reg [7:0]    in_fits;
+    wire [7:0]   ig_short, ig_room, ig_fits;
     reg [2047:0] in_data;
     reg [23:0]   ring_head;
     reg [23:0]   ring_tail;
     reg [31:0]   ring_count;
+    reg [7:0]    ring_room;
     reg [7:0]    slot_valid_q;
     reg [23:0]   slot_q;
 
@@ -136,8 +162,7 @@ module mfib_buffer (
     wire [7:0]    ig_alloc, ig_take, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
     wire [23:0]   ig_slot;
     wire [111:0]  ig_bytes;
-    wire [47:0]   ig_fill;
-    wire [39:0]   ig_at;
+    wire [255:0]  ig_pos, ig_pos_next;
     reg  [7:0]    push_q;
     reg  [23:0]   push_slot_q;
     reg  [7:0]    push_first_q;
@@ -147,22 +172,45 @@ module mfib_buffer (
         for (gp = 0; gp < 8; gp = gp + 1) begin : ingress
             wire        sop     = rx_valid[gp] & rx_sop[gp];
             wire        eop     = rx_valid[gp] & rx_eop[gp];
-            wire        room    = ~ring_count[4*gp+3];
+            wire        room    = ring_room[gp];
             wire        store   = rx_sop[gp] ? room : in_store[gp];
             wire [13:0] seen  = rx_sop[gp] ? 14'd0 : in_bytes[14*gp +: 14];
-            wire [4:0]  fill    = rx_sop[gp] ? 5'd0 : in_fill[5*gp +: 5];
+            wire [31:0] pos     = rx_sop[gp] ? 32'd1 : in_pos[32*gp +: 32];
             wire        got     = rx_valid[gp] & rx_data_ok[gp];
-            wire        take    = got & store & (rx_sop[gp] | in_room[gp]);
-            wire [5:0]  after   = {1'b0, fill} + {5'd0, take};
+            wire        later   = got & in_store[gp] & in_room[gp];
+            wire        advance = got;
+
+            // the byte position within the cell is one-hot, so the byte
+            // enables and the push need no decode. Every byte is assembled,
+            // also for a frame that is not stored and past the stored length
+            // of a giant, which keeps the ring and length state off the byte
+            // enables. Only cells within the stored length are pushed, except
+            // the last cell of a giant, which is dropped with its frame.
+            assign ig_pos[32*gp +: 32]      = pos;
+            assign ig_pos_next[32*gp +: 32] = advance ? {pos[30:0], pos[31]} : pos;
+
+            // length flags follow the count one byte at a time, so no
+            // compare sits behind the adder; all three are clear long before
+            // the count saturates, so they step on every byte
+            wire        inc     = got & (seen != 14'h3fff);
+            wire        short   = rx_sop[gp] | in_short[gp];
+            wire        room_in = rx_sop[gp] | in_room[gp];
+            wire        fits    = rx_sop[gp] | in_fits[gp];
+            wire        at_63   = ~rx_sop[gp] & (in_bytes[14*gp +: 14] == MIN_FRAME - 14'd1);
+            wire        at_1517 = ~rx_sop[gp] & (in_bytes[14*gp +: 14] == MAX_STORE - 14'd1);
+
+            assign ig_short[gp] = got ? (short & ~at_63) : short;
+            assign ig_room[gp]  = got ? (room_in & ~at_1517) : room_in;
+            assign ig_fits[gp]  = got ? room_in : fits;
 
             assign ig_alloc[gp]          = sop & room;
-            assign ig_take[gp]           = take;
+            assign ig_take[gp]           = advance;
             assign ig_slot[3*gp +: 3]    = rx_sop[gp] ? ring_tail[3*gp +: 3] : in_slot[3*gp +: 3];
-            assign ig_bytes[14*gp +: 14] = seen + {13'd0, got & (seen != 14'h3fff)};
-            assign ig_fill[6*gp +: 6]    = after;
-            assign ig_at[5*gp +: 5]      = fill;
-            assign ig_push[gp]           = rx_valid[gp] & store & ((take & (fill == 5'd31))
-                                                                 | (rx_eop[gp] & (take | (fill != 5'd0))));
+            assign ig_bytes[14*gp +: 14] = seen + {13'd0, inc};
+            assign ig_push[gp]           = rx_sop[gp] ? (eop & room & got)
+                                         : (rx_valid[gp] & in_store[gp]
+                                            & ((later & in_pos[32*gp+31])
+                                               | (rx_eop[gp] & (later | ~in_pos[32*gp]))));
             assign ig_pop[gp]            = port_pop_q[gp];
             assign ig_space[gp]          = ~hold_valid[2*gp+1] | ig_pop[gp];
             assign ig_overflow[gp]       = push_q[gp] & ~ig_space[gp];
@@ -191,9 +239,34 @@ module mfib_buffer (
     // the write decision for a port is taken in the cycle before its slot;
     // its hold entry cannot leave in between, and a frame that turns
     // NO_BUFFER meanwhile only gets one more cell, which is freed with it
-    wire [3:0]   rot_next     = (rot == 4'd9) ? 4'd0 : rot + 4'd1;
-    wire [2:0]   next_p       = rot_next[2:0];
     wire         port_go      = port_go_q;
+    wire [7:0]   hold_head;
+    wire [7:0]   head_nobuf;
+    reg          soon_go, soon_drop, soon_first;
+    reg  [2:0]   soon_slot;
+    reg  [11:0]  soon_prev, soon_head;
+    reg  [5:0]   soon_cells;
+
+    always @(*) begin
+        soon_go    = 1'b0;
+        soon_drop  = 1'b0;
+        soon_first = 1'b0;
+        soon_slot  = 3'd0;
+        soon_prev  = 12'd0;
+        soon_head  = 12'd0;
+        soon_cells = 6'd0;
+        for (wi = 0; wi < 8; wi = wi + 1) begin
+            if (wr_soon[wi]) begin
+                soon_go    = soon_go    | hold_head[wi];
+                soon_drop  = soon_drop  | head_nobuf[wi];
+                soon_first = soon_first | hold_first[2*wi];
+                soon_slot  = soon_slot  | hold_slot_w[wi];
+                soon_prev  = soon_prev  | wr_prev_w[wi];
+                soon_head  = soon_head  | wr_first_w[wi];
+                soon_cells = soon_cells | wr_cells_w[wi];
+            end
+        end
+    end
     reg  [5:0]   port_frame;
     reg          port_first;
     reg  [11:0]  port_prev;
@@ -212,14 +285,14 @@ module mfib_buffer (
             port_cells  <= 6'd0;
             port_head   <= 12'd0;
         end else begin
-            port_go_q   <= ~rot_next[3] & hold_valid[2*next_p];
-            port_pop_q  <= (~rot_next[3] & hold_valid[2*next_p]) ? (8'd1 << next_p) : 8'd0;
-            port_drop_q <= fr_nobuf[{next_p, hold_slot_w[next_p]}];
-            port_frame  <= {next_p, hold_slot_w[next_p]};
-            port_first  <= hold_first[2*next_p];
-            port_prev   <= wr_prev_w[next_p];
-            port_cells  <= wr_cells_w[next_p];
-            port_head   <= wr_first_w[next_p];
+            port_go_q   <= soon_go;
+            port_pop_q  <= wr_soon[7:0] & hold_head;
+            port_drop_q <= soon_drop;
+            port_frame  <= {wr_soon_slot[2:0], soon_slot};
+            port_first  <= soon_first;
+            port_prev   <= soon_prev;
+            port_cells  <= soon_cells;
+            port_head   <= soon_head;
         end
     end
 
@@ -229,9 +302,33 @@ module mfib_buffer (
     reg  [10:0]  host_len_q;
     reg  [7:0]   host_mask_q;
 
-    assign htx_ready = (rot == 4'd9) & free_avail & ~host_pending & ~rst;
+    reg          htx_ready_q;
 
-    wire         host_write   = htx_valid & htx_ready;
+    assign htx_ready = htx_ready_q;
+
+    // a host cell is taken in slot 8, where no port writes, and written in
+    // slot 9 from registers, so the handshake stays off the free list
+    wire         host_take    = htx_valid & htx_ready;
+    reg          host_write;
+    reg          host_sof_q, host_eof_q;
+    reg  [10:0]  host_len_in;
+    reg  [7:0]   host_mask_in;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            host_write <= 1'b0;
+        else
+            host_write <= host_take;
+    end
+
+    always @(posedge clk) begin
+        if (host_take) begin
+            host_sof_q   <= htx_sof;
+            host_eof_q   <= htx_eof;
+            host_len_in  <= htx_len;
+            host_mask_in <= htx_mask;
+        end
+    end
 
     assign alloc = port_write | host_write;
 
@@ -239,7 +336,7 @@ module mfib_buffer (
     reg  [47:0]  wr_cells;
     reg  [95:0]  wr_first_cell;
 
-    wire         link_we   = (port_write & ~port_first) | (host_write & ~htx_sof);
+    wire         link_we   = (port_write & ~port_first) | (host_write & ~host_sof_q);
     wire [11:0]  link_wa   = host_write ? host_prev : port_prev;
     wire [5:0]   port_cells_next = port_first ? 6'd1 : port_cells + 6'd1;
     wire [11:0]  port_first_next = port_first ? free_cell : port_head;
@@ -251,9 +348,12 @@ module mfib_buffer (
             chain_mem[port_frame] <= {port_first_next, port_cells_next};
     end
 
-    // cell links, one copy for the egress readers and one for the free walker
-    reg  [11:0]  link_a [0:4095];
-    reg  [11:0]  link_b [0:4095];
+    // cell links, one copy for the egress readers and one for the free walker.
+    // A link is never read in the cycle in which it is written, so the
+    // collision check is left out, which keeps a bypass mux off the block
+    // output.
+    (* no_rw_check *) reg  [11:0]  link_a [0:4095];
+    (* no_rw_check *) reg  [11:0]  link_b [0:4095];
     reg  [11:0]  link_a_q, link_b_q;
     wire [11:0]  link_a_ra;
 
@@ -271,24 +371,56 @@ module mfib_buffer (
     reg  [255:0] wr_edge_right_data;
     reg  [255:0] wr_edge_host_data;
     reg  [11:0]  wr_edge_addr;
-    reg  [1:0]   wr_edge_sel;
     reg          wr_edge_en;
     reg  [255:0] wr_mid_data;
     wire [255:0] rd_ebr_data;
     wire [11:0]  rq_cell;
 
     always @(posedge clk) begin
-        wr_edge_left_data  <= hold_data[512*{1'b0, rot_p[1:0]} +: 256];
-        wr_edge_right_data <= hold_data[512*{1'b1, rot_p[1:0]} +: 256];
-        wr_edge_host_data  <= htx_data;
-        wr_edge_addr       <= free_cell;
-        wr_edge_sel        <= host_write ? 2'd2 : {1'b0, rot_p[2]};
-        case (wr_edge_sel)
-            2'd0:    wr_mid_data <= wr_edge_left_data;
-            2'd1:    wr_mid_data <= wr_edge_right_data;
-            default: wr_mid_data <= wr_edge_host_data;
-        endcase
+        if (host_take)
+            wr_edge_host_data <= htx_data;
+        wr_edge_addr      <= free_cell;
     end
+
+    // each 32-bit lane selects its hold entries with its own slot copy
+    genvar gl;
+    generate
+        for (gl = 0; gl < 8; gl = gl + 1) begin : lane
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [3:0]  lane_slot;
+            /* verilator lint_on UNUSEDSIGNAL */
+            reg  [1:0]  wr_edge_sel;
+            reg  [31:0] left_word, right_word;
+            integer     k;
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            mfib_buffer_rotor #(.AHEAD(0)) rotor (
+                .clk(clk), .rst(rst), .onehot(), .slot(lane_slot));
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            always @(*) begin
+                left_word  = 32'd0;
+                right_word = 32'd0;
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (lane_slot[1:0] == k[1:0]) begin
+                        left_word  = hold_data[512*k + 32*gl +: 32];
+                        right_word = hold_data[512*(k+4) + 32*gl +: 32];
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                wr_edge_left_data[32*gl +: 32]  <= left_word;
+                wr_edge_right_data[32*gl +: 32] <= right_word;
+                wr_edge_sel <= host_write ? 2'd2 : {1'b0, lane_slot[2]};
+                case (wr_edge_sel)
+                    2'd0:    wr_mid_data[32*gl +: 32] <= wr_edge_left_data[32*gl +: 32];
+                    2'd1:    wr_mid_data[32*gl +: 32] <= wr_edge_right_data[32*gl +: 32];
+                    default: wr_mid_data[32*gl +: 32] <= wr_edge_host_data[32*gl +: 32];
+                endcase
+            end
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -339,17 +471,30 @@ module mfib_buffer (
     generate
         for (gp = 0; gp < 8; gp = gp + 1) begin : fields
             reg [17:0] eop_mem [0:7];
-            wire [13:0] total = ig_bytes[14*gp +: 14];
+            reg        eop_write_q;
+            reg [2:0]  eop_slot_q;
+            reg [1:0]  eop_status_q;
             reg [4:0]  cls_mem [0:7];
             reg [12:0] res_mem [0:7];
 
             assign res_hit0[gp] = res_valid[0] & (res_data[19:17] == gp);
             assign res_hit1[gp] = res_valid[1] & (res_data[39:37] == gp);
 
+            // the length and its flags are stored a cycle after the last
+            // byte, from their registers; retirement reads them much later
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    eop_write_q <= 1'b0;
+                else
+                    eop_write_q <= ig_eop_write[gp];
+            end
+
             always @(posedge clk) begin
-                if (ig_eop_write[gp])
-                    eop_mem[ig_slot[3*gp +: 3]] <= {total < MIN_FRAME, total > MAX_STORE,
-                                                    rx_status[2*gp +: 2], total};
+                eop_slot_q   <= ig_slot[3*gp +: 3];
+                eop_status_q <= rx_status[2*gp +: 2];
+                if (eop_write_q)
+                    eop_mem[eop_slot_q] <= {in_short[gp], ~in_fits[gp], eop_status_q,
+                                            in_bytes[14*gp +: 14]};
                 if (cls_valid[gp])
                     cls_mem[cls_slot[3*gp +: 3]] <= cls_reason[5*gp +: 5];
                 if (res_hit0[gp])
@@ -370,6 +515,8 @@ module mfib_buffer (
     reg  [8:0]   rr_upper;
     reg  [8:0]   last_pick, last_pick2;
     reg          dec1_valid, dec2_valid;
+    reg          read_go_q, rq_eof;
+    reg          last_read;
     reg          block_q;
     wire [6:0]   freeq_count;
     reg  [5:0]   head_frame;
@@ -387,15 +534,31 @@ module mfib_buffer (
         ret_ready[8] = host_pending;
     end
 
-    // readiness is registered and the ring advances in the cycle after the
-    // pick, so a picked port is masked for the next two cycles, while its
-    // registered readiness still shows the old head
-    wire [8:0]   candidates  = ready_q & ~last_pick & ~last_pick2;
+    // the pick takes two cycles: a nominee is chosen from registered
+    // readiness, and the next cycle takes it unless the pick is held off.
+    // A pick is held off in the cycle after a last cell is read, so its
+    // count write never meets a decrement. A port stays masked from its
+    // nomination until its readiness shows the next head, so it retires at
+    // most every fourth cycle while the unit retires one frame per cycle.
+    function [8:0] lowest;
+        input [8:0] vector;
+        integer k;
+        reg     below;
+        begin
+            below = 1'b0;
+            for (k = 0; k < 9; k = k + 1) begin
+                lowest[k] = vector[k] & ~below;
+                below     = below | vector[k];
+            end
+        end
+    endfunction
+
+    reg  [8:0]   nominee;
+    wire [8:0]   candidates  = ready_q & ~nominee & ~last_pick & ~last_pick2;
     wire [8:0]   upper       = candidates & rr_upper;
-    wire [8:0]   pool        = (|upper) ? upper : candidates;
-    wire         pick_block  = dec1_valid | block_q;
-    wire [8:0]   pick_onehot = pool & (~pool + 9'd1) & {9{~pick_block}};
-    wire         pick_valid  = |pool & ~pick_block;
+    wire         pick_block  = block_q;
+    wire [8:0]   pick_onehot = nominee & {9{~pick_block}};
+    wire         pick_valid  = |nominee & ~pick_block;
     wire [3:0]   pick_port   = {pick_onehot[8],
                                 |pick_onehot[7:4],
                                 pick_onehot[3] | pick_onehot[2] | pick_onehot[7] | pick_onehot[6],
@@ -404,15 +567,18 @@ module mfib_buffer (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ready_q   <= 9'd0;
+            nominee   <= 9'd0;
             rr_upper  <= 9'h1ff;
             last_pick <= 9'd0;
             last_pick2 <= 9'd0;
             block_q   <= 1'b0;
         end else begin
             ready_q   <= ret_ready;
+            nominee   <= (|upper) ? lowest(upper) : lowest(candidates);
             last_pick <= pick_onehot;
             last_pick2 <= last_pick;
-            block_q   <= (freeq_count >= 7'd48) | (|nc_pending);
+            // its own copy of the last-read flag, so it sits by the pick
+            block_q   <= (read_go_q & rq_eof) | (freeq_count >= 7'd48) | (|nc_pending);
             // the round-robin point follows the pick of the cycle before,
             // which keeps the subtraction off the pick path
             if (|last_pick)
@@ -421,17 +587,53 @@ module mfib_buffer (
     end
 
     reg  [2:0]   pick_slot;
+    reg  [7:0]   pick_slot_onehot;
 
     always @(*) begin
-        pick_slot = 3'd0;
-        for (ri = 0; ri < 8; ri = ri + 1)
-            pick_slot = pick_slot | (ring_head[3*ri +: 3] & {3{pick_onehot[ri]}});
+        pick_slot        = 3'd0;
+        pick_slot_onehot = 8'd0;
+        for (ri = 0; ri < 8; ri = ri + 1) begin
+            pick_slot        = pick_slot | (ring_head[3*ri +: 3] & {3{pick_onehot[ri]}});
+            pick_slot_onehot = pick_slot_onehot | ((8'd1 << ring_head[3*ri +: 3]) & {8{pick_onehot[ri]}});
+        end
     end
 
     // retirement, final reason
     reg          r1_valid;
     reg  [3:0]   r1_port;
     wire [5:0]   r1_frame  = {r1_port[2:0], r1_slot};
+    reg  [8:0]   r1_port_onehot;
+    reg  [7:0]   r1_slot_onehot;
+    reg  [63:0]  r1_hit;
+
+    // the retiring frame as one-hot port and slot, so clearing its flags
+    // needs no decode of the frame number
+    always @(*) begin
+        for (hi = 0; hi < 64; hi = hi + 1)
+            r1_hit[hi] = r1_valid & r1_port_onehot[hi / 8] & r1_slot_onehot[hi % 8];
+    end
+
+    // host readiness is registered, from the next state of its inputs, so
+    // the host write reaches the free list through a single gate
+    wire         host_pending_next = (host_write & host_eof_q)
+                                   | (host_pending & ~(r1_valid & r1_port_onehot[8]));
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            htx_ready_q <= 1'b0;
+        else
+            htx_ready_q <= wr_soon[8] & avail_next & ~host_pending_next;
+    end
+
+    // ring occupancy, with room for a frame kept as its own register
+    reg  [31:0]  ring_next;
+
+    always @(*) begin
+        for (oi = 0; oi < 8; oi = oi + 1)
+            ring_next[4*oi +: 4] = ring_count[4*oi +: 4] + {3'd0, ig_alloc[oi]}
+                                 - {3'd0, r1_valid & r1_port_onehot[oi]};
+    end
+
     wire         r1_host   = r1_port[3];
     wire [17:0]  r1_eop    = eop_rd_w[r1_port[2:0]];
     wire [4:0]   r1_cls    = cls_rd_w[r1_port[2:0]];
@@ -479,53 +681,108 @@ module mfib_buffer (
     end
 
     wire [7:0]   q1_oif    = q1_res[8] ? (q1_res[7:0] & ~(8'd1 << q1_port)) : 8'd0;
-    reg  [4:0]   q1_reason;
-    reg  [8:0]   q1_mask;
+
+    // the reason is worked out in three parts side by side, frame errors,
+    // the parser class and the lookup result, and merged a cycle later
+    reg          q1_error;
+    reg  [4:0]   q1_error_reason;
+    reg  [4:0]   q1_lookup_reason;
+    reg  [8:0]   q1_lookup_mask;
+    wire         q1_classed = (q1_cls != `MFIB_RSN_LOOKUP);
+    wire         q1_punted  = (q1_cls == `MFIB_RSN_PUNT_IGMP) | (q1_cls == `MFIB_RSN_PUNT_PIM)
+                            | (q1_cls == `MFIB_RSN_PUNT_LINK_LOCAL) | (q1_cls == `MFIB_RSN_PUNT_OPTIONS);
 
     always @(*) begin
-        q1_mask = 9'd0;
+        q1_error = 1'b1;
         if (q1_status == `MFIB_RXST_ABORT)
-            q1_reason = `MFIB_RSN_RX_ABORT;
+            q1_error_reason = `MFIB_RSN_RX_ABORT;
         else if (q1_status == `MFIB_RXST_OVF)
-            q1_reason = `MFIB_RSN_FIFO_OVERFLOW;
+            q1_error_reason = `MFIB_RSN_FIFO_OVERFLOW;
         else if (q1_status == `MFIB_RXST_FCS)
-            q1_reason = `MFIB_RSN_BAD_FCS;
+            q1_error_reason = `MFIB_RSN_BAD_FCS;
         else if (q1_cls == `MFIB_RSN_RUNT || q1_short)
-            q1_reason = `MFIB_RSN_RUNT;
+            q1_error_reason = `MFIB_RSN_RUNT;
         else if (q1_cls == `MFIB_RSN_GIANT || q1_long)
-            q1_reason = `MFIB_RSN_GIANT;
-        else if (q1_nobuf)
-            q1_reason = `MFIB_RSN_NO_BUFFER;
-        else if (q1_cls != `MFIB_RSN_LOOKUP) begin
-            q1_reason = q1_cls;
-            if (q1_cls == `MFIB_RSN_PUNT_IGMP || q1_cls == `MFIB_RSN_PUNT_PIM ||
-                q1_cls == `MFIB_RSN_PUNT_LINK_LOCAL || q1_cls == `MFIB_RSN_PUNT_OPTIONS)
-                q1_mask = 9'h100;
-        end else begin
-            case (q1_res[12:10])
-                `MFIB_KIND_FWD: begin
-                    if (q1_oif == 8'd0 && !q1_res[9])
-                        q1_reason = `MFIB_RSN_FWD_EMPTY;
-                    else begin
-                        q1_reason = `MFIB_RSN_FWD;
-                        q1_mask   = {q1_res[9], q1_oif};
-                    end
-                end
-                `MFIB_KIND_RPF_FAIL: begin
-                    q1_reason = `MFIB_RSN_PUNT_RPF;
-                    q1_mask   = 9'h100;
-                end
-                `MFIB_KIND_NO_ROUTE: begin
-                    q1_reason = `MFIB_RSN_PUNT_NO_ROUTE;
-                    q1_mask   = 9'h100;
-                end
-                `MFIB_KIND_ENTRY_DROP:
-                    q1_reason = `MFIB_RSN_ENTRY_DROP;
-                default:
-                    q1_reason = `MFIB_RSN_LOOKUP_ABORT;
-            endcase
+            q1_error_reason = `MFIB_RSN_GIANT;
+        else begin
+            q1_error        = q1_nobuf;
+            q1_error_reason = `MFIB_RSN_NO_BUFFER;
         end
     end
+
+    always @(*) begin
+        q1_lookup_mask = 9'd0;
+        case (q1_res[12:10])
+            `MFIB_KIND_FWD: begin
+                if (q1_oif == 8'd0 && !q1_res[9])
+                    q1_lookup_reason = `MFIB_RSN_FWD_EMPTY;
+                else begin
+                    q1_lookup_reason = `MFIB_RSN_FWD;
+                    q1_lookup_mask   = {q1_res[9], q1_oif};
+                end
+            end
+            `MFIB_KIND_RPF_FAIL: begin
+                q1_lookup_reason = `MFIB_RSN_PUNT_RPF;
+                q1_lookup_mask   = 9'h100;
+            end
+            `MFIB_KIND_NO_ROUTE: begin
+                q1_lookup_reason = `MFIB_RSN_PUNT_NO_ROUTE;
+                q1_lookup_mask   = 9'h100;
+            end
+            `MFIB_KIND_ENTRY_DROP:
+                q1_lookup_reason = `MFIB_RSN_ENTRY_DROP;
+            default:
+                q1_lookup_reason = `MFIB_RSN_LOOKUP_ABORT;
+        endcase
+    end
+
+    reg          q2_valid, q2_host;
+    reg          q2_error, q2_classed, q2_punted;
+    reg  [4:0]   q2_error_reason, q2_cls, q2_lookup_reason;
+    reg  [8:0]   q2_lookup_mask;
+    reg  [2:0]   q2_port;
+    reg  [7:0]   q2_host_mask;
+    reg  [5:0]   q2_cells;
+    reg  [11:0]  q2_first;
+    reg  [10:0]  q2_len;
+    reg  [13:0]  q2_bytes;
+
+    always @(posedge clk) begin
+        q2_error         <= q1_error;
+        q2_error_reason  <= q1_error_reason;
+        q2_classed       <= q1_classed;
+        q2_punted        <= q1_punted;
+        q2_cls           <= q1_cls;
+        q2_lookup_reason <= q1_lookup_reason;
+        q2_lookup_mask   <= q1_lookup_mask;
+        q2_port          <= q1_port;
+        q2_host_mask     <= q1_host_mask;
+        q2_bytes         <= q1_bytes;
+        if (q1_host) begin
+            q2_cells <= q1_host_cells;
+            q2_first <= q1_host_first;
+            q2_len   <= q1_host_len;
+        end else begin
+            q2_cells <= q1_written ? q1_chain[5:0] : 6'd0;
+            q2_first <= q1_chain[17:6];
+            q2_len   <= q1_long ? MAX_STORE[10:0] : q1_bytes[10:0];
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            q2_valid <= 1'b0;
+            q2_host  <= 1'b0;
+        end else begin
+            q2_valid <= q1_valid;
+            q2_host  <= q1_host;
+        end
+    end
+
+    wire [4:0]   q2_reason = q2_error   ? q2_error_reason
+                           : q2_classed ? q2_cls : q2_lookup_reason;
+    wire [8:0]   q2_mask   = q2_error   ? 9'd0
+                           : q2_classed ? {q2_punted, 8'd0} : q2_lookup_mask;
 
     // admission
     reg          r2_valid, r2_count, r2_rewrite;
@@ -557,7 +814,7 @@ module mfib_buffer (
                            + {3'd0, r3_admit[6]} + {3'd0, r3_admit[7]} + {3'd0, r3_admit[8]};
 
     // egress readers, 0 to 7 and the punt queue as 8
-    reg  [8:0]   rdr_active, rdr_loading, rdr_loading2, rdr_sof;
+    reg  [8:0]   rdr_active, rdr_loading, rdr_loading2, rdr_loading3, rdr_sof;
     reg  [107:0] rdr_cell;
     reg  [98:0]  rdr_left;
     reg  [98:0]  rdr_len;
@@ -572,21 +829,23 @@ module mfib_buffer (
 
     generate
         for (gp = 0; gp < 9; gp = gp + 1) begin : queue
-            reg [31:0] dq_mem [0:511];
-            reg [31:0] dq_q, dq_reg;
+            (* no_rw_check *) reg [31:0] dq_mem [0:511];
+            reg [31:0] dq_q, dq_near, dq_reg;
             reg [9:0]  dq_wr, dq_rd;
             reg        dq_avail;
 
             // the queue state is seen a cycle late; a reader that has just
             // fetched stays busy loading for longer than that
-            assign dq_fetch[gp] = ~rdr_active[gp] & ~rdr_loading[gp] & ~rdr_loading2[gp] & dq_avail;
+            assign dq_fetch[gp] = ~rdr_active[gp] & ~rdr_loading[gp] & ~rdr_loading2[gp]
+                                & ~rdr_loading3[gp] & dq_avail;
 
             always @(posedge clk) begin
                 if (dq_we[gp])
                     dq_mem[dq_wr[8:0]] <= r3_desc;
                 if (dq_fetch[gp])
                     dq_q <= dq_mem[dq_rd[8:0]];
-                dq_reg <= dq_q;
+                dq_near <= dq_q;
+                dq_reg  <= dq_near;
             end
 
             always @(posedge clk or posedge rst) begin
@@ -603,7 +862,8 @@ module mfib_buffer (
                 end
             end
 
-            // the unregistered block output only reaches this register
+            // the unregistered block output only reaches dq_near, which
+            // has no other load, so the placer keeps it beside the block
             assign dq_head[32*gp +: 32] = dq_reg;
         end
     endgenerate
@@ -618,17 +878,47 @@ module mfib_buffer (
     reg  [11:0]  rq_id;
     reg  [8:0]   rdr_last;
     reg          freeq_high;
-    reg          rq_eof;
 
     // the read for a slot is decided in the cycle before it from the ready
     // inputs of that cycle; a reader only changes state in its own slot, so
     // the decision still holds, and a reader loaded meanwhile waits a turn
-    reg          read_go_q;
     reg  [11:0]  read_cell_q;
-    wire         rn_ok       = (rot_next != 4'd9);
-    wire [3:0]   rn          = rn_ok ? rot_next : 4'd0;
-    wire         rn_ready    = rot_next[3] ? (~rdr_sof[8] | pq_ready) : eg_ready[rot_next[2:0]];
+    wire [3:0]   rn          = (rd_soon_slot == 4'd9) ? 4'd0 : rd_soon_slot;
+    wire [8:0]   rn_ready    = {~rdr_sof[8] | pq_ready, eg_ready};
+    wire [8:0]   rn_go       = rd_soon_go[8:0] & rdr_active & rn_ready & ~(rdr_last & {9{freeq_high}});
     wire         issue       = read_go_q;
+    reg  [11:0]  rn_cell, rn_id;
+    reg  [10:0]  rn_left, rn_len;
+    reg          rn_last, rn_sof, rn_rewrite;
+    reg  [2:0]   rn_port;
+    reg  [4:0]   rn_reason;
+
+    always @(*) begin
+        rn_cell    = 12'd0;
+        rn_id      = 12'd0;
+        rn_left    = 11'd0;
+        rn_len     = 11'd0;
+        rn_last    = 1'b0;
+        rn_sof     = 1'b0;
+        rn_rewrite = 1'b0;
+        rn_port    = 3'd0;
+        rn_reason  = 5'd0;
+        for (si = 0; si < 9; si = si + 1) begin
+            if (rd_soon_cell[si]) begin
+                rn_cell = rn_cell | rdr_cell_w[si];
+                rn_id   = rn_id   | rdr_id_w[si];
+            end
+            if (rd_soon_meta[si]) begin
+                rn_left    = rn_left    | rdr_left_w[si];
+                rn_len     = rn_len     | rdr_len_w[si];
+                rn_last    = rn_last    | rdr_last[si];
+                rn_sof     = rn_sof     | rdr_sof[si];
+                rn_rewrite = rn_rewrite | rdr_rewrite[si];
+                rn_port    = rn_port    | rdr_port_w[si];
+                rn_reason  = rn_reason  | rdr_reason_w[si];
+            end
+        end
+    end
 
     assign rq_cell = read_cell_q;
 
@@ -647,28 +937,31 @@ module mfib_buffer (
             rq            <= 4'd0;
             read_onehot_q <= 9'd0;
         end else begin
-            read_go_q   <= rn_ok & rdr_active[rn] & rn_ready & ~(rdr_last[rn] & freeq_high);
-            read_cell_q <= rdr_cell_w[rn];
-            rq_left     <= rdr_left_w[rn];
-            rq_eof      <= rdr_last[rn];
-            rq_sof      <= rdr_sof[rn];
-            rq_rewrite  <= rdr_rewrite[rn];
-            rq_len      <= rdr_len_w[rn];
-            rq_port     <= rdr_port_w[rn];
-            rq_reason   <= rdr_reason_w[rn];
-            rq_id       <= rdr_id_w[rn];
+            read_go_q   <= |rn_go;
+            read_cell_q <= rn_cell;
+            rq_left     <= rn_left;
+            rq_eof      <= rn_last;
+            rq_sof      <= rn_sof;
+            rq_rewrite  <= rn_rewrite;
+            rq_len      <= rn_len;
+            rq_port     <= rn_port;
+            rq_reason   <= rn_reason;
+            rq_id       <= rn_id;
             rq          <= rn;
-            read_onehot_q <= (rn_ok & rdr_active[rn] & rn_ready & ~(rdr_last[rn] & freeq_high))
-                           ? (9'd1 << rn) : 9'd0;
+            read_onehot_q <= rn_go;
         end
     end
 
     // the sums with and without this frame are formed beside the compare,
-    // so the admit decision only selects between them
+    // so the admit decision only selects between them. The limit less the
+    // frame's cells is taken a stage early, from the limit of that cycle.
+    // A queue's frame count falls in the cycle after its fetch, which only
+    // makes the full check a cycle late in releasing.
     reg  [12:0]  q_sum, q_read;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [13:0]  q_room;                // only its borrow is used
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [13:0]  r2_space;
     reg  [116:0] q_if_admit, q_if_not;
     reg  [89:0]  f_if_admit, f_if_not;
 
@@ -676,12 +969,12 @@ module mfib_buffer (
         for (fi = 0; fi < 9; fi = fi + 1) begin
             q_sum  = queued_cells[13*fi +: 13] + {7'd0, r2_cells};
             q_read = {12'd0, read_onehot_q[fi]};
-            q_room = {1'b0, admit_limit} - {1'b0, q_sum};
-            r2_fits[fi] = ~q_room[13] & ~queued_frames[10*fi+9];
+            q_room = {1'b0, r2_space[12:0]} - {1'b0, queued_cells[13*fi +: 13]};
+            r2_fits[fi] = ~r2_space[13] & ~q_room[13] & ~queued_frames[10*fi+9];
             q_if_admit[13*fi +: 13] = q_sum - q_read;
             q_if_not[13*fi +: 13]   = queued_cells[13*fi +: 13] - q_read;
-            f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, dq_fetch[fi]};
-            f_if_not[10*fi +: 10]   = queued_frames[10*fi +: 10] - {9'd0, dq_fetch[fi]};
+            f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, rdr_loading[fi]};
+            f_if_not[10*fi +: 10]   = queued_frames[10*fi +: 10] - {9'd0, rdr_loading[fi]};
         end
     end
 
@@ -712,27 +1005,55 @@ module mfib_buffer (
     reg  [4:0]   eg_reason_q;
 
     // reference counts
-    reg  [3:0]   ref_mem [0:4095];
+    // a count read in the cycle of its own write is replaced by the
+    // forwarded value, so the block needs no collision bypass either
+    (* no_rw_check *) reg  [3:0]   ref_mem [0:4095];
     reg  [3:0]   ref_q;
     reg  [3:0]   ref_hold;
     reg          dec3_valid, dec4_valid, dec5_valid;
-    reg  [11:0]  dec1_id, dec2_id, dec3_id, dec4_id, dec5_id;
-    reg  [10:0]  dec1_len, dec2_len, dec3_len, dec4_len, dec5_len;
-    reg          last1_valid, last2_valid;
-    reg  [11:0]  last1_id, last2_id;
+    reg          dec0_valid;
+    reg  [11:0]  last_read_id, dec0_id, dec1_id, dec2_id, dec3_id, dec4_id, dec5_id;
+    reg  [10:0]  last_read_len, dec0_len, dec1_len, dec2_len, dec3_len, dec4_len, dec5_len;
+    reg          last1_valid;
+    reg  [11:0]  last1_id;
     reg  [3:0]   last1_value, last2_value;
+    reg          last1_one, last2_one;
+    reg          dec5_match1, dec5_match2;
 
     // a count read up to two cycles before a write of the same frame is
-    // stale, so the last two written counts are forwarded
-    wire [3:0]   dec_now   = (last1_valid & (last1_id == dec5_id)) ? last1_value
-                           : (last2_valid & (last2_id == dec5_id)) ? last2_value : ref_hold;
+    // stale, so the last two written counts are forwarded; the ids are
+    // compared a stage early
+    wire [3:0]   dec_now   = dec5_match1 ? last1_value : dec5_match2 ? last2_value : ref_hold;
     wire [3:0]   dec_new   = dec_now - 4'd1;
-    wire         dec_free  = dec5_valid & (dec_new == 4'd0);
+    wire         dec_free  = dec5_valid & (dec5_match1 ? last1_one : dec5_match2 ? last2_one
+                                                         : (ref_hold == 4'd1));
     wire [5:0]   dec_cells = dec5_len[10:5] + {5'd0, |dec5_len[4:0]};
-    wire         ref_set   = r3_valid & (|r3_admit);
-    wire         ref_we    = dec5_valid | ref_set;
-    wire [11:0]  ref_wa    = dec5_valid ? dec5_id : r3_first;
-    wire [3:0]   ref_wd    = dec5_valid ? dec_new : r3_copies;
+    // the count of a new frame and the freeing of a frame without copies
+    // happen a stage after admission, from registers
+    reg          r4_set, r4_free;
+    reg  [11:0]  r4_first;
+    reg  [5:0]   r4_cells;
+    reg  [3:0]   r4_copies;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            r4_set  <= 1'b0;
+            r4_free <= 1'b0;
+        end else begin
+            r4_set  <= r3_valid & (|r3_admit);
+            r4_free <= r3_valid & ~(|r3_admit) & (r3_cells != 6'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        r4_first  <= r3_first;
+        r4_cells  <= r3_cells;
+        r4_copies <= r3_copies;
+    end
+
+    wire         ref_we    = dec5_valid | r4_set;
+    wire [11:0]  ref_wa    = dec5_valid ? dec5_id : r4_first;
+    wire [3:0]   ref_wd    = dec5_valid ? dec_new : r4_copies;
 
     always @(posedge clk) begin
         if (ref_we)
@@ -742,49 +1063,69 @@ module mfib_buffer (
     end
 
     // chains to free
-    wire         r3_free   = r3_valid & ~(|r3_admit) & (r3_cells != 6'd0);
-    wire         freeq_push = r3_free | dec_free;
-    wire [17:0]  freeq_data = dec_free ? {dec5_id, dec_cells} : {r3_first, r3_cells};
+    reg          freeq_push;
+    reg  [17:0]  freeq_data;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            freeq_push <= 1'b0;
+        else
+            freeq_push <= r4_free | dec_free;
+    end
+
+    always @(posedge clk)
+        freeq_data <= dec_free ? {dec5_id, dec_cells} : {r4_first, r4_cells};
     wire [17:0]  freeq_head;
     wire         freeq_valid;
 
     // the walker frees one cell every second cycle, which leaves the link
     // memory output a whole cycle to reach a register; eight ports at line
     // rate use at most two thirds of it (65-byte frames, seven cycles each)
-    reg          walk_active, walk_wait;
-    reg  [11:0]  walk_reg;
+    reg          walk_active, walk_wait, walk_at_head;
+    reg  [11:0]  walk_head, walk_next;
     reg  [5:0]   walk_left;
     wire         walk_start = ~walk_active & freeq_valid;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     mfib_buffer_fifo #(.WIDTH(18), .ADDR_W(6)) free_queue (
         .clk(clk), .rst(rst),
         .push(freeq_push), .push_data(freeq_data),
         .pop(walk_start),
         .head(freeq_head), .head_valid(freeq_valid),
-        .count(freeq_count)
+        .head_next(), .count(freeq_count)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    assign walk_cell = walk_reg;
+    // the link output reaches walk_next with no logic in between; the first
+    // cell of a chain comes from its own register
+    assign walk_cell = walk_at_head ? walk_head : walk_next;
     assign walk_push = walk_active & ~walk_wait;
+
+    always @(posedge clk) begin
+        if (walk_start)
+            walk_head <= freeq_head[17:6];
+        if (walk_active & walk_wait)
+            walk_next <= link_b_q;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            walk_active <= 1'b0;
-            walk_wait   <= 1'b0;
-            walk_reg    <= 12'd0;
-            walk_left   <= 6'd0;
+            walk_active  <= 1'b0;
+            walk_wait    <= 1'b0;
+            walk_at_head <= 1'b0;
+            walk_left    <= 6'd0;
         end else if (walk_start) begin
-            walk_active <= 1'b1;
-            walk_wait   <= 1'b0;
-            walk_reg    <= freeq_head[17:6];
-            walk_left   <= freeq_head[5:0];
+            walk_active  <= 1'b1;
+            walk_wait    <= 1'b0;
+            walk_at_head <= 1'b1;
+            walk_left    <= freeq_head[5:0];
         end else if (walk_active & ~walk_wait) begin
-            walk_active <= (walk_left != 6'd1);
-            walk_wait   <= 1'b1;
-            walk_left   <= walk_left - 6'd1;
+            walk_active  <= (walk_left != 6'd1);
+            walk_wait    <= 1'b1;
+            walk_left    <= walk_left - 6'd1;
         end else if (walk_active) begin
-            walk_wait   <= 1'b0;
-            walk_reg    <= link_b_q;
+            walk_wait    <= 1'b0;
+            walk_at_head <= 1'b0;
         end
     end
 
@@ -798,17 +1139,38 @@ module mfib_buffer (
     reg  [4:0]   cnt_reason_q;
     reg  [13:0]  cnt_bytes_q;
     reg  [8:0]   cnt_drop_q;
-    reg          nc_emit;
+    reg          nc_lowest_valid;
+    reg  [2:0]   nc_lowest;
+    reg  [13:0]  nc_lowest_bytes;
+    reg          nc_ready;
     reg  [2:0]   nc_port;
+    reg  [13:0]  nc_count_bytes;
+    wire         nc_emit = nc_ready & ~(r3_valid & r3_count);
 
     always @(*) begin
-        nc_emit = 1'b0;
-        nc_port = 3'd0;
-        for (ni = 7; ni >= 0; ni = ni - 1) begin
-            if (nc_pending[ni]) begin
-                nc_emit = ~(r3_valid & r3_count);
-                nc_port = ni[2:0];
+        nc_lowest_valid = 1'b0;
+        nc_lowest       = 3'd0;
+        nc_lowest_bytes = 14'd0;
+        for (ni = 0; ni < 8; ni = ni + 1) begin
+            if (nc_pending[ni] & ~nc_lowest_valid) begin
+                nc_lowest       = nc_lowest | ni[2:0];
+                nc_lowest_bytes = nc_lowest_bytes | nc_bytes_w[ni];
             end
+            nc_lowest_valid = nc_lowest_valid | nc_pending[ni];
+        end
+    end
+
+    // the NO_CONTEXT event is chosen a cycle ahead, and none is chosen in
+    // the cycle of an emit, so a port is never counted twice
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            nc_ready       <= 1'b0;
+            nc_port        <= 3'd0;
+            nc_count_bytes <= 14'd0;
+        end else begin
+            nc_ready       <= nc_lowest_valid & ~nc_emit;
+            nc_port        <= nc_lowest;
+            nc_count_bytes <= nc_lowest_bytes;
         end
     end
 
@@ -817,7 +1179,7 @@ module mfib_buffer (
     always @(posedge clk) begin
         for (di = 0; di < 8; di = di + 1) begin
             for (bi = 0; bi < 32; bi = bi + 1)
-                if (ig_take[di] && ig_at[5*di +: 5] == bi[4:0])
+                if (ig_take[di] && ig_pos[32*di + bi])
                     in_data[256*di + 8*bi +: 8] <= rx_data[8*di +: 8];
             if (ig_pop[di])
                 hold_data[512*di +: 256] <= hold_data[512*di+256 +: 256];
@@ -836,13 +1198,16 @@ module mfib_buffer (
             in_store      <= 8'd0;
             in_noslot     <= 8'd0;
             in_slot       <= 24'd0;
-            in_fill       <= 40'd0;
+            in_pos        <= 256'd0;
             in_bytes      <= 112'd0;
             in_first      <= 8'd0;
             in_room       <= 8'd0;
+            in_short      <= 8'd0;
+            in_fits       <= 8'd0;
             ring_head     <= 24'd0;
             ring_tail     <= 24'd0;
             ring_count    <= 32'd0;
+            ring_room     <= 8'hff;
             slot_valid_q  <= 8'd0;
             slot_q        <= 24'd0;
             hold_valid    <= 16'd0;
@@ -872,6 +1237,8 @@ module mfib_buffer (
             r1_valid      <= 1'b0;
             r1_port       <= 4'd0;
             r1_slot       <= 3'd0;
+            r1_port_onehot <= 9'd0;
+            r1_slot_onehot <= 8'd0;
             r2_valid      <= 1'b0;
             r2_count      <= 1'b0;
             r2_rewrite    <= 1'b0;
@@ -879,6 +1246,7 @@ module mfib_buffer (
             r2_reason     <= 5'd0;
             r2_mask       <= 9'd0;
             r2_cells      <= 6'd0;
+            r2_space      <= 14'd0;
             r2_first      <= 12'd0;
             r2_len        <= 11'd0;
             r2_bytes      <= 14'd0;
@@ -900,6 +1268,7 @@ module mfib_buffer (
             rdr_active    <= 9'd0;
             rdr_loading   <= 9'd0;
             rdr_loading2  <= 9'd0;
+            rdr_loading3  <= 9'd0;
             rdr_sof       <= 9'd0;
             rdr_cell      <= 108'd0;
             rdr_left      <= 99'd0;
@@ -939,6 +1308,12 @@ module mfib_buffer (
             dec5_valid    <= 1'b0;
             dec5_id       <= 12'd0;
             dec5_len      <= 11'd0;
+            last_read     <= 1'b0;
+            last_read_id  <= 12'd0;
+            last_read_len <= 11'd0;
+            dec0_valid    <= 1'b0;
+            dec0_id       <= 12'd0;
+            dec0_len      <= 11'd0;
             dec1_id       <= 12'd0;
             dec2_id       <= 12'd0;
             dec3_id       <= 12'd0;
@@ -948,11 +1323,13 @@ module mfib_buffer (
             dec3_len      <= 11'd0;
             dec4_len      <= 11'd0;
             last1_valid   <= 1'b0;
-            last2_valid   <= 1'b0;
             last1_id      <= 12'd0;
-            last2_id      <= 12'd0;
             last1_value   <= 4'd0;
             last2_value   <= 4'd0;
+            last1_one     <= 1'b0;
+            last2_one     <= 1'b0;
+            dec5_match1   <= 1'b0;
+            dec5_match2   <= 1'b0;
             drain_mask    <= 64'd0;
             drain_done_q  <= 1'b1;
             cnt_valid_q   <= 1'b0;
@@ -973,8 +1350,10 @@ module mfib_buffer (
                         slot_q[3*i +: 3] <= ring_tail[3*i +: 3];
                     end
                     in_bytes[14*i +: 14] <= ig_bytes[14*i +: 14];
-                    in_room[i]           <= (ig_bytes[14*i +: 14] < MAX_STORE);
-                    in_fill[5*i +: 5]    <= ig_fill[6*i +: 5];
+                    in_room[i]           <= ig_room[i];
+                    in_short[i]          <= ig_short[i];
+                    in_fits[i]           <= ig_fits[i];
+                    in_pos[32*i +: 32]   <= ig_pos_next[32*i +: 32];
                     if (ig_push[i])
                         in_first[i] <= 1'b0;
                     if (rx_eop[i]) begin
@@ -1026,10 +1405,10 @@ module mfib_buffer (
                 fr_res[{res_data[39:37], res_data[36:34]}] <= 1'b1;
 
             // cell writes
-            if (port_go & rot_port) begin
+            if (port_go) begin
                 if (port_write) begin
                     for (i = 0; i < 8; i = i + 1) begin
-                        if (rot_p == i[2:0]) begin
+                        if (port_pop_q[i]) begin
                             wr_prev[12*i +: 12]       <= free_cell;
                             wr_cells[6*i +: 6]        <= port_cells_next;
                             wr_first_cell[12*i +: 12] <= port_first_next;
@@ -1042,44 +1421,46 @@ module mfib_buffer (
             end
             if (host_write) begin
                 host_prev <= free_cell;
-                if (htx_sof) begin
+                if (host_sof_q) begin
                     host_first_cell <= free_cell;
                     host_cells      <= 6'd1;
                 end else begin
                     host_cells <= host_cells + 6'd1;
                 end
-                if (htx_eof) begin
+                if (host_eof_q) begin
                     host_pending <= 1'b1;
-                    host_len_q   <= htx_len;
-                    host_mask_q  <= htx_mask;
+                    host_len_q   <= host_len_in;
+                    host_mask_q  <= host_mask_in;
                 end
             end
 
             // retirement pick
-            r1_valid <= pick_valid;
-            r1_port  <= pick_port;
-            r1_slot  <= pick_slot;
+            r1_valid       <= pick_valid;
+            r1_port        <= pick_port;
+            r1_slot        <= pick_slot;
+            r1_port_onehot <= pick_onehot;
+            r1_slot_onehot <= pick_slot_onehot;
             if (ret_drain_start)
-                drain_mask <= fr_busy & ~({63'd0, r1_valid & ~r1_port[3]} << r1_frame);
-            if (r1_valid) begin
-                if (r1_port[3]) begin
-                    host_pending <= 1'b0;
-                end else begin
-                    fr_busy[r1_frame] <= 1'b0;
+                drain_mask <= fr_busy & ~r1_hit;
+            if (r1_valid & r1_port_onehot[8])
+                host_pending <= 1'b0;
+            for (i = 0; i < 64; i = i + 1) begin
+                if (r1_hit[i]) begin
+                    fr_busy[i] <= 1'b0;
                     if (!ret_drain_start)
-                        drain_mask[r1_frame] <= 1'b0;
-                    for (i = 0; i < 8; i = i + 1)
-                        if (r1_port[2:0] == i[2:0])
-                            ring_head[3*i +: 3] <= r1_slot + 3'd1;
+                        drain_mask[i] <= 1'b0;
                 end
             end
+            for (i = 0; i < 8; i = i + 1)
+                if (r1_valid & r1_port_onehot[i])
+                    ring_head[3*i +: 3] <= r1_slot + 3'd1;
             drain_done_q <= ~ret_drain_start & (drain_mask == 64'd0);
 
             // ring occupancy and slot allocation; allocation comes last so it
             // overrides any stale flag of the slot it takes
             for (i = 0; i < 8; i = i + 1) begin
-                ring_count[4*i +: 4] <= ring_count[4*i +: 4] + {3'd0, ig_alloc[i]}
-                                      - {3'd0, r1_valid & (r1_port == i[3:0])};
+                ring_count[4*i +: 4] <= ring_next[4*i +: 4];
+                ring_room[i]         <= ~ring_next[4*i+3];
                 if (ig_alloc[i]) begin
                     ring_tail[3*i +: 3] <= ring_tail[3*i +: 3] + 3'd1;
                     fr_busy[{i[2:0], ring_tail[3*i +: 3]}]     <= 1'b1;
@@ -1092,28 +1473,26 @@ module mfib_buffer (
                 end
             end
 
-            // retirement reason
-            r2_valid <= q1_valid;
-            if (q1_host) begin
+            // admission inputs
+            r2_valid <= q2_valid;
+            r2_space <= {1'b0, admit_limit} - {8'd0, q2_cells};
+            r2_cells <= q2_cells;
+            r2_first <= q2_first;
+            r2_len   <= q2_len;
+            if (q2_host) begin
                 r2_count   <= 1'b0;
                 r2_rewrite <= 1'b0;
                 r2_port    <= 3'd0;
                 r2_reason  <= `MFIB_RSN_FWD;
-                r2_mask    <= {1'b0, q1_host_mask};
-                r2_cells   <= q1_host_cells;
-                r2_first   <= q1_host_first;
-                r2_len     <= q1_host_len;
+                r2_mask    <= {1'b0, q2_host_mask};
                 r2_bytes   <= 14'd0;
             end else begin
                 r2_count   <= 1'b1;
                 r2_rewrite <= 1'b1;
-                r2_port    <= q1_port;
-                r2_reason  <= q1_reason;
-                r2_mask    <= q1_mask;
-                r2_cells   <= q1_written ? q1_chain[5:0] : 6'd0;
-                r2_first   <= q1_chain[17:6];
-                r2_len     <= q1_long ? MAX_STORE[10:0] : q1_bytes[10:0];
-                r2_bytes   <= q1_bytes;
+                r2_port    <= q2_port;
+                r2_reason  <= q2_reason;
+                r2_mask    <= q2_mask;
+                r2_bytes   <= q2_bytes;
             end
 
             // admission
@@ -1146,18 +1525,21 @@ module mfib_buffer (
                 cnt_valid_q  <= 1'b1;
                 cnt_port_q   <= nc_port;
                 cnt_reason_q <= `MFIB_RSN_NO_CONTEXT;
-                cnt_bytes_q  <= nc_bytes_w[nc_port];
+                cnt_bytes_q  <= nc_count_bytes;
                 nc_pending[nc_port] <= ig_nc[nc_port];
             end else begin
                 cnt_valid_q <= 1'b0;
             end
 
             // egress readers
-            freeq_high <= (freeq_count >= 7'd56);
+            // up to ten last-cell reads decided before this flag rises can
+            // still push, and the queue holds 64
+            freeq_high <= (freeq_count >= 7'd52);
             for (i = 0; i < 9; i = i + 1) begin
                 rdr_loading[i]  <= dq_fetch[i];
                 rdr_loading2[i] <= rdr_loading[i];
-                if (rdr_loading2[i]) begin
+                rdr_loading3[i] <= rdr_loading2[i];
+                if (rdr_loading3[i]) begin
                     rdr_active[i]           <= 1'b1;
                     rdr_sof[i]              <= 1'b1;
                     rdr_cell[12*i +: 12]    <= dq_head[32*i+20 +: 12];
@@ -1178,14 +1560,14 @@ module mfib_buffer (
             issue_q2    <= issue_q;
             issue_more <= issue & ~rq_eof;
             issue_q    <= rq;
-            if (issue) begin
-                rdr_sof[rq] <= 1'b0;
-                for (i = 0; i < 9; i = i + 1)
-                    if (rq == i[3:0])
-                        rdr_left[11*i +: 11] <= rq_left - 11'd32;
-                rdr_last[rq] <= (rq_left <= 11'd64);
-                if (rq_eof)
-                    rdr_active[rq] <= 1'b0;
+            for (i = 0; i < 9; i = i + 1) begin
+                if (read_onehot_q[i]) begin
+                    rdr_sof[i]           <= 1'b0;
+                    rdr_left[11*i +: 11] <= rq_left - 11'd32;
+                    rdr_last[i]          <= (rq_left <= 11'd64);
+                    if (rq_eof)
+                        rdr_active[i] <= 1'b0;
+                end
             end
 
             m_valid  <= {m_valid[2:0], issue};
@@ -1209,9 +1591,15 @@ module mfib_buffer (
             eg_reason_q  <= m_reason[19:15];
 
             // reference count updates
-            dec1_valid <= issue & rq_eof;
-            dec1_id    <= rq_id;
-            dec1_len   <= rq_len;
+            last_read     <= issue & rq_eof;
+            last_read_id  <= rq_id;
+            last_read_len <= rq_len;
+            dec0_valid    <= last_read;
+            dec0_id       <= last_read_id;
+            dec0_len      <= last_read_len;
+            dec1_valid <= dec0_valid;
+            dec1_id    <= dec0_id;
+            dec1_len   <= dec0_len;
             dec2_valid <= dec1_valid;
             dec2_id    <= dec1_id;
             dec2_len   <= dec1_len;
@@ -1224,18 +1612,22 @@ module mfib_buffer (
             dec5_valid <= dec4_valid;
             dec5_id    <= dec4_id;
             dec5_len   <= dec4_len;
+            dec5_match1 <= dec5_valid & (dec5_id == dec4_id);
+            dec5_match2 <= last1_valid & (last1_id == dec4_id);
             last1_valid <= dec5_valid;
             last1_id    <= dec5_id;
             last1_value <= dec_new;
-            last2_valid <= last1_valid;
-            last2_id    <= last1_id;
+            last1_one   <= (dec_now == 4'd2);
             last2_value <= last1_value;
+            last2_one   <= last1_one;
         end
     end
 
     generate
         for (gp = 0; gp < 8; gp = gp + 1) begin : views
             assign hold_slot_w[gp] = hold_slot[6*gp +: 3];
+            assign hold_head[gp]   = hold_valid[2*gp];
+            assign head_nobuf[gp]  = fr_nobuf[8*gp + hold_slot[6*gp +: 3]];
             assign wr_prev_w[gp]   = wr_prev[12*gp +: 12];
             assign wr_cells_w[gp]  = wr_cells[6*gp +: 6];
             assign wr_first_w[gp]  = wr_first_cell[12*gp +: 12];

@@ -9,7 +9,10 @@
         --placer static --freq 167 --seed 1 --detailed-timing-report
 
 The target of 167 MHz is a third above the 125 MHz core clock, as the
-design review asks for the buffer read path. No floorplan constraint is
+design review asks for the buffer read path. `make ooc-buffer-seeds`
+synthesizes once and runs seeds 1 to 4 side by side, one nextpnr on one core
+each (`--threads 1`), and fails if a seed misses the clock or leaves no
+routed figure in its log. No floorplan constraint is
 applied, so the placer puts the 83 block RAMs wherever it likes and the unit
 does not sit between the MAC bands as it will in the full design. nextpnr
 ends with an error while the clock misses its target, so the make target
@@ -141,7 +144,7 @@ output (run 9). These are
 estimates from the out-of-context placement; the full design with its
 floorplan has not been placed here.
 
-## Open points
+## Open points after run 16
 
 The 167 MHz target is not met. The best routed figure is 125.06 MHz (run
 16, seed 1), and the same netlist gives 93.49 MHz on seed 2, so the unit
@@ -156,3 +159,187 @@ Not run: the full design with its floorplan, more seeds, and hold timing of
 the full design. The LUT count is about twice the 6,500 of the plan, mostly
 the per-port cell assembly and hold registers (three 256-bit registers per
 port) and the bus multiplexers.
+
+## Runs 17 to 26
+
+From run 17 on every run is made with `make ooc-buffer-seeds` on seeds 1 to
+4, and the netlist of run 16 was placed again on all four seeds as the
+starting point. LUT4 and FF are nextpnr's totals for seed 1, CCU2C is the
+synthesis count including submodules. The block RAM count stays at 83 (64
+data, 19 other) and no run infers a multiplier.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 16 | (as above) | 14,349 | 747 | 11,972 | 125.06 | 93.49 | 114.68 | 98.11 |
+| 17 | kept copies of the slot rotation per group of selects, one-hot selects | 14,192 | 744 | 12,147 | 123.98 | 120.82 | 119.03 | 123.70 |
+| 18 | reason merged a stage later, forwarding compare a stage early, pick from LUT priority, length flags stepped per byte | 14,111 | 659 | 12,237 | 133.73 | 138.70 | 138.97 | 134.66 |
+| 19 | free FIFO output register, walker register straight from the link block, NO_CONTEXT event chosen ahead, count write a stage later, two-cycle pick, ring room register, admission limit less cells a stage early | 14,290 | 603 | 12,398 | 145.90 | 139.57 | 138.08 | 132.19 |
+| 20 | no collision bypass on the block RAMs, one-hot byte position, free cell promised a cycle ahead, queue frame count from the registered fetch | 13,903 | 579 | 12,121 | 145.75 | 151.61 | 146.18 | 165.67 |
+| 21 | registered host readiness, length fields stored a cycle after the last byte | 13,909 | 579 | 12,169 | 153.96 | 162.23 | 149.39 | 155.04 |
+| 22 | bytes assembled without the ring state, registered free-queue push, pick held off by a register | 13,928 | 581 | 12,212 | 160.72 | 164.61 | 157.48 | 161.73 |
+| 23 | one-hot retiring frame, FIFO level as its own counter, every byte assembled | 14,020 | 584 | 12,240 | 167.34 | 168.21 | 147.47 | 164.12 |
+| 24 | register beside each descriptor queue block, FIFO pop counted a cycle late | 14,008 | 584 | 12,539 | 139.39 | 177.62 | 171.59 | 156.52 |
+| 25 | host cell taken in slot 8 and written in slot 9 from registers | 14,009 | 584 | 12,561 | 170.44 | 170.01 | 166.03 | 162.31 |
+| 26 | pick hold-off folded into `block_q` | 14,034 | 584 | 12,561 | 164.31 | 169.66 | 155.11 | 169.20 |
+
+## Critical paths and fixes from run 17
+
+Run 16 placed on seeds 3 and 4 gave 114.68 and 98.11 MHz, with the same
+read decision path as seed 2. The slot counter now exists as kept copies
+(`mfib_buffer_rotor`), one per group of selects: the write decision, the
+read decision, the reader's cell and id fields, its other fields, and each
+32-bit lane of the write bus. The decisions select with one-hot vectors.
+Run 17 evened the seeds out at 119 to 124 MHz, and every seed then ended in
+the reference count decrement, where the forwarding compare of `dec5_id`
+with the last two written ids fed the decrement and the free-queue write:
+
+    clk-to-q  0.40  0.40 Source dec5_id_TRELLIS_FF_Q_3.Q
+    ...
+    Sink free_queue.mem.0.7$RAMW_SLICE.A1
+    2.02 ns logic, 6.05 ns routing
+
+The ids are now compared a stage early and the "count is one" flags are
+carried with the forwarded values. The retirement reason was nine LUTs deep
+through its priority chain. Frame errors, the parser class and the lookup
+result are now worked out side by side into a new stage (`q2_*`) and merged
+a cycle later. The ingress length compares behind the byte adder became
+flags that step with the byte count.
+
+Run 18 (134 to 139 MHz) ended in the ingress push, the admission compare and
+the retirement pick. Run 19 added the two-cycle pick: a nominee is chosen
+from the registered readiness and taken in the next cycle unless the pick
+is held off, so a port now retires at most every fourth cycle instead of
+every third, and the unit still retires one frame per cycle. Admission now
+compares the queue against the limit less the frame's cells, taken a stage
+early. Run 19 (132 to 146 MHz) ended in the allocation of a free cell,
+where the FIFO's head state ran through the host and port write decisions
+back into the FIFO's pop. A free cell is now promised a cycle ahead from
+registers only, when one is left even after an allocation in the current
+cycle, and `htx_ready` is a register. A cell freed in the last few cycles is
+therefore offered a cycle later than before.
+
+The synthesized netlist showed a LUT between each link, queue and count
+block output and its register. It was yosys's read-during-write bypass, and
+none of these memories is read in the cycle of a write to the same word
+(the count memory's own case is covered by forwarding), so they carry
+`no_rw_check`. Run 20 (146 to 166 MHz) and run 21 (149 to 162 MHz) then
+ended in routing rather than depth, for example in run 21, seed 1:
+
+    clk-to-q  0.40  0.40 Source ring_next_..._TRELLIS_FF_DI.Q
+    routing   2.53  3.66 Net ... (87,60) -> (57,35)
+    routing   1.86  5.69 Net ig_pos_next_... (57,35) -> (70,24)
+    setup     0.00  6.49 Source in_data_TRELLIS_FF_Q_527.CE
+    0.94 ns logic, 5.56 ns routing
+
+The ring state of a port sat 30 columns from the byte enables of its cell
+assembly. Every byte is now assembled whether or not the frame is stored,
+and only a stored frame's cells are pushed, so the byte enables depend on
+the byte position alone. The pick is held off by a register (`last_read`)
+with one more decrement stage to keep the count write clear of a decrement,
+and the free-queue push is registered. Because one more last-cell read can
+be in flight, `freeq_high` now rises at 52 entries instead of 56.
+
+Run 22 (157 to 165 MHz) ended in the free-queue level, a sum of pointers
+and output state, and in the frame-number decode of the retiring frame. The
+level is now its own up-and-down counter and the retiring frame is held as
+one-hot port and slot. Run 23 met the clock on seeds 1 and 2. Seed 3 ended
+in a descriptor queue block whose unregistered output was routed 47 columns
+to its register:
+
+    clk-to-q  4.26  4.26 Source queue[0].dq_mem.0.0.DOB3
+    routing   2.52  6.78 Net queue[0].dq_q[21] (60,46) -> (107,47)
+    setup     0.00  6.78 Source queue[0].dq_reg_TRELLIS_FF_Q_28.M
+
+and seed 4 in the free FIFO level again, from the port write decision
+through the pop into the counter (1.90 ns logic, 4.20 ns routing). The
+queue output now passes a register with no other load (`dq_near`), which
+costs the reader one more cycle before a new frame, well inside its ten-cycle
+turn, and the level counts a pop a cycle late, which only overstates it.
+
+## Effect at the unit's ports
+
+The port list and formats are unchanged. Every port still writes and reads
+one cell in its slot of the ten-cycle rotation, and the unit still retires
+one frame per cycle. The changes add latency in these places:
+
+| Change | Added clk_core cycles | Effect |
+|---|---|---|
+| reason stage `q2` and the two-cycle pick | 2 per frame | retirement, and so the first read of a frame, 16 ns later |
+| `dq_near` behind each descriptor queue | 1 per frame | a reader starts a frame one cycle later, inside its turn |
+| count write, decrement stage, free-queue push, FIFO output register | 4 | a freed cell returns to the free list later |
+| free cell promised a cycle ahead | 1 | a cell is offered one cycle after it reaches the FIFO head |
+| NO_CONTEXT event chosen ahead | 1 | its counter event is one cycle later |
+| host cell taken in slot 8 | 0 | `htx_ready` is high in slot 8, the cell is written in slot 9 |
+
+A port retires at most every fourth cycle (31.25 M frames/s) against
+1.488 M frames/s at line rate. A frame reaches its egress port 3 cycles
+(24 ns) later, against a margin of about 6.3 us to the 20 us limit (first
+bit out by about 13.7 us, *Multicast router architecture*, Rates). The
+free-queue threshold (`freeq_high` at 52 of 64) and the pick hold-off were
+moved with the longer decrement pipeline, as described above. The unit
+testbench (`make sim-buffer`) passes all 39 checks after every change.
+
+Run 24 met the clock on seeds 2 and 3 (177.62 and 171.59 MHz) and lost
+seed 1 to the host write, which still took `htx_valid` straight into the
+free FIFO's pop in the write cycle:
+
+    clk-to-q  0.40  0.40 Source htx_ready_TRELLIS_FF_Q.Q
+    routing   1.77  2.17 Net htx_ready (66,43) -> (57,59)
+    routing   1.98  4.32 Net host_write (57,59) -> (82,45)
+    setup     0.00  7.17 Source free_fifo.out2_TRELLIS_FF_Q_11.DI
+    1.29 ns logic, 5.88 ns routing
+
+Seed 4 ended in the same path at 156.52 MHz. A host cell is now taken in
+slot 8, where no port writes, into registers, and written in slot 9 from
+them, so every input of the allocation is a register. `htx_ready` is
+therefore high in slot 8 rather than slot 9, which the valid and ready
+handshake of the interface allows.
+
+Run 25 met the clock on seeds 1 and 2. Seeds 3 and 4 ended in the pick
+hold-off, whose register sat with the decrement pipeline, 25 to 39 rows from
+the pick:
+
+    clk-to-q  0.40  0.40 Source last_read_TRELLIS_FF_Q.Q
+    routing   2.30  2.70 Net last_read (52,29) -> (52,68)
+    setup     0.00  6.16 Source ring_tail_..._TRELLIS_FF_Q.DI
+    1.29 ns logic, 4.87 ns routing
+
+The hold-off is now folded into `block_q`, a register of its own with no
+other load than the pick.
+
+## Open points after run 26
+
+The 167 MHz target is still not met on every seed. The working tree holds
+the RTL of run 26, which meets it on seeds 2 and 4 (169.66 and 169.20 MHz)
+and gives 164.31 MHz on seed 1 and 155.11 MHz on seed 3. Run 25 met it on
+seeds 1 and 2 and gave 166.03 and 162.31 MHz on seeds 3 and 4. Between
+these two netlists the figure of a seed moves by up to 11 MHz with placement
+alone. Two paths limit the unit now:
+
+* A descriptor queue block has no output register, so its 4.26 ns clock to
+  output leaves 1.7 ns for the route to `dq_near`, and the placer put that
+  register 40 columns away on seed 3 of run 26. The fix is the block's own
+  output register, through a DP16KD or PDPW16KD instance of the queue as
+  was done for the data blocks. The queues are 32 bits wide, so
+  `ebr_count.py` does not count them as data blocks.
+* The allocation of a free cell pops the free FIFO's four-entry output
+  buffer in the same cycle, and the shift of that buffer sits three LUTs
+  behind the pop (seed 1 of run 26, 1.29 ns logic and 4.79 ns routing from
+  `host_write` to `free_fifo.out2`). Reading the output entries through a
+  pointer instead of shifting them would leave only the pointer behind the
+  pop.
+
+A floorplan region for the unit, as planned for the full design, was not
+tried. Not run: the full design, hold timing, and seeds beyond 4.
+
+## Checks run after each change
+
+`make sim-buffer` passed all 39 checks after every change, and
+`verilator --lint-only -Wall` on `rtl/common/*.v` and `rtl/buffer/*.v` with
+`mfib_buffer` as top was clean. The top-level testbench (`make sim-top`) was
+run on one snapshot of the working tree twice, once with the buffer RTL of
+run 16 and once with the RTL of run 26, and both runs gave the same 360
+passes and one failure (`dr2_domain_resets:tx-framing`, port 3 frame 17,
+preamble), with identical frame counts in every scenario, so the failure
+is not caused by these changes. The working tree itself, with other units
+changed since, gave 361 passes and no failure with the RTL of run 26.
