@@ -1,6 +1,10 @@
 FLOW_PNR  := $(FLOW)/pnr
 PNR_SEED  ?= 1
 PNR_SEEDS ?= 1 2 3 4
+# a nextpnr pre-place script, empty for none; flow/floorplan.py holds the
+# unit regions, which the legaliser did not finish in the trial recorded in
+# runs/, so the default places without them
+PNR_PREPLACE ?=
 
 .PHONY: pnr pnr-seeds pnr-run
 pnr: synth-pack
@@ -20,6 +24,7 @@ pnr-seed-%:
 	@mkdir -p $(FLOW_PNR)/seed$* $(RESULTS)
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/mfib.lpf \
 		--json $(FLOW_SYNTH)/mfib_top.json --placer static --seed $* --threads 1 \
+		$(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
 		--report $(FLOW_PNR)/seed$*/report.json --write $(FLOW_PNR)/seed$*/routed.json \
 		--textcfg $(FLOW_PNR)/seed$*/mfib_top.config --log $(FLOW_PNR)/seed$*/nextpnr.log > /dev/null 2>&1; \
 		echo $$? > $(FLOW_PNR)/seed$*/rc
