@@ -48,7 +48,8 @@ Each bank is a pipelined (NoBL) synchronous SRAM of at least 1M x 36 with a
 read latency of two clocks. An address and command presented at SRAM clock
 edge *n* transfers its data at edge *n* + 2, in both directions. Byte-write
 enables, clock enable, mode and sleep are tied on the board. The controller
-leaves one idle cycle between a write and a following read.
+leaves one idle cycle between a write and a following read, and between a
+read and a following write.
 
 SPI host bus
 ------------

@@ -74,8 +74,10 @@ valid from 1.5 T + d_out + 2 t_fl(max) + t_CO = 16.90 ns to
 the register's own setup and hold, a capture edge must fall between 18.20 ns
 and 21.77 ns. The centre of that window, 19.98 ns, lies 0.02 ns before
 clk_sram edge *n* + 3, so the I/O cell captures the word on that edge of
-clk_sram itself and the controller takes it at edge *n* + 4
-(``READ_CYCLES`` = 4).
+clk_sram itself. A fabric register stage sits ahead of every pin register
+and behind every capture register, because the controller of bank B drives
+pin groups on three sides of the die, so the controller takes the word six
+edges after its command register (``READ_CYCLES`` = 6).
 
 =======================================  ========  =======
 Check                                    Value     Margin
@@ -109,12 +111,13 @@ SRAM edge *n* + 2, which is T/2 + d_out after clk_sram edge *n* + 2. The two
 overlap by T/2 - t_CLZ + d_off - d_out = 2.03 ns. With the idle cycle the
 SRAM turns on T/2 + t_CLZ = 4.63 ns after the FPGA has released the bus.
 
-A write that follows a read directly is not separated. The SRAM drives the
-read word until t_CHZ after SRAM edge *n* + 2, which reaches the SRAM pins at
-2.5 T + d_out + t_fl + t_CHZ after clk_sram edge *n*, and the write data of a
-command at *n* + 1 arrive at 3 T + d_out + t_fl. The gap is T/2 - t_CHZ =
-0.33 ns with the maximum t_CHZ, which leaves no room for the spread between
-pins or for a slower part.
+A write is not issued directly after a read either. Without that idle
+cycle the SRAM would drive the read word until t_CHZ after SRAM edge *n* + 2,
+which reaches the FPGA pads at 2.5 T + d_out + 2 t_fl + t_CHZ = 23.17 ns
+after clk_sram edge *n*, while the FPGA would drive the write data of a
+command at *n* + 1 from 3 T + d_out = 22.5 ns: 0.67 ns of contention at the
+FPGA pads, which the top-level testbench's SRAM models showed. With the idle
+cycle the FPGA drives from 29.2 ns.
 
 RGMII receive
 -------------
