@@ -38,8 +38,10 @@ module mfib_lookup_core #(
     input  wire          peer_abort_busy
 );
 
-    // the epoch moves at every release of rst_core and at every reset
-    // seen on the lookup or SRAM side, so results of older keys are dropped
+    // The epoch moves at every release of rst_core and at every reset seen
+    // on the lookup or SRAM side, so results of older keys are dropped.
+    // rst_q, the reset a cycle late, also stands for the reset in logic,
+    // because the reset net's route from the reset controller crosses the die.
     reg [2:0] epoch;
     reg       rst_q;
     reg       down_q;
@@ -52,7 +54,7 @@ module mfib_lookup_core #(
     end
 
     wire down      = ~kf_run | ~rf_run | sram_reset;
-    wire down_rise = down & ~down_q & ~rst;
+    wire down_rise = down & ~down_q & ~rst_q;
 
     always @(posedge clk) begin
         rst_q <= rst;
@@ -114,12 +116,12 @@ module mfib_lookup_core #(
                 eligible_q[p] <= held[p] & ~outstanding[{p[1:0], fields[p][62:60]}];
 
             assign eligible[p]  = eligible_q[p] & held[p];
-            assign key_ready[p] = ~held[p] & ~rst & ~down & ~aborting & ~peer_abort_busy;
+            assign key_ready[p] = ~held[p] & ~rst_q & ~down & ~aborting & ~peer_abort_busy;
             assign held_ctx[8*p +: 8] = held[p] ? (8'd1 << fields[p][62:60]) : 8'd0;
         end
     endgenerate
 
-    wire accept_ok = ~rst & ~down & ~aborting & ~kf_full;
+    wire accept_ok = ~rst_q & ~down & ~aborting & ~kf_full;
 
     // The arbiter looks at one port per cycle in turn, which is fair and
     // needs no priority search. A port waits at most four cycles, against
@@ -181,7 +183,7 @@ module mfib_lookup_core #(
         rose_q <= down_rise;
     end
 
-    wire deliver = ~rst & ~aborting & ~down & ~rf_empty & rf_match;
+    wire deliver = ~rst_q & ~aborting & ~down & ~rf_empty & rf_match;
     wire emit    = aborting & outstanding[abort_scan];
 
     always @(posedge clk or posedge rst) begin

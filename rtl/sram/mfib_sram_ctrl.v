@@ -43,6 +43,15 @@ module mfib_sram_ctrl #(
     input  wire [35:0]  sram_dq_i
 );
 
+    // a local copy of the reset level, so the reset net from the reset
+    // controller ends in one flop here instead of in the arbiter's logic
+    reg rst_q;
+
+    initial rst_q = 1'b1;
+
+    always @(posedge clk)
+        rst_q <= rst;
+
     localparam SRC_E0 = 2'd0, SRC_E1 = 2'd1, SRC_HOST = 2'd2;
 
     // engine request heads
@@ -54,7 +63,7 @@ module mfib_sram_ctrl #(
     assign e1_pop = ~e1_empty & (~head1_valid | grant1);
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_q) begin
             head0_valid <= 1'b0;
             head1_valid <= 1'b0;
         end else begin
@@ -89,7 +98,7 @@ module mfib_sram_ctrl #(
     wire [35:0] host_rdata;
 
     always @(posedge clk) begin
-        if (rst & ~req_sync) begin
+        if (rst_q & ~req_sync) begin
             host_state <= H_IDLE;
             ta_ack     <= 1'b0;
             ta_abort   <= 1'b0;
@@ -100,7 +109,7 @@ module mfib_sram_ctrl #(
                         host_write <= ta_write;
                         host_addr  <= ta_addr;
                         host_wdata <= ta_wdata;
-                        if (rst) begin
+                        if (rst_q) begin
                             host_state <= H_DONE;
                             ta_ack     <= 1'b1;
                             ta_abort   <= 1'b1;
@@ -111,7 +120,7 @@ module mfib_sram_ctrl #(
                         ta_ack <= 1'b0;
                     end
                 H_PEND:
-                    if (rst) begin
+                    if (rst_q) begin
                         host_state <= H_DONE;
                         ta_ack     <= 1'b1;
                         ta_abort   <= 1'b1;
@@ -124,7 +133,7 @@ module mfib_sram_ctrl #(
                     // a write reaches the pins one cycle after the grant
                     // unless the reset stops it there. Once on the pins it
                     // is always driven to the end.
-                    if (rst && (host_count == 3'd0 || !host_write)) begin
+                    if (rst_q && (host_count == 3'd0 || !host_write)) begin
                         host_state <= H_DONE;
                         ta_ack     <= 1'b1;
                         ta_abort   <= 1'b1;
@@ -161,16 +170,16 @@ module mfib_sram_ctrl #(
     // A write never follows a read directly either: the SRAM drives the
     // read word until t_CHZ after its edge, which the write data of the
     // next command would overlap at the FPGA pads.
-    wire host_pend  = (host_state == H_PEND) & ~rst;
+    wire host_pend  = (host_state == H_PEND) & ~rst_q;
     wire after_wr   = cmd_valid & cmd_write;
     wire after_rd   = cmd_valid & ~cmd_write;
     assign grant_host = host_pend & (host_write ? ~after_rd : ~after_wr);
-    wire engine_ok  = ~rst & ~host_pend & ~after_wr;
+    wire engine_ok  = ~rst_q & ~host_pend & ~after_wr;
     assign grant0   = engine_ok & head0_valid & (~head1_valid | ~prefer1);
     assign grant1   = engine_ok & head1_valid & ~grant0;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_q) begin
             cmd_valid <= 1'b0;
             cmd_write <= 1'b0;
             prefer1   <= 1'b0;
@@ -187,7 +196,7 @@ module mfib_sram_ctrl #(
     end
 
     // pin registers, each packed into its I/O cell
-    wire issue = cmd_valid & ~rst;
+    wire issue = cmd_valid & ~rst_q;
 
     // One register stage in the fabric ahead of every pin register and one
     // behind every capture register, so the route across the die to the
@@ -284,7 +293,7 @@ module mfib_sram_ctrl #(
     reg rd_1, rd_2;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_q) begin
             rd_1      <= 1'b0;
             rd_2      <= 1'b0;
             near_oe_n <= 1'b1;
@@ -320,7 +329,7 @@ module mfib_sram_ctrl #(
     reg [9*READ_CYCLES-1:0] rtag;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_q)
             rtag_valid <= {READ_CYCLES{1'b0}};
         else
             rtag_valid <= {rtag_valid[READ_CYCLES-2:0], issue & ~cmd_write};
@@ -333,7 +342,7 @@ module mfib_sram_ctrl #(
     reg [35:0] xfer_data;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_q)
             xfer_valid <= 1'b0;
         else
             xfer_valid <= rtag_valid[READ_CYCLES-1];
