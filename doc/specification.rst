@@ -335,6 +335,19 @@ A punt copy keeps reason ``FWD``. The punt length and ``PUNT_STATUS`` include
 the FCS. The token bucket is full after the reset pin. Transmit
 counters count frames and bytes sent, and copies dropped at admission.
 
+MDIO
+----
+
+The MDIO master runs clause 22 frames on clk_core with a clock enable that
+gives MDC at clk_core / 64 (1.95 MHz). A write to ``MDIO_CTRL`` with bit 31
+set starts one frame: 32 preamble ones, start, the read or write opcode, the
+PHY and register addresses, the turnaround and 16 data bits. MDIO changes
+half an MDC period after the rising edge of MDC, and read data are sampled
+one clk_core cycle before the next rising edge. Bit 31 of ``MDIO_CTRL``
+reads 1 until the frame has ended, and a read frame leaves its data in
+``MDIO_DATA`` with bit 16 set. A write to ``MDIO_CTRL`` while a frame runs is
+ignored.
+
 Internal interfaces
 -------------------
 
