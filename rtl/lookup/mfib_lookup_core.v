@@ -166,8 +166,23 @@ module mfib_lookup_core #(
 
 
     // results, and ABORT for every outstanding key after a reset
-    wire [4:0] rf_ctx   = {rf_word[18:17], rf_word[16:14]};
-    wire       rf_match = (rf_word[22:20] == epoch) & outstanding[rf_ctx];
+    // the result FIFO's distributed-RAM output is registered before any
+    // logic uses it
+    reg        rf_valid_q;
+    reg [22:0] rf_word_q;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            rf_valid_q <= 1'b0;
+        else
+            rf_valid_q <= ~rf_empty;
+    end
+
+    always @(posedge clk)
+        rf_word_q <= rf_word;
+
+    wire [4:0] rf_ctx   = {rf_word_q[18:17], rf_word_q[16:14]};
+    wire       rf_match = (rf_word_q[22:20] == epoch) & outstanding[rf_ctx];
 
     assign rf_pop = ~rf_empty;
 
@@ -183,7 +198,7 @@ module mfib_lookup_core #(
         rose_q <= down_rise;
     end
 
-    wire deliver = ~rst_q & ~aborting & ~down & ~rf_empty & rf_match;
+    wire deliver = ~rst_q & ~aborting & ~down & rf_valid_q & rf_match;
     wire emit    = aborting & outstanding[abort_scan];
 
     always @(posedge clk or posedge rst) begin
@@ -217,7 +232,7 @@ module mfib_lookup_core #(
             cnt_lookup <= 1'b0;
         end else begin
             res_valid  <= emit | deliver;
-            cnt_lookup <= deliver & (rf_word[13:11] != `MFIB_KIND_ABORT);
+            cnt_lookup <= deliver & (rf_word_q[13:11] != `MFIB_KIND_ABORT);
         end
     end
 
@@ -226,7 +241,7 @@ module mfib_lookup_core #(
             res_data <= {engine_port | {1'b0, abort_scan[4:3]}, abort_scan[2:0],
                          `MFIB_KIND_ABORT, 11'd0};
         else
-            res_data <= rf_word[19:0];
+            res_data <= rf_word_q[19:0];
     end
 
     // the drain waits for the result of every key outstanding or held at
