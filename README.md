@@ -79,27 +79,29 @@ Met:
 - Both commit-protocol models pass (166,488 and 728,624 states, 25 s) and
   catch all 13 planted faults (Table commit, Models).
 - Out of context, a third above each clock: lookup engine 151.9 MHz against
-  125, SRAM controller 278.2 against 200, lookup core side 169.4 against
-  167 ("Out-of-context timing of the lookup engine and SRAM controller"),
-  receive MAC 207.8 and 215.7, parser 196.5, egress 180.1 against 167
-  ("Out-of-context timing of the port units"), host unit 170.6 to 180.0 on
-  four seeds against 167.
-- Full place and route: every receive clock, spi_sck and clk_lookup meet
-  their targets in every run; clk_sram met with 165.1 MHz in the second run
-  ("Second place and route: SRAM near stages").
+  125 and SRAM controller 278.2 against 200 ("Out-of-context timing of the
+  lookup engine and SRAM controller"), receive MAC 207.8 and 215.7, parser
+  196.5 and egress 180.1 against 167 ("Out-of-context timing of the port
+  units"), host unit 170.6 to 180.0 on four seeds against 167
+  ("Out-of-context timing of mfib_host").
+- Full place and route, fifth run ("Fifth place and route: local reset
+  flops", commit 85ba68f): every receive clock (166.7 to 198.1 MHz against
+  125), spi_sck (69.5 against 25), clk_lookup (101.8 against 93.75) and
+  clk_sram (160.0 against 150) meet their targets. Only clk_core misses.
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **clk_core misses 125 MHz in the full design**: 93.2 MHz in the fourth
-   run ("Fourth place and route: buffer timing"), up from 68.9 in the first.
-   Its worst path was the core reset routed across the die into the lookup
-   core; that has since been registered locally, and the result of the
-   run that follows it is not in this README.
-2. **clk_sram missed 150 MHz in the fourth run** (147.7 MHz) on the same
-   kind of reset route in the SRAM A arbiter, fixed the same way since. It
-   met 165.1 and 162.9 MHz in the second and third runs.
+1. **clk_core misses 125 MHz in the full design**: 92.4 MHz in the fifth
+   run, up from 68.9 in the first. Its worst path was the result FIFO's
+   distributed-RAM output routed into the lookup core's result matching;
+   that output is now registered (commit 165e449), and a sixth run on it is
+   not recorded here. Without a floorplan the long routes between units
+   dominate every failing path.
+2. **The lookup core side misses its out-of-context target** since that
+   last change: 163.6 MHz against 167 on one placement, on a path from the
+   abort search's empty flag into the context test (169.4 before it).
 3. **The shared buffer misses its out-of-context target** on two of four
    seeds: 164.3, 169.7, 155.1 and 169.2 MHz against 167 ("Shared buffer,
    out-of-context timing"). The descriptor-queue EBR without output
@@ -133,8 +135,8 @@ Each missed target, failing test and part not yet built, with its reason.
     register access waits behind every earlier record.
 12. **Sizes differ from the estimates** (estimates, not targets): the buffer
     takes about 14,000 LUTs against 6,500 and the host unit about 7,300
-    against 2,500, and the buffer 83 EBR against 72 to 77. The design packs
-    to 41,888 of 83,640 logic cells and 107 of 208 EBR (fourth run).
+    against 2,500, and the buffer 83 EBR against 72 to 77. The design places
+    41,814 of 83,640 logic cells and 107 of 208 EBR (fifth run).
 
 ## Tools
 
