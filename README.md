@@ -21,8 +21,8 @@ nextpnr-ecp5, and runs the planted-fault check. Every check writes a PASS or
 FAIL line, and the run ends with `N passed, N failed`. It fails on any
 failure that is not listed, with its reason, in `tests/known_misses.txt`
 (there is none at present). `.ci/run` installs what the tests need and calls
-exactly this; from a clean checkout it took 12 min 37 s on 15 cores and gave
-811 passed, 0 failed (commit 6063649).
+exactly this; from a clean checkout it took 10 min 47 s on 15 cores and gave
+811 passed, 0 failed (commit ea947bf).
 
 Other targets, none of them part of `make test`:
 
