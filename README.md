@@ -84,21 +84,20 @@ Met:
   196.5 and egress 180.1 against 167 ("Out-of-context timing of the port
   units"), host unit 170.6 to 180.0 on four seeds against 167
   ("Out-of-context timing of mfib_host").
-- Full place and route, fifth run ("Fifth place and route: local reset
-  flops", commit 85ba68f): every receive clock (166.7 to 198.1 MHz against
-  125), spi_sck (69.5 against 25), clk_lookup (101.8 against 93.75) and
-  clk_sram (160.0 against 150) meet their targets. Only clk_core misses.
+- Full place and route, sixth run ("Sixth place and route: registered
+  result word", commit 165e449): every receive clock (183.3 to 216.6 MHz
+  against 125), spi_sck (77.9 against 25), clk_lookup (106.3 against 93.75)
+  and clk_sram (169.6 against 150) meet their targets. Only clk_core misses.
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **clk_core misses 125 MHz in the full design**: 92.4 MHz in the fifth
-   run, up from 68.9 in the first. Its worst path was the result FIFO's
-   distributed-RAM output routed into the lookup core's result matching;
-   that output is now registered (commit 165e449), and a sixth run on it is
-   not recorded here. Without a floorplan the long routes between units
-   dominate every failing path.
+1. **clk_core misses 125 MHz in the full design**: 98.9 MHz in the sixth
+   run, up from 68.9 in the first. Its worst path now starts in the punt
+   unit (3.57 ns of logic, 6.55 ns of route) and was not traced further.
+   Without a floorplan the long routes between units dominate every failing
+   path.
 2. **The lookup core side misses its out-of-context target** since that
    last change: 163.6 MHz against 167 on one placement, on a path from the
    abort search's empty flag into the context test (169.4 before it).
@@ -136,7 +135,7 @@ Each missed target, failing test and part not yet built, with its reason.
 12. **Sizes differ from the estimates** (estimates, not targets): the buffer
     takes about 14,000 LUTs against 6,500 and the host unit about 7,300
     against 2,500, and the buffer 83 EBR against 72 to 77. The design places
-    41,814 of 83,640 logic cells and 107 of 208 EBR (fifth run).
+    41,840 of 83,640 logic cells and 107 of 208 EBR (sixth run).
 
 ## Tools
 
