@@ -25,7 +25,7 @@ pnr-seed-%:
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/mfib.lpf \
 		--json $(FLOW_SYNTH)/mfib_top.json --placer static --seed $* --threads 1 \
 		$(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
-		--report $(FLOW_PNR)/seed$*/report.json --write $(FLOW_PNR)/seed$*/routed.json \
+		--report $(FLOW_PNR)/seed$*/report.json --detailed-timing-report --write $(FLOW_PNR)/seed$*/routed.json \
 		--textcfg $(FLOW_PNR)/seed$*/mfib_top.config --log $(FLOW_PNR)/seed$*/nextpnr.log > /dev/null 2>&1; \
 		echo $$? > $(FLOW_PNR)/seed$*/rc
 	$(PYTHON) flow/pnr_report.py --dir $(FLOW_PNR)/seed$* --results pnr-seed$* > $(RESULTS)/pnr-seed$*.txt
