@@ -181,8 +181,9 @@ module mfib_lookup_core #(
     always @(posedge clk)
         rf_word_q <= rf_word;
 
-    wire [4:0] rf_ctx   = {rf_word_q[18:17], rf_word_q[16:14]};
-    wire       rf_match = (rf_word_q[22:20] == epoch) & outstanding[rf_ctx];
+    wire [4:0] rf_ctx  = {rf_word_q[18:17], rf_word_q[16:14]};
+    wire       rf_live = rf_valid_q & (rf_word_q[22:20] == epoch) & ~rst_q & ~aborting & ~down;
+    wire       deliver = rf_live & outstanding[rf_ctx];
 
     assign rf_pop = ~rf_empty;
 
@@ -198,31 +199,57 @@ module mfib_lookup_core #(
         rose_q <= down_rise;
     end
 
-    wire deliver = ~rst_q & ~aborting & ~down & rf_valid_q & rf_match;
-    wire emit    = aborting & outstanding[abort_scan];
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            outstanding <= 32'd0;
-            aborting    <= 1'b0;
-            abort_scan  <= 5'd0;
+            aborting   <= 1'b0;
+            abort_scan <= 5'd0;
         end else begin
             abort_scan <= aborting ? abort_scan + 5'd1 : 5'd0;
             if (down_rise)
                 aborting <= 1'b1;
             else if (none_q & ~rose_q & ~down)
                 aborting <= 1'b0;
-            // a key held at the reset was accepted, so it is aborted too
-            if (down_rise)
-                outstanding <= outstanding | held_ctx;
-            else if (emit)
-                outstanding[abort_scan] <= 1'b0;
-            else if (deliver)
-                outstanding[rf_ctx] <= 1'b0;
-            if (accept)
-                outstanding[pick_ctx] <= 1'b1;
         end
     end
+
+    // The abort found by the scan is sent a cycle later, so the 32-way
+    // select feeds only this flop. The last abort still leaves before
+    // aborting falls, because none_q lags the clear by a cycle.
+    reg       emit;
+    reg [4:0] emit_ctx;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            emit <= 1'b0;
+        else
+            emit <= aborting & outstanding[abort_scan];
+    end
+
+    always @(posedge clk)
+        emit_ctx <= abort_scan;
+
+    // Each context bit is cleared from its own decode of the scan or of the
+    // result, without the 32-way select of the bit, because clearing a clear
+    // bit changes nothing. A key held at a reset was accepted, so it is
+    // aborted too. The scan also clears its context in a cycle where a second
+    // reset begins, so no context is aborted twice.
+    genvar c;
+    generate
+        for (c = 0; c < 32; c = c + 1) begin : contexts
+            localparam [4:0] CTX = c;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    outstanding[c] <= 1'b0;
+                else if (accept & (pick_ctx == CTX))
+                    outstanding[c] <= 1'b1;
+                else if (down_rise & held_ctx[c])
+                    outstanding[c] <= 1'b1;
+                else if ((aborting & (abort_scan == CTX)) | (rf_live & (rf_ctx == CTX)))
+                    outstanding[c] <= 1'b0;
+            end
+        end
+    endgenerate
 
     wire [2:0] engine_port = ENGINE[0] ? 3'd4 : 3'd0;
 
@@ -238,7 +265,7 @@ module mfib_lookup_core #(
 
     always @(posedge clk) begin
         if (emit)
-            res_data <= {engine_port | {1'b0, abort_scan[4:3]}, abort_scan[2:0],
+            res_data <= {engine_port | {1'b0, emit_ctx[4:3]}, emit_ctx[2:0],
                          `MFIB_KIND_ABORT, 11'd0};
         else
             res_data <= rf_word_q[19:0];

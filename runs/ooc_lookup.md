@@ -109,3 +109,114 @@ the aborts after a reset take up to 32 cycles.
 The lookup unit testbench gave one failure with run 5's RTL: engine 1 took
 new keys while engine 0 still had aborts to send. The two core sides now
 take no key until both have sent their aborts, and all 77 checks pass.
+
+## Four seeds, and the core side with per-context clears
+
+Runs 10 to 12 were made on commit c4465e7, whose lookup, SRAM and common
+RTL is that of commit 165e449, with the change of each run in the working
+tree, using Yosys 0.69+post and nextpnr-0.11.1. The command was
+
+    make ooc-lookup-seeds BUILD=<build folder>
+
+which places every unit on seeds 1 to 4 side by side, one nextpnr with
+`--threads 1` per core. A seed fails when nextpnr fails, when its log has no
+routed figure for clk or one below the target, or when
+`tb/lookup/endpoints.py` finds an endpoint in the detailed timing of the
+report whose arrival is later than the period. `make ooc-lookup` runs the
+three units on one seed (`OOC_LOOKUP_SEED`, 1). Runs 1 to 9 used nextpnr's
+default seed, which is not seed 1.
+
+| Run | Unit | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target |
+|---|---|---|---|---|---|---|---|
+| 9 | core side | result FIFO word registered (commit 165e449), default seed | 163.61 | | | | 167 |
+| 10 | core side | no change, four seeds | 172.98 | 166.56 | 168.98 | 169.75 | 167 |
+| 10 | engine | no change | 146.65 | 153.78 | 148.48 | 155.06 | 125 |
+| 10 | controller | no change | 273.22 | 271.81 | 276.47 | 275.63 | 200 |
+| 11 | core side | each context bit cleared from its own decode, abort sent a cycle later | 212.95 | 214.96 | 209.21 | 209.07 | 167 |
+| 11 | engine | no change | 146.65 | 153.78 | 148.48 | 155.06 | 125 |
+| 11 | controller | no change | 268.74 | 252.40 | 270.34 | 282.41 | 200 |
+| 12 | core side | set of a key held at a reset ahead of the clears | 210.22 | 231.59 | 220.85 | 218.20 | 167 |
+| 12 | engine | no change | 146.65 | 153.78 | 148.48 | 155.06 | 125 |
+| 12 | controller | no change | 268.74 | 252.40 | 270.34 | 282.41 | 200 |
+
+All figures are in MHz after routing. Run 10 failed on seed 2 and the make
+target stopped with an error, which showed the new check at work:
+
+    mfib_lookup_core seed 2: ERROR: Max frequency for clock 'clk': 166.56 MHz (FAIL at 167.00 MHz)
+    514 endpoints on posedge clk, 1 later than 5.988 ns, worst arrival 6.004 ns (166.56 MHz)
+
+In run 9 and on every seed of run 10 the worst endpoints were the
+outstanding-context bits. On each seed of run 10 the nets into the ten
+latest endpoints were all defined in the always block of that register
+(`mfib_lookup_core.v:204.5-225.8`). Run 9's path started at a context bit,
+which yosys named after the empty flag `none_q` that its OR tree feeds, went
+through the 32-way select of `outstanding[abort_scan]` to
+`emit`, and from there through the priority of reset, abort and result into
+the next value of a context bit:
+
+    Source none_q_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z_D_TRELLIS_FF_Q.Q
+    Net    emit (73,47) -> (72,48)
+    Sink   eligible_q_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_A_TRELLIS_FF_Q.DI
+           rtl/lookup/mfib_lookup_core.v:204.5-225.8
+    1.65 ns logic, 4.46 ns routing
+
+On seed 1 of run 10 the same bits were reached from the candidate's sequence
+number through a carry chain. yosys turns each of the three indexed writes
+of the register (`outstanding[abort_scan]`, `outstanding[rf_ctx]` and
+`outstanding[pick_ctx]`) into a shift whose amount is the negated index,
+computed on a carry chain. The result clear had the same shape as the abort
+clear, with the 32-way select of `outstanding[rf_ctx]` inside `deliver`.
+Each context bit therefore sat behind two 32-way selects and three shifts,
+up to seven levels of logic.
+
+A context bit is now cleared from its own decode of the abort scan or of
+the result's context, without the select, because clearing a bit that is
+already clear changes nothing. `deliver` still uses the select, but it feeds
+only `res_valid` and `cnt_lookup`. The abort found by the scan is registered
+and sent a cycle later, so the select of the scan feeds one flop. The last
+abort still leaves before `aborting` falls, because `none_q` follows the
+clear of the last outstanding bit by a cycle. An ABORT now leaves one cycle later than before, and nothing else in the
+timing of keys and results changes. The core side takes 553 LUT4, 3 CCU2C
+and 457 flip-flops, against 596, 12 and 451 before.
+
+Run 11 cleared a context before it set a key held at a reset, and run 12
+sets the held key first. The two differ only when a reset begins while the
+aborts of an earlier one are still being sent, and no key is held then,
+because the port registers take no key while `aborting` is set. In that case
+the old code left the scanned bit set (the reset's branch came first), so a
+context could be aborted twice when the scan came round again. A reset of
+any domain lasts 64 of its clock's cycles, and the core side sees the lookup
+or SRAM domain down for at least 53 core cycles of it, longer than the 33
+cycles in which the scan sends every abort, so this could not happen in the
+design. Nothing tests it.
+
+The worst path of run 12 runs from `aborting` through the accept decision
+and the decode of the candidate's context into the enable of a context bit,
+five LUTs:
+
+    Source abort_busy_TRELLIS_FF_Q.Q
+    Sink   drain_idle_LUT4_Z_D_LUT4_Z_A_LUT4_A_Z_LUT4_Z_18_D_LUT4_A_Z_LUT4_D_Z_TRELLIS_FF_CE.CE
+    1.29 ns logic, 3.46 ns routing
+    Info: Max frequency for clock 'clk': 210.22 MHz (PASS at 167.00 MHz)
+
+The controller's RTL did not change, but its netlist did (117 LUT4 with the
+old core source, 118 with the new), because the flow reads every lookup source
+before it synthesizes one unit and the renumbered internal names change
+yosys's mapping. Its figures moved by up to 19.4 MHz for that reason alone.
+The engine's figures did not change. Before run 10, seed 1 of the core side
+was also run once by hand with the same options, and gave the same 172.98
+MHz.
+
+With the RTL of runs 11 and 12, `make sim-lookup` passed all 77 checks, as it
+did before the change, and `verilator --lint-only -Wall` of the lookup unit
+gave no warning. With the RTL of run 12 on a copy of commit c4465e7,
+`make sim-top` passed all 361 checks of its 13 scenarios, run four at a time,
+and `make lint` passed.
+
+Out of context, nextpnr times only the paths between flops of the unit
+(552 endpoints, all clk to clk). The paths from the input ports
+(the key FIFO's full and run flags, the result FIFO's empty flag and word,
+the SRAM reset seen in clk_core, the keys, the drain start and the other
+engine's abort flag) and into the output ports (`key_ready`, `kf_push`,
+`kf_word`, `rf_pop`, `abort_busy`) are timed only in the full place and
+route, which was not run again. Hold is not reported.
