@@ -34,3 +34,35 @@ cannot fill within their EBR and carry-chain sites while they overlap, but
 this was not confirmed. Decision: the flow places without regions by
 default (`PNR_PREPLACE` empty), and a floorplan stays open in the known
 issues.
+
+## Second trial: block RAM sites only
+
+    make pnr-run SEEDS=1 PNR_PREPLACE=flow/ebr_sites.py
+
+The netlist of the seventh run (commit 32234cf) was placed with
+`flow/ebr_sites.py`, which binds 111 block RAMs to chosen sites and leaves
+every other cell to the placer: the 64 buffer data blocks in the middle 32
+sites of rows 46 and 70, one group of eight per 18 columns; the descriptor
+queues, link memories, free FIFO and reference counts beside them; the
+top-level table in the middle of row 22; and each egress FIFO at the end of
+the row nearest its pins. The placer legalised as fast as without a
+floorplan and the run finished in about 30 minutes on a loaded machine.
+
+| Clock | Target MHz | Seventh run | EBR sites |
+|---|---|---|---|
+| rgmii_rxc[0] to [7] | 125 | 183.3 to 216.6 | 175.5 to 211.6 |
+| spi_sck | 25 | 77.9 | 74.9 |
+| clk_lookup | 93.75 | 106.3 | 109.7 |
+| clk_sram | 150 | 169.6 | 160.9 |
+| clk_core | 125 | 98.9 | 94.2 |
+
+The failing clk_core endpoints fell from 718 to 294 (the parser key
+enables from 346 to 25), but the worst path got longer. The punt token
+bucket is still first (2.62 ns over), and the free FIFO's output, whose
+blocks now sit at the right end of row 46, away from the logic that pops
+them, is second (2.29 ns over, 48 endpoints). The egress units are still
+placed in the middle of the die, beside the read bus, with only their FIFOs
+at the pins (`pnr-floorplan-ebr-placement.png`). Decision: keep the block
+RAM sites as a trial until the register stages on the buses and the
+pipelined token bucket are in, then place the free FIFO next to the
+retirement logic and run again.
