@@ -12,16 +12,21 @@ Clock          Frequency      Source                  Logic
 =============  =============  ======================  ==========================================
 rgmii_rxc[n]   125 MHz        PHY *n*, PCLKT pin      IDDR capture, receive MAC, FIFO write end,
                                                       edge counter
-clk_core       125 MHz        PLL, 750 / 6            parsers, buffer, egress, transmit MACs and
-                                                      TXC, punt path, host partition
+clk_core       125 MHz        PLL, 750 / 6            parsers, buffer, egress, transmit MACs,
+                                                      punt path, host partition
 clk_lookup     93.75 MHz      PLL, 750 / 8            lookup engines, top-level EBR
 clk_sram       150 MHz        PLL, 750 / 5            SRAM controllers, pin and capture registers
+clk_txc        125 MHz        PLL, 750 / 6, 2.0 ns    TXC output cells of the eight ports
+                              after clk_core
 spi_sck        up to 25 MHz   host, bursty            SPI shift register, command ring write end
 =============  =============  ======================  ==========================================
 
-Twelve clocks use the primary network. The PLL's fourth output is unused. MDC is clk_core divided by 64
-through a clock enable, so the MDIO logic is clocked by clk_core and is timed
-at that clock.
+Thirteen clocks use the primary network, of the 16 that the device has, and
+the PLL's four outputs are all in use. The pack step shows 13 DCCA. clk_txc
+clocks only the TXC cells, whose data inputs are constants, so it has no
+crossing. Its phase settings and the transmit budget are in the I/O timing
+budgets. MDC is clk_core divided by 64 through a clock enable, so the MDIO
+logic is clocked by clk_core and is timed at that clock.
 
 Crossings
 ---------

@@ -216,3 +216,26 @@ Changes during the design
        an end that is leaving rejoins a new flush.
      - FIFO unit test with each end reset alone, both ends, and one clock
        stopped, and an assertion on the barrier's settle hold.
+   * - DR-20
+     - TXC left the FPGA edge aligned with its data on clk_core, so the
+       transmit budget rested on the PHY's internal delay and kept 0.1 ns of
+       margin at each end of its range, and failed with the delay off.
+       (minor)
+     - TXC is forwarded from clk_txc, a copy of clk_core 2.0 ns later on the
+       PLL's CLKOS3, so it sits in the middle of the bit. The PHY's transmit
+       delay must be off; the margin is 0.4 ns at setup and at hold. One more
+       global clock (thirteen).
+     - I/O timing budget, the egress unit testbench and the top-level
+       transmit monitors, which sample at the TXC edge and fail with the lag
+       set wrong.
+   * - DR-21
+     - nextpnr relates a clock built in fabric logic to its source, but adds
+       the clock-to-clock delay with the sign reversed, so a capture
+       register on a late fabric clock shows no hold violation, and a launch
+       register on one shows a false one. (minor)
+     - Every register clock must be a global net, which the place-and-route
+       report checks. On global nets nextpnr models no skew, and its hold
+       check then reads clock-to-output and the shortest route.
+     - The report check on small planted designs in make test: a reported
+       hold violation, a late fabric capture clock and a truncated log each
+       fail.

@@ -18,7 +18,7 @@ rgmii_rx_ctl        8      in    RX_DV on the rising edge, RX_DV xor RX_ER on
                                  the falling edge
 rgmii_rxd           32     in    port *n* on bits 4n+3 to 4n; bits 3:0 on the
                                  rising edge, 7:4 on the falling edge
-rgmii_txc           8      out   clk_core forwarded through an ODDR
+rgmii_txc           8      out   clk_txc (2.0 ns after clk_core) through an ODDR
 rgmii_tx_ctl        8      out   TX_EN rising, TX_EN xor TX_ER falling
 rgmii_txd           32     out   as rgmii_rxd
 sram_a_clk          1      out   clk_sram forwarded at 180 degrees

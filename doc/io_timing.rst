@@ -27,6 +27,9 @@ d_off          2.5 ns     *(a)* I/O tristate register clock to high impedance
 d_in           1.0 ns     *(a)* LVCMOS25 input buffer, pad to I/O register
 t_su, t_h      0.3 ns     *(a)* setup and hold of an I/O input register
 skew_out       0.3 ns     *(a)* spread of d_out between pins of one interface
+t_ph           0.2 ns     *(a)* error of the clk_txc lag at the I/O cells,
+                          from the two PLL outputs, the insertion difference
+                          of their clock networks and TXC duty cycle
 t_fl           0.3 to     *(a)* board flight time, each direction, SRAM and
                0.7 ns     PHY traces
 t_CO           3.0 ns     *(a)* SRAM clock to data valid, max
@@ -131,10 +134,10 @@ PHY's clock-to-data skew of 0.5 ns on each side *(a)* and the board skew of
 0.1 ns *(a)*.
 
 ==========================  ===============  ===============
-Check                       PHY delay off    PHY delay on
+Check                       PHY delay off    PHY delay on,
+                                             2.0 ns *(a)*
 ==========================  ===============  ===============
-sample point after the bit  2.5 ns           4.5 ns (2.0 ns
-start at the pins                            PHY delay *(a)*)
+sample after bit start      2.5 ns           4.5 ns
 setup margin                1.6 ns           fails
 hold margin                 0.6 ns           fails
 ==========================  ===============  ===============
@@ -149,22 +152,55 @@ can move the data by up to about 3 ns if the insertion proves shorter.
 RGMII transmit
 --------------
 
-TXC, TX_CTL and TXD all leave through ODDRX1F cells on clk_core, so clock and
-data are edge-aligned at the FPGA pins within skew_out. All four PLL outputs
-are in use, so no shifted copy of clk_core is left to centre TXC, and the
-PHY's internal transmit delay, 1.5 to 2.5 ns *(a)*, must be on. The PHY is
-taken to need 1.0 ns of setup and hold *(a)*.
+TX_CTL and TXD leave through ODDRX1F cells on clk_core. TXC leaves through an
+ODDRX1F cell on clk_txc with its first data bit high, and clk_txc is the PLL's
+CLKOS3 output, with the divider of clk_core and a fixed lag behind it.
 
-============  ==================  =========  ======
-Check         Budget              Required   Margin
-============  ==================  =========  ======
-setup at PHY  1.5 - 0.3 - 0.1     1.0 ns     0.1 ns
-hold at PHY   4.0 - 2.5 - 0.3     1.0 ns     0.1 ns
-              - 0.1
-============  ==================  =========  ======
+==================  ===  ======  ======
+Output              DIV  CPHASE  FPHASE
+==================  ===  ======  ======
+CLKOP, clk_core     6    5       0
+CLKOS3, clk_txc     6    6       4
+==================  ===  ======  ======
 
-The margins are small at the ends of the PHY delay range and 0.6 ns at its
-nominal 2.0 ns.
+CPHASE delays an output by whole VCO periods and FPHASE by eighths of one, so
+clk_txc lags clk_core by (6 - 5) t_vco + 4/8 t_vco = 1.5 t_vco = 2.0 ns, a
+quarter of the 8 ns period. Because both outputs divide by 6, the lag is the
+difference of their settings whatever count the PLL takes as zero phase. That
+a larger setting delays rather than advances the output is assumed *(a)*.
+
+TXC therefore reaches the PHY in the middle of each 4.0 ns bit, and the PHY's
+internal transmit delay must be off. The PHY is taken to need 1.0 ns of setup
+and hold *(a)*, its internal delay to be 1.5 to 2.5 ns when on *(a)*, and the
+board to add 0.1 ns of skew *(a)*. The setup margin is the sample point, and
+the hold margin the rest of the bit after it, each less skew_out, the board
+skew, t_ph and the PHY's 1.0 ns.
+
+======================  =============  ===============  ===============
+Check                   PHY delay off  PHY delay 1.5    PHY delay 2.5
+                                       ns *(a)*         ns *(a)*
+======================  =============  ===============  ===============
+sample after bit start  2.0 ns         3.5 ns           4.5 ns
+setup margin            0.4 ns         1.9 ns           2.9 ns
+hold margin             0.4 ns         -1.1 ns, fails   -2.1 ns, fails
+======================  =============  ===============  ===============
+
+With the PHY delay off both margins are 0.4 ns and do not depend on the PHY's
+delay spread. With it on, the sample falls within 0.5 ns of the end of the
+bit or beyond it, and hold fails. The edge-aligned alternative, TXC on
+clk_core with the PHY delay on, leaves only 0.1 ns of setup at the short end
+of the PHY's range and 0.1 ns of hold at the long end.
+
+The lag comes from the PLL rather than from an output delay cell (DELAYG) on
+each TXC pin. A PLL phase step is an eighth of the locked VCO period and does
+not move with process, voltage or temperature, while 2.0 ns in a DELAYG is
+about 80 taps whose delay does, and nextpnr gives no delay for the cell. The
+cost is one more primary clock, 13 of 16.
+
+clk_txc drives only the eight TXC cells, whose data inputs are constants, so
+no timing path starts or ends on it in the fabric and no path crosses between
+clk_core and clk_txc. Its 125 MHz constraint keeps it from being reported as
+unconstrained.
 
 SPI
 ---
@@ -197,4 +233,5 @@ What is not checked
 No figure in this document has been measured. The I/O buffer, clock
 insertion, PHY and SRAM figures are assumed as marked, and the capture
 crossing bound is checked only when a routed design with the SRAM controller
-is available.
+is available. The 2.0 ns lag of clk_txc is shown only by the PLL simulation
+model, which derives it from the same settings.

@@ -137,6 +137,7 @@ spi_sck                   port   25
 clk_core                  net    125
 clk_lookup                net    93.75
 clk_sram                  net    150
+clk_txc                   net    125
 ========================  =====  =========
 
 The lint step also checks that the committed LPF equals the generator's

@@ -225,7 +225,8 @@ Code  Reason              Cause
 7     ``PUNT_NO_ROUTE``   ``NO_ROUTE``
 8     ``ENTRY_DROP``      ``ENTRY_DROP``
 18    ``LOOKUP_ABORT``    ``ABORT``
-19    ``NO_CONTEXT``      eight frames of the port already pending
+19    ``NO_CONTEXT``      eight frames of the port already pending, or
+                          two of its keys not yet taken by the lookup
 ====  ==================  ==============================================
 
 Each retired frame increments exactly one reason counter of its incoming port.
@@ -309,6 +310,33 @@ every 128 clk_core cycles (1.024 us) ``PUNT_RATE`` bytes are added, up to
 in ``PUNT_RATE_DROP``; otherwise its length is taken from the bucket and the
 frame is copied into the punt memory (8 KiB), where the host reads it. A frame
 that does not fit in the punt memory waits at the head of the queue.
+
+Each cell is registered where it reaches the punt unit, and the first cell of
+a frame is checked against the bucket in the next cycle, the decision cycle.
+The bucket is updated by these rules, where *t* is the number of clk_core
+cycles since ``rst_core`` was released, modulo 128:
+
+* The bucket holds ``PUNT_BURST`` from the first cycle after ``rst_core``.
+* The length of an accepted frame is taken at the end of the second cycle
+  after its decision, or at the end of the third when the second has
+  *t* = 126.
+* At the end of the cycle with *t* = 127 the bucket becomes
+  min(*B* + ``PUNT_RATE``, ``PUNT_BURST``) less any length taken in that
+  cycle, where *B* is the bucket at the end of the cycle with *t* = 125. A
+  result below zero leaves the bucket empty, which can happen only after
+  ``PUNT_BURST`` was lowered.
+
+The punt unit needs at least nine cycles between two cells, and the ten-cycle
+rotation gives it ten. Because a frame takes at least two cells, decisions are
+at least 20 cycles apart and each sees the lengths of all earlier accepted
+frames. Over an interval that contains *n* refills and starts with *T* tokens,
+at most *T* + *n* x ``PUNT_RATE`` bytes are accepted, and *T* never exceeds
+``PUNT_BURST``. With *F* frames of *L* bytes offered in that interval,
+``PUNT_RATE_DROP`` therefore rises by at least *F* - floor((*T* + *n* x
+``PUNT_RATE``) / *L*), and it does not rise at all while every decision finds
+at least *L* tokens. A frame decided in a cycle with *t* = 124 or 125 is
+charged with the refill, after the cap, so near a full bucket it can leave up
+to its own length less in the bucket than a charge before the refill would.
 
 The host sends a frame by writing it to ``HOST_TX_DATA`` and then writing its
 length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in
@@ -395,6 +423,16 @@ Bits   Name    Meaning
 
 The engine's context number is ``{port[1:0], seq}``, so a context is never
 allocated and no two lookups in flight share one.
+
+Each port's key passes from its parser through a key stage placed in front of
+the lookup unit. The parser's key register and the key stage hold one key
+each, and every signal between the two starts and ends at a register. A key
+reaches the lookup unit one cycle after the parser sends it, and the stage
+takes the parser's next key two cycles after the lookup unit has taken its
+own. A frame of class lookup whose key is due while the parser still holds an
+earlier key gets ``NO_CONTEXT`` and no key. This happens when the lookup unit
+has taken neither of the port's two earlier keys, or took the older one in
+the cycle before the new key is due or later.
 
 Lookup result
 ~~~~~~~~~~~~~

@@ -13,23 +13,24 @@ asynchronously and released in step with clk_core. ``rst_lookup``,
 because the top-level EBR and the SRAM contents must survive them. Each of
 these resets lasts at least 64 cycles of its clock.
 
-=============  ===========  ===================================================
-Unit           Files        Function
-=============  ===========  ===================================================
-mfib_clocks    rtl/top      EHXPLLL: clk_core, clk_lookup, clk_sram
-mfib_resets    rtl/top      per-domain resets from the pin, the PLL lock and
-                            ``RESET_CTRL``
-mfib_rx_mac    rtl/mac      RGMII receive, preamble, FCS, CDC FIFO, clock-loss
-                            detector
-mfib_parser    rtl/parser   header checks, frame class, lookup key
-mfib_lookup    rtl/lookup,  key and result crossings, two engines, top-level
-               rtl/sram     EBR, two SRAM controllers
-mfib_buffer    rtl/buffer   cell buffer, retirement, admission, egress queues
-mfib_egress    rtl/egress   header rewrite, transmit FIFO, RGMII transmit
-mfib_punt      rtl/punt     punt memory, token bucket, host transmit
-mfib_host      rtl/host     SPI, command processor, registers, counters,
-                            table-access queue, drain, MDIO
-=============  ===========  ===================================================
+==============  ===========  ===================================================
+Unit            Files        Function
+==============  ===========  ===================================================
+mfib_clocks     rtl/top      EHXPLLL: clk_core, clk_lookup, clk_sram
+mfib_resets     rtl/top      per-domain resets from the pin, the PLL lock and
+                             ``RESET_CTRL``
+mfib_rx_mac     rtl/mac      RGMII receive, preamble, FCS, CDC FIFO, clock-loss
+                             detector
+mfib_parser     rtl/parser   header checks, frame class, lookup key
+mfib_key_stage  rtl/top      registered key handshake between parser and lookup
+mfib_lookup     rtl/lookup,  key and result crossings, two engines, top-level
+                rtl/sram     EBR, two SRAM controllers
+mfib_buffer     rtl/buffer   cell buffer, retirement, admission, egress queues
+mfib_egress     rtl/egress   header rewrite, transmit FIFO, RGMII transmit
+mfib_punt       rtl/punt     punt memory, token bucket, host transmit
+mfib_host       rtl/host     SPI, command processor, registers, counters,
+                             table-access queue, drain, MDIO
+==============  ===========  ===================================================
 
 Shared cells in ``rtl/common``: ``mfib_sync`` (two-stage synchronizer),
 ``mfib_reset_sync`` (asynchronous assert, synchronous release) and
@@ -106,13 +107,37 @@ mfib_parser
     output wire [77:0] key,
     input  wire        key_ready
 
-``slot`` and ``slot_valid`` are valid from the cycle after the frame's sop
-beat. A frame without a slot gets no class and no key. Every other frame gets
-exactly one ``cls_valid`` pulse, no later than four cycles after its eop beat,
-with the slot captured at its sop. A frame of class lookup presents its key
-from that pulse until ``key_ready``. If the key of the previous frame is
-still waiting when a new key is due, the new frame gets ``NO_CONTEXT`` and no
-key.
+The receive stream is registered where it enters the parser, so every
+decision is taken on local registers. ``slot`` and ``slot_valid`` are sampled
+in the cycle after the frame's sop beat. A frame without a slot gets no class
+and no key. Every other frame gets exactly one ``cls_valid`` pulse, four
+cycles after its eop beat, with the slot captured at its sop. A frame of
+class lookup presents its key from that pulse until ``key_ready``. If the key
+of the previous frame is still waiting when a new key is due, the new frame
+gets ``NO_CONTEXT`` and no key. In the top level ``key_ready`` is the
+registered ready of the port's key stage.
+
+mfib_key_stage
+--------------
+
+.. code-block:: verilog
+
+    input  wire        clk, rst,       // clk_core, rst_core
+    input  wire        in_valid,       // from mfib_parser
+    input  wire [77:0] in_key,
+    output wire        in_ready,       // a register
+    output wire        out_valid,      // a register, to mfib_lookup
+    output wire [77:0] out_key,        // a register
+    input  wire        out_ready
+
+One stage per port sits between the parser and the lookup unit and holds one
+key. A key is taken when ``in_valid`` and ``in_ready`` are both high, and
+``out_valid`` rises in the next cycle. ``in_ready`` falls in the cycle after a
+take and rises again two cycles after the lookup unit takes the key
+(``out_valid`` and ``out_ready`` both high). The key register follows
+``in_key`` while the stage is empty, so the parser must hold its key stable
+while ``in_valid`` is high, as it does. ``in_ready`` is low while ``rst`` is
+asserted and rises in the first cycle after it.
 
 mfib_lookup
 -----------
@@ -219,6 +244,7 @@ mfib_egress
 .. code-block:: verilog
 
     input  wire         clk, rst,
+    input  wire         clk_tx,         // clk_txc, 2.0 ns after clk
     input  wire         cell_valid,
     input  wire [255:0] cell_data,
     input  wire         cell_sof, cell_eof,
@@ -264,6 +290,15 @@ mfib_punt
     input  wire [31:0]  htx_ctrl,
     output wire         htx_busy,
     output wire         cnt_punt_rate_drop, cnt_punt_frame, cnt_host_tx
+
+Every cell input is registered where it arrives, and the token decision is
+taken in the next cycle, so cells must be at least nine cycles apart. A
+simulation assertion stops the run when two cells come closer. ``cell_ready``
+is registered and falls in the second cycle after a first cell arrives,
+until the frame's space is counted. ``punt_status`` is registered and shows
+the next frame two cycles after a ``punt_pop``, and ``punt_data`` shows the
+word at the new read position three cycles after ``punt_data_rd`` or
+``punt_pop``. The configuration inputs are registered once in the unit.
 
 mfib_host
 ---------

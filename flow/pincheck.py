@@ -192,7 +192,7 @@ for name in iobuf:
 # clock frequencies
 CLOCKS = {"clk_ref": ("PORT", 25.0), "spi_sck": ("PORT", 25.0),
           "clk_core": ("NET", 125.0), "clk_lookup": ("NET", 93.75),
-          "clk_sram": ("NET", 150.0)}
+          "clk_sram": ("NET", 150.0), "clk_txc": ("NET", 125.0)}
 for phy in range(8):
     CLOCKS[f"rgmii_rxc[{phy}]"] = ("PORT", 125.0)
 for name, expected in CLOCKS.items():

@@ -57,6 +57,23 @@ for name in targets:
     if users - {"TRELLIS_IO"} == {"EHXPLLL"}:
         pll_only.add(name)
 
+# a clock that drives only output DDR cells with constant data, such as the
+# forwarded transmit clock, has no register path either
+constant_bits = {bit for net, value in design.get("netnames", {}).items()
+                 if net in ("$PACKER_VCC_NET", "$PACKER_GND_NET") for bit in value["bits"]}
+for name in targets:
+    bits = set()
+    for net in (name, f"$glbnet${name}"):
+        bits |= set(design.get("netnames", {}).get(net, {}).get("bits", []))
+    users = [cell for cell in design.get("cells", {}).values()
+             if cell["type"] != "DCCA" and any(bits & set(net) for port, net in cell["connections"].items()
+                                                if cell.get("port_directions", {}).get(port) == "input")]
+    if bits and users and all(cell["type"] in ("IOLOGIC", "SIOLOGIC")
+                              and all(set(net) <= constant_bits for port, net in cell["connections"].items()
+                                      if port.startswith("TXDATA"))
+                              for cell in users):
+        pll_only.add(name)
+
 # the router's own timing section follows "Routing complete"; nextpnr prints
 # a hold line only when it finds a violation, so hold passes only on a
 # complete section without one
@@ -69,7 +86,7 @@ for name in targets:
 lines = ["clock          target MHz  achieved MHz  slack ns"]
 for name, target in targets.items():
     if name not in achieved:
-        lines.append(f"{name:14} {target:10.2f}  {'feeds only the PLL' if name in pll_only else 'not reported'}")
+        lines.append(f"{name:14} {target:10.2f}  {'no register path' if name in pll_only else 'not reported'}")
         if name not in pll_only:
             result(False, f"fmax-{name}")
         continue

@@ -6,6 +6,7 @@ SIM_PORTS_CDC    := rtl/common/mfib_async_fifo.v rtl/common/mfib_flush_fsm.v \
                     rtl/common/mfib_sync.v rtl/common/mfib_reset_sync.v
 SIM_PORTS_MAC    := rtl/mac/mfib_rx_mac.v rtl/mac/mfib_crc32_byte.v $(SIM_PORTS_CDC)
 SIM_PORTS_PARSER := rtl/parser/mfib_parser.v
+SIM_PORTS_KEY    := rtl/top/mfib_key_stage.v
 SIM_PORTS_EGRESS := rtl/egress/mfib_egress.v rtl/mac/mfib_crc32_byte.v
 SIM_PORTS_MODELS := tb/models/ecp5_ddr.v
 
@@ -39,9 +40,11 @@ sim-ports:
 	rm -f $(SIM_PORTS_RESULT)
 	$(call sim_ports_lint,mfib_rx_mac,$(SIM_PORTS_MAC) $(SIM_PORTS_MODELS))
 	$(call sim_ports_lint,mfib_parser,$(SIM_PORTS_PARSER))
+	$(call sim_ports_lint,mfib_key_stage,$(SIM_PORTS_KEY))
 	$(call sim_ports_lint,mfib_egress,$(SIM_PORTS_EGRESS) $(SIM_PORTS_MODELS))
 	$(call sim_ports_bench,tb_rx_mac,tb/mac/tb_rx_mac.v $(SIM_PORTS_MODELS) $(SIM_PORTS_MAC))
 	$(call sim_ports_bench,tb_parser,tb/parser/tb_parser.v $(SIM_PORTS_PARSER))
+	$(call sim_ports_bench,tb_key_stage,tb/parser/tb_key_stage.v $(SIM_PORTS_KEY))
 	$(call sim_ports_bench,tb_egress,tb/egress/tb_egress.v $(SIM_PORTS_MODELS) $(SIM_PORTS_EGRESS))
 	@echo "sim-ports: $$(grep -c '^PASS' $(SIM_PORTS_RESULT)) passed," \
 	    "$$(grep -c '^FAIL' $(SIM_PORTS_RESULT)) failed"

@@ -3,6 +3,7 @@
 
 module mfib_egress (
     input  wire         clk, rst,
+    input  wire         clk_tx,
     input  wire         cell_valid,
     input  wire [255:0] cell_data,
     input  wire         cell_sof, cell_eof,
@@ -321,9 +322,9 @@ module mfib_egress (
     assign cnt_tx_bytes = frame_bytes;
 
     // rgmii transmit
-    // Assumed: the PHY delays TXC internally (RGMII-ID), so TXC leaves edge
-    // aligned with the data through the same kind of output cell.
-    ODDRX1F ddr_clock (.SCLK(clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+    // TXC leaves from clk_tx, 2.0 ns after its data, and reaches the PHY
+    // centred in the bit. The PHY's own transmit delay must be off.
+    ODDRX1F ddr_clock (.SCLK(clk_tx), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
     ODDRX1F ddr_ctl (.SCLK(clk), .RST(1'b0), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(rgmii_tx_ctl));
 
     genvar bit_index;

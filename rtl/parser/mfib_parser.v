@@ -20,24 +20,44 @@ module mfib_parser #(
 
     localparam [2:0] PORT_ID = PORT[2:0];
 
+    // receive stream, registered where it arrives
+    reg        in_valid, in_sop, in_eop, in_data_ok;
+    reg [7:0]  in_data;
+    reg [1:0]  in_status;
+
+    always @(posedge clk) begin
+        in_sop     <= rx_sop;
+        in_eop     <= rx_eop;
+        in_data_ok <= rx_data_ok;
+        in_data    <= rx_data;
+        in_status  <= rx_status;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            in_valid <= 1'b0;
+        else
+            in_valid <= rx_valid;
+    end
+
     // frame bytes
     reg         in_frame;
     reg  [11:0] count;
 
-    wire        beat     = rx_valid && (rx_sop || in_frame);
-    wire        take     = beat && rx_data_ok;
-    wire        ends     = beat && rx_eop;
-    wire [11:0] position = rx_sop ? 12'd0 : count;
+    wire        beat     = in_valid && (in_sop || in_frame);
+    wire        take     = beat && in_data_ok;
+    wire        ends     = beat && in_eop;
+    wire [11:0] position = in_sop ? 12'd0 : count;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             in_frame <= 1'b0;
             count    <= 12'd0;
         end else if (beat) begin
-            in_frame <= !rx_eop;
+            in_frame <= !in_eop;
             if (take)
-                count <= rx_sop ? 12'd1 : count + {11'd0, count != 12'hFFF};
-            else if (rx_sop)
+                count <= in_sop ? 12'd1 : count + {11'd0, count != 12'hFFF};
+            else if (in_sop)
                 count <= 12'd0;
         end
     end
@@ -56,45 +76,45 @@ module mfib_parser #(
         if (take) begin
             case (position)
                 12'd0: begin
-                    da_group_bit    <= rx_data[0];
-                    da_broadcast    <= (rx_data == 8'hFF);
-                    da_group_prefix <= (rx_data == 8'h01);
+                    da_group_bit    <= in_data[0];
+                    da_broadcast    <= (in_data == 8'hFF);
+                    da_group_prefix <= (in_data == 8'h01);
                 end
                 12'd1: begin
-                    da_broadcast    <= da_broadcast && (rx_data == 8'hFF);
-                    da_group_prefix <= da_group_prefix && (rx_data == 8'h00);
+                    da_broadcast    <= da_broadcast && (in_data == 8'hFF);
+                    da_group_prefix <= da_group_prefix && (in_data == 8'h00);
                 end
                 12'd2: begin
-                    da_broadcast    <= da_broadcast && (rx_data == 8'hFF);
-                    da_group_prefix <= da_group_prefix && (rx_data == 8'h5E);
+                    da_broadcast    <= da_broadcast && (in_data == 8'hFF);
+                    da_group_prefix <= da_group_prefix && (in_data == 8'h5E);
                 end
                 12'd3: begin
-                    da_broadcast <= da_broadcast && (rx_data == 8'hFF);
-                    da_3         <= rx_data;
+                    da_broadcast <= da_broadcast && (in_data == 8'hFF);
+                    da_3         <= in_data;
                 end
                 12'd4: begin
-                    da_broadcast <= da_broadcast && (rx_data == 8'hFF);
-                    da_4         <= rx_data;
+                    da_broadcast <= da_broadcast && (in_data == 8'hFF);
+                    da_4         <= in_data;
                 end
                 12'd5: begin
-                    da_broadcast <= da_broadcast && (rx_data == 8'hFF);
-                    da_5         <= rx_data;
+                    da_broadcast <= da_broadcast && (in_data == 8'hFF);
+                    da_5         <= in_data;
                 end
-                12'd12: ethertype[15:8]    <= rx_data;
-                12'd13: ethertype[7:0]     <= rx_data;
-                12'd14: version_ihl        <= rx_data;
-                12'd16: total_length[15:8] <= rx_data;
-                12'd17: total_length[7:0]  <= rx_data;
-                12'd22: ttl                <= rx_data;
-                12'd23: protocol           <= rx_data;
-                12'd26: src[31:24]         <= rx_data;
-                12'd27: src[23:16]         <= rx_data;
-                12'd28: src[15:8]          <= rx_data;
-                12'd29: src[7:0]           <= rx_data;
-                12'd30: dst[31:24]         <= rx_data;
-                12'd31: dst[23:16]         <= rx_data;
-                12'd32: dst[15:8]          <= rx_data;
-                12'd33: dst[7:0]           <= rx_data;
+                12'd12: ethertype[15:8]    <= in_data;
+                12'd13: ethertype[7:0]     <= in_data;
+                12'd14: version_ihl        <= in_data;
+                12'd16: total_length[15:8] <= in_data;
+                12'd17: total_length[7:0]  <= in_data;
+                12'd22: ttl                <= in_data;
+                12'd23: protocol           <= in_data;
+                12'd26: src[31:24]         <= in_data;
+                12'd27: src[23:16]         <= in_data;
+                12'd28: src[15:8]          <= in_data;
+                12'd29: src[7:0]           <= in_data;
+                12'd30: dst[31:24]         <= in_data;
+                12'd31: dst[23:16]         <= in_data;
+                12'd32: dst[15:8]          <= in_data;
+                12'd33: dst[7:0]           <= in_data;
                 default: ;
             endcase
         end
@@ -104,42 +124,56 @@ module mfib_parser #(
     // The end-around carry is held back and added with the next byte, so
     // each byte costs one adder. The last byte added is a low byte, so a
     // carry left over at the end leaves at most 0x00FF in the register, and
-    // the register alone shows a good header.
+    // the register alone shows a good header. The bytes after byte 14 are
+    // counted down, so the add enable is a flag and no position compare.
     reg  [15:0] checksum;
     reg         checksum_carry;
-    reg  [6:0]  header_end;
-    wire [15:0] checksum_word = position[0] ? {8'd0, rx_data} : {rx_data, 8'd0};
+    reg  [5:0]  checksum_left;
+    reg         checksum_on;
+    wire [15:0] checksum_word = position[0] ? {8'd0, in_data} : {in_data, 8'd0};
     wire [16:0] checksum_sum  = {1'b0, checksum} + {1'b0, checksum_word} +
                                 {16'd0, checksum_carry};
+    wire        checksum_first    = (position == 12'd14);
 
     always @(posedge clk) begin
         if (take) begin
-            if (position == 12'd14) begin
-                checksum       <= {rx_data, 8'd0};
+            if (checksum_first) begin
+                checksum       <= {in_data, 8'd0};
                 checksum_carry <= 1'b0;
-                header_end     <= 7'd14 + {1'b0, rx_data[3:0], 2'b00};
-            end else if (position > 12'd14 && position < {5'd0, header_end}) begin
+            end else if (checksum_on) begin
                 checksum       <= checksum_sum[15:0];
                 checksum_carry <= checksum_sum[16];
             end
         end
     end
 
-    // retirement slot, sampled the cycle after sop
-    reg       slot_due, frame_has_slot;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            checksum_left <= 6'd0;
+            checksum_on   <= 1'b0;
+        end else if (take) begin
+            if (checksum_first) begin
+                checksum_left <= (in_data[3:0] == 4'd0) ? 6'd0 : {in_data[3:0] - 4'd1, 2'b11};
+                checksum_on   <= (in_data[3:0] != 4'd0);
+            end else if (checksum_on) begin
+                checksum_left <= checksum_left - 6'd1;
+                checksum_on   <= (checksum_left != 6'd1);
+            end
+        end
+    end
+
+    // retirement slot, sampled the cycle after sop, which is the cycle of
+    // the registered sop beat
+    reg       frame_has_slot;
     reg [2:0] frame_slot;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            slot_due       <= 1'b0;
             frame_has_slot <= 1'b0;
             frame_slot     <= 3'd0;
-        end else begin
-            slot_due <= beat && rx_sop;
-            if (slot_due) begin
-                frame_has_slot <= slot_valid;
-                frame_slot     <= slot;
-            end
+        end else if (beat && in_sop) begin
+            frame_has_slot <= slot_valid;
+            frame_slot     <= slot;
         end
     end
 
@@ -181,7 +215,7 @@ module mfib_parser #(
         end else begin
             decide <= ends;
             if (ends) begin
-                end_status <= rx_status;
+                end_status <= in_status;
                 runt       <= position < (`MFIB_MIN_FRAME - 1);
                 giant      <= position >= `MFIB_MAX_FRAME;
                 short      <= {5'd0, position} < needed_minus_one;
@@ -189,8 +223,8 @@ module mfib_parser #(
         end
     end
 
-    wire       has_slot  = slot_due ? slot_valid : frame_has_slot;
-    wire [2:0] this_slot = slot_due ? slot : frame_slot;
+    wire       has_slot  = frame_has_slot;
+    wire [2:0] this_slot = frame_slot;
 
     reg [4:0] reason;
 

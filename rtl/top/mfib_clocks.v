@@ -5,16 +5,18 @@ module mfib_clocks (
     output wire clk_core,
     output wire clk_lookup,
     output wire clk_sram,
+    output wire clk_txc,
     output wire pll_lock
 );
 
-    wire unused_intlock, unused_refclk, unused_clkintfb, unused_clkos3;
+    wire unused_intlock, unused_refclk, unused_clkintfb;
 
     // 25 MHz x 30 = 750 MHz vco, fed back through clk_core
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "93.75" *)
     (* FREQUENCY_PIN_CLKOS2 = "150" *)
+    (* FREQUENCY_PIN_CLKOS3 = "125" *)
     (* ICP_CURRENT = "12" *)
     (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
@@ -35,7 +37,13 @@ module mfib_clocks (
         .CLKOS2_DIV     (5),
         .CLKOS2_CPHASE  (4),
         .CLKOS2_FPHASE  (0),
-        .CLKOS3_ENABLE  ("DISABLED"),
+        // clk_txc lags clk_core by 1.5 vco periods (2.0 ns) to centre TXC in
+        // its data. Both outputs divide by 6, so the lag is the difference of
+        // their phase settings.
+        .CLKOS3_ENABLE  ("ENABLED"),
+        .CLKOS3_DIV     (6),
+        .CLKOS3_CPHASE  (6),
+        .CLKOS3_FPHASE  (4),
         .OUTDIVIDER_MUXA("DIVA"),
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
@@ -62,7 +70,7 @@ module mfib_clocks (
         .CLKOP        (clk_core),
         .CLKOS        (clk_lookup),
         .CLKOS2       (clk_sram),
-        .CLKOS3       (unused_clkos3),
+        .CLKOS3       (clk_txc),
         .LOCK         (pll_lock),
         .INTLOCK      (unused_intlock),
         .REFCLK       (unused_refclk),

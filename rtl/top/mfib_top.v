@@ -40,13 +40,14 @@ module mfib_top (
 );
 
     // clocks and resets
-    wire clk_core, clk_lookup, clk_sram, pll_lock;
+    wire clk_core, clk_lookup, clk_sram, clk_txc, pll_lock;
 
     mfib_clocks clocks (
         .clk_ref     (clk_ref),
         .clk_core    (clk_core),
         .clk_lookup  (clk_lookup),
         .clk_sram    (clk_sram),
+        .clk_txc     (clk_txc),
         .pll_lock    (pll_lock)
     );
 
@@ -105,6 +106,9 @@ module mfib_top (
                 .in_reset     (port_in_reset[p])
             );
 
+            wire                   parser_key_valid, parser_key_ready;
+            wire [`MFIB_KEY_W-1:0] parser_key;
+
             mfib_parser #(.PORT(p)) parser (
                 .clk        (clk_core),
                 .rst        (rst_core),
@@ -119,9 +123,20 @@ module mfib_top (
                 .cls_valid  (cls_valid[p]),
                 .cls_reason (cls_reason[5*p+4:5*p]),
                 .cls_slot   (cls_slot[3*p+2:3*p]),
-                .key_valid  (key_valid[p]),
-                .key        (key_data[`MFIB_KEY_W*p+`MFIB_KEY_W-1:`MFIB_KEY_W*p]),
-                .key_ready  (key_ready[p])
+                .key_valid  (parser_key_valid),
+                .key        (parser_key),
+                .key_ready  (parser_key_ready)
+            );
+
+            mfib_key_stage key_stage (
+                .clk       (clk_core),
+                .rst       (rst_core),
+                .in_valid  (parser_key_valid),
+                .in_key    (parser_key),
+                .in_ready  (parser_key_ready),
+                .out_valid (key_valid[p]),
+                .out_key   (key_data[`MFIB_KEY_W*p+`MFIB_KEY_W-1:`MFIB_KEY_W*p]),
+                .out_ready (key_ready[p])
             );
         end
     endgenerate
@@ -285,6 +300,7 @@ module mfib_top (
             mfib_egress egress (
                 .clk          (clk_core),
                 .rst          (rst_core),
+                .clk_tx       (clk_txc),
                 .cell_valid   (eg_valid[p]),
                 .cell_data    (eg_data),
                 .cell_sof     (eg_sof),

@@ -6,6 +6,10 @@ module tb_egress;
     reg clk = 1'b0;
     always #4000 clk = ~clk;
 
+    // clk_tx lags clk by 2 ns, as the PLL's CLKOS3 does
+    wire clk_tx;
+    assign #2000 clk_tx = clk;
+
     reg          rst = 1'b1;
     reg          cell_valid = 1'b0, cell_sof = 1'b0, cell_eof = 1'b0, cell_rewrite = 1'b0;
     reg  [255:0] cell_data = 256'd0;
@@ -17,7 +21,7 @@ module tb_egress;
     wire [10:0]  cnt_tx_bytes;
 
     mfib_egress dut (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .clk_tx(clk_tx),
         .cell_valid(cell_valid), .cell_data(cell_data), .cell_sof(cell_sof), .cell_eof(cell_eof),
         .cell_bytes(cell_bytes), .cell_rewrite(cell_rewrite), .cell_len(cell_len),
         .cell_ready(cell_ready), .port_mac(port_mac),
@@ -218,13 +222,11 @@ module tb_egress;
     endtask
 
     always @(posedge rgmii_txc) begin
-        #2000;
         low_nibble = rgmii_txd;
         tx_en_seen = rgmii_tx_ctl;
     end
 
     always @(negedge rgmii_txc) begin
-        #2000;
         tx_er_seen = rgmii_tx_ctl ^ tx_en_seen;
         if (tx_en_seen) begin
             if (!in_wire_frame) begin

@@ -72,8 +72,9 @@ module tb_punt;
         frame_byte = (id * 53 + index * 7 + (index >> 4)) & 8'hff;
     endfunction
 
-    // one frame as the buffer sends it, a cell every ten cycles
+    // one frame as the buffer sends it, a cell every spacing cycles
     integer x, k, c;
+    integer spacing = 10;
     task send_frame;
         input integer id;
         input integer len;
@@ -96,7 +97,7 @@ module tb_punt;
                 cell_reason <= reason;
                 @(posedge clk);
                 cell_valid <= 1'b0;
-                repeat (9) @(posedge clk);
+                repeat (spacing - 1) @(posedge clk);
             end
         end
     endtask
@@ -213,6 +214,60 @@ module tb_punt;
         repeat (3) @(posedge clk);
         check("host_tx_cells", cells_seen == 4 && host_bad == 0);
         check("host_tx_done", htx_busy == 1'b0 && host_sent == 1);
+
+        // nine cycles between cells is the least the unit takes
+        spacing = 9;
+        send_frame(40, 333, 3'd2, 5'd7);
+        repeat (20) @(posedge clk);
+        read_frame(40, 333);
+        check("cells_nine_cycles_apart", bad_bytes == 0 && punt_status == 32'd0);
+        spacing = 10;
+
+        // a frame decided two cycles before the refill is formed is charged
+        // with the refill, after the cap: 2,000 + 300 is capped at 2,000,
+        // less 500
+        cfg_punt_rate  = 16'd300;
+        cfg_punt_burst = 24'd2000;
+        repeat (1000) @(posedge clk);
+        @(negedge clk);
+        while (dut.tick != 7'd123)
+            @(negedge clk);
+        fork
+            send_frame(41, 500, 3'd4, 5'd6);
+            begin
+                @(negedge clk);
+                while (dut.tick != 7'd0)
+                    @(negedge clk);
+                check("charge_lands_with_refill", dut.tokens == 24'd1500);
+            end
+        join
+        repeat (20) @(posedge clk);
+        read_frame(41, 500);
+
+        // lowering PUNT_BURST below a pending charge empties the bucket
+        // and does not wrap it
+        repeat (1000) @(posedge clk);
+        @(negedge clk);
+        while (dut.tick != 7'd123)
+            @(negedge clk);
+        fork
+            send_frame(42, 1200, 3'd4, 5'd6);
+            begin
+                @(negedge clk);
+                cfg_punt_burst = 24'd100;
+                while (dut.tick != 7'd0)
+                    @(negedge clk);
+                check("lowered_burst_empties", dut.tokens == 24'd0);
+            end
+        join
+        repeat (20) @(posedge clk);
+        read_frame(42, 1200);
+        cfg_punt_burst = 24'd2000;
+
+        if ($test$plusargs("bad_spacing")) begin
+            spacing = 8;
+            send_frame(43, 200, 3'd1, 5'd2);
+        end
 
         if (errors == 0)
             $display("tb_punt: all checks passed");

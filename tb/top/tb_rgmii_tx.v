@@ -1,12 +1,12 @@
 `timescale 1ps/1fs
 `default_nettype none
 
-// One PHY's transmit side. TXC leaves the FPGA edge aligned with its data and
-// the PHY's internal delay is assumed (2 ns), so both edges are sampled 2 ns
-// late.
+// One PHY's transmit side. TXC leaves the FPGA 2 ns after its data, in the
+// middle of the bit, and the PHY's internal delay is off, so both edges are
+// sampled at the TXC edge itself.
 module tb_rgmii_tx #(
     parameter PORT = 0,
-    parameter real SKEW = 2000.0
+    parameter real SKEW = 0.0
 ) (
     input wire       txc,
     input wire       tx_ctl,
