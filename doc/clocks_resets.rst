@@ -28,6 +28,20 @@ crossing. Its phase settings and the transmit budget are in the I/O timing
 budgets. MDC is clk_core divided by 64 through a clock enable, so the MDIO
 logic is clocked by clk_core and is timed at that clock.
 
+Hold
+----
+
+The router analyses hold on every path within one clock with the least
+routing delays of the speed grade, and prints a hold line only for a
+violation. The flow fails hold on any such line and also when the timing
+section after routing is missing. Every register clock must be a global net,
+which the place-and-route report checks, because nextpnr relates a clock
+built in fabric logic to its source with the clock-to-clock delay of the
+wrong sign (design review, DR-21). nextpnr shows no skew on global nets, so
+within one clock hold rests on clock-to-output and the shortest route. Hold
+at the pins is in the I/O timing budgets, and a path between two clocks is a
+crossing, which is not checked for hold.
+
 Crossings
 ---------
 

@@ -31,6 +31,21 @@ for path in sorted(results.glob("*.txt")):
             failed += 1
             unexpected.append(f"{path.name}: unparsed line '{line}'")
 
+# a listed miss that no check reported, or that now passes, means the list
+# is out of date
+reported = {}
+for path in sorted(results.glob("*.txt")):
+    for line in path.read_text().splitlines():
+        status, _, name = line.partition(" ")
+        reported[name.strip()] = status
+for name in known:
+    if name not in reported:
+        failed += 1
+        unexpected.append(f"{name}: listed as a known miss, but no check reported it")
+    elif reported[name] == "PASS":
+        failed += 1
+        unexpected.append(f"{name}: listed as a known miss, but it passed")
+
 for name in unexpected:
     print(f"FAILED: {name}")
 if passed + failed + missed == 0:

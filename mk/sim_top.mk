@@ -1,10 +1,12 @@
 SIM_TOP       := $(BUILD)/sim_top
 SIM_TOP_CASES := $(patsubst tests/cases/top_%.py,%,$(sort $(wildcard tests/cases/top_*.py)))
 SIM_TOP_TB    := tb/top/tb_top.v tb/top/tb_rgmii_rx.v tb/top/tb_rgmii_tx.v \
-                 tb/models/sram_nobl.v tb/models/ecp5_ddr.v tb/models/ecp5_pll.v
+                 tb/models/sram_nobl.v tb/models/ecp5_ddr.v tb/models/ecp5_pll.v tb/models/mdio_phy.v
 SIM_TOP_BIN   := $(SIM_TOP)/obj/tb_top
 # wall-clock limit of one scenario, in seconds
 SIM_TOP_LIMIT ?= 420
+# verilator build jobs
+SIM_TOP_JOBS  ?= $(shell nproc)
 
 TEST_STEPS += sim-top
 
@@ -13,7 +15,7 @@ TEST_STEPS += sim-top
 sim-top-build:
 	@command -v verilator >/dev/null || { echo "sim-top: verilator not found"; exit 1; }
 	@mkdir -p $(SIM_TOP)
-	@verilator --binary --timing -O2 -CFLAGS -O2 -j $$(nproc) --timescale 1ps/1fs \
+	@verilator --binary --timing -O2 -CFLAGS -O2 -j $(SIM_TOP_JOBS) --timescale 1ps/1fs \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 		-I$(RTL_INC) --top-module tb_top -Mdir $(SIM_TOP)/obj -o tb_top \
 		$(SIM_TOP_TB) $(RTL_SRC) > $(SIM_TOP)/build.log 2>&1 \

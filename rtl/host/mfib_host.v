@@ -672,6 +672,7 @@ module mfib_host (
     reg         counter_clear;
     reg         mdio_start;
     reg  [26:0] mdio_ctrl;
+    wire        mdio_busy;
     reg  [3:0]  admit_shift;
     reg  [7:0]  admit_reserve;
     reg  [15:0] punt_rate;
@@ -720,7 +721,7 @@ module mfib_host (
                 rst_req <= reg_wdata[11:0];
             if (reg_wsel[W_COUNTER])
                 counter_clear <= reg_wdata[0];
-            if (reg_wsel[W_MDIO]) begin
+            if (reg_wsel[W_MDIO] & ~mdio_busy) begin
                 mdio_ctrl  <= reg_wdata[26:0];
                 mdio_start <= reg_wdata[31];
             end
@@ -852,7 +853,7 @@ module mfib_host (
         .counter_hi         (counter_hi)
     );
 
-    wire        mdio_busy, mdio_rvalid;
+    wire        mdio_rvalid;
     wire [15:0] mdio_rdata;
 
     mfib_host_mdio mdio (

@@ -135,8 +135,10 @@ class Scenario:
     def traffic_done(self, timeout_ns=5_000_000):
         return self._add(f"TRAFFIC {timeout_ns}", "traffic")
 
-    def punt_drain(self, frames=256, timeout_ns=200_000):
-        return self._add(f"PUNT_DRAIN {frames} {timeout_ns}", "punt_drain")
+    def punt_drain(self, frames=256, timeout_ns=200_000, fast=False):
+        """Read and pop up to frames punted frames; fast waits out each read's turnaround first."""
+        return self._add(f"{'PUNT_FAST' if fast else 'PUNT_DRAIN'} {frames} {timeout_ns}",
+                         "punt_drain")
 
     def end(self):
         return self._add("END", "end")
@@ -236,6 +238,70 @@ class Scenario:
         self.transfer(spi.table_read(target, address, count), kind="table_read_cmd")
         return self.fetch(2 + 5 * count, kind="table_read", target=target, address=address,
                           words=count, label=label)
+
+    # host transmit, management and punt settings
+
+    def host_send(self, frame, mask, label=None, wait_idle=True, second=None):
+        """Write a frame without FCS to HOST_TX_DATA, then start it with HOST_TX_CTRL.
+
+        With wait_idle the program first polls HOST_TX_STATUS until the host
+        buffer is free. second, a (length, mask) pair, adds a second
+        HOST_TX_CTRL word to the same transfer, so that it lands a few cycles
+        after the first, before the first frame can be queued.
+        """
+        self.host_data(frame, label=label, wait_idle=wait_idle)
+        return self.host_start(frame, mask, label=label, second=second)
+
+    def host_data(self, frame, label=None, wait_idle=True):
+        """The HOST_TX_DATA half of host_send.
+
+        The command processor takes a long transfer at about 65 ns a byte,
+        and every transfer waits in one of its eight places meanwhile, so the
+        program waits that long before its next transfer.
+        """
+        if wait_idle:
+            self.poll(spi.HOST_TX_STATUS, spi.HOST_TX_BUSY, 0, label=f"{label}:idle")
+        transfer = spi.reg_write_fifo(spi.HOST_TX_DATA, spi.host_tx_words(frame))
+        step = self.transfer(transfer, kind="host_tx_data", label=label)
+        self.wait(2_000 + 65 * len(transfer))
+        return step
+
+    def host_start(self, frame, mask, label=None, second=None):
+        """The HOST_TX_CTRL half of host_send, for the frame last written."""
+        frame = bytes(frame)
+        words = [spi.host_tx_ctrl(len(frame), mask)]
+        if second is not None:
+            words.append(spi.host_tx_ctrl(*second))
+        return self.transfer(spi.reg_write_fifo(spi.HOST_TX_CTRL, words), kind="host_tx",
+                             frame=frame.hex(), mask=mask,
+                             second=list(second) if second is not None else None, label=label)
+
+    def mdio(self, phy, register, read=False, data=0, label=None):
+        """MDIO_CTRL write that starts one clause 22 frame."""
+        word = spi.mdio_ctrl(phy, register, read=read, data=data)
+        return self.transfer(spi.reg_write(spi.MDIO_CTRL, [word]), kind="mdio_ctrl",
+                             address=spi.MDIO_CTRL, words=[word], phy=phy, register=register,
+                             read=read, value=data, label=label)
+
+    def mdio_wait(self, timeout_ns=200_000, label=None):
+        """Poll MDIO_CTRL until bit 31 reads 0."""
+        return self.poll(spi.MDIO_CTRL, spi.MDIO_START, 0, timeout_ns=timeout_ns, label=label)
+
+    def punt_bucket(self, rate, burst, settle_ns=3_000):
+        """Set PUNT_RATE and PUNT_BURST with the bucket full.
+
+        PUNT_RATE is held at its maximum for settle_ns first, at least two
+        ticks, so a bucket of up to 131,070 bytes is full when the new rate
+        takes over.
+        """
+        if burst > 2 * 0xFFFF:
+            raise ValueError("two ticks fill at most 131,070 bytes")
+        self.write_registers(spi.PUNT_RATE, [0xFFFF, burst], label="punt_config")
+        self.wait(settle_ns)
+        step = self.write_registers(spi.PUNT_RATE, [rate, burst], label="punt_config")
+        self.punt_rate = rate
+        self.punt_burst = burst
+        return step
 
     # traffic
 
@@ -339,6 +405,40 @@ def stream(scenario, port, until_ns, length=64, label="", source=None, group=Non
         scenario.send(port, scenario.mcast(port, source, group, length=size), label=label)
         count += 1
     return count
+
+
+def punt_mix(scenario, port, count, rng, lengths=(64,), label="punt", rpf_port=None):
+    """count punted frames (IGMP, PIM and RPF-fail in turn) at line rate, every fourth frame forwarded.
+
+    The forwarded frames belong to port's own flow and the RPF-fail frames
+    to rpf_port's, which must not be port; each punted frame is labelled
+    label:igmp, label:pim or label:rpf and the others label:forward.
+    """
+    rpf_port = (port + 7) % 8 if rpf_port is None else rpf_port
+    if rpf_port == port:
+        raise ValueError("an RPF-fail frame needs another port's flow")
+    mac = SOURCE_MAC.format(port)
+    kinds = ["igmp", "pim", "rpf"]
+    sent = 0
+    number = 0
+    while sent < count:
+        if number % 4 == 3:
+            scenario.send(port, scenario.mcast(port, flow_source(port), flow_group(port)),
+                          label=f"{label}:forward")
+        else:
+            kind = kinds[sent % 3]
+            length = rng.choice(lengths)
+            tag = scenario.tag()
+            if kind == "igmp":
+                frame = packets.igmp_report(mac, flow_source(port), packets.ip("239.20.0.1"),
+                                            length=length, ident=tag & 0xFFFF)
+            elif kind == "pim":
+                frame = packets.pim_hello(mac, flow_source(port), length=length, ident=tag & 0xFFFF)
+            else:
+                frame = scenario.mcast(port, flow_source(rpf_port), flow_group(rpf_port), length=length)
+            scenario.send(port, frame, label=f"{label}:{kind}")
+            sent += 1
+        number += 1
 
 
 def reset_domains(scenario, bits):

@@ -61,6 +61,12 @@ LOOKUPS = 0x0284
 DRAIN_LOOKUP_DONE = 0x1
 DRAIN_RETIRE_DONE = 0x2
 
+MDIO_START = 1 << 31
+MDIO_READ = 1 << 26
+MDIO_READ_VALID = 1 << 16
+HOST_TX_BUSY = 0x1
+HOST_TX_MAX = 1514
+
 ID_VALUE = 0x4D464942
 VERSION_VALUE = 0x00010000
 
@@ -97,6 +103,30 @@ def admit_drop(port):
 
 def lookups(engine):
     return LOOKUPS + engine
+
+
+# register words
+
+def mdio_ctrl(phy, register, read=False, data=0, start=True):
+    """MDIO_CTRL word of one clause 22 frame."""
+    _check(0 <= phy <= 31 and 0 <= register <= 31, "PHY and register addresses are 5 bits")
+    _check(0 <= data <= 0xFFFF, "MDIO data are 16 bits")
+    return (MDIO_START if start else 0) | (MDIO_READ if read else 0) | phy << 21 | register << 16 | data
+
+
+def host_tx_ctrl(length, mask):
+    """HOST_TX_CTRL word: length without FCS and port mask."""
+    _check(1 <= length <= HOST_TX_MAX, f"a host frame holds 1 to {HOST_TX_MAX} bytes without FCS")
+    _check(0 <= mask <= 0xFF, "the port mask is 8 bits")
+    return mask << 16 | length
+
+
+def host_tx_words(frame):
+    """HOST_TX_DATA words of a frame without FCS, first byte in 31:24, last word zero-padded."""
+    frame = bytes(frame)
+    _check(1 <= len(frame) <= HOST_TX_MAX, f"a host frame holds 1 to {HOST_TX_MAX} bytes without FCS")
+    padded = frame + bytes(-len(frame) % 4)
+    return [int.from_bytes(padded[index:index + 4], "big") for index in range(0, len(padded), 4)]
 
 
 # command encoders

@@ -17,6 +17,10 @@ from pathlib import Path
 
 from mfib import packets, refmodel, scenario, spi
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_host  # noqa: E402
+import check_admission  # noqa: E402
+
 # the parser sends a frame's key after its last byte, and the result follows
 # within this many ns
 LOOKUP_TO_NS = 6000
@@ -303,6 +307,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
         elif step["kind"] == "reg_write" and logged and step["info"].get("label") in (
                 "port_mac", "punt_config"):
             timeline.append((logged[0]["time"], 0, step["info"]["label"], index))
+        elif step["kind"] == "host_tx" and logged:
+            timeline.append((logged[0]["time"], 0, "host_tx", index))
 
     tables = refmodel.Tables()
     landed = {}
@@ -347,6 +353,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
     unresolved = []
     seen_copies = [Counter(frame["data"] for frame in tx_seen[port]) for port in range(8)]
     seen_punts = Counter(punts_seen)
+    if record["notes"].get("punts_followed"):
+        config = check_host.follow_punts(router, seen_punts, config)
     readbacks = 0
     readback_errors = []
     decisions = {}
@@ -391,6 +399,9 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             words = record["steps"][item]["info"]["words"]
             router.configure(punt_rate=words[0], punt_burst=words[1])
             continue
+        if kind == "host_tx":
+            check_host.replay_host_tx(router, record, item, expected, tx_seen)
+            continue
         if kind == "reset_pin":
             router.clear_counters()
             router.configure(punt_rate=0x80, punt_burst=0x2000)
@@ -425,6 +436,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
                 options += [("lookup_abort", state, False, False) for state in states]
                 # keys wait in the parsers during the reset, so a port can run
                 # out of retirement slots
+                options += [("no_context", states[-1], False, False)]
+            if frame_record["label"] in record["notes"].get("slots_full", ()):
                 options += [("no_context", states[-1], False, False)]
             if any(overlaps((start - 1000, end + 20000), (reset[0], reset[1] + 1000))
                    for reset in core_windows):
@@ -889,6 +902,12 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
                     offset = spi.admit_drop(port) - info["address"]
                     value = int.from_bytes(steps[index][-1]["miso"][2 + 4 * offset:6 + 4 * offset], "big")
             results.check(f"admit-drop-port{port}", bool(value), f"ADMIT_DROP[{port}] reads {value}")
+        elif kind in check_host.CHECKS:
+            check_host.CHECKS[kind](check, {
+                "run": run, "record": record, "rx": rx, "observed": observed, "steps": steps,
+                "events": events, "results": results, "router": router})
+        elif kind in check_admission.KINDS:
+            check_admission.extra_check(check, run, record, rx, observed, steps, events, results)
         else:
             results.check(f"unknown-check-{kind}", False)
 
@@ -897,6 +916,8 @@ def main():
     run = Path(sys.argv[1])
     name = sys.argv[2]
     results_path = sys.argv[3] if len(sys.argv) > 3 else None
+    if check_admission.own_run(run):
+        return check_admission.check_run(run, name, results_path)
     return check_run(run, name, results_path)
 
 

@@ -171,8 +171,12 @@ module tb_top #(
     wire spi_miso;
     wire mdc, mdio;
 
-    // the PHYs' management pins are not modelled; a weak pull-up holds MDIO
+    // management bus: the board pull-up and two PHYs, one at each end of the
+    // output delay that clause 22 allows
     assign (weak1, weak0) mdio = 1'b1;
+
+    mdio_phy #(.ADDRESS(5'd1), .DELAY(300000.0)) phy_slow (.mdc(mdc), .mdio(mdio));
+    mdio_phy #(.ADDRESS(5'd6), .DELAY(10000.0)) phy_fast (.mdc(mdc), .mdio(mdio));
 
     mfib_top dut (
         .clk_ref       (clk_ref),
@@ -206,6 +210,82 @@ module tb_top #(
         .spi_mosi      (spi_mosi),
         .spi_miso      (spi_miso)
     );
+
+    // management bus monitor
+    // The router's drive is taken from its pad enable, as for the SRAM pads,
+    // because the resolved pin cannot show who drives it.
+    integer    mdio_log;
+    wire       router_drive = dut.mdio_oe;
+    wire       phy_drive    = phy_slow.drive | phy_fast.drive;
+    realtime   mdc_rise = -1.0;
+    realtime   mdc_period_min = 1.0e12, mdc_period_max = 0.0;
+    realtime   mdc_high_min = 1.0e12, mdc_high_max = 0.0;
+    realtime   mdio_offset_min = 1.0e12, mdio_offset_max = 0.0;
+    integer    mdc_rises = 0, mdio_changes = 0, mdio_clashes = 0;
+    integer    frame_bits = 0;
+    realtime   frame_start;
+    reg [63:0] frame_values, frame_router, frame_phy;
+    reg        router_last = 1'b0, value_last = 1'b1;
+    integer    b;
+
+    initial mdio_log = $fopen($sformatf("%0s/mdio.log", dir), "w");
+
+    always @(posedge mdc) begin
+        if (mdc_rise >= 0.0) begin
+            if ($realtime - mdc_rise < mdc_period_min) mdc_period_min = $realtime - mdc_rise;
+            if ($realtime - mdc_rise > mdc_period_max) mdc_period_max = $realtime - mdc_rise;
+        end
+        mdc_rise = $realtime;
+        mdc_rises = mdc_rises + 1;
+
+        // a frame starts at the first bit that the router drives after idle
+        if (frame_bits == 0 && router_drive)
+            frame_start = $realtime;
+        if (frame_bits > 0 || router_drive) begin
+            frame_values = {frame_values[62:0], mdio === 1'b1};
+            frame_router = {frame_router[62:0], router_drive};
+            frame_phy    = {frame_phy[62:0], phy_drive};
+            frame_bits = frame_bits + 1;
+        end
+        if (frame_bits == 64) begin
+            $fwrite(mdio_log, "F %0.0f ", frame_start);
+            for (b = 63; b >= 0; b = b - 1)
+                $fwrite(mdio_log, "%0d", frame_values[b]);
+            $fwrite(mdio_log, " ");
+            for (b = 63; b >= 0; b = b - 1)
+                $fwrite(mdio_log, "%s", frame_router[b] ? (frame_phy[b] ? "B" : "M")
+                                                       : (frame_phy[b] ? "P" : "-"));
+            $fwrite(mdio_log, "\n");
+            $fflush(mdio_log);
+            frame_bits = 0;
+        end
+    end
+
+    always @(negedge mdc) begin
+        if (mdc_rise >= 0.0) begin
+            if ($realtime - mdc_rise < mdc_high_min) mdc_high_min = $realtime - mdc_rise;
+            if ($realtime - mdc_rise > mdc_high_max) mdc_high_max = $realtime - mdc_rise;
+        end
+    end
+
+    // every change of the router's drive, timed from the last rising edge
+    always @(router_drive or dut.mdio_o) begin
+        if (mdc_rise >= 0.0 && (router_drive != router_last
+                                || (router_drive && dut.mdio_o != value_last))) begin
+            mdio_changes = mdio_changes + 1;
+            if ($realtime - mdc_rise < mdio_offset_min) mdio_offset_min = $realtime - mdc_rise;
+            if ($realtime - mdc_rise > mdio_offset_max) mdio_offset_max = $realtime - mdc_rise;
+        end
+        router_last = router_drive;
+        value_last = dut.mdio_o;
+    end
+
+    wire mdio_clash = router_drive & phy_drive;
+
+    always @(posedge mdio_clash) begin
+        mdio_clashes = mdio_clashes + 1;
+        $fwrite(mdio_log, "C %0.0f\n", $realtime);
+    end
 
     // spi master, mode 0 at 25 MHz
     localparam real T_HALF = 20000.0;
@@ -331,7 +411,12 @@ module tb_top #(
                    miso_bytes[index + 3]};
     endfunction
 
+    // a register read is ready 1 us after CS_N rises, less the CS_N high
+    // time already spent, with a margin
+    localparam real T_READY = 1_200_000.0 - T_CSW;
+
     // host program
+    reg        fast;
     integer    program_fd, status, op_index, k, bits, count, tries, ok, frames, words, chunk;
     integer    port_number;
     reg [8*16-1:0]  op;
@@ -351,6 +436,10 @@ module tb_top #(
             $fwrite(event_log, "TXACTIVE %0d%0d%0d%0d%0d%0d%0d%0d\n", port[0].tx.active,
                     port[1].tx.active, port[2].tx.active, port[3].tx.active, port[4].tx.active,
                     port[5].tx.active, port[6].tx.active, port[7].tx.active);
+            $fwrite(mdio_log, "T %0d %0.0f %0.0f %0.0f %0.0f %0d %0.0f %0.0f %0d\n", mdc_rises,
+                    mdc_period_min, mdc_period_max, mdc_high_min, mdc_high_max, mdio_changes,
+                    mdio_offset_min, mdio_offset_max, mdio_clashes);
+            $fflush(mdio_log);
             $fwrite(event_log, "END %0.0f\n", $realtime);
             $fflush(spi_log);
             $fflush(event_log);
@@ -480,12 +569,18 @@ module tb_top #(
                 status = $fscanf(program_fd, "%s", mark);
                 $fwrite(spi_log, "M %0d %0.0f %0s\n", op_index, $realtime, mark);
 
-            end else if (op == "PUNT_DRAIN") begin
+            end else if (op == "PUNT_DRAIN" || op == "PUNT_FAST") begin
+                // PUNT_FAST waits out the read turnaround of the interface
+                // reference before each fetch, which saves a long fetch that
+                // would only find READ_READY clear
+                fast = (op == "PUNT_FAST");
                 status = $fscanf(program_fd, "%d %d", count, limit);
                 frames = 0;
                 ok = 1;
                 while (ok && frames < count) begin
                     reg_read(16'h0030, 8'd1, 8'h20);
+                    if (fast)
+                        #(T_READY);
                     fetch(6, limit, tries);
                     word = word_at(2);
                     if (tries < 0 || word[31:24] == 8'd0) begin
@@ -496,6 +591,8 @@ module tb_top #(
                         while (words > 0) begin
                             chunk = (words > 64) ? 64 : words;
                             reg_read(16'h0031, chunk[7:0], 8'h21);
+                            if (fast)
+                                #(T_READY + 32000.0 * chunk);
                             fetch(2 + 4 * chunk, limit, tries);
                             for (k = 0; k < 4 * chunk; k = k + 1)
                                 $fwrite(spi_log, "%02x", miso_bytes[2 + k]);

@@ -1,0 +1,640 @@
+"""Top-level checks of host transmit, the MDIO master and the punt token bucket.
+
+check.py calls replay_host_tx and follow_punts from its replay, and the
+functions of CHECKS for the scenario checks of these kinds.
+"""
+
+from collections import Counter
+
+from mfib import packets, spi
+
+# An IPv4 frame that the host sends goes out as written, so a copy that
+# differs from it only in these bytes was rewritten like a forwarded frame.
+REWRITE_BYTES = set(range(6, 12)) | {22, 24, 25}
+
+
+# host transmit
+
+def host_sends(record, steps):
+    """(step index, CTRL time in ns, frame, mask, second) of every HOST_TX_CTRL transfer that ran."""
+    sends = []
+    for index, step in enumerate(record["steps"]):
+        if step["kind"] != "host_tx" or not steps.get(index):
+            continue
+        info = step["info"]
+        sends.append((index, steps[index][0]["time"], bytes.fromhex(info["frame"]), info["mask"],
+                      info.get("second")))
+    return sends
+
+
+def second_frames(record, index, tx_seen):
+    """Frames on the ports of a second HOST_TX_CTRL word, other than the host's own first words.
+
+    The scenario sends no forwarded traffic to those ports.
+    """
+    second = record["steps"][index]["info"].get("second")
+    if not second:
+        return []
+    _, mask = second
+    known = [set() for _ in range(8)]
+    for step in record["steps"]:
+        if step["kind"] == "host_tx":
+            wire = packets.with_fcs(bytes.fromhex(step["info"]["frame"]))
+            for port in range(8):
+                if step["info"]["mask"] >> port & 1:
+                    known[port].add(wire)
+    return [(port, frame) for port in range(8) if mask >> port & 1 for frame in tx_seen[port]
+            if frame["data"] not in known[port]]
+
+
+def replay_host_tx(router, record, index, expected, tx_seen):
+    """Give one HOST_TX_CTRL transfer to the model and add its copies to the expected frames.
+
+    What a second CTRL word in the same transfer sent is taken from the pins,
+    so that the frame and counter checks judge the rest of the run; the
+    host_tx_second check judges that word against the interface reference.
+    """
+    info = record["steps"][index]["info"]
+    before = [len(router.egress[port]) for port in range(8)]
+    router.host_transmit(bytes.fromhex(info["frame"]), info["mask"])
+    for port, frame in second_frames(record, index, tx_seen):
+        router.host_transmit(frame["data"][:-4], 1 << port)
+    for port in range(8):
+        expected[port].extend(router.egress[port][before[port]:])
+
+
+def final_registers(record, steps):
+    values = {}
+    for index, step in enumerate(record["steps"]):
+        info = step["info"]
+        if step["kind"] == "reg_read" and info.get("label") == "final" and steps.get(index) \
+                and steps[index][-1].get("tries", -1) > 0:
+            miso = steps[index][-1]["miso"]
+            for word in range(info["words"]):
+                values[info["address"] + word] = int.from_bytes(miso[2 + 4 * word:6 + 4 * word], "big")
+    return values
+
+
+def check_host_tx_frames(check, context):
+    results, record, steps, observed = (context["results"], context["record"], context["steps"],
+                                        context["observed"])
+    sends = host_sends(record, steps)
+    wanted = [send for send in record["steps"] if send["kind"] == "host_tx"]
+    problems = []
+    if len(sends) != len(wanted) or not sends:
+        problems.append(f"{len(sends)} of {len(wanted)} HOST_TX_CTRL transfers ran")
+    framing = []
+    for index, time, frame, mask, _ in sends:
+        wire = packets.with_fcs(frame)
+        label = record["steps"][index]["info"].get("label")
+        for port in range(8):
+            frames = observed[port]
+            hits = [number for number, seen in enumerate(frames) if seen["data"] == wire]
+            if mask >> port & 1:
+                if len(hits) != 1:
+                    # the closest frame of the same length, to tell a rewrite from other damage
+                    near = [[offset for offset in range(len(wire)) if seen["data"][offset] != wire[offset]]
+                            for seen in frames if len(seen["data"]) == len(wire) and seen["time"] > time]
+                    differing = min(near, key=len) if near else []
+                    rewritten = bool(differing) and set(differing) <= REWRITE_BYTES | set(
+                        range(len(wire) - 4, len(wire)))
+                    problems.append(f"{label}: port {port} shows {len(hits)} copies"
+                                    + (", one rewritten" if rewritten else "")
+                                    + (f", same-length frames differ at {differing[:8]}"
+                                       if differing and not rewritten else ""))
+                    continue
+                number = hits[0]
+                seen = frames[number]
+                if seen["time"] < time:
+                    problems.append(f"{label}: port {port} sent it at {seen['time']:.0f} ns, "
+                                    f"before HOST_TX_CTRL at {time:.0f} ns")
+                if seen["preamble_bad"]:
+                    framing.append(f"{label}: port {port} preamble")
+                if seen["tx_er"]:
+                    framing.append(f"{label}: port {port} TX_ER")
+                if number and seen["gap"] < 12:
+                    framing.append(f"{label}: port {port} gap before {seen['gap']} bytes")
+                if number + 1 < len(frames) and frames[number + 1]["gap"] < 12:
+                    framing.append(f"{label}: port {port} gap after {frames[number + 1]['gap']} bytes")
+            elif hits:
+                problems.append(f"{label}: port {port} is outside the mask and shows {len(hits)} copies")
+    results.check("host-tx-frames", not problems, "; ".join(problems[:6]))
+    results.check("host-tx-framing", bool(sends) and not framing, "; ".join(framing[:6]))
+
+
+def check_host_tx_under_load(check, context):
+    """Each listed host frame leaves between forwarded frames on every loaded port of its mask."""
+    _, labels, loaded = check
+    results, record, steps, observed = (context["results"], context["record"], context["steps"],
+                                        context["observed"])
+    host_wires = {packets.with_fcs(send[2]) for send in host_sends(record, steps)}
+    missing = []
+    checked = 0
+    for index, _, frame, mask, _ in host_sends(record, steps):
+        label = record["steps"][index]["info"].get("label")
+        if label not in labels:
+            continue
+        wire = packets.with_fcs(frame)
+        for port in loaded:
+            if not mask >> port & 1:
+                continue
+            frames = observed[port]
+            numbers = [number for number, seen in enumerate(frames) if seen["data"] == wire]
+            if len(numbers) != 1:
+                missing.append(f"{label}: not seen on port {port}")
+                continue
+            number = numbers[0]
+            neighbours = [frames[other] for other in (number - 1, number + 1)
+                          if 0 <= other < len(frames)]
+            if len(neighbours) != 2 or any(seen["data"] in host_wires or seen["gap"] > 64
+                                           for seen in neighbours):
+                missing.append(f"{label}: port {port} has no forwarded frame right before and after it")
+            checked += 1
+    results.check("host-tx-under-load", checked > 0 and not missing, "; ".join(missing[:6]))
+
+
+def check_host_tx_counters(check, context):
+    results, record, steps, router = (context["results"], context["record"], context["steps"],
+                                      context["router"])
+    final = final_registers(record, steps)
+    sends = host_sends(record, steps)
+    problems = []
+    if not final:
+        problems.append("no final register read")
+    counted = final.get(spi.HOST_TX_FRAMES)
+    if counted != router.HOST_TX_FRAMES or not sends:
+        problems.append(f"HOST_TX_FRAMES {counted}, {len(sends)} sends, model {router.HOST_TX_FRAMES}")
+    for port in range(8):
+        for name, address, value in (("TX_FRAMES", spi.tx_frames(port), router.TX_FRAMES[port]),
+                                     ("TX_BYTES", spi.tx_bytes(port), router.TX_BYTES[port])):
+            if final.get(address) != value & 0xFFFFFFFF:
+                problems.append(f"{name}[{port}] {final.get(address)}, model with host copies {value}")
+        if final.get(spi.tx_bytes(port) + 1) != router.TX_BYTES[port] >> 32:
+            problems.append(f"TX_BYTES[{port}] high word {final.get(spi.tx_bytes(port) + 1)}")
+    results.check("host-tx-counters", not problems, "; ".join(problems[:6]))
+
+
+def check_host_tx_second(check, context):
+    """A second HOST_TX_CTRL before the first frame is queued, against the stated outcome.
+
+    expect is the outcome that the interface reference gives: "ignored" (no
+    frame on the second word's ports) or "sent" (one frame there). None
+    means the reference gives none, and the check fails with what was seen.
+    """
+    _, label, expect = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    pairs = [send for send in host_sends(record, steps) if send[4]
+             and record["steps"][send[0]]["info"].get("label") == label]
+    if not pairs:
+        results.check(f"host-tx-second-{label}", False, "the transfer never ran")
+        return
+    index, time, frame, mask, second = pairs[0]
+    seen = second_frames(record, index, context["observed"])
+    first = sum(1 for port in range(8) if mask >> port & 1
+                for data in context["observed"][port] if data["data"] == packets.with_fcs(frame))
+    outcome = (f"first frame on {first} of {bin(mask).count('1')} ports; "
+               f"{len(seen)} frames on the second word's ports"
+               + "".join(f", port {port} {len(data['data'])} bytes at {data['time']:.0f} ns"
+                         for port, data in seen[:3]))
+    if expect is None:
+        results.check(f"host-tx-second-{label}", False,
+                      "the interface reference gives no outcome for HOST_TX_CTRL written while "
+                      f"HOST_TX_STATUS.busy is set; seen: {outcome}")
+    elif expect == "ignored":
+        results.check(f"host-tx-second-{label}", not seen and first == bin(mask).count("1"), outcome)
+    elif expect == "sent":
+        results.check(f"host-tx-second-{label}", len(seen) == bin(second[1]).count("1")
+                      and first == bin(mask).count("1"), outcome)
+    else:
+        results.check(f"host-tx-second-{label}", False, f"unknown expectation {expect!r}")
+
+
+TICK_NS = 1024
+# Time from a punted frame's last byte on the pins to its token decision.
+# The specification gives no figure; this one covers the lookup of an
+# RPF-fail frame (six microseconds in check.py), retirement and the first
+# cell read of the punt queue, with the punt memory never full.
+PUNT_LATENCY_NS = 8000
+
+
+def punts_read(run):
+    """(status, data) of every frame that the host read, from the Q lines of spi.log."""
+    punts = []
+    for line in (run / "spi.log").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "Q":
+            status = int(fields[3], 16)
+            data = fields[4] if len(fields) > 4 else ""
+            punts.append((status, bytes.fromhex(data.replace("--", ""))[:status & 0x7FF]))
+    return punts
+
+
+def ticks_min(first, last):
+    return max(0, int((last - first - PUNT_LATENCY_NS) // TICK_NS))
+
+
+def ticks_max(first, last):
+    return int((last - first + PUNT_LATENCY_NS) // TICK_NS) + 1
+
+
+def bucket_bounds(frames, rate, burst, start_tokens):
+    """Least and most tokens that each frame can find, given which frames before it were taken.
+
+    frames is a list of (end time, length, accepted) in arrival order.
+    """
+    taken = [0]
+    for _, length, accepted in frames:
+        taken.append(taken[-1] + (length if accepted else 0))
+    bounds = []
+    for j, (end, _, _) in enumerate(frames):
+        most = burst
+        least = start_tokens + rate * ticks_min(frames[0][0], end) - taken[j]
+        for i in range(j + 1):
+            used = taken[j] - taken[i]
+            if i < j:
+                # a dropped frame found fewer tokens than its length
+                start = frames[i][1] - 1 if not frames[i][2] else burst
+                most = min(most, start + rate * ticks_max(frames[i][0], end) - used)
+            least = min(least, burst + rate * ticks_min(frames[i][0], end) - used)
+        bounds.append((least, most))
+    return bounds
+
+
+def phase_bounds(frames, rate, burst, start_tokens, bounds):
+    """Least and most bytes that a phase can pass, and whether a tick may have clamped the bucket.
+
+    Up to the first drop f the bucket loses all but less than one frame of
+    what it held. From f to the last drop d it gains R Kmin(f, d) unless a
+    tick clamps it, and a clamp leaves it full, to be emptied again by d.
+    A clamp after f is ruled out when the upper bound of every frame up to
+    d stays below PUNT_BURST - R.
+    """
+    total = sum(length for _, length, accepted in frames if accepted)
+    high = start_tokens + rate * ticks_max(frames[0][0], frames[-1][0])
+    dropped = [number for number, (_, _, accepted) in enumerate(frames) if not accepted]
+    if not dropped:
+        return total, high, False
+    first, last = dropped[0], dropped[-1]
+    longest = max(length for _, length, _ in frames)
+    gained = rate * ticks_min(frames[first][0], frames[last][0])
+    clamped = any(most > burst - rate for _, most in bounds[first + 1:last + 1])
+    if clamped:
+        gained = min(gained, burst)
+    return start_tokens - 2 * longest + gained, high, clamped
+
+
+def phase_frames(context, phase, port):
+    """(end time, length, accepted, data) of the phase's punted frames on port, in arrival order."""
+    record, rx = context["record"], context["rx"]
+    read = Counter(data for status, data in punts_read(context["run"]) if status >> 16 & 7 == port)
+    frames = []
+    for index, frame in enumerate(record["frames"][port]):
+        label = frame["label"]
+        if not label.startswith(f"{phase}:") or label.split(":")[1] not in ("igmp", "pim", "rpf"):
+            continue
+        data = bytes.fromhex(frame["data"])
+        end = rx[port].get(index, {}).get("end")
+        accepted = read[data] > 0
+        if accepted:
+            read[data] -= 1
+        frames.append((end, len(data), accepted, data))
+    return frames
+
+
+def register_pair(record, steps, label):
+    for index, step in enumerate(record["steps"]):
+        if step["kind"] == "reg_read" and step["info"].get("label") == label:
+            entry = steps.get(index)
+            if entry and entry[-1].get("tries", -1) > 0 and step["info"]["words"] >= 2:
+                miso = entry[-1]["miso"]
+                return int.from_bytes(miso[2:6], "big"), int.from_bytes(miso[6:10], "big")
+    return None
+
+
+def check_punt_bucket(check, context):
+    _, phase, config = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    rate, burst, port = config["rate"], config["burst"], config["port"]
+    # the bucket is full at the start of a phase, or has had a tick at the
+    # highest rate since the write that set it
+    start_tokens = min(burst, 0xFFFF) if rate == 0xFFFF else burst
+    frames = phase_frames(context, phase, port)
+    if not frames or any(frame[0] is None for frame in frames):
+        results.check(f"punt-rule-{phase}", False, "punted frames missing from the receive logs")
+        results.check(f"punt-count-{phase}", False, "punted frames missing from the receive logs")
+        return
+    bounds = bucket_bounds([frame[:3] for frame in frames], rate, burst, start_tokens)
+    wrong = []
+    for number, ((end, length, accepted, _), (least, most)) in enumerate(zip(frames, bounds)):
+        if accepted and most < length:
+            wrong.append(f"frame {number} ({length} bytes, ends {end:.0f} ns) reached the host "
+                         f"with at most {most} tokens")
+        if not accepted and least >= length:
+            wrong.append(f"frame {number} ({length} bytes, ends {end:.0f} ns) was dropped "
+                         f"with at least {least} tokens")
+    results.check(f"punt-rule-{phase}", not wrong, f"{len(wrong)} frames break the token rule: "
+                  + "; ".join(wrong[:4]))
+
+    # counts over the phase
+    accepted = [frame for frame in frames if frame[2]]
+    dropped = [frame for frame in frames if not frame[2]]
+    total = sum(frame[1] for frame in accepted)
+    low, high, clamped = phase_bounds([frame[:3] for frame in frames], rate, burst, start_tokens,
+                                      bounds)
+    problems = []
+    if not low <= total <= high:
+        problems.append(f"{total} bytes reached the host, bound {low} to {high}")
+    before, after = (register_pair(record, steps, f"{phase}-start"),
+                     register_pair(record, steps, f"{phase}-end"))
+    if before is None or after is None:
+        problems.append("PUNT_RATE_DROP not read around the phase")
+    else:
+        rate_drops = after[0] - before[0] & 0xFFFFFFFF
+        placed = after[1] - before[1] & 0xFFFFFFFF
+        if rate_drops != len(dropped) or placed != len(accepted):
+            problems.append(f"PUNT_RATE_DROP rose by {rate_drops} and PUNT_FRAMES by {placed}; "
+                            f"{len(dropped)} of {len(frames)} punted frames never reached the host")
+    context["results"].notes[f"punt-{phase}"] = (len(frames), len(accepted), total, low, high,
+                                                 clamped)
+    results.check(f"punt-count-{phase}", not problems, "; ".join(problems))
+
+
+def check_punt_fill(check, context):
+    """With the host not reading, the punt memory takes frames up to its size, and the rest wait."""
+    _, phase, config = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    status = read_word(record, steps, config["status"])
+    frames = phase_frames(context, phase, config["port"])
+    fit = min(len(frames), config["memory"] // config["length"])
+    problems = []
+    if status is None:
+        problems.append("PUNT_STATUS not read")
+    else:
+        if status >> 24 != fit or status & 0x7FF != config["length"] or status >> 16 & 7 != config["port"]:
+            problems.append(f"PUNT_STATUS {status:#010x}: {status >> 24} frames queued, head "
+                            f"{status & 0x7FF} bytes from port {status >> 16 & 7}; expected {fit} "
+                            f"frames of {config['length']} bytes from port {config['port']}")
+    if len(frames) <= fit:
+        problems.append(f"{len(frames)} frames offered, not more than the {fit} that fit")
+    lost = [number for number, frame in enumerate(frames) if not frame[2]]
+    if lost:
+        problems.append(f"frames {lost[:6]} never reached the host")
+    results.check(f"punt-memory-full-{phase}", not problems, "; ".join(problems))
+
+
+# management interface
+
+MDC_NS = 512
+MDC_TOLERANCE_NS = 2
+# clause 22 minimum high and low times of MDC
+MDC_HALF_MIN_NS = 160
+# MDIO changes half an MDC period after the rising edge, within one clk_core cycle
+MDIO_CHANGE_NS = (MDC_NS / 2 - 8, MDC_NS / 2 + 8)
+PREAMBLE = 32
+
+
+def read_mdio(run):
+    frames, clashes, totals = [], [], None
+    for line in (run / "mdio.log").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "F" and len(fields) == 4 and len(fields[2]) == 64 and len(fields[3]) == 64:
+            frames.append({"start": float(fields[1]) / 1000, "bits": fields[2], "drivers": fields[3]})
+        elif fields[0] == "C" and len(fields) == 2:
+            clashes.append(float(fields[1]) / 1000)
+        elif fields[0] == "T" and len(fields) == 10:
+            names = ("rises", "period_min", "period_max", "high_min", "high_max", "changes",
+                     "offset_min", "offset_max", "clashes")
+            totals = {name: float(value) / (1 if name in ("rises", "changes", "clashes") else 1000)
+                      for name, value in zip(names, fields[1:])}
+        else:
+            raise ValueError(f"mdio.log: unparsed line {line!r}")
+    phys = {}
+    for path in sorted(run.glob("mdio_phy*.log")):
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in ("R", "W"):
+                raise ValueError(f"{path.name}: unparsed line {line!r}")
+            phys.setdefault(int(fields[2]), []).append(
+                {"op": fields[0], "time": float(fields[1]) / 1000, "register": int(fields[3]),
+                 "data": int(fields[4], 16)})
+    return frames, clashes, totals, phys
+
+
+def step_time(record, steps, label, after=-1):
+    """End of the transfer of the first step labelled label after step after (a read's command)."""
+    for index, step in enumerate(record["steps"]):
+        if step["info"].get("label") != label or index <= after:
+            continue
+        if step["kind"] == "reg_read":
+            index -= 1
+        return steps[index][0]["time"] if steps.get(index) else None
+    return None
+
+
+def read_word(record, steps, label):
+    for index, step in enumerate(record["steps"]):
+        if step["kind"] == "reg_read" and step["info"].get("label") == label:
+            entry = steps.get(index)
+            if entry and entry[-1].get("tries", -1) > 0:
+                return int.from_bytes(entry[-1]["miso"][2:6], "big")
+    return None
+
+
+def frame_errors(frame, operation, present):
+    """Differences of one monitored frame from the clause 22 frame of operation."""
+    bits, drivers = frame["bits"], frame["drivers"]
+    read = operation["read"]
+    wanted = ("1" * PREAMBLE + "01" + ("10" if read else "01")
+              + format(operation["phy"], "05b") + format(operation["register"], "05b"))
+    errors = []
+    if bits[:46] != wanted or drivers[:46] != "M" * 46:
+        errors.append(f"header {bits[:46]} driven {drivers[:46]}, expected {wanted}")
+    if read:
+        turnaround = "-P" if present else "--"
+        data_drivers = ("P" if present else "-") * 16
+        if drivers[46:48] != turnaround or (present and bits[47] != "0"):
+            errors.append(f"turnaround {bits[46:48]} driven {drivers[46:48]}, expected "
+                          f"released then {'0 from the PHY' if present else 'released'}")
+        if drivers[48:] != data_drivers:
+            errors.append(f"read data driven {drivers[48:]}")
+        if not present and bits[48:] != "1" * 16:
+            errors.append(f"data {bits[48:]} from no PHY")
+    else:
+        if bits[46:48] != "10" or drivers[46:48] != "MM":
+            errors.append(f"turnaround {bits[46:48]} driven {drivers[46:48]}, expected 10")
+        if bits[48:] != format(operation["value"], "016b") or drivers[48:] != "M" * 16:
+            errors.append(f"data {bits[48:]} driven {drivers[48:]}, expected "
+                          f"{operation['value']:016b}")
+    return errors
+
+
+def check_mdio(check, context):
+    _, config = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    try:
+        frames, clashes, totals, phy_logs = read_mdio(context["run"])
+    except (OSError, ValueError) as error:
+        results.check("mdio-logs", False, str(error))
+        return
+    results.check("mdio-logs", totals is not None, "no totals line, the run did not finish")
+    present = set(config["phys"])
+    ignored = config["ignored"]
+    operations = [dict(step["info"], index=index) for index, step in enumerate(record["steps"])
+                  if step["kind"] == "mdio_ctrl"]
+    started = [operation for operation in operations if operation["label"] not in ignored]
+    windows = {}
+
+    # every frame on the bus, in order
+    errors = []
+    if len(frames) != len(started):
+        errors.append(f"{len(frames)} frames on the bus, {len(started)} started")
+    for frame, operation in zip(frames, started):
+        issued = steps.get(operation["index"], [{}])[0].get("time")
+        windows[operation["label"]] = (frame["start"] - MDC_NS, frame["start"] + 64 * MDC_NS)
+        if issued is None or frame["start"] < issued:
+            errors.append(f"{operation['label']}: frame at {frame['start']:.0f} ns before its write")
+        errors += [f"{operation['label']}: {error}"
+                   for error in frame_errors(frame, operation, operation["phy"] in present)]
+    results.check("mdio-frames", bool(frames) and not errors, "; ".join(errors[:6]))
+
+    # MDC and the router's MDIO edges
+    timing = []
+    if totals is None or totals["rises"] < 64 * len(started):
+        timing.append("too few MDC edges")
+    else:
+        low = (totals["period_min"] - totals["high_max"], totals["period_max"] - totals["high_min"])
+        if not MDC_NS - MDC_TOLERANCE_NS <= totals["period_min"] <= totals["period_max"] \
+                <= MDC_NS + MDC_TOLERANCE_NS:
+            timing.append(f"MDC period {totals['period_min']:.1f} to {totals['period_max']:.1f} ns")
+        if totals["high_min"] < MDC_HALF_MIN_NS or low[0] < MDC_HALF_MIN_NS:
+            timing.append(f"MDC high {totals['high_min']:.1f} ns, low {low[0]:.1f} ns")
+        if not totals["changes"] or not MDIO_CHANGE_NS[0] <= totals["offset_min"] \
+                <= totals["offset_max"] <= MDIO_CHANGE_NS[1]:
+            timing.append(f"{totals['changes']:.0f} MDIO changes, {totals['offset_min']:.1f} to "
+                          f"{totals['offset_max']:.1f} ns after the rising edge of MDC")
+    results.check("mdio-timing", not timing, "; ".join(timing))
+    results.check("mdio-no-contention", totals is not None and not clashes and not totals["clashes"],
+                  f"router and PHY drove MDIO together {len(clashes)} times, first at "
+                  f"{clashes[0] if clashes else 0:.0f} ns")
+
+    # data through the PHYs and MDIO_DATA
+    data_errors = []
+    for operation in started:
+        label = operation["label"]
+        window = windows.get(label)
+        if window is None:
+            data_errors.append(f"{label}: no frame")
+            continue
+        logged = [entry for entry in phy_logs.get(operation["phy"], [])
+                  if window[0] <= entry["time"] <= window[1]]
+        if operation["phy"] not in present:
+            if logged:
+                data_errors.append(f"{label}: PHY {operation['phy']} answered")
+            wanted = spi.MDIO_READ_VALID | 0xFFFF
+        elif len(logged) != 1 or logged[0]["register"] != operation["register"] \
+                or logged[0]["op"] != ("R" if operation["read"] else "W"):
+            data_errors.append(f"{label}: PHY log {logged}")
+            continue
+        else:
+            wanted = spi.MDIO_READ_VALID | logged[0]["data"]
+            if not operation["read"] and logged[0]["data"] != operation["value"]:
+                data_errors.append(f"{label}: PHY stored {logged[0]['data']:#06x}, "
+                                   f"written {operation['value']:#06x}")
+        if operation["read"]:
+            value = read_word(record, steps, f"{label}:data")
+            if value != wanted:
+                data_errors.append(f"{label}: MDIO_DATA {value if value is None else hex(value)}, "
+                                   f"expected {wanted:#07x}")
+    results.check("mdio-data", bool(started) and not data_errors, "; ".join(data_errors[:6]))
+
+    # busy while the frame runs
+    busy_errors = []
+    busy_reads = 0
+    for operation in started:
+        label = operation["label"]
+        time = step_time(record, steps, f"{label}:busy")
+        if time is None:
+            continue
+        busy_reads += 1
+        value = read_word(record, steps, f"{label}:busy")
+        window = windows.get(label)
+        wanted = spi.MDIO_START | operation["words"][0] & 0x07FFFFFF
+        if window is None or not window[0] <= time <= window[1]:
+            busy_errors.append(f"{label}: MDIO_CTRL read at {time:.0f} ns, outside the frame")
+        elif value != wanted:
+            busy_errors.append(f"{label}: MDIO_CTRL {value if value is None else hex(value)} "
+                               f"during the frame, expected {wanted:#010x}")
+    results.check("mdio-busy", busy_reads > 0 and not busy_errors, "; ".join(busy_errors[:6]))
+
+    # a write while a frame runs is ignored
+    ignore_errors = []
+    for label, held in ignored.items():
+        operation = next((entry for entry in operations if entry["label"] == label), None)
+        first = next((entry for entry in started if entry["label"] == held), None)
+        time = step_time(record, steps, label)
+        window = windows.get(held)
+        if operation is None or first is None or time is None or window is None \
+                or not window[0] <= time <= window[1]:
+            ignore_errors.append(f"{label}: not written inside frame {held}")
+            continue
+        stored = [entry for entry in phy_logs.get(operation["phy"], [])
+                  if entry["op"] == "W" and entry["register"] == operation["register"]
+                  and entry["time"] > time]
+        if stored:
+            ignore_errors.append(f"{label}: PHY {operation['phy']} register "
+                                 f"{operation['register']} written at {stored[0]['time']:.0f} ns")
+        value = read_word(record, steps, f"{label}:ctrl")
+        wanted = spi.MDIO_START | first["words"][0] & 0x07FFFFFF
+        if value != wanted:
+            ignore_errors.append(f"{label}: MDIO_CTRL reads {value if value is None else hex(value)}"
+                                 f" after the ignored write, expected {wanted:#010x} of {held}")
+    results.check("mdio-write-while-busy", bool(ignored) and not ignore_errors,
+                  "; ".join(ignore_errors[:6]))
+
+    # other register accesses inside a running frame
+    late = []
+    starts = {operation["label"]: operation["index"] for operation in started}
+    for label, held in config["during"].items():
+        time = step_time(record, steps, label, starts.get(held, len(record["steps"])))
+        window = windows.get(held)
+        if time is None or window is None or not window[0] <= time <= window[1]:
+            late.append(f"{label} at {time} ns, outside frame {held}")
+    results.check("mdio-access-during-frame", bool(config["during"]) and not late,
+                  "; ".join(late[:6]))
+
+
+CHECKS = {
+    "host_tx_frames": check_host_tx_frames,
+    "host_tx_counters": check_host_tx_counters,
+    "host_tx_second": check_host_tx_second,
+    "host_tx_under_load": check_host_tx_under_load,
+    "mdio": check_mdio,
+    "punt_bucket": check_punt_bucket,
+    "punt_fill": check_punt_fill,
+}
+
+
+# punt path
+
+def follow_punts(router, seen_punts, config):
+    """Let the model punt exactly the frames that the host read, and count the rest as rate drops.
+
+    Which frames the bucket passes depends on when each reaches the head of
+    the punt queue, so the punt_bucket check judges that pattern against the
+    token rule instead. The single-frame outcomes of check.py then leave
+    every punt open, through a bucket that holds nothing.
+    """
+    left = Counter(seen_punts)
+
+    def punt(port, reason, frame, time_ns):
+        key = (port, reason, bytes(frame))
+        if left[key] > 0:
+            left[key] -= 1
+            router.PUNT_FRAMES += 1
+            router.punts.append(key)
+            return True
+        router.PUNT_RATE_DROP += 1
+        return False
+
+    router._punt = punt
+    return dict(config, punt_rate=0, punt_burst=0)
