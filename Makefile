@@ -24,7 +24,7 @@ test: clean-results
 
 venv:
 	python3 -m venv $(VENV)
-	$(VENV)/bin/pip install --quiet pytest
+	$(VENV)/bin/pip install --quiet pytest docutils
 
 clean-results:
 	rm -rf $(RESULTS)

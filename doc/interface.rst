@@ -261,9 +261,9 @@ frame                             of both values. The host changes ``PORT_MAC`` 
 ``PUNT_BURST`` written
 table access and a reset of its   The access is completed or aborted as the Clock and reset
 target domain                     plan states, and an aborted access sets the sticky abort.
-``HOST_TX_DATA`` or              Ignored while ``HOST_TX_STATUS`` bit 0 is set: the frame
-``HOST_TX_CTRL`` written while a  being sent keeps its data, length and ports, and no second
-host frame is sent                frame is queued. The host waits for bit 0 to clear.
+``HOST_TX_DATA`` or               Ignored while ``HOST_TX_STATUS`` bit 0 is set: the frame
+``HOST_TX_CTRL`` written while    being sent keeps its data, length and ports, and no second
+a host frame is sent              frame is queued. The host waits for bit 0 to clear.
 ``MDIO_CTRL`` written while a     Ignored: no frame starts and the register keeps the fields
 frame runs                        of the running frame.
 ================================  ==========================================================

@@ -107,7 +107,7 @@ group node 1          G[11:8]      bank A                 1
 group node 2          G[7:4]       bank A                 1
 group node 3          G[3:0]       bank A                 1
 group record          (2 words)    bank A                 2
-source root           S[31:28]     inline in record word 1
+source root           S[31:28]     record word 1
 source node 1         S[27:24]     bank A                 1
 source nodes 2 to 7   S[23:20] to  bank B                             6
                       S[3:0]
@@ -174,24 +174,24 @@ The parser classifies each received frame from its Ethernet and IPv4 headers.
 The first rule that matches in this table gives the class. Frame-level errors
 reported by the MAC override the parser's class at retirement.
 
-====  ==================  =========================================================
-Code  Reason              Rule
-====  ==================  =========================================================
-12    ``NON_IPV4``        EtherType is not 0x0800, or IP version is not 4
-13    ``UNICAST``         destination MAC is unicast (I/G bit clear) or broadcast
-17    ``BAD_LENGTH``      IHL below 5, total length below IHL x 4, or the frame is
-                          shorter than 14 + total length + 4 bytes
-15    ``HDR_CSUM``        one's-complement sum of the IHL x 4 header bytes is not
-                          0xFFFF
-14    ``BAD_DA``          destination IP not in 224.0.0.0/4, or destination MAC is
-                          not 01:00:5E followed by the low 23 bits of the group
-2     ``PUNT_IGMP``       protocol 2
-3     ``PUNT_PIM``        protocol 103
-4     ``PUNT_LINK_LOCAL`` destination in 224.0.0.0/24
-16    ``TTL``             TTL at or below 1
-5     ``PUNT_OPTIONS``    IHL above 5
---    lookup              every other frame
-====  ==================  =========================================================
+====  ====================  =========================================================
+Code  Reason                Rule
+====  ====================  =========================================================
+12    ``NON_IPV4``          EtherType is not 0x0800, or IP version is not 4
+13    ``UNICAST``           destination MAC is unicast (I/G bit clear) or broadcast
+17    ``BAD_LENGTH``        IHL below 5, total length below IHL x 4, or the frame is
+                            shorter than 14 + total length + 4 bytes
+15    ``HDR_CSUM``          one's-complement sum of the IHL x 4 header bytes is not
+                            0xFFFF
+14    ``BAD_DA``            destination IP not in 224.0.0.0/4, or destination MAC is
+                            not 01:00:5E followed by the low 23 bits of the group
+2     ``PUNT_IGMP``         protocol 2
+3     ``PUNT_PIM``          protocol 103
+4     ``PUNT_LINK_LOCAL``   destination in 224.0.0.0/24
+16    ``TTL``               TTL at or below 1
+5     ``PUNT_OPTIONS``      IHL above 5
+--    lookup                every other frame
+====  ====================  =========================================================
 
 Control traffic (IGMP, PIM, link-local) is punted before the TTL check
 because it is sent with a TTL of 1. VLAN-tagged frames fall under
@@ -460,12 +460,12 @@ SRAM request and return
 Each engine has one request FIFO and one return FIFO per bank. The group unit
 uses bank A and the source unit bank B.
 
-=======  ======================================  =====
-FIFO     Fields                                  Width
-=======  ======================================  =====
+=======  =======================================  =====
+FIFO     Fields                                   Width
+=======  =======================================  =====
 request  epoch[1:0], context[4:0], address[19:0]  27
 return   epoch[1:0], context[4:0], data[35:0]     43
-=======  ======================================  =====
+=======  =======================================  =====
 
 The epoch changes at every reset of the engine and every time the engine ends
 its lookups for an SRAM reset, and a return whose epoch does not match is

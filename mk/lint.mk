@@ -36,6 +36,12 @@ lint:
 		if [ $$rc -gt 1 ]; then cat $(FLOW)/lint/$$name.log; exit 1; fi; \
 		if [ $$rc -eq 0 ]; then echo "PASS lint:pincheck-rejects-$$name"; else echo "FAIL lint:pincheck-rejects-$$name"; fi >> $(RESULTS)/lint.txt; \
 	done
+	@rc=0; $(PYTHON) flow/doccheck.py doc/*.rst > $(FLOW)/lint/doccheck.txt 2> $(FLOW)/lint/doccheck.log || rc=$$?; \
+	if [ $$rc -gt 1 ]; then cat $(FLOW)/lint/doccheck.txt $(FLOW)/lint/doccheck.log; exit 1; fi; \
+	sed 's/^\(PASS\|FAIL\) /\1 lint:doc-/' $(FLOW)/lint/doccheck.txt >> $(RESULTS)/lint.txt
+	@rc=0; $(PYTHON) flow/doccheck.py tests/cases/doc_malformed.rst > /dev/null 2>&1 || rc=$$?; \
+	if [ $$rc -gt 1 ]; then echo "lint: flow/doccheck.py did not run"; exit 1; fi; \
+	if [ $$rc -eq 1 ]; then echo "PASS lint:doccheck-rejects-malformed"; else echo "FAIL lint:doccheck-rejects-malformed"; fi >> $(RESULTS)/lint.txt
 	@cat $(RESULTS)/lint.txt
 
 lpf:
