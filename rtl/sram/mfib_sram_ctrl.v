@@ -49,8 +49,21 @@ module mfib_sram_ctrl #(
 
     initial rst_q = 1'b1;
 
+    (* keep *)
     always @(posedge clk)
         rst_q <= rst;
+
+    // The arbiter and the request heads sit beside the engines' FIFOs, away
+    // from the pin registers, so they take a copy of rst_q of their own. Both
+    // copies load the same level on the same edge, and keep stops yosys from
+    // merging them.
+    reg rst_arb;
+
+    initial rst_arb = 1'b1;
+
+    (* keep *)
+    always @(posedge clk)
+        rst_arb <= rst;
 
     localparam SRC_E0 = 2'd0, SRC_E1 = 2'd1, SRC_HOST = 2'd2;
 
@@ -63,7 +76,7 @@ module mfib_sram_ctrl #(
     assign e1_pop = ~e1_empty & (~head1_valid | grant1);
 
     always @(posedge clk) begin
-        if (rst_q) begin
+        if (rst_arb) begin
             head0_valid <= 1'b0;
             head1_valid <= 1'b0;
         end else begin
@@ -170,16 +183,16 @@ module mfib_sram_ctrl #(
     // A write never follows a read directly either: the SRAM drives the
     // read word until t_CHZ after its edge, which the write data of the
     // next command would overlap at the FPGA pads.
-    wire host_pend  = (host_state == H_PEND) & ~rst_q;
+    wire host_pend  = (host_state == H_PEND) & ~rst_arb;
     wire after_wr   = cmd_valid & cmd_write;
     wire after_rd   = cmd_valid & ~cmd_write;
     assign grant_host = host_pend & (host_write ? ~after_rd : ~after_wr);
-    wire engine_ok  = ~rst_q & ~host_pend & ~after_wr;
+    wire engine_ok  = ~rst_arb & ~host_pend & ~after_wr;
     assign grant0   = engine_ok & head0_valid & (~head1_valid | ~prefer1);
     assign grant1   = engine_ok & head1_valid & ~grant0;
 
     always @(posedge clk) begin
-        if (rst_q) begin
+        if (rst_arb) begin
             cmd_valid <= 1'b0;
             cmd_write <= 1'b0;
             prefer1   <= 1'b0;
