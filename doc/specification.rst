@@ -246,6 +246,37 @@ Write and read slots follow a fixed ten-cycle rotation of clk_core. Slot *p*
 transmit. A port writes at most one cell and reads at most one cell per
 rotation, which gives 3.2 Gb/s in each direction against 1 Gb/s of traffic.
 
+Cell path
+~~~~~~~~~
+
+Every block of the buffer has its output register on. The 256-bit write bus
+is registered at the band edge of each side, once for ports 0 to 3 and once
+for ports 4 to 7, and once for host transmit, and again at mid-die, where the
+three are merged. The write address, the write enable and the read address
+are registered once more in each group of eight data blocks, so every group
+has its own copy. The read bus passes the block output register and a
+mid-die register, and one further register drives ``eg_data`` for every
+reader. The decision for a slot is taken in the cycle before it.
+
+==================================  ============================
+Step                                clk_core cycle
+==================================  ============================
+write decision for port *p*         *s* - 1
+cell leaves the hold queue          *s*, its write slot
+band edge register                  *s* + 1
+mid-die register, group address     *s* + 2, written at its end
+read decision from ``eg_ready``     *s* - 1
+read address                        *s*, its read slot
+group read address                  *s* + 1
+block output register               *s* + 3
+mid-die register                    *s* + 4
+cell on ``eg_*``                    *s* + 5
+==================================  ============================
+
+A port's cell therefore reaches ``eg_*`` six cycles after ``eg_ready`` was
+sampled, within its ten-cycle rotation, so a port never has more than one
+cell in flight.
+
 Retirement
 ~~~~~~~~~~
 

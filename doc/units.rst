@@ -238,6 +238,12 @@ Cell bytes are little-endian in the word: byte *k* of a cell is in bits
 ``ret_drain_start`` and rises when every frame that held a slot at the start
 has retired.
 
+``eg_ready[p]`` is sampled in the cycle before the read slot of port *p*, and
+the cell it allows appears on ``eg_*`` six cycles later, so a port has at most
+one cell in flight. ``pq_ready`` is sampled the same way, before the first
+cell of a frame only. ``htx_ready`` is high only in slot 8, and a cell taken
+then is written in slot 9.
+
 mfib_egress
 -----------
 

@@ -58,14 +58,13 @@ module mfib_buffer (
     // slot 9 has no reader, and only the low slot bits select a port
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0] wr_soon;
-    wire [3:0] wr_soon_slot;
     wire [9:0] rd_soon_go, rd_soon_cell, rd_soon_meta;
     wire [3:0] rd_soon_slot;
     /* verilator lint_on UNUSEDSIGNAL */
 
     /* verilator lint_off PINCONNECTEMPTY */
     mfib_buffer_rotor #(.AHEAD(1)) wr_rotor (
-        .clk(clk), .rst(rst), .onehot(wr_soon), .slot(wr_soon_slot));
+        .clk(clk), .rst(rst), .onehot(wr_soon), .slot());
     mfib_buffer_rotor #(.AHEAD(1)) rd_go_rotor (
         .clk(clk), .rst(rst), .onehot(rd_soon_go), .slot(rd_soon_slot));
     mfib_buffer_rotor #(.AHEAD(1)) rd_cell_rotor (
@@ -228,6 +227,7 @@ module mfib_buffer (
     wire [17:0]  eop_rd_w     [0:7];
     wire [4:0]   cls_rd_w     [0:7];
     wire [12:0]  res_rd_w     [0:7];
+    wire [17:0]  chain_rd_w   [0:7];
     wire [11:0]  rdr_cell_w   [0:8];
     wire [10:0]  rdr_left_w   [0:8];
     wire [10:0]  rdr_len_w    [0:8];
@@ -243,7 +243,7 @@ module mfib_buffer (
     wire [7:0]   hold_head;
     wire [7:0]   head_nobuf;
     reg          soon_go, soon_drop, soon_first;
-    reg  [2:0]   soon_slot;
+    reg  [7:0]   soon_slot;
     reg  [11:0]  soon_prev, soon_head;
     reg  [5:0]   soon_cells;
 
@@ -251,7 +251,7 @@ module mfib_buffer (
         soon_go    = 1'b0;
         soon_drop  = 1'b0;
         soon_first = 1'b0;
-        soon_slot  = 3'd0;
+        soon_slot  = 8'd0;
         soon_prev  = 12'd0;
         soon_head  = 12'd0;
         soon_cells = 6'd0;
@@ -260,14 +260,14 @@ module mfib_buffer (
                 soon_go    = soon_go    | hold_head[wi];
                 soon_drop  = soon_drop  | head_nobuf[wi];
                 soon_first = soon_first | hold_first[2*wi];
-                soon_slot  = soon_slot  | hold_slot_w[wi];
+                soon_slot  = soon_slot  | (8'd1 << hold_slot_w[wi]);
                 soon_prev  = soon_prev  | wr_prev_w[wi];
                 soon_head  = soon_head  | wr_first_w[wi];
                 soon_cells = soon_cells | wr_cells_w[wi];
             end
         end
     end
-    reg  [5:0]   port_frame;
+    reg  [7:0]   port_slot;
     reg          port_first;
     reg  [11:0]  port_prev;
     reg  [5:0]   port_cells;
@@ -279,7 +279,7 @@ module mfib_buffer (
             port_go_q   <= 1'b0;
             port_drop_q <= 1'b0;
             port_pop_q  <= 8'd0;
-            port_frame  <= 6'd0;
+            port_slot   <= 8'd0;
             port_first  <= 1'b0;
             port_prev   <= 12'd0;
             port_cells  <= 6'd0;
@@ -288,12 +288,20 @@ module mfib_buffer (
             port_go_q   <= soon_go;
             port_pop_q  <= wr_soon[7:0] & hold_head;
             port_drop_q <= soon_drop;
-            port_frame  <= {wr_soon_slot[2:0], soon_slot};
+            port_slot   <= soon_slot;
             port_first  <= soon_first;
             port_prev   <= soon_prev;
             port_cells  <= soon_cells;
             port_head   <= soon_head;
         end
+    end
+
+    // the written frame as one-hot port and slot, so its flags need no decode
+    reg  [63:0]  port_hit;
+
+    always @(*) begin
+        for (bi = 0; bi < 64; bi = bi + 1)
+            port_hit[bi] = port_pop_q[bi / 8] & port_slot[bi % 8];
     end
 
     reg          host_pending;
@@ -341,30 +349,26 @@ module mfib_buffer (
     wire [5:0]   port_cells_next = port_first ? 6'd1 : port_cells + 6'd1;
     wire [11:0]  port_first_next = port_first ? free_cell : port_head;
 
-    reg  [17:0]  chain_mem [0:63];
-
-    always @(posedge clk) begin
-        if (port_write)
-            chain_mem[port_frame] <= {port_first_next, port_cells_next};
-    end
-
-    // cell links, one copy for the egress readers and one for the free walker.
-    // A link is never read in the cycle in which it is written, so the
-    // collision check is left out, which keeps a bypass mux off the block
-    // output.
-    (* no_rw_check *) reg  [11:0]  link_a [0:4095];
-    (* no_rw_check *) reg  [11:0]  link_b [0:4095];
-    reg  [11:0]  link_a_q, link_b_q;
+    // cell links, one copy for the egress readers and one for the free
+    // walker, each read through the block's output register two cycles
+    // after its address. A link is never read in the cycle in which it is
+    // written.
     wire [11:0]  link_a_ra;
+    wire [11:0]  link_a_reg, link_b_q;
 
-    always @(posedge clk) begin
-        if (link_we) begin
-            link_a[link_wa] <= free_cell;
-            link_b[link_wa] <= free_cell;
+    genvar gn;
+    generate
+        for (gn = 0; gn < 3; gn = gn + 1) begin : link
+            mfib_buffer_ebr reader (
+                .clk(clk), .wr_en(link_we), .wr_addr(link_wa),
+                .wr_data(free_cell[4*gn +: 4]),
+                .rd_addr(link_a_ra), .rd_data(link_a_reg[4*gn +: 4]));
+            mfib_buffer_ebr walker (
+                .clk(clk), .wr_en(link_we), .wr_addr(link_wa),
+                .wr_data(free_cell[4*gn +: 4]),
+                .rd_addr(walk_cell), .rd_data(link_b_q[4*gn +: 4]));
         end
-        link_a_q <= link_a[link_a_ra];
-        link_b_q <= link_b[walk_cell];
-    end
+    endgenerate
 
     // write bus: band edge, then mid-die with the address fanned out per group
     reg  [255:0] wr_edge_left_data;
@@ -466,6 +470,8 @@ module mfib_buffer (
     wire [143:0] eop_rd;
     wire [39:0]  cls_rd;
     wire [103:0] res_rd;
+    wire [143:0] chain_rd;
+    wire [7:0]   nobuf_rd, written_rd;
     wire [7:0]   res_hit0, res_hit1;
 
     generate
@@ -476,6 +482,12 @@ module mfib_buffer (
             reg [1:0]  eop_status_q;
             reg [4:0]  cls_mem [0:7];
             reg [12:0] res_mem [0:7];
+            reg [17:0] chain_mem [0:7];
+            reg [17:0] head_eop, head_chain;
+            reg [4:0]  head_cls;
+            reg [12:0] head_res;
+            reg        head_nobuf_q, head_written;
+            wire [2:0] head_slot = ring_head[3*gp +: 3];
 
             assign res_hit0[gp] = res_valid[0] & (res_data[19:17] == gp);
             assign res_hit1[gp] = res_valid[1] & (res_data[39:37] == gp);
@@ -501,11 +513,30 @@ module mfib_buffer (
                     res_mem[res_data[16:14]] <= {res_data[13:11], res_data[9:0]};
                 else if (res_hit1[gp])
                     res_mem[res_data[36:34]] <= {res_data[33:31], res_data[29:20]};
+                if (port_write & port_pop_q[gp])
+                    chain_mem[hold_slot[6*gp +: 3]] <= {port_first_next, port_cells_next};
             end
 
-            assign eop_rd[18*gp +: 18] = eop_mem[r1_slot];
-            assign cls_rd[5*gp +: 5]   = cls_mem[r1_slot];
-            assign res_rd[13*gp +: 13] = res_mem[r1_slot];
+            // The fields of the frame at the head of the ring are read into
+            // registers every cycle. Its last field is written at least two
+            // cycles before its pick reaches r1, and its port's next pick
+            // reaches r1 four cycles after the ring head moves, so the
+            // registers always show the retiring frame.
+            always @(posedge clk) begin
+                head_eop     <= eop_mem[head_slot];
+                head_cls     <= cls_mem[head_slot];
+                head_res     <= res_mem[head_slot];
+                head_chain   <= chain_mem[head_slot];
+                head_nobuf_q <= fr_nobuf[8*gp + head_slot];
+                head_written <= fr_written[8*gp + head_slot];
+            end
+
+            assign eop_rd[18*gp +: 18]   = head_eop;
+            assign cls_rd[5*gp +: 5]     = head_cls;
+            assign res_rd[13*gp +: 13]   = head_res;
+            assign chain_rd[18*gp +: 18] = head_chain;
+            assign nobuf_rd[gp]          = head_nobuf_q;
+            assign written_rd[gp]        = head_written;
         end
     endgenerate
 
@@ -601,7 +632,6 @@ module mfib_buffer (
     // retirement, final reason
     reg          r1_valid;
     reg  [3:0]   r1_port;
-    wire [5:0]   r1_frame  = {r1_port[2:0], r1_slot};
     reg  [8:0]   r1_port_onehot;
     reg  [7:0]   r1_slot_onehot;
     reg  [63:0]  r1_hit;
@@ -635,10 +665,30 @@ module mfib_buffer (
     end
 
     wire         r1_host   = r1_port[3];
-    wire [17:0]  r1_eop    = eop_rd_w[r1_port[2:0]];
-    wire [4:0]   r1_cls    = cls_rd_w[r1_port[2:0]];
-    wire [12:0]  r1_res    = res_rd_w[r1_port[2:0]];
-    wire [17:0]  r1_chain  = chain_mem[r1_frame];
+    reg  [17:0]  r1_eop, r1_chain;
+    reg  [4:0]   r1_cls;
+    reg  [12:0]  r1_res;
+    reg          r1_nobuf, r1_written;
+
+    always @(*) begin
+        r1_eop     = 18'd0;
+        r1_chain   = 18'd0;
+        r1_cls     = 5'd0;
+        r1_res     = 13'd0;
+        r1_nobuf   = 1'b0;
+        r1_written = 1'b0;
+        for (ri = 0; ri < 8; ri = ri + 1) begin
+            if (r1_port_onehot[ri]) begin
+                r1_eop     = r1_eop     | eop_rd_w[ri];
+                r1_chain   = r1_chain   | chain_rd_w[ri];
+                r1_cls     = r1_cls     | cls_rd_w[ri];
+                r1_res     = r1_res     | res_rd_w[ri];
+                r1_nobuf   = r1_nobuf   | nobuf_rd[ri];
+                r1_written = r1_written | written_rd[ri];
+            end
+        end
+    end
+
     // the fields of the picked frame are registered before the reason is
     // worked out
     reg          q1_valid, q1_host, q1_nobuf, q1_written;
@@ -662,8 +712,8 @@ module mfib_buffer (
         q1_cls        <= r1_cls;
         q1_res        <= r1_res;
         q1_chain      <= r1_chain;
-        q1_nobuf      <= fr_nobuf[r1_frame];
-        q1_written    <= fr_written[r1_frame];
+        q1_nobuf      <= r1_nobuf;
+        q1_written    <= r1_written;
         q1_host_mask  <= host_mask_q;
         q1_host_cells <= host_cells;
         q1_host_first <= host_first_cell;
@@ -829,24 +879,29 @@ module mfib_buffer (
 
     generate
         for (gp = 0; gp < 9; gp = gp + 1) begin : queue
-            (* no_rw_check *) reg [31:0] dq_mem [0:511];
-            reg [31:0] dq_q, dq_near, dq_reg;
-            reg [9:0]  dq_wr, dq_rd;
-            reg        dq_avail;
+            wire [31:0] dq_near;
+            reg  [31:0] dq_reg;
+            reg  [9:0]  dq_wr, dq_rd;
+            reg         dq_avail;
 
             // the queue state is seen a cycle late; a reader that has just
             // fetched stays busy loading for longer than that
             assign dq_fetch[gp] = ~rdr_active[gp] & ~rdr_loading[gp] & ~rdr_loading2[gp]
                                 & ~rdr_loading3[gp] & dq_avail;
 
-            always @(posedge clk) begin
-                if (dq_we[gp])
-                    dq_mem[dq_wr[8:0]] <= r3_desc;
-                if (dq_fetch[gp])
-                    dq_q <= dq_mem[dq_rd[8:0]];
-                dq_near <= dq_q;
-                dq_reg  <= dq_near;
-            end
+            // an entry is fetched at the earliest two cycles after its write
+            mfib_buffer_queue_ebr ram (
+                .clk(clk),
+                .wr_en(dq_we[gp]),
+                .wr_addr(dq_wr[8:0]),
+                .wr_data(r3_desc),
+                .rd_en(dq_fetch[gp]),
+                .rd_addr(dq_rd[8:0]),
+                .rd_data(dq_near)
+            );
+
+            always @(posedge clk)
+                dq_reg <= dq_near;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -862,8 +917,6 @@ module mfib_buffer (
                 end
             end
 
-            // the unregistered block output only reaches dq_near, which
-            // has no other load, so the placer keeps it beside the block
             assign dq_head[32*gp +: 32] = dq_reg;
         end
     endgenerate
@@ -982,12 +1035,6 @@ module mfib_buffer (
 
     reg          issue_more, issue_more2;
     reg  [3:0]   issue_q, issue_q2;
-    reg  [11:0]  link_a_reg;
-
-    // the next-cell link is registered once more before it reaches the
-    // reader, because the unregistered block output takes over 4 ns
-    always @(posedge clk)
-        link_a_reg <= link_a_q;
 
     // cell metadata, aligned with the data pipeline
     reg  [3:0]   m_valid;
@@ -1007,9 +1054,7 @@ module mfib_buffer (
     // reference counts
     // a count read in the cycle of its own write is replaced by the
     // forwarded value, so the block needs no collision bypass either
-    (* no_rw_check *) reg  [3:0]   ref_mem [0:4095];
-    reg  [3:0]   ref_q;
-    reg  [3:0]   ref_hold;
+    wire [3:0]   ref_hold;
     reg          dec3_valid, dec4_valid, dec5_valid;
     reg          dec0_valid;
     reg  [11:0]  last_read_id, dec0_id, dec1_id, dec2_id, dec3_id, dec4_id, dec5_id;
@@ -1055,12 +1100,9 @@ module mfib_buffer (
     wire [11:0]  ref_wa    = dec5_valid ? dec5_id : r4_first;
     wire [3:0]   ref_wd    = dec5_valid ? dec_new : r4_copies;
 
-    always @(posedge clk) begin
-        if (ref_we)
-            ref_mem[ref_wa] <= ref_wd;
-        ref_q    <= ref_mem[dec3_id];
-        ref_hold <= ref_q;
-    end
+    mfib_buffer_ebr ref_ram (
+        .clk(clk), .wr_en(ref_we), .wr_addr(ref_wa), .wr_data(ref_wd),
+        .rd_addr(dec3_id), .rd_data(ref_hold));
 
     // chains to free
     reg          freeq_push;
@@ -1078,11 +1120,12 @@ module mfib_buffer (
     wire [17:0]  freeq_head;
     wire         freeq_valid;
 
-    // the walker frees one cell every second cycle, which leaves the link
-    // memory output a whole cycle to reach a register; eight ports at line
-    // rate use at most two thirds of it (65-byte frames, seven cycles each)
+    // the walker frees one cell every second cycle, which matches the two
+    // cycles from a link address to the block's output register; eight
+    // ports at line rate use at most two thirds of it (65-byte frames,
+    // seven cycles each)
     reg          walk_active, walk_wait, walk_at_head;
-    reg  [11:0]  walk_head, walk_next;
+    reg  [11:0]  walk_head;
     reg  [5:0]   walk_left;
     wire         walk_start = ~walk_active & freeq_valid;
 
@@ -1096,17 +1139,14 @@ module mfib_buffer (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // the link output reaches walk_next with no logic in between; the first
-    // cell of a chain comes from its own register
-    assign walk_cell = walk_at_head ? walk_head : walk_next;
+    // the first cell of a chain comes from its own register, every later one
+    // straight from the link block's output register
+    assign walk_cell = walk_at_head ? walk_head : link_b_q;
     assign walk_push = walk_active & ~walk_wait;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (walk_start)
             walk_head <= freeq_head[17:6];
-        if (walk_active & walk_wait)
-            walk_next <= link_b_q;
-    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1405,18 +1445,21 @@ module mfib_buffer (
                 fr_res[{res_data[39:37], res_data[36:34]}] <= 1'b1;
 
             // cell writes
-            if (port_go) begin
-                if (port_write) begin
-                    for (i = 0; i < 8; i = i + 1) begin
-                        if (port_pop_q[i]) begin
-                            wr_prev[12*i +: 12]       <= free_cell;
-                            wr_cells[6*i +: 6]        <= port_cells_next;
-                            wr_first_cell[12*i +: 12] <= port_first_next;
-                        end
+            if (port_write) begin
+                for (i = 0; i < 8; i = i + 1) begin
+                    if (port_pop_q[i]) begin
+                        wr_prev[12*i +: 12]       <= free_cell;
+                        wr_cells[6*i +: 6]        <= port_cells_next;
+                        wr_first_cell[12*i +: 12] <= port_first_next;
                     end
-                    fr_written[port_frame]        <= 1'b1;
-                end else begin
-                    fr_nobuf[port_frame] <= 1'b1;
+                end
+            end
+            for (i = 0; i < 64; i = i + 1) begin
+                if (port_hit[i]) begin
+                    if (port_write)
+                        fr_written[i] <= 1'b1;
+                    else
+                        fr_nobuf[i] <= 1'b1;
                 end
             end
             if (host_write) begin
@@ -1635,6 +1678,7 @@ module mfib_buffer (
             assign eop_rd_w[gp]    = eop_rd[18*gp +: 18];
             assign cls_rd_w[gp]    = cls_rd[5*gp +: 5];
             assign res_rd_w[gp]    = res_rd[13*gp +: 13];
+            assign chain_rd_w[gp]  = chain_rd[18*gp +: 18];
         end
         for (gp = 0; gp < 9; gp = gp + 1) begin : reader_views
             assign rdr_cell_w[gp]   = rdr_cell[12*gp +: 12];

@@ -21,7 +21,7 @@ fails until it is met.
 ## Block RAM mapping
 
 `tb/buffer/ebr_count.py` walks the synthesized netlist. Every run from the
-sixth on reports
+sixth to the 26th reports
 
     data DP16KD (4,096 x 4, OUTREG): 64
     other DP16KD: 19
@@ -32,6 +32,21 @@ The 64 data blocks are instantiated as DP16KD in 4,096 x 4 with
 register and leaves the second register in fabric. The other 19 are the two
 copies of the link memory (3 each), the free FIFO (3), the reference counts
 (1) and the nine descriptor queues (1 each). The plan allowed 72 to 77.
+
+From run 27 on the other 19 blocks are instantiated with the output register
+as well, so a data block is now told apart by its place in the kept group
+module. The script fails when that module is missing, when a block in it is
+not 4,096 x 4 with the output register, when there are not 64 of them, or
+when a multiplier appears. Runs 27 to 30 report
+
+    data DP16KD (4,096 x 4, OUTREG): 64
+    data DP16KD of another shape: 0
+    other DP16KD: 19 (19 with the output register)
+    MULT18X18D: 0
+
+The check was seen to fail on two altered copies of the run 27 netlist: with
+`REGMODE_B = "NOREG"` on the group's first block it reports 56 and 8 and
+exits with 1, and with the group module renamed it stops with an error.
 
 ## Runs
 
@@ -343,3 +358,189 @@ passes and one failure (`dr2_domain_resets:tx-framing`, port 3 frame 17,
 preamble), with identical frame counts in every scenario, so the failure
 is not caused by these changes. The working tree itself, with other units
 changed since, gave 361 passes and no failure with the RTL of run 26.
+
+## Runs 27 to 31
+
+Run 26 was first placed again on seeds 1 to 4 with `make ooc-buffer-seeds`
+and gave the same figures as before (164.31, 169.66, 155.11 and 169.20 MHz).
+Every endpoint whose arrival came within 0.2 ns of the 5.99 ns period was
+then listed from `detailed_net_timings` of the four reports, and every
+cause found there was fixed before run 27. Runs 28 to 30 were attempts on
+the admission counters that limit run 27, and all three were worse. The RTL
+of run 27 was restored and placed again with the same four figures. Run 31
+is that RTL with the unused slot output of the write rotor and a blank line
+removed. Synthesis then gave ten more cells and the seeds moved by up to
+12 MHz, which shows the spread of placement alone. The working tree holds
+the RTL of run 31.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 26 | (placed again, no change) | 14,034 | 584 | 12,561 | 164.31 | 169.66 | 155.11 | 169.20 |
+| 27 | output register on every block, free FIFO head loaded from spare entries, ring-head field registers, one-hot written frame | 14,102 | 580 | 12,609 | 180.12 | 170.01 | 172.21 | 168.63 |
+| 28 | admission check of the next frame worked out a cycle ahead for both outcomes | 14,294 | 654 | 12,620 | 152.93 | 167.08 | 167.34 | 171.23 |
+| 29 | as run 28, with the read and the fetch moved to the last gate | 14,458 | 654 | 12,620 | 144.89 | 144.51 | 143.29 | 147.54 |
+| 30 | as run 29, with both spaces registered a cycle earlier | 14,400 | 650 | 12,628 | 150.44 | 153.12 | 157.73 | 147.62 |
+| 31 | run 27 restored, unused rotor output removed | 14,112 | 580 | 12,609 | 168.07 | 176.71 | 174.79 | 172.77 |
+
+Runs 27 and 31 meet 167 MHz on all four seeds. The block RAM count stays at 83 and
+no run infers a multiplier.
+
+## Critical paths and fixes from run 27
+
+The endpoints of run 26 within 0.2 ns of the period fell into five groups:
+
+| Endpoints | Seeds | Worst arrival |
+|---|---|---|
+| free FIFO output entries `out0` to `out2`, behind the pop | 1, 2, 3 | 6.18 ns |
+| `dq_near`, from a descriptor queue block without output register | 3 | 6.45 ns |
+| `q1_res`, from the field memories read at the picked slot | 1, 4 | 5.91 ns |
+| `walk_next`, from a link block without output register | 3 | 5.94 ns |
+| NO_BUFFER flags, decoded from the written frame number | 2 | 5.89 ns |
+
+Seed 3 ended in a queue block 40 columns from its register, and seed 1 in
+the pop of the free FIFO:
+
+    clk-to-q  4.26  4.26 Source queue[6].dq_mem.0.0.DOB1
+    routing   2.18  6.45 Net queue[6].dq_q[19] (64,46) -> (104,47)
+
+    clk-to-q  0.40  0.40 Source host_write_TRELLIS_FF_Q.Q
+    routing   2.12  2.52 Net host_write (52,56) -> (77,44)
+    setup     0.00  6.09 Source free_fifo.out2_TRELLIS_FF_Q_5.DI
+    1.29 ns logic, 4.79 ns routing
+
+Every block of the unit now has its output register on. The descriptor
+queues are instantiated as 512 x 36 blocks (`mfib_buffer_queue_ebr`), and
+the link, free FIFO and reference count memories as 4,096 x 4 blocks
+(`mfib_buffer_ebr`). Each output register takes the place of a fabric
+register that sat straight behind the block, so no latency changed, and the
+walker takes its next address straight from the link block's output
+register.
+
+The free FIFO now keeps its head in a register that is loaded only from
+four spare entries, and a fetched entry always passes a spare entry first.
+A pop therefore reaches only the head's load and two small counters, and
+the fetch keeps up to five entries in hand so that a pop every cycle is
+still sustained. The same module serves the free queue in front of the
+walker. Each FIFO adds a cycle to a freed cell's way back, so a cell is
+offered two cycles later than before.
+
+The eop, class, result and chain fields, and the NO_BUFFER and written
+flags, of the frame at the head of each ring are read into registers every
+cycle. A frame's last field is written at least two cycles before its pick
+reaches r1, and a port's next pick reaches r1 four cycles after its ring
+head moves, so the registers always hold the retiring frame, and r1 only
+selects one of eight registers. The write stage now carries the written
+frame as one-hot port and slot, so its NO_BUFFER and written flags need no
+decode of the frame number.
+
+After run 27 the worst arrivals of these groups over the four seeds are
+4.86 ns at the free FIFO head, 2.73 ns at the queue register, 4.70 ns at the
+q1 fields and 4.30 ns at the link address of the walker. The free FIFO's
+level counters behind the pop reach 5.53 ns on seed 2. All four seeds end in
+the admission counters, 5.55 to 5.93 ns, either in the compare loop of the
+queued cells or, on seeds 1 and 4, from a reader's `rdr_loading` through the
+frame count adder:
+
+    clk-to-q  0.40  0.40 Source rdr_loading_TRELLIS_FF_Q_4.Q
+    routing   2.51  2.91 Net ... (94,17) -> (67,2)
+    setup     0.00  5.93 Source r2_admit_..._TRELLIS_FF_Q.DI
+    1.75 ns logic, 4.18 ns routing
+
+Run 28 worked out the next frame's admission a cycle ahead for both
+outcomes of the current frame, so the admit decision only selects a
+registered flag. The compare then followed the subtraction of the read in
+the same cycle, and seeds 2 and 3 ended in that chain (5.99 and 5.98 ns),
+while seed 1 lost 27 MHz to a placement of the cell assembly 35 columns
+from its push (6.54 ns). Run 29 moved the read and the fetch to the last
+gate of the check, which needs a test of the difference for all ones. The
+flags then ended every seed at 6.8 to 7.0 ns, on seed 3 from `q2_cells`
+through the shared space subtraction, the compare and the all-ones test.
+Run 30 registered both spaces a cycle earlier, and the compare with the
+all-ones test still took 6.3 to 6.8 ns on every seed, while seed 1 ended in
+the free FIFO's level counters at 6.65 ns. All three gave the same admission
+decisions as run 27 in every cycle of the unit testbench, so their
+admission is unchanged, but they were slower, and the RTL of run 27 was
+restored.
+
+## Effect at the unit's ports
+
+No timing at the ports changed in runs 27 to 30. The output registers
+replace fabric registers one for one, and the ring-head registers and the
+one-hot flags give the same values in the same cycles. The only latency
+added is inside the free list, where a freed cell is offered two cycles
+later, so near an empty free list a cell write can find no cell a little
+sooner than before. `freeq_high` and the pick hold-off need no change,
+because both look at the free queue level, which counts an entry until it
+is popped. The cell path and the read latency that the egress units rely on
+are now given in the specification (Buffer, Cell path), measured from the
+unit testbench: a cell written in slot *s* is in its block at the end of
+*s* + 2, and a cell read in slot *s* is on `eg_*` in *s* + 5.
+
+## Bus registers, checked against the plan
+
+The plan asks for a register at each band edge and at mid-die on both
+256-bit buses, with the write address and enable copied per group of
+blocks. The RTL has these:
+
+| Bus | Registers, in order | Copies |
+|---|---|---|
+| write data | `hold_data` per port, `wr_edge_left_data` (ports 0 to 3), `wr_edge_right_data` (ports 4 to 7), `wr_edge_host_data`, then `wr_mid_data` | one band edge register per side, one mid-die register |
+| write address, enable | `wr_edge_addr`, `wr_edge_en`, then `group[g].cells.wr_group_addr`, `wr_group_en` | one per group of eight blocks |
+| read address | `read_cell_q`, then `group[g].cells.rd_group_addr` | one per group |
+| read data | block output register, `rd_mid_data`, `rd_edge_data` | one register drives `eg_data` for all nine readers |
+
+The write bus and the addresses match the plan. The read bus has no
+register at each band edge: `rd_edge_data` is a single register whose
+outputs run to the egress units of both sides and to the punt unit, so
+wherever it is placed, each of its 256 bits must reach both sides of the
+die with nine loads. A register per side needs one read data port per
+side (ports 0 to 3, ports 4 to 7, and one for the punt unit), which the
+port list of the unit does not have, so nothing was added. With such ports
+the side registers would take the place of `rd_edge_data` and the read
+latency would stay at five cycles after the slot.
+
+## Open points after run 31
+
+* The unit meets 167 MHz on all four seeds, with 1.07 MHz to spare on
+  seed 1 (168.07 MHz). That seed ends in the write decision, from
+  `hold_slot` through the NO_BUFFER flag of the hold head to
+  `port_drop_q` (5.95 ns, 1.30 ns of logic), and the other seeds end at
+  5.66 to 5.79 ns in the admission counters, the ingress byte count and the
+  hold queue. In run 27 the admission counters limited every seed, and the
+  three attempts on them were slower. A copy of `rdr_loading` and
+  `read_onehot_q` beside the counters would need a kept module, because
+  yosys merges identical registers even with `keep`.
+* The read bus lacks its band edge registers, which needs the port change
+  above.
+* The instantiated blocks are simulated through their behavioural models,
+  which read two cycles after the address. That the 36-bit queue block
+  returns its data through both output registers rests on that model and on
+  the way yosys wires a 36-bit block. No netlist simulation checks it.
+* Not run: the full design with these changes, seeds beyond 4, and hold
+  timing, which nextpnr does not report.
+
+## Checks run from run 27
+
+`make sim-buffer` passed every check after runs 27 to 31 (23 buffer checks,
+with lint and the Icarus elaboration), and `verilator --lint-only -Wall`
+was clean with `mfib_buffer` as top and with the whole design. The fan-in
+case gives 110 dropped and counted copies to port 7 and a worst first-cell
+latency of 1,650 cycles to the idle port, the same as the RTL of run 26. For
+runs 28 to 30 a copy of the unit testbench outside the tree printed the
+admit vector of every retired frame, and the trace was identical to run
+27's in every cycle.
+
+The top-level testbench ran four scenarios at a time, three times. On one
+snapshot of the working tree, with the buffer RTL of run 26 and of run 27,
+both runs gave 612 passes and the same 7 failures, with identical results
+and frame counts in all 21 scenarios. On a later snapshot with the RTL of
+run 31, 22 scenarios gave 641 passes and 4 failures
+(`fifo_overflow:rx-bytes`, `no_buffer:no-buffer-reached`,
+`punt_rate_full:punt-memory-full-full`, `reasons:rx-bytes-port6-refused`).
+All four are in scenarios that other units' work had added, and the same
+checks failed with the RTL of run 26 on the first snapshot, the punt memory
+check then in `punt_rate`. The later snapshot was not run with the RTL of
+run 26. `make synth-pack` on the later snapshot passed all its checks, so
+yosys and the nextpnr pack take the instantiated blocks in the whole
+design, which packs into 41,685 TRELLIS_COMB, 33,300 TRELLIS_FF and 107
+DP16KD.
