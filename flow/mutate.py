@@ -5,8 +5,13 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import tempfile
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
@@ -14,15 +19,52 @@ table_path = root / "tests" / "mutations.tsv"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 FIELDS = ["id", "seed", "file", "line", "operator", "original", "mutant", "checks", "status", "note"]
 
-# lines are drawn only from these files, each with the checks that must
-# catch a fault in it
+# Lines are drawn only from these files, each with the check step that must
+# catch a fault in it. Where regions are listed, only their lines are drawn.
+# A region starts at the first line matching its first pattern and ends
+# before the next line matching its second.
 DRAW_FILES = {
-    "rtl/common/mfib_async_fifo.v": "sim-fifo",
-    "rtl/common/mfib_flush_fsm.v": "sim-fifo",
-    "rtl/top/mfib_resets.v": "sim",
-    "constraints/pins.csv": "lint",
-    "constraints/clocks.csv": "lint",
+    "rtl/common/mfib_async_fifo.v": ("sim-fifo", []),
+    "rtl/common/mfib_flush_fsm.v": ("sim-fifo", []),
+    "rtl/top/mfib_resets.v": ("sim", []),
+    "constraints/pins.csv": ("lint", []),
+    "constraints/clocks.csv": ("lint", []),
+    "rtl/lookup/mfib_trie_step.v": ("sim-lookup", []),
+    "rtl/lookup/mfib_group_unit.v": ("sim-lookup", []),
+    "rtl/lookup/mfib_source_unit.v": ("sim-lookup", []),
+    "rtl/sram/mfib_sram_ctrl.v": ("sim-lookup", []),
+    "rtl/mac/mfib_rx_mac.v": ("sim-ports", [
+        (r"// framing, receive domain", r"// clock crossing"),
+    ]),
+    "rtl/parser/mfib_parser.v": ("sim-ports", [
+        (r"// header checksum over", r"// retirement slot"),
+        (r"// header checks, settled", r"// class and key"),
+    ]),
+    "rtl/egress/mfib_egress.v": ("sim-ports", [
+        (r"// checksum update", r"// transmit fifo"),
+    ]),
+    "rtl/host/mfib_host_table.v": ("sim-host", [
+        (r"// access queue", r"// four-phase handshake"),
+        (r"// dispatch, one entry", r"^endmodule"),
+    ]),
+    "rtl/buffer/mfib_buffer.v": ("sim-buffer", [
+        (r"// free list$", r"// ingress state"),
+        (r"// retirement pick, one frame", r"// egress readers, 0 to 7"),
+        (r"// the sums with and without this frame", r"assign link_a_ra"),
+        (r"// reference counts$", r"// retirement drain"),
+        (r"// retirement pick$", r"// counter events"),
+        (r"// reference count updates", r"^\s*generate$"),
+    ]),
 }
+
+# seconds of each step alone on this tree, only to start the longest first
+STEP_SECONDS = {"sim-top": 300, "sim-host": 180, "sim-lookup": 95, "sim-buffer": 50, "sim-ports": 41}
+
+# Cores that a make of each step keeps busy, one where not listed. The jobs
+# of a run never hold more than -j cores between them, because sim-host
+# runs two simulations under a 300 s limit that an overloaded machine
+# exceeds, and a check that times out would count as a catch.
+STEP_CORES = {"sim-top": 4, "sim-host": 2, "sim-lookup": 2}
 
 
 # operators
@@ -111,10 +153,10 @@ PIN_OPERATORS = ["wrong-bank", "change-io-type"]
 CLOCK_OPERATORS = ["change-frequency"]
 
 
-def read_table():
-    if not table_path.exists():
+def read_table(path):
+    if not path.exists():
         return []
-    lines = [line for line in table_path.read_text().splitlines() if line and not line.startswith("#")]
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
     return list(csv.DictReader(lines, delimiter="\t"))
 
 
@@ -127,30 +169,54 @@ def write_rows(rows):
         writer.writerows(rows)
 
 
+def drawable_lines(path, lines):
+    regions = DRAW_FILES[path][1]
+    if not regions:
+        return list(range(1, len(lines) + 1))
+    numbers = []
+    for start_pattern, end_pattern in regions:
+        start = next((i for i, line in enumerate(lines) if re.search(start_pattern, line)), None)
+        if start is None:
+            sys.exit(f"mutate: no line of {path} matches the region start '{start_pattern}'")
+        end = next((i for i in range(start + 1, len(lines)) if re.search(end_pattern, lines[i])), None)
+        if end is None:
+            sys.exit(f"mutate: no line of {path} after '{start_pattern}' matches the region end '{end_pattern}'")
+        numbers += range(start + 1, end + 1)
+    return sorted(set(numbers))
+
+
+# a mutant must lint in the whole design, with the device cells as black boxes
 def builds(path, text):
     if not path.endswith(".v"):
         return True
-    scratch = root / "build" / "flow" / "mutate" / "draw"
-    scratch.mkdir(parents=True, exist_ok=True)
-    (scratch / Path(path).name).write_text(text)
-    module = re.search(r"^module\s+(\w+)", text, re.M).group(1)
-    run = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", f"-I{root / 'rtl' / 'include'}",
-                          "--top-module", module, str(scratch / Path(path).name), *map(str, (root / "rtl" / "common").glob("*.v"))],
-                         capture_output=True, text=True)
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    cells = Path(datdir) / "ecp5" / "cells_bb.v"
+    if not cells.exists():
+        sys.exit(f"mutate: {cells} not found, so no mutant can be checked")
+    with tempfile.TemporaryDirectory() as scratch:
+        mutant = Path(scratch) / Path(path).name
+        mutant.write_text(text)
+        sources = [str(mutant) if source == root / path else str(source) for source in sorted((root / "rtl").glob("*/*.v"))]
+        run = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                              f"-I{root / 'rtl' / 'include'}", "--top-module", "mfib_top", str(cells), *sources],
+                             capture_output=True, text=True)
     return run.returncode == 0
 
 
-def draw(seed, count, kinds):
-    rows = read_table()
+def draw(seed, count, kinds, only):
+    rows = read_table(table_path)
     chooser = random.Random(seed)
-    files = [f for f in DRAW_FILES if f.split("/")[0] in kinds]
+    files = [only] if only else [f for f in DRAW_FILES if f.split("/")[0] in kinds]
+    for path in files:
+        if not builds(path, (root / path).read_text()):
+            sys.exit(f"mutate: the design does not lint with {path} as it stands, so no mutant of it can be judged")
     added = 0
     attempts = 0
     while added < count and attempts < 1000:
         attempts += 1
         path = chooser.choice(sorted(files))
         lines = (root / path).read_text().splitlines()
-        number = chooser.randrange(1, len(lines) + 1)
+        number = chooser.choice(drawable_lines(path, lines))
         line = lines[number - 1]
         if path.endswith(".csv") and number == 1:
             continue
@@ -166,7 +232,8 @@ def draw(seed, count, kinds):
             continue
         rows.append({"id": f"M{len(rows) + 1}", "seed": str(seed), "file": path, "line": str(number),
                      "operator": operator, "original": line.strip(), "mutant": mutant.strip(),
-                     "checks": DRAW_FILES[path], "status": "active", "note": ""})
+                     "checks": DRAW_FILES[path][0], "status": "active", "note": ""})
+        print(f"mutate: M{len(rows)} {path}:{number} {operator}")
         added += 1
     write_rows(rows)
     print(f"mutate: {added} rows added with seed {seed}")
@@ -185,84 +252,188 @@ def apply(copy, row):
     hits = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
     if not hits:
         return False
-    # the same text may occur more than once, so take the copy nearest the recorded line
-    index = min(hits, key=lambda i: abs(i + 1 - int(row["line"])))
+    # a text that occurs once may move; a repeated one must still be on its
+    # recorded line, or the mutant could land in another copy
+    if len(hits) > 1 and int(row["line"]) - 1 not in hits:
+        return False
+    index = hits[0] if len(hits) == 1 else int(row["line"]) - 1
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + row["mutant"]
     path.write_text("\n".join(lines) + "\n")
     return True
 
 
-def steps_for(copy, checks):
-    # "sim" stands for every simulation step; any other name must be a step
-    # of the tree
-    steps = []
-    for fragment in sorted((copy / "mk").glob("*.mk")):
+# The checks field holds step names and make variables for them, for example
+# "sim-top SIM_TOP_CASES=smoke". "sim" stands for every simulation step; any
+# other name must be a step of the tree.
+def steps_for(checks):
+    known = []
+    for fragment in sorted((root / "mk").glob("*.mk")):
         for match in re.finditer(r"^TEST_STEPS\s*\+=\s*(.+)$", fragment.read_text(), re.M):
-            steps += match.group(1).split()
-    if checks == "sim":
-        return [step for step in steps if step.startswith("sim-")]
-    return [checks] if checks in steps else []
+            known += match.group(1).split()
+    steps, variables = [], []
+    for word in checks.split():
+        if "=" in word:
+            variables.append(word)
+        elif word == "sim":
+            steps += [step for step in known if step.startswith("sim-")]
+        elif word in known:
+            steps.append(word)
+        else:
+            return [], []
+    return steps, variables
 
 
-def run_checks(copy, steps, log):
+def run_checks(copy, steps, variables, limit):
     results = copy / "build" / "results"
     if results.exists():
         shutil.rmtree(results)
     results.mkdir(parents=True)
-    env = dict(os.environ)
-    command = ["make", "--no-print-directory", "-C", str(copy), "lpf", *steps,
+    command = ["make", "--no-print-directory", "-C", str(copy), "lpf", *steps, *variables,
                f"PYTHON={PYTHON}", "BUILD=build", "RESULTS=build/results"]
     if STUBS:
         command.append(f"FLOW_STUBS={STUBS}")
-    run = subprocess.run(command, capture_output=True, text=True, env=env)
-    log.write(f"$ {' '.join(command)}\nexit {run.returncode}\n{run.stdout[-3000:]}{run.stderr[-3000:]}\n")
+
+    # the copy's make must not see the variables or job server of the make
+    # that called this script
+    env = {key: value for key, value in os.environ.items()
+           if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+
+    started = time.monotonic()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               env=env, start_new_session=True)
+    timed_out = False
+    try:
+        output, _ = process.communicate(timeout=limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        timed_out = True
+    seconds = time.monotonic() - started
+
     lines = {}
     for path in results.glob("*.txt"):
         for line in path.read_text().splitlines():
             status, _, name = line.partition(" ")
             lines[name.strip()] = status
-    return lines
+    record = f"$ {' '.join(command)}\nexit {process.returncode}, {seconds:.0f} s\n{output[-3000:]}\n"
+    return {"lines": lines, "timed_out": timed_out, "seconds": seconds, "record": record}
 
 
-def run_all(build):
-    rows = read_table()
+class Cores:
+    def __init__(self, count):
+        self.count = count
+        self.free = count
+        self.condition = threading.Condition()
+
+    def run(self, steps, work, *args):
+        need = min(self.count, max(STEP_CORES.get(step, 1) for step in steps))
+        with self.condition:
+            self.condition.wait_for(lambda: self.free >= need)
+            self.free -= need
+        try:
+            return work(*args)
+        finally:
+            with self.condition:
+                self.free += need
+                self.condition.notify_all()
+
+
+def run_row(build, row, steps, variables, limit):
+    copy = build / row["id"]
+    copy_tree(copy)
+    if not apply(copy, row):
+        return None
+    result = run_checks(copy, steps, variables, limit)
+    result["copy"] = copy
+    return result
+
+
+def run_baseline(build, checks, steps, variables, limit):
+    copy = build / ("baseline-" + re.sub(r"[^A-Za-z0-9]+", "-", checks).strip("-"))
+    copy_tree(copy)
+    result = run_checks(copy, steps, variables, limit)
+    shutil.rmtree(copy)
+    return result
+
+
+def verdict(row, base, mutant, limit):
+    if mutant is None:
+        return False, f"line '{row['original']}' is gone from {row['file']}, or repeated and off its recorded line {row['line']}"
+    if base["timed_out"]:
+        return False, f"the baseline of '{row['checks']}' ran past {limit} s"
+    if not any(status == "PASS" for status in base["lines"].values()):
+        return False, f"the baseline of '{row['checks']}' passed no check"
+    if mutant["timed_out"]:
+        return False, f"the mutant ran past {limit} s"
+    if not mutant["lines"]:
+        return False, "the step wrote no result on the mutant, so it did not build or run"
+    flipped = [name for name, status in base["lines"].items() if status == "PASS" and mutant["lines"].get(name) != "PASS"]
+    if not flipped:
+        return False, "caught by nothing"
+    more = f" and {len(flipped) - 6} more" if len(flipped) > 6 else ""
+    return True, f"caught by {', '.join(flipped[:6])}{more}"
+
+
+def tally(lines):
+    failed = [name for name, status in lines.items() if status != "PASS"]
+    return f"{len(lines) - len(failed)} passed, {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else "")
+
+
+def run_all(build, table, jobs, limit):
+    rows = read_table(table)
     build.mkdir(parents=True, exist_ok=True)
     log = open(build / "mutate.log", "w")
     if not rows:
         print("FAIL mutate:table-empty")
         return
-    baselines = {}
-    verdicts = []
+    started = time.monotonic()
+
+    active, verdicts = [], {}
     for row in rows:
         if row["status"] == "equivalent":
             log.write(f"{row['id']}: listed as equivalent ({row['note']}), not run\n")
-            continue
-        if row["status"] == "gone":
+        elif row["status"] == "gone":
             log.write(f"{row['id']}: its line is gone ({row['note']}), not run\n")
-            continue
-        copy = build / row["id"]
-        copy_tree(copy)
-        steps = steps_for(copy, row["checks"])
-        if not steps:
+        elif not steps_for(row["checks"])[0]:
             log.write(f"{row['id']}: no check step for '{row['checks']}' in this tree\n")
-            verdicts.append(f"FAIL mutate:{row['id']}")
-            continue
-        key = " ".join(steps)
-        if key not in baselines:
-            base = build / "baseline"
-            copy_tree(base)
-            baselines[key] = run_checks(base, steps, log)
-        if not apply(copy, row):
-            log.write(f"{row['id']}: line '{row['original']}' is gone from {row['file']}\n")
-            verdicts.append(f"FAIL mutate:{row['id']}")
-            continue
-        mutant = run_checks(copy, steps, log)
-        flipped = [name for name, status in baselines[key].items() if status == "PASS" and mutant.get(name) != "PASS"]
-        log.write(f"{row['id']}: {row['file']}:{row['line']} {row['operator']}, caught by {flipped or 'nothing'}\n")
-        verdicts.append(f"{'PASS' if flipped else 'FAIL'} mutate:{row['id']}")
-        shutil.rmtree(copy)
-    print("\n".join(verdicts))
+            verdicts[row["id"]] = False
+        else:
+            active.append(row)
+
+    # baselines first, then the mutants, the longest steps first
+    def cost(row):
+        return max(STEP_SECONDS.get(step, 10) for step in steps_for(row["checks"])[0])
+
+    cores = Cores(jobs)
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        baselines = {}
+        for checks in sorted({row["checks"] for row in active}):
+            steps, variables = steps_for(checks)
+            baselines[checks] = pool.submit(cores.run, steps, run_baseline, build, checks, steps, variables, limit)
+        mutants = {}
+        for row in sorted(active, key=cost, reverse=True):
+            steps, variables = steps_for(row["checks"])
+            mutants[row["id"]] = pool.submit(cores.run, steps, run_row, build, row, steps, variables, limit)
+
+        for checks, future in baselines.items():
+            base = future.result()
+            log.write(f"baseline of '{checks}': {tally(base['lines'])}\n{base['record']}\n")
+        for row in active:
+            base, mutant = baselines[row["checks"]].result(), mutants[row["id"]].result()
+            caught, reason = verdict(row, base, mutant, limit)
+            if mutant is not None:
+                log.write(mutant["record"])
+                # a mutant that was caught leaves no copy; one that was not is kept to look at
+                if caught:
+                    shutil.rmtree(mutant["copy"])
+            seconds = f", {mutant['seconds']:.0f} s" if mutant else ""
+            log.write(f"{row['id']}: {row['file']}:{row['line']} {row['operator']}{seconds}, {reason}\n\n")
+            verdicts[row["id"]] = caught
+
+    log.write(f"mutate: {len(active)} mutants on {jobs} cores in {time.monotonic() - started:.0f} s\n")
+    print("\n".join(f"{'PASS' if verdicts[row['id']] else 'FAIL'} mutate:{row['id']}"
+                    for row in rows if row["id"] in verdicts))
 
 
 parser = argparse.ArgumentParser()
@@ -271,15 +442,22 @@ draw_parser = sub.add_parser("draw")
 draw_parser.add_argument("--seed", type=int, required=True)
 draw_parser.add_argument("--count", type=int, default=1)
 draw_parser.add_argument("--kind", choices=["rtl", "constraints"], required=True)
+draw_parser.add_argument("--file", choices=sorted(DRAW_FILES), help="draw from this file only")
 run_parser = sub.add_parser("run")
 run_parser.add_argument("--build", required=True)
+run_parser.add_argument("--table", default=str(table_path))
 run_parser.add_argument("--python", default="python3")
 run_parser.add_argument("--stubs", default="")
+run_parser.add_argument("-j", "--jobs", type=int, default=len(os.sched_getaffinity(0)),
+                        help="cores that the copies may keep busy together")
+run_parser.add_argument("--limit", type=int, default=1200, help="seconds for one make of a copy")
 args = parser.parse_args()
 
 if args.command == "draw":
-    draw(args.seed, args.count, ["rtl" if args.kind == "rtl" else "constraints"])
+    if args.file and args.file.split("/")[0] != ("rtl" if args.kind == "rtl" else "constraints"):
+        sys.exit(f"mutate: {args.file} is not of kind {args.kind}")
+    draw(args.seed, args.count, ["rtl" if args.kind == "rtl" else "constraints"], args.file)
 else:
     PYTHON = args.python
     STUBS = args.stubs
-    run_all(Path(args.build).resolve())
+    run_all(Path(args.build).resolve(), Path(args.table).resolve(), max(1, args.jobs), args.limit)
