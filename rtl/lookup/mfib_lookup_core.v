@@ -53,7 +53,11 @@ module mfib_lookup_core #(
         rst_q = 1'b1;
     end
 
-    wire down      = ~kf_run | ~rf_run | sram_reset;
+    // down is registered, a third stage behind the FIFO states and the SRAM
+    // reset synchronizers, because it gates logic all over the core side.
+    // The FIFO ends refuse a push or a pop while they do not run, so the
+    // cycle it lags changes no handshake.
+    reg  down;
     wire down_rise = down & ~down_q & ~rst_q;
 
     always @(posedge clk) begin
@@ -63,10 +67,13 @@ module mfib_lookup_core #(
     end
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            down   <= 1'b1;
             down_q <= 1'b1;
-        else
+        end else begin
+            down   <= ~kf_run | ~rf_run | sram_reset;
             down_q <= down;
+        end
     end
 
     // outstanding keys, bit {port[1:0], seq}
