@@ -150,9 +150,11 @@ fetch. With no earlier transfer pending, a register read is ready 1 us after CS_
 rises, plus 32 ns for each word read from ``PUNT_DATA``. A table read of *n*
 words is ready 1 us plus 0.25 us per word after every earlier table access
 has completed. A table read discarded under the abort flag sets READ_READY
-with zeros in place of the words and counts as aborted. Table addresses wrap
-within 20 bits, and within 12 bits for the top level. The read buffer holds 256
-bytes and keeps its contents until the next read command.
+with zeros in place of the words and counts as aborted. A read that meets
+its target domain in reset is aborted and likewise returns zeros in place
+of its word. Table addresses wrap within 20 bits, and within 12 bits for the
+top level. The read buffer holds 256 bytes and keeps its contents until the
+next read command.
 
 Registers
 ---------

@@ -591,7 +591,7 @@ module tb_mfib_host;
     endtask
 
     // stimulus
-    reg  [31:0] word;
+    reg  [31:0] word, status_before;
     reg  [7:0]  status;
     integer     i, j, before, handshakes_before;
 
@@ -889,6 +889,46 @@ module tb_mfib_host;
             table_read(2'd0, 20'h00020, 8'd1);
             fetch(5);
             check(rx_record(0) == 36'h1, "read after clear");
+            end_test;
+
+            begin_test("table_read_aborted");
+            bank_mem[0][8'h50] = 36'h9_1111_2222;
+            bank_mem[0][8'h51] = 36'h9_3333_4444;
+            bank_mem[0][8'h52] = 36'h9_5555_6666;
+            reg_read_one(16'h0008, status_before);
+            handshakes_before = handshakes[0] + handshakes[1] + handshakes[2];
+            // a single-word read aborted by its target
+            abort_at = 0;
+            table_read(2'd0, 20'h00051, 8'd1);
+            fetch(5);
+            check(rx_record(0) == 36'h0, "aborted read returned data");
+            reg_read_one(16'h0008, word);
+            check(word[1] && word[15:8] == status_before[15:8] + 8'd1 && word[31:16] == status_before[31:16],
+                  "TABLE_STATUS after an aborted read");
+            wait_idle; status = idle_status;
+            check(status[5], "TABLE_ABORT not set by an aborted read");
+            reg_write(16'h0009, 32'h1);
+            wait_idle;
+            // the second word of three aborted, the third discarded
+            abort_at = 1;
+            table_read(2'd0, 20'h00050, 8'd3);
+            fetch(15);
+            check(rx_record(0) == 36'h9_1111_2222, "word read before the abort");
+            check(rx_record(1) == 36'h0, "aborted word returned data");
+            check(rx_record(2) == 36'h0, "discarded word returned data");
+            reg_read_one(16'h0008, word);
+            check(word[1] && word[15:8] == 8'd2 && word[31:16] == status_before[31:16] + 16'd1,
+                  "TABLE_STATUS after an aborted word of three");
+            check(handshakes[0] + handshakes[1] + handshakes[2] == handshakes_before + 3,
+                  "the word after the abort made a handshake");
+            reg_write(16'h0009, 32'h1);
+            wait_idle;
+            table_read(2'd0, 20'h00050, 8'd3);
+            fetch(15);
+            check(rx_record(0) == 36'h9_1111_2222 && rx_record(1) == 36'h9_3333_4444 &&
+                  rx_record(2) == 36'h9_5555_6666, "read after the clear");
+            reg_read_one(16'h0008, word);
+            check(!word[1] && word[15:8] == 8'd0, "TABLE_CTRL clear after an aborted read");
             end_test;
 
             begin_test("drain_behind_table");

@@ -8,7 +8,8 @@ module tb_rx_mac;
     integer rx_quarter = 19998;
 
     reg clk_core = 1'b0;
-    always #(core_half) clk_core = ~clk_core;
+    reg core_running = 1'b1;
+    always #(core_half) clk_core = core_running & ~clk_core;
 
     reg       rgmii_rxc = 1'b0, rgmii_rx_ctl = 1'b0;
     reg [3:0] rgmii_rxd = 4'd0;
@@ -168,6 +169,19 @@ module tb_rx_mac;
         if (dut.crossing.wr_run && seen_fill > fill_max)
             fill_max = seen_fill;
 
+    // words refused by the crossing while a case counts them; bit 10 of a
+    // crossing word is its end marker
+    reg     refusals_on = 1'b0;
+    integer refused_bytes = 0, refused_ends = 0;
+
+    always @(posedge rgmii_rxc)
+        if (refusals_on && dut.crossing.wr_en && dut.crossing.wr_full) begin
+            if (dut.crossing.wr_data[10])
+                refused_ends = refused_ends + 1;
+            else
+                refused_bytes = refused_bytes + 1;
+        end
+
     integer failures = 0;
 
     task report(input ok, input [8*40-1:0] name);
@@ -190,6 +204,20 @@ module tb_rx_mac;
             for (k = 0; k < frame_len && frame_matches; k = k + 1)
                 if (got[(got_start[n % 256] + k) % 262144] !== frame[k])
                     frame_matches = 1'b0;
+        end
+    endfunction
+
+    // the bytes of frame n appear in the frame buffer in the same order
+    function frame_subsequence(input integer n);
+        integer k, m;
+        begin
+            m = 0;
+            for (k = 0; k < got_len[n % 256]; k = k + 1) begin
+                while (m < frame_len && frame[m] !== got[(got_start[n % 256] + k) % 262144])
+                    m = m + 1;
+                m = m + 1;
+            end
+            frame_subsequence = (got_frames > n) && (m <= frame_len);
         end
     endfunction
 
@@ -265,7 +293,52 @@ module tb_rx_mac;
         end
     endtask
 
+    // a frame, then a good 64-byte frame after the minimum gap. The core
+    // clock stops stop_before symbols ahead of the first gap symbol and runs
+    // again four symbols into the gap, so the crossing can be full when the
+    // end marker is due.
+    integer close_first, close_errors, close_end;
+
+    task close_on_full(input integer length, input integer stop_before, input integer seed,
+                       output reg ok);
+        begin
+            close_first  = got_frames;
+            close_errors = framing_errors;
+            make_frame(length, seed);
+            close_end = line_tail + 8 + length;
+            push_frame(7, -1, 12);
+            make_frame(64, seed + 1);
+            push_frame(7, -1, 12);
+
+            refused_bytes = 0;
+            refused_ends  = 0;
+            refusals_on   = 1'b1;
+            while (line_head < close_end - stop_before) @(posedge rgmii_rxc);
+            core_running = 1'b0;
+            while (line_head < close_end + 4) @(posedge rgmii_rxc);
+            core_running = 1'b1;
+            wait_line_empty;
+            refusals_on = 1'b0;
+
+            ok = got_frames == close_first + 2 && framing_errors == close_errors &&
+                 frame_matches(close_first + 1, `MFIB_RXST_OK);
+            make_frame(length, seed);
+            if (refused_bytes + refused_ends == 0)
+                ok = ok && frame_matches(close_first, `MFIB_RXST_OK);
+            else
+                ok = ok && got_status[close_first % 256] == `MFIB_RXST_OVF &&
+                     !got_aborted[close_first % 256] && got_len[close_first % 256] <= length &&
+                     frame_subsequence(close_first);
+            if (!ok)
+                $display("  close_on_full %0d bytes, stop %0d: frames %0d, refused %0d bytes %0d ends, len %0d status %0d",
+                         length, stop_before, got_frames - close_first, refused_bytes, refused_ends,
+                         got_len[close_first % 256], got_status[close_first % 256]);
+        end
+    endtask
+
     integer before, edge_mark, cycles, lost_cycles, n;
+    integer close_length, close_stop, close_seed, close_reached, close_end_only;
+    reg     close_ok, close_all_ok;
     reg [31:0] check_crc;
 
     initial begin
@@ -360,6 +433,34 @@ module tb_rx_mac;
                "overflow_reported_at_eop");
         make_frame(64, 13);
         expect_frame("good_after_overflow", 7, -1, `MFIB_RXST_OK);
+
+        // crossing full when the end marker is due, at several lengths
+        close_reached  = 1;
+        close_end_only = 0;
+        close_seed     = 200;
+        for (n = 0; n < 5; n = n + 1) begin
+            close_length = (n == 0) ? 20 : (n == 1) ? 64 : (n == 2) ? 65 : (n == 3) ? 127 : 1518;
+            close_all_ok = 1'b1;
+            for (close_stop = 2; close_stop <= 48; close_stop = close_stop + ((close_stop < 20) ? 1 : 8)) begin
+                close_on_full(close_length, close_stop, close_seed, close_ok);
+                close_seed   = close_seed + 2;
+                close_all_ok = close_all_ok && close_ok;
+                if (close_stop >= 24 && refused_ends == 0)
+                    close_reached = 0;
+                if (refused_ends != 0 && refused_bytes == 0)
+                    close_end_only = close_end_only + 1;
+            end
+            case (n)
+                0: report(close_all_ok, "close_on_full_crossing_20");
+                1: report(close_all_ok, "close_on_full_crossing_64");
+                2: report(close_all_ok, "close_on_full_crossing_65");
+                3: report(close_all_ok, "close_on_full_crossing_127");
+                default: report(close_all_ok, "close_on_full_crossing_1518");
+            endcase
+        end
+        report(close_reached, "close_on_full_crossing_reached");
+        $display("  end marker the only word refused in %0d cases", close_end_only);
+        report(close_end_only > 0, "close_on_full_crossing_end_only");
 
         // receive clock stops mid-frame and comes back
         before = got_frames;
