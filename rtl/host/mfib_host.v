@@ -419,6 +419,8 @@ module mfib_host (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             pstate      <= P_IDLE;
+            issued      <= 7'd0;
+            addr_drain  <= 1'b0;
             cur_ptr     <= 12'd0;
             xfer_start  <= 12'd0;
             xfer_end    <= 12'd0;

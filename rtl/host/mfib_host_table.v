@@ -97,6 +97,7 @@ module mfib_host_table (
         hs_state = HS_IDLE;
         ta_req   = 3'd0;
         hs_done  = 1'b0;
+        hs_abort = 1'b0;
     end
 
     mfib_sync #(.WIDTH(3)) sync_ack (.clk(clk), .d(ta_ack), .q(ack_sync));

@@ -58,9 +58,10 @@ module mfib_top_table (
 
     always @(posedge clk) begin
         if (rst & ~req_sync) begin
-            state    <= IDLE;
-            ta_ack   <= 1'b0;
-            ta_abort <= 1'b0;
+            state      <= IDLE;
+            wait_count <= 2'd0;
+            ta_ack     <= 1'b0;
+            ta_abort   <= 1'b0;
         end else begin
             case (state)
                 IDLE:

@@ -113,6 +113,7 @@ module mfib_sram_ctrl #(
     always @(posedge clk) begin
         if (rst_q & ~req_sync) begin
             host_state <= H_IDLE;
+            host_count <= 3'd0;
             ta_ack     <= 1'b0;
             ta_abort   <= 1'b0;
         end else begin
