@@ -339,8 +339,15 @@ reason and incoming port. At the head of the queue a token bucket is checked:
 every 128 clk_core cycles (1.024 us) ``PUNT_RATE`` bytes are added, up to
 ``PUNT_BURST``. A frame whose length exceeds the tokens is dropped and counted
 in ``PUNT_RATE_DROP``; otherwise its length is taken from the bucket and the
-frame is copied into the punt memory (8 KiB), where the host reads it. A frame
-that does not fit in the punt memory waits at the head of the queue.
+frame is copied into the punt memory, where the host reads it.
+
+The punt memory holds 2,048 words of 32 bits and 128 frame descriptors. A
+frame takes its length with FCS rounded up to whole words, and it fits when
+that many words and one descriptor are free. A frame that does not fit waits
+at the head of the queue until the host has popped enough frames, so 32
+frames of 256 bytes, or 128 of 64 bytes, fill the memory. The bucket is
+checked after the wait, when the first cell reaches the punt unit, so a frame
+that waited for room meets the bucket as it stands at the end of its wait.
 
 Each cell is registered where it reaches the punt unit, and the first cell of
 a frame is checked against the bucket in the next cycle, the decision cycle.
@@ -386,13 +393,16 @@ every other reset.
 
 Receive counters count every frame that took a retirement slot, by incoming
 port and reason, and every byte of those frames from destination MAC to FCS,
-including the bytes of a giant beyond the 1,518 that are stored. A frame
-refused for want of a slot is counted as ``NO_CONTEXT`` and its bytes are not
-counted. ``LOOKUPS`` counts every lookup that an engine completes, also for a
-frame later dropped for a MAC error, and not the lookups ended by a reset.
-A punt copy keeps reason ``FWD``. The punt length and ``PUNT_STATUS`` include
-the FCS. The token bucket is full after the reset pin. Transmit
-counters count frames and bytes sent, and copies dropped at admission.
+including the bytes of a giant beyond the 1,518 that are stored. The byte
+count of one frame stops at 65,535, so a longer frame adds 65,535 bytes. A
+frame refused for want of a slot is counted as ``NO_CONTEXT`` and its bytes
+are not counted. A frame that took a slot and got ``NO_CONTEXT`` from the key
+rule (Lookup key) is counted with all its bytes. ``LOOKUPS`` counts every
+lookup that an engine completes, also for a frame later dropped for a MAC
+error, and not the lookups ended by a reset. A punt copy keeps reason ``FWD``.
+The punt length and ``PUNT_STATUS`` include the FCS. The token bucket is full
+after the reset pin. Transmit counters count frames and bytes sent, and copies
+dropped at admission.
 
 MDIO
 ----

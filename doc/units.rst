@@ -215,7 +215,8 @@ mfib_buffer
     output wire [2:0]    eg_port,                   // incoming port
     output wire [4:0]    eg_reason,
     input  wire [7:0]    eg_ready,                  // room for four more cells
-    input  wire          pq_ready,                  // room for a whole frame
+    input  wire          pq_ready,                  // room for the frame on pq_len
+    output wire [10:0]   pq_len,                    // length of the next punt frame
     input  wire          htx_valid,
     input  wire [255:0]  htx_data,
     input  wire          htx_sof, htx_eof,
@@ -229,7 +230,7 @@ mfib_buffer
     output wire          cnt_rx_valid,
     output wire [2:0]    cnt_rx_port,
     output wire [4:0]    cnt_rx_reason,
-    output wire [13:0]   cnt_rx_bytes,
+    output wire [15:0]   cnt_rx_bytes,              // 0 for a frame refused a slot
     output wire [8:0]    cnt_admit_drop
 
 Cell bytes are little-endian in the word: byte *k* of a cell is in bits
@@ -241,8 +242,11 @@ has retired.
 ``eg_ready[p]`` is sampled in the cycle before the read slot of port *p*, and
 the cell it allows appears on ``eg_*`` six cycles later, so a port has at most
 one cell in flight. ``pq_ready`` is sampled the same way, before the first
-cell of a frame only. ``htx_ready`` is high only in slot 8, and a cell taken
-then is written in slot 9.
+cell of a frame only. ``pq_len`` is a register that shows the length of that
+frame (with FCS) for at least the four cycles before ``pq_ready`` is sampled
+for it, because the punt reader starts four cycles after it loads the frame.
+``htx_ready`` is high only in slot 8, and a cell taken then is written in
+slot 9.
 
 mfib_egress
 -----------
@@ -278,6 +282,7 @@ mfib_punt
     input  wire [2:0]   cell_port,
     input  wire [4:0]   cell_reason,
     output wire         cell_ready,     // pq_ready
+    input  wire [10:0]  head_len,       // pq_len
     output wire         htx_valid,
     output wire [255:0] htx_data,
     output wire         htx_sof, htx_eof,
@@ -300,10 +305,13 @@ mfib_punt
 Every cell input is registered where it arrives, and the token decision is
 taken in the next cycle, so cells must be at least nine cycles apart. A
 simulation assertion stops the run when two cells come closer. ``cell_ready``
-is registered and falls in the second cycle after a first cell arrives,
-until the frame's space is counted. ``punt_status`` is registered and shows
-the next frame two cycles after a ``punt_pop``, and ``punt_data`` shows the
-word at the new read position three cycles after ``punt_data_rd`` or
+is registered and high when the frame on ``head_len`` fits the free words of
+the punt memory and a descriptor is free. It follows ``head_len`` four cycles
+late, and it falls in the second cycle after a first cell arrives, until the
+frame's space is counted. A second assertion stops the run when a frame is
+taken without its words or its descriptor free. ``punt_status`` is registered
+and shows the next frame two cycles after a ``punt_pop``, and ``punt_data``
+shows the word at the new read position three cycles after ``punt_data_rd`` or
 ``punt_pop``. The configuration inputs are registered once in the unit.
 
 mfib_host
@@ -345,7 +353,7 @@ mfib_host
     input  wire          cnt_rx_valid,
     input  wire [2:0]    cnt_rx_port,
     input  wire [4:0]    cnt_rx_reason,
-    input  wire [13:0]   cnt_rx_bytes,
+    input  wire [15:0]   cnt_rx_bytes,
     input  wire [8:0]    cnt_admit_drop,
     input  wire [7:0]    cnt_tx_frame,
     input  wire [87:0]   cnt_tx_bytes,

@@ -29,6 +29,7 @@ module mfib_buffer (
     output wire [4:0]    eg_reason,
     input  wire [7:0]    eg_ready,
     input  wire          pq_ready,
+    output wire [10:0]   pq_len,
     input  wire          htx_valid,
     input  wire [255:0]  htx_data,
     input  wire          htx_sof,
@@ -43,12 +44,12 @@ module mfib_buffer (
     output wire          cnt_rx_valid,
     output wire [2:0]    cnt_rx_port,
     output wire [4:0]    cnt_rx_reason,
-    output wire [13:0]   cnt_rx_bytes,
+    output wire [15:0]   cnt_rx_bytes,
     output wire [8:0]    cnt_admit_drop
 );
 
-    localparam [13:0] MAX_STORE = 14'd1518;
-    localparam [13:0] MIN_FRAME = 14'd64;
+    localparam [15:0] MAX_STORE = 16'd1518;
+    localparam [15:0] MIN_FRAME = 16'd64;
     localparam [12:0] ALL_CELLS = 13'd4096;
 
     integer i, ri, ni, fi, di, bi, wi, si, oi, hi;
@@ -127,7 +128,7 @@ module mfib_buffer (
     reg [7:0]    in_noslot;
     reg [23:0]   in_slot;
     reg [255:0]  in_pos;
-    reg [111:0]  in_bytes;
+    reg [127:0]  in_bytes;
     reg [7:0]    in_first;
     reg [7:0]    in_room;
     reg [7:0]    in_short;
@@ -155,12 +156,11 @@ module mfib_buffer (
     reg [63:0]   fr_written;
 
     reg [7:0]    nc_pending;
-    reg [111:0]  nc_bytes;
 
     wire [7:0]    ig_overflow;
     wire [7:0]    ig_alloc, ig_take, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
     wire [23:0]   ig_slot;
-    wire [111:0]  ig_bytes;
+    wire [127:0]  ig_bytes;
     wire [255:0]  ig_pos, ig_pos_next;
     reg  [7:0]    push_q;
     reg  [23:0]   push_slot_q;
@@ -173,7 +173,7 @@ module mfib_buffer (
             wire        eop     = rx_valid[gp] & rx_eop[gp];
             wire        room    = ring_room[gp];
             wire        store   = rx_sop[gp] ? room : in_store[gp];
-            wire [13:0] seen  = rx_sop[gp] ? 14'd0 : in_bytes[14*gp +: 14];
+            wire [15:0] seen    = rx_sop[gp] ? 16'd0 : in_bytes[16*gp +: 16];
             wire [31:0] pos     = rx_sop[gp] ? 32'd1 : in_pos[32*gp +: 32];
             wire        got     = rx_valid[gp] & rx_data_ok[gp];
             wire        later   = got & in_store[gp] & in_room[gp];
@@ -191,12 +191,12 @@ module mfib_buffer (
             // length flags follow the count one byte at a time, so no
             // compare sits behind the adder; all three are clear long before
             // the count saturates, so they step on every byte
-            wire        inc     = got & (seen != 14'h3fff);
+            wire        inc     = got & (seen != 16'hffff);
             wire        short   = rx_sop[gp] | in_short[gp];
             wire        room_in = rx_sop[gp] | in_room[gp];
             wire        fits    = rx_sop[gp] | in_fits[gp];
-            wire        at_63   = ~rx_sop[gp] & (in_bytes[14*gp +: 14] == MIN_FRAME - 14'd1);
-            wire        at_1517 = ~rx_sop[gp] & (in_bytes[14*gp +: 14] == MAX_STORE - 14'd1);
+            wire        at_63   = ~rx_sop[gp] & (in_bytes[16*gp +: 16] == MIN_FRAME - 16'd1);
+            wire        at_1517 = ~rx_sop[gp] & (in_bytes[16*gp +: 16] == MAX_STORE - 16'd1);
 
             assign ig_short[gp] = got ? (short & ~at_63) : short;
             assign ig_room[gp]  = got ? (room_in & ~at_1517) : room_in;
@@ -205,7 +205,7 @@ module mfib_buffer (
             assign ig_alloc[gp]          = sop & room;
             assign ig_take[gp]           = advance;
             assign ig_slot[3*gp +: 3]    = rx_sop[gp] ? ring_tail[3*gp +: 3] : in_slot[3*gp +: 3];
-            assign ig_bytes[14*gp +: 14] = seen + {13'd0, inc};
+            assign ig_bytes[16*gp +: 16] = seen + {15'd0, inc};
             assign ig_push[gp]           = rx_sop[gp] ? (eop & room & got)
                                          : (rx_valid[gp] & in_store[gp]
                                             & ((later & in_pos[32*gp+31])
@@ -223,8 +223,7 @@ module mfib_buffer (
     wire [11:0]  wr_prev_w    [0:7];
     wire [5:0]   wr_cells_w   [0:7];
     wire [11:0]  wr_first_w   [0:7];
-    wire [13:0]  nc_bytes_w   [0:7];
-    wire [17:0]  eop_rd_w     [0:7];
+    wire [19:0]  eop_rd_w     [0:7];
     wire [4:0]   cls_rd_w     [0:7];
     wire [12:0]  res_rd_w     [0:7];
     wire [17:0]  chain_rd_w   [0:7];
@@ -467,7 +466,7 @@ module mfib_buffer (
 
     // per-frame fields written once, read at retirement
     reg  [2:0]   r1_slot;
-    wire [143:0] eop_rd;
+    wire [159:0] eop_rd;
     wire [39:0]  cls_rd;
     wire [103:0] res_rd;
     wire [143:0] chain_rd;
@@ -476,14 +475,15 @@ module mfib_buffer (
 
     generate
         for (gp = 0; gp < 8; gp = gp + 1) begin : fields
-            reg [17:0] eop_mem [0:7];
+            reg [19:0] eop_mem [0:7];
             reg        eop_write_q;
             reg [2:0]  eop_slot_q;
             reg [1:0]  eop_status_q;
             reg [4:0]  cls_mem [0:7];
             reg [12:0] res_mem [0:7];
             reg [17:0] chain_mem [0:7];
-            reg [17:0] head_eop, head_chain;
+            reg [19:0] head_eop;
+            reg [17:0] head_chain;
             reg [4:0]  head_cls;
             reg [12:0] head_res;
             reg        head_nobuf_q, head_written;
@@ -506,7 +506,7 @@ module mfib_buffer (
                 eop_status_q <= rx_status[2*gp +: 2];
                 if (eop_write_q)
                     eop_mem[eop_slot_q] <= {in_short[gp], ~in_fits[gp], eop_status_q,
-                                            in_bytes[14*gp +: 14]};
+                                            in_bytes[16*gp +: 16]};
                 if (cls_valid[gp])
                     cls_mem[cls_slot[3*gp +: 3]] <= cls_reason[5*gp +: 5];
                 if (res_hit0[gp])
@@ -531,7 +531,7 @@ module mfib_buffer (
                 head_written <= fr_written[8*gp + head_slot];
             end
 
-            assign eop_rd[18*gp +: 18]   = head_eop;
+            assign eop_rd[20*gp +: 20]   = head_eop;
             assign cls_rd[5*gp +: 5]     = head_cls;
             assign res_rd[13*gp +: 13]   = head_res;
             assign chain_rd[18*gp +: 18] = head_chain;
@@ -665,13 +665,14 @@ module mfib_buffer (
     end
 
     wire         r1_host   = r1_port[3];
-    reg  [17:0]  r1_eop, r1_chain;
+    reg  [19:0]  r1_eop;
+    reg  [17:0]  r1_chain;
     reg  [4:0]   r1_cls;
     reg  [12:0]  r1_res;
     reg          r1_nobuf, r1_written;
 
     always @(*) begin
-        r1_eop     = 18'd0;
+        r1_eop     = 20'd0;
         r1_chain   = 18'd0;
         r1_cls     = 5'd0;
         r1_res     = 13'd0;
@@ -693,7 +694,7 @@ module mfib_buffer (
     // worked out
     reg          q1_valid, q1_host, q1_nobuf, q1_written;
     reg  [2:0]   q1_port;
-    reg  [17:0]  q1_eop;
+    reg  [19:0]  q1_eop;
     reg  [4:0]   q1_cls;
     reg  [12:0]  q1_res;
     reg  [17:0]  q1_chain;
@@ -701,10 +702,10 @@ module mfib_buffer (
     reg  [5:0]   q1_host_cells;
     reg  [11:0]  q1_host_first;
     reg  [10:0]  q1_host_len;
-    wire         q1_short  = q1_eop[17];
-    wire         q1_long   = q1_eop[16];
-    wire [1:0]   q1_status = q1_eop[15:14];
-    wire [13:0]  q1_bytes  = q1_eop[13:0];
+    wire         q1_short  = q1_eop[19];
+    wire         q1_long   = q1_eop[18];
+    wire [1:0]   q1_status = q1_eop[17:16];
+    wire [15:0]  q1_bytes  = q1_eop[15:0];
 
     always @(posedge clk) begin
         q1_port       <= r1_port[2:0];
@@ -795,7 +796,7 @@ module mfib_buffer (
     reg  [5:0]   q2_cells;
     reg  [11:0]  q2_first;
     reg  [10:0]  q2_len;
-    reg  [13:0]  q2_bytes;
+    reg  [15:0]  q2_bytes;
 
     always @(posedge clk) begin
         q2_error         <= q1_error;
@@ -842,7 +843,7 @@ module mfib_buffer (
     reg  [5:0]   r2_cells;
     reg  [11:0]  r2_first;
     reg  [10:0]  r2_len;
-    reg  [13:0]  r2_bytes;
+    reg  [15:0]  r2_bytes;
 
     reg  [116:0] queued_cells;
     reg  [89:0]  queued_frames;
@@ -857,7 +858,7 @@ module mfib_buffer (
     reg  [4:0]   r3_reason;
     reg  [5:0]   r3_cells;
     reg  [11:0]  r3_first;
-    reg  [13:0]  r3_bytes;
+    reg  [15:0]  r3_bytes;
     reg  [31:0]  r3_desc;
     wire [3:0]   r3_copies = {3'd0, r3_admit[0]} + {3'd0, r3_admit[1]} + {3'd0, r3_admit[2]}
                            + {3'd0, r3_admit[3]} + {3'd0, r3_admit[4]} + {3'd0, r3_admit[5]}
@@ -872,6 +873,8 @@ module mfib_buffer (
     reg  [26:0]  rdr_port;
     reg  [44:0]  rdr_reason;
     reg  [107:0] rdr_id;
+    reg  [3:0]   pq_wait;
+    reg  [10:0]  pq_len_q;
 
     wire [8:0]   dq_fetch;
     wire [287:0] dq_head;
@@ -886,8 +889,10 @@ module mfib_buffer (
 
             // the queue state is seen a cycle late; a reader that has just
             // fetched stays busy loading for longer than that
+            wire        waiting = (gp == 8) ? |pq_wait : 1'b0;
+
             assign dq_fetch[gp] = ~rdr_active[gp] & ~rdr_loading[gp] & ~rdr_loading2[gp]
-                                & ~rdr_loading3[gp] & dq_avail;
+                                & ~rdr_loading3[gp] & ~waiting & dq_avail;
 
             // an entry is fetched at the earliest two cycles after its write
             mfib_buffer_queue_ebr ram (
@@ -920,6 +925,14 @@ module mfib_buffer (
             assign dq_head[32*gp +: 32] = dq_reg;
         end
     endgenerate
+
+    // length of the next punt frame, its own register at the unit's edge;
+    // it starts at zero so the punt unit's room test is never unknown
+    initial pq_len_q = 11'd0;
+
+    always @(posedge clk)
+        if (rdr_loading3[8])
+            pq_len_q <= dq_head[32*8+9 +: 11];
 
     reg  [3:0]   rq;
     reg  [8:0]   read_onehot_q;
@@ -1115,8 +1128,18 @@ module mfib_buffer (
             freeq_push <= r4_free | dec_free;
     end
 
+    // A decrement never meets a new frame's count, because the pick is held
+    // off in the cycle after a last read, so the chain is chosen by the
+    // decrement's valid alone and the count compare stays off the data.
     always @(posedge clk)
-        freeq_data <= dec_free ? {dec5_id, dec_cells} : {r4_first, r4_cells};
+        freeq_data <= dec5_valid ? {dec5_id, dec_cells} : {r4_first, r4_cells};
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (dec5_valid && (r4_set || r4_free))
+            $fatal(1, "mfib_buffer: a count decrement met a new frame's count");
+`endif
+
     wire [17:0]  freeq_head;
     wire         freeq_valid;
 
@@ -1177,25 +1200,20 @@ module mfib_buffer (
     reg          cnt_valid_q;
     reg  [2:0]   cnt_port_q;
     reg  [4:0]   cnt_reason_q;
-    reg  [13:0]  cnt_bytes_q;
+    reg  [15:0]  cnt_bytes_q;
     reg  [8:0]   cnt_drop_q;
     reg          nc_lowest_valid;
     reg  [2:0]   nc_lowest;
-    reg  [13:0]  nc_lowest_bytes;
     reg          nc_ready;
     reg  [2:0]   nc_port;
-    reg  [13:0]  nc_count_bytes;
     wire         nc_emit = nc_ready & ~(r3_valid & r3_count);
 
     always @(*) begin
         nc_lowest_valid = 1'b0;
         nc_lowest       = 3'd0;
-        nc_lowest_bytes = 14'd0;
         for (ni = 0; ni < 8; ni = ni + 1) begin
-            if (nc_pending[ni] & ~nc_lowest_valid) begin
-                nc_lowest       = nc_lowest | ni[2:0];
-                nc_lowest_bytes = nc_lowest_bytes | nc_bytes_w[ni];
-            end
+            if (nc_pending[ni] & ~nc_lowest_valid)
+                nc_lowest = nc_lowest | ni[2:0];
             nc_lowest_valid = nc_lowest_valid | nc_pending[ni];
         end
     end
@@ -1204,13 +1222,11 @@ module mfib_buffer (
     // the cycle of an emit, so a port is never counted twice
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            nc_ready       <= 1'b0;
-            nc_port        <= 3'd0;
-            nc_count_bytes <= 14'd0;
+            nc_ready <= 1'b0;
+            nc_port  <= 3'd0;
         end else begin
-            nc_ready       <= nc_lowest_valid & ~nc_emit;
-            nc_port        <= nc_lowest;
-            nc_count_bytes <= nc_lowest_bytes;
+            nc_ready <= nc_lowest_valid & ~nc_emit;
+            nc_port  <= nc_lowest;
         end
     end
 
@@ -1239,7 +1255,7 @@ module mfib_buffer (
             in_noslot     <= 8'd0;
             in_slot       <= 24'd0;
             in_pos        <= 256'd0;
-            in_bytes      <= 112'd0;
+            in_bytes      <= 128'd0;
             in_first      <= 8'd0;
             in_room       <= 8'd0;
             in_short      <= 8'd0;
@@ -1264,7 +1280,6 @@ module mfib_buffer (
             fr_nobuf      <= 64'd0;
             fr_written    <= 64'd0;
             nc_pending    <= 8'd0;
-            nc_bytes      <= 112'd0;
             wr_prev       <= 96'd0;
             wr_cells      <= 48'd0;
             wr_first_cell <= 96'd0;
@@ -1289,7 +1304,7 @@ module mfib_buffer (
             r2_space      <= 14'd0;
             r2_first      <= 12'd0;
             r2_len        <= 11'd0;
-            r2_bytes      <= 14'd0;
+            r2_bytes      <= 16'd0;
             r3_valid      <= 1'b0;
             r3_count      <= 1'b0;
             r3_admit      <= 9'd0;
@@ -1298,7 +1313,7 @@ module mfib_buffer (
             r3_reason     <= 5'd0;
             r3_cells      <= 6'd0;
             r3_first      <= 12'd0;
-            r3_bytes      <= 14'd0;
+            r3_bytes      <= 16'd0;
             r3_desc       <= 32'd0;
             queued_cells  <= 117'd0;
             queued_frames <= 90'd0;
@@ -1319,6 +1334,7 @@ module mfib_buffer (
             rdr_port      <= 27'd0;
             rdr_reason    <= 45'd0;
             rdr_id        <= 108'd0;
+            pq_wait       <= 4'd0;
             issue_more    <= 1'b0;
             issue_q       <= 4'd0;
             issue_more2   <= 1'b0;
@@ -1375,7 +1391,7 @@ module mfib_buffer (
             cnt_valid_q   <= 1'b0;
             cnt_port_q    <= 3'd0;
             cnt_reason_q  <= 5'd0;
-            cnt_bytes_q   <= 14'd0;
+            cnt_bytes_q   <= 16'd0;
             cnt_drop_q    <= 9'd0;
         end else begin
             // receive side, per port
@@ -1389,7 +1405,7 @@ module mfib_buffer (
                         slot_valid_q[i] <= ig_alloc[i];
                         slot_q[3*i +: 3] <= ring_tail[3*i +: 3];
                     end
-                    in_bytes[14*i +: 14] <= ig_bytes[14*i +: 14];
+                    in_bytes[16*i +: 16] <= ig_bytes[16*i +: 16];
                     in_room[i]           <= ig_room[i];
                     in_short[i]          <= ig_short[i];
                     in_fits[i]           <= ig_fits[i];
@@ -1401,10 +1417,8 @@ module mfib_buffer (
                         in_noslot[i] <= 1'b0;
                     end
                 end
-                if (ig_nc[i]) begin
+                if (ig_nc[i])
                     nc_pending[i] <= 1'b1;
-                    nc_bytes[14*i +: 14] <= ig_bytes[14*i +: 14];
-                end
 
                 // hold queue of two cells per port
                 if (ig_pop[i]) begin
@@ -1528,7 +1542,7 @@ module mfib_buffer (
                 r2_port    <= 3'd0;
                 r2_reason  <= `MFIB_RSN_FWD;
                 r2_mask    <= {1'b0, q2_host_mask};
-                r2_bytes   <= 14'd0;
+                r2_bytes   <= 16'd0;
             end else begin
                 r2_count   <= 1'b1;
                 r2_rewrite <= 1'b1;
@@ -1565,10 +1579,11 @@ module mfib_buffer (
                 cnt_reason_q <= r3_reason;
                 cnt_bytes_q  <= r3_bytes;
             end else if (nc_emit) begin
+                // a frame refused for want of a slot adds no bytes
                 cnt_valid_q  <= 1'b1;
                 cnt_port_q   <= nc_port;
                 cnt_reason_q <= `MFIB_RSN_NO_CONTEXT;
-                cnt_bytes_q  <= nc_count_bytes;
+                cnt_bytes_q  <= 16'd0;
                 nc_pending[nc_port] <= ig_nc[nc_port];
             end else begin
                 cnt_valid_q <= 1'b0;
@@ -1583,7 +1598,7 @@ module mfib_buffer (
                 rdr_loading2[i] <= rdr_loading[i];
                 rdr_loading3[i] <= rdr_loading2[i];
                 if (rdr_loading3[i]) begin
-                    rdr_active[i]           <= 1'b1;
+                    rdr_active[i]           <= (i < 8);
                     rdr_sof[i]              <= 1'b1;
                     rdr_cell[12*i +: 12]    <= dq_head[32*i+20 +: 12];
                     rdr_id[12*i +: 12]      <= dq_head[32*i+20 +: 12];
@@ -1595,6 +1610,13 @@ module mfib_buffer (
                     rdr_reason[5*i +: 5]    <= dq_head[32*i +: 5];
                 end
             end
+
+            // The punt reader starts four cycles after its frame is loaded.
+            // The punt unit's ready follows pq_len four cycles late, so the
+            // first read of a frame is decided on room for that frame.
+            pq_wait <= {pq_wait[2:0], rdr_loading3[8]};
+            if (pq_wait[3])
+                rdr_active[8] <= 1'b1;
             if (issue_more2)
                 for (i = 0; i < 9; i = i + 1)
                     if (issue_q2 == i[3:0])
@@ -1674,8 +1696,7 @@ module mfib_buffer (
             assign wr_prev_w[gp]   = wr_prev[12*gp +: 12];
             assign wr_cells_w[gp]  = wr_cells[6*gp +: 6];
             assign wr_first_w[gp]  = wr_first_cell[12*gp +: 12];
-            assign nc_bytes_w[gp]  = nc_bytes[14*gp +: 14];
-            assign eop_rd_w[gp]    = eop_rd[18*gp +: 18];
+            assign eop_rd_w[gp]    = eop_rd[20*gp +: 20];
             assign cls_rd_w[gp]    = cls_rd[5*gp +: 5];
             assign res_rd_w[gp]    = res_rd[13*gp +: 13];
             assign chain_rd_w[gp]  = chain_rd[18*gp +: 18];
@@ -1701,6 +1722,7 @@ module mfib_buffer (
     assign eg_len         = eg_len_q;
     assign eg_port        = eg_port_q;
     assign eg_reason      = eg_reason_q;
+    assign pq_len         = pq_len_q;
     assign ret_drain_done = drain_done_q;
     assign cnt_rx_valid   = cnt_valid_q;
     assign cnt_rx_port    = cnt_port_q;

@@ -48,7 +48,7 @@ module mfib_host (
     input  wire          cnt_rx_valid,
     input  wire [2:0]    cnt_rx_port,
     input  wire [4:0]    cnt_rx_reason,
-    input  wire [13:0]   cnt_rx_bytes,
+    input  wire [15:0]   cnt_rx_bytes,
     input  wire [8:0]    cnt_admit_drop,
     input  wire [7:0]    cnt_tx_frame,
     input  wire [87:0]   cnt_tx_bytes,

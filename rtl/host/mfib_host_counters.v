@@ -9,7 +9,7 @@ module mfib_host_counters (
     input  wire         cnt_rx_valid,
     input  wire [2:0]   cnt_rx_port,
     input  wire [4:0]   cnt_rx_reason,
-    input  wire [13:0]  cnt_rx_bytes,
+    input  wire [15:0]  cnt_rx_bytes,
     input  wire [8:0]   cnt_admit_drop,
     input  wire [7:0]   cnt_tx_frame,
     input  wire [87:0]  cnt_tx_bytes,
@@ -40,7 +40,7 @@ module mfib_host_counters (
             if (wipe)
                 rx_bytes[i] <= 64'd0;
             else if (cnt_rx_valid && cnt_rx_port == i[2:0])
-                rx_bytes[i] <= rx_bytes[i] + {50'd0, cnt_rx_bytes};
+                rx_bytes[i] <= rx_bytes[i] + {48'd0, cnt_rx_bytes};
         end
     end
 

@@ -13,6 +13,7 @@ module mfib_punt (
     input  wire [2:0]   cell_port,
     input  wire [4:0]   cell_reason,
     output wire         cell_ready,
+    input  wire [10:0]  head_len,
     output wire         htx_valid,
     output wire [255:0] htx_data,
     output wire         htx_sof,
@@ -36,9 +37,8 @@ module mfib_punt (
     output wire         cnt_host_tx
 );
 
-    localparam [11:0] ROOM_WORDS  = 12'd1668;   // 2,048 words less one 1,518-byte frame
-    localparam [7:0]  DESC_LIMIT  = 8'd125;
-    localparam [10:0] HOST_MAX    = 11'd1514;
+    localparam [12:0] MEM_WORDS = 13'd2048;
+    localparam [10:0] HOST_MAX  = 11'd1514;
 
     // cell input, registered where it arrives
     reg          in_valid, in_sof, in_eof;
@@ -198,7 +198,19 @@ module mfib_punt (
     reg  [2:0]  ready_hold;
     reg  [11:0] used_q;
     reg  [7:0]  desc_count_q;
+    reg  [7:0]  desc_taken;
+    reg  [10:0] head_len_q;
+    reg  [8:0]  head_words_q;
     reg         room_q, desc_room_q, ready_q;
+    wire [12:0] need_words = {1'b0, used_q} + {4'd0, head_words_q};
+    wire [7:0]  desc_held  = desc_taken - desc_rd;
+
+    // length of the frame at the head of the punt queue, registered where
+    // it arrives and turned into words
+    always @(posedge clk) begin
+        head_len_q   <= head_len;
+        head_words_q <= head_len_q[10:2] + {8'd0, |head_len_q[1:0]};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -221,6 +233,7 @@ module mfib_punt (
             ready_hold     <= 3'd0;
             used_q         <= 12'd0;
             desc_count_q   <= 8'd0;
+            desc_taken     <= 8'd0;
             room_q         <= 1'b0;
             desc_room_q    <= 1'b0;
             ready_q        <= 1'b0;
@@ -257,13 +270,16 @@ module mfib_punt (
             if (desc_push)
                 desc_wr <= desc_wr + 8'd1;
 
-            // room for a whole frame and for its descriptor. Each term is a
+            // room for the head frame and for its descriptor, counted from
+            // the frames taken rather than those written. Each term is a
             // stage late, so the ready is held low from a first cell until
             // its allocation has reached room_q.
+            if (next_start & next_fits)
+                desc_taken <= desc_taken + 8'd1;
             used_q       <= alloc_end - free_ptr;
-            room_q       <= (used_q <= ROOM_WORDS);
+            room_q       <= (need_words <= MEM_WORDS);
             desc_count_q <= desc_wr - desc_rd;
-            desc_room_q  <= (desc_count_q < DESC_LIMIT);
+            desc_room_q  <= ~desc_held[7];
             if (in_start)
                 ready_hold <= 3'd3;
             else if (ready_hold != 3'd0)
@@ -335,6 +351,21 @@ module mfib_punt (
             cell_gap <= 0;
         end else if (cell_gap < 8)
             cell_gap <= cell_gap + 1;
+    end
+
+    // A frame is taken only into free words and with a free descriptor.
+    // The ready rests on the length that the buffer showed four cycles
+    // before its read decision, so a stale length would end here.
+    wire [11:0] taken_words = alloc_end - free_ptr;
+
+    always @(posedge clk) begin
+        if (next_start && next_fits) begin
+            if ({1'b0, taken_words} + {3'd0, next_len_words} > MEM_WORDS)
+                $fatal(1, "mfib_punt: frame of %0d words taken with %0d of %0d words in use",
+                       next_len_words, taken_words, MEM_WORDS);
+            if (desc_held[7])
+                $fatal(1, "mfib_punt: frame taken with %0d descriptors in use", desc_held);
+        end
     end
 `endif
 

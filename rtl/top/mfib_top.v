@@ -225,6 +225,7 @@ module mfib_top (
     // shared buffer
     wire [7:0]   eg_valid, eg_ready;
     wire         pq_valid, pq_ready;
+    wire [10:0]  pq_len;
     wire [255:0] eg_data;
     wire         eg_sof, eg_eof, eg_rewrite;
     wire [5:0]   eg_bytes;
@@ -241,7 +242,7 @@ module mfib_top (
     wire         cnt_rx_valid;
     wire [2:0]   cnt_rx_port;
     wire [4:0]   cnt_rx_reason;
-    wire [13:0]  cnt_rx_bytes;
+    wire [15:0]  cnt_rx_bytes;
     wire [8:0]   cnt_admit_drop;
 
     mfib_buffer buffer (
@@ -272,6 +273,7 @@ module mfib_top (
         .eg_reason         (eg_reason),
         .eg_ready          (eg_ready),
         .pq_ready          (pq_ready),
+        .pq_len            (pq_len),
         .htx_valid         (htx_valid),
         .htx_data          (htx_data),
         .htx_sof           (htx_sof),
@@ -338,6 +340,7 @@ module mfib_top (
         .cell_port          (eg_port),
         .cell_reason        (eg_reason),
         .cell_ready         (pq_ready),
+        .head_len           (pq_len),
         .htx_valid          (htx_valid),
         .htx_data           (htx_data),
         .htx_sof            (htx_sof),

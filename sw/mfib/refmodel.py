@@ -68,10 +68,12 @@ ADDRESS_MASK = 0xFFFFF
 WORD_MASK = (1 << 36) - 1
 MIN_FRAME = 64
 MAX_FRAME = 1518
+MAX_COUNTED = 65535
 CELL_BYTES = 32
 PUNT_TICK_NS = 1024
 
-STATUSES = ("ok", "rx_er", "abort", "overflow", "no_buffer", "no_context", "lookup_abort")
+STATUSES = ("ok", "rx_er", "abort", "overflow", "no_buffer", "no_context", "key_busy",
+            "lookup_abort")
 
 
 class TableError(Exception):
@@ -369,15 +371,23 @@ def parser_class(frame):
 def classify(frame, status="ok"):
     """Reason code of a received frame, or LOOKUP when it goes to lookup.
 
-    A "no_context" status gives NO_CONTEXT whatever the frame holds,
-    because such a frame gets no slot and is never stored or checked.
-    "lookup_abort" only matters once a lookup has been made and is treated
-    here as "ok".
+    A "no_context" status is a frame refused for want of a slot. It gives
+    NO_CONTEXT whatever the frame holds, because such a frame is never
+    stored or checked. A "key_busy" status is a frame that took a slot but
+    whose key was due while the parser still held an earlier one. It gives
+    NO_CONTEXT only where the frame would otherwise go to lookup, because
+    MAC errors and parser classes come first. "lookup_abort" only matters
+    once a lookup has been made and is treated here as "ok".
     """
     if status == "no_context":
         return NO_CONTEXT
-    error = mac_error(frame, "ok" if status == "lookup_abort" else status)
-    return error if error is not None else parser_class(frame)
+    error = mac_error(frame, "ok" if status in ("lookup_abort", "key_busy") else status)
+    if error is not None:
+        return error
+    reason = parser_class(frame)
+    if status == "key_busy" and reason == LOOKUP:
+        return NO_CONTEXT
+    return reason
 
 
 # egress rewrite
@@ -616,7 +626,9 @@ class Router:
 
         frame runs from destination MAC to FCS, as far as it was received.
         status is one of "ok", "rx_er", "abort", "overflow", "no_buffer",
-        "no_context" or "lookup_abort" (see classify and mac_error).
+        "no_context", "key_busy" or "lookup_abort" (see classify and
+        mac_error). A "no_context" frame took no slot, so its bytes are not
+        counted in RX_BYTES, and a frame adds at most MAX_COUNTED bytes.
         """
         if not 0 <= port < PORTS:
             raise ValueError(f"no port {port}")
@@ -650,7 +662,8 @@ class Router:
             record.punt_rate_dropped = not record.punted
 
         self.RX_REASON[port][record.reason] += 1
-        self.RX_BYTES[port] += len(frame)
+        if status != "no_context":
+            self.RX_BYTES[port] += min(len(frame), MAX_COUNTED)
         return record
 
     def host_transmit(self, frame, port_mask, time_ns=None):

@@ -222,6 +222,9 @@ def test_receive_status_priority():
     assert classify(good, "no_buffer") == refmodel.NO_BUFFER
     assert classify(packets.igmp_report(HOST, SOURCE, GROUP), "no_buffer") == refmodel.NO_BUFFER
     assert classify(bad, "no_context") == refmodel.NO_CONTEXT
+    assert classify(good, "key_busy") == refmodel.NO_CONTEXT
+    assert classify(bad, "key_busy") == refmodel.BAD_FCS
+    assert classify(packets.igmp_report(HOST, SOURCE, GROUP), "key_busy") == refmodel.PUNT_IGMP
     assert classify(good, "lookup_abort") == refmodel.LOOKUP
     with pytest.raises(ValueError):
         classify(good, "late")
@@ -521,11 +524,40 @@ def test_router_classes_and_statuses():
     assert counts[refmodel.LOOKUP_ABORT] == 1
     assert counts[refmodel.NON_IPV4] == 1
     assert sum(counts) == 8
-    assert router.RX_BYTES[0] == 64 * 7 + 30 + 68 - 64
+    assert router.RX_BYTES[0] == 64 * 5 + 30 + 68
     assert router.LOOKUPS == [1, 0]
     assert router.punts == [(0, refmodel.PUNT_IGMP, igmp), (0, refmodel.PUNT_IGMP, igmp),
                             (1, refmodel.PUNT_NO_ROUTE, sg_frame(group="239.1.1.3"))]
     assert all(not frames for frames in router.egress)
+
+
+def test_router_no_context_bytes():
+    # a frame refused for want of a slot adds no bytes, one that took a slot
+    # and lost its key adds all of them
+    router = make_router()
+    frame = sg_frame(length=100)
+    refused = router.receive(2, frame, 100, status="no_context")
+    assert refused.reason == refmodel.NO_CONTEXT
+    assert router.RX_BYTES[2] == 0
+    keyless = router.receive(2, frame, 200, status="key_busy")
+    assert keyless.reason == refmodel.NO_CONTEXT
+    assert router.RX_BYTES[2] == 100
+    assert router.RX_REASON[2][refmodel.NO_CONTEXT] == 2
+    assert router.LOOKUPS == [0, 0]
+    assert all(not frames for frames in router.egress)
+    igmp = packets.igmp_report(HOST, SOURCE, GROUP)
+    assert router.receive(2, igmp, 300, status="key_busy").reason == refmodel.PUNT_IGMP
+    assert router.punts == [(2, refmodel.PUNT_IGMP, igmp)]
+    assert router.RX_BYTES[2] == 100 + len(igmp)
+    assert router.registers()[spi.rx_bytes(2)] == 100 + len(igmp)
+
+
+def test_router_giant_bytes():
+    router = make_router()
+    for length in (1519, 20_000, 65_535, 70_000):
+        record = router.receive(3, packets.giant_frame(HOST, SOURCE, GROUP, length=length), length)
+        assert record.reason == refmodel.GIANT
+    assert router.RX_BYTES[3] == 1519 + 20_000 + 65_535 + refmodel.MAX_COUNTED
 
 
 def test_router_punt_copy_and_forward():

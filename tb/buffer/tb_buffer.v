@@ -15,7 +15,7 @@ module tb_buffer;
 
     // frame table
     reg  [2:0]   f_port    [0:NF-1];
-    reg  [10:0]  f_len     [0:NF-1];
+    reg  [16:0]  f_len     [0:NF-1];
     reg  [4:0]   f_cls     [0:NF-1];
     reg  [1:0]   f_status  [0:NF-1];
     reg  [2:0]   f_kind    [0:NF-1];
@@ -57,6 +57,7 @@ module tb_buffer;
     wire [4:0]   eg_reason;
     reg  [7:0]   eg_ready = 8'hff;
     reg          pq_ready = 1'b1;
+    wire [10:0]  pq_len;
     reg          htx_valid = 0, htx_sof = 0, htx_eof = 0;
     reg  [255:0] htx_data = 0;
     reg  [10:0]  htx_len = 0;
@@ -69,7 +70,7 @@ module tb_buffer;
     wire         cnt_rx_valid;
     wire [2:0]   cnt_rx_port;
     wire [4:0]   cnt_rx_reason;
-    wire [13:0]  cnt_rx_bytes;
+    wire [15:0]  cnt_rx_bytes;
     wire [8:0]   cnt_admit_drop;
 
     mfib_buffer dut (
@@ -82,7 +83,7 @@ module tb_buffer;
         .eg_valid(eg_valid), .pq_valid(pq_valid), .eg_data(eg_data),
         .eg_sof(eg_sof), .eg_eof(eg_eof), .eg_bytes(eg_bytes), .eg_rewrite(eg_rewrite),
         .eg_len(eg_len), .eg_port(eg_port), .eg_reason(eg_reason),
-        .eg_ready(eg_ready), .pq_ready(pq_ready),
+        .eg_ready(eg_ready), .pq_ready(pq_ready), .pq_len(pq_len),
         .htx_valid(htx_valid), .htx_data(htx_data), .htx_sof(htx_sof), .htx_eof(htx_eof),
         .htx_len(htx_len), .htx_mask(htx_mask), .htx_ready(htx_ready),
         .cfg_admit_shift(cfg_admit_shift), .cfg_admit_reserve(cfg_admit_reserve),
@@ -142,7 +143,7 @@ module tb_buffer;
 
     task add_frame;
         input [2:0]  port;
-        input [10:0] len;
+        input [16:0] len;
         input [4:0]  cls;
         input [2:0]  kind;
         input [7:0]  oif;
@@ -291,6 +292,28 @@ module tb_buffer;
     always @(posedge clk)
         sop_seen <= rx_valid & rx_sop;
 
+    // The punt unit's ready follows pq_len four cycles late, so a punt
+    // frame's length must stand on pq_len for the four cycles before its
+    // first read is decided, which is six cycles before its first cell.
+    reg [10:0] pq_len_seen [0:10];
+    integer    pq_len_errors = 0, pq_frames = 0, h;
+
+    always @(posedge clk) begin
+        for (h = 10; h > 0; h = h - 1)
+            pq_len_seen[h] = pq_len_seen[h - 1];
+        pq_len_seen[0] = pq_len;
+        if (pq_valid && eg_sof) begin
+            pq_frames = pq_frames + 1;
+            for (h = 7; h <= 10; h = h + 1)
+                if (pq_len_seen[h] !== eg_len) begin
+                    if (pq_len_errors < 10)
+                        $display("ERROR punt frame of %0d bytes: pq_len %0d, %0d cycles before its first cell",
+                                 eg_len, pq_len_seen[h], h);
+                    pq_len_errors = pq_len_errors + 1;
+                end
+        end
+    end
+
     // egress ports: a transmit fifo of 256 bytes drained at drain_num bytes
     // per drain_den cycles
     integer level     [0:8];
@@ -302,6 +325,7 @@ module tb_buffer;
     integer last_id   [0:8][0:7];
     integer byte_k, port_d, src;
     integer reason_count [0:7][0:31];
+    integer byte_count   [0:7];
     integer admit_drops  [0:8];
     integer order_errors = 0, data_errors = 0;
     reg [7:0] want;
@@ -372,8 +396,10 @@ module tb_buffer;
         end
         for (q = 0; q < 8; q = q + 1)
             eg_ready[q] <= (level[q] <= 256 - 128 - 32);
-        if (cnt_rx_valid)
+        if (cnt_rx_valid) begin
             reason_count[cnt_rx_port][cnt_rx_reason] = reason_count[cnt_rx_port][cnt_rx_reason] + 1;
+            byte_count[cnt_rx_port] = byte_count[cnt_rx_port] + cnt_rx_bytes;
+        end
         for (q = 0; q < 9; q = q + 1)
             if (cnt_admit_drop[q])
                 admit_drops[q] = admit_drops[q] + 1;
@@ -445,6 +471,7 @@ module tb_buffer;
     endtask
 
     integer expected_reasons [0:7][0:31];
+    integer expected_bytes   [0:7];
     integer first_of_phase;
     integer missing, extra, count_errors, latency_max, idle_frames, idle_late, port7_drops, dropped7;
     integer r;
@@ -463,12 +490,31 @@ module tb_buffer;
         end
     endtask
 
+    // a frame refused for want of a slot adds no bytes, and the count of
+    // one frame stops at 65,535
     task tally_expected;
         input integer from;
         input integer to;
         begin
-            for (id = from; id < to; id = id + 1)
+            for (id = from; id < to; id = id + 1) begin
                 expected_reasons[f_port[id]][f_reason[id]] = expected_reasons[f_port[id]][f_reason[id]] + 1;
+                if (!f_noslot[id])
+                    expected_bytes[f_port[id]] = expected_bytes[f_port[id]]
+                                               + ((f_len[id] > 65535) ? 65535 : f_len[id]);
+            end
+        end
+    endtask
+
+    task compare_bytes;
+        output integer bad;
+        begin
+            bad = 0;
+            for (p = 0; p < 8; p = p + 1)
+                if (byte_count[p] != expected_bytes[p]) begin
+                    $display("ERROR port %0d bytes counted %0d, expected %0d",
+                             p, byte_count[p], expected_bytes[p]);
+                    bad = bad + 1;
+                end
         end
     endtask
 
@@ -520,6 +566,7 @@ module tb_buffer;
         for (p = 0; p < 8; p = p + 1) begin
             next_id[p] = 0; cur_id[p] = -1; gap_left[p] = 0; byte_pos[p] = 0;
             cls_due[p] = -1; pr_slot_ok[p] = 1'b0; pr_slot[p] = 3'd0; beat_id[p] = 0;
+            byte_count[p] = 0; expected_bytes[p] = 0;
             for (r = 0; r < 32; r = r + 1) begin
                 reason_count[p][r] = 0;
                 expected_reasons[p][r] = 0;
@@ -568,6 +615,8 @@ module tb_buffer;
         check("replication_all_copies", missing == 0);
         compare_counts(count_errors);
         check("retire_counters_light", count_errors == 0);
+        compare_bytes(count_errors);
+        check("rx_bytes_light", count_errors == 0);
         check("no_leak_after_light", free_cells(0) == 4096);
 
         // drop classes free their cells
@@ -593,6 +642,9 @@ module tb_buffer;
         tally_expected(first_of_phase, nframes);
         compare_counts(count_errors);
         check("drop_class_reasons", count_errors == 0);
+        compare_bytes(count_errors);
+        check("rx_bytes_drop_classes", count_errors == 0);
+        check("pq_len_ahead_of_read", pq_len_errors == 0 && pq_frames > 0);
         missing = 0;
         for (id = first_of_phase; id < nframes; id = id + 1)
             if (f_got[id] != f_mask[id])
@@ -624,7 +676,28 @@ module tb_buffer;
         tally_expected(first_of_phase, nframes);
         compare_counts(count_errors);
         check("no_context_counted", count_errors == 0 && expected_reasons[5][`MFIB_RSN_NO_CONTEXT] == 3);
+        compare_bytes(count_errors);
+        check("no_context_adds_no_bytes", count_errors == 0);
         check("no_leak_after_ring_full", free_cells(0) == 4096);
+
+        // giants count every byte up to 65,535 per frame
+        first_of_phase = nframes;
+        add_frame(2, 20000, `MFIB_RSN_GIANT, 3'd0, 8'd0, 1'b0, 2'd0, 0);
+        add_frame(2, 65535, `MFIB_RSN_GIANT, 3'd0, 8'd0, 1'b0, 2'd0, 0);
+        add_frame(2, 70000, `MFIB_RSN_GIANT, 3'd0, 8'd0, 1'b0, 2'd0, 0);
+        add_frame(2, 100, `MFIB_RSN_LOOKUP, 3'd0, 8'h01, 1'b0, 2'd0, 40);
+        gap_cycles = 20;
+        limit_id = nframes;
+        run_until_idle(300000);
+        tally_expected(first_of_phase, nframes);
+        compare_counts(count_errors);
+        compare_bytes(extra);
+        missing = 0;
+        for (id = first_of_phase; id < nframes; id = id + 1)
+            if (f_got[id] != f_mask[id])
+                missing = missing + 1;
+        check("giant_bytes_counted", count_errors == 0 && extra == 0 && missing == 0);
+        check("no_leak_after_giants", free_cells(0) == 4096);
 
         // seven ports into port 7 with a concurrent stream to idle port 3
         for (q = 0; q < 8; q = q + 1)

@@ -52,7 +52,7 @@ module tb_mfib_host;
     reg         cnt_rx_valid = 1'b0;
     reg  [2:0]  cnt_rx_port = 3'd0;
     reg  [4:0]  cnt_rx_reason = 5'd0;
-    reg  [13:0] cnt_rx_bytes = 14'd0;
+    reg  [15:0] cnt_rx_bytes = 16'd0;
     reg  [8:0]  cnt_admit_drop = 9'd0;
     reg  [7:0]  cnt_tx_frame = 8'd0;
     reg  [87:0] cnt_tx_bytes = 88'd0;

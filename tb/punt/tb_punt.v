@@ -11,6 +11,7 @@ module tb_punt;
     reg  [255:0] cell_data = 0;
     reg  [5:0]   cell_bytes = 0;
     reg  [10:0]  cell_len = 0;
+    reg  [10:0]  head_len = 0;
     reg  [2:0]   cell_port = 0;
     reg  [4:0]   cell_reason = 0;
     wire         cell_ready;
@@ -32,7 +33,7 @@ module tb_punt;
         .clk(clk), .rst(rst),
         .cell_valid(cell_valid), .cell_data(cell_data), .cell_sof(cell_sof), .cell_eof(cell_eof),
         .cell_bytes(cell_bytes), .cell_len(cell_len), .cell_port(cell_port), .cell_reason(cell_reason),
-        .cell_ready(cell_ready),
+        .cell_ready(cell_ready), .head_len(head_len),
         .htx_valid(htx_valid), .htx_data(htx_data), .htx_sof(htx_sof), .htx_eof(htx_eof),
         .htx_len(htx_len), .htx_mask(htx_mask), .htx_ready(htx_ready),
         .cfg_punt_rate(cfg_punt_rate), .cfg_punt_burst(cfg_punt_burst),
@@ -72,18 +73,59 @@ module tb_punt;
         frame_byte = (id * 53 + index * 7 + (index >> 4)) & 8'hff;
     endfunction
 
-    // one frame as the buffer sends it, a cell every spacing cycles
+    // one frame as the buffer sends it: its length on head_len, which the
+    // ready follows four cycles later, and a cell every spacing cycles
+    // once the ready is seen. offer_frame gives up after wait_limit cycles.
     integer x, k, c;
     integer spacing = 10;
+    integer wait_limit = 1000000;
+    reg     offered;
+
+    task offer_frame;
+        input integer id;
+        input integer len;
+        input [2:0]   port;
+        input [4:0]   reason;
+        integer waited;
+        begin
+            head_len <= len;
+            repeat (5) @(posedge clk);
+            waited = 0;
+            while (!cell_ready && waited < wait_limit) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            offered = cell_ready;
+            if (offered)
+                send_cells(id, len, port, reason);
+        end
+    endtask
+
+    // send_frame waits without a limit and shows a new length only when it
+    // differs, so a caller that sets head_len ahead keeps its timing
     task send_frame;
+        input integer id;
+        input integer len;
+        input [2:0]   port;
+        input [4:0]   reason;
+        begin
+            if (head_len != len) begin
+                head_len <= len;
+                repeat (5) @(posedge clk);
+            end
+            while (!cell_ready)
+                @(posedge clk);
+            send_cells(id, len, port, reason);
+        end
+    endtask
+
+    task send_cells;
         input integer id;
         input integer len;
         input [2:0]   port;
         input [4:0]   reason;
         integer cells;
         begin
-            while (!cell_ready)
-                @(posedge clk);
             cells = (len + 31) / 32;
             for (c = 0; c < cells; c = c + 1) begin
                 for (k = 0; k < 32; k = k + 1)
@@ -155,31 +197,78 @@ module tb_punt;
         check("punt_data_bytes", data_ok == 1);
         check("punt_pop_empties", punt_status == 32'd0);
 
-        // the memory takes 8 KiB, so pq_ready must fall before the tenth
-        // 1,000-byte frame and nothing is dropped with a large bucket
+        // the memory holds 2,048 words, so eight 1,000-byte frames of 250
+        // words fit and the ninth waits; nothing is dropped with a large
+        // bucket
         cfg_punt_burst = 24'd1000000;
         cfg_punt_rate  = 16'd60000;
         repeat (130) @(posedge clk);
         rate_drops = 0;
         frames_in = 0;
-        saw_not_ready = 1'b0;
-        for (i = 10; i < 20; i = i + 1) begin
-            if (!cell_ready)
-                saw_not_ready = 1'b1;
-            if (cell_ready)
-                send_frame(i, 1000, 3'd1, 5'd2);
+        wait_limit = 200;
+        accepted_ok = 0;
+        for (i = 10; i < 19; i = i + 1) begin
+            offer_frame(i, 1000, 3'd1, 5'd2);
+            if (offered)
+                accepted_ok = accepted_ok + 1;
         end
         repeat (20) @(posedge clk);
-        check("pq_ready_falls_when_full", saw_not_ready && frames_in >= 5 && frames_in <= 7 && rate_drops == 0);
-        status_ok = (punt_status[31:24] == frames_in);
+        check("pq_ready_falls_when_full", accepted_ok == 8 && frames_in == 8 && rate_drops == 0);
+
+        // 48 words are left, so a 200-byte frame waits and a 192-byte one fits
+        offer_frame(20, 200, 3'd1, 5'd2);
+        saw_not_ready = !offered;
+        offer_frame(21, 192, 3'd1, 5'd2);
+        repeat (20) @(posedge clk);
+        check("head_length_decides_room", saw_not_ready && offered && frames_in == 9);
+        status_ok = (punt_status[31:24] == 8'd9);
         check("punt_frames_queued", status_ok);
         data_ok = 1;
-        for (i = 10; i < 10 + frames_in; i = i + 1) begin
+        for (i = 10; i < 18; i = i + 1) begin
             read_frame(i, 1000);
             if (bad_bytes != 0)
                 data_ok = 0;
         end
-        check("punt_data_after_wrap", data_ok == 1 && cell_ready);
+        read_frame(21, 192);
+        if (bad_bytes != 0)
+            data_ok = 0;
+        check("punt_data_after_wrap", data_ok == 1 && cell_ready && punt_status == 32'd0);
+
+        // 32 frames of 256 bytes fill the memory exactly and the 33rd waits
+        accepted_ok = 0;
+        for (i = 50; i < 83; i = i + 1) begin
+            offer_frame(i, 256, 3'd3, 5'd6);
+            if (offered)
+                accepted_ok = accepted_ok + 1;
+        end
+        repeat (20) @(posedge clk);
+        check("memory_fills_exactly", accepted_ok == 32 && punt_status[31:24] == 8'd32);
+        data_ok = 1;
+        for (i = 50; i < 82; i = i + 1) begin
+            read_frame(i, 256);
+            if (bad_bytes != 0)
+                data_ok = 0;
+        end
+        check("full_memory_read_back", data_ok == 1 && punt_status == 32'd0);
+
+        // frames of 60 bytes take 15 words each, so the 128 descriptors run
+        // out before the memory does
+        accepted_ok = 0;
+        for (i = 100; i < 229; i = i + 1) begin
+            offer_frame(i, 60, 3'd0, 5'd2);
+            if (offered)
+                accepted_ok = accepted_ok + 1;
+        end
+        repeat (20) @(posedge clk);
+        check("descriptors_all_used", accepted_ok == 128 && punt_status[31:24] == 8'd128);
+        data_ok = 1;
+        for (i = 100; i < 228; i = i + 1) begin
+            read_frame(i, 60);
+            if (bad_bytes != 0)
+                data_ok = 0;
+        end
+        check("descriptors_read_back", data_ok == 1 && punt_status == 32'd0);
+        wait_limit = 1000000;
 
         // host transmit of 100 bytes to ports 0 and 2
         for (i = 0; i < 25; i = i + 1) begin
@@ -228,6 +317,7 @@ module tb_punt;
         // less 500
         cfg_punt_rate  = 16'd300;
         cfg_punt_burst = 24'd2000;
+        head_len <= 500;
         repeat (1000) @(posedge clk);
         @(negedge clk);
         while (dut.tick != 7'd123)
@@ -246,6 +336,7 @@ module tb_punt;
 
         // lowering PUNT_BURST below a pending charge empties the bucket
         // and does not wrap it
+        head_len <= 1200;
         repeat (1000) @(posedge clk);
         @(negedge clk);
         while (dut.tick != 7'd123)

@@ -544,3 +544,76 @@ run 26. `make synth-pack` on the later snapshot passed all its checks, so
 yosys and the nextpnr pack take the instantiated blocks in the whole
 design, which packs into 41,685 TRELLIS_COMB, 33,300 TRELLIS_FF and 107
 DP16KD.
+
+## Runs 32 and 33
+
+Runs 32 and 33 were made on commit 854d89a with the changes below in the
+working tree, using `make ooc-buffer-seeds` on seeds 1 to 4. Run 32 carries
+three changes at the unit's ports, each a fault that the top-level
+testbench found. The byte count of a frame grew from 14 to 16 bits on its
+way from the receive side to `cnt_rx_bytes`, because the 14-bit count
+stopped at 16,383 bytes and a giant of 65,535 bytes lost the rest. A frame
+refused for want of a slot now sends its NO_CONTEXT event with a count of
+zero, so the per-port `nc_bytes` registers are gone. The punt reader shows
+the length of its next frame on `pq_len`, a register loaded with the
+reader's fields, and starts that frame four cycles later, so the punt unit
+can turn the length into its ready before the first read is decided.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 31 | (as above) | 14,112 | 580 | 12,609 | 168.07 | 176.71 | 174.79 | 172.77 |
+| 32 | 16-bit frame byte count, no bytes for a refused frame, `pq_len` and the punt reader's four-cycle start | 14,077 | 588 | 12,540 | 179.79 | 162.13 | 162.07 | 169.35 |
+| 33 | free-queue chain chosen by the decrement's valid | 14,073 | 588 | 12,540 | 179.08 | 172.89 | 167.84 | 181.98 |
+
+Run 32 missed 167 MHz on seeds 2 and 3. Both ended in the reference count
+decrement, a path that the change did not touch, where the compare of the
+count with one chose which of two chains was written into the free queue:
+
+    clk-to-q  0.40  0.40 Source dec_new_LUT4_Z_D_TRELLIS_FF_Q.Q
+    logic     0.18  5.06 Source last1_one_LUT4_B.F
+    setup     0.00  6.17 Source freeq_data_TRELLIS_FF_Q_10.DI
+    1.12 ns logic, 5.05 ns routing
+
+A decrement and a new frame's count never fall in one cycle, because the
+pick is held off in the cycle after a last read, the rule that already keeps
+the two writers of the count memory apart. The chain is now chosen by
+`dec5_valid`, and the compare reaches only `freeq_push`. A simulation
+assertion stops the run if a decrement meets a new frame's count. It was
+seen to stop the unit testbench on a copy of the RTL with the last read
+taken out of `block_q`, and it stays quiet in the unit and top-level
+testbenches.
+
+Run 33 meets 167 MHz on all four seeds, with 0.84 MHz to spare on seed 3.
+Every seed ends in the admission counters as in run 27, at 5.49 to 5.96 ns,
+seeds 2 and 3 from a reader's `rdr_loading` through the frame count adder:
+
+    clk-to-q  0.40  0.40 Source rdr_loading_TRELLIS_FF_Q_4.Q
+    setup     0.00  5.96 Source r2_admit_..._TRELLIS_FF_Q.DI
+    1.81 ns logic, 4.15 ns routing
+
+The block RAM count stays at 83 (64 data blocks in 4,096 x 4 with the
+output register, 19 other) and no multiplier is inferred. Synthesis prints
+two warnings about drivers that conflict with a constant on `bi`, a loop
+index shared by a clocked and a combinational loop. The synthesis log of
+run 31 holds the same two warnings, so they are not new, and they were not
+traced further.
+
+At the ports, the punt reader now starts a frame four cycles after loading
+it. A punt frame that finds the reader idle can therefore wait one more
+rotation (ten cycles) before its first read. Back to back the next frame
+loses no slot, because it is loaded four cycles after the last read of the
+previous one, starts four cycles later and is decided in the cycle before
+its next read slot. The unit testbench checks on every punt frame that
+`pq_len` held its length for the four cycles before the read decision. The
+check failed on the RTL of run 31 with `pq_len` taken straight from the
+reader.
+
+`make sim-buffer` passes all 29 buffer checks and all 19 punt checks. Six
+buffer checks are new: the bytes counted after light traffic, after the
+drop classes and after a full ring, giants of 20,000, 65,535 and 70,000
+bytes with their bytes and cells, no cell left after the giants, and
+`pq_len` ahead of the read. Each new byte check failed on a copy of the RTL
+that drops the low bit of the count, the NO_CONTEXT and giant checks also
+on the RTL of run 31, and the cell check on a copy that frees one cell too
+few of a giant. Not run: the full design with these changes, seeds beyond
+4, and hold timing.

@@ -111,3 +111,60 @@ yet replaced. The host endpoints of the seventh run (`issued`, `misc_b` and
 the port and reason fields of `punt_status`, which was combinational from
 the descriptor memory and is now a register, but the path was not traced to
 its start, and `issued` and `record` were not traced.
+
+## Room for the head frame
+
+The top-level testbench found that 27 frames of 256 bytes filled the punt
+memory where the specification's rule gives 32. The punt unit kept room for
+a 1,518-byte frame (380 words) before it took any frame, because it did not
+know the length of the next one, and it stopped at 125 written descriptors,
+because frames already taken but not yet written were not counted.
+
+The buffer now shows the length of the frame at the head of the punt queue
+on `pq_len`, and the punt unit takes it as `head_len`. The length is
+registered where it arrives, turned into words in the next cycle and added
+to the words in use in the cycle after, and the sum is compared with 2,048.
+The descriptor room counts the frames taken rather than those written, so
+all 128 descriptors can be used. The ready follows `head_len` four cycles
+late, and the buffer's punt reader starts a frame four cycles after it
+loads it, so the first read of every frame is decided on room for that
+frame. The token check is where it was, on the first cell as it arrives,
+after any wait for room. A simulation assertion stops the run when a frame
+is taken without its words or its descriptor free. It was seen to stop the
+punt testbench on a copy whose room test ignores the length.
+
+Both netlists were run with the commands above on seeds 1 to 4, the new one
+with `make ooc-punt BUILD=/var/cache/mfib-build/h_fix` and the one of
+commit 854d89a with the same yosys and nextpnr commands by hand. That is
+also the first run after the rename noted above.
+
+| Netlist | LUT4 | CCU2C | Flops | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| commit 854d89a | 924 | 139 | 1,318 | 187.02 | 193.76 | 193.95 | 195.69 |
+| room for the head frame | 927 | 149 | 1,346 | 185.87 | 184.26 | 184.50 | 188.86 |
+
+LUT4, CCU2C and flops are the synthesis counts, and both use 64 DPR16X4
+and 5 DP16KD. No path of the new room test is the worst on any seed. Seeds
+1, 3 and 4 end in the bucket update from `refill_sum` or `refill_over`
+(5.30 to 5.42 ns, about 2.1 ns of logic), and seed 2 in the descriptor
+write enable from `next_eof`:
+
+```
+mfib_punt seed 2: Info: Max frequency for clock 'clk': 184.26 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source next_eof_TRELLIS_FF_DI.Q
+Info:                          Sink desc_mem.0.1$DPRAM_COMB3.WRE
+Info: 1.38 ns logic, 4.05 ns routing
+```
+
+The punt testbench (`make sim-buffer`) passes its 19 checks. The checks of
+the room are new or changed. Eight 1,000-byte frames must fit and the ninth
+wait (five to seven frames were allowed before, which fitted the old rule),
+a 200-byte frame must wait where a 192-byte one fits the last 48 words, 32
+frames of 256 bytes must fill the memory and the 33rd wait, and 128 frames
+of 60 bytes must take every descriptor. These four, and the frame count
+and read-back checks that follow them, eight checks in all, failed on the
+unit of commit 854d89a. The testbench
+now shows each frame's length on `head_len` five cycles before it looks at
+the ready. Not run: the full
+design with this change, so the clk_core figure of the last full run is not
+replaced.
