@@ -97,6 +97,10 @@ SRAM A, SRAM B        RESET_CTRL bits 10 and 11, pin     synchronous     in step
 sck                   CS_N high                          asynchronous    CS_N low
 ====================  =================================  ==============  =========================
 
+The host unit takes the host partition's reset through a two-stage
+synchronizer of its own beside the SPI pins, so it is released two clk_core
+cycles after the reset controller's own registers.
+
 The lookup and SRAM domains take their resets synchronously because the
 top-level EBR and the SRAM contents must survive them. An asynchronously
 cleared register that feeds an EBR address or enable can corrupt a stored

@@ -367,9 +367,20 @@ module mfib_top (
     // host bus, registers and mdio
     wire mdio_o, mdio_oe;
 
+    // The host sits by the SPI pins across the die from the reset
+    // controller, so it takes its reset through a synchronizer of its own,
+    // released two cycles later.
+    wire rst_host_local;
+
+    mfib_reset_sync #(.STAGES(2)) host_reset (
+        .clk     (clk_core),
+        .rst_in  (rst_host),
+        .rst_out (rst_host_local)
+    );
+
     mfib_host host (
         .clk                (clk_core),
-        .rst                (rst_host),
+        .rst                (rst_host_local),
         .spi_sck            (spi_sck),
         .spi_cs_n           (spi_cs_n),
         .spi_mosi           (spi_mosi),
