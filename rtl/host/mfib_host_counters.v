@@ -52,14 +52,26 @@ module mfib_host_counters (
 
     wire [4:0] misc_event = {cnt_lookup, cnt_host_tx, cnt_punt_frame, cnt_punt_rate_drop};
 
+    // The transmit events come from the egress bands on both sides of the
+    // die, so they are registered here before the 64-bit adders and count
+    // a cycle late.
+    reg [7:0]  tx_frame_q;
+    reg [87:0] tx_bytes_q;
+
+    always @(posedge clk) begin
+        tx_frame_q <= cnt_tx_frame;
+        for (j = 0; j < 8; j = j + 1)
+            tx_bytes_q[11*j +: 11] <= cnt_tx_bytes[11*j +: 11] & {11{cnt_tx_frame[j]}};
+    end
+
     always @(posedge clk) begin
         for (j = 0; j < 8; j = j + 1) begin
             if (wipe) begin
                 tx_frames[j] <= 32'd0;
                 tx_bytes[j]  <= 64'd0;
             end else begin
-                tx_frames[j] <= tx_frames[j] + {31'd0, cnt_tx_frame[j]};
-                tx_bytes[j]  <= tx_bytes[j] + {53'd0, cnt_tx_bytes[11*j +: 11] & {11{cnt_tx_frame[j]}}};
+                tx_frames[j] <= tx_frames[j] + {31'd0, tx_frame_q[j]};
+                tx_bytes[j]  <= tx_bytes[j] + {53'd0, tx_bytes_q[11*j +: 11]};
             end
         end
         for (j = 0; j < 9; j = j + 1) begin

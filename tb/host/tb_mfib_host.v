@@ -509,6 +509,10 @@ module tb_mfib_host;
                      (a >= 16'h0280 && a <= 16'h0285) || (a == 16'h000B);
     endfunction
 
+    // the counters register the transmit events before counting them
+    reg [7:0]  tx_frame_prev = 8'd0;
+    reg [87:0] tx_bytes_prev = 88'd0;
+
     always @(negedge clk) begin
         if (dut.rd_en) begin
             expect_valid[dut.rd_index] = is_counter(dut.rd_addr);
@@ -522,6 +526,8 @@ module tb_mfib_host;
             model_clear;
         else
             model_count;
+        tx_frame_prev = cnt_tx_frame;
+        tx_bytes_prev = cnt_tx_bytes;
     end
 
     task model_count;
@@ -532,8 +538,8 @@ module tb_mfib_host;
                 m_rx_bytes[cnt_rx_port] = m_rx_bytes[cnt_rx_port] + cnt_rx_bytes;
             end
             for (mi = 0; mi < 8; mi = mi + 1) begin
-                m_tx_frames[mi] = m_tx_frames[mi] + cnt_tx_frame[mi];
-                m_tx_bytes[mi]  = m_tx_bytes[mi] + (cnt_tx_frame[mi] ? cnt_tx_bytes[11*mi +: 11] : 11'd0);
+                m_tx_frames[mi] = m_tx_frames[mi] + tx_frame_prev[mi];
+                m_tx_bytes[mi]  = m_tx_bytes[mi] + (tx_frame_prev[mi] ? tx_bytes_prev[11*mi +: 11] : 11'd0);
             end
             for (mi = 0; mi < 9; mi = mi + 1)
                 m_admit[mi] = m_admit[mi] + cnt_admit_drop[mi];
