@@ -212,6 +212,10 @@ Code  Reason                Rule
 20    ``NO_BUFFER``         no free cell while the frame was stored
 ====  ====================  ====================================================
 
+The receive FIFO overflows when it refuses any word of a frame, the closing
+word included, so a frame whose every byte arrived on a retry of its end is
+still ``FIFO_OVERFLOW``.
+
 A frame that the parser sends to lookup is then given its final reason by the
 lookup result:
 
