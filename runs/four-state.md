@@ -132,3 +132,20 @@ and `spi_miso` are not checked. With memories left unknown, `spi_miso`
 carries unknown bytes after the two status bytes of any transfer that
 precedes the first read into the read buffer. The receive ports are reset
 only through `RESET_CTRL`, not by a clock loss.
+
+## After the start values
+
+The six registers of the narrow rule now have a reset or start value:
+`issued` and `addr_drain` of the host unit take the host reset, `hs_abort`
+of the table queue starts at zero, both SRAM controllers clear
+`host_count` with their host-access reset, the top-level table clears
+`wait_count` the same way, and the buffer's `pq_len` starts at zero, which
+also keeps the punt unit's room test known before the first punt frame.
+
+    make four-state
+
+On the tree of commit e52bb35 the run passed all 15 checks: no watched
+register or pin is unknown 2 us after the pin reset or after each domain
+reset alone, and none goes unknown once the reset has settled. The wider
+rule (`FOURSTATE_WIDE=1`) was not run again; its 129 one-bit registers
+without a start value remain as listed above, each loaded before it is read.
