@@ -41,3 +41,17 @@ Line rate is 1.4881 Mframes/s at 64 bytes and 0.0813 Mframes/s at 1,518
 bytes; the receive clocks drift within 100 ppm, so the figures differ in the
 fourth decimal. Not checked here: rates with replication to several ports,
 and rates under resets.
+
+## Rerun on the RTL of commit 86791f0
+
+Both targets ran again on a clean checkout of commit e1d5a2a, whose RTL is
+that of commit 86791f0, after the key stage, the registered lookup down
+level and abort, the punt input registers and the new buffer had changed
+the latency of several paths.
+
+    rate over 200000 ns: engine 0 10.695 M lookups/s, engine 1 10.745 M lookups/s (target 5.952); 8.77 and 8.72 lookup cycles per lookup
+
+The lookup unit's 29 checks passed on 1,009,910 results with no wrong
+result, in 3 min 15 s. The `rate` scenario's 29 checks passed in 3 min 33 s,
+with every port at 1.4879 to 1.4881 Mframes/s in and 1.4879 to 1.4880 out at
+64 bytes, and 0.0813 in and out at 1,518 bytes.
