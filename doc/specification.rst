@@ -418,8 +418,10 @@ PHY and register addresses, the turnaround and 16 data bits. MDIO changes
 half an MDC period after the rising edge of MDC, and read data are sampled
 one clk_core cycle before the next rising edge. Bit 31 of ``MDIO_CTRL``
 reads 1 until the frame has ended, and a read frame leaves its data in
-``MDIO_DATA`` with bit 16 set. A write to ``MDIO_CTRL`` while a frame runs is
-ignored.
+``MDIO_DATA`` with bit 16 set. Bit 16 is cleared when any frame starts, so it
+stays clear after a write frame. A PHY that does not answer leaves MDIO to
+the board's pull-up, so its read returns 0xFFFF with bit 16 set. A write to
+``MDIO_CTRL`` while a frame runs is ignored.
 
 Internal interfaces
 -------------------
