@@ -74,10 +74,11 @@ sck                                                              them
 MDIO input, pin to core               1      synchronizer        none
 ====================================  =====  ==================  ======================================
 
-The bounds are checked in the routed design at release; the flow reports
-each crossing's longest routed net. Pointer skew matters because a gray
-pointer is only safe when all its bits arrive within one period of the
-receiving clock.
+The place-and-route report checks every crossing that nextpnr lists: its
+longest routed path must be shorter than one period of the capturing clock,
+which meets every bound in the table, and a crossing into an unconstrained
+clock fails. Pointer skew matters because a gray pointer is only safe when
+all its bits arrive within one period of the receiving clock.
 
 Resets
 ------

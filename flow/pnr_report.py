@@ -124,6 +124,14 @@ lines.append("")
 for (source, sink), delay in crossings.items():
     lines.append(f"crossing {clock_name(source)} -> {clock_name(sink)}  {delay} ns")
 
+# a crossing whose longest routed path is shorter than one period of the
+# capturing clock meets every bound of the clock and reset plan; one into
+# an unconstrained clock cannot be judged
+for (source, sink), delay in crossings.items():
+    capture = clock_name(sink)
+    bounded = capture in targets and float(delay) < 1000.0 / targets[capture]
+    result(routed and bounded, f"crossing-{clock_name(source)}-{capture}")
+
 # utilization
 lines.append("")
 for bel in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA"):

@@ -3,7 +3,8 @@ PNR_CHECK := $(FLOW)/pnr_check
 TEST_STEPS += pnr-check
 
 # flow/pnr_report.py on small runs: a clean one must pass, one with a hold
-# violation that the router reports must fail hold, one with a capture clock
+# violation that the router reports must fail hold and its crossing into an
+# unconstrained clock, one with a capture clock
 # built in fabric must fail the global clock check, and the clean log cut
 # before its timing section must fail the timing lines and hold
 .PHONY: pnr-check
@@ -35,6 +36,8 @@ pnr-check:
 	  grep -q "FAIL planted:hold" $(PNR_CHECK)/planted/results.txt \
 		&& grep -q "Hold/min time violation" $(PNR_CHECK)/planted/nextpnr.log \
 		&& echo "PASS pnr-check:planted-hold-fails" || echo "FAIL pnr-check:planted-hold-fails"; \
+	  grep -q "FAIL planted:crossing-clk-delayed\[16\]" $(PNR_CHECK)/planted/results.txt \
+		&& echo "PASS pnr-check:unbounded-crossing-fails" || echo "FAIL pnr-check:unbounded-crossing-fails"; \
 	  grep -q "FAIL late_capture:clocks-on-globals" $(PNR_CHECK)/late_capture/results.txt \
 		&& echo "PASS pnr-check:fabric-clock-fails" || echo "FAIL pnr-check:fabric-clock-fails"; \
 	  grep -q "FAIL truncated:timing-line-clk" $(PNR_CHECK)/truncated/results.txt \
