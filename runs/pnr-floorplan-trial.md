@@ -66,3 +66,26 @@ at the pins (`pnr-floorplan-ebr-placement.png`). Decision: keep the block
 RAM sites as a trial until the register stages on the buses and the
 pipelined token bucket are in, then place the free FIFO next to the
 retirement logic and run again.
+
+## Third trial: port bands
+
+    make -j4 pnr-run SEEDS="1 2 3 4" PNR_PREPLACE=flow/port_bands.py
+
+The netlist of commit 24d7d78 was placed with `flow/port_bands.py`, which
+confines only the receive MAC, parser and egress cells of each port to the
+band beside its pins (columns 2 to 34 or 91 to 123), choosing a cell by its
+name and by every source line it carries, so that a LUT merged from another
+unit stays free. Everything else, the key stages and the buffer's copy of
+the receive stream included, was left to the placer.
+
+The analytic placer converged as before (overlap 9.9% of logic cells), but
+all four seeds then sat in the strict legaliser for more than 8 minutes,
+where the unconstrained runs legalise in under one:
+
+    Info: overlap: COMB=9.9%, FF=2.7%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 47573 cells...
+
+The runs were stopped, with no timing figure. Two region floorplans of
+different size, one of every unit and one of the port units only, stall
+the static placer's legaliser the same way, while binding single cells to
+sites does not. The flow places without a floorplan.
