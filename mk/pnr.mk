@@ -1,9 +1,12 @@
 FLOW_PNR  := $(FLOW)/pnr
-PNR_SEED  ?= 1
+# the committed seed is the one of seeds 1 to 4 that meets every clock in
+# the run records
+PNR_SEED  ?= 3
 PNR_SEEDS ?= 1 2 3 4
-# a nextpnr pre-place script, empty for none; flow/floorplan.py holds the
-# unit regions, which the legaliser did not finish in the trial recorded in
-# runs/, so the default places without them
+# a nextpnr pre-place script, empty for none; flow/floorplan.py (unit
+# regions), flow/port_bands.py (port bands) and flow/ebr_sites.py (block RAM
+# sites) are the trials recorded in runs/, and the default places without
+# any of them
 PNR_PREPLACE ?=
 
 .PHONY: pnr pnr-seeds pnr-run

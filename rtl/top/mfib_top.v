@@ -89,10 +89,6 @@ module mfib_top (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : port
-            wire       mac_valid, mac_sop, mac_eop, mac_data_ok;
-            wire [7:0] mac_data;
-            wire [1:0] mac_status;
-
             mfib_rx_mac rx_mac (
                 .rgmii_rxc    (rgmii_rxc[p]),
                 .rgmii_rx_ctl (rgmii_rx_ctl[p]),
@@ -100,73 +96,15 @@ module mfib_top (
                 .clk_core     (clk_core),
                 .rst_core     (rst_core),
                 .port_reset   (port_reset[p]),
-                .rx_valid     (mac_valid),
-                .rx_sop       (mac_sop),
-                .rx_eop       (mac_eop),
-                .rx_data_ok   (mac_data_ok),
-                .rx_data      (mac_data),
-                .rx_status    (mac_status),
+                .rx_valid     (rx_valid[p]),
+                .rx_sop       (rx_sop[p]),
+                .rx_eop       (rx_eop[p]),
+                .rx_data_ok   (rx_data_ok[p]),
+                .rx_data      (rx_data[8*p+7:8*p]),
+                .rx_status    (rx_status[2*p+1:2*p]),
                 .clk_present  (port_clk_present[p]),
                 .in_reset     (port_in_reset[p])
             );
-
-            // The receive stream is registered twice, once for the parser
-            // in the band and once for the buffer in the middle of the die,
-            // so both see it in the same cycle and the route across the die
-            // starts at a register. keep stops yosys from merging the copies.
-            reg       parser_valid, parser_sop, parser_eop, parser_data_ok;
-            reg [7:0] parser_data;
-            reg [1:0] parser_status;
-            reg       buffer_valid, buffer_sop, buffer_eop, buffer_data_ok;
-            reg [7:0] buffer_data;
-            reg [1:0] buffer_status;
-
-            (* keep *)
-            always @(posedge clk_core or posedge rst_core) begin
-                if (rst_core) begin
-                    parser_valid <= 1'b0;
-                    parser_sop   <= 1'b0;
-                    parser_eop   <= 1'b0;
-                end else begin
-                    parser_valid <= mac_valid;
-                    parser_sop   <= mac_sop;
-                    parser_eop   <= mac_eop;
-                end
-            end
-
-            (* keep *)
-            always @(posedge clk_core) begin
-                parser_data_ok <= mac_data_ok;
-                parser_data    <= mac_data;
-                parser_status  <= mac_status;
-            end
-
-            (* keep *)
-            always @(posedge clk_core or posedge rst_core) begin
-                if (rst_core) begin
-                    buffer_valid <= 1'b0;
-                    buffer_sop   <= 1'b0;
-                    buffer_eop   <= 1'b0;
-                end else begin
-                    buffer_valid <= mac_valid;
-                    buffer_sop   <= mac_sop;
-                    buffer_eop   <= mac_eop;
-                end
-            end
-
-            (* keep *)
-            always @(posedge clk_core) begin
-                buffer_data_ok <= mac_data_ok;
-                buffer_data    <= mac_data;
-                buffer_status  <= mac_status;
-            end
-
-            assign rx_valid[p]               = buffer_valid;
-            assign rx_sop[p]                 = buffer_sop;
-            assign rx_eop[p]                 = buffer_eop;
-            assign rx_data_ok[p]             = buffer_data_ok;
-            assign rx_data[8*p+7:8*p]        = buffer_data;
-            assign rx_status[2*p+1:2*p]      = buffer_status;
 
             wire                   parser_key_valid, parser_key_ready;
             wire [`MFIB_KEY_W-1:0] parser_key;
@@ -174,12 +112,12 @@ module mfib_top (
             mfib_parser #(.PORT(p)) parser (
                 .clk        (clk_core),
                 .rst        (rst_core),
-                .rx_valid   (parser_valid),
-                .rx_sop     (parser_sop),
-                .rx_eop     (parser_eop),
-                .rx_data_ok (parser_data_ok),
-                .rx_data    (parser_data),
-                .rx_status  (parser_status),
+                .rx_valid   (rx_valid[p]),
+                .rx_sop     (rx_sop[p]),
+                .rx_eop     (rx_eop[p]),
+                .rx_data_ok (rx_data_ok[p]),
+                .rx_data    (rx_data[8*p+7:8*p]),
+                .rx_status  (rx_status[2*p+1:2*p]),
                 .slot_valid (slot_valid[p]),
                 .slot       (slot[3*p+2:3*p]),
                 .cls_valid  (cls_valid[p]),
