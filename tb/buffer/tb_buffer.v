@@ -31,6 +31,8 @@ module tb_buffer;
     reg  [63:0]  f_first_out [0:NF-1];
     reg          f_noslot  [0:NF-1];
     reg          f_host    [0:NF-1];
+    reg  [5:0]   f_counted [0:NF-1];
+    reg  [15:0]  f_counted_bytes [0:NF-1];
     integer      nframes = 0;
 
     integer      errors = 0;
@@ -224,6 +226,7 @@ module tb_buffer;
     end
 
     // parser and lookup stand-ins
+    reg       results_held = 1'b0;
     reg [7:0] sop_seen = 8'd0;
     reg     pr_slot_ok[0:7];
     reg [2:0] pr_slot [0:7];
@@ -274,7 +277,7 @@ module tb_buffer;
             for (j = 0; j < res_count[e]; j = j + 1)
                 if (best < 0 && res_due[e][j] <= cycle)
                     best = j;
-            if (best >= 0) begin
+            if (best >= 0 && !results_held) begin
                 id = res_id[e][best];
                 res_valid[e] <= 1'b1;
                 res_data[20*e +: 20] <= {f_port[id], res_seq[e][best], f_kind[id], 1'b0,
@@ -404,6 +407,26 @@ module tb_buffer;
             if (cnt_admit_drop[q])
                 admit_drops[q] = admit_drops[q] + 1;
     end
+
+    // the counter events of a port come in its retirement order, which is
+    // its arrival order, so its n-th event belongs to its n-th tracked
+    // frame; code 32 marks a frame not yet counted
+    reg     tracking = 1'b0;
+    integer track_id    [0:7][0:31];
+    integer track_count [0:7];
+    integer track_next  [0:7];
+    integer untracked_events = 0;
+
+    always @(posedge clk)
+        if (cnt_rx_valid && tracking) begin
+            if (track_next[cnt_rx_port] < track_count[cnt_rx_port]) begin
+                f_counted[track_id[cnt_rx_port][track_next[cnt_rx_port]]]       = {1'b0, cnt_rx_reason};
+                f_counted_bytes[track_id[cnt_rx_port][track_next[cnt_rx_port]]] = cnt_rx_bytes;
+                track_next[cnt_rx_port] = track_next[cnt_rx_port] + 1;
+            end else begin
+                untracked_events = untracked_events + 1;
+            end
+        end
 
     // checks
     task check;
@@ -553,6 +576,22 @@ module tb_buffer;
         end
     endtask
 
+    integer held_first, later_first, free_before, empty_at;
+    integer stored, no_buffer_frames, wrong, wrong_bytes, counted_early;
+
+    // the free-list walker returns one cell every second cycle, so a whole
+    // buffer of dropped or sent cells takes up to 8,192 cycles to come back
+    task wait_for_free;
+        integer waited;
+        begin
+            waited = 0;
+            while (waited < 10000 && free_cells(0) != 4096) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+        end
+    endtask
+
     integer seed = 7;
     integer len_pick, oif_pick, cls_pick;
 
@@ -567,6 +606,7 @@ module tb_buffer;
             next_id[p] = 0; cur_id[p] = -1; gap_left[p] = 0; byte_pos[p] = 0;
             cls_due[p] = -1; pr_slot_ok[p] = 1'b0; pr_slot[p] = 3'd0; beat_id[p] = 0;
             byte_count[p] = 0; expected_bytes[p] = 0;
+            track_count[p] = 0; track_next[p] = 0;
             for (r = 0; r < 32; r = r + 1) begin
                 reason_count[p][r] = 0;
                 expected_reasons[p][r] = 0;
@@ -799,6 +839,134 @@ module tb_buffer;
                 missing = missing + 1;
         check("traffic_after_reset", missing == 0 && data_errors == 0 && order_errors == 0);
         check("no_leak_after_reset", free_cells(0) == 4096 && queued_sum(0) == 0);
+
+        // free list exhausted by frames held in reception
+        // six frames of 48 cells wait behind each stalled egress port and
+        // leave 4,096 - 8 x 6 x 48 = 1,792 cells free, while eight pending
+        // frames of 48 cells on each of the eight ports need 3,072, so the
+        // free list runs out with at most 37 of them stored
+        first_of_phase = nframes;
+        held_first = nframes + 6 * 8;
+        later_first = nframes + 14 * 8;
+        for (q = 0; q < 8; q = q + 1)
+            drain_num[q] = 0;
+
+        // every frame of the case is added in one loop of more than 64
+        // passes, which the simulator does not unroll, to keep the build short
+        for (n = 0; n < 22 * 8; n = n + 1) begin
+            len_pick = (n < 14 * 8) ? 1518 : 64 + n;
+            oif_pick = (n < 14 * 8) ? 8'd1 << ((n + 1) % 8) : 8'hff;
+            add_frame(n % 8, len_pick, `MFIB_RSN_LOOKUP, 3'd0, oif_pick, 1'b0, 2'd0, 40);
+        end
+        for (id = first_of_phase; id < nframes; id = id + 1) begin
+            p = f_port[id];
+            track_id[p][track_count[p]] = id;
+            track_count[p] = track_count[p] + 1;
+            f_counted[id] = 6'd32;
+        end
+        tracking = 1'b1;
+
+        // fill the egress queues
+        gap_cycles = 20;
+        limit_id = held_first;
+        t = 0;
+        while (t < 20000 && (senders_busy(0) || busy_total(0) != 0)) begin
+            @(posedge clk);
+            t = t + 1;
+        end
+        repeat (20) @(posedge clk);
+        free_before = free_cells(0);
+
+        // eight pending frames per port with results held back
+        results_held = 1'b1;
+        limit_id = later_first;
+        empty_at = -1;
+        t = 0;
+        while (t < 20000 && (senders_busy(0) || t < 100)) begin
+            @(posedge clk);
+            if (empty_at < 0 && free_cells(0) == 0)
+                empty_at = cycle;
+            t = t + 1;
+        end
+        $display("no buffer: %0d cells free before the pending frames, free list empty at cycle %0d",
+                 free_before, empty_at);
+        check("no_buffer_free_list_runs_out", free_before == 4096 - 48 * 48 && empty_at >= 0
+                                              && free_cells(0) == 0);
+
+        // drain the queues, then release the results
+        for (q = 0; q < 8; q = q + 1)
+            drain_num[q] = 4;
+        t = 0;
+        while (t < 20000 && queued_sum(0) != 0) begin
+            @(posedge clk);
+            t = t + 1;
+        end
+        counted_early = 0;
+        for (id = held_first; id < later_first; id = id + 1)
+            if (f_counted[id] != 6'd32)
+                counted_early = counted_early + 1;
+        check("no_buffer_waits_for_result", counted_early == 0);
+        results_held = 1'b0;
+        run_until_idle(50000);
+        wait_for_free;
+
+        // a frame whose last byte came more than 40 cycles before the list
+        // ran out is stored, and a frame that began after it is NO_BUFFER;
+        // a frame in between may be either, so it takes the counted outcome
+        stored = 0;
+        no_buffer_frames = 0;
+        for (id = held_first; id < later_first; id = id + 1) begin
+            if (f_counted[id] == `MFIB_RSN_FWD)
+                stored = stored + 1;
+            else if (f_counted[id] == `MFIB_RSN_NO_BUFFER)
+                no_buffer_frames = no_buffer_frames + 1;
+            if (f_start[id] >= empty_at ||
+                (f_start[id] + f_len[id] + 40 >= empty_at && f_counted[id] == `MFIB_RSN_NO_BUFFER)) begin
+                f_reason[id] = `MFIB_RSN_NO_BUFFER;
+                f_mask[id]   = 9'd0;
+            end
+        end
+        wrong = 0;
+        wrong_bytes = 0;
+        for (id = first_of_phase; id < later_first; id = id + 1) begin
+            if (f_counted[id] != f_reason[id]) begin
+                if (wrong < 10)
+                    $display("ERROR frame %0d port %0d counted reason %0d, expected %0d",
+                             id, f_port[id], f_counted[id], f_reason[id]);
+                wrong = wrong + 1;
+            end
+            if (f_counted_bytes[id] != f_len[id])
+                wrong_bytes = wrong_bytes + 1;
+        end
+        $display("no buffer: %0d pending frames stored, %0d NO_BUFFER, %0d counted otherwise, %0d untracked events",
+                 stored, no_buffer_frames, wrong, untracked_events);
+        check("no_buffer_reason_counted", wrong == 0 && no_buffer_frames > 0 && untracked_events == 0);
+        check("no_buffer_bytes_counted", wrong_bytes == 0);
+
+        // every stored frame took 48 cells, and each port can have left at
+        // most one frame part written when the list ran out
+        check("no_buffer_stored_within_free", 48 * stored <= free_before
+                                              && 48 * stored >= free_before - 8 * 47);
+        missing = 0;
+        for (id = first_of_phase; id < later_first; id = id + 1)
+            if (f_got[id] != f_mask[id])
+                missing = missing + 1;
+        check("no_buffer_not_forwarded", missing == 0 && data_errors == 0 && order_errors == 0);
+        $display("no buffer: %0d cells free, %0d queued, %0d busy after release",
+                 free_cells(0), queued_sum(0), busy_total(0));
+        check("no_leak_after_no_buffer", free_cells(0) == 4096 && queued_sum(0) == 0 && busy_total(0) == 0);
+
+        // forwarding after the free list refills, through every slot
+        limit_id = nframes;
+        run_until_idle(50000);
+        wait_for_free;
+        missing = 0;
+        for (id = later_first; id < nframes; id = id + 1)
+            if (f_got[id] != f_mask[id] || f_counted[id] != `MFIB_RSN_FWD
+                || f_counted_bytes[id] != f_len[id])
+                missing = missing + 1;
+        check("forwarding_after_no_buffer", missing == 0 && untracked_events == 0 && data_errors == 0
+                                            && free_cells(0) == 4096);
 
         if (errors == 0)
             $display("tb_buffer: all checks passed");
