@@ -15,13 +15,14 @@ The figures come from the files that the flow writes under `build/flow/`:
 | `synth/utilization.txt` | `make synth-pack` | cell counts after synthesis and after packing |
 | `synth/time.txt` | `make synth-pack` | run time of yosys and of the nextpnr pack |
 | `synth/ebr_check.log` | `make synth-pack` | registers feeding the top-level table with an asynchronous reset |
-| `pnr/seedN/summary.txt` | `make pnr`, `make pnr-seeds` | achieved frequency of every clock against its target, the capture crossing, utilization |
-| `pnr/seedN/placement.png` | `make pnr`, `make pnr-seeds` | placement, one block per tile, coloured by top-level instance |
+| `pnr/seedN/summary.txt` | `make pnr`, `make pnr-seeds` | achieved frequency of every clock against its target, hold, the longest routed path of each crossing, utilization |
+| `pnr/seedN/endpoints.txt` | `make pnr`, `make pnr-seeds` | every endpoint that arrives after its clock's period, with the source lines of its net |
+| `pnr/seedN/placement.png` | `make pnr`, `make pnr-seeds` | placement, one block per tile, coloured by unit, with a legend |
 | `mutate/mutate.log` | `make mutate` | each planted fault and the check that caught it |
 
 Logs, netlists, routed designs and bitstreams stay in `build/` and are never
 committed. A record quotes the lines it needs.
 
-`make pnr` places and routes the committed seed (`PNR_SEED`, 1), and
+`make pnr` places and routes the committed seed (`PNR_SEED`, 3), and
 `make pnr-seeds` runs seeds 1 to 4 side by side, one nextpnr process and one
 core each. Neither is part of `make test`.
