@@ -44,3 +44,15 @@ to 1.38 ns. They were not compared with the bounds of the clock and reset
 plan.
 
 Placement of seed 3: `pnr-12-placement.png`.
+
+## Reproduced with make pnr
+
+    make pnr
+
+After the return to this RTL (commit 389a9d9, committed seed 3), `make pnr`
+ran on a checkout of commit 2025eec carrying the two RTL files of 86791f0
+and `PNR_SEED` 3, the content that 389a9d9 commits. yosys wrote a netlist
+identical to this run's (same MD5), nextpnr reported the same placement and
+routing checksums (0xa8b67531, 0xa233103c) and the same figures, all 24
+crossings passed the period check, and the bitstream was identical byte for
+byte.
