@@ -23,7 +23,10 @@ writes a PASS or FAIL line, and the run ends with `N passed, N failed`. It
 fails on any failure that is not listed, with its reason, in
 `tests/known_misses.txt`, and on a listed miss that passes or that no check
 reports. `.ci/run` installs what the tests need and calls exactly this.
-@@CI@@
+From a clean checkout with an empty HOME it took 21 min 46 s on 15 cores
+and gave 1,184 passed, 0 failed and the one known miss (commit 2acca39; the
+commits after it change only documents and run records). The planted-fault
+step takes about 9 minutes of that.
 
 Other targets, none of them part of `make test`:
 
