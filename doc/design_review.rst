@@ -239,3 +239,61 @@ Changes during the design
      - The report check on small planted designs in make test: a reported
        hold violation, a late fabric capture clock and a truncated log each
        fail.
+   * - DR-22
+     - A write to ``MDIO_CTRL`` during a frame started no second frame but
+       replaced the stored fields, so a read of the register no longer
+       showed the running frame (found by the top-level MDIO scenario).
+       (minor)
+     - The register loads only while no frame runs.
+     - Top-level MDIO scenario, which checks the register value after a
+       write during a frame.
+   * - DR-23
+     - The per-frame byte count was 14 bits, so a giant over 16,383 bytes
+       lost 16,384 bytes of ``RX_BYTES`` per wrap, and a frame refused for
+       want of a slot added its bytes, which the specification excludes;
+       the reference model shared the second fault (found by the
+       FIFO-overflow and reason-code scenarios). (minor)
+     - A 16-bit count that stops at 65,535, and no bytes for a refused
+       frame; the reference model tells a slot refusal from the key rule's
+       ``NO_CONTEXT``.
+     - Top-level FIFO-overflow and reason-code scenarios, buffer unit test,
+       reference-model tests.
+   * - DR-24
+     - The punt unit took a frame only with room for a maximum frame, so
+       the memory held 27 frames of 256 bytes where the rule gives 32 (found
+       by the full-punt-memory scenario). (minor)
+     - The buffer gives the length of the next punt frame ahead of its
+       read, and the punt unit waits only for that frame's words.
+     - Top-level full-punt-memory scenario and the punt unit test.
+   * - DR-25
+     - The interface reference gave no outcome for ``HOST_TX_CTRL`` or
+       ``HOST_TX_DATA`` written while a host frame is sent, for a ninth
+       transfer behind eight waiting ones, or for the data of an aborted
+       table read. (minor)
+     - All three are now stated: the writes are ignored, the ninth transfer
+       is discarded with OVERFLOW, and the aborted read returns zeros.
+     - Top-level host-transmit scenario and the host unit test.
+   * - DR-26
+     - Six control registers (the host's issue count and drain flag, the
+       table handshake's abort flag, both SRAM controllers' host counts and
+       the top-level table's wait count) had no reset or start value and
+       were unknown after the reset pin, and the punt unit's room test was
+       unknown until the first punt frame (found by the four-state run).
+       (minor)
+     - Each has a reset or a start value, and the buffer's next punt length
+       starts at zero.
+     - Four-state run of the whole design.
+   * - DR-27
+     - No pin sequence was found that empties the free list: the admission
+       rule stops every queue first, and only frames held in reception
+       could exhaust it, which needs lookup results held back far longer
+       than any pin sequence tried could hold them. (minor)
+     - None in the design. The buffer unit test reaches ``NO_BUFFER`` by
+       holding results back.
+     - Buffer unit test; the top-level check stays a listed miss.
+   * - DR-28
+     - Two planted faults survived: the receive MAC's retry of an
+       end-of-frame word that met a full crossing, and the zeros of an
+       aborted table read, had no test. (minor)
+     - Both unit testbenches now drive those cases.
+     - Planted-fault rows M17 and M25.
