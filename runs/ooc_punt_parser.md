@@ -7,7 +7,7 @@ the largest family was the clock enable of the parsers' 78-bit key register
 (346 endpoints, up to 1.46 ns over). This record covers the fixes of both
 and their out-of-context runs. They were made on commit 282c2fc with the RTL
 changes in the working tree, using Yosys 0.69+post and nextpnr-0.11.1. The
-command was `make ooc-cross BUILD=/var/cache/mfib-build/h_cross`, which
+command was `make ooc-cross`, which
 synthesizes each unit alone with `synth_ecp5 -nowidelut` and runs
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer
 static --freq 167 --threads 1` on seeds 1 to 4 side by side. A seed fails the
@@ -134,7 +134,7 @@ is taken without its words or its descriptor free. It was seen to stop the
 punt testbench on a copy whose room test ignores the length.
 
 Both netlists were run with the commands above on seeds 1 to 4, the new one
-with `make ooc-punt BUILD=/var/cache/mfib-build/h_fix` and the one of
+with `make ooc-punt` and the one of
 commit 854d89a with the same yosys and nextpnr commands by hand. That is
 also the first run after the rename noted above.
 
