@@ -45,40 +45,199 @@ crossing, which is not checked for hold.
 Crossings
 ---------
 
-Every crossing is one of three kinds: a gray-pointer FIFO (``mfib_async_fifo``),
-a four-phase handshake whose data are held stable while the request is up, or
-a two-stage synchronizer on a single bit or a gray-coded bus.
+Every path between two clocks, and every path between a register and a pin
+that nextpnr times as asynchronous, is one of the kinds below. The kind sets
+the bound on the longest routed path.
 
-====================================  =====  ==================  ======================================
-Crossing                              Count  Kind                Bound on the routed delay
-====================================  =====  ==================  ======================================
-receive data, rxc to core             8      FIFO                pointer bits: skew under one core period
-receive edge counter, rxc to core     8      gray synchronizer   skew under one core period
-port reset, core to rxc               8      reset synchronizer  none; asserted asynchronously
-keys, core to lookup                  2      FIFO                pointer skew under one lookup period
-results, lookup to core               2      FIFO                pointer skew under one core period
-SRAM requests, lookup to sram         4      FIFO                pointer skew under one sram period
-SRAM returns, sram to lookup          4      FIFO                pointer skew under one lookup period
-host table access, core to sram       2      handshake           data stable two sram periods before the
-                                                                 request is seen
-host table access, core to lookup     1      handshake           as above, in lookup periods
-table access done, sram/lookup to     3      handshake           read data and status stable before
-core                                                             the acknowledge is seen
-lookup drain, core to lookup and      1      handshake           as above
-back
-reset levels and in-reset status      4      synchronizer        none; levels last 64 cycles or more
-SPI transfer end, sck to core         1      synchronizer on     ring pointer stable for t_CSW and the
-                                             CS_N                first byte of the next transfer
-SPI status and read buffer, core to   1      held stable         written only while no transfer reads
-sck                                                              them
-MDIO input, pin to core               1      synchronizer        none
-====================================  =====  ==================  ======================================
+==============  ============================================================
+Kind            Bound on the longest routed path
+==============  ============================================================
+gray            the shorter of the two clock periods, for every bit and for
+                the spread between the bits of one bus
+handshake data  two periods of the capturing clock
+synchronizer    one period of the capturing clock
+reset           one period of the capturing clock
+held stable     one period of the capturing clock
+pin             one period of the clock at the register
+==============  ============================================================
 
-The place-and-route report checks every crossing that nextpnr lists: its
-longest routed path must be shorter than one period of the capturing clock,
-which meets every bound in the table, and a crossing into an unconstrained
-clock fails. Pointer skew matters because a gray pointer is only safe when
-all its bits arrive within one period of the receiving clock.
+A gray-coded pointer or state can change once in every period of the clock
+that writes it. A bit that arrives after the next change lets the reader see
+two bits move at once, so every bit, and the spread between the bits, must
+stay under the shorter of the two periods. One period of the capturing clock
+would allow 10.67 ns to the key FIFO's write pointer, which changes every
+8 ns on clk_core, and to the SRAM return pointer, which changes every 6.67 ns
+on clk_sram.
+
+The sender of a handshake sets its data at least one cycle before it raises
+the request, or in the same cycle as the acknowledge, and holds them until
+the handshake ends. The receiver takes the data in the cycle after the
+request has passed its two-stage synchronizer (``mfib_sync``), two of its
+periods after the request was first captured, so the data path is bounded by
+two capturing periods.
+
+A synchronizer or reset input carries a level that lasts many cycles, and
+its bound only limits the latency that the handshakes and the reset
+sequence count on. The held-stable data are the SPI status byte, which stops
+following the status about 22 clk_core cycles (176 ns) after CS_N falls and
+is loaded on the sck side at least 320 ns after CS_N falls. A pin path is
+budgeted in the I/O timing budgets, and its bound here only catches a
+register placed far from its pin.
+
+================================  ============  ============  ==============  ==========
+Crossing                          From          To            Kind            Bound (ns)
+================================  ============  ============  ==============  ==========
+receive FIFO write pointer        rgmii_rxc[*]  clk_core      gray            8.00
+receive FIFO read pointer         clk_core      rgmii_rxc[*]  gray            8.00
+receive edge counter              rgmii_rxc[*]  clk_core      gray            8.00
+port reset                        clk_core      rgmii_rxc[*]  reset           8.00
+key FIFO write pointer            clk_core      clk_lookup    gray            8.00
+key FIFO read pointer             clk_lookup    clk_core      gray            8.00
+result FIFO write pointer         clk_lookup    clk_core      gray            8.00
+result FIFO read pointer          clk_core      clk_lookup    gray            8.00
+SRAM request FIFO write pointer   clk_lookup    clk_sram      gray            6.67
+SRAM request FIFO read pointer    clk_sram      clk_lookup    gray            6.67
+SRAM return FIFO write pointer    clk_sram      clk_lookup    gray            6.67
+SRAM return FIFO read pointer     clk_lookup    clk_sram      gray            6.67
+top-level table request           clk_core      clk_lookup    synchronizer    10.67
+top-level table request data      clk_core      clk_lookup    handshake data  21.33
+top-level table answer            clk_lookup    clk_core      synchronizer    8.00
+top-level table answer data       clk_lookup    clk_core      handshake data  16.00
+SRAM table request                clk_core      clk_sram      synchronizer    6.67
+SRAM table request data           clk_core      clk_sram      handshake data  13.33
+SRAM table answer                 clk_sram      clk_core      synchronizer    8.00
+SRAM table answer data            clk_sram      clk_core      handshake data  16.00
+lookup reset request              clk_core      clk_lookup    synchronizer    10.67
+SRAM reset request                clk_core      clk_sram      synchronizer    6.67
+lookup reset status               clk_lookup    clk_core      synchronizer    8.00
+SRAM reset status                 clk_sram      clk_core      synchronizer    8.00
+SPI ring pointer                  spi_sck       clk_core      gray            8.00
+SPI edge counter                  spi_sck       clk_core      gray            8.00
+SPI first byte                    spi_sck       clk_core      handshake data  16.00
+SPI ring stop                     clk_core      spi_sck       synchronizer    40.00
+SPI status                        clk_core      spi_sck       held stable     40.00
+reset pin and PLL lock            pin           clk_core      reset           8.00
+MDIO input                        pin           clk_core      synchronizer    8.00
+SPI CS_N to core                  pin           clk_core      synchronizer    8.00
+SPI CS_N clear                    pin           spi_sck       reset           40.00
+SPI MOSI                          pin           spi_sck       pin             40.00
+MDC and MDIO output               clk_core      pin           pin             8.00
+SPI MISO                          spi_sck       pin           pin             40.00
+================================  ============  ============  ==============  ==========
+
+The request of the SPI first byte is CS_N rising, seen through its own
+synchronizer. The lookup drain and its done flag stay on clk_core at both
+ends, so they have no crossing.
+
+The registers of each crossing are named as in the synthesized netlist. A
+name matches a register whose cell or output net carries it, followed by a
+bit index or a lower level of hierarchy, and ``*`` stands for any text. A
+register whose name synthesis replaces, such as a bit of the SPI status or
+shift register, is named by its source file. A pin is named by its port, and
+the PLL lock output counts as a pin. A path takes the first crossing whose
+clocks and registers fit it.
+
+================================  ========================================  ========================================
+Crossing                          Sending registers                         Receiving registers
+================================  ========================================  ========================================
+receive FIFO write pointer        ``port[*].rx_mac.crossing.wgray``         ``port[*].rx_mac.crossing.wgray_r1``
+                                  ``port[*].rx_mac.crossing.wbin``          ``port[*].rx_mac.crossing.sync_wstate``
+                                  ``port[*].rx_mac.crossing.wfsm.state``
+receive FIFO read pointer         ``port[*].rx_mac.crossing.rgray``         ``port[*].rx_mac.crossing.rgray_w1``
+                                  ``port[*].rx_mac.crossing.rbin``          ``port[*].rx_mac.crossing.sync_rstate``
+                                  ``port[*].rx_mac.crossing.rfsm.state``
+receive edge counter              ``port[*].rx_mac.edge_gray``              ``port[*].rx_mac.sync_edges``
+                                  ``port[*].rx_mac.edge_bin``
+port reset                        ``port[*].rx_mac.hold``                   ``rtl/common/mfib_reset_sync.v``
+key FIFO write pointer            ``*.key_fifo.wgray``                      ``*.key_fifo.wgray_r1``
+                                  ``*.key_fifo.wbin``                       ``*.key_fifo.sync_wstate``
+                                  ``*.key_fifo.wfsm.state``
+key FIFO read pointer             ``*.key_fifo.rgray``                      ``*.key_fifo.rgray_w1``
+                                  ``*.key_fifo.rbin``                       ``*.key_fifo.sync_rstate``
+                                  ``*.key_fifo.rfsm.state``
+result FIFO write pointer         ``*.result_fifo.wgray``                   ``*.result_fifo.wgray_r1``
+                                  ``*.result_fifo.wbin``                    ``*.result_fifo.sync_wstate``
+                                  ``*.result_fifo.wfsm.state``
+result FIFO read pointer          ``*.result_fifo.rgray``                   ``*.result_fifo.rgray_w1``
+                                  ``*.result_fifo.rbin``                    ``*.result_fifo.sync_rstate``
+                                  ``*.result_fifo.rfsm.state``
+SRAM request FIFO write pointer   ``*.*_req_fifo.wgray``                    ``*.*_req_fifo.wgray_r1``
+                                  ``*.*_req_fifo.wbin``                     ``*.*_req_fifo.sync_wstate``
+                                  ``*.*_req_fifo.wfsm.state``
+SRAM request FIFO read pointer    ``*.*_req_fifo.rgray``                    ``*.*_req_fifo.rgray_w1``
+                                  ``*.*_req_fifo.rbin``                     ``*.*_req_fifo.sync_rstate``
+                                  ``*.*_req_fifo.rfsm.state``
+SRAM return FIFO write pointer    ``*.*_ret_fifo.wgray``                    ``*.*_ret_fifo.wgray_r1``
+                                  ``*.*_ret_fifo.wbin``                     ``*.*_ret_fifo.sync_wstate``
+                                  ``*.*_ret_fifo.wfsm.state``
+SRAM return FIFO read pointer     ``*.*_ret_fifo.rgray``                    ``*.*_ret_fifo.rgray_w1``
+                                  ``*.*_ret_fifo.rbin``                     ``*.*_ret_fifo.sync_rstate``
+                                  ``*.*_ret_fifo.rfsm.state``
+top-level table request           ``ta_req``                                ``lookup.top_table.sync_req``
+top-level table request data      ``host.table_queue.ta_write``             ``lookup.top_table.host_addr``
+                                  ``host.table_queue.ta_addr``              ``lookup.top_table.host_wdata``
+                                  ``host.table_queue.ta_wdata``             ``lookup.top_table.host_we``
+                                                                            ``lookup.top_table.state``
+                                                                            ``lookup.top_table.ta_ack``
+top-level table answer            ``lookup.top_table.ta_ack``               ``host.table_queue.sync_ack``
+top-level table answer data       ``lookup.top_table.ta_rdata``             ``host.table_queue.hs_rdata``
+                                  ``lookup.top_table.ta_abort``             ``host.table_queue.hs_abort``
+SRAM table request                ``ta_req``                                ``lookup.sram_*.sync_req``
+SRAM table request data           ``host.table_queue.ta_write``             ``lookup.sram_*.host_write``
+                                  ``host.table_queue.ta_addr``              ``lookup.sram_*.host_addr``
+                                  ``host.table_queue.ta_wdata``             ``lookup.sram_*.host_wdata``
+SRAM table answer                 ``lookup.sram_*.ta_ack``                  ``host.table_queue.sync_ack``
+SRAM table answer data            ``lookup.sram_*.ta_rdata``                ``host.table_queue.hs_rdata``
+                                  ``lookup.sram_*.ta_abort``                ``host.table_queue.hs_abort``
+lookup reset request              ``resets.far_req``                        ``resets.lookup_req``
+SRAM reset request                ``resets.far_req``                        ``resets.sram_*_req``
+lookup reset status               ``resets.far[*].level``                   ``resets.status_sync``
+SRAM reset status                 ``resets.far[*].level``                   ``resets.status_sync``
+                                                                            ``lookup.sync_sram_*``
+SPI ring pointer                  ``host.spi.wptr_gray``                    ``host.sync_wptr``
+                                  ``host.spi.wptr``
+SPI edge counter                  ``host.spi.edge_gray``                    ``host.sync_edges``
+                                  ``host.spi.edge_count``
+SPI first byte                    ``host.spi.first_byte``                   ``host.first_nop``
+                                                                            ``host.first_is_read``
+SPI ring stop                     ``host.ring_stop``                        ``host.spi.stop_sck``
+SPI status                        ``rtl/host/mfib_host.v``                  ``rtl/host/mfib_host_spi.v``
+reset pin and PLL lock            ``rst_n``                                 ``rtl/common/mfib_reset_sync.v``
+                                  ``pll_lock``
+MDIO input                        ``mdio``                                  ``host.mdio.sync_mdio``
+SPI CS_N to core                  ``spi_cs_n``                              ``host.sync_cs``
+SPI CS_N clear                    ``spi_cs_n``                              ``rtl/host/mfib_host_spi.v``
+SPI MOSI                          ``spi_mosi``                              ``host.spi.shift_in``
+                                                                            ``host.spi.first_byte``
+                                                                            ``host.spi.ring``
+MDC and MDIO output               ``mdc``                                   ``mdc``
+                                  ``host.mdio.mdio_o``                      ``mdio``
+                                  ``host.mdio.mdio_oe``
+SPI MISO                          ``spi_miso``                              ``spi_miso``
+================================  ========================================  ========================================
+
+The place-and-route report (``flow/pnr_report.py``) reads the detailed net
+timing of nextpnr, which gives the arrival time at every register input for
+each launching clock. It traces each input back through the logic of the
+routed netlist to its launching registers, because the timing report names
+only the launching clock of the first path of each net. Where an input is
+reached from more than one clock, its delay is the longest of its arrival
+times, but no more than the longest path that nextpnr logs between the two
+clocks. The check fails on a path that fits no crossing, on a delay or gray
+spread at or over its bound, and on a clock without a frequency constraint.
+It also fails when the netlist and the timing report disagree on the
+launching clocks of an input, when its clock pairs differ from those in the
+log of nextpnr, and when a bound above differs from the one computed from the
+constraints. It writes every crossing path to ``crossings.txt`` beside the
+summary.
+
+nextpnr times no path from the write clock of a distributed RAM to its read
+output, nor through an EBR whose ports have different clocks. The data words
+of the gray-pointer FIFOs, the SPI read buffer and the command ring are
+therefore in no routed path and have no routed bound. Each FIFO word and ring
+byte is written at least two periods of the reading clock before its pointer
+reaches the reader, and the read buffer is written only while no transfer
+reads it.
 
 Resets
 ------

@@ -7,12 +7,15 @@ import zlib
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--dir", required=True)
+parser.add_argument("--dir")
 parser.add_argument("--lpf", default="constraints/mfib.lpf")
+parser.add_argument("--crossings", default="doc/clocks_resets.rst", help="document with the crossing tables")
+parser.add_argument("--check-table", action="store_true", help="check the crossing tables alone")
 parser.add_argument("--results", required=True, help="step name for the PASS/FAIL lines")
 args = parser.parse_args()
+if not args.dir and not args.check_table:
+    parser.error("--dir is needed unless --check-table is given")
 
-run = Path(args.dir)
 results = []
 
 
@@ -20,16 +23,87 @@ def result(ok, name):
     results.append(f"{'PASS' if ok else 'FAIL'} {args.results}:{name}")
 
 
+# clock targets from the constraints
+targets = {}
+for kind, name, mhz in re.findall(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHZ;', Path(args.lpf).read_text()):
+    targets[name] = float(mhz)
+periods = {name: 1000.0 / mhz for name, mhz in targets.items()}
+
+
+def matches(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*") + r"([.\[].*)?", name) is not None
+
+
+# bound of each kind of crossing on its longest routed path. A pin has no
+# period, so a path between a pin and a register takes the register's clock
+KINDS = ("gray", "handshake data", "synchronizer", "reset", "held stable", "pin")
+
+
+def bound(kind, source, capture):
+    if kind == "gray":
+        return min(periods[source], periods[capture]) if source in periods and capture in periods else None
+    if kind == "handshake data":
+        return 2 * periods[capture] if capture in periods else None
+    return periods.get(source if capture == "pin" else capture)
+
+
+# crossing tables of the clock and reset plan. One gives each crossing its
+# clocks, kind and bound in ns, and the other the registers that send and
+# receive it.
+table_errors = []
+grids = []
+try:
+    import docutils.core
+    import docutils.nodes
+    tree = docutils.core.publish_doctree(Path(args.crossings).read_text(),
+                                         settings_overrides={"report_level": 5, "halt_level": 5,
+                                                             "doctitle_xform": False})
+    for section in tree.findall(docutils.nodes.section):
+        if section[0].astext() == "Crossings":
+            for table in section.findall(docutils.nodes.table):
+                grids.append([[" ".join(entry.astext().split()) for entry in row.findall(docutils.nodes.entry)]
+                              for row in table.findall(docutils.nodes.row)])
+except (ImportError, OSError) as error:
+    table_errors.append(f"cannot read the crossing tables: {error}")
+plan = next((grid[1:] for grid in grids if grid[0] == ["Crossing", "From", "To", "Kind", "Bound (ns)"]), None)
+registers = next((grid[1:] for grid in grids if grid[0] == ["Crossing", "Sending registers", "Receiving registers"]), None)
+if not table_errors and (plan is None or registers is None):
+    table_errors.append(f"{args.crossings}: no crossing or register table under Crossings")
+rows = []
+for name, source, capture, kind, stated in plan or []:
+    found = [row for row in registers or [] if row[0] == name]
+    if len(found) != 1 or any(row["name"] == name for row in rows):
+        table_errors.append(f"{name}: needs exactly one row in each table")
+        continue
+    if kind not in KINDS or not re.fullmatch(r"[0-9]+\.[0-9]+", stated):
+        table_errors.append(f"{name}: unknown kind '{kind}' or bound '{stated}'")
+        continue
+    stated = float(stated)
+    sources = [clock for clock in list(periods) + ["pin"] if matches(source, clock)]
+    captures = [clock for clock in list(periods) + ["pin"] if matches(capture, clock)]
+    figures = {bound(kind, one, other) for one in sources for other in captures}
+    if not sources or not captures or None in figures or len({round(value, 2) for value in figures}) != 1:
+        table_errors.append(f"{name}: no single bound for {source} -> {capture} as {kind}")
+    elif abs(figures.pop() - stated) > 0.005:
+        table_errors.append(f"{name}: stated bound {stated} ns differs from the constraints")
+    rows.append({"name": name, "slug": re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-"),
+                 "source": source, "capture": capture, "kind": kind, "bound": stated,
+                 "sending": found[0][1].split(), "receiving": found[0][2].split()})
+for row in registers or []:
+    if not any(row[0] == entry[0] for entry in plan or []):
+        table_errors.append(f"{row[0]}: registers of a crossing that has no row of its own")
+result(not table_errors, "crossing-table")
+if args.check_table:
+    print("\n".join(table_errors), file=sys.stderr)
+    print("\n".join(results))
+    sys.exit(0)
+
+run = Path(args.dir)
 log = (run / "nextpnr.log").read_text() if (run / "nextpnr.log").exists() else ""
 # nextpnr exits with an error on a missed clock or a hold violation, so
 # routing is judged from the log and the routed netlist
 routed = "Routing complete" in log and (run / "routed.json").exists()
 result(routed, "routed")
-
-# clock targets from the constraints
-targets = {}
-for kind, name, mhz in re.findall(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHZ;', Path(args.lpf).read_text()):
-    targets[name] = float(mhz)
 
 
 def clock_name(net):
@@ -116,21 +190,202 @@ fabric_clocks = sorted({f"{name}.{port}" for name, cell in design.get("cells", {
                         and any(isinstance(bit, int) for bit in net) and not set(net) <= global_bits})
 result(bool(design) and not fabric_clocks, "clocks-on-globals")
 
-# cross-clock paths as nextpnr lists them; each is bounded in the clock and
-# reset plan and read from here
-crossings = {(source, sink): delay for source, sink, delay in
-             re.findall(r"Max delay posedge (\S+)\s+-> posedge (\S+)\s*: ([0-9.]+) ns", final)}
-lines.append("")
-for (source, sink), delay in crossings.items():
-    lines.append(f"crossing {clock_name(source)} -> {clock_name(sink)}  {delay} ns")
+# launching clocks of every endpoint, traced back through logic in the
+# routed netlist. The report gives each net only the launching clock of its
+# first path, so an endpoint reached from two clocks cannot be read from it
+# alone.
+cells = design.get("cells", {})
+timings = report.get("detailed_net_timings", [])
+bit_names = {}
+for net, value in design.get("netnames", {}).items():
+    for bit in value["bits"]:
+        if isinstance(bit, int):
+            bit_names.setdefault(bit, []).append(net)
+drivers = {bit: (name, port) for name, cell in cells.items() for port, bits in cell["connections"].items()
+           if cell.get("port_directions", {}).get(port) == "output" for bit in bits if isinstance(bit, int)}
+events = {net["event"] for net in timings} | {endpoint["event"] for net in timings for endpoint in net["endpoints"]}
+clock_nets = {event.split()[-1] for event in events}
+COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1")
 
-# a crossing whose longest routed path is shorter than one period of the
-# capturing clock meets every bound of the clock and reset plan; one into
-# an unconstrained clock cannot be judged
-for (source, sink), delay in crossings.items():
-    capture = clock_name(sink)
-    bounded = capture in targets and float(delay) < 1000.0 / targets[capture]
-    result(routed and bounded, f"crossing-{clock_name(source)}-{capture}")
+
+def clock_event(cell, port, mux):
+    bits = [bit for bit in cell["connections"].get(port, []) if isinstance(bit, int)]
+    nets = sorted(bit_names.get(bits[0], []), key=lambda net: (net not in clock_nets, not net.startswith("$glbnet$")))
+    edge = "negedge" if cell.get("parameters", {}).get(mux) == "INV" else "posedge"
+    return f"{edge} {nets[0]}" if nets else "unclocked"
+
+
+def launches(bit, memo, keep_cells):
+    if bit in memo:
+        return memo[bit]
+    memo[bit] = frozenset()
+    found = set()
+    name, port = drivers.get(bit, (None, None))
+    cell = cells.get(name, {})
+    kind = cell.get("type")
+    if kind == "TRELLIS_FF":
+        found.add((clock_event(cell, "CLK", "CLKMUX"), name))
+    elif kind == "DP16KD":
+        found.add((clock_event(cell, "CLK" + port[2], "CLK" + port[2] + "MUX"), name))
+    elif kind in ("IOLOGIC", "SIOLOGIC") and (port.startswith("RXDATA") or port == "INFF"):
+        found.add((clock_event(cell, "CLK", "CLKMUX"), name))
+    elif kind == "TRELLIS_IO" or (kind == "EHXPLLL" and port == "LOCK"):
+        found.add(("<async>", name))
+    elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+        for input_port, bits in cell["connections"].items():
+            if cell["port_directions"].get(input_port) != "input":
+                continue
+            if kind == "TRELLIS_RAMW" or input_port in COMB_INPUTS:
+                for source in bits:
+                    if isinstance(source, int):
+                        found |= launches(source, memo, keep_cells)
+    elif kind is not None:
+        found.add((f"unknown {kind}.{port}", name))
+    memo[bit] = frozenset(found if keep_cells else {(event, None) for event, _ in found})
+    return memo[bit]
+
+
+def endpoint_launches(cell, port, memo, keep_cells):
+    found = set()
+    for bit in cells.get(cell, {}).get("connections", {}).get(port, []):
+        if isinstance(bit, int):
+            found |= launches(bit, memo, keep_cells)
+    return found
+
+
+def domain(event):
+    return "pin" if event == "<async>" else clock_name(event.split()[-1])
+
+
+sys.setrecursionlimit(20000)
+entries = {}
+net_event = {}
+for net in timings:
+    for endpoint in net["endpoints"]:
+        key = (endpoint["cell"], endpoint["port"], endpoint["event"])
+        entries.setdefault(key, []).append(endpoint["delay"])
+        net_event[key] = net["event"]
+event_memo, cell_memo = {}, {}
+mismatched = []
+crossing_keys = []
+for key, delays in entries.items():
+    launched = {event for event, _ in endpoint_launches(key[0], key[1], event_memo, False)}
+    if len(launched) != len(delays) or net_event[key] not in launched:
+        mismatched.append(f"{key[0]}.{key[1]}: report {len(delays)} from {net_event[key]}, netlist {sorted(launched)}")
+    if any(domain(event) != domain(key[2]) for event in launched):
+        crossing_keys.append(key)
+result(bool(design) and bool(timings) and not mismatched, "crossing-trace")
+
+# longest path of each pair of clock events after routing, which bounds an
+# endpoint that is reached from more than one clock
+pair_delays = {(source, sink): float(delay) for source, sink, delay in
+               re.findall(r"Max delay (<async>|\S+ \S+)\s+-> (<async>|\S+ \S+)\s*: (-?[0-9.]+) ns", final)}
+log_pairs = {pair for pair in pair_delays if domain(pair[0]) != domain(pair[1])}
+
+register_memo = {}
+
+
+def register_names(name):
+    if name not in register_memo:
+        cell = cells[name]
+        found = {name, re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\$tr_io)$", "", name)}
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output" or cell["type"] == "TRELLIS_IO":
+                found |= {net for bit in bits if isinstance(bit, int) for net in bit_names.get(bit, [])
+                          if not net.startswith("$")}
+        found |= {source.split(":")[0] for source in cell.get("attributes", {}).get("src", "").split("|")
+                  if source and "/share/yosys/" not in source}
+        register_memo[name] = found
+    return register_memo[name]
+
+
+def named(patterns, name):
+    return sorted(found for found in register_names(name) if any(matches(pattern, found) for pattern in patterns))
+
+
+# every crossing path, one per endpoint and launching clock
+paths = []
+for cell, port, capture_event in crossing_keys:
+    delays = entries[(cell, port, capture_event)]
+    launched = endpoint_launches(cell, port, cell_memo, True)
+    for launch_event in sorted({event for event, _ in launched}):
+        source, capture = domain(launch_event), domain(capture_event)
+        if source == capture:
+            continue
+        senders = sorted(sender for event, sender in launched if event == launch_event)
+        high = max(delay[1] for delay in delays)
+        low = min(delay[0] for delay in delays)
+        if len(delays) > 1:
+            high = min(high, pair_delays.get((launch_event, capture_event), high))
+            low = min(low, high)
+        row = next((row for row in rows if matches(row["source"], source) and matches(row["capture"], capture)
+                    and all(named(row["sending"], sender) for sender in senders)
+                    and named(row["receiving"], cell)), None)
+        limit = bound(row["kind"], source, capture) if row else None
+        paths.append({"row": row, "source": source, "capture": capture, "pair": (launch_event, capture_event),
+                      "cell": cell, "port": port, "senders": senders, "low": low, "high": high, "bound": limit,
+                      "group": re.sub(r"\[\d+\]$", "", named(row["receiving"], cell)[0]) if row else cell,
+                      "ok": limit is not None and high < limit})
+
+# the bits of one gray-coded bus must also arrive within the bound of each
+# other
+spreads = {}
+for path in paths:
+    if path["row"] and path["row"]["kind"] == "gray":
+        key = (path["row"]["name"], path["group"])
+        low, high = spreads.get(key, (path["low"], path["high"]))
+        spreads[key] = (min(low, path["low"]), max(high, path["high"]))
+for path in paths:
+    if path["row"] and path["row"]["kind"] == "gray":
+        low, high = spreads[(path["row"]["name"], path["group"])]
+        path["spread"] = high - low
+        path["ok"] = path["ok"] and high - low < path["bound"]
+
+unclassified = [path for path in paths if path["row"] is None]
+result(bool(design) and bool(timings) and not unclassified, "crossing-unclassified")
+path_pairs = {path["pair"] for path in paths}
+result(bool(final) and path_pairs == log_pairs, "crossing-log")
+for row in rows:
+    own = [path for path in paths if path["row"] is row]
+    if own:
+        result(routed and all(path["ok"] for path in own), f"crossing-{row['slug']}")
+clock_pairs = {(domain(source), domain(sink)) for source, sink in path_pairs | log_pairs}
+for source, capture in sorted(clock_pairs):
+    own = [path for path in paths if (path["source"], path["capture"]) == (source, capture)]
+    logged = {pair for pair in log_pairs if (domain(pair[0]), domain(pair[1])) == (source, capture)}
+    mine = {path["pair"] for path in own}
+    result(routed and bool(own) and logged == mine and all(path["ok"] for path in own),
+           f"crossing-{source}-{capture}")
+
+lines.append("")
+for (source, sink), delay in sorted(pair_delays.items()):
+    if (source, sink) in log_pairs:
+        lines.append(f"crossing {source.replace('$glbnet$', '').replace('$TRELLIS_IO_IN', '')} -> "
+                     f"{sink.replace('$glbnet$', '').replace('$TRELLIS_IO_IN', '')}  {delay:.2f} ns")
+lines.append("")
+lines.append(f"{'crossing':40} {'kind':14} {'from -> to':30} {'paths':>5} {'worst ns':>9} {'bound ns':>9} "
+             f"{'spread ns':>9}")
+for row in rows:
+    own = [path for path in paths if path["row"] is row]
+    clocks = f"{row['source']} -> {row['capture']}"
+    if not own:
+        lines.append(f"{row['name']:40} {row['kind']:14} {clocks:30} {0:5}  not in the report")
+        continue
+    worst = max(path["high"] for path in own)
+    spread = max((path.get("spread", 0.0) for path in own), default=0.0)
+    verdict = "" if all(path["ok"] for path in own) else "  over the bound"
+    lines.append(f"{row['name']:40} {row['kind']:14} {clocks:30} {len(own):5} {worst:9.2f} {row['bound']:9.2f} "
+                 f"{spread if row['kind'] == 'gray' else 0.0:9.2f}{verdict}")
+lines.extend(f"unclassified crossing {path['source']} -> {path['capture']}: {path['senders'][0]} -> "
+             f"{path['cell']}.{path['port']}  {path['high']:.2f} ns" for path in unclassified[:30])
+lines.extend(f"crossing table: {error}" for error in table_errors)
+lines.extend(f"netlist and report disagree: {line}" for line in mismatched[:20])
+lines.extend(f"crossing in the log only: {source} -> {sink}" for source, sink in sorted(log_pairs - path_pairs))
+lines.extend(f"crossing in the report only: {source} -> {sink}" for source, sink in sorted(path_pairs - log_pairs))
+(run / "crossings.txt").write_text("".join(
+    f"{path['row']['name'] if path['row'] else 'unclassified':40} {path['source']:>13} -> {path['capture']:13} "
+    f"{path['low']:6.2f} {path['high']:6.2f} {path['bound'] or 0.0:6.2f} {'ok' if path['ok'] else 'over':4} "
+    f"{path['cell']}.{path['port']} <- {' '.join(path['senders'][:4])}\n" for path in paths))
 
 # utilization
 lines.append("")
@@ -171,8 +426,10 @@ lines.append("endpoints above the period: " + (", ".join(f"{clock} {count}" for 
 
 # placement picture, one pixel block per tile, coloured by unit, with a legend
 UNITS = [
+    ("stages", r"side\[\d\]\.side_|port\[\d\]\.(buffer|lane|parser|band|mid)_|port\[\d\]\.key_stage\.(arrive|waiting|taken)|res_(valid|data)_q|eg_ready_q",
+     (0, 0, 0)),
     ("receive", r"port\[", (220, 60, 60)),
-    ("egress", r"tx\[", (240, 150, 40)),
+    ("egress", r"(side\[\d\]\.)?tx\[", (240, 150, 40)),
     ("sram", r"lookup\.sram_", (40, 190, 200)),
     ("lookup", r"lookup\.", (60, 110, 220)),
     ("buffer", r"buffer\.", (60, 170, 80)),

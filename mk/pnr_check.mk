@@ -4,33 +4,67 @@ TEST_STEPS += pnr-check
 
 # flow/pnr_report.py on small runs: a clean one must pass, one with a hold
 # violation that the router reports must fail hold and its crossing into an
-# unconstrained clock, one with a capture clock
-# built in fabric must fail the global clock check, and the clean log cut
-# before its timing section must fail the timing lines and hold
+# unconstrained clock, one with a capture clock built in fabric must fail
+# the global clock check, and the clean log cut before its timing section
+# must fail the timing lines and hold
+#
+# the crossing runs carry a gray count from a 10 ns to a 40 ns clock and a
+# handshake back. Routed direct, every crossing must pass. With the count
+# delayed to between the two periods, the data past two fast periods and
+# one register crossing that the table leaves out, those three must fail.
+# A report whose launching clocks disagree with the netlist must fail, the
+# crossing tables of the clock and reset plan must agree with the
+# constraints, and a table that gives the gray count the capturing period
+# must not.
+#
+# name, LUTs on each count bit, LUTs on each data bit, stray register
+PNR_CHECK_CROSSING := good:0:0:0 slow:40:60:1
+
 .PHONY: pnr-check
 pnr-check:
 	@command -v nextpnr-ecp5 >/dev/null || { echo "pnr-check: nextpnr-ecp5 not found"; exit 1; }
 	@rm -rf $(PNR_CHECK)
 	@mkdir -p $(RESULTS)
-	@for design in clean planted late_capture; do \
-		mkdir -p $(PNR_CHECK)/$$design; \
-		yosys -q -p "read_verilog tests/cases/pnr_hold/$$design.v" \
-			-p "synth_ecp5 -top $$design -json $(PNR_CHECK)/$$design/netlist.json" \
-			> $(PNR_CHECK)/$$design/yosys.log 2>&1 || { echo "pnr-check: yosys failed on $$design"; exit 1; }; \
-		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf tests/cases/pnr_hold/pins.lpf \
-			--json $(PNR_CHECK)/$$design/netlist.json --seed 1 --threads 1 \
-			--report $(PNR_CHECK)/$$design/report.json --detailed-timing-report \
-			--write $(PNR_CHECK)/$$design/routed.json --log $(PNR_CHECK)/$$design/nextpnr.log \
-			> /dev/null 2>&1; echo $$? > $(PNR_CHECK)/$$design/rc; \
+	@for design in clean planted late_capture $(PNR_CHECK_CROSSING); do \
+		name=$${design%%:*}; \
+		mkdir -p $(PNR_CHECK)/$$name; \
+		if [ "$$name" = "$$design" ]; then \
+			source="tests/cases/pnr_hold/$$design.v"; top=$$design; lpf=tests/cases/pnr_hold/pins.lpf; delays=""; \
+		else \
+			source=tests/cases/pnr_crossing/crossing.v; top=crossing; lpf=tests/cases/pnr_crossing/pins.lpf; \
+			set -- $$(echo $$design | tr : ' '); \
+			delays="chparam -set GRAY_DELAY $$2 -set DATA_DELAY $$3 -set STRAY $$4 crossing"; \
+		fi; \
+		yosys -q -p "read_verilog $$source" -p "$$delays" \
+			-p "synth_ecp5 -top $$top -json $(PNR_CHECK)/$$name/netlist.json" \
+			> $(PNR_CHECK)/$$name/yosys.log 2>&1 || { echo "pnr-check: yosys failed on $$name"; exit 1; }; \
+		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $$lpf \
+			--json $(PNR_CHECK)/$$name/netlist.json --seed 1 --threads 1 \
+			--report $(PNR_CHECK)/$$name/report.json --detailed-timing-report \
+			--write $(PNR_CHECK)/$$name/routed.json --log $(PNR_CHECK)/$$name/nextpnr.log \
+			> /dev/null 2>&1; echo $$? > $(PNR_CHECK)/$$name/rc; \
 	done
 	@cp -r $(PNR_CHECK)/clean $(PNR_CHECK)/truncated
 	@sed -i '/Routing complete/q' $(PNR_CHECK)/truncated/nextpnr.log
 	@echo 0 > $(PNR_CHECK)/truncated/rc
+	@cp -r $(PNR_CHECK)/good $(PNR_CHECK)/relabelled
+	@sed -i 's/"<async>"/"posedge $$glbnet$$clk_fast$$TRELLIS_IO_IN"/g' $(PNR_CHECK)/relabelled/report.json
 	@for design in clean planted late_capture truncated; do \
 		$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/$$design --lpf tests/cases/pnr_hold/pins.lpf \
-			--results $$design > $(PNR_CHECK)/$$design/results.txt \
+			--crossings tests/cases/pnr_hold/crossings.rst --results $$design > $(PNR_CHECK)/$$design/results.txt \
 			|| { echo "pnr-check: flow/pnr_report.py failed on $$design"; exit 1; }; \
 	done
+	@for design in good slow relabelled; do \
+		$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/$$design --lpf tests/cases/pnr_crossing/pins.lpf \
+			--crossings tests/cases/pnr_crossing/crossings.rst --results $$design > $(PNR_CHECK)/$$design/results.txt \
+			|| { echo "pnr-check: flow/pnr_report.py failed on $$design"; exit 1; }; \
+	done
+	@$(PYTHON) flow/pnr_report.py --check-table --crossings doc/clocks_resets.rst --lpf constraints/mfib.lpf \
+		--results plan > $(PNR_CHECK)/plan.txt 2> $(PNR_CHECK)/plan.log \
+		|| { echo "pnr-check: flow/pnr_report.py failed on the clock and reset plan"; exit 1; }
+	@$(PYTHON) flow/pnr_report.py --check-table --crossings tests/cases/pnr_crossing/wrong_bound.rst \
+		--lpf tests/cases/pnr_crossing/pins.lpf --results wrong_bound > $(PNR_CHECK)/wrong_bound.txt \
+		2> $(PNR_CHECK)/wrong_bound.log || { echo "pnr-check: flow/pnr_report.py failed on wrong_bound"; exit 1; }
 	@{ ! grep -q "FAIL" $(PNR_CHECK)/clean/results.txt && grep -q "PASS clean:hold" $(PNR_CHECK)/clean/results.txt \
 		&& echo "PASS pnr-check:clean-passes" || echo "FAIL pnr-check:clean-passes"; \
 	  grep -q "FAIL planted:hold" $(PNR_CHECK)/planted/results.txt \
@@ -43,5 +77,24 @@ pnr-check:
 	  grep -q "FAIL truncated:timing-line-clk" $(PNR_CHECK)/truncated/results.txt \
 		&& grep -q "FAIL truncated:hold" $(PNR_CHECK)/truncated/results.txt \
 		&& echo "PASS pnr-check:truncated-fails" || echo "FAIL pnr-check:truncated-fails"; \
+	  ! grep -q "FAIL" $(PNR_CHECK)/good/results.txt \
+		&& grep -q "PASS good:crossing-gray-count" $(PNR_CHECK)/good/results.txt \
+		&& grep -q "PASS good:crossing-request-data" $(PNR_CHECK)/good/results.txt \
+		&& echo "PASS pnr-check:crossing-good-passes" || echo "FAIL pnr-check:crossing-good-passes"; \
+	  grep -q "FAIL slow:crossing-gray-count" $(PNR_CHECK)/slow/results.txt \
+		&& awk '/^gray count / { found = 1; inside = $$8 > 10 && $$8 < 40 } END { exit !(found && inside) }' \
+			$(PNR_CHECK)/slow/summary.txt \
+		&& echo "PASS pnr-check:gray-between-periods-fails" || echo "FAIL pnr-check:gray-between-periods-fails"; \
+	  grep -q "FAIL slow:crossing-request-data" $(PNR_CHECK)/slow/results.txt \
+		&& echo "PASS pnr-check:handshake-data-fails" || echo "FAIL pnr-check:handshake-data-fails"; \
+	  grep -q "FAIL slow:crossing-unclassified" $(PNR_CHECK)/slow/results.txt \
+		&& grep -q "unclassified crossing clk_fast -> clk_slow: count.* -> stray" $(PNR_CHECK)/slow/summary.txt \
+		&& echo "PASS pnr-check:unclassified-fails" || echo "FAIL pnr-check:unclassified-fails"; \
+	  grep -q "FAIL relabelled:crossing-trace" $(PNR_CHECK)/relabelled/results.txt \
+		&& echo "PASS pnr-check:relabelled-report-fails" || echo "FAIL pnr-check:relabelled-report-fails"; \
+	  grep -qx "PASS plan:crossing-table" $(PNR_CHECK)/plan.txt \
+		&& echo "PASS pnr-check:plan-table-passes" || echo "FAIL pnr-check:plan-table-passes"; \
+	  grep -qx "FAIL wrong_bound:crossing-table" $(PNR_CHECK)/wrong_bound.txt \
+		&& echo "PASS pnr-check:wrong-bound-fails" || echo "FAIL pnr-check:wrong-bound-fails"; \
 	} > $(RESULTS)/pnr-check.txt
 	@cat $(RESULTS)/pnr-check.txt
