@@ -38,6 +38,44 @@ Shared cells in ``rtl/common``: ``mfib_sync`` (two-stage synchronizer),
 ``mfib_flush_fsm``, so a reset of either end empties both ends before either
 runs again).
 
+Cross-die register stages
+-------------------------
+
+The port units (receive MAC, parser, key stage, egress) sit in bands beside
+their PHY pins, ports 0 to 3 on the left side of the die and ports 4 to 7 on
+the right, and the central units (buffer, lookup, punt, host) in the middle.
+Every clk_core signal between a port unit and a central unit leaves a flop
+and lands in a flop, with no logic between them, and a signal that drives
+units on both sides gets one register copy per side. The stages sit in
+``mfib_top`` and ``mfib_key_stage``. Where one signal has two register
+copies (the receive stream, the read bus), each copy's block carries
+``keep``, so yosys does not merge them and the placer can put each copy near
+its readers. Reset nets are not covered by the rule.
+
+===========================================================================================  ================  ===========  =========================================
+Signals                                                                                      From              To           Stage
+===========================================================================================  ================  ===========  =========================================
+``rx_*``, receive stream                                                                     receive MAC       buffer       one register, middle
+``rx_*``, receive stream                                                                     receive MAC       parser       two band registers, then the parser's own
+``slot_valid``, ``slot``                                                                     buffer            parser       one band register
+``cls_valid``, ``cls_reason``, ``cls_slot``                                                  parser            buffer       one register, middle
+key and send pulse                                                                           key stage         lookup       ``mfib_key_stage``, lookup end
+taken pulse                                                                                  key stage         key stage    ``mfib_key_stage``, parser end
+``res_valid``, ``res_data``                                                                  lookup            buffer       one register beside the buffer
+``eg_valid``, ``eg_data``, ``eg_sof``, ``eg_eof``, ``eg_bytes``, ``eg_rewrite``, ``eg_len``  buffer            egress       one register copy per side
+``eg_ready``                                                                                 egress            buffer       one register, middle
+``cnt_tx_frame``, ``cnt_tx_bytes``                                                           egress            host         one register, middle
+``port_reset``                                                                               reset controller  receive MAC  one band register
+``clk_present``, ``in_reset``                                                                receive MAC       host         one register, middle
+``port_mac``                                                                                 host              egress       the egress unit's input register
+===========================================================================================  ================  ===========  =========================================
+
+The results run between two central units. They are registered because the
+lookup's result FIFO and the buffer's retirement logic are wide apart in
+the placement. The punt path reads the buffer's own read bus. The cycles
+that the stages add are counted in the specification's latency, rotation
+and key figures.
+
 mfib_clocks
 -----------
 
@@ -109,7 +147,10 @@ mfib_parser
 
 The receive stream is registered where it enters the parser, so every
 decision is taken on local registers. ``slot`` and ``slot_valid`` are sampled
-in the cycle after the frame's sop beat. A frame without a slot gets no class
+in the cycle after the frame's sop beat on the parser's inputs. In the top
+level the parser's stream passes two band registers and the buffer's stream
+one, and the slot comes back through one band register, so the parser
+samples the slot that the buffer gave at the frame's sop. A frame without a slot gets no class
 and no key. Every other frame gets exactly one ``cls_valid`` pulse, four
 cycles after its eop beat, with the slot captured at its sop. A frame of
 class lookup presents its key from that pulse until ``key_ready``. If the key
@@ -126,18 +167,21 @@ mfib_key_stage
     input  wire        in_valid,       // from mfib_parser
     input  wire [77:0] in_key,
     output wire        in_ready,       // a register
-    output wire        out_valid,      // a register, to mfib_lookup
+    output wire        out_valid,      // to mfib_lookup
     output wire [77:0] out_key,        // a register
     input  wire        out_ready
 
-One stage per port sits between the parser and the lookup unit and holds one
-key. A key is taken when ``in_valid`` and ``in_ready`` are both high, and
-``out_valid`` rises in the next cycle. ``in_ready`` falls in the cycle after a
-take and rises again two cycles after the lookup unit takes the key
-(``out_valid`` and ``out_ready`` both high). The key register follows
-``in_key`` while the stage is empty, so the parser must hold its key stable
-while ``in_valid`` is high, as it does. ``in_ready`` is low while ``rst`` is
-asserted and rises in the first cycle after it.
+One stage per port carries one key from the parser in the port band to the
+lookup unit in the middle of the die. Its parser end and its lookup end are
+joined only by flop-to-flop routes: a send pulse with the key going in, and
+a taken pulse, which returns the stage's single credit, coming back.
+
+A key is taken when ``in_valid`` and ``in_ready`` are both high, and
+``in_ready`` falls in the next cycle. ``out_valid`` rises two cycles after
+the take and stays high until ``out_ready`` is high with it. ``in_ready``
+rises again three cycles after that handshake. ``out_key`` is steady while
+``out_valid`` is high. ``in_ready`` is low while ``rst`` is asserted and
+rises in the first cycle after it.
 
 mfib_lookup
 -----------
@@ -241,7 +285,12 @@ has retired.
 
 ``eg_ready[p]`` is sampled in the cycle before the read slot of port *p*, and
 the cell it allows appears on ``eg_*`` six cycles later, so a port has at most
-one cell in flight. ``pq_ready`` is sampled the same way, before the first
+one cell in flight. In the top level ``eg_ready`` reaches the buffer through
+a register and each egress unit takes the cells from a register copy of the
+read bus on its side of the die. A cell therefore reaches the egress seven
+cycles after the sample, and the sample shows the egress FIFO as it was two
+cycles before it. That is nine cycles against the ten-cycle rotation, so a
+port still has at most one cell in flight. ``pq_ready`` is sampled the same way, before the first
 cell of a frame only. ``pq_len`` is a register that shows the length of that
 frame (with FCS) for at least the four cycles before ``pq_ready`` is sampled
 for it, because the punt reader starts four cycles after it loads the frame.

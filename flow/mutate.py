@@ -27,6 +27,7 @@ DRAW_FILES = {
     "rtl/common/mfib_async_fifo.v": ("sim-fifo", []),
     "rtl/common/mfib_flush_fsm.v": ("sim-fifo", []),
     "rtl/top/mfib_resets.v": ("sim", []),
+    "rtl/top/mfib_key_stage.v": ("sim-ports", []),
     "constraints/pins.csv": ("lint", []),
     "constraints/clocks.csv": ("lint", []),
     "rtl/lookup/mfib_trie_step.v": ("sim-lookup", []),

@@ -8,8 +8,10 @@ module mfib_buffer (
     input  wire [7:0]    rx_sop,
     input  wire [7:0]    rx_eop,
     input  wire [7:0]    rx_data_ok,
-    input  wire [63:0]   rx_data,
     input  wire [15:0]   rx_status,
+    input  wire [7:0]    rx_take,
+    input  wire [7:0]    rx_first,
+    input  wire [63:0]   rx_data,
     output wire [7:0]    slot_valid,
     output wire [23:0]   slot,
     input  wire [7:0]    cls_valid,
@@ -128,6 +130,7 @@ module mfib_buffer (
     reg [7:0]    in_noslot;
     reg [23:0]   in_slot;
     reg [255:0]  in_pos;
+    reg [255:0]  in_pos_data;
     reg [127:0]  in_bytes;
     reg [7:0]    in_first;
     reg [7:0]    in_room;
@@ -158,10 +161,10 @@ module mfib_buffer (
     reg [7:0]    nc_pending;
 
     wire [7:0]    ig_overflow;
-    wire [7:0]    ig_alloc, ig_take, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
+    wire [7:0]    ig_alloc, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
     wire [23:0]   ig_slot;
     wire [127:0]  ig_bytes;
-    wire [255:0]  ig_pos, ig_pos_next;
+    wire [255:0]  ig_pos_next;
     reg  [7:0]    push_q;
     reg  [23:0]   push_slot_q;
     reg  [7:0]    push_first_q;
@@ -179,13 +182,10 @@ module mfib_buffer (
             wire        later   = got & in_store[gp] & in_room[gp];
             wire        advance = got;
 
-            // the byte position within the cell is one-hot, so the byte
-            // enables and the push need no decode. Every byte is assembled,
-            // also for a frame that is not stored and past the stored length
-            // of a giant, which keeps the ring and length state off the byte
-            // enables. Only cells within the stored length are pushed, except
-            // the last cell of a giant, which is dropped with its frame.
-            assign ig_pos[32*gp +: 32]      = pos;
+            // the byte position within the cell is one-hot, so the push
+            // needs no decode. Only cells within the stored length are
+            // pushed, except the last cell of a giant, which is dropped with
+            // its frame.
             assign ig_pos_next[32*gp +: 32] = advance ? {pos[30:0], pos[31]} : pos;
 
             // length flags follow the count one byte at a time, so no
@@ -203,7 +203,6 @@ module mfib_buffer (
             assign ig_fits[gp]  = got ? room_in : fits;
 
             assign ig_alloc[gp]          = sop & room;
-            assign ig_take[gp]           = advance;
             assign ig_slot[3*gp +: 3]    = rx_sop[gp] ? ring_tail[3*gp +: 3] : in_slot[3*gp +: 3];
             assign ig_bytes[16*gp +: 16] = seen + {15'd0, inc};
             assign ig_push[gp]           = rx_sop[gp] ? (eop & room & got)
@@ -1231,12 +1230,19 @@ module mfib_buffer (
     end
 
     // cell assembly and hold data, no reset; a finished cell moves to the
-    // hold queue in the cycle after its last byte, so no byte merge is needed
+    // hold queue in the cycle after its last byte, so no byte merge is needed.
+    // The bytes come from a register copy of the stream of their own, with
+    // a byte position of their own, so the wide byte enables share no logic
+    // with the ingress control. Every byte is assembled, also for a frame
+    // that is not stored and past the stored length of a giant.
     always @(posedge clk) begin
         for (di = 0; di < 8; di = di + 1) begin
             for (bi = 0; bi < 32; bi = bi + 1)
-                if (ig_take[di] && ig_pos[32*di + bi])
+                if (rx_take[di] && (rx_first[di] ? (bi == 0) : in_pos_data[32*di + bi]))
                     in_data[256*di + 8*bi +: 8] <= rx_data[8*di +: 8];
+            if (rx_take[di])
+                in_pos_data[32*di +: 32] <= rx_first[di] ? 32'd2
+                                          : {in_pos_data[32*di +: 31], in_pos_data[32*di + 31]};
             if (ig_pop[di])
                 hold_data[512*di +: 256] <= hold_data[512*di+256 +: 256];
             if (push_q[di] & ig_space[di]) begin

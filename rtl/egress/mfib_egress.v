@@ -101,14 +101,21 @@ module mfib_egress (
     end
 
     // header rewrite
+    // The MAC address comes from the host's registers across the die, so it
+    // is registered here first; the host changes it only while the port is
+    // idle.
+    reg [47:0] port_mac_q;
     reg [31:0] word_out;
+
+    always @(posedge clk)
+        port_mac_q <= port_mac;
 
     always @* begin
         word_out = unpack_data[31:0];
         if (unpack_head && frame_rewrite) begin
             case (unpack_index)
-                3'd1: word_out[31:16] = {port_mac[39:32], port_mac[47:40]};
-                3'd2: word_out        = {port_mac[7:0], port_mac[15:8], port_mac[23:16], port_mac[31:24]};
+                3'd1: word_out[31:16] = {port_mac_q[39:32], port_mac_q[47:40]};
+                3'd2: word_out        = {port_mac_q[7:0], port_mac_q[15:8], port_mac_q[23:16], port_mac_q[31:24]};
                 3'd5: word_out[23:16] = ttl_new;
                 3'd6: word_out[15:0]  = {checksum_new[7:0], checksum_new[15:8]};
                 default: ;

@@ -268,13 +268,24 @@ module mfib_rx_mac (
         end
     end
 
+    // the present flag leaves the unit from a flop of its own, a cycle
+    // behind clock_lost, so its route to the host starts at a register
+    reg clock_present;
+
+    always @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            clock_present <= 1'b0;
+        else
+            clock_present <= ~clock_lost;
+    end
+
     assign rx_valid    = out_valid;
     assign rx_sop      = out_sop;
     assign rx_eop      = out_eop;
     assign rx_data_ok  = out_data_ok;
     assign rx_data     = out_data;
     assign rx_status   = out_status;
-    assign clk_present = ~clock_lost;
+    assign clk_present = clock_present;
     assign in_reset    = port_in_reset;
 
 endmodule

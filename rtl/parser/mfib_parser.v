@@ -302,8 +302,11 @@ module mfib_parser #(
         end
     end
 
+    // The key register loads whenever it holds no waiting key, which
+    // includes every cycle of send_key, so its 78 enables see two flops
+    // and not the class decision.
     always @(posedge clk) begin
-        if (send_key)
+        if (!out_key_valid || key_ready)
             out_key <= next_key;
     end
 

@@ -11,40 +11,63 @@ module mfib_key_stage (
     input  wire                   out_ready
 );
 
-    // parser end
-    reg  live, ready_q;
-    wire push = in_valid & ready_q;
+    // The parser end sits in the port band and the lookup end beside the
+    // lookup unit. Every signal between them leaves a flop and lands in a
+    // flop: the key goes over with a send pulse and one credit comes back
+    // as a taken pulse, so the stage holds one key at a time.
 
-    // lookup end
-    // The key register follows in_key while the stage is empty, so its
-    // clock enable is the local full flag, and only full sees the far
-    // push. The ready returns as a registered taken pulse and is registered
-    // again at the parser end, so it is free two cycles after a take.
-    reg                   full, taken_q;
+    // parser end
+    reg                   held, ready_q, send, returned;
+    reg                   arrive, waiting, taken;
     reg [`MFIB_KEY_W-1:0] key_q;
 
+    wire take      = in_valid & ready_q;
+    wire held_next = take | (held & ~returned);
+
     always @(posedge clk) begin
-        if (~full)
+        if (take)
             key_q <= in_key;
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            live    <= 1'b0;
-            ready_q <= 1'b0;
-            full    <= 1'b0;
-            taken_q <= 1'b0;
+            held     <= 1'b0;
+            ready_q  <= 1'b0;
+            send     <= 1'b0;
+            returned <= 1'b0;
         end else begin
-            live    <= 1'b1;
-            ready_q <= ~live | (ready_q & ~push) | taken_q;
-            full    <= (full & ~out_ready) | push;
-            taken_q <= full & out_ready;
+            held     <= held_next;
+            ready_q  <= ~held_next;
+            send     <= take;
+            returned <= taken;
+        end
+    end
+
+    // lookup end
+    // arrive_key copies key_q every cycle. key_q changes only at a take,
+    // which waits for the credit, so the copy is steady while it is offered.
+    reg [`MFIB_KEY_W-1:0] arrive_key;
+
+    wire offer = arrive | waiting;
+
+    always @(posedge clk)
+        arrive_key <= key_q;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            arrive  <= 1'b0;
+            waiting <= 1'b0;
+            taken   <= 1'b0;
+        end else begin
+            arrive  <= send;
+            waiting <= offer & ~out_ready;
+            taken   <= offer & out_ready;
         end
     end
 
     assign in_ready  = ready_q;
-    assign out_valid = full;
-    assign out_key   = key_q;
+    assign out_valid = offer;
+    assign out_key   = arrive_key;
 
 endmodule
 

@@ -76,6 +76,7 @@ module mfib_top (
     wire [7:0]   rx_valid, rx_sop, rx_eop, rx_data_ok;
     wire [63:0]  rx_data;
     wire [15:0]  rx_status;
+    wire [7:0]   rx_take, rx_first;
     wire [7:0]   port_clk_present, port_in_reset;
 
     wire [7:0]   slot_valid;
@@ -89,22 +90,159 @@ module mfib_top (
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : port
+            wire       mac_valid, mac_sop, mac_eop, mac_data_ok;
+            wire [7:0] mac_data;
+            wire [1:0] mac_status;
+
+            // port reset into the band, port state back to the middle
+            wire mac_clk_present, mac_in_reset;
+            reg  band_port_reset, mid_clk_present, mid_in_reset;
+
+            always @(posedge clk_core) begin
+                band_port_reset <= port_reset[p];
+                mid_clk_present <= mac_clk_present;
+                mid_in_reset    <= mac_in_reset;
+            end
+
+            assign port_clk_present[p] = mid_clk_present;
+            assign port_in_reset[p]    = mid_in_reset;
+
             mfib_rx_mac rx_mac (
                 .rgmii_rxc    (rgmii_rxc[p]),
                 .rgmii_rx_ctl (rgmii_rx_ctl[p]),
                 .rgmii_rxd    (rgmii_rxd[4*p+3:4*p]),
                 .clk_core     (clk_core),
                 .rst_core     (rst_core),
-                .port_reset   (port_reset[p]),
-                .rx_valid     (rx_valid[p]),
-                .rx_sop       (rx_sop[p]),
-                .rx_eop       (rx_eop[p]),
-                .rx_data_ok   (rx_data_ok[p]),
-                .rx_data      (rx_data[8*p+7:8*p]),
-                .rx_status    (rx_status[2*p+1:2*p]),
-                .clk_present  (port_clk_present[p]),
-                .in_reset     (port_in_reset[p])
+                .port_reset   (band_port_reset),
+                .rx_valid     (mac_valid),
+                .rx_sop       (mac_sop),
+                .rx_eop       (mac_eop),
+                .rx_data_ok   (mac_data_ok),
+                .rx_data      (mac_data),
+                .rx_status    (mac_status),
+                .clk_present  (mac_clk_present),
+                .in_reset     (mac_in_reset)
             );
+
+            // Every clk_core signal between the port band and a central
+            // unit leaves a flop and lands in a flop on the far side, and
+            // keep stops yosys from merging the copies of one signal.
+
+            // receive stream, twice for the buffer in the middle of the die,
+            // once for its ingress control and once for its cell assembly,
+            // and twice in the band for the parser, so the parser's sop
+            // meets the slot that the buffer returned through the band
+            reg       buffer_valid, buffer_sop, buffer_eop, buffer_data_ok;
+            reg [1:0] buffer_status;
+            reg       byte_take, byte_first;
+            reg [7:0] byte_data;
+            reg       lane_valid, lane_sop, lane_eop, lane_data_ok;
+            reg [7:0] lane_data;
+            reg [1:0] lane_status;
+            reg       parser_valid, parser_sop, parser_eop, parser_data_ok;
+            reg [7:0] parser_data;
+            reg [1:0] parser_status;
+
+            (* keep *)
+            always @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) begin
+                    buffer_valid <= 1'b0;
+                    buffer_sop   <= 1'b0;
+                    buffer_eop   <= 1'b0;
+                end else begin
+                    buffer_valid <= mac_valid;
+                    buffer_sop   <= mac_sop;
+                    buffer_eop   <= mac_eop;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk_core) begin
+                buffer_data_ok <= mac_data_ok;
+                buffer_status  <= mac_status;
+            end
+
+            (* keep *)
+            always @(posedge clk_core or posedge rst_core) begin
+                if (rst_core)
+                    byte_take <= 1'b0;
+                else
+                    byte_take <= mac_valid & mac_data_ok;
+            end
+
+            (* keep *)
+            always @(posedge clk_core) begin
+                byte_first <= mac_sop;
+                byte_data  <= mac_data;
+            end
+
+            (* keep *)
+            always @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) begin
+                    lane_valid   <= 1'b0;
+                    lane_sop     <= 1'b0;
+                    lane_eop     <= 1'b0;
+                    parser_valid <= 1'b0;
+                    parser_sop   <= 1'b0;
+                    parser_eop   <= 1'b0;
+                end else begin
+                    lane_valid   <= mac_valid;
+                    lane_sop     <= mac_sop;
+                    lane_eop     <= mac_eop;
+                    parser_valid <= lane_valid;
+                    parser_sop   <= lane_sop;
+                    parser_eop   <= lane_eop;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk_core) begin
+                lane_data_ok   <= mac_data_ok;
+                lane_data      <= mac_data;
+                lane_status    <= mac_status;
+                parser_data_ok <= lane_data_ok;
+                parser_data    <= lane_data;
+                parser_status  <= lane_status;
+            end
+
+            assign rx_valid[p]               = buffer_valid;
+            assign rx_sop[p]                 = buffer_sop;
+            assign rx_eop[p]                 = buffer_eop;
+            assign rx_data_ok[p]             = buffer_data_ok;
+            assign rx_data[8*p+7:8*p]        = byte_data;
+            assign rx_take[p]                = byte_take;
+            assign rx_first[p]               = byte_first;
+            assign rx_status[2*p+1:2*p]      = buffer_status;
+
+            // slot into the band, class back to the middle
+            reg       band_slot_valid;
+            reg [2:0] band_slot;
+            wire      parser_cls_valid;
+            wire [4:0] parser_cls_reason;
+            wire [2:0] parser_cls_slot;
+            reg       mid_cls_valid;
+            reg [4:0] mid_cls_reason;
+            reg [2:0] mid_cls_slot;
+
+            always @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) begin
+                    band_slot_valid <= 1'b0;
+                    mid_cls_valid   <= 1'b0;
+                end else begin
+                    band_slot_valid <= slot_valid[p];
+                    mid_cls_valid   <= parser_cls_valid;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                band_slot      <= slot[3*p+2:3*p];
+                mid_cls_reason <= parser_cls_reason;
+                mid_cls_slot   <= parser_cls_slot;
+            end
+
+            assign cls_valid[p]           = mid_cls_valid;
+            assign cls_reason[5*p+4:5*p]  = mid_cls_reason;
+            assign cls_slot[3*p+2:3*p]    = mid_cls_slot;
 
             wire                   parser_key_valid, parser_key_ready;
             wire [`MFIB_KEY_W-1:0] parser_key;
@@ -112,17 +250,17 @@ module mfib_top (
             mfib_parser #(.PORT(p)) parser (
                 .clk        (clk_core),
                 .rst        (rst_core),
-                .rx_valid   (rx_valid[p]),
-                .rx_sop     (rx_sop[p]),
-                .rx_eop     (rx_eop[p]),
-                .rx_data_ok (rx_data_ok[p]),
-                .rx_data    (rx_data[8*p+7:8*p]),
-                .rx_status  (rx_status[2*p+1:2*p]),
-                .slot_valid (slot_valid[p]),
-                .slot       (slot[3*p+2:3*p]),
-                .cls_valid  (cls_valid[p]),
-                .cls_reason (cls_reason[5*p+4:5*p]),
-                .cls_slot   (cls_slot[3*p+2:3*p]),
+                .rx_valid   (parser_valid),
+                .rx_sop     (parser_sop),
+                .rx_eop     (parser_eop),
+                .rx_data_ok (parser_data_ok),
+                .rx_data    (parser_data),
+                .rx_status  (parser_status),
+                .slot_valid (band_slot_valid),
+                .slot       (band_slot),
+                .cls_valid  (parser_cls_valid),
+                .cls_reason (parser_cls_reason),
+                .cls_slot   (parser_cls_slot),
                 .key_valid  (parser_key_valid),
                 .key        (parser_key),
                 .key_ready  (parser_key_ready)
@@ -142,8 +280,8 @@ module mfib_top (
     endgenerate
 
     // lookup and sram banks
-    wire [1:0]   res_valid;
-    wire [39:0]  res_data;
+    wire [1:0]   res_valid, lookup_res_valid;
+    wire [39:0]  res_data, lookup_res_data;
     wire         lk_drain_start, lk_drain_done;
     wire [2:0]   ta_req, ta_ack, ta_abort;
     wire         ta_write;
@@ -165,8 +303,8 @@ module mfib_top (
         .key_valid      (key_valid),
         .key_data       (key_data),
         .key_ready      (key_ready),
-        .res_valid      (res_valid),
-        .res_data       (res_data),
+        .res_valid      (lookup_res_valid),
+        .res_data       (lookup_res_data),
         .lk_drain_start (lk_drain_start),
         .lk_drain_done  (lk_drain_done),
         .ta_req         (ta_req),
@@ -198,6 +336,23 @@ module mfib_top (
         .sram_b_dq_t   (sram_b_dq_t),
         .sram_b_dq_i    (sram_b_dq_i)
     );
+
+    // results land in a register beside the buffer
+    reg  [1:0]  res_valid_q;
+    reg  [39:0] res_data_q;
+
+    always @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            res_valid_q <= 2'd0;
+        else
+            res_valid_q <= lookup_res_valid;
+    end
+
+    always @(posedge clk_core)
+        res_data_q <= lookup_res_data;
+
+    assign res_valid = res_valid_q;
+    assign res_data  = res_data_q;
 
     // sram data pads. The tristate flop of each bit drives T straight, as
     // any gate between them stops the flop from packing into the I/O cell.
@@ -252,8 +407,10 @@ module mfib_top (
         .rx_sop            (rx_sop),
         .rx_eop            (rx_eop),
         .rx_data_ok        (rx_data_ok),
-        .rx_data           (rx_data),
         .rx_status         (rx_status),
+        .rx_take           (rx_take),
+        .rx_first          (rx_first),
+        .rx_data           (rx_data),
         .slot_valid        (slot_valid),
         .slot              (slot),
         .cls_valid         (cls_valid),
@@ -293,31 +450,90 @@ module mfib_top (
     );
 
     // egress ports
+    // The read bus gets one register copy per side of the die, each next
+    // to its four ports, and the punt path reads the bus in the middle.
+    // Ready and counter events come back through a register in the middle.
     wire [383:0] cfg_port_mac;
     wire [7:0]   cnt_tx_frame;
     wire [87:0]  cnt_tx_bytes;
+    wire [7:0]   egress_ready;
+    reg  [7:0]   eg_ready_q;
 
+    always @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            eg_ready_q <= 8'd0;
+        else
+            eg_ready_q <= egress_ready;
+    end
+
+    assign eg_ready = eg_ready_q;
+
+    genvar s;
     generate
-        for (p = 0; p < 8; p = p + 1) begin : tx
-            mfib_egress egress (
-                .clk          (clk_core),
-                .rst          (rst_core),
-                .clk_tx       (clk_txc),
-                .cell_valid   (eg_valid[p]),
-                .cell_data    (eg_data),
-                .cell_sof     (eg_sof),
-                .cell_eof     (eg_eof),
-                .cell_bytes   (eg_bytes),
-                .cell_rewrite (eg_rewrite),
-                .cell_len     (eg_len),
-                .cell_ready   (eg_ready[p]),
-                .port_mac     (cfg_port_mac[48*p+47:48*p]),
-                .rgmii_txc    (rgmii_txc[p]),
-                .rgmii_tx_ctl (rgmii_tx_ctl[p]),
-                .rgmii_txd    (rgmii_txd[4*p+3:4*p]),
-                .cnt_tx_frame (cnt_tx_frame[p]),
-                .cnt_tx_bytes (cnt_tx_bytes[11*p+10:11*p])
-            );
+        for (s = 0; s < 2; s = s + 1) begin : side
+            reg [3:0]   side_valid;
+            reg [255:0] side_data;
+            reg         side_sof, side_eof, side_rewrite;
+            reg [5:0]   side_bytes;
+            reg [10:0]  side_len;
+
+            (* keep *)
+            always @(posedge clk_core or posedge rst_core) begin
+                if (rst_core)
+                    side_valid <= 4'd0;
+                else
+                    side_valid <= eg_valid[4*s+3:4*s];
+            end
+
+            (* keep *)
+            always @(posedge clk_core) begin
+                side_data    <= eg_data;
+                side_sof     <= eg_sof;
+                side_eof     <= eg_eof;
+                side_rewrite <= eg_rewrite;
+                side_bytes   <= eg_bytes;
+                side_len     <= eg_len;
+            end
+
+            for (p = 4*s; p < 4*s + 4; p = p + 1) begin : tx
+                wire        egress_frame;
+                wire [10:0] egress_bytes;
+                reg         mid_frame;
+                reg  [10:0] mid_bytes;
+
+                always @(posedge clk_core or posedge rst_core) begin
+                    if (rst_core)
+                        mid_frame <= 1'b0;
+                    else
+                        mid_frame <= egress_frame;
+                end
+
+                always @(posedge clk_core)
+                    mid_bytes <= egress_bytes;
+
+                assign cnt_tx_frame[p]            = mid_frame;
+                assign cnt_tx_bytes[11*p+10:11*p] = mid_bytes;
+
+                mfib_egress egress (
+                    .clk          (clk_core),
+                    .rst          (rst_core),
+                    .clk_tx       (clk_txc),
+                    .cell_valid   (side_valid[p-4*s]),
+                    .cell_data    (side_data),
+                    .cell_sof     (side_sof),
+                    .cell_eof     (side_eof),
+                    .cell_bytes   (side_bytes),
+                    .cell_rewrite (side_rewrite),
+                    .cell_len     (side_len),
+                    .cell_ready   (egress_ready[p]),
+                    .port_mac     (cfg_port_mac[48*p+47:48*p]),
+                    .rgmii_txc    (rgmii_txc[p]),
+                    .rgmii_tx_ctl (rgmii_tx_ctl[p]),
+                    .rgmii_txd    (rgmii_txd[4*p+3:4*p]),
+                    .cnt_tx_frame (egress_frame),
+                    .cnt_tx_bytes (egress_bytes)
+                );
+            end
         end
     endgenerate
 

@@ -79,6 +79,7 @@ module tb_buffer;
         .clk(clk), .rst(rst),
         .rx_valid(rx_valid), .rx_sop(rx_sop), .rx_eop(rx_eop), .rx_data_ok(rx_data_ok),
         .rx_data(rx_data), .rx_status(rx_status),
+        .rx_take(rx_valid & rx_data_ok), .rx_first(rx_sop),
         .slot_valid(slot_valid), .slot(slot),
         .cls_valid(cls_valid), .cls_reason(cls_reason), .cls_slot(cls_slot),
         .res_valid(res_valid), .res_data(res_data),
@@ -167,6 +168,7 @@ module tb_buffer;
             f_noslot[nframes]  = 1'b0;
             f_host[nframes]    = 1'b0;
             f_first_out[nframes] = 64'd0;
+            f_start[nframes]   = ~64'd0;
             expect_frame(nframes);
             nframes = nframes + 1;
         end
@@ -416,17 +418,66 @@ module tb_buffer;
     integer track_count [0:7];
     integer track_next  [0:7];
     integer untracked_events = 0;
+    integer reset_events = 0;
+    integer f_count_times [0:NF-1];
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        if (cnt_rx_valid && rst)
+            reset_events = reset_events + 1;
         if (cnt_rx_valid && tracking) begin
             if (track_next[cnt_rx_port] < track_count[cnt_rx_port]) begin
                 f_counted[track_id[cnt_rx_port][track_next[cnt_rx_port]]]       = {1'b0, cnt_rx_reason};
                 f_counted_bytes[track_id[cnt_rx_port][track_next[cnt_rx_port]]] = cnt_rx_bytes;
+                f_count_times[track_id[cnt_rx_port][track_next[cnt_rx_port]]] =
+                    f_count_times[track_id[cnt_rx_port][track_next[cnt_rx_port]]] + 1;
                 track_next[cnt_rx_port] = track_next[cnt_rx_port] + 1;
             end else begin
                 untracked_events = untracked_events + 1;
             end
         end
+    end
+
+    // counter events from here on belong to frames from to to - 1
+    task track_frames;
+        input integer from;
+        input integer to;
+        integer x, y;
+        begin
+            for (x = 0; x < 8; x = x + 1) begin
+                track_count[x] = 0;
+                track_next[x]  = 0;
+            end
+            for (y = from; y < to; y = y + 1) begin
+                x = f_port[y];
+                track_id[x][track_count[x]] = y;
+                track_count[x] = track_count[x] + 1;
+                f_counted[y]       = 6'd32;
+                f_counted_bytes[y] = 16'd0;
+                f_count_times[y]   = 0;
+            end
+            untracked_events = 0;
+            tracking = 1'b1;
+        end
+    endtask
+
+    // a frame with a slot is counted once, with its reason and every byte
+    function integer miscounted;
+        input integer from;
+        input integer to;
+        integer y;
+        begin
+            miscounted = 0;
+            for (y = from; y < to; y = y + 1)
+                if (f_noslot[y] || f_count_times[y] != 1 || f_counted[y] != f_reason[y]
+                    || f_counted_bytes[y] != ((f_len[y] > 65535) ? 65535 : f_len[y])) begin
+                    if (miscounted < 10)
+                        $display("ERROR frame %0d port %0d counted %0d times, reason %0d bytes %0d, expected reason %0d bytes %0d",
+                                 y, f_port[y], f_count_times[y], f_counted[y], f_counted_bytes[y],
+                                 f_reason[y], f_len[y]);
+                    miscounted = miscounted + 1;
+                end
+        end
+    endfunction
 
     // checks
     task check;
@@ -576,19 +627,40 @@ module tb_buffer;
         end
     endtask
 
-    integer held_first, later_first, free_before, empty_at;
+    integer held_first, later_first, free_before, empty_at, settled;
+    integer boundary, reset_at, must_count, must_not, refused_at, refused_free;
+    reg     started;
     integer stored, no_buffer_frames, wrong, wrong_bytes, counted_early;
 
-    // the free-list walker returns one cell every second cycle, so a whole
-    // buffer of dropped or sent cells takes up to 8,192 cycles to come back
-    task wait_for_free;
-        integer waited;
+    // The free-list walker returns one cell every second cycle, so a whole
+    // buffer of freed cells takes up to 8,192 cycles to come back. The count
+    // is read only once the readers, the count decrements, the chain queue
+    // and the walker have been idle for eight cycles, so a late double free
+    // is seen as well as a leak; -1 means they never settled.
+    function walker_idle;
+        input dummy;
+        walker_idle = dut.rdr_active == 9'd0 && !dut.last_read && !dut.dec0_valid
+                      && !dut.dec1_valid && !dut.dec2_valid && !dut.dec3_valid
+                      && !dut.dec4_valid && !dut.dec5_valid && !dut.r4_free
+                      && !dut.freeq_push && dut.freeq_count == 7'd0 && !dut.walk_active;
+    endfunction
+
+    task settle_free;
+        output integer cells;
+        integer waited, quiet;
         begin
             waited = 0;
-            while (waited < 10000 && free_cells(0) != 4096) begin
+            quiet  = 0;
+            while (waited < 20000 && quiet < 8) begin
                 @(posedge clk);
+                #1;
+                quiet  = walker_idle(0) ? quiet + 1 : 0;
                 waited = waited + 1;
             end
+            cells = (quiet < 8) ? -1 : free_cells(0);
+            if (cells != 4096)
+                $display("ERROR free list at %0d cells after %0d cycles, walker %0s",
+                         cells, waited, (quiet < 8) ? "still busy" : "idle");
         end
     endtask
 
@@ -657,7 +729,8 @@ module tb_buffer;
         check("retire_counters_light", count_errors == 0);
         compare_bytes(count_errors);
         check("rx_bytes_light", count_errors == 0);
-        check("no_leak_after_light", free_cells(0) == 4096);
+        settle_free(settled);
+        check("no_leak_after_light", settled == 4096);
 
         // drop classes free their cells
         first_of_phase = nframes;
@@ -690,7 +763,8 @@ module tb_buffer;
             if (f_got[id] != f_mask[id])
                 missing = missing + 1;
         check("punt_queue_delivery", missing == 0 && data_errors == 0);
-        check("drop_classes_free_cells", free_cells(0) == 4096);
+        settle_free(settled);
+        check("drop_classes_free_cells", settled == 4096);
 
         // slot ring full: results held back on port 5
         first_of_phase = nframes;
@@ -718,7 +792,8 @@ module tb_buffer;
         check("no_context_counted", count_errors == 0 && expected_reasons[5][`MFIB_RSN_NO_CONTEXT] == 3);
         compare_bytes(count_errors);
         check("no_context_adds_no_bytes", count_errors == 0);
-        check("no_leak_after_ring_full", free_cells(0) == 4096);
+        settle_free(settled);
+        check("no_leak_after_ring_full", settled == 4096);
 
         // giants count every byte up to 65,535 per frame
         first_of_phase = nframes;
@@ -737,7 +812,8 @@ module tb_buffer;
             if (f_got[id] != f_mask[id])
                 missing = missing + 1;
         check("giant_bytes_counted", count_errors == 0 && extra == 0 && missing == 0);
-        check("no_leak_after_giants", free_cells(0) == 4096);
+        settle_free(settled);
+        check("no_leak_after_giants", settled == 4096);
 
         // seven ports into port 7 with a concurrent stream to idle port 3
         for (q = 0; q < 8; q = q + 1)
@@ -752,7 +828,9 @@ module tb_buffer;
         gap_cycles = 20;
         limit_id = nframes;
         port_on = 8'h7f;
+        track_frames(first_of_phase, nframes);
         run_until_idle(600000);
+        tracking = 1'b0;
         port7_drops = 0;
         idle_frames = 0;
         idle_late = 0;
@@ -774,7 +852,18 @@ module tb_buffer;
         check("fanin_drops_at_congested_port", dropped7 > 0 && dropped7 == admit_drops[7]);
         check("fanin_idle_port_no_loss_20us", idle_late == 0 && admit_drops[3] == 0 && idle_frames > 0);
         check("fanin_order_and_data", order_errors == 0 && data_errors == 0);
-        check("no_leak_after_fanin", free_cells(0) == 4096);
+
+        // a copy dropped at admission leaves its frame counted as FWD
+        tally_expected(first_of_phase, nframes);
+        compare_counts(count_errors);
+        compare_bytes(extra);
+        wrong = miscounted(first_of_phase, nframes);
+        $display("fan-in: %0d frames miscounted, %0d reason and %0d byte totals differ, %0d untracked events",
+                 wrong, count_errors, extra, untracked_events);
+        check("fanin_rx_counters", wrong == 0 && count_errors == 0 && extra == 0
+                                   && untracked_events == 0);
+        settle_free(settled);
+        check("no_leak_after_fanin", settled == 4096);
 
         // host frames, stored in slot 9 and sent without rewrite
         first_of_phase = nframes;
@@ -790,28 +879,67 @@ module tb_buffer;
             if (f_got[id] != f_mask[id])
                 missing = missing + 1;
         check("host_frames_delivered", missing == 0 && data_errors == 0);
-        check("no_leak_after_host", free_cells(0) == 4096);
+        settle_free(settled);
+        check("no_leak_after_host", settled == 4096);
         check("queues_empty_at_end", queued_sum(0) == 0);
 
-        // core reset in mid-traffic: frames in flight are lost, the free list
-        // is whole again at once, and traffic right after the release passes
+        // core reset in mid-traffic, in the cycle after a counter event: the
+        // frames in flight are lost uncounted, the free list is whole again
+        // at once, and traffic right after the release passes and is counted
         first_of_phase = nframes;
-        for (n = 0; n < 16; n = n + 1)
-            add_frame(n % 8, 800, `MFIB_RSN_LOOKUP, 3'd0, 8'hff, 1'b1, 2'd0, 40);
+        for (n = 0; n < 32; n = n + 1)
+            add_frame(n % 8, 200 + 150 * (n % 8), `MFIB_RSN_LOOKUP, 3'd0, 8'hff, 1'b1, 2'd0, 40);
         gap_cycles = 20;
         limit_id = nframes;
         port_on = 8'hff;
+        track_frames(first_of_phase, nframes);
         repeat (1200) @(posedge clk);
+        #1;
+        t = 0;
+        while (t < 3000 && !cnt_rx_valid) begin
+            @(posedge clk);
+            #1;
+            t = t + 1;
+        end
+        boundary = cnt_rx_valid ? track_id[cnt_rx_port][track_next[cnt_rx_port]] : -1;
         @(negedge clk);
+        reset_at = cycle;
+        reset_events = 0;
         rst = 1'b1;
         port_on = 8'h00;
         for (p = 0; p < 8; p = p + 1)
             cur_id[p] = -1;
         repeat (3) @(negedge clk);
+
+        // the event on the counter port as the reset began may be lost; a
+        // frame retired well before it is counted, one still arriving is not
+        must_count = 0;
+        must_not = 0;
+        wrong = 0;
         for (id = first_of_phase; id < nframes; id = id + 1) begin
+            started = f_start[id] != ~64'd0;
+            if (started && f_start[id] + f_len[id] + 300 < reset_at && id != boundary) begin
+                must_count = must_count + 1;
+                if (f_count_times[id] != 1)
+                    wrong = wrong + 1;
+            end else if (!started || f_start[id] + f_len[id] >= reset_at) begin
+                must_not = must_not + 1;
+                if (f_count_times[id] != 0)
+                    wrong = wrong + 1;
+            end else if (f_count_times[id] > 1) begin
+                wrong = wrong + 1;
+            end
+            if (f_count_times[id] != 0 && (f_counted[id] != `MFIB_RSN_FWD
+                                          || f_counted_bytes[id] != f_len[id]))
+                wrong = wrong + 1;
             f_mask[id] = 9'd0;
             f_got[id]  = 9'd0;
         end
+        $display("core reset at cycle %0d after the event of frame %0d: %0d frames must be counted, %0d must not, %0d wrong, %0d events in reset",
+                 reset_at, boundary, must_count, must_not, wrong, reset_events);
+        check("reset_counts_only_retired", boundary >= 0 && must_count > 0 && must_not > 0
+                                           && wrong == 0 && reset_events == 0);
+
         for (q = 0; q < 9; q = q + 1) begin
             eg_id[q] = -1;
             level[q] = 0;
@@ -827,18 +955,23 @@ module tb_buffer;
         for (n = 0; n < 16; n = n + 1)
             add_frame(n % 8, 300 + 50 * n, `MFIB_RSN_LOOKUP, 3'd0, 8'hff, 1'b1, 2'd0, 40);
         limit_id = nframes;
+        track_frames(first_of_phase, nframes);
         rst = 1'b0;
         port_on = 8'hff;
         @(posedge clk);
         #1;
         check("reset_clears_buffer", free_cells(0) == 4096 && queued_sum(0) == 0 && busy_total(0) == 0);
         run_until_idle(100000);
+        tracking = 1'b0;
         missing = 0;
         for (id = first_of_phase; id < nframes; id = id + 1)
             if (f_got[id] != f_mask[id])
                 missing = missing + 1;
         check("traffic_after_reset", missing == 0 && data_errors == 0 && order_errors == 0);
-        check("no_leak_after_reset", free_cells(0) == 4096 && queued_sum(0) == 0);
+        wrong = miscounted(first_of_phase, nframes);
+        check("rx_counters_after_reset", wrong == 0 && untracked_events == 0 && reset_events == 0);
+        settle_free(settled);
+        check("no_leak_after_reset", settled == 4096 && queued_sum(0) == 0);
 
         // free list exhausted by frames held in reception
         // six frames of 48 cells wait behind each stalled egress port and
@@ -858,13 +991,7 @@ module tb_buffer;
             oif_pick = (n < 14 * 8) ? 8'd1 << ((n + 1) % 8) : 8'hff;
             add_frame(n % 8, len_pick, `MFIB_RSN_LOOKUP, 3'd0, oif_pick, 1'b0, 2'd0, 40);
         end
-        for (id = first_of_phase; id < nframes; id = id + 1) begin
-            p = f_port[id];
-            track_id[p][track_count[p]] = id;
-            track_count[p] = track_count[p] + 1;
-            f_counted[id] = 6'd32;
-        end
-        tracking = 1'b1;
+        track_frames(first_of_phase, nframes);
 
         // fill the egress queues
         gap_cycles = 20;
@@ -881,15 +1008,20 @@ module tb_buffer;
         results_held = 1'b1;
         limit_id = later_first;
         empty_at = -1;
+        refused_at = -1;
         t = 0;
         while (t < 20000 && (senders_busy(0) || t < 100)) begin
             @(posedge clk);
             if (empty_at < 0 && free_cells(0) == 0)
                 empty_at = cycle;
+            if (refused_at < 0 && dut.fr_nobuf != 64'd0) begin
+                refused_at = cycle;
+                refused_free = free_cells(0);
+            end
             t = t + 1;
         end
-        $display("no buffer: %0d cells free before the pending frames, free list empty at cycle %0d",
-                 free_before, empty_at);
+        $display("no buffer: %0d cells free before the pending frames, free list empty at cycle %0d, first cell refused at cycle %0d with %0d free, %0d free at the end",
+                 free_before, empty_at, refused_at, refused_free, free_cells(0));
         check("no_buffer_free_list_runs_out", free_before == 4096 - 48 * 48 && empty_at >= 0
                                               && free_cells(0) == 0);
 
@@ -908,11 +1040,14 @@ module tb_buffer;
         check("no_buffer_waits_for_result", counted_early == 0);
         results_held = 1'b0;
         run_until_idle(50000);
-        wait_for_free;
+        settle_free(settled);
 
-        // a frame whose last byte came more than 40 cycles before the list
-        // ran out is stored, and a frame that began after it is NO_BUFFER;
-        // a frame in between may be either, so it takes the counted outcome
+        // a frame whose last byte came more than 40 cycles before the first
+        // refusal is stored, and a frame that began after it is NO_BUFFER;
+        // a frame in between may be either, so it takes the counted outcome.
+        // The refusal stands for the run-out here because a 48-cell frame
+        // that finds one cell free fails either way; whether the list
+        // really reached zero is the check above.
         stored = 0;
         no_buffer_frames = 0;
         for (id = held_first; id < later_first; id = id + 1) begin
@@ -920,8 +1055,8 @@ module tb_buffer;
                 stored = stored + 1;
             else if (f_counted[id] == `MFIB_RSN_NO_BUFFER)
                 no_buffer_frames = no_buffer_frames + 1;
-            if (f_start[id] >= empty_at ||
-                (f_start[id] + f_len[id] + 40 >= empty_at && f_counted[id] == `MFIB_RSN_NO_BUFFER)) begin
+            if (f_start[id] >= refused_at ||
+                (f_start[id] + f_len[id] + 40 >= refused_at && f_counted[id] == `MFIB_RSN_NO_BUFFER)) begin
                 f_reason[id] = `MFIB_RSN_NO_BUFFER;
                 f_mask[id]   = 9'd0;
             end
@@ -953,20 +1088,20 @@ module tb_buffer;
                 missing = missing + 1;
         check("no_buffer_not_forwarded", missing == 0 && data_errors == 0 && order_errors == 0);
         $display("no buffer: %0d cells free, %0d queued, %0d busy after release",
-                 free_cells(0), queued_sum(0), busy_total(0));
-        check("no_leak_after_no_buffer", free_cells(0) == 4096 && queued_sum(0) == 0 && busy_total(0) == 0);
+                 settled, queued_sum(0), busy_total(0));
+        check("no_leak_after_no_buffer", settled == 4096 && queued_sum(0) == 0 && busy_total(0) == 0);
 
         // forwarding after the free list refills, through every slot
         limit_id = nframes;
         run_until_idle(50000);
-        wait_for_free;
+        settle_free(settled);
         missing = 0;
         for (id = later_first; id < nframes; id = id + 1)
             if (f_got[id] != f_mask[id] || f_counted[id] != `MFIB_RSN_FWD
                 || f_counted_bytes[id] != f_len[id])
                 missing = missing + 1;
         check("forwarding_after_no_buffer", missing == 0 && untracked_events == 0 && data_errors == 0
-                                            && free_cells(0) == 4096);
+                                            && settled == 4096);
 
         if (errors == 0)
             $display("tb_buffer: all checks passed");

@@ -24,107 +24,369 @@ module tb_key_stage;
     integer errors = 0;
 
     task check;
-        input [8*40-1:0] name;
+        input [8*48-1:0] name;
         input            ok;
         begin
             if (ok)
-                $display("PASS %0s", name);
+                $display("PASS key_stage:%0s", name);
             else begin
-                $display("FAIL %0s", name);
+                $display("FAIL key_stage:%0s", name);
                 errors = errors + 1;
             end
         end
     endtask
 
-    function [`MFIB_KEY_W-1:0] key_of;
-        input integer n;
-        key_of = {n[13:0], ~n[31:0], n[31:0]};
+    function [`MFIB_KEY_W-1:0] random_key;
+        input integer dummy;
+        random_key = {$random, $random, $random};
     endfunction
 
-    // scoreboard: keys leave in the order they were taken, each once
-    integer sent = 0, received = 0, wrong = 0, ready_in_reset = 0;
-    integer take_cycle = -10, free_delay = -1, cycle = 0;
-    reg     in_ready_last = 1'b0;
+    // cycle model of the stage
+    // every value is sampled at the rising edge that ends its cycle, so a
+    // take in cycle t shows its out_valid at the edge that ends cycle t+2
+    localparam M_RESET = 0, M_WAKE = 1, M_IDLE = 2, M_SENT = 3, M_OFFER = 4,
+               M_BACK1 = 5, M_BACK2 = 6;
 
-    always @(posedge clk)
-        in_ready_last <= in_ready;
+    integer                cycle = 0;
+    integer                state = M_RESET;
+    integer                offer_cycles = 0;
+    reg                    idle_after_reset = 1'b1;
+    reg [`MFIB_KEY_W-1:0]  model_key = 0;
+
+    localparam R_RESET_READY = 0, R_RESET_VALID = 1, R_WAKE = 2,
+               R_READY_FALL = 3, R_VALID_EARLY = 4, R_VALID_RISE = 5,
+               R_VALID_HOLD = 6, R_KEY = 7, R_READY_EARLY = 8,
+               R_VALID_AFTER = 9, R_READY_RISE = 10, R_IDLE_VALID = 11,
+               R_STALE = 12, RULES = 13;
+
+    integer misses [0:RULES-1];
+    integer shown = 0, r;
+
+    initial
+        for (r = 0; r < RULES; r = r + 1)
+            misses[r] = 0;
+
+    function [8*16-1:0] rule_name;
+        input integer rule;
+        case (rule)
+            R_RESET_READY: rule_name = "reset_ready";
+            R_RESET_VALID: rule_name = "reset_valid";
+            R_WAKE:        rule_name = "wake";
+            R_READY_FALL:  rule_name = "ready_fall";
+            R_VALID_EARLY: rule_name = "valid_early";
+            R_VALID_RISE:  rule_name = "valid_rise";
+            R_VALID_HOLD:  rule_name = "valid_hold";
+            R_KEY:         rule_name = "key";
+            R_READY_EARLY: rule_name = "ready_early";
+            R_VALID_AFTER: rule_name = "valid_after";
+            R_READY_RISE:  rule_name = "ready_rise";
+            R_IDLE_VALID:  rule_name = "idle_valid";
+            default:       rule_name = "stale";
+        endcase
+    endfunction
+
+    task miss;
+        input integer rule;
+        begin
+            misses[rule] = misses[rule] + 1;
+            if (shown < 8)
+                $display("key_stage: cycle %0d breaks %0s", cycle, rule_name(rule));
+            shown = shown + 1;
+        end
+    endtask
+
+    integer reset_cycles = 0, wakes = 0, takes = 0, handshakes = 0;
+    integer waited_handshakes = 0, quick_handshakes = 0, quick_takes = 0;
+    integer offered_while_changing = 0;
+
+    reg [`MFIB_KEY_W-1:0] key_last_cycle = 0;
 
     always @(posedge clk) begin
-        cycle <= cycle + 1;
-        if (rst && in_ready)
-            ready_in_reset = ready_in_reset + 1;
-        if (!rst && in_valid && in_ready)
-            sent = sent + 1;
-        if (!rst && out_valid && out_ready) begin
-            if (out_key !== key_of(received))
-                wrong = wrong + 1;
-            received = received + 1;
-            take_cycle = cycle;
+        cycle = cycle + 1;
+        if (rst) begin
+            reset_cycles = reset_cycles + 1;
+            if (in_ready !== 1'b0)
+                miss(R_RESET_READY);
+            if (out_valid !== 1'b0)
+                miss(R_RESET_VALID);
+            state = M_RESET;
+        end else begin
+            case (state)
+                M_RESET: begin
+                    if (in_ready !== 1'b0)
+                        miss(R_WAKE);
+                    if (out_valid !== 1'b0)
+                        miss(R_STALE);
+                    idle_after_reset = 1'b1;
+                    state = M_WAKE;
+                end
+                M_WAKE, M_IDLE: begin
+                    if (in_ready !== 1'b1) begin
+                        if (idle_after_reset)
+                            miss(R_WAKE);
+                        else
+                            miss(R_READY_RISE);
+                    end
+                    if (out_valid !== 1'b0) begin
+                        if (idle_after_reset)
+                            miss(R_STALE);
+                        else
+                            miss(R_IDLE_VALID);
+                    end
+                    if (state == M_WAKE && idle_after_reset)
+                        wakes = wakes + 1;
+                    if (in_valid) begin
+                        if (state == M_WAKE && !idle_after_reset)
+                            quick_takes = quick_takes + 1;
+                        takes     = takes + 1;
+                        model_key = in_key;
+                        state     = M_SENT;
+                    end else
+                        state = M_IDLE;
+                end
+                M_SENT: begin
+                    if (in_ready !== 1'b0)
+                        miss(R_READY_FALL);
+                    if (out_valid !== 1'b0)
+                        miss(R_VALID_EARLY);
+                    offer_cycles = 0;
+                    state = M_OFFER;
+                end
+                M_OFFER: begin
+                    if (out_valid !== 1'b1) begin
+                        if (offer_cycles == 0)
+                            miss(R_VALID_RISE);
+                        else
+                            miss(R_VALID_HOLD);
+                    end
+                    if (out_key !== model_key)
+                        miss(R_KEY);
+                    if (in_ready !== 1'b0)
+                        miss(R_READY_EARLY);
+                    if (in_valid && in_key !== key_last_cycle)
+                        offered_while_changing = offered_while_changing + 1;
+                    offer_cycles = offer_cycles + 1;
+                    if (out_ready) begin
+                        handshakes = handshakes + 1;
+                        if (offer_cycles > 1)
+                            waited_handshakes = waited_handshakes + 1;
+                        else
+                            quick_handshakes = quick_handshakes + 1;
+                        state = M_BACK1;
+                    end
+                end
+                M_BACK1, M_BACK2: begin
+                    if (in_ready !== 1'b0)
+                        miss(R_READY_EARLY);
+                    if (out_valid !== 1'b0)
+                        miss(R_VALID_AFTER);
+                    idle_after_reset = 1'b0;
+                    state = (state == M_BACK1) ? M_BACK2 : M_WAKE;
+                end
+            endcase
         end
-        if (!rst && in_ready && !in_ready_last && take_cycle >= 0 && free_delay < 0)
-            free_delay = cycle - take_cycle;
+        key_last_cycle = in_key;
     end
 
-    // the producer keeps its key until the transfer, as the parser does
-    integer i, waited;
+    // scoreboard on the ports themselves
+    // a key still in the stage at a reset is lost with its frame, so it is
+    // counted apart
+    reg [`MFIB_KEY_W-1:0] queue [0:15];
+    integer head = 0, tail = 0, held = 0;
+    integer sent = 0, received = 0, wrong = 0, phantom = 0, second_key = 0;
+    integer dropped_by_reset = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            dropped_by_reset = dropped_by_reset + held;
+            head = 0;
+            tail = 0;
+            held = 0;
+        end else begin
+            if (out_valid && out_ready) begin
+                if (held == 0)
+                    phantom = phantom + 1;
+                else begin
+                    if (out_key !== queue[head])
+                        wrong = wrong + 1;
+                    head = (head + 1) % 16;
+                    held = held - 1;
+                end
+                received = received + 1;
+            end
+            if (in_valid && in_ready) begin
+                if (held != 0)
+                    second_key = second_key + 1;
+                queue[tail] = in_key;
+                tail = (tail + 1) % 16;
+                held = held + 1;
+                sent = sent + 1;
+            end
+        end
+    end
+
+    // stimulus
+    // in_key changes every cycle, also while in_valid is high, because only
+    // the key of the take cycle counts
+    integer in_bias = 2, out_bias = 2;
+
+    always @(posedge clk)
+        in_key <= random_key(0);
+
+    task drive_random;
+        input integer cycles;
+        integer k;
+        begin
+            for (k = 0; k < cycles; k = k + 1) begin
+                @(posedge clk);
+                in_valid  <= ($random & 3) < in_bias;
+                out_ready <= ($random & 3) < out_bias;
+            end
+        end
+    endtask
+
+    // a stage that never takes again is counted, and the case goes on
+    integer stuck = 0;
+
+    task wait_take;
+        integer waited;
+        begin
+            waited = 0;
+            @(posedge clk);
+            while (!(in_valid && in_ready && !rst) && waited < 50) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            if (waited == 50) begin
+                stuck = stuck + 1;
+                $display("key_stage: cycle %0d, no take for 50 cycles", cycle);
+            end
+        end
+    endtask
+
+    integer i, d, w, sync_assert, reset_len, directed_bad;
+    integer sent_before;
+
     initial begin
+        directed_bad = 0;
         repeat (5) @(posedge clk);
         rst <= 1'b0;
-        @(posedge clk);
-        @(posedge clk);
+        repeat (4) @(posedge clk);
 
-        // one key through an idle stage
-        in_key   <= key_of(0);
+        // one key, lookup not ready for nine cycles
         in_valid <= 1'b1;
-        @(posedge clk);
-        while (!in_ready)
-            @(posedge clk);
+        wait_take;
         in_valid <= 1'b0;
-        @(posedge clk);
-        check("ready_falls_after_push", !in_ready && out_valid);
-
-        // the key waits while the lookup is not ready
-        repeat (6) @(posedge clk);
-        check("key_held_until_ready", out_valid && out_key === key_of(0) && !in_ready);
+        repeat (10) @(posedge clk);
+        if (!(out_valid && !in_ready))
+            directed_bad = directed_bad + 1;
         out_ready <= 1'b1;
         @(posedge clk);
         out_ready <= 1'b0;
-        waited = 0;
-        while (!in_ready && waited < 10) begin
-            @(posedge clk);
-            waited = waited + 1;
-        end
-        @(posedge clk);
-        check("ready_two_cycles_after_take", free_delay == 2);
+        repeat (6) @(posedge clk);
+        if (!in_ready || out_valid)
+            directed_bad = directed_bad + 1;
+        check("one_key_waits_for_lookup",
+              directed_bad == 0 && sent == 1 && received == 1);
 
-        // random producer and consumer, every key exactly once and in order
-        for (i = 1; i < 400; i = i + 1) begin
-            in_key   <= key_of(i);
-            in_valid <= 1'b1;
-            @(posedge clk);
-            while (!in_ready) begin
-                out_ready <= ($random & 3) != 0;
-                @(posedge clk);
-            end
-            in_valid  <= ($random & 1);
-            out_ready <= ($random & 3) != 0;
-            @(posedge clk);
-            in_valid <= 1'b0;
+        // parser and lookup always ready, one key per five cycles
+        sent_before = sent;
+        in_valid  <= 1'b1;
+        out_ready <= 1'b1;
+        repeat (100) @(posedge clk);
+        in_valid  <= 1'b0;
+        out_ready <= 1'b0;
+        repeat (8) @(posedge clk);
+        check("one_key_per_five_cycles", sent - sent_before == 20);
+
+        // random valid and ready at several loads
+        for (i = 0; i < 16; i = i + 1) begin
+            in_bias  = 1 + (i % 4);
+            out_bias = 1 + (i / 4);
+            drive_random(1500);
         end
+
+        // reset swept across a take and a handshake
+        // each case takes one key, lets the lookup wait w cycles, and
+        // asserts rst d cycles after the take, at the clock edge or in the
+        // middle of the cycle, as rst_core can
+        for (sync_assert = 0; sync_assert < 2; sync_assert = sync_assert + 1)
+        for (w = 0; w < 3; w = w + 1)
+        for (d = 0; d < 9; d = d + 1) begin
+            in_valid  <= 1'b0;
+            out_ready <= 1'b1;
+            repeat (8) @(posedge clk);
+            out_ready <= 1'b0;
+            in_valid  <= 1'b1;
+            wait_take;
+            in_valid <= 1'b0;
+            fork
+                begin
+                    repeat (1 + w) @(posedge clk);
+                    out_ready <= 1'b1;
+                end
+                begin
+                    repeat (d) @(posedge clk);
+                    if (sync_assert)
+                        rst <= 1'b1;
+                    else begin
+                        #2;
+                        rst = 1'b1;
+                    end
+                end
+            join
+            reset_len = 1 + (d % 3);
+            repeat (reset_len) @(posedge clk);
+            in_valid <= 1'b1;
+            out_ready <= ($random & 1);
+            rst <= 1'b0;
+            drive_random(40);
+        end
+
+        // reset held while the parser offers and the lookup is ready
+        in_valid  <= 1'b1;
+        out_ready <= 1'b1;
+        #2;
+        rst = 1'b1;
+        repeat (8) @(posedge clk);
+        rst <= 1'b0;
+        drive_random(200);
+
+        // drain
+        in_valid  <= 1'b0;
         out_ready <= 1'b1;
         repeat (10) @(posedge clk);
-        check("keys_once_in_order", sent == 400 && received == 400 && wrong == 0);
-        check("not_ready_in_reset", ready_in_reset == 0);
 
-        if (errors == 0)
-            $display("tb_key_stage: all checks passed");
+        check("not_ready_in_reset", misses[R_RESET_READY] == 0 && reset_cycles > 100);
+        check("no_key_offered_in_reset", misses[R_RESET_VALID] == 0);
+        check("ready_first_cycle_after_reset", misses[R_WAKE] == 0 && wakes == 2 + 2*3*9);
+        check("ready_falls_after_take", misses[R_READY_FALL] == 0 && takes > 3000);
+        check("valid_two_cycles_after_take",
+              misses[R_VALID_EARLY] == 0 && misses[R_VALID_RISE] == 0);
+        check("valid_held_until_ready", misses[R_VALID_HOLD] == 0 && waited_handshakes > 500);
+        check("key_steady_and_taken",
+              misses[R_KEY] == 0 && offered_while_changing > 500);
+        check("ready_three_cycles_after_handshake",
+              misses[R_READY_EARLY] == 0 && misses[R_READY_RISE] == 0 && quick_takes > 500);
+        check("no_valid_between_keys", misses[R_VALID_AFTER] == 0 && misses[R_IDLE_VALID] == 0);
+        check("no_stale_key_after_reset", misses[R_STALE] == 0 && phantom == 0);
+        check("one_key_at_a_time", second_key == 0);
+        check("takes_again_after_each_key", stuck == 0);
+        check("keys_once_in_order",
+              wrong == 0 && held == 0 && received == sent - dropped_by_reset &&
+              sent > 3000 && quick_handshakes > 500);
+
+        $display("key_stage: %0d cycles, %0d keys taken, %0d delivered, %0d dropped by reset",
+                 cycle, sent, received, dropped_by_reset);
+        $display("key_stage: model saw %0d handshakes, %0d after a wait, %0d keys taken at the first ready cycle, %0d resets, %0d rule breaks",
+                 handshakes, waited_handshakes, quick_takes, wakes, shown);
         $display("DONE key_stage failures=%0d", errors);
         $finish;
     end
 
     initial begin
         #2000000;
-        $display("FAIL tb_key_stage_timeout");
+        $display("FAIL key_stage:timeout");
         $finish;
     end
 

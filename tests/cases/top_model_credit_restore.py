@@ -15,10 +15,13 @@ def build(long=False):
     load_flows(scenario)
     scenario.go()
 
-    # ports 0 to 3 keep engine 0 busy with minimum frames throughout
+    # ports 0 to 3 keep engine 0 busy with minimum frames throughout. The
+    # ports start a quarter of a minimum frame apart, so some port's key is
+    # due in every 168 ns and one waits at the end of every reset, whatever
+    # the pipeline's latency.
     end = 130_000
     for port in range(8):
-        scenario.idle_until(port, 1_000 + 23 * port)
+        scenario.idle_until(port, 1_000 + 168 * (port % 4) + 23 * port)
         stream(scenario, port, end - 12_000, length=64 if port < 4 else 200)
         stream(scenario, port, end, label="after")
 
