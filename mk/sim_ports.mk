@@ -43,6 +43,9 @@ sim-ports:
 	$(call sim_ports_lint,mfib_key_stage,$(SIM_PORTS_KEY))
 	$(call sim_ports_lint,mfib_egress,$(SIM_PORTS_EGRESS) $(SIM_PORTS_MODELS))
 	$(call sim_ports_bench,tb_rx_mac,tb/mac/tb_rx_mac.v $(SIM_PORTS_MODELS) $(SIM_PORTS_MAC))
+	if grep -nE '\bdut\.' tb/mac/tb_rx_mac.v > $(SIM_PORTS_DIR)/tb_rx_mac.inside.txt; \
+	then echo "FAIL sim_ports:tb_rx_mac:ports_only"; else echo "PASS sim_ports:tb_rx_mac:ports_only"; fi \
+	    >> $(SIM_PORTS_RESULT)
 	$(call sim_ports_bench,tb_parser,tb/parser/tb_parser.v $(SIM_PORTS_PARSER))
 	$(call sim_ports_bench,tb_key_stage,tb/parser/tb_key_stage.v $(SIM_PORTS_KEY))
 	$(call sim_ports_bench,tb_egress,tb/egress/tb_egress.v $(SIM_PORTS_MODELS) $(SIM_PORTS_EGRESS))

@@ -30,21 +30,29 @@ module tb_rx_mac;
     // reference crc, bit by bit
     `include "crc_byte.vh"
 
-    // line symbols waiting to be sent: data byte, RX_DV, RX_ER
-    reg [9:0] line [0:262143];
-    integer   line_head = 0, line_tail = 0;
-    reg       rxc_running = 1'b1;
-    integer   rxc_edges = 0;
+    // line symbols waiting to be sent: frame byte flag, RX_ER, RX_DV, data byte
+    reg [10:0] line [0:262143];
+    integer    line_head = 0, line_tail = 0;
+    reg        rxc_running = 1'b1;
+    integer    rxc_edges = 0;
+    integer    line_bytes = 0;
 
     task line_put(input [7:0] data, input dv, input er);
         begin
-            line[line_tail % 262144] = {er, dv, data};
+            line[line_tail % 262144] = {1'b0, er, dv, data};
+            line_tail = line_tail + 1;
+        end
+    endtask
+
+    task line_put_byte(input [7:0] data, input er);
+        begin
+            line[line_tail % 262144] = {1'b1, er, 1'b1, data};
             line_tail = line_tail + 1;
         end
     endtask
 
     // rgmii-id timing: data changes a quarter period before each clock edge
-    reg [9:0] symbol;
+    reg [10:0] symbol;
     initial begin
         forever begin
             if (!rxc_running) begin
@@ -54,12 +62,14 @@ module tb_rx_mac;
                     symbol    = line[line_head % 262144];
                     line_head = line_head + 1;
                 end else begin
-                    symbol = 10'd0;
+                    symbol = 11'd0;
                 end
                 rgmii_rxd    = symbol[3:0];
                 rgmii_rx_ctl = symbol[8];
                 #(rx_quarter) rgmii_rxc = 1'b1;
                 rxc_edges = rxc_edges + 1;
+                if (symbol[10])
+                    line_bytes = line_bytes + 1;
                 #(rx_quarter);
                 rgmii_rxd    = symbol[7:4];
                 rgmii_rx_ctl = symbol[8] ^ symbol[9];
@@ -97,7 +107,7 @@ module tb_rx_mac;
                 line_put(8'h55, 1'b1, 1'b0);
             line_put(8'hD5, 1'b1, 1'b0);
             for (i = 0; i < frame_len; i = i + 1)
-                line_put(frame[i], 1'b1, i == error_at);
+                line_put_byte(frame[i], i == error_at);
             for (i = 0; i < gap; i = i + 1)
                 line_put(8'h00, 1'b0, 1'b0);
         end
@@ -156,31 +166,13 @@ module tb_rx_mac;
         end
     end
 
-    // fill of the crossing as its write side sees it
-    wire [4:0] seen_read = {dut.crossing.rgray_w2[4],
-                            ^dut.crossing.rgray_w2[4:3],
-                            ^dut.crossing.rgray_w2[4:2],
-                            ^dut.crossing.rgray_w2[4:1],
-                            ^dut.crossing.rgray_w2[4:0]};
-    wire [4:0] seen_fill = dut.crossing.wbin - seen_read;
-    integer    fill_max = 0;
+    // frame bytes sent on the line and not yet on the stream: the capture
+    // registers, the crossing and the output register
+    integer in_flight_max = 0, flight_base = 0;
 
-    always @(posedge rgmii_rxc)
-        if (dut.crossing.wr_run && seen_fill > fill_max)
-            fill_max = seen_fill;
-
-    // words refused by the crossing while a case counts them; bit 10 of a
-    // crossing word is its end marker
-    reg     refusals_on = 1'b0;
-    integer refused_bytes = 0, refused_ends = 0;
-
-    always @(posedge rgmii_rxc)
-        if (refusals_on && dut.crossing.wr_en && dut.crossing.wr_full) begin
-            if (dut.crossing.wr_data[10])
-                refused_ends = refused_ends + 1;
-            else
-                refused_bytes = refused_bytes + 1;
-        end
+    always @(posedge clk_core)
+        if (!rst_core && line_bytes - got_bytes - flight_base > in_flight_max)
+            in_flight_max = line_bytes - got_bytes - flight_base;
 
     integer failures = 0;
 
@@ -296,8 +288,10 @@ module tb_rx_mac;
     // a frame, then a good 64-byte frame after the minimum gap. The core
     // clock stops stop_before symbols ahead of the first gap symbol and runs
     // again four symbols into the gap, so the crossing can be full when the
-    // end marker is due.
-    integer close_first, close_errors, close_end;
+    // end marker is due. The outcome seen on the stream is 0 for the frame
+    // whole and good, 1 for the frame whole with an overflow, which only a
+    // refused end marker explains, and 2 for bytes missing with an overflow.
+    integer close_first, close_errors, close_end, close_outcome;
 
     task close_on_full(input integer length, input integer stop_before, input integer seed,
                        output reg ok);
@@ -310,34 +304,34 @@ module tb_rx_mac;
             make_frame(64, seed + 1);
             push_frame(7, -1, 12);
 
-            refused_bytes = 0;
-            refused_ends  = 0;
-            refusals_on   = 1'b1;
             while (line_head < close_end - stop_before) @(posedge rgmii_rxc);
             core_running = 1'b0;
             while (line_head < close_end + 4) @(posedge rgmii_rxc);
             core_running = 1'b1;
             wait_line_empty;
-            refusals_on = 1'b0;
 
             ok = got_frames == close_first + 2 && framing_errors == close_errors &&
                  frame_matches(close_first + 1, `MFIB_RXST_OK);
             make_frame(length, seed);
-            if (refused_bytes + refused_ends == 0)
-                ok = ok && frame_matches(close_first, `MFIB_RXST_OK);
-            else
-                ok = ok && got_status[close_first % 256] == `MFIB_RXST_OVF &&
-                     !got_aborted[close_first % 256] && got_len[close_first % 256] <= length &&
-                     frame_subsequence(close_first);
+            close_outcome = 3;
+            if (frame_matches(close_first, `MFIB_RXST_OK))
+                close_outcome = 0;
+            else if (frame_matches(close_first, `MFIB_RXST_OVF))
+                close_outcome = 1;
+            else if (got_status[close_first % 256] == `MFIB_RXST_OVF &&
+                     !got_aborted[close_first % 256] && got_len[close_first % 256] < length &&
+                     frame_subsequence(close_first))
+                close_outcome = 2;
+            ok = ok && close_outcome != 3;
             if (!ok)
-                $display("  close_on_full %0d bytes, stop %0d: frames %0d, refused %0d bytes %0d ends, len %0d status %0d",
-                         length, stop_before, got_frames - close_first, refused_bytes, refused_ends,
+                $display("  close_on_full %0d bytes, stop %0d: frames %0d, len %0d status %0d",
+                         length, stop_before, got_frames - close_first,
                          got_len[close_first % 256], got_status[close_first % 256]);
         end
     endtask
 
     integer before, edge_mark, cycles, lost_cycles, n;
-    integer close_length, close_stop, close_seed, close_reached, close_end_only;
+    integer close_length, close_stop, close_seed, close_reached, close_end_only, close_last;
     reg     close_ok, close_all_ok;
     reg [31:0] check_crc;
 
@@ -396,15 +390,17 @@ module tb_rx_mac;
 
         // two maximum frames back to back, receive 100 ppm fast, core 100 ppm slow
         before = got_frames;
-        fill_max = 0;
+        flight_base = line_bytes - got_bytes;
+        in_flight_max = 0;
         make_frame(1518, 10);
         push_frame(7, -1, 12);
         push_frame(7, -1, 12);
         wait_line_empty;
         report(got_frames == before + 2 && frame_matches(before, `MFIB_RXST_OK) &&
                frame_matches(before + 1, `MFIB_RXST_OK), "back_to_back_1518_at_200ppm");
-        $display("  crossing fill seen by the writer: at most %0d of 16", fill_max);
-        report(fill_max < 16, "crossing_never_full_at_200ppm");
+        $display("  frame bytes between the pins and the stream: at most %0d", in_flight_max);
+        report(line_bytes - got_bytes == flight_base && in_flight_max < 16,
+               "crossing_never_full_at_200ppm");
 
         // minimum frames back to back
         before = got_frames;
@@ -434,20 +430,26 @@ module tb_rx_mac;
         make_frame(64, 13);
         expect_frame("good_after_overflow", 7, -1, `MFIB_RXST_OK);
 
-        // crossing full when the end marker is due, at several lengths
+        // crossing full when the end marker is due, at several lengths. A
+        // longer stop never gives a better outcome. Stopped four symbols or
+        // fewer before the end, the core leaves too few words waiting to fill
+        // the sixteen entries, and stopped 24 or more it must leave bytes out.
         close_reached  = 1;
         close_end_only = 0;
         close_seed     = 200;
         for (n = 0; n < 5; n = n + 1) begin
             close_length = (n == 0) ? 20 : (n == 1) ? 64 : (n == 2) ? 65 : (n == 3) ? 127 : 1518;
             close_all_ok = 1'b1;
+            close_last   = 0;
             for (close_stop = 2; close_stop <= 48; close_stop = close_stop + ((close_stop < 20) ? 1 : 8)) begin
                 close_on_full(close_length, close_stop, close_seed, close_ok);
                 close_seed   = close_seed + 2;
-                close_all_ok = close_all_ok && close_ok;
-                if (close_stop >= 24 && refused_ends == 0)
+                close_all_ok = close_all_ok && close_ok && close_outcome >= close_last &&
+                               (close_stop > 4 || close_outcome == 0);
+                close_last   = close_outcome;
+                if (close_stop >= 24 && close_outcome != 2)
                     close_reached = 0;
-                if (refused_ends != 0 && refused_bytes == 0)
+                if (close_outcome == 1)
                     close_end_only = close_end_only + 1;
             end
             case (n)
@@ -459,7 +461,7 @@ module tb_rx_mac;
             endcase
         end
         report(close_reached, "close_on_full_crossing_reached");
-        $display("  end marker the only word refused in %0d cases", close_end_only);
+        $display("  whole frames with an overflow, end marker refused alone: %0d cases", close_end_only);
         report(close_end_only > 0, "close_on_full_crossing_end_only");
 
         // receive clock stops mid-frame and comes back

@@ -6,7 +6,9 @@
 module tb_rgmii_rx #(
     parameter PORT = 0,
     parameter BYTES = 1 << 22,
-    parameter FRAMES = 1 << 16
+    parameter FRAMES = 1 << 16,
+    parameter SYMBOLS = 1 << 16,
+    parameter RAWS = 256
 ) (
     output reg       rxc,
     output reg       rx_ctl,
@@ -27,6 +29,15 @@ module tb_rgmii_rx #(
     reg [127:0] desc [0:FRAMES-1];
     integer     frame_count;
     reg         done;
+
+    // Line symbols {er, dv, byte} that take the place of a frame on the
+    // wire, for framing the MAC must reject. rx<port>.raw holds
+    // {frame[15:0], gap[15:0], offset[31:0], count[31:0]} for each such
+    // frame, where gap is the idle bytes wanted before it.
+    reg [9:0]  symbols [0:SYMBOLS-1];
+    reg [95:0] raw_desc [0:RAWS-1];
+    integer    raw_count;
+    integer    raw_fd;
 
     reg [1023:0] dir;
     integer      i;
@@ -50,13 +61,24 @@ module tb_rgmii_rx #(
         $readmemh($sformatf("%0s/rx%0d.desc", dir, PORT), desc);
         while (frame_count < FRAMES && desc[frame_count] !== {128{1'b1}})
             frame_count = frame_count + 1;
+        raw_count = 0;
+        for (i = 0; i < RAWS; i = i + 1)
+            raw_desc[i] = {96{1'b1}};
+        raw_fd = $fopen($sformatf("%0s/rx%0d.raw", dir, PORT), "r");
+        if (raw_fd != 0) begin
+            $fclose(raw_fd);
+            $readmemh($sformatf("%0s/rx%0d.raw", dir, PORT), raw_desc);
+            $readmemh($sformatf("%0s/rx%0d.sym", dir, PORT), symbols);
+            while (raw_count < RAWS && raw_desc[raw_count] !== {96{1'b1}})
+                raw_count = raw_count + 1;
+        end
         log_fd = $fopen($sformatf("%0s/rxlog%0d.txt", dir, PORT), "w");
         if (frame_count == 0)
             done = 1'b1;
     end
 
     // byte sequencer
-    localparam GAP = 0, PREAMBLE = 1, BODY = 2;
+    localparam GAP = 0, PREAMBLE = 1, BODY = 2, RAW = 3;
 
     integer    state = GAP;
     integer    gap_bytes = 12;
@@ -66,6 +88,10 @@ module tb_rgmii_rx #(
     reg [55:0] start_ps;
     reg [31:0] offset;
     reg [15:0] length, er_at;
+    reg        raw = 1'b0;
+    reg [15:0] raw_gap;
+    reg [31:0] raw_offset, raw_length;
+    integer    raw_index, idle_tail;
     reg        byte_dv = 1'b0, byte_er = 1'b0;
     reg [7:0]  byte_value = 8'd0;
     realtime   next_rise;
@@ -73,6 +99,13 @@ module tb_rgmii_rx #(
     task load_frame;
         begin
             {frame_phase, start_ps, offset, length, er_at} = desc[frame];
+            raw = 1'b0;
+            raw_gap = 16'd12;
+            for (raw_index = 0; raw_index < raw_count; raw_index = raw_index + 1)
+                if (raw_desc[raw_index][95:80] == frame) begin
+                    raw = 1'b1;
+                    {raw_gap, raw_offset, raw_length} = raw_desc[raw_index][79:0];
+                end
         end
     endtask
 
@@ -90,19 +123,33 @@ module tb_rgmii_rx #(
                 if (frame >= frame_count)
                     done = 1'b1;
             end
+            // the idle symbols that close a raw frame count as gap
+            if (state == RAW && position == raw_length) begin
+                $fwrite(log_fd, "E %0d %0d %0.0f raw\n", PORT, frame, next_rise);
+                frame = frame + 1;
+                state = GAP;
+                gap_bytes = idle_tail;
+                if (frame >= frame_count)
+                    done = 1'b1;
+            end
             if (state == GAP) begin
                 if (frame < frame_count) begin
                     load_frame;
-                    if (gap_bytes >= 12 && phase >= frame_phase
+                    if (gap_bytes >= raw_gap && phase >= frame_phase
                             && next_rise >= phase_time[frame_phase] + start_ps) begin
-                        state = PREAMBLE;
+                        state = raw ? RAW : PREAMBLE;
                         position = 0;
+                        idle_tail = 0;
                         $fwrite(log_fd, "S %0d %0d %0.0f\n", PORT, frame, next_rise);
                     end
                 end
                 gap_bytes = gap_bytes + 1;
             end
-            if (state == PREAMBLE) begin
+            if (state == RAW) begin
+                {byte_er, byte_dv, byte_value} = symbols[raw_offset + position];
+                idle_tail = byte_dv ? 0 : idle_tail + 1;
+                position = position + 1;
+            end else if (state == PREAMBLE) begin
                 byte_dv = 1'b1;
                 byte_value = (position == 7) ? 8'hD5 : 8'h55;
                 position = position + 1;
