@@ -275,11 +275,18 @@ group read address                  *s* + 1
 block output register               *s* + 3
 mid-die register                    *s* + 4
 cell on ``eg_*``                    *s* + 5
+side register, at the egress unit   *s* + 6
 ==================================  ============================
 
-A port's cell therefore reaches ``eg_*`` six cycles after ``eg_ready`` was
-sampled, within its ten-cycle rotation, so a port never has more than one
-cell in flight.
+Each side of the die takes the read bus through a register copy of its own,
+next to its four egress units, and the punt path reads ``eg_*`` in the
+middle. ``eg_ready`` is registered in the egress unit and again in the
+middle of the die, so the sample in cycle *s* - 1 shows the transmit FIFO as
+it was in cycle *s* - 3. A port's cell therefore reaches its egress unit
+seven cycles after ``eg_ready`` was sampled and nine after the FIFO state
+that allowed it, within its ten-cycle rotation, so a port never has more
+than one cell in flight. The egress ready limit leaves five cells of room,
+against the rest of the cell being unpacked and the one in flight.
 
 Retirement
 ~~~~~~~~~~
@@ -380,6 +387,71 @@ at least *L* tokens. A frame decided in a cycle with *t* = 124 or 125 is
 charged with the refill, after the cap, so near a full bucket it can leave up
 to its own length less in the bucket than a charge before the refill would.
 
+Every frame retires at most *t_RETIRE* = 20.8 us after its last byte on the
+receive pins, and a punted frame meets the bucket at most *t_PUNT* = 25.2 us
+after it. Both bounds hold while no domain is in reset, the punt memory has
+room for every frame ahead in the punt queue, no frame of another port is
+ahead in the punt queue, and fewer than 48 freed frames wait for the
+free-list walker, which holds retirement above that. Each frame of another
+port ahead in the punt queue adds one rotation (80 ns) for each of its cells
+and one more. The bounds are sums of worst cases, in cycles of the clock
+named:
+
+===================================  ===================================================  ======================
+Term                                 Worst case                                           Cycles
+===================================  ===================================================  ======================
+receive MAC to the buffer            closing word through the crossing, one cycle of      4 rxc + 4 core
+                                     synchronizer phase, stream register in the middle
+class at the buffer                  two band registers, parser, class register in the    6 core
+                                     middle
+key stage                            send and arrive registers                            2 core
+key into the engine                  three other ports picked first, key crossing         14 core + 4 lookup
+bank A credit                        the engine's 16 credit holders end their group       26 lookup + 6 *R_A*
+                                     walks, then 16 intakes
+group walk                           top level, then 6 bank A reads                       10 lookup + 6 *R_A*
+hand-over and bank B credit          the 16 bank B credit holders end their walks         19 lookup + 7 *R_B*
+source walk                          7 bank B reads                                       7 *R_B*
+result to the buffer                 result crossing and two registers                    1 lookup + 6 core
+retirement                           seven older frames of the port and this one, each    652 core
+                                     behind nine other picks, at least one pick in nine
+                                     cycles
+margin                                                                                    16 core
+*t_RETIRE*                                                                                20.8 us
+retirement to decision               admission, descriptor fetch, punt reader start,      34 core
+                                     slot 8, cell path, decision cycle
+earlier punted frames of the port    one maximum frame and three rotations                510 core
+*t_PUNT*, with the margin once                                                            25.2 us
+===================================  ===================================================  ======================
+
+*R_A* and *R_B* are one read of a walk, from its request to the next request
+of the same lookup. An idle bank takes 9 lookup and 13 sram cycles for it:
+event select, context read, three step stages, the request crossing, head
+and arbiter, the six-cycle read pipeline and the return crossing. Each engine
+holds 16 credits per bank and a lookup has one request out, so a request
+waits behind at most 31 others and one host access with its turnaround
+(34 sram cycles), and its return behind at most 6 of its own engine. In the
+group unit top-level data take the event select first, up to 16 cycles. So
+*R_A* is 31 lookup and 47 sram cycles (644 ns) and *R_B* is 16 lookup and
+47 sram cycles (484 ns).
+
+Picks are held off after each last-cell read, at most every other cycle
+because a frame has two cells or more, and for four cycles while a refused
+frame's ``NO_CONTEXT`` is counted, at most eight times in 84 cycles, which
+leaves at least one pick in nine cycles.
+
+The earlier punted frames of the port cost one maximum frame, not seven,
+because every frame pending at a time *t* ended after *t* - *t_RETIRE*. The
+frames read ahead of this one since the punt queue was last empty therefore
+arrived within *t_RETIRE* before its last byte, apart from one frame that
+started earlier. The punt reader takes one rotation per cell and at most two
+more per frame, for a part-filled cell and its restart. That is 80 ns for
+every 256 ns of wire time and 160 ns for every frame of at least 672 ns, so
+the reader gains on the wire, and the decision comes at most the 48 cells of
+the earlier frame and three rotations after retirement.
+
+A register added on one of these paths adds its cycles to its term, and the
+margin takes them up to 16 clk_core cycles.
+
 The host sends a frame by writing it to ``HOST_TX_DATA`` and then writing its
 length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in
 slot 9 and queued to the ports of the mask without rewrite, with its FCS
@@ -471,15 +543,16 @@ Bits   Name    Meaning
 The engine's context number is ``{port[1:0], seq}``, so a context is never
 allocated and no two lookups in flight share one.
 
-Each port's key passes from its parser through a key stage placed in front of
-the lookup unit. The parser's key register and the key stage hold one key
-each, and every signal between the two starts and ends at a register. A key
-reaches the lookup unit one cycle after the parser sends it, and the stage
-takes the parser's next key two cycles after the lookup unit has taken its
+Each port's key passes from its parser through a key stage whose parser end
+sits in the port band and whose lookup end sits beside the lookup unit. The
+parser's key register and the key stage hold one key each, and every signal
+between the band and the lookup end starts and ends at a register. A key
+reaches the lookup unit two cycles after the stage takes it, and the stage
+takes the parser's next key three cycles after the lookup unit has taken its
 own. A frame of class lookup whose key is due while the parser still holds an
 earlier key gets ``NO_CONTEXT`` and no key. This happens when the lookup unit
-has taken neither of the port's two earlier keys, or took the older one in
-the cycle before the new key is due or later.
+has taken neither of the port's two earlier keys, or took the older one two
+cycles before the new key is due or later.
 
 Lookup result
 ~~~~~~~~~~~~~

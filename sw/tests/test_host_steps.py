@@ -127,7 +127,7 @@ def bucket_run(rng, rate, burst, count, latency_ns):
 def test_bucket_bounds_hold_for_every_timing(burst):
     rng = random.Random(burst)
     for _ in range(40):
-        frames = bucket_run(rng, 16, burst, 50, check_host.PUNT_LATENCY_NS)
+        frames = bucket_run(rng, 16, burst, 50, check_host.T_PUNT_NS)
         bounds = check_host.bucket_bounds(frames, 16, burst, burst)
         for (_, length, accepted), (least, most) in zip(frames, bounds):
             assert least <= most

@@ -84,10 +84,28 @@ module tb_async_fifo;
         r_prev = dut.rstate;
     end
 
+    // waiting arms of the barrier: an end out of reset in flush while the
+    // other end still runs, and an end leaving that sees the other flush
+    integer w_flush_wait = 0, r_flush_wait = 0, w_leave_flush = 0, r_leave_flush = 0;
+
+    always @(posedge wclk) begin
+        if (!wrst && dut.wstate == 2'b01 && dut.rstate_at_w != 2'b01 && dut.rstate_at_w != 2'b11)
+            w_flush_wait = w_flush_wait + 1;
+        if (!wrst && dut.wstate == 2'b10 && dut.rstate_at_w == 2'b01)
+            w_leave_flush = w_leave_flush + 1;
+    end
+
+    always @(posedge rclk) begin
+        if (!rrst && dut.rstate == 2'b01 && dut.wstate_at_r != 2'b01 && dut.wstate_at_r != 2'b11)
+            r_flush_wait = r_flush_wait + 1;
+        if (!rrst && dut.rstate == 2'b10 && dut.wstate_at_r == 2'b01)
+            r_leave_flush = r_leave_flush + 1;
+    end
+
     // per-phase error counts
-    localparam PHASES = 8;
+    localparam PHASES = 10;
     localparam P_TRAFFIC = 0, P_WRITE = 1, P_READ = 2, P_BOTH = 3,
-               P_WSTOP = 4, P_RSTOP = 5, P_DRAIN = 6;
+               P_WSTOP = 4, P_RSTOP = 5, P_DRAIN = 6, P_SHORT = 7, P_LEAVING = 8;
     integer phase = P_TRAFFIC;
     integer duplicates [0:PHASES-1];
     integer stale      [0:PHASES-1];
@@ -264,8 +282,11 @@ module tb_async_fifo;
         $display("PLAN fifo:reset_both");
         $display("PLAN fifo:reset_write_rclk_stopped");
         $display("PLAN fifo:reset_read_wclk_stopped");
+        $display("PLAN fifo:reset_short");
+        $display("PLAN fifo:reset_while_leaving");
         $display("PLAN fifo:drain");
         $display("PLAN fifo:barrier_hold");
+        $display("PLAN fifo:barrier_wait_arms");
 
         // power-up reset of both ends
         writing = 1'b1;
@@ -375,6 +396,52 @@ module tb_async_fifo;
         end
         report(P_RSTOP, "reset_read_wclk_stopped");
 
+        // resets of one to three cycles, shorter than the round trip of the
+        // state synchronizers, so the reset end leaves reset in flush while
+        // the other end still runs
+        phase = P_SHORT;
+        for (n = 0; n < repeats / 4; n = n + 1) begin
+            whalf = 3000 + {$random(seed)} % 3000;
+            rhalf = 3000 + {$random(seed)} % 3000;
+            repeat (20 + {$random(seed)} % 40) @(posedge wclk);
+            random_wait(8000);
+            if (n % 2)
+                pulse_read_reset(1 + {$random(seed)} % 3);
+            else
+                pulse_write_reset(1 + {$random(seed)} % 3);
+            wait_resume;
+        end
+        report(P_SHORT, "reset_short");
+
+        // a second reset of one end while the other end is still leaving
+        // the barrier of the first
+        phase = P_LEAVING;
+        for (n = 0; n < repeats / 4; n = n + 1) begin
+            whalf = 3000 + {$random(seed)} % 3000;
+            rhalf = 3000 + {$random(seed)} % 3000;
+            repeat (20 + {$random(seed)} % 40) @(posedge wclk);
+            random_wait(8000);
+            if (n % 2) begin
+                pulse_read_reset(64);
+                i = 0;
+                while (dut.wstate != 2'b10 && i < RESUME_LIMIT) begin
+                    @(posedge wclk);
+                    i = i + 1;
+                end
+                pulse_read_reset(1 + {$random(seed)} % 64);
+            end else begin
+                pulse_write_reset(64);
+                i = 0;
+                while (dut.rstate != 2'b10 && i < RESUME_LIMIT) begin
+                    @(posedge rclk);
+                    i = i + 1;
+                end
+                pulse_write_reset(1 + {$random(seed)} % 64);
+            end
+            wait_resume;
+        end
+        report(P_LEAVING, "reset_while_leaving");
+
         // every entry written since the last reset must arrive
         phase = P_DRAIN;
         writing = 1'b0;
@@ -389,6 +456,11 @@ module tb_async_fifo;
         report(P_DRAIN, "drain");
         $display("barrier hold errors %0d", hold_errors);
         $display("%0s fifo:barrier_hold", hold_errors == 0 ? "PASS" : "FAIL");
+        $display("barrier waiting arms: write end flush %0d, leaving %0d; read end flush %0d, leaving %0d cycles",
+                 w_flush_wait, w_leave_flush, r_flush_wait, r_leave_flush);
+        $display("%0s fifo:barrier_wait_arms",
+                 (w_flush_wait > 0 && w_leave_flush > 0 && r_flush_wait > 0 && r_leave_flush > 0)
+                 ? "PASS" : "FAIL");
         $display("END");
         $finish;
     end

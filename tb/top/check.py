@@ -30,6 +30,11 @@ LOOKUP_TO_NS = 6000
 # still queued.
 RECORD_NS = 520
 LANDING_NS = 2000
+# The lookup unit takes no key while a lookup or SRAM domain is in reset, nor
+# for its barrier and aborts after release, so keys can then wait in the
+# parser and the key stage. These widen each reset window on either side.
+STALL_BEFORE_NS = 500
+STALL_AFTER_NS = 2000
 
 
 class Results:
@@ -179,6 +184,51 @@ def port_intervals(changes):
 
 def overlaps(first, second):
     return first[0] <= second[1] and second[0] <= first[1]
+
+
+# NO_CONTEXT has two causes, told apart by the bytes counted: a frame that
+# finds its port's eight retirement slots busy takes none and adds no bytes,
+# and a lookup frame whose key is due while the parser still holds an
+# earlier one keeps its slot and adds all its bytes. Each is allowed only
+# where the timing of the frames before it on the same port permits it.
+
+def slot_refusal_possible(held, start, cleared):
+    """Whether eight earlier frames of the port may still hold slots when a frame starts.
+
+    A frame holds its slot from its first byte until it retires, at the
+    latest t_RETIRE after the last byte of every frame up to it, and before
+    any copy of it or of a later frame of the port left on the pins.
+    """
+    entries = [entry for entry in held if entry["start"] > cleared and entry["holds"]]
+    caps = []
+    cap = float("inf")
+    for entry in reversed(entries):
+        if entry["sent"] is not None:
+            cap = min(cap, entry["sent"])
+        caps.append(cap)
+    caps.reverse()
+    pending = 0
+    head = float("-inf")
+    for entry, cap in zip(entries, caps):
+        head = max(head, entry["ready"])
+        if start < min(head, cap):
+            pending += 1
+    return pending >= 8
+
+
+def key_rule_possible(held, end, stalls):
+    """Whether the parser may still hold a key when this frame's key is due.
+
+    The lookup unit takes a key within a few cycles unless it is stalled, and
+    the parser's key register and the key stage hold one key each, so the
+    rule needs a stall and two keys of the port due since it began.
+    """
+    for begin, finish in stalls:
+        if begin <= end <= finish:
+            keys = sum(1 for entry in held if entry["keyed"] and entry["end"] >= begin - 1000)
+            if keys >= 2:
+                return True
+    return False
 
 
 # outcome of one frame under one assumption
@@ -332,6 +382,19 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
     for port in range(8):
         port_windows[port] = [window for window in port_windows[port] if window[0] > 2000]
     pin_windows = [window for window in intervals(resets.get("host", [])) if window[0] > 2000]
+    stalls = [(begin - STALL_BEFORE_NS, release + STALL_AFTER_NS)
+              for begin, release in lookup_windows]
+    clears = sorted(window[1] for window in core_windows + pin_windows)
+
+    # when each copy seen left, the latest if the same bytes left twice
+    sent_at = [{} for _ in range(8)]
+    for egress in range(8):
+        for frame in tx_seen[egress]:
+            sent_at[egress][frame["data"]] = max(sent_at[egress].get(frame["data"], 0.0),
+                                                 frame["time"])
+    held = [[] for _ in range(8)]
+    refusals = {"slot": 0, "key": 0, "either": 0,
+                "ports": [{"slot": 0, "key": 0, "shortest": None, "most": 0} for _ in range(8)]}
 
     # frames in the order they ended
     frame_events = []
@@ -391,6 +454,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             continue
         if kind == "counter_clear":
             router.clear_counters()
+            refusals["ports"] = [{"slot": 0, "key": 0, "shortest": None, "most": 0} for _ in range(8)]
             continue
         if kind == "port_mac":
             router.configure(port_mac=scenario.PORT_MACS)
@@ -404,6 +468,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             continue
         if kind == "reset_pin":
             router.clear_counters()
+            refusals["ports"] = [{"slot": 0, "key": 0, "shortest": None, "most": 0} for _ in range(8)]
             router.configure(punt_rate=0x80, punt_burst=0x2000)
             router.port_mac = [bytes(6)] * 8
             router.table_accesses = 0
@@ -434,11 +499,12 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             if any(overlaps(lookup_window, (reset[0], reset[1] + 1000))
                    for reset in lookup_windows):
                 options += [("lookup_abort", state, False, False) for state in states]
-                # keys wait in the parsers during the reset, so a port can run
-                # out of retirement slots
+            cleared = max([time for time in clears if time <= start], default=float("-inf"))
+            if slot_refusal_possible(held[port], start, cleared):
                 options += [("no_context", states[-1], False, False)]
-            if frame_record["label"] in record["notes"].get("slots_full", ()):
-                options += [("no_context", states[-1], False, False)]
+            if refmodel.classify(data, status) == refmodel.LOOKUP \
+                    and key_rule_possible(held[port], end, stalls):
+                options += [("key_busy", state, False, False) for state in states]
             if any(overlaps((start - 1000, end + 20000), (reset[0], reset[1] + 1000))
                    for reset in core_windows):
                 options += [(None, states[-1], True, False)]
@@ -478,6 +544,34 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
         if option_status == "abort" or any(options[number][0] == "abort" for number in fitting):
             loose.add(spi.rx_bytes(port))
 
+        # what this frame leaves for the slot and key rules of later frames
+        ready = end + check_host.T_RETIRE_NS
+        for begin, finish in stalls:
+            if overlaps((end, ready), (begin, finish)):
+                ready = max(ready, finish + check_host.T_RETIRE_NS)
+        sent = [sent_at[egress][copy] for egress, copy in chosen.copies.items()
+                if copy in sent_at[egress]]
+        kinds = {options[number][0] for number in fitting}
+        if kinds & {"no_context", "key_busy"}:
+            refusals["either" if {"no_context", "key_busy"} <= kinds
+                     else "slot" if "no_context" in kinds else "key"] += 1
+        tally = refusals["ports"][port]
+        counted = min(len(data), refmodel.MAX_COUNTED)
+        tally["most"] += max(counted if options[number][0] == "no_context"
+                             else results_here[number].registers.get(spi.rx_bytes(port), 0)
+                             for number in fitting)
+        if "no_context" in kinds:
+            tally["slot"] += 1
+            tally["shortest"] = min(tally["shortest"] or counted, counted)
+        if "key_busy" in kinds:
+            tally["key"] += 1
+        held[port].append({
+            "start": start, "end": end, "ready": ready, "sent": min(sent) if sent else None,
+            "holds": any(options[number][0] != "no_context" and not options[number][2]
+                         for number in fitting),
+            "keyed": refmodel.classify(data, status) == refmodel.LOOKUP
+                     and bool(kinds - {"no_context", "key_busy", "abort", None})})
+
         decisions[(port, index)] = {"options": len(options), "status": option_status,
                                     "lost": lost, "partial": partial,
                                     "copies": dict(chosen.copies), "label": frame_record["label"],
@@ -514,7 +608,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
                   "; ".join(f"port {port} frame {index} ({label})"
                             for port, index, label in unresolved[:10])
                   + (f" and {len(unresolved) - 10} more" if len(unresolved) > 10 else ""))
-    return router, expected, expected_punts, widen, loose, uncertain, decisions, admission_drops
+    return (router, expected, expected_punts, widen, loose, uncertain, decisions, admission_drops,
+            refusals)
 
 
 # checks
@@ -624,8 +719,8 @@ def check_run(run, name, results_path):
         punt_errors.append("punt queue not empty after the drain")
 
     tx_seen = [[frame for frame in observed[port]] for port in range(8)]
-    router, expected, expected_punts, widen, loose, uncertain, decisions, admission_drops = replay(
-        record, rx, steps, events, tx_seen, punts_seen, results)
+    (router, expected, expected_punts, widen, loose, uncertain, decisions, admission_drops,
+     refusals) = replay(record, rx, steps, events, tx_seen, punts_seen, results)
 
     # egress frames
     actual = {port: [frame["data"] for frame in observed[port]] for port in range(8)}
@@ -703,6 +798,23 @@ def check_run(run, name, results_path):
         counted_bytes = final.get(spi.tx_bytes(port))
         if counted_bytes is not None and counted_bytes != octets:
             counter_errors.append(f"TX_BYTES[{port}] {counted_bytes}, {octets} seen on the pins")
+    # A refused frame adds NO_CONTEXT and no bytes, so every NO_CONTEXT beyond
+    # those that the key rule can explain must leave its bytes out of
+    # RX_BYTES, below what the allowed outcomes add up to with every frame in
+    # its slot. The byte ranges of single counters cannot see this.
+    short = []
+    for port in range(8):
+        tally = refusals["ports"][port]
+        address = spi.rx_bytes(port)
+        observed_nc = final.get(spi.rx_reason(port, refmodel.NO_CONTEXT))
+        if not tally["slot"] or address in loose or observed_nc is None or address not in final:
+            continue
+        refused = max(0, observed_nc - tally["key"])
+        if tally["most"] - final[address] < refused * tally["shortest"]:
+            short.append(f"port {port}: {observed_nc} NO_CONTEXT, at most {tally['key']} by the key "
+                         f"rule, but RX_BYTES {final[address]} is only "
+                         f"{tally['most'] - final[address]} below its most")
+    results.check("no-context-bytes", len(final) > 0 and not short, "; ".join(short[:4]))
     results.check("counters-read", len(final) > 0, "no final register read")
     results.check("counters", len(final) > 0 and not counter_errors,
                   f"{len(counter_errors)} differ: " + "; ".join(counter_errors[:8]))
@@ -732,7 +844,8 @@ def check_run(run, name, results_path):
     summary = (f"{name}: {sum(len(frames) for frames in record['frames'])} frames in, "
                f"{sum(len(frames) for frames in observed)} out, {len(punts_seen)} punted, "
                f"{uncertain} with more than one allowed outcome, "
-               f"end at {events['end'] or 0:.0f} ns")
+               f"NO_CONTEXT {refusals['slot']} for a slot, {refusals['key']} by the key rule, "
+               f"{refusals['either']} either, end at {events['end'] or 0:.0f} ns")
     print(summary)
     (run / "summary.txt").write_text(summary + "\n")
     return 0
@@ -908,6 +1021,9 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
                 "events": events, "results": results, "router": router})
         elif kind in check_admission.KINDS:
             check_admission.extra_check(check, run, record, rx, observed, steps, events, results)
+        elif kind.startswith("replicated_"):
+            import check_rate
+            check_rate.extra_check(check, run, record, rx, observed, steps, events, results)
         else:
             results.check(f"unknown-check-{kind}", False)
 
@@ -916,6 +1032,9 @@ def main():
     run = Path(sys.argv[1])
     name = sys.argv[2]
     results_path = sys.argv[3] if len(sys.argv) > 3 else None
+    import check_rx  # noqa: E402
+    if check_rx.own_run(run):
+        return check_rx.check_run(run, name, results_path)
     if check_admission.own_run(run):
         return check_admission.check_run(run, name, results_path)
     return check_run(run, name, results_path)

@@ -210,11 +210,20 @@ def check_host_tx_second(check, context):
 
 
 TICK_NS = 1024
-# Time from a punted frame's last byte on the pins to its token decision.
-# The specification gives no figure; this one covers the lookup of an
-# RPF-fail frame (six microseconds in check.py), retirement and the first
-# cell read of the punt queue, with the punt memory never full.
-PUNT_LATENCY_NS = 8000
+# t_RETIRE and t_PUNT of the specification (Punt path, decision latency):
+# every frame retires within T_RETIRE_NS of its last byte on the pins, and a
+# punted frame meets the token bucket within T_PUNT_NS of it
+T_RETIRE_NS = 20_800
+T_PUNT_NS = 25_200
+# a frame's cells pass at one per rotation before PUNT_FRAMES counts it
+ROTATION_NS = 80
+COUNT_NS = 100
+# CS_N high after the testbench's transfers, and the fetch of two words up to
+# the end of its status byte
+T_CSW_NS = 120
+FETCH_STATUS_NS = 3000
+# a register read is ready this long after CS_N rises (Interface reference)
+READ_READY_NS = 1000
 
 
 def punts_read(run):
@@ -230,11 +239,11 @@ def punts_read(run):
 
 
 def ticks_min(first, last):
-    return max(0, int((last - first - PUNT_LATENCY_NS) // TICK_NS))
+    return max(0, int((last - first - T_PUNT_NS) // TICK_NS))
 
 
 def ticks_max(first, last):
-    return int((last - first + PUNT_LATENCY_NS) // TICK_NS) + 1
+    return int((last - first + T_PUNT_NS) // TICK_NS) + 1
 
 
 def bucket_bounds(frames, rate, burst, start_tokens):
@@ -357,6 +366,47 @@ def check_punt_bucket(check, context):
     context["results"].notes[f"punt-{phase}"] = (len(frames), len(accepted), total, low, high,
                                                  clamped)
     results.check(f"punt-count-{phase}", not problems, "; ".join(problems))
+
+
+def check_punt_latency(check, context):
+    """Every punted frame is decided within t_PUNT of its last byte, seen through the counters.
+
+    PUNT_RATE_DROP and PUNT_FRAMES are read during the phase. A read samples
+    them between CS_N rising and its status byte showing READ_READY, and
+    PUNT_FRAMES counts a frame once its cells are in the punt memory. So a
+    frame that ended t_PUNT plus its copy time before CS_N rose must be
+    counted, and none that ended after the status byte may be.
+    """
+    _, phase, config = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    frames = phase_frames(context, phase, config["port"])
+    base = register_pair(record, steps, f"{phase}-start")
+    problems = []
+    samples = 0
+    if not frames or any(frame[0] is None for frame in frames) or base is None:
+        problems.append("punted frames or the start read missing")
+    for index, step in enumerate(record["steps"]):
+        label = step["info"].get("label") or ""
+        if problems or step["kind"] != "reg_read" or not label.startswith(f"{phase}-sample"):
+            continue
+        counts = register_pair(record, steps, label)
+        command = max(number for number in range(index) if record["steps"][number]["kind"] == "xfer")
+        if counts is None or not steps.get(command) or steps[index][-1].get("tries") != 1:
+            problems.append(f"{label}: not read at the first fetch")
+            continue
+        samples += 1
+        low = steps[command][0]["time"] - T_CSW_NS
+        high = min(low + READ_READY_NS, steps[index][-1]["time"] - FETCH_STATUS_NS)
+        decided = (counts[0] - base[0] & 0xFFFFFFFF) + (counts[1] - base[1] & 0xFFFFFFFF)
+        due = sum(1 for end, length, _, _ in frames
+                  if end + T_PUNT_NS + ((length + 31) // 32 + 1) * ROTATION_NS + COUNT_NS <= low)
+        ended = sum(1 for end, _, _, _ in frames if end < high)
+        if not due <= decided <= ended:
+            problems.append(f"{label} at {low:.0f} to {high:.0f} ns counts {decided} decisions, "
+                            f"{due} due and {ended} ended")
+    if not problems and samples < config["samples"]:
+        problems.append(f"{samples} of {config['samples']} reads during the phase")
+    results.check(f"punt-latency-{phase}", not problems, "; ".join(problems[:4]))
 
 
 def check_punt_fill(check, context):
@@ -610,6 +660,7 @@ CHECKS = {
     "host_tx_under_load": check_host_tx_under_load,
     "mdio": check_mdio,
     "punt_bucket": check_punt_bucket,
+    "punt_latency": check_punt_latency,
     "punt_fill": check_punt_fill,
 }
 

@@ -6,11 +6,10 @@ between phases, and each phase starts with the bucket full.
 
 Token rule and bounds. Ticks add PUNT_RATE (R) bytes every 1,024 ns, at a
 phase that the pins do not show. A frame's token decision falls between the
-end of its last byte on the pins and LAT later (check_host.PUNT_LATENCY_NS,
-8 us, a testbench figure because the specification gives none; the lookup
-of an RPF-fail frame takes most of it), and decisions keep arrival order.
-With e the end times, the ticks K(i, j) between the decisions of frames i
-and j lie within::
+end of its last byte on the pins and LAT later (t_PUNT of the specification,
+check_host.T_PUNT_NS), and decisions keep arrival order. With e the end
+times, the ticks K(i, j) between the decisions of frames i and j lie
+within::
 
     Kmin(i, j) = max(0, floor((e_j - e_i - LAT) / 1024))
     Kmax(i, j) = floor((e_j - e_i + LAT) / 1024) + 1
@@ -35,6 +34,10 @@ the longest frame, the bytes A that reach the host lie within::
 and the first form is used when the upper bound of every frame from f to d
 stays below B - R. PUNT_RATE_DROP and PUNT_FRAMES must rise by exactly the
 punted frames that the host did not read and those it read.
+
+Decision latency. The host reads both counters every 6.5 us through each
+phase, and every punted frame that ended t_PUNT and its copy time before a
+read must be counted in it.
 """
 
 import random
@@ -46,6 +49,9 @@ PORT = 1
 RATE = 16
 SMALL_BURST = 256
 LARGE_BURST = 1536
+# t_PUNT, the copy of the last frame and the counter read
+SETTLE_NS = 27_000
+SAMPLE_NS = 6_500
 
 
 def build(long=False):
@@ -63,10 +69,21 @@ def build(long=False):
         scenario.go()
         scenario.idle_until(PORT, 1_000)
         punt_mix(scenario, PORT, count, rng, lengths=(64, 80, 100), label=phase, rpf_port=0)
-        scenario.after(scenario.port_free_ns[PORT] + 20_000)
+        settled = scenario.port_free_ns[PORT] + SETTLE_NS
+        samples = 0
+        while 3_000 + SAMPLE_NS * (samples + 1) < settled:
+            scenario.after(3_000 + SAMPLE_NS * samples)
+            # a read waits out its turnaround, so the first fetch finds it ready
+            scenario.transfer(spi.reg_read(spi.PUNT_RATE_DROP, 2))
+            scenario.wait(1_100)
+            scenario.fetch(10, kind="reg_read", address=spi.PUNT_RATE_DROP, words=2,
+                           label=f"{phase}-sample{samples}", expect=None, mask=None)
+            samples += 1
+        scenario.after(settled)
         scenario.read_registers(spi.PUNT_RATE_DROP, 2, label=f"{phase}-end")
         scenario.punt_drain(fast=True)
         scenario.checks.append(("punt_bucket", phase, {"rate": RATE, "burst": burst, "port": PORT}))
+        scenario.checks.append(("punt_latency", phase, {"port": PORT, "samples": samples}))
 
     scenario.notes["punts_followed"] = True
     scenario.checks.append(("all_forwarded", "small:forward", 8))

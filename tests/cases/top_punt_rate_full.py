@@ -34,7 +34,8 @@ def build(long=False):
     scenario.idle_until(PORT, 1_000)
     punt_mix(scenario, PORT, PUNT_MEMORY // LENGTH + WAITING, rng, lengths=(LENGTH,), label="full",
              rpf_port=0)
-    scenario.after(scenario.port_free_ns[PORT] + 20_000)
+    # t_PUNT and the copy of the last frame that fits
+    scenario.after(scenario.port_free_ns[PORT] + 27_000)
     scenario.read_registers(spi.PUNT_STATUS, label="full-status")
     scenario.punt_drain(fast=True)
     scenario.read_registers(spi.PUNT_RATE_DROP, 2, label="full-end")
