@@ -47,16 +47,24 @@ sim-top: sim-top-build
 	grep '^FAIL' $(RESULTS)/sim_top.txt || true; \
 	exit $$status
 
-# full-length traffic at line rate on every port; outside CI
+# full-length traffic at line rate on every port, also through replicated
+# groups; outside CI
+SIM_TOP_LONG_CASES := rate rate_replicated
+
 sim-top-long: sim-top-build
 	@mkdir -p $(SIM_TOP)/long
 	@rm -f $(SIM_TOP)/long/results.txt
-	@for case in rate; do \
-		run=$(SIM_TOP)/long/$$case; rm -rf $$run; \
+	@for case in $(SIM_TOP_LONG_CASES); do \
+		run=$(SIM_TOP)/long/$$case; rm -rf $$run; start=$$(date +%s); \
 		$(PYTHON) tb/top/gen.py $$case $$run --long || exit 1; \
 		rc=0; $(SIM_TOP_BIN) +dir=$$run +timeout_ns=$$(cat $$run/timeout.txt) \
 			+verilator+error+limit+1000000 > $$run/sim.log 2>&1 || rc=$$?; \
 		echo $$rc > $$run/sim.rc; \
-		$(PYTHON) tb/top/check.py $$run $$case $(SIM_TOP)/long/results.txt || exit 1; \
+		$(PYTHON) tb/top/check.py $$run $$case $(SIM_TOP)/long/results.txt > $$run/check.log 2>&1 \
+			|| echo "FAIL sim-top-long:$$case:checker" >> $(SIM_TOP)/long/results.txt; \
+		grep -v '^[A-Z]* sim-top' $$run/check.log; \
+		echo "$$case: $$(( $$(date +%s) - start )) s"; \
 	done
 	@cat $(SIM_TOP)/long/results.txt
+	@grep -c '^PASS' $(SIM_TOP)/long/results.txt | sed 's/$$/ sim-top-long checks passed/'
+	@! grep -q '^FAIL' $(SIM_TOP)/long/results.txt
