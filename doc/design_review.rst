@@ -297,3 +297,73 @@ Changes during the design
        aborted table read, had no test. (minor)
      - Both unit testbenches now drive those cases.
      - Planted-fault rows M17 and M25.
+   * - DR-29
+     - With no floorplan the placer stretches the port units and the
+       central units across the die, and in the twelfth and fourteenth
+       place-and-route runs every late clk_core family was a route across
+       the die from a register into logic: the receive stream into the
+       buffer's ingress, the buffer's slot into the parser, the key
+       handshake, the read bus into the egress rewrite. (serious)
+     - Every clk_core signal between a port unit and a central unit leaves
+       a flop and lands in a flop, and the read bus has one register copy
+       per side (Unit interfaces, Cross-die register stages). The added
+       cycles are counted in the specification. A reading of the change by
+       someone who did not make it found the key stage declaring a register
+       after its use, which Icarus rejects, and the receive MAC's present
+       flag leaving through an inverter; both are fixed.
+     - Fifteenth and later place-and-route runs; key stage unit test; the
+       whole top-level testbench.
+   * - DR-30
+     - The buffer promises a cell a cycle ahead, only when one is left after
+       that cycle's allocation, so it refuses a cell with one still free,
+       where the specification says ``NO_BUFFER`` means no free cell.
+       (minor)
+     - None yet. The buffer keeps one cell of 4,096 unused.
+     - Buffer unit test, a listed miss.
+   * - DR-31
+     - The 20 us first-bit bound for a 1,518-byte frame to an idle port has
+       no worst case in the design. Retirement is bounded only by
+       *t_RETIRE* (20.8 us after the last byte, Specification, Punt path),
+       and receiving the frame takes 12.2 us, so the sum is about 33 us.
+       (serious)
+     - None in this release. Every simulation meets it: 15.2 to 15.3 us
+       for idle-port probes under line-rate replication, and the fan-in
+       scenario of DR-5.
+     - Latency checks of the replicated line-rate and fan-in scenarios; a
+       known issue.
+   * - DR-32
+     - The punt decision had no latency bound, and the punt scenarios
+       assumed 8 us. (minor)
+     - *t_RETIRE* and *t_PUNT* are derived from the pipeline term by term
+       and given in the specification.
+     - Punt scenarios, which read the punt counters every 6.5 us and fail
+       on a decision later than *t_PUNT*.
+   * - DR-33
+     - The receive MAC drops a frame whose first word meets a full crossing
+       with no end, status or count, where the specification counts a frame
+       with any refused word as ``FIFO_OVERFLOW``; and a frame that starts
+       while the closing word of the one before is retried can be lost the
+       same way. Neither can be reached from the pins: the first needs RXC
+       more than 20 times faster than clk_core, the second a stop longer
+       than the 200 ppm drift gives. (minor)
+     - None yet.
+     - No test; a known issue.
+   * - DR-34
+     - In the flush barrier the step from leaving back to flush changes both
+       state bits, and the other end samples them through a plain
+       synchronizer, so it can see run or cleared for one cycle. (minor)
+     - None needed. The other end is in flush when this happens. Run keeps
+       it there, and cleared moves it on as the flush state that follows
+       would, so neither clears a pointer early or runs.
+     - FIFO unit test, whose short and overlapping resets reach both waiting
+       arms of the barrier.
+   * - DR-35
+     - ``NO_BUFFER`` from the pins (DR-27): the congested-queue scenario
+       leaves at least 147 cells free. (minor)
+     - A lookup reset held for 65 us by repeated ``RESET_CTRL`` writes over
+       SPI, with ``ADMIT_CTRL`` at reserve 255 and shift 0, holds enough
+       frames in reception to empty the list. At the reset values it falls
+       about 100 cells short by the arithmetic, and the scenario does not
+       reach it.
+     - Top-level scenario ``no_buffer_lookup_hold``; ``no_buffer`` stays a
+       listed miss.

@@ -2,7 +2,8 @@
 frame by frame replay of check.py, because the reference model predicts
 neither admission drops nor NO_BUFFER. Every copy that the model makes must
 then leave its port or be counted once, and no frame may be lost unless it
-is counted as NO_BUFFER.
+is counted as NO_BUFFER. A frame that ends while the scenario holds its
+lookups back may also retire as NO_CONTEXT or LOOKUP_ABORT.
 """
 
 import json
@@ -24,6 +25,9 @@ SPI_GAP_NS = 120
 # specification does not say whether RX_BYTES counts them, so a frame
 # retired as FIFO_OVERFLOW may lack up to this many.
 OVERFLOW_LOSS = 64
+
+# reasons that a frame ending in a lookup hold may take in place of its own
+HOLD_REASONS = (refmodel.NO_CONTEXT, refmodel.LOOKUP_ABORT)
 
 
 def transfer_ns(step):
@@ -228,7 +232,29 @@ def standard_checks(record, rx, tx, steps, events, results):
         results.check(f"read-{step['info']['label']}", ok, f"read {words}, expected {wanted}")
 
 
-def accounting(record, rx, tx, steps, punts, results):
+def hold_windows(record, events):
+    """Resets of the held domain after power-up, as (start, end) in ns."""
+    hold = record["notes"]["accounting"].get("hold")
+    if not hold:
+        return []
+    return [window for window in check.intervals(events["resets"].get(hold["domain"], []))
+            if window[0] > 2000]
+
+
+def held_frames(record, rx, windows):
+    """Frames whose key may have been due during a hold, or whose lookup met its start."""
+    hold = record["notes"]["accounting"].get("hold")
+    held = set()
+    for port in range(8):
+        for index, logged in rx[port].items():
+            end = logged.get("end")
+            if end is not None and any(start - check.LOOKUP_TO_NS <= end <= stop + hold["slack_ns"]
+                                       for start, stop in windows):
+                held.add((port, index))
+    return held
+
+
+def accounting(record, rx, tx, steps, punts, results, held=frozenset()):
     """Every copy is sent or counted once, and every frame retires once."""
     notes = record["notes"]["accounting"]
     config = {"punt_rate": record["punt_rate"], "punt_burst": record["punt_burst"]}
@@ -299,6 +325,7 @@ def accounting(record, rx, tx, steps, punts, results):
     # each frame took a slot and retired once, with every byte counted
     bad, octet_bad = [], []
     no_buffer = [0] * 8
+    held_extra = [0] * 8
     excess = {}
     for port in range(8):
         keys = [key for key in frames if key[0] == port]
@@ -315,18 +342,43 @@ def accounting(record, rx, tx, steps, punts, results):
             bad.append(f"port {port}: {sum(reasons)} retired of {len(keys)}")
         no_buffer[port] = reasons[refmodel.NO_BUFFER]
         wanted = Counter(frames[key]["result"].reason for key in keys)
+        extra = {reason: reasons[reason] - wanted[reason]
+                 for reason in (refmodel.NO_BUFFER,) + HOLD_REASONS}
+        for reason, count in extra.items():
+            if count < 0:
+                bad.append(f"port {port} reason {reason}: {reasons[reason]}, model {wanted[reason]}")
+        held_extra[port] = sum(max(extra[reason], 0) for reason in HOLD_REASONS)
         for reason in range(23):
-            if reason == refmodel.NO_BUFFER:
+            if reason in extra:
                 continue
             short = wanted[reason] - reasons[reason]
             if short < 0:
                 bad.append(f"port {port} reason {reason}: {reasons[reason]}, model {wanted[reason]}")
             elif short:
                 excess[(port, reason)] = short
-        if sum(excess.get((port, reason), 0) for reason in range(23)) != no_buffer[port]:
-            bad.append(f"port {port}: {no_buffer[port]} NO_BUFFER against "
-                       f"{sum(excess.get((port, reason), 0) for reason in range(23))} missing "
-                       "from the other reasons")
+
+        # a frame short of its own reason retired as NO_BUFFER, or, if it
+        # ended in a hold and sent nothing, as one of the hold reasons
+        graph = {"source": {}, "no_buffer": {"target": max(extra[refmodel.NO_BUFFER], 0)},
+                 "held": {"target": held_extra[port]}}
+        for reason in range(23):
+            short = excess.get((port, reason), 0)
+            if not short:
+                continue
+            unseen = [key for key in keys
+                      if frames[key]["result"].reason == reason and not seen[key]]
+            in_hold = sum(1 for key in unseen if key in held)
+            graph["source"][("reason", reason)] = short
+            graph[("reason", reason)] = {("in_hold", reason): in_hold,
+                                         ("outside", reason): len(unseen) - in_hold}
+            graph[("in_hold", reason)] = {"no_buffer": short, "held": short}
+            graph[("outside", reason)] = {"no_buffer": short}
+        missing = sum(graph["source"].values())
+        placed = max_flow(graph, "source", "target")
+        if missing != no_buffer[port] + held_extra[port] or placed != missing:
+            bad.append(f"port {port}: {no_buffer[port]} NO_BUFFER and {held_extra[port]} "
+                       f"NO_CONTEXT or LOOKUP_ABORT beyond the model against {missing} missing "
+                       f"from the other reasons, {placed} of them placed")
     results.check("rx-reasons", not bad, "; ".join(bad[:4]))
     results.check("rx-bytes", not octet_bad, "; ".join(octet_bad[:4]))
 
@@ -357,18 +409,20 @@ def accounting(record, rx, tx, steps, punts, results):
     graph.setdefault(("sink", "none"), {})["target"] = max(total - sum(demand.values()), 0)
     flow = max_flow(graph, "source", "target")
     negative = {sink: count for sink, count in demand.items() if count < 0}
-    ok = not negative and total == sum(no_buffer) and flow == total \
+    ok = not negative and total == sum(no_buffer) + sum(held_extra) and flow == total \
         and sum(demand.values()) <= total
     results.check("copies-accounted", ok,
                   f"unaccounted copies by port {demand}, {sum(no_buffer)} NO_BUFFER frames, "
-                  f"{flow} of them placed")
+                  f"{sum(held_extra)} more NO_CONTEXT or LOOKUP_ABORT, {flow} of them placed")
 
     # a frame dropped for a MAC error may still have been looked up
     lookups = [sum(1 for key, entry in frames.items() if entry["lookup"] and key[0] // 4 == engine)
                for engine in range(2)]
     extra = [sum(1 for key, entry in frames.items() if entry["may_look"] and not entry["lookup"]
                  and key[0] // 4 == engine) for engine in range(2)]
-    engine_nb = [sum(no_buffer[4 * engine:4 * engine + 4]) for engine in range(2)]
+    # and neither a frame without a key nor an aborted lookup is counted
+    engine_nb = [sum(no_buffer[4 * engine:4 * engine + 4]) + sum(held_extra[4 * engine:4 * engine + 4])
+                 for engine in range(2)]
     counted = [final.get(spi.lookups(engine)) for engine in range(2)]
     results.check("lookups", all(value is not None and wanted - missed <= value <= wanted + more
                                  for value, wanted, missed, more in zip(counted, lookups, engine_nb,
@@ -463,7 +517,15 @@ def check_run(run, name, results_path):
         length = punt["status"] & 0x7FF
         punts_seen.append((punt["status"] >> 16 & 7, punt["status"] >> 19 & 0x1F,
                            punt["data"][:length]))
-    frames, seen, final, no_buffer = accounting(record, rx, tx, steps, punts_seen, results)
+    windows = hold_windows(record, events)
+    hold = record["notes"]["accounting"].get("hold")
+    if hold:
+        longest = max((stop - start for start, stop in windows), default=0.0)
+        results.check(f"{hold['domain']}-hold", longest >= hold["min_ns"],
+                      f"longest {hold['domain']} reset {longest:.0f} ns, {hold['min_ns']} ns needed")
+        results.notes["hold"] = longest
+    held = held_frames(record, rx, windows) if hold else set()
+    frames, seen, final, no_buffer = accounting(record, rx, tx, steps, punts_seen, results, held)
     scenario_checks(record, rx, tx, steps, results, frames, seen, final, no_buffer)
     for check_entry in record["checks"]:
         extra_check(check_entry, run, record, rx, tx, steps, events, results)
