@@ -17,7 +17,7 @@ counts = {name: 0 for name in BANDS}
 for cell_name, cell in ctx.cells:
     if cell.type not in PLACED_TYPES:
         continue
-    match = re.match(r"(?:port|tx)\[(\d)\]\.", cell_name)
+    match = re.match(r"(?:side\[\d\]\.)?(?:port|tx)\[(\d)\]\.", cell_name)
     if not match:
         continue
     # yosys names a merged LUT after one of its fan-outs, so a cell is taken

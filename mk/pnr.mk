@@ -8,6 +8,9 @@ PNR_SEEDS ?= 1 2 3 4
 # sites) are the trials recorded in runs/, and the default places without
 # any of them
 PNR_PREPLACE ?=
+# placer and router, by run record
+PNR_PLACER ?= static
+PNR_ROUTER ?= router1
 
 .PHONY: pnr pnr-seeds pnr-run
 pnr: synth-pack
@@ -26,12 +29,14 @@ pnr-seed-%:
 	@rm -rf $(FLOW_PNR)/seed$*
 	@mkdir -p $(FLOW_PNR)/seed$* $(RESULTS)
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/mfib.lpf \
-		--json $(FLOW_SYNTH)/mfib_top.json --placer static --seed $* --threads 1 \
+		--json $(FLOW_SYNTH)/mfib_top.json --placer $(PNR_PLACER) --router $(PNR_ROUTER) --seed $* --threads 1 \
 		$(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
 		--report $(FLOW_PNR)/seed$*/report.json --detailed-timing-report --write $(FLOW_PNR)/seed$*/routed.json \
 		--textcfg $(FLOW_PNR)/seed$*/mfib_top.config --log $(FLOW_PNR)/seed$*/nextpnr.log > /dev/null 2>&1; \
 		echo $$? > $(FLOW_PNR)/seed$*/rc
 	$(PYTHON) flow/pnr_report.py --dir $(FLOW_PNR)/seed$* --results pnr-seed$* > $(RESULTS)/pnr-seed$*.txt
+	-$(PYTHON) flow/floorplan_report.py --dir $(FLOW_PNR)/seed$* > /dev/null \
+		|| echo "FAIL pnr-seed$*:floorplan-report" >> $(RESULTS)/pnr-seed$*.txt
 	@if [ "$$(cat $(FLOW_PNR)/seed$*/rc)" = 0 ]; then \
 		ecppack --compress $(FLOW_PNR)/seed$*/mfib_top.config $(FLOW_PNR)/seed$*/mfib_top.bit \
 			&& echo "PASS pnr-seed$*:bitstream" || echo "FAIL pnr-seed$*:bitstream"; \
