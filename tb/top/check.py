@@ -1024,6 +1024,9 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
         elif kind.startswith("replicated_"):
             import check_rate
             check_rate.extra_check(check, run, record, rx, observed, steps, events, results)
+        elif kind == "key_rule":
+            import check_keyrule
+            check_keyrule.extra_check(check, run, record, rx, observed, steps, events, results)
         else:
             results.check(f"unknown-check-{kind}", False)
 
