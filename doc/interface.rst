@@ -58,7 +58,9 @@ The host bus is SPI mode 0 (SCK idle low, data sampled on the rising edge and
 changed on the falling edge), most significant bit first, at up to 25 MHz.
 A transfer is the bytes sent while CS_N is low. A transfer acts only when
 CS_N rises, and only if it holds a whole number of bytes and a well-formed
-command; otherwise it is discarded whole and flagged in ``HOST_STATUS``.
+command. Otherwise it is discarded whole and, except in the cases named
+under the status byte, flagged in ``HOST_STATUS``. A transfer without a
+single SCK edge is ignored.
 
 =========  ===========================================  ========
 Parameter  Meaning                                      Limit
@@ -70,7 +72,8 @@ t_CSW      CS_N high between transfers                  >= 100 ns
 =========  ===========================================  ========
 
 MOSI carries the command in byte 0 and its arguments after it. MISO carries
-0xA5 in byte 0, the status byte in byte 1 and the read buffer from byte 2 on.
+0xA5 in byte 0, the status byte in byte 1 and byte *k* of the read buffer in
+byte *k* + 2. MISO bytes beyond the 256 bytes of the read buffer are zero.
 
 Commands
 ~~~~~~~~
@@ -92,7 +95,8 @@ Code  Command           Bytes after the command
                         buffer, 5 bytes each
 ====  ================  =====================================================
 
-A table record is::
+A register write therefore has 3 + 4\ *n* bytes, a register read exactly 4,
+a table write 1 + 8\ *n* and a table read exactly 5. A table record is::
 
     byte 0  target[1:0] in bits 7:6, address[19:16] in bits 3:0
     byte 1  address[15:8]
@@ -101,26 +105,41 @@ A table record is::
     byte 4  data[31:24] ... byte 7 data[7:0]
 
 with target 0 for bank A, 1 for bank B and 2 for the top level (address 11:0).
-Target 3, unused bits set, a count or length that does not match the command,
-and an unknown command are all a bad command. Register words and table words
-go most significant byte first, and a table word read back is
-``{4'b0, data[35:32]}`` followed by ``data[31:0]``.
+Register words and table words go most significant byte first, and a table
+word read back is ``{4'b0, data[35:32]}`` followed by ``data[31:0]``.
+
+These are bad commands: an unknown command byte, a length that does not fit
+the command, target 3, a set bit in bits 5:4 of byte 0, in address bits
+19:12 of a top-level record or in bits 7:4 of byte 3 of a table write
+record, a REG_READ count above 64 and a TABLE_READ count above 32. Every
+record of a table write is checked before any of them is queued, so one bad
+record discards the whole transfer.
 
 The top-level EBR holds zeros after configuration (every group misses) and
 the SRAM contents are undefined at power-up, so the host writes every word
 that a lookup can reach before it relies on a result. No reset changes a
 table word.
 
-Transfers execute in the order they were received. A transfer's table
-records enter a 16-entry table queue, and the command processor takes the
-next transfer once every record of the current one is in the queue, which
-takes about 0.52 us per record. Table writes and table reads execute
-strictly in order, each one after the previous has completed. Register
-writes and reads act when the command processor reaches their transfer,
-except ``DRAIN_CTRL`` and ``TABLE_CTRL``, which wait until every earlier table
-access has completed or been discarded. A ``TABLE_CTRL`` that
-took effect at once could let a queued commit publish a chunk whose words
-were discarded.
+Command order
+~~~~~~~~~~~~~
+
+The command processor executes transfers one at a time, in the order in
+which they ended. Up to eight ended transfers wait behind the one being
+executed. The command ring holds 2,047 bytes, counted from the first byte of
+the transfer being executed, and a transfer whose bytes do not all fit
+behind the waiting ones is discarded.
+
+A transfer's table records enter a 16-entry table queue. The processor reads
+the bytes of a table write twice, once to check every record and once to
+queue it, which takes about 0.52 us per record, and takes the next transfer once every
+record of the current one is in the queue. Table writes and table reads
+execute strictly in order, each one after the previous has completed.
+Register writes and reads act when the command processor reaches their
+transfer, which can be before earlier table accesses have completed. The
+exceptions are writes of 1 to ``DRAIN_CTRL`` and ``TABLE_CTRL``, which enter
+the table queue and act after every earlier table access has completed or
+been discarded. A ``TABLE_CTRL`` that took effect at once could let a queued
+commit publish a chunk whose words were discarded.
 
 Status byte and read turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,69 +149,103 @@ Bit  Name            Meaning
 ===  ==============  ======================================================
 7    READ_READY      the read buffer holds the complete result of the last
                      read command
-6    TABLE_BUSY      table accesses are queued or executing
+6    TABLE_BUSY      table accesses, or a queued ``DRAIN_CTRL`` or
+                     ``TABLE_CTRL`` write, wait or execute
 5    TABLE_ABORT     sticky, a table access was aborted (``TABLE_STATUS``)
 4    SHORT_XFER      sticky, a transfer ended inside a byte
-3    BAD_CMD         sticky, a transfer held a malformed command
-2    OVERFLOW        sticky, a transfer did not fit the 2 KiB command ring
-                     or found eight earlier transfers waiting, and was
+3    BAD_CMD         sticky, a transfer held a bad command
+2    OVERFLOW        sticky, a transfer found eight transfers waiting, or
+                     its bytes did not fit the command ring, and was
                      discarded
-1    BUSY            the command processor has not finished an earlier
-                     transfer
+1    BUSY            the command processor executes a transfer or one waits
 0    PLL_LOCK        the PLL is locked
 ===  ==============  ======================================================
 
-The status byte is sampled when byte 0 of MISO ends. A read command fills the
-read buffer after its transfer ends, so its data are fetched by a later
-transfer (a NOP of 2 + *n* bytes). The data that follow a status byte are
-valid only if READ_READY is set in that byte; the host otherwise repeats the
-fetch. With no earlier transfer pending, a register read is ready 1 us after CS_N
-rises, plus 32 ns for each word read from ``PUNT_DATA``. A table read of *n*
-words is ready 1 us plus 0.25 us per word after every earlier table access
-has completed. A table read discarded under the abort flag sets READ_READY
-with zeros in place of the words and counts as aborted. A read that meets
-its target domain in reset is aborted and likewise returns zeros in place
-of its word. Table addresses wrap within 20 bits, and within 12 bits for the
-top level. The read buffer holds 256 bytes and keeps its contents until the
-next read command.
+The status byte of a transfer shows the status as it stood about 22 clk_core
+cycles (176 ns) after CS_N fell, so it never shows the effect of the
+transfer's own command. SHORT_XFER and OVERFLOW are set when a transfer
+ends, and BAD_CMD when the command processor reaches the transfer. A NOP
+whose bytes did not fit the command ring is discarded without a flag, but a
+NOP that finds eight transfers waiting sets OVERFLOW. ``HOST_STATUS_CLEAR``
+acts when the command processor reaches it, so it also clears a SHORT_XFER
+or OVERFLOW raised by a later transfer that had already ended. A flag raised
+in the same cycle as a clear of that flag is cleared.
+
+A read command fills the read buffer after its transfer ends, so its data
+are fetched by a later transfer (a NOP of 2 + *n* bytes). The data that
+follow a status byte are valid only if READ_READY is set in that byte, and
+the host otherwise repeats the fetch. READ_READY is clear in every status byte
+sampled while a read command waits or executes. With no earlier transfer
+pending, a register read is ready 1 us after CS_N rises, plus 32 ns for each
+word read from ``PUNT_DATA``. A table read of *n* words is ready 1 us plus
+0.25 us per word after every earlier table access has completed.
+
+Each read command replaces the result of the one before. A read command
+that the processor reaches before an earlier table read has all its words
+cancels that result, which then never sets READ_READY, while its accesses
+still run and are counted in ``TABLE_STATUS``. A read command discarded as a
+bad command leaves the read buffer and READ_READY as they were, and the same
+status byte shows BAD_CMD. A read writes only its own bytes of the read
+buffer, and the bytes after them are undefined.
+
+A table read discarded under the abort flag sets READ_READY with zeros in
+place of the words and counts as aborted. A read that meets its target
+domain in reset is aborted, sets the abort flag and likewise returns zeros
+in place of its word. Table addresses wrap within 20 bits, and within 12
+bits for the top level.
+
+Reset of the host partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset pin and a loss of PLL lock reset the host partition. While it is
+in reset, MISO sends 0xA5 and a status byte of 0x00, and every transfer is
+dropped. A transfer that is running when the reset ends is dropped without a
+flag, and the first transfer taken is the first to start after CS_N has been
+high. The reset empties the transfer queue and the table queue. A table
+access already requested from its target is completed or aborted there but
+is not counted in ``TABLE_STATUS``.
 
 Registers
 ---------
 
-Registers are 32 bits at 16-bit word addresses. Unlisted addresses read as
-zero and ignore writes. Reset values apply after the reset pin.
+Registers are 32 bits at 16-bit word addresses. Unlisted addresses and
+unlisted bits read as zero and ignore writes. Write-only registers read as
+zero, and writes to read-only registers and counters are ignored. A
+register whose action is a write of 1 to bit 0 does nothing when bit 0 is
+written as 0. Reset values apply after the reset pin or a loss of PLL lock.
+The read-write registers and the counters sit in the host partition, so no
+reset started through ``RESET_CTRL`` changes them.
 
 ===========  ==================  ===  =========  =============================================
 Address      Name                Acc  Reset      Contents
 ===========  ==================  ===  =========  =============================================
 0x0000       ID                  RO   4D464942   "MFIB"
 0x0001       VERSION             RO   00010000   image version
-0x0002       HOST_STATUS         RO   --         status byte in bits 7:0
+0x0002       HOST_STATUS         RO   --         status byte in bits 7:0, as it stands when
+                                                 the read is issued, so bit 7 reads 0 and
+                                                 bit 1 reads 1
 0x0003       HOST_STATUS_CLEAR   W1C  --         clears sticky bits 4:2 of the status byte;
                                                  TABLE_ABORT clears only through TABLE_CTRL
 0x0004       RESET_CTRL          WO   --         bit *n* (0 to 7): reset receive port *n*;
-                                                 8 core; 9 lookup; 10 SRAM A; 11 SRAM B.
-                                                 Each bit starts one reset of 64 cycles of
-                                                 the domain's clock
-0x0005       DOMAIN_STATUS       RO   --         7:0 receive port in reset; 15:8 receive clock
-                                                 present; 16 core, 17 lookup, 18 SRAM A,
-                                                 19 SRAM B in reset
-0x0006       DRAIN_CTRL          WO   --         write 1: clear DRAIN_STATUS at once and start
-                                                 a drain after every earlier table access
-                                                 has completed
-0x0007       DRAIN_STATUS        RO   00000003   0 lookup drain done; 1 retirement drain done;
-                                                 both clear when DRAIN_CTRL is written, and
-                                                 only the drain started by the latest write
-                                                 sets them
-0x0008       TABLE_STATUS        RO   00000000   0 busy; 1 abort (sticky); 15:8 aborted
-                                                 accesses (saturating); 31:16 completed
-                                                 accesses (wrapping)
-0x0009       TABLE_CTRL          WO   --         write bit 0: clear the abort flag and the
-                                                 aborted count, after every earlier table
-                                                 access has completed or been discarded
-0x000A       COUNTER_CTRL        WO   --         write bit 0: clear every counter
+                                                 8 core datapath; 9 lookup; 10 SRAM A;
+                                                 11 SRAM B
+0x0005       DOMAIN_STATUS       RO   --         7:0 receive port held in reset; 15:8
+                                                 receive clock present; 16 core, 17 lookup,
+                                                 18 SRAM A, 19 SRAM B in reset
+0x0006       DRAIN_CTRL          WO   --         write 1 to bit 0: clear DRAIN_STATUS and
+                                                 queue a drain behind every earlier table
+                                                 access
+0x0007       DRAIN_STATUS        RO   00000003   0 lookup drain done; 1 retirement drain done
+0x0008       TABLE_STATUS        RO   00000000   0 busy (TABLE_BUSY); 1 abort (sticky); 15:8
+                                                 aborted and discarded accesses (saturating);
+                                                 31:16 completed accesses (wrapping)
+0x0009       TABLE_CTRL          WO   --         write 1 to bit 0: clear the abort flag and
+                                                 the aborted count, after every earlier
+                                                 table access has completed or been
+                                                 discarded
+0x000A       COUNTER_CTRL        WO   --         write 1 to bit 0: clear every counter
 0x000B       COUNTER_HI          RO   00000000   high word latched by the last low-word read
-                                                 of a 64-bit counter
+                                                 of RX_BYTES or TX_BYTES
 0x0010       MDIO_CTRL           RW   00000000   31 start (write) or busy (read); 26 read;
                                                  25:21 PHY address; 20:16 register;
                                                  15:0 write data
@@ -201,29 +254,130 @@ Address      Name                Acc  Reset      Contents
 0x0021       PUNT_RATE           RW   00000080   15:0 bytes added per 1.024 us
 0x0022       PUNT_BURST          RW   00002000   23:0 bucket size in bytes
 0x0030       PUNT_STATUS         RO   00000000   31:24 frames queued; 23:19 reason; 18:16
-                                                 port; 10:0 length of the head frame
+                                                 port; 10:0 length with FCS of the head
+                                                 frame
 0x0031       PUNT_DATA           RO   --         next four bytes of the head frame, first
                                                  byte in 31:24
-0x0032       PUNT_POP            WO   --         write 1: discard the head frame
+0x0032       PUNT_POP            WO   --         write 1 to bit 0: discard the head frame
 0x0038       HOST_TX_DATA        WO   --         next four bytes of the host frame, first
                                                  byte in 31:24
 0x0039       HOST_TX_CTRL        WO   --         10:0 length in bytes without FCS; 23:16
                                                  port mask; starts the send
 0x003A       HOST_TX_STATUS      RO   00000000   0 busy
-0x0040+2p    PORT_MAC_HI         RW   00000000   15:0 first two bytes of port p's MAC address
-0x0041+2p    PORT_MAC_LO         RW   00000000   last four bytes of port p's MAC address
+0x0040+2p    PORT_MAC_HI         RW   00000000   15:8 first and 7:0 second byte of port
+                                                 p's MAC address
+0x0041+2p    PORT_MAC_LO         RW   00000000   31:24 third to 7:0 sixth byte of port p's
+                                                 MAC address
 0x0100+32p   RX_REASON[p][r]     RO   0          frames of port p retired with reason r
   +r                                             (r = 0 to 22), 32 bits
-0x0118+32p   RX_BYTES[p]         RO   0          bytes received on port p, low word; +1 high
+0x0118+32p   RX_BYTES[p]         RO   0          bytes received on port p, destination MAC
+                                                 to FCS, low word; +1 high
 0x0200+16p   TX_FRAMES[p]        RO   0          frames sent on port p
-0x0201+16p   TX_BYTES[p]         RO   0          bytes sent on port p, low word; +1 high
-0x0203+16p   ADMIT_DROP[p]       RO   0          copies to port p dropped at admission
+0x0201+16p   TX_BYTES[p]         RO   0          bytes sent on port p with FCS, low word;
+                                                 +1 high
+0x0203+16p   ADMIT_DROP[p]       RO   0          copies to port p dropped at admission,
+                                                 host copies included
 0x0280       PUNT_ADMIT_DROP     RO   0          punt copies dropped at admission
 0x0281       PUNT_RATE_DROP      RO   0          punt frames dropped by the token bucket
 0x0282       PUNT_FRAMES         RO   0          frames placed in the punt memory
-0x0283       HOST_TX_FRAMES      RO   0          host frames queued
+0x0283       HOST_TX_FRAMES      RO   0          host frames stored in the buffer
 0x0284       LOOKUPS[0]          RO   0          lookups completed by engine 0; 0x0285 engine 1
 ===========  ==================  ===  =========  =============================================
+
+Resets and domain status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``RESET_CTRL`` starts a reset of every domain whose bit is set, all
+in the same cycle. Each domain is held for at least 64 cycles of its own
+clock (a receive port counts clk_core cycles), and a write that finds a
+domain still in reset starts its count again. Every reset started this way
+has ended, and shows as ended in ``DOMAIN_STATUS``, within 1 us of the write,
+except that a receive port without a receive clock stays held. A read of
+``DOMAIN_STATUS`` in a later transfer can therefore find the reset already
+over. What each reset does is given in the Clock and reset plan.
+
+Bit *n* of ``DOMAIN_STATUS`` (0 to 7) is set while receive port *n* is held,
+by its own reset, a lost receive clock, a core reset or the emptying of its
+receive FIFO. Bit 8 + *n* is set while the port's receive clock is present.
+It clears after 64 clk_core cycles without an edge, and during a core
+reset, and sets again after 16 edges of a returning clock. Bits 16 to 19 follow the core, lookup, SRAM A
+and SRAM B resets, the last three through a synchronizer.
+
+A reset of the core datapath drops every frame in the punt memory and the
+host frame being written or stored, which is not counted. The host partition
+runs on, so transfers are executed as usual. While bit 16 is set,
+``PUNT_STATUS`` and ``HOST_TX_STATUS`` read zero, ``PUNT_DATA`` reads an
+undefined word, and writes to ``PUNT_POP``, ``HOST_TX_DATA`` and
+``HOST_TX_CTRL`` are lost. The host waits for bit 16 to clear before it uses
+these registers.
+
+Table access and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+``TABLE_STATUS`` counts in bits 31:16 the table reads and writes that
+completed at their target, and in bits 15:8 those that were aborted by their
+target or discarded under the abort flag. The order of table accesses, the
+abort flag and the drain are described in Table commit. ``DRAIN_STATUS``
+reads 0 from the cycle in which the command processor executes a
+``DRAIN_CTRL`` write, and only the drain started by the latest write sets
+its bits. A drain is queued and runs also while the abort flag stands.
+
+Counters
+~~~~~~~~
+
+Frame counters are 32 bits and byte counters 64 bits, and all of them wrap.
+What each counter counts is given in the specification. A read returns the
+count before any increment in the cycle of the read. Reading the low word
+of ``RX_BYTES`` or ``TX_BYTES`` latches the high word of the same count into
+``COUNTER_HI``, which keeps it until the next such read. The word at the low
+word's address + 1 is the live high word, so only the low word followed by
+``COUNTER_HI`` reads a count atomically. ``TX_FRAMES`` and ``TX_BYTES`` count
+a frame when its FCS has been sent, host frames included, and
+``HOST_TX_FRAMES`` counts a host frame when its last cell is in the buffer.
+
+Punt queue
+~~~~~~~~~~
+
+``PUNT_STATUS`` shows the frame at the head of the punt memory and reads zero
+when no frame is queued. A frame appears only once every one of its words
+is in the memory. Each read of ``PUNT_DATA`` returns the word at the read
+position and moves the position on by one word, whatever command issues the
+read, a REG_READ across address 0x0031 included. Bytes past the frame's
+length in its last word are undefined. ``PUNT_POP`` discards the head frame
+and moves the read position to the first word of the next frame, however
+many words were read, and does nothing when no frame is queued.
+
+A read of ``PUNT_DATA`` with no frame queued returns an undefined word and
+leaves the read position where the next frame will start.
+
+Host transmit
+~~~~~~~~~~~~~
+
+The host writes the frame to ``HOST_TX_DATA`` and then writes
+``HOST_TX_CTRL``. The words fill a 512-word memory from word 0, and a word
+after the 512th overwrites the last one. A ``HOST_TX_CTRL`` write with a
+nonzero length starts the send. A length above 1,514 sends 1,514 bytes, and
+a length of 0 starts nothing and leaves the written words and the write
+position as they are. The frame is sent from word 0 for its length, so a
+word that the host did not write is sent with whatever the memory held.
+The transmit MAC appends the FCS and adds no padding, so the host writes
+at least 60 bytes.
+
+The frame is stored in the buffer and queued to each port of the mask,
+where each copy is admitted like a forwarded copy and a refused copy counts
+in ``ADMIT_DROP``. A mask of zero sends the frame to no port.
+``HOST_TX_STATUS`` bit 0 is set from the ``HOST_TX_CTRL`` write until the last
+cell of the frame is in the buffer. The write position then returns to word
+0, ready for the next frame.
+
+MDIO
+~~~~
+
+A write to ``MDIO_CTRL`` while no frame runs loads bits 26:0 and, with bit 31
+set, starts a frame at the next falling edge of MDC. A write with bit 31
+clear only loads the fields. Bit 31 reads 1 from the second clk_core cycle
+after a starting write until the frame has ended. ``MDIO_DATA`` bits 15:0 are
+valid only while bit 16 is set.
 
 Colliding requests
 ------------------
@@ -231,41 +385,127 @@ Colliding requests
 Where two requests meet on one address or resource, the outcome is as
 follows. Where the order is free, a test must accept either order.
 
+Host bus
+~~~~~~~~
+
+================================  ==========================================================
+Requests                          Outcome
+================================  ==========================================================
+two transfers                     Executed one at a time in the order in which CS_N rose.
+                                  A later transfer never overtakes an earlier one.
+transfer cut short inside a       Discarded whole with SHORT_XFER. The transfers before and
+byte                              after it are executed as usual.
+transfer while eight transfers    Discarded with OVERFLOW, a NOP included.
+wait
+transfer while the command ring   Every byte that does not fit is lost and the transfer is
+is full                           discarded, with OVERFLOW unless it is a NOP.
+read command while an earlier     The later command replaces the earlier result, and a table
+result is pending or unfetched    read not yet complete never shows READ_READY.
+fetch while a read command waits  READ_READY is clear and the data are not valid. The host
+or executes                       repeats the fetch.
+``HOST_STATUS_CLEAR`` and a flag  The clear acts when the command processor reaches it and
+raised by a later transfer        also clears a flag of a later transfer that has already
+                                  ended. A flag raised in the cycle of the clear is cleared.
+reset pin or PLL lock loss        The transfer is dropped without a flag, queued transfers
+during a transfer                 and table accesses are dropped, and the registers take
+                                  their reset values.
+================================  ==========================================================
+
+Tables
+~~~~~~
+
 ================================  ==========================================================
 Requests                          Outcome
 ================================  ==========================================================
 host write and lookup read on     The SRAM controller serves one access per cycle, the host
 one SRAM word                     first. A lookup read served before the write returns the
-                                  old word and one served after it the new word; a word is
+                                  old word and one served after it the new word. A word is
                                   never mixed. Which of the two a pending lookup gets is free.
-host write and top-level read in  The host write takes the EBR port, and every engine read of
-one cycle                         that cycle is stalled one cycle, so a read of the same word
-                                  returns the new word.
+host access and top-level read    The host access takes the EBR port, and every engine read
+in one cycle                      of that cycle is stalled one cycle, so a read of the word
+                                  just written returns the new word.
 both engines on one bank          The controller alternates between the engines' request
-                                  FIFOs. The order between engines is free; each engine's
-                                  requests are served in its own order.
+                                  FIFOs. The order between engines is free, and each
+                                  engine's requests are served in its own order.
+two table writes to one word,     They complete in queue order, the second after the first
+two commits included              has completed, and the word keeps the second value. A
+                                  lookup reads the word as it stands at its read.
+table read after a table write    The read returns the word as it stands after every
+to the same word                  earlier write.
+table access and a reset of its   A request that reaches its target while the target domain
+target domain (``RESET_CTRL``     is in reset is aborted without touching the memory. An
+bit 9, 10 or 11)                  access that the top level has taken completes, with the
+                                  word as it stands. An SRAM write completes once it is
+                                  driven on the bus, and an SRAM read that has not returned
+                                  its word is aborted. An abort sets the abort flag, so
+                                  every later access is discarded until ``TABLE_CTRL``.
+                                  Other resets do not touch table accesses.
+register access and queued table  The register access acts at once, so ``TABLE_STATUS``
+accesses                          shows the queue as it stands. Only ``DRAIN_CTRL`` and
+                                  ``TABLE_CTRL`` wait their turn.
+``DRAIN_CTRL`` while an earlier   The earlier drain no longer sets ``DRAIN_STATUS``. The
+drain runs                        later snapshot includes every lookup and frame of the
+                                  earlier one that has not yet ended.
+drain and a reset of the core     A core reset drops every frame and lookup result that the
+datapath or the lookup domain     drain waits for and shows the drain done while it lasts.
+                                  A lookup reset ends the lookups with ``ABORT``, and the
+                                  drain is done when their results are in.
+================================  ==========================================================
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==========================================================
+Requests                          Outcome
+================================  ==========================================================
+counter read while it increments  The read returns the value before that increment. The
+                                  low-word read of a 64-bit counter latches the high word of
+                                  the same value.
+``COUNTER_CTRL`` while counters   Every event is either cleared with the count or counted
+increment                         after the clear. For an event within a few cycles of the
+                                  clear, which of the two is free. ``COUNTER_HI`` keeps its
+                                  value.
+``PORT_MAC`` written during       The egress unit rewrites a frame's source MAC when it
+traffic                           moves the header into its transmit FIFO, and takes each
+                                  register whole. A frame rewritten between the
+                                  ``PORT_MAC_HI`` and ``PORT_MAC_LO`` writes carries one new
+                                  and one old part. The host changes ``PORT_MAC`` only while
+                                  the port carries no traffic.
+``ADMIT_CTRL`` written during     Every admission decision from the third clk_core cycle
+traffic                           after the write uses the new fields. The decision in the
+                                  cycle before can use the new reserve with the old shift.
+``PUNT_RATE`` or ``PUNT_BURST``   The write does not change the bucket. The new values are
+written during traffic            used from the next refill, so a lowered ``PUNT_BURST``
+                                  caps the bucket only then, within 1.04 us of the write.
+``MDIO_CTRL`` written while a     Ignored: no frame starts and the register keeps the fields
+frame runs                        of the running frame.
+``MDIO_DATA`` read while a read   Bit 16 reads 0 and bits 15:0 are undefined.
+frame runs
+================================  ==========================================================
+
+Datapath
+~~~~~~~~
+
+================================  ==========================================================
+Requests                          Outcome
+================================  ==========================================================
 copies from several ports to one  One frame retires per cycle, round-robin over the ports.
-egress queue                      The order of frames from different ingress ports in one
-                                  queue is free; frames of one ingress port keep their
-                                  arrival order.
+egress queue                      The order of frames from different ingress ports, and of
+                                  host frames among them, in one queue is free. Frames of
+                                  one ingress port keep their arrival order.
 frame both punted and forwarded   The punt copy and the forwarded copies are queued in the
 (``punt_copy`` with ``forward``)  same retirement cycle. Each is admitted on its own, so a
                                   punt copy dropped by admission or the token bucket leaves
                                   the forwarded copies unchanged. The frame counts once, as
                                   ``FWD``.
-counter read while it increments  The read returns the value before that increment. The
-                                  low-word read of a 64-bit counter latches the high word of
-                                  the same value.
-``PORT_MAC`` written during a     A frame passing bytes 6 to 11 at the write can carry bytes
-frame                             of both values. The host changes ``PORT_MAC`` only while the
-                                  port carries no traffic.
-``ADMIT_CTRL``, ``PUNT_RATE`` or  Takes effect from the next admission or token decision.
-``PUNT_BURST`` written
-table access and a reset of its   The access is completed or aborted as the Clock and reset
-target domain                     plan states, and an aborted access sets the sticky abort.
+``PUNT_POP`` or ``PUNT_DATA``     No conflict. The host reads only frames whose every word
+while a frame is written to the   is in the memory, and a pop frees only the words of the
+punt memory                       head frame.
+``PUNT_DATA`` read with no frame  The word is undefined and the read position stays, so the
+queued                            next frame reads from its first word.
 ``HOST_TX_DATA`` or               Ignored while ``HOST_TX_STATUS`` bit 0 is set: the frame
 ``HOST_TX_CTRL`` written while    being sent keeps its data, length and ports, and no second
 a host frame is sent              frame is queued. The host waits for bit 0 to clear.
-``MDIO_CTRL`` written while a     Ignored: no frame starts and the register keeps the fields
-frame runs                        of the running frame.
+punt or host transmit register    As stated under the resets: writes are lost, status reads
+access during a core reset        zero and the frame being stored is lost.
 ================================  ==========================================================

@@ -50,3 +50,17 @@ sim-lookup-long: sim-lookup-build
 	    +sram_a_init=long/bank_a.hex +sram_b_init=long/bank_b.hex > long/lookup.log 2>&1
 	$(PYTHON) tb/lookup/collect.py sim_lookup_long $(SIM_LOOKUP)/long/lookup.log | tee $(SIM_LOOKUP)/long/results.txt
 	grep -E "^(rate|stream|lookups)" $(SIM_LOOKUP)/long/lookup.log
+
+TEST_STEPS += sim-top-table
+
+SIM_TOP_TABLE := $(BUILD)/sim_top_table
+TOP_TABLE_RTL := rtl/lookup/mfib_top_table.v rtl/lookup/mfib_top_ebr.v rtl/common/mfib_sync.v
+
+# shared top level alone, host accesses against swept lookup resets
+.PHONY: sim-top-table
+sim-top-table:
+	mkdir -p $(SIM_TOP_TABLE) $(RESULTS)
+	iverilog -g2005 -I$(RTL_INC) -o $(SIM_TOP_TABLE)/tb.vvp tb/lookup/tb_top_table.v $(TOP_TABLE_RTL)
+	-timeout 300 vvp -n $(SIM_TOP_TABLE)/tb.vvp > $(SIM_TOP_TABLE)/top_table.log 2>&1
+	$(PYTHON) tb/lookup/collect.py sim_top_table $(SIM_TOP_TABLE)/top_table.log \
+	    > $(RESULTS)/sim_top_table.txt

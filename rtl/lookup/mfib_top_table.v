@@ -109,16 +109,18 @@ module mfib_top_table (
 
     reg [1:0] a_sel_1, a_sel_2, b_sel_1, b_sel_2;
 
+    // A host read whose access cycle meets the start of a reset still
+    // finishes, so an access keeps its bank select; the reset only gives
+    // the select a start value while no access is under way.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rd0_en)
+            a_sel_1 <= rd0_addr[11:10];
+        else if (rst)
             a_sel_1 <= 2'd0;
+        if (b_en)
+            b_sel_1 <= b_addr[11:10];
+        else if (rst)
             b_sel_1 <= 2'd0;
-        end else begin
-            if (rd0_en)
-                a_sel_1 <= rd0_addr[11:10];
-            if (b_en)
-                b_sel_1 <= b_addr[11:10];
-        end
         a_sel_2 <= a_sel_1;
         b_sel_2 <= b_sel_1;
     end

@@ -292,13 +292,15 @@ module mfib_punt (
     // The memory address is taken a cycle early, from the next read
     // position, so its output has a register beside the block and another
     // one for the route, and the next word still shows three cycles after
-    // punt_data_rd.
+    // punt_data_rd. A read with no frame queued leaves the position where
+    // the next frame starts.
     reg  [30:0] head_q;
     reg         head_valid_q;
     reg  [10:0] read_ptr, read_next;
     reg  [31:0] read_q, read_near, punt_data_q, punt_status_q;
     wire        pop_now   = punt_pop & head_valid_q;
-    wire [10:0] read_addr = pop_now ? head_q[29:19] : (punt_data_rd ? read_next : read_ptr);
+    wire        data_now  = punt_data_rd & (desc_wr != desc_rd);
+    wire [10:0] read_addr = pop_now ? head_q[29:19] : (data_now ? read_next : read_ptr);
 
     always @(posedge clk) begin
         head_q        <= desc_mem[desc_rd[6:0]];

@@ -147,13 +147,14 @@ module tb_punt;
     // host reads the head frame and checks it against its pattern
     integer bad_bytes;
     reg [31:0] word;
-    task read_frame;
+    task read_words;
         input integer id;
+        input integer first;
         input integer len;
         integer w;
         begin
             bad_bytes = 0;
-            for (w = 0; w < (len + 3) / 4; w = w + 1) begin
+            for (w = first; w < (len + 3) / 4; w = w + 1) begin
                 word = punt_data;
                 for (k = 0; k < 4; k = k + 1)
                     if (4 * w + k < len && word[31-8*k -: 8] !== frame_byte(id, 4 * w + k))
@@ -163,10 +164,33 @@ module tb_punt;
                 punt_data_rd <= 1'b0;
                 repeat (3) @(posedge clk);
             end
+        end
+    endtask
+
+    task read_frame;
+        input integer id;
+        input integer len;
+        begin
+            read_words(id, 0, len);
             punt_pop <= 1'b1;
             @(posedge clk);
             punt_pop <= 1'b0;
             repeat (4) @(posedge clk);
+        end
+    endtask
+
+    // reads of PUNT_DATA with no frame queued, gap cycles apart
+    task empty_reads;
+        input integer count;
+        input integer gap;
+        integer n;
+        begin
+            for (n = 0; n < count; n = n + 1) begin
+                punt_data_rd <= 1'b1;
+                @(posedge clk);
+                punt_data_rd <= 1'b0;
+                repeat (gap - 1) @(posedge clk);
+            end
         end
     endtask
 
@@ -354,6 +378,59 @@ module tb_punt;
         repeat (20) @(posedge clk);
         read_frame(42, 1200);
         cfg_punt_burst = 24'd2000;
+
+        // reads with no frame queued, after a reset and after the last
+        // frame is popped, leave the position where the next frame starts
+        rst <= 1'b1;
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        repeat (4) @(posedge clk);
+        empty_reads(3, 4);
+        empty_reads(3, 1);
+        status_ok = (punt_status == 32'd0);
+        send_frame(60, 100, 3'd6, 5'd7);
+        repeat (20) @(posedge clk);
+        read_frame(60, 100);
+        check("empty_read_after_reset", status_ok && bad_bytes == 0 && punt_status == 32'd0);
+
+        send_frame(61, 130, 3'd6, 5'd7);
+        repeat (20) @(posedge clk);
+        read_words(61, 0, 130);
+        punt_pop     <= 1'b1;
+        @(posedge clk);
+        punt_pop     <= 1'b0;
+        punt_data_rd <= 1'b1;
+        @(posedge clk);
+        punt_data_rd <= 1'b0;
+        empty_reads(2, 1);
+        empty_reads(3, 4);
+        status_ok = (punt_status == 32'd0);
+        send_frame(62, 70, 3'd6, 5'd7);
+        repeat (20) @(posedge clk);
+        read_frame(62, 70);
+        check("empty_read_after_pop", status_ok && bad_bytes == 0 && punt_status == 32'd0);
+
+        // with a second frame queued, a read in the cycle after a pop
+        // reads that frame's first word and moves on to its second
+        send_frame(63, 64, 3'd6, 5'd7);
+        send_frame(64, 96, 3'd6, 5'd7);
+        repeat (20) @(posedge clk);
+        read_words(63, 0, 8);
+        data_ok = (bad_bytes == 0);
+        punt_pop     <= 1'b1;
+        @(posedge clk);
+        punt_pop     <= 1'b0;
+        punt_data_rd <= 1'b1;
+        @(posedge clk);
+        punt_data_rd <= 1'b0;
+        repeat (3) @(posedge clk);
+        status_ok = (punt_status[31:24] == 8'd1 && punt_status[10:0] == 11'd96);
+        read_words(64, 1, 96);
+        check("data_read_right_after_pop", data_ok && status_ok && bad_bytes == 0);
+        punt_pop <= 1'b1;
+        @(posedge clk);
+        punt_pop <= 1'b0;
+        repeat (4) @(posedge clk);
 
         if ($test$plusargs("bad_spacing")) begin
             spacing = 8;
