@@ -346,8 +346,12 @@ Changes during the design
        same way. Neither can be reached from the pins: the first needs RXC
        more than 20 times faster than clk_core, the second a stop longer
        than the 200 ppm drift gives. (minor)
-     - None yet.
-     - No test; a known issue.
+     - The specification now says that a frame none of whose words reached
+       the core takes no slot and is not counted, as its slot and counter
+       rules already implied. The frame lost behind a retried closing word
+       is left as it is.
+     - Receive MAC unit test for the closing-word retry; no test of the lost
+       frame, a known issue.
    * - DR-34
      - In the flush barrier the step from leaving back to flush changes both
        state bits, and the other end samples them through a plain

@@ -214,7 +214,16 @@ Code  Reason                Rule
 
 The receive FIFO overflows when it refuses any word of a frame, the closing
 word included, so a frame whose every byte arrived on a retry of its end is
-still ``FIFO_OVERFLOW``.
+still ``FIFO_OVERFLOW``. A frame whose first word is refused has put nothing
+into the core, so, like any frame that never reaches the core, it takes no
+slot and no counter counts it.
+
+The MAC takes a frame from the byte after its SFD (0xD5). A byte other than
+0x55 or 0xD5 before the SFD discards the whole frame, and a frame that ends
+right after its SFD carries no byte. Neither reaches the core or a counter.
+RX_ER with RX_DV high, in the preamble or the frame, marks the frame
+``BAD_FCS``. RX_ER with RX_DV low (carrier extension, false carrier) is
+ignored.
 
 A frame that the parser sends to lookup is then given its final reason by the
 lookup result:

@@ -63,7 +63,7 @@ for name, cell in sorted(cells.items(), key=lambda item: item[1]["type"]):
 
 # units by cell name, in the order the placement picture uses
 UNITS = [
-    ("stages", r"side\[\d\]\.side_|port\[\d\]\.(buffer|lane|parser|band|mid)_|"
+    ("stages", r"side\[\d\]\.side_|port\[\d\]\.(buffer|byte|lane|parser|band|mid)_(?!.*_(LUT4|CCU2C)_)|"
                r"port\[\d\]\.key_stage\.(arrive|waiting|taken)|res_(valid|data)_q|eg_ready_q"),
     ("receive", r"port\[\d\]\.rx_mac"),
     ("parser", r"port\[\d\]\.(parser|key_stage)"),
@@ -97,10 +97,10 @@ for label in sorted(key for key in logic if " port " in key):
 STAGES = [
     ("read bus, left copy", r"side\[0\]\.side_"),
     ("read bus, right copy", r"side\[1\]\.side_"),
-    ("receive, buffer copy", r"port\[\d\]\.buffer_"),
-    ("receive, band", r"port\[\d\]\.(lane|parser)_"),
+    ("receive, buffer copies", r"port\[\d\]\.(buffer|byte)_(?!.*_(LUT4|CCU2C)_)"),
+    ("receive, band", r"port\[\d\]\.(lane|parser)_(?!.*_(LUT4|CCU2C)_)"),
     ("slot, band", r"port\[\d\]\.band_slot"),
-    ("class, middle", r"port\[\d\]\.mid_cls"),
+    ("class, middle", r"port\[\d\]\.mid_cls(?!.*_(LUT4|CCU2C)_)"),
     ("key stage, lookup end", r"port\[\d\]\.key_stage\.(arrive|waiting|taken)"),
     ("results", r"res_(valid|data)_q"),
     ("egress ready", r"eg_ready_q"),
@@ -108,6 +108,9 @@ STAGES = [
 out.append("")
 out.append("cross-die register stages")
 for label, pattern in STAGES:
+    if not any(cell["type"] == "TRELLIS_FF" and re.match(pattern, name.lstrip("\\")) for name, cell in cells.items()):
+        out.append(f"  {label:24} no flip-flop found by this name")
+        continue
     for side, ports in (("ports 0-3", "0123"), ("ports 4-7", "4567")):
         points = [site(cell)[:2] for name, cell in cells.items()
                   if cell["type"] == "TRELLIS_FF" and re.match(pattern, name.lstrip("\\"))

@@ -426,7 +426,7 @@ lines.append("endpoints above the period: " + (", ".join(f"{clock} {count}" for 
 
 # placement picture, one pixel block per tile, coloured by unit, with a legend
 UNITS = [
-    ("stages", r"side\[\d\]\.side_|port\[\d\]\.(buffer|lane|parser|band|mid)_|port\[\d\]\.key_stage\.(arrive|waiting|taken)|res_(valid|data)_q|eg_ready_q",
+    ("stages", r"side\[\d\]\.side_|port\[\d\]\.(buffer|byte|lane|parser|band|mid)_(?!.*_(LUT4|CCU2C)_)|port\[\d\]\.key_stage\.(arrive|waiting|taken)|res_(valid|data)_q|eg_ready_q",
      (0, 0, 0)),
     ("receive", r"port\[", (220, 60, 60)),
     ("egress", r"(side\[\d\]\.)?tx\[", (240, 150, 40)),
