@@ -6,22 +6,25 @@
 ROW = 46
 COLUMNS = {0: 22, 1: 26, 2: 29, 3: 33, 4: 73, 5: 77, 6: 80, 7: 84}
 
-sites = sorted((ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).z, bel)
-               for bel in ctx.getBels()
-               if ctx.getBelType(bel) == "DP16KD" and ctx.getBelLocation(bel).y == ROW)
+sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        if location.y == ROW:
+            sites.append((location.x, location.z, bel))
+sites.sort(key=lambda site: (site[0], site[1]))
 
 chosen = {}
 for port, column in COLUMNS.items():
-    x, z, bel = min((site for site in sites if site[2] not in chosen.values()),
-                    key=lambda site: (abs(site[0] - column), site[1]))
-    chosen[port] = bel
+    free = [site for site in sites if site[:2] not in [used[:2] for used in chosen.values()]]
+    chosen[port] = min(free, key=lambda site: (abs(site[0] - column), site[1]))
 
 bound = 0
 for name, cell in ctx.cells:
-    for port, bel in chosen.items():
+    for port, (x, z, bel) in chosen.items():
         if name == f"side[{port // 4}].tx[{port}].egress.fifo_mem.0.0":
             ctx.bindBel(bel, cell, STRENGTH_USER)
-            print(f"egress_ebr: port {port} FIFO at {bel}")
+            print(f"egress_ebr: port {port} FIFO at X{x}/Y{ROW}/EBR{z}")
             bound += 1
 if bound != len(COLUMNS):
     raise SystemExit(f"egress_ebr: bound {bound} of {len(COLUMNS)} transmit FIFOs")
