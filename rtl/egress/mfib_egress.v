@@ -40,6 +40,7 @@ module mfib_egress (
     reg         unpack_head;
     reg         frame_rewrite;
     reg [10:0]  frame_remaining;
+    reg         remaining_some, remaining_last;
 
     wire unpack_step = (unpack_left != 4'd0);
 
@@ -50,6 +51,8 @@ module mfib_egress (
             unpack_head     <= 1'b0;
             frame_rewrite   <= 1'b0;
             frame_remaining <= 11'd0;
+            remaining_some  <= 1'b0;
+            remaining_last  <= 1'b1;
         end else if (cell_valid) begin
             unpack_left  <= 4'd8;
             unpack_index <= 3'd0;
@@ -62,6 +65,8 @@ module mfib_egress (
                     frame_remaining <= cell_len - 11'd4;
                 else
                     frame_remaining <= 11'd0;
+                remaining_some <= (cell_len > 11'd4);
+                remaining_last <= (cell_len <= 11'd8);
             end
         end else if (unpack_step) begin
             unpack_left  <= unpack_left - 4'd1;
@@ -70,6 +75,8 @@ module mfib_egress (
                 frame_remaining <= frame_remaining - 11'd4;
             else
                 frame_remaining <= 11'd0;
+            remaining_some <= (frame_remaining > 11'd4);
+            remaining_last <= (frame_remaining <= 11'd8);
         end
     end
 
@@ -129,8 +136,10 @@ module mfib_egress (
     reg [8:0]  write_pointer, read_pointer;
     reg [9:0]  fill;
 
-    wire       write_word = unpack_step && (frame_remaining != 11'd0);
-    wire       word_last  = (frame_remaining <= 11'd4);
+    // remaining_some and remaining_last follow frame_remaining as flops, so
+    // the write enable and the last-word mark need no compare
+    wire       write_word = unpack_step && remaining_some;
+    wire       word_last  = remaining_last;
     wire [1:0] word_used  = word_last ? frame_remaining[1:0] - 2'd1 : 2'd3;
 
     always @(posedge clk) begin
@@ -138,10 +147,16 @@ module mfib_egress (
             fifo_mem[write_pointer] <= {word_last, word_used, word_out};
     end
 
-    reg        fetched_valid;
+    // The block RAM is read into a two-word queue in front of the transmit
+    // sequence. A read starts only when the queue has room for its word,
+    // counting the read in flight, so the read enable and the fill count
+    // see flops only and never the transmit sequence.
+    reg        read_flight;
     reg [34:0] fetched;
-    wire       fetched_taken;
-    wire       fetch = (fill != 10'd0) && (!fetched_valid || fetched_taken);
+    reg [34:0] queue_head, queue_next;
+    reg [1:0]  queue_count;
+    wire       queue_take;
+    wire       fetch = (fill != 10'd0) && !queue_count[1] && !(queue_count[0] && read_flight);
 
     always @(posedge clk) begin
         if (fetch)
@@ -153,15 +168,40 @@ module mfib_egress (
             write_pointer <= 9'd0;
             read_pointer  <= 9'd0;
             fill          <= 10'd0;
-            fetched_valid <= 1'b0;
+            read_flight   <= 1'b0;
+            queue_count   <= 2'd0;
         end else begin
             if (write_word)
                 write_pointer <= write_pointer + 9'd1;
             if (fetch)
                 read_pointer <= read_pointer + 9'd1;
-            fill          <= fill + {9'd0, write_word} - {9'd0, fetch};
-            fetched_valid <= fetch || (fetched_valid && !fetched_taken);
+            fill        <= fill + {9'd0, write_word} - {9'd0, fetch};
+            read_flight <= fetch;
+            queue_count <= queue_count + {1'b0, read_flight} - {1'b0, queue_take};
         end
+    end
+
+    // the word read in the cycle before joins the queue behind what stays
+    always @(posedge clk) begin
+        case ({read_flight, queue_take})
+            2'b10: begin
+                if (queue_count == 2'd0)
+                    queue_head <= fetched;
+                else
+                    queue_next <= fetched;
+            end
+            2'b01:
+                queue_head <= queue_next;
+            2'b11: begin
+                if (queue_count == 2'd1) begin
+                    queue_head <= fetched;
+                end else begin
+                    queue_head <= queue_next;
+                    queue_next <= fetched;
+                end
+            end
+            default: ;
+        endcase
     end
 
     reg ready;
@@ -206,7 +246,7 @@ module mfib_egress (
     reg [1:0]  word_top, byte_index;
     wire       word_done;
 
-    assign fetched_taken = fetched_valid && (!word_valid || word_done);
+    assign queue_take = (queue_count != 2'd0) && (!word_valid || word_done);
 
     // transmit sequence
     localparam [2:0] IDLE = 3'd0, PREAMBLE = 3'd1, DATA = 3'd2, FCS = 3'd3, GAP = 3'd4;
@@ -237,11 +277,11 @@ module mfib_egress (
             word_top     <= 2'd0;
             byte_index   <= 2'd0;
         end else begin
-            if (fetched_taken) begin
+            if (queue_take) begin
                 word_valid   <= 1'b1;
-                word_data    <= fetched[31:0];
-                word_top     <= fetched[33:32];
-                word_is_last <= fetched[34];
+                word_data    <= queue_head[31:0];
+                word_top     <= queue_head[33:32];
+                word_is_last <= queue_head[34];
                 byte_index   <= 2'd0;
             end else if (word_done) begin
                 word_valid <= 1'b0;

@@ -292,14 +292,15 @@ module mfib_punt (
     // The memory address is taken a cycle early, from the next read
     // position, so its output has a register beside the block and another
     // one for the route, and the next word still shows three cycles after
-    // punt_data_rd. A read with no frame queued leaves the position where
-    // the next frame starts.
+    // punt_data_rd. A read with no complete frame queued leaves the position
+    // where the next frame starts.
     reg  [30:0] head_q;
     reg         head_valid_q;
     reg  [10:0] read_ptr, read_next;
     reg  [31:0] read_q, read_near, punt_data_q, punt_status_q;
     wire        pop_now   = punt_pop & head_valid_q;
-    wire        data_now  = punt_data_rd & (desc_wr != desc_rd);
+    reg         queued_q;
+    wire        data_now  = punt_data_rd & queued_q;
     wire [10:0] read_addr = pop_now ? head_q[29:19] : (data_now ? read_next : read_ptr);
 
     always @(posedge clk) begin
@@ -316,10 +317,14 @@ module mfib_punt (
             desc_rd      <= 8'd0;
             free_ptr     <= 12'd0;
             head_valid_q <= 1'b0;
+            queued_q     <= 1'b0;
             read_ptr     <= 11'd0;
             read_next    <= 11'd1;
         end else begin
             head_valid_q <= (desc_wr != desc_rd) & ~pop_now;
+            // a complete frame is queued in the next cycle, taken from the
+            // next pointers so the read address sees one flop
+            queued_q     <= (desc_wr + {7'd0, desc_push}) != (desc_rd + {7'd0, pop_now});
             read_ptr     <= read_addr;
             read_next    <= read_addr + 11'd1;
             if (pop_now) begin
