@@ -3,11 +3,11 @@ FLOW_PNR  := $(FLOW)/pnr
 # the run records
 PNR_SEED  ?= 3
 PNR_SEEDS ?= 1 2 3 4
-# a nextpnr pre-place script. flow/egress_ebr.py binds the eight transmit
+# a nextpnr pre-place script. flow/preplace.py binds the eight transmit
 # FIFO block RAMs by side (sixteenth run); flow/floorplan.py (unit regions),
 # flow/port_bands.py (port bands) and flow/ebr_sites.py (every block RAM) are
 # the trials recorded in runs/
-PNR_PREPLACE ?= flow/egress_ebr.py
+PNR_PREPLACE ?= flow/preplace.py
 # placer and router, by run record
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
