@@ -148,18 +148,21 @@ module mfib_egress (
     end
 
     // The block RAM is read into a two-word queue in front of the transmit
-    // sequence. A read starts only when the queue has room for its word,
-    // counting the read in flight, so the read enable and the fill count
-    // see flops only and never the transmit sequence.
-    reg        read_flight;
+    // sequence. A read is decided a cycle before it is made, and only when
+    // the queue has room for its word counting the reads in flight, so the
+    // block RAM's enable is a flop and the decision sees flops only, never
+    // the transmit sequence.
+    reg        fetch_q, read_flight;
     reg [34:0] fetched;
     reg [34:0] queue_head, queue_next;
     reg [1:0]  queue_count;
     wire       queue_take;
-    wire       fetch = (fill != 10'd0) && !queue_count[1] && !(queue_count[0] && read_flight);
+    wire       fetch = (fill != 10'd0)
+                       && (queue_count == 2'd0 ? !(fetch_q && read_flight)
+                                               : (queue_count == 2'd1) && !fetch_q && !read_flight);
 
     always @(posedge clk) begin
-        if (fetch)
+        if (fetch_q)
             fetched <= fifo_mem[read_pointer];
     end
 
@@ -168,15 +171,17 @@ module mfib_egress (
             write_pointer <= 9'd0;
             read_pointer  <= 9'd0;
             fill          <= 10'd0;
+            fetch_q       <= 1'b0;
             read_flight   <= 1'b0;
             queue_count   <= 2'd0;
         end else begin
             if (write_word)
                 write_pointer <= write_pointer + 9'd1;
-            if (fetch)
+            if (fetch_q)
                 read_pointer <= read_pointer + 9'd1;
             fill        <= fill + {9'd0, write_word} - {9'd0, fetch};
-            read_flight <= fetch;
+            fetch_q     <= fetch;
+            read_flight <= fetch_q;
             queue_count <= queue_count + {1'b0, read_flight} - {1'b0, queue_take};
         end
     end
