@@ -369,6 +369,29 @@ def finish(scenario, settle_ns=40_000):
     scenario.end()
 
 
+def resume_and_pop(scenario, source, group, pops):
+    """One stream per port to the next port up, then pop the punt memory empty
+    without reading it, check it is empty and read every counter. A pop waits
+    for the next 1,518-byte frame to be copied into the memory, about 4 us."""
+    scenario.go()
+    for port in range(8):
+        scenario.idle_until(port, 1_000 + 50 * port)
+        for count in range(16):
+            scenario.send(port, scenario.mcast(port, source(port), group(port),
+                                               length=64 + 20 * count), label="after")
+    scenario.traffic_done()
+    scenario.wait(20_000)
+    for count in range(pops):
+        scenario.write_registers(spi.PUNT_POP, [1], label="pop")
+        scenario.wait(2_000)
+    scenario.wait(10_000)
+    scenario.read_registers(spi.PUNT_STATUS, label="punt-empty", expect=[0], mask=[0xFF000000])
+    scenario.mark("final")
+    for address, count in COUNTER_BLOCKS:
+        scenario.read_registers(address, count, label="final")
+    scenario.end()
+
+
 # shared stimulus
 
 def flow_group(port):

@@ -134,6 +134,22 @@ def read_spi(run):
     return steps, punts
 
 
+def open_run(run, name, results_path):
+    """The results, the scenario record and every log of a run, or None after
+    a failed logs check when a log cannot be read."""
+    run = Path(run)
+    results = Results(name, results_path)
+    results.notes = {}
+    record = json.loads((run / "scenario.json").read_text())
+    try:
+        logs = (read_events(run), read_rx(run), *read_tx(run), *read_spi(run))
+    except (OSError, ValueError, IndexError) as error:
+        results.check("logs", False, str(error))
+        results.write()
+        return None
+    return results, record, logs
+
+
 def read_events(run):
     events = {"resets": defaultdict(list), "ports": [], "keyfirst": [], "sram": {},
               "errors": [], "end": None, "txactive": None}

@@ -498,18 +498,10 @@ def own_run(run):
 
 def check_run(run, name, results_path):
     run = Path(run)
-    results = check.Results(name, results_path)
-    results.notes = {}
-    record = json.loads((run / "scenario.json").read_text())
-    try:
-        events = check.read_events(run)
-        rx = check.read_rx(run)
-        tx, glitches = check.read_tx(run)
-        steps, punts = check.read_spi(run)
-    except (OSError, ValueError, IndexError) as error:
-        results.check("logs", False, str(error))
-        results.write()
+    opened = check.open_run(run, name, results_path)
+    if opened is None:
         return 1
+    results, record, (events, rx, tx, glitches, steps, punts) = opened
     standard_checks(record, rx, tx, steps, events, results)
     results.check("tx-no-glitch", not glitches, f"{glitches[:3]}")
     punts_seen = []

@@ -9,6 +9,7 @@ from collections import Counter
 
 from mfib import refmodel, spi
 
+from check import intervals as check_intervals
 from check_host import T_RETIRE_NS
 
 # payload after the Ethernet header, IPv4 addresses and TTL; untouched by
@@ -42,20 +43,6 @@ def punted_frames(run):
     return frames
 
 
-def windows(changes):
-    result = []
-    start = None
-    for level, time in changes:
-        if level and start is None:
-            start = time
-        elif not level and start is not None:
-            result.append((start, time))
-            start = None
-    if start is not None:
-        result.append((start, float("inf")))
-    return [window for window in result if window[0] > 2000]
-
-
 def extra_check(check, run, record, rx, observed, steps, events, results):
     _, spec = check
     port = spec["port"]
@@ -79,7 +66,8 @@ def extra_check(check, run, record, rx, observed, steps, events, results):
     # the hold covers the burst and the pair, and nothing is in flight at its start
     burst = frames(port, spec["burst"])
     pair = frames(spec["pair_port"], spec["pair"])
-    holds = windows(events["resets"].get("lookup", []))
+    holds = [window for window in check_intervals(events["resets"].get("lookup", []))
+             if window[0] > 2000]
     problems = []
     if len(holds) != 1:
         problems.append(f"{len(holds)} lookup resets, one wanted")

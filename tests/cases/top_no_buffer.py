@@ -35,7 +35,7 @@ admits fewer, so this is the free count as the register map shows it.
 
 from mfib import spi
 from mfib.packets import ip
-from mfib.scenario import COUNTER_BLOCKS, Scenario
+from mfib.scenario import Scenario, resume_and_pop
 
 LOOSE = 255 << 8
 TARGETS = (7, 6, 5, 4, 3, 2, 1, 0)
@@ -133,28 +133,8 @@ def build(long=False):
     scenario.after(end + 5_000)
     again_read = punt_drops(scenario, "again")
 
-    # forwarding resumes, one stream per port to the next port up
-    scenario.go()
-    for port in range(8):
-        scenario.idle_until(port, 1_000 + 50 * port)
-        for count in range(16):
-            scenario.send(port, scenario.mcast(port, source(port), after_group(port),
-                                               length=64 + 20 * count), label="after")
-    scenario.traffic_done()
-    scenario.wait(20_000)
-
-    # the punt memory and queue are emptied without reading them; a pop waits
-    # for the next 1,518-byte frame to be copied into the memory, about 4 us
-    for count in range(POPS):
-        scenario.write_registers(spi.PUNT_POP, [1], label="pop")
-        scenario.wait(2_000)
-    scenario.wait(10_000)
-    scenario.read_registers(spi.PUNT_STATUS, label="punt-empty", expect=[0], mask=[0xFF000000])
-
-    scenario.mark("final")
-    for address, count in COUNTER_BLOCKS:
-        scenario.read_registers(address, count, label="final")
-    scenario.end()
+    # forwarding resumes, and the punt memory is emptied without reading it
+    resume_and_pop(scenario, source, after_group, POPS)
 
     scenario.notes["accounting"] = {
         "no_buffer": "reached",

@@ -37,7 +37,7 @@ that forwarding resumes.
 
 from mfib import spi
 from mfib.packets import ip
-from mfib.scenario import COUNTER_BLOCKS, Scenario
+from mfib.scenario import Scenario, resume_and_pop
 
 FILL_PORTS = range(4)
 FILL_NS = 140_000
@@ -112,27 +112,8 @@ def build(long=False):
                           label="hold")
     scenario.after(hold_start_ns + HOLD_TRAFFIC_NS + 300_000)
 
-    # forwarding resumes, one stream per port to the next port up
-    scenario.go()
-    for port in range(8):
-        scenario.idle_until(port, 1_000 + 50 * port)
-        for count in range(16):
-            scenario.send(port, scenario.mcast(port, source(port), after_group(port),
-                                               length=64 + 20 * count), label="after")
-    scenario.traffic_done()
-    scenario.wait(20_000)
-
-    # the punt memory and queue are emptied without reading them
-    for count in range(POPS):
-        scenario.write_registers(spi.PUNT_POP, [1], label="pop")
-        scenario.wait(2_000)
-    scenario.wait(10_000)
-    scenario.read_registers(spi.PUNT_STATUS, label="punt-empty", expect=[0], mask=[0xFF000000])
-
-    scenario.mark("final")
-    for address, count in COUNTER_BLOCKS:
-        scenario.read_registers(address, count, label="final")
-    scenario.end()
+    # forwarding resumes, and the punt memory is emptied without reading it
+    resume_and_pop(scenario, source, after_group, POPS)
 
     scenario.notes["accounting"] = {
         "no_buffer": "reached",
