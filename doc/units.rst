@@ -216,8 +216,9 @@ mfib_lookup
 Results need no ready: the buffer takes one per engine per cycle. Keys and
 results cross with an epoch of the core side, which changes at every release
 of ``rst_core``, so a result for a key sent before a core reset is dropped.
-``lk_drain_done`` falls in the cycle after ``lk_drain_start`` and rises when
-every lookup that the engines held at the start has ended. ``ta_rdata``
+``lk_drain_done`` falls in the cycle after ``lk_drain_start``, stays low for
+at least two cycles and rises two cycles after every lookup that the engines
+held at the start has ended. ``ta_rdata``
 carries the word read from target *t* in bits ``36t+35`` to ``36t``.
 
 Every SRAM address, control, data and tristate bit is a flop packed into its

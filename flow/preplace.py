@@ -1,5 +1,7 @@
-# nextpnr-ecp5 pre-place script: the only location constraints of the
-# design. Every other cell is left to the placer.
+# nextpnr-ecp5 pre-place script: the only location constraint of the
+# design. Every other cell is left to the placer. Keeping the SRAM capture
+# registers beside their pads was tried as well and moved clk_sram's long
+# route to the next register (nineteenth and twentieth runs).
 import re
 
 # Transmit FIFOs. Each egress unit's FIFO block RAM is bound to the site of
@@ -32,36 +34,3 @@ for name, cell in ctx.cells:
             bound += 1
 if bound != len(COLUMNS):
     raise SystemExit(f"preplace: bound {bound} of {len(COLUMNS)} transmit FIFOs")
-
-# SRAM read capture. The first fabric register behind each capture cell is
-# kept within three tiles of its pad, so the capture's route is short
-# whatever the placer does with the rest of the SRAM controller; in the
-# seventeenth run it crossed the die (7.25 ns against 6.67).
-REACH = 3
-constrained = 0
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF" or not re.match(r"lookup\.sram_[ab]\.near_capture", name):
-        continue
-    match = None
-    for _, port in cell.ports:
-        if port.net is not None and match is None:
-            match = re.match(r"lookup\.sram_([ab])\.capture\[(\d+)\]$", port.net.name)
-    if match is None:
-        raise SystemExit(f"preplace: no capture net on {name}")
-    # the pads are not bound yet, but the packer has given each its BEL
-    pad_bel = None
-    for key, value in ctx.cells[f"dq[{match.group(2)}].pad_{match.group(1)}"].attrs:
-        if key == "BEL":
-            pad_bel = re.match(r"X(\d+)/Y(\d+)/", str(value))
-    if pad_bel is None:
-        raise SystemExit(f"preplace: no BEL for the pad of {name}")
-    x, y = int(pad_bel.group(1)), int(pad_bel.group(2))
-    x0, x1 = max(2, x - REACH), min(123, x + REACH)
-    y0, y1 = max(2, y - REACH), min(92, y + REACH)
-    region = f"capture_{match.group(1)}_{match.group(2)}"
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    ctx.constrainCellToRegion(name, region)
-    constrained += 1
-if constrained != 72:
-    raise SystemExit(f"preplace: {constrained} of 72 capture registers constrained")
-print(f"preplace: {constrained} capture registers beside their pads")

@@ -1,12 +1,12 @@
 FLOW_PNR  := $(FLOW)/pnr
 # the committed seed is the one of seeds 1 to 4 that meets every clock in
 # the run records
-PNR_SEED  ?= 3
+PNR_SEED  ?= 4
 PNR_SEEDS ?= 1 2 3 4
 # a nextpnr pre-place script. flow/preplace.py binds the eight transmit
-# FIFO block RAMs by side (sixteenth run); flow/floorplan.py (unit regions),
-# flow/port_bands.py (port bands) and flow/ebr_sites.py (every block RAM) are
-# the trials recorded in runs/
+# FIFO block RAMs by side (sixteenth to twentieth runs); flow/floorplan.py
+# (unit regions), flow/port_bands.py (port bands) and flow/ebr_sites.py
+# (every block RAM) are the trials recorded in runs/
 PNR_PREPLACE ?= flow/preplace.py
 # placer and router, by run record
 PNR_PLACER ?= static

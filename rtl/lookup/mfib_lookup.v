@@ -169,14 +169,18 @@ module mfib_lookup (
         end
     endgenerate
 
-    // drain, low for at least the cycle after a start
-    reg drain_done;
+    // drain, low for at least the two cycles after a start, while the
+    // engines' idle flags still show the sets from before it
+    reg drain_done, drain_start_q;
 
     always @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
-            drain_done <= 1'b1;
-        else
-            drain_done <= ~lk_drain_start & (&drain_idle);
+        if (rst_core) begin
+            drain_done    <= 1'b1;
+            drain_start_q <= 1'b0;
+        end else begin
+            drain_start_q <= lk_drain_start;
+            drain_done    <= ~lk_drain_start & ~drain_start_q & (&drain_idle);
+        end
     end
 
     assign lk_drain_done = drain_done;

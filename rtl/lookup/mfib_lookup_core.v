@@ -279,20 +279,22 @@ module mfib_lookup_core #(
     end
 
     // the drain waits for the result of every key outstanding or held at
-    // its start. The idle flag is a flop taken from the next set, so it
-    // shows the set of its own cycle and the drain's done flag in the
-    // lookup unit sees one flop from each engine.
-    reg  [31:0] drain_set;
-    reg         drain_idle_q;
-    wire [31:0] drain_next = (drain_start ? 32'hFFFFFFFF : drain_set) & (outstanding | held_ctx);
+    // its start. The idle flag is a flop behind the set, so the drain's done
+    // flag in the lookup unit sees one flop from each engine and rises a
+    // cycle later.
+    reg [31:0] drain_set;
+    reg        drain_idle_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             drain_set    <= 32'd0;
             drain_idle_q <= 1'b1;
         end else begin
-            drain_set    <= drain_next;
-            drain_idle_q <= ~|drain_next;
+            if (drain_start)
+                drain_set <= outstanding | held_ctx;
+            else
+                drain_set <= drain_set & (outstanding | held_ctx);
+            drain_idle_q <= ~|drain_set;
         end
     end
 

@@ -18,11 +18,13 @@ The figures come from the files that the flow writes under `build/flow/`:
 | `pnr/seedN/summary.txt` | `make pnr`, `make pnr-seeds` | achieved frequency of every clock against its target, hold, the longest routed path of each crossing, utilization |
 | `pnr/seedN/endpoints.txt` | `make pnr`, `make pnr-seeds` | every endpoint that arrives after its clock's period, with the source lines of its net |
 | `pnr/seedN/placement.png` | `make pnr`, `make pnr-seeds` | placement, one block per tile, coloured by unit, with a legend |
+| `pnr/seedN/crossings.txt` | `make pnr`, `make pnr-seeds` | every routed crossing path with its kind, delay and bound from the clock and reset plan |
+| `pnr/seedN/floorplan.txt` | `make pnr`, `make pnr-seeds` | where the clock resources, units, cross-die stages, block RAMs and SRAM capture registers were placed |
 | `mutate/mutate.log` | `make mutate` | each planted fault and the check that caught it |
 
 Logs, netlists, routed designs and bitstreams stay in `build/` and are never
 committed. A record quotes the lines it needs.
 
-`make pnr` places and routes the committed seed (`PNR_SEED`, 3), and
+`make pnr` places and routes the committed seed (`PNR_SEED`), and
 `make pnr-seeds` runs seeds 1 to 4 side by side, one nextpnr process and one
 core each. Neither is part of `make test`.
