@@ -2,7 +2,6 @@
 # design. Every other cell is left to the placer. Keeping the SRAM capture
 # registers beside their pads was tried as well and moved clk_sram's long
 # route to the next register (nineteenth and twentieth runs).
-import re
 
 # Transmit FIFOs. Each egress unit's FIFO block RAM is bound to the site of
 # row 46 nearest a fixed column, on the half of the die of its port. Left
