@@ -473,8 +473,8 @@ Counters are read through the register map. Every frame counter is 32 bits and
 wraps. Every byte counter is 64 bits and wraps; reading its low word latches
 the high word into ``COUNTER_HI``, so the pair reads atomically. A counter read
 in the same cycle as an increment returns the value before that increment.
-Counters are cleared by the reset pin and by ``COUNTER_CTRL``, and survive
-every other reset.
+Counters are cleared by the reset pin, by a loss of PLL lock and by
+``COUNTER_CTRL``, and survive every other reset.
 
 Receive counters count every frame that took a retirement slot, by incoming
 port and reason, and every byte of those frames from destination MAC to FCS,

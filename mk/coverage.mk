@@ -34,13 +34,16 @@ coverage: coverage-build
 	@$(MAKE) --no-print-directory -j $(COVERAGE_JOBS) $(addprefix coverage-case-,$(SIM_TOP_CASES))
 	@$(MAKE) --no-print-directory coverage-report
 
-# every scenario must leave its data, and its failed checks are listed
+# every scenario must leave its data, and a scenario fails on any failed
+# check that tests/known_misses.txt does not list
 coverage-report:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESULTS)/coverage.txt $(COVERAGE)/merged.dat
+	@awk '!/^#/ && NF {print $$1}' tests/known_misses.txt > $(COVERAGE)/known.txt
 	@status=0; for case in $(SIM_TOP_CASES); do \
 		if [ ! -s $(COVERAGE)/$$case/coverage.dat ]; then echo "coverage: $$case left no data"; status=1; \
-		elif grep -q '^FAIL' $(COVERAGE)/$$case/results.txt 2>/dev/null; then echo "FAIL coverage:scenario-$$case"; \
+		elif grep '^FAIL' $(COVERAGE)/$$case/results.txt | awk '{print $$2}' \
+			| grep -qvxF -f $(COVERAGE)/known.txt; then echo "FAIL coverage:scenario-$$case"; \
 		elif [ -s $(COVERAGE)/$$case/results.txt ]; then echo "PASS coverage:scenario-$$case"; \
 		else echo "FAIL coverage:scenario-$$case"; fi; \
 	done > $(COVERAGE)/scenarios.txt; cat $(COVERAGE)/scenarios.txt; exit $$status

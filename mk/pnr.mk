@@ -1,7 +1,7 @@
 FLOW_PNR  := $(FLOW)/pnr
 # the committed seed is the one of seeds 1 to 4 that meets every clock in
 # the run records
-PNR_SEED  ?= 4
+PNR_SEED  ?= 3
 PNR_SEEDS ?= 1 2 3 4
 # a nextpnr pre-place script. flow/preplace.py binds the eight transmit
 # FIFO block RAMs by side (sixteenth to twentieth runs); flow/floorplan.py
