@@ -1,0 +1,169 @@
+Floorplan
+=========
+
+The LFE5U-85F is 126 tiles wide and 95 tiles high. In nextpnr's coordinates,
+which this document uses, x grows to the right and y grows downward, so row
+0 is the top edge. The pins fix the outline of the floorplan: the four PHYs
+of ports 0 to 3 on the left side, the four of ports 4 to 7 on the right,
+SRAM A along the top and SRAM B in the two bottom corners. Everything inside
+is left to the placer, apart from the eight transmit FIFO block RAMs, and
+the design is built so that it does not depend on where the placer puts a
+unit: every signal between a port unit and a central unit is registered at
+both ends (Unit interfaces, Cross-die register stages).
+
+The figures below come from the routed design of the committed seed, 3,
+written by ``flow/floorplan_report.py`` into ``floorplan.txt`` beside each
+seed's results. The README names the run. Other seeds place the units
+differently; only the pins, the clock resources and the transmit FIFO sites
+are the same on every seed.
+
+Pins by side
+------------
+
+=======  ==========  =============================================================
+Side     Banks       Pins
+=======  ==========  =============================================================
+left     7, 6        PHY 0 and 1 (bank 7), PHY 2 and 3 (bank 6, rows 47 to 74),
+                     reference clock, reset, MDC and MDIO (bank 7), SRAM B address
+                     13:8 and data 17:0 (bank 6, rows 77 to 92)
+top      0, 1        SRAM A: data 17:0 and address 9:0 (bank 0), clock, control,
+                     address 19:10 and data 35:18 (bank 1)
+right    2, 3        PHY 4 and 5 and the SPI pins (bank 2), PHY 6 and 7 (bank 3,
+                     rows 47 to 74), SRAM B address 19:14 and data 35:18 (bank 3,
+                     rows 77 to 92)
+bottom   4           SRAM B clock, control and address 7:0
+=======  ==========  =============================================================
+
+The pin and bank plan gives every ball. Each receive clock enters on a PCLKT
+ball of its own bank and the SPI clock on GR_PCLK2_0.
+
+Clocks
+------
+
+The PLL is the EHXPLLL in the upper left corner (EHXPLL_UL, tile X1/Y4),
+next to the reference clock input ULC_GPLL0T_IN on ball C2. Its four outputs
+(clk_core, clk_lookup, clk_sram, clk_txc) enter the primary clock network
+through the DCCA at the top centre (X67/Y0: TDCC0, TDCC3, TDCC1 and TDCC4).
+The eight receive clocks and the SPI clock use the DCCA of their own side,
+X3/Y46 for ports 0 to 3 and X123/Y46 for ports 4 to 7 and SPI. That is 13
+global clocks, and every register clock is one of them.
+
+Units
+-----
+
+On the committed seed the receive MACs sit against their pins, and the
+egress units form a band across the upper half of the die, over the EBR row
+that holds their transmit FIFOs. The buffer fills the left half from top to
+bottom with the data blocks of EBR rows 22 and 46. The parsers and the
+lookup end of their key stages sit in the lower corners, ports 0 to 3 on the
+left and 4 to 7 on the right, and the lookup unit between them across the
+lower half, with the top-level table in EBR row 70. The host unit takes
+the upper right quarter and the punt unit sits between the buffer and the
+egress band.
+
+5th to 95th percentile of the tiles of each unit's logic cells:
+
+==============  ======  ========  ========
+Unit            Cells   Columns   Rows
+==============  ======  ========  ========
+receive MAC      3,204  2-18 and  9-63
+                        98-124
+parser, key      6,207  14-119    61-91
+stage
+lookup          10,029  30-108    61-88
+SRAM control     1,350  25-121    4-89
+buffer          27,713  7-69      12-87
+egress          12,545  13-110    15-50
+punt             2,735  28-76     18-48
+host            10,362  71-120    15-59
+==============  ======  ========  ========
+
+The SRAM controllers sit with the lookup unit, so their read path crosses
+the die from SRAM A's pads on the top edge. The first fabric register behind
+each read capture is a median of 20 tiles from its nearest SRAM A pad and
+at most 62; for SRAM B, whose pins are split over both bottom corners, a
+median of 18 and at most 54. clk_sram met its period with 0.81 ns to spare.
+On seed 2 of the same run the lookup unit sat farther from SRAM A and
+clk_sram missed by 0.32 ns.
+
+Cross-die register stages
+-------------------------
+
+Centres of the stage registers on the committed seed, in tiles:
+
+=============================  ===============  ===============
+Stage                          Ports 0 to 3     Ports 4 to 7
+=============================  ===============  ===============
+receive stream, buffer copies  (16, 58)         (50, 56)
+receive stream, band           (16, 62)         (108, 64)
+slot, band                     (36, 82)         (63, 84)
+class, middle                  (41, 80)         (62, 84)
+key stage, lookup end          (25, 71)         (110, 78)
+read bus copy                  (51, 25)         (62, 24)
+=============================  ===============  ===============
+
+The result register sits at (66, 83), between the lookup unit and the
+buffer's retirement logic. The read bus copies each sit between the
+buffer's output register and the four egress units that they feed. The
+egress ready register carries no name that the report can find after
+synthesis, so its place is not given.
+
+Block RAM
+---------
+
+The die has four block RAM rows (rows 22, 46, 70 and 82). The design uses
+107 of the 208 DP16KD.
+
+=======================================  =====  ===========  ==========
+Memory                                   EBR    Columns      Rows
+=======================================  =====  ===========  ==========
+buffer cell data, 8 groups of 8             64  4-100        22, 46
+buffer descriptor queues                     9  31-49        46, 70
+buffer link memories, reader and walker      6  44-71        70
+buffer free FIFO                             3  60-64        70
+buffer reference counts                      1  55           70
+top-level table, 4 banks of 2                8  80-96        70
+transmit FIFOs                               8  22-84        46
+punt memory and host transmit memory         5  28-87        22, 46
+host counters and SPI ring                   3  91-102       22, 46
+=======================================  =====  ===========  ==========
+
+The transmit FIFOs are the only cells with a location constraint.
+``flow/preplace.py`` binds each one to the site of row 46 nearest a fixed
+column, 22, 26, 29 and 33 for ports 0 to 3 and 73, 77, 80 and 84 for ports
+4 to 7, so each FIFO sits on the half of the die of its port. Left free, the
+placer put a left port's FIFO on the right half on two seeds of the
+sixteenth run, and the FIFO's read enable and fill count then crossed the
+die twice in one cycle.
+
+Constraints
+-----------
+
+Apart from the pins in ``constraints/mfib.lpf`` and the transmit FIFO sites,
+no region or location constraint is used, and the static placer and router1
+are used. The trials are recorded in ``runs/``:
+
+* regions for every unit, and bands for the port units, both with the
+  static placer, whose legaliser stalled;
+* block RAM sites for every memory, which made the worst path longer;
+* the port bands with the analytic placer, which legalised but lost
+  clk_lookup and clk_core on every seed, and the analytic placer alone,
+  which lost every clock against the static placer;
+* the SRAM capture registers kept within three tiles of their pads, which
+  moved clk_sram's long route to the next register and failed clk_sram on
+  more seeds;
+* router2, which completed the seeds on which router1 stalled, at a lower
+  clk_core.
+
+Field upgrade
+-------------
+
+The upgrade adds the TTL threshold and scope filters in the lookup engines'
+result stage and grows each lookup and egress unit by up to a tenth. It may
+change the logic inside those units and the placement that the placer
+chooses for them. It must keep the pins and the LPF, the PLL and its four
+outputs, the 13 global clocks, the cross-die register stages and their rule,
+the transmit FIFO sites, the static placer and router1, and it must close
+again on the committed seed and one other. This release leaves 0.37 ns of
+slack on clk_core on the committed seed, short of the 0.4 ns that the
+upgrade was meant to have, and 0.81 ns on clk_sram.
