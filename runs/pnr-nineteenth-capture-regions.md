@@ -10,13 +10,13 @@ with `flow/preplace.py` as committed there (transmit FIFOs bound by side,
 SRAM capture registers kept within three tiles of their pads) and without
 any pre-place script, eight nextpnr processes side by side.
 
-| Clock | Target | Pre-place 1 | 2 | 3 | 4 | None 1 | None 4 |
-|---|---|---|---|---|---|---|---|
-| rgmii_rxc (lowest) | 125 | 173.0 | 173.5 | 183.5 | 172.4 | 172.7 | 182.2 |
-| spi_sck | 25 | 78.7 | 77.0 | 74.5 | 77.3 | 78.0 | 77.8 |
-| clk_lookup | 93.75 | 122.6 | 117.5 | 121.8 | 104.8 | 126.8 | 108.5 |
-| clk_sram | 150 | **148.6** | **128.6** | 170.3 | **132.3** | 187.3 | 166.1 |
-| clk_core | 125 | **118.7** | **122.8** | **123.1** | **127.6** | **121.6** | **107.5** |
+| Clock | Target | 17th, bound 4 | Pre-place 1 | 2 | 3 | 4 | None 1 | None 4 |
+|---|---|---|---|---|---|---|---|---|
+| rgmii_rxc (lowest) | 125 | 180.0 | 173.0 | 173.5 | 183.5 | 172.4 | 172.7 | 182.2 |
+| spi_sck | 25 | 75.3 | 78.7 | 77.0 | 74.5 | 77.3 | 78.0 | 77.8 |
+| clk_lookup | 93.75 | 129.1 | 122.6 | 117.5 | 121.8 | 104.8 | 126.8 | 108.5 |
+| clk_sram | 150 | **129.0** | **148.6** | **128.6** | 170.3 | **132.3** | 187.3 | 166.1 |
+| clk_core | 125 | 132.3 | **118.7** | **122.8** | **123.1** | **127.6** | **121.6** | **107.5** |
 
 Seeds 2 and 3 without a pre-place script stalled in the router and were
 stopped. No seed reported a hold violation.
@@ -38,3 +38,5 @@ enable was still decided and used in one cycle. The next run decides the
 read a cycle before the block RAM reads, so the enable is a flop, and tries
 three pre-place choices side by side: none, the FIFO binding alone, and
 both constraints.
+
+Placement of seed 3 with the pre-place script: `pnr-19-placement.png`.
