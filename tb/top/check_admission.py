@@ -187,6 +187,26 @@ def table_state(record):
     return tables
 
 
+def tally_egress(frames, owner, seen, egress):
+    """Copies on one egress port that no frame explains, copies seen twice,
+    and copies out of arrival order per source port; seen gains each copy's
+    egress port. owner maps a copy's bytes to its (port, index)."""
+    wrong, twice, order = 0, 0, []
+    latest = {}
+    for frame in frames:
+        key = owner.get(frame["data"])
+        if key is None:
+            wrong += 1
+            continue
+        if egress in seen[key]:
+            twice += 1
+        seen[key].add(egress)
+        if latest.get(key[0], -1) > key[1]:
+            order.append(key)
+        latest[key[0]] = max(latest.get(key[0], -1), key[1])
+    return wrong, twice, order
+
+
 def standard_checks(record, rx, tx, steps, events, results):
     finished = events["end"] is not None and not events["errors"]
     problems = list(events["errors"]) or ([] if events["end"] is not None else ["no END"])
@@ -283,19 +303,7 @@ def accounting(record, rx, tx, steps, punts, results, held=frozenset()):
     # copies on the pins, each one an expected copy, once, in arrival order
     seen = {key: set() for key in frames}
     for egress in range(8):
-        wrong, twice, order = 0, 0, []
-        latest = {}
-        for frame in tx[egress]:
-            key = owner[egress].get(frame["data"])
-            if key is None:
-                wrong += 1
-                continue
-            if egress in seen[key]:
-                twice += 1
-            seen[key].add(egress)
-            if latest.get(key[0], -1) > key[1]:
-                order.append(key)
-            latest[key[0]] = max(latest.get(key[0], -1), key[1])
+        wrong, twice, order = tally_egress(tx[egress], owner[egress], seen, egress)
         results.check(f"egress-port{egress}", not (wrong or twice or order),
                       f"{wrong} not expected, {twice} twice, {len(order)} out of arrival order")
 

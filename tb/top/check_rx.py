@@ -123,19 +123,8 @@ def check_run(run, name, results_path):
             owner[egress][data] = key
     seen = {key: set() for key in list(copies) + list(possible)}
     for egress in range(8):
-        wrong, twice, late = 0, 0, 0
-        latest = {}
-        for frame in tx[egress]:
-            key = owner[egress].get(frame["data"])
-            if key is None:
-                wrong += 1
-                continue
-            if egress in seen[key]:
-                twice += 1
-            seen[key].add(egress)
-            if latest.get(key[0], -1) > key[1]:
-                late += 1
-            latest[key[0]] = max(latest.get(key[0], -1), key[1])
+        wrong, twice, order = check_admission.tally_egress(tx[egress], owner[egress], seen, egress)
+        late = len(order)
         missing = sum(1 for key, made in copies.items() if egress in made and egress not in seen[key])
         results.check(f"egress-port{egress}", not (wrong or twice or late or missing),
                       f"{wrong} not expected, {twice} twice, {late} out of arrival order, "
