@@ -14,8 +14,8 @@ both ends (Unit interfaces, Cross-die register stages).
 The figures below come from the routed design of the committed seed, 3,
 written by ``flow/floorplan_report.py`` into ``floorplan.txt`` beside each
 seed's results. The README names the run. Other seeds place the units
-differently; only the pins, the clock resources and the transmit FIFO sites
-are the same on every seed.
+differently; the pins, the clock resources and the transmit FIFO sites were
+the same on all four seeds of that run.
 
 Pins by side
 ------------

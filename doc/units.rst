@@ -362,7 +362,8 @@ frame's space is counted. A second assertion stops the run when a frame is
 taken without its words or its descriptor free. ``punt_status`` is registered
 and shows the next frame two cycles after a ``punt_pop``, and ``punt_data``
 shows the word at the new read position three cycles after ``punt_data_rd`` or
-``punt_pop``. The configuration inputs are registered once in the unit.
+``punt_pop``. A ``punt_data_rd`` while no complete frame is queued leaves the
+read position where it is. The configuration inputs are registered once in the unit.
 
 mfib_host
 ---------
