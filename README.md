@@ -25,7 +25,10 @@ fails on any failure that is not listed, with its reason, in
 reports. `.ci/run` installs what the tests need and calls exactly this.
 From a clean checkout of the release commit with an empty HOME it took
 22 min 46 s on 15 cores, beside the other release runs, and gave 1,438
-passed, 0 failed and the two known misses (Release 1.0, below).
+passed, 0 failed and the two known misses (Release 1.0, below). `.ci/run`
+alone on a clean checkout of commit 62d8e33, which adds the floorplan
+document's check, took 20 min 36 s and gave 1,439 passed, 0 failed and the
+same two known misses; the commits after it change documents only.
 
 Other targets, none of them part of `make test`:
 
