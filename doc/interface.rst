@@ -165,11 +165,14 @@ The status byte of a transfer shows the status as it stood about 22 clk_core
 cycles (176 ns) after CS_N fell, so it never shows the effect of the
 transfer's own command. SHORT_XFER and OVERFLOW are set when a transfer
 ends, and BAD_CMD when the command processor reaches the transfer. A NOP
-whose bytes did not fit the command ring is discarded without a flag, but a
-NOP that finds eight transfers waiting sets OVERFLOW. ``HOST_STATUS_CLEAR``
-acts when the command processor reaches it, so it also clears a SHORT_XFER
-or OVERFLOW raised by a later transfer that had already ended. A flag raised
-in the same cycle as a clear of that flag is cleared.
+that is discarded, because eight transfers wait or its bytes do not fit the
+command ring, raises no flag, because a NOP has no effect that could be
+lost and its read-back bytes are sent all the same.
+``HOST_STATUS_CLEAR`` acts when the command processor reaches it and clears
+only the flags raised by its own transfer or by transfers that ended before
+it. A SHORT_XFER or OVERFLOW of a transfer that ended after it stays set,
+also when that transfer ended before the command processor reached the
+clear.
 
 A read command fills the read buffer after its transfer ends, so its data
 are fetched by a later transfer (a NOP of 2 + *n* bytes). The data that
@@ -184,8 +187,9 @@ Each read command replaces the result of the one before. A read command
 that the processor reaches before an earlier table read has all its words
 cancels that result, which then never sets READ_READY, while its accesses
 still run and are counted in ``TABLE_STATUS``. A read command discarded as a
-bad command leaves the read buffer and READ_READY as they were, and the same
-status byte shows BAD_CMD. A read writes only its own bytes of the read
+bad command clears READ_READY, and READ_READY stays clear until the next
+read command has its complete result, so a fetch after a bad read command
+shows BAD_CMD and never an earlier result. A read writes only its own bytes of the read
 buffer, and the bytes after them are undefined.
 
 A table read discarded under the abort flag sets READ_READY with zeros in
@@ -220,12 +224,15 @@ reset started through ``RESET_CTRL`` changes them.
 Address      Name                Acc  Reset      Contents
 ===========  ==================  ===  =========  =============================================
 0x0000       ID                  RO   4D464942   "MFIB"
-0x0001       VERSION             RO   00010000   image version
+0x0001       VERSION             RO   00010100   image version, release 1.1
 0x0002       HOST_STATUS         RO   --         status byte in bits 7:0, as it stands when
                                                  the read is issued, so bit 7 reads 0 and
-                                                 bit 1 reads 1
-0x0003       HOST_STATUS_CLEAR   W1C  --         clears sticky bits 4:2 of the status byte;
-                                                 TABLE_ABORT clears only through TABLE_CTRL
+                                                 bit 1 reads 1; 8 REFUSED, sticky, a
+                                                 register access was refused because the
+                                                 logic behind it was in reset
+0x0003       HOST_STATUS_CLEAR   W1C  --         any write clears sticky bits 4:2 of the
+                                                 status byte and REFUSED; TABLE_ABORT clears
+                                                 only through TABLE_CTRL
 0x0004       RESET_CTRL          WO   --         bit *n* (0 to 7): reset receive port *n*;
                                                  8 core datapath; 9 lookup; 10 SRAM A;
                                                  11 SRAM B
@@ -268,15 +275,25 @@ Address      Name                Acc  Reset      Contents
                                                  p's MAC address
 0x0041+2p    PORT_MAC_LO         RW   00000000   31:24 third to 7:0 sixth byte of port p's
                                                  MAC address
+0x0050+p     TTL_THRESHOLD[p]    RW   00000000   7:0 lowest received TTL that port p forwards
+0x0058+i     SCOPE_BOUNDARY[i]   RW   00000000   boundary i (0 to 3): 7:0 bits 23:16 of the
+                                                 scoped range 239.x.0.0; 20:16 prefix length
+                                                 8 to 16; 31:24 boundary port mask
 0x0100+32p   RX_REASON[p][r]     RO   0          frames of port p retired with reason r
   +r                                             (r = 0 to 22), 32 bits
 0x0118+32p   RX_BYTES[p]         RO   0          bytes received on port p, destination MAC
                                                  to FCS, low word; +1 high
+0x011A+32p   SCOPE_IN[p]         RO   0          frames of port p punted because port p
+                                                 bounds the scope of their group
 0x0200+16p   TX_FRAMES[p]        RO   0          frames sent on port p
 0x0201+16p   TX_BYTES[p]         RO   0          bytes sent on port p with FCS, low word;
                                                  +1 high
 0x0203+16p   ADMIT_DROP[p]       RO   0          copies to port p dropped at admission,
                                                  host copies included
+0x0204+16p   TTL_DROP[p]         RO   0          copies to port p removed by its TTL
+                                                 threshold
+0x0205+16p   SCOPE_DROP[p]       RO   0          copies to port p removed because port p
+                                                 bounds the scope of their group
 0x0280       PUNT_ADMIT_DROP     RO   0          punt copies dropped at admission
 0x0281       PUNT_RATE_DROP      RO   0          punt frames dropped by the token bucket
 0x0282       PUNT_FRAMES         RO   0          frames placed in the punt memory
@@ -305,11 +322,21 @@ and SRAM B resets, the last three through a synchronizer.
 
 A reset of the core datapath drops every frame in the punt memory and the
 host frame being written or stored, which is not counted. The host partition
-runs on, so transfers are executed as usual. While bit 16 is set,
-``PUNT_STATUS`` and ``HOST_TX_STATUS`` read zero, ``PUNT_DATA`` reads an
-undefined word, and writes to ``PUNT_POP``, ``HOST_TX_DATA`` and
-``HOST_TX_CTRL`` are lost. The host waits for bit 16 to clear before it uses
-these registers.
+runs on, so transfers are executed as usual, but the punt and host transmit
+registers are served by the core datapath and refuse every access that the
+command processor executes while the core datapath is in reset. A refused
+write to ``PUNT_POP``, ``HOST_TX_DATA`` or ``HOST_TX_CTRL`` does nothing, a
+refused read of ``PUNT_DATA`` returns zero and leaves the read position, and
+each refused access sets REFUSED (``HOST_STATUS`` bit 8). ``PUNT_STATUS``
+and ``HOST_TX_STATUS`` read zero during the reset and set no flag. An access
+executed in the first clk_core cycle after the core reset has ended is
+served as usual. The host waits for bit 16 to clear before it uses these
+registers, and checks REFUSED where it cannot.
+
+Every other register and every counter is held in the host partition, which
+only the reset pin and a loss of PLL lock reset, so accesses to them are
+served during every reset started through ``RESET_CTRL``. Table accesses
+follow their own rule (Table access and drain).
 
 Table access and drain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -357,8 +384,8 @@ The host writes the frame to ``HOST_TX_DATA`` and then writes
 ``HOST_TX_CTRL``. The words fill a 512-word memory from word 0, and a word
 after the 512th overwrites the last one. A ``HOST_TX_CTRL`` write with a
 nonzero length starts the send. A length above 1,514 sends 1,514 bytes, and
-a length of 0 starts nothing and leaves the written words and the write
-position as they are. The frame is sent from word 0 for its length, so a
+a length of 0 starts nothing and returns the write position to word 0, so
+the host can abandon a partly written frame. The frame is sent from word 0 for its length, so a
 word that the host did not write is sent with whatever the memory held.
 The transmit MAC appends the FCS and adds no padding, so the host writes
 at least 60 bytes.
@@ -395,8 +422,8 @@ two transfers                     Executed one at a time in the order in which C
                                   A later transfer never overtakes an earlier one.
 transfer cut short inside a       Discarded whole with SHORT_XFER. The transfers before and
 byte                              after it are executed as usual.
-transfer while eight transfers    Discarded with OVERFLOW, a NOP included.
-wait
+transfer while eight transfers    Discarded with OVERFLOW, except a NOP, which is discarded
+wait                              without a flag.
 transfer while the command ring   Every byte that does not fit is lost and the transfer is
 is full                           discarded, with OVERFLOW unless it is a NOP.
 read command while an earlier     The later command replaces the earlier result, and a table
@@ -404,8 +431,9 @@ result is pending or unfetched    read not yet complete never shows READ_READY.
 fetch while a read command waits  READ_READY is clear and the data are not valid. The host
 or executes                       repeats the fetch.
 ``HOST_STATUS_CLEAR`` and a flag  The clear acts when the command processor reaches it and
-raised by a later transfer        also clears a flag of a later transfer that has already
-                                  ended. A flag raised in the cycle of the clear is cleared.
+raised by a later transfer        clears only flags raised by its own transfer or by
+                                  transfers that ended before it. A flag of a later transfer
+                                  stays set.
 reset pin or PLL lock loss        The transfer is dropped without a flag, queued transfers
 during a transfer                 and table accesses are dropped, and the registers take
                                   their reset values.
@@ -477,6 +505,20 @@ traffic                           after the write uses the new fields. The decis
 ``PUNT_RATE`` or ``PUNT_BURST``   The write does not change the bucket. The new values are
 written during traffic            used from the next refill, so a lowered ``PUNT_BURST``
                                   caps the bucket only then, within 1.04 us of the write.
+``TTL_THRESHOLD`` or              A frame is filtered with the registers as they stood in
+``SCOPE_BOUNDARY`` written        one cycle between the one in which the lookup unit took its
+during traffic                    key and 1 us later (Specification, Filters). A frame whose
+                                  key was taken more than 1 us before the write sees the old
+                                  value, one taken after the write the new value, and one in
+                                  between either. The frames of one port change over once,
+                                  in order. Registers written in one transfer act one by one.
+filter register written during a  Served and kept. The registers sit in the host partition,
+core or lookup reset              which no ``RESET_CTRL`` reset touches, and the first key
+                                  taken after the reset is filtered with the new value.
+filter register written while     Acts when the command processor reaches it, which can be
+table accesses or a commit are    before earlier table writes have completed. A host that
+queued                            wants a change to follow a commit waits for TABLE_BUSY to
+                                  clear, or for ``DRAIN_STATUS`` after a ``DRAIN_CTRL``.
 ``MDIO_CTRL`` written while a     Ignored: no frame starts and the register keeps the fields
 frame runs                        of the running frame.
 ``MDIO_DATA`` read while a read   Bit 16 reads 0 and bits 15:0 are undefined.
@@ -506,6 +548,7 @@ queued                            next frame reads from its first word.
 ``HOST_TX_DATA`` or               Ignored while ``HOST_TX_STATUS`` bit 0 is set: the frame
 ``HOST_TX_CTRL`` written while    being sent keeps its data, length and ports, and no second
 a host frame is sent              frame is queued. The host waits for bit 0 to clear.
-punt or host transmit register    As stated under the resets: writes are lost, status reads
-access during a core reset        zero and the frame being stored is lost.
+punt or host transmit register    Refused with REFUSED, as stated under the resets. Status
+access during a core reset        reads return zero, and the frame being stored is lost.
+                                  The first access executed after the reset is served.
 ================================  ==========================================================

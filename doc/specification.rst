@@ -233,8 +233,9 @@ Code  Reason              Cause
 ====  ==================  ==============================================
 0     ``FWD``             forwarded to at least one port, or punt copy only
 1     ``FWD_EMPTY``       ``FWD`` with nothing to send after removing the
-                          incoming port and without ``punt_copy``
-6     ``PUNT_RPF``        ``RPF_FAIL``
+                          incoming port and the ports that the filters
+                          remove (Filters), and without ``punt_copy``
+6     ``PUNT_RPF``        ``RPF_FAIL``, also from a scope boundary
 7     ``PUNT_NO_ROUTE``   ``NO_ROUTE``
 8     ``ENTRY_DROP``      ``ENTRY_DROP``
 18    ``LOOKUP_ABORT``    ``ABORT``
@@ -485,6 +486,7 @@ are not counted. A frame that took a slot and got ``NO_CONTEXT`` from the key
 rule (Lookup key) is counted with all its bytes. ``LOOKUPS`` counts every
 lookup that an engine completes, also for a frame later dropped for a MAC
 error, and not the lookups ended by a reset. A punt copy keeps reason ``FWD``.
+The filter counters are given under Filters.
 The punt length and ``PUNT_STATUS`` include the FCS. The token bucket is full
 after the reset pin. Transmit counters count frames and bytes sent, and copies
 dropped at admission.
@@ -626,20 +628,72 @@ with read data. A write is completed once it has been driven on the SRAM bus,
 or written to the EBR; a read or write that meets the receiving logic in reset
 is aborted without touching the memory.
 
-Field upgrade
--------------
+Filters
+-------
 
-The field upgrade adds a TTL threshold per egress port and administrative
-scope boundaries. Both are applied in the engine's result stage, before
-admission: the stage removes from the outgoing list every port whose
-threshold exceeds the received TTL and every port that bounds the scope of
-the group, and gives ``RPF_FAIL`` treatment to a frame that enters through a
-boundary of its group's scope. A blocked copy therefore takes no queue space
-and no buffer read. The key carries the received TTL from this release on,
-so the upgrade changes no format and no crossing. Filtering after admission
-would not hold line rate: with seven ports sending minimum frames to one port
-that blocks six of the streams, that port would be queued 10.4 M copies/s of
-two cells each, against 12.5 M cell reads/s from its read slot.
+Release 1.1 adds a TTL threshold per egress port and four administrative
+scope boundaries, after RFC 2365. Both act on the lookup result in the
+lookup unit, before admission, so a removed copy takes no queue space and
+no buffer read. The thresholds and boundaries are host registers
+(``TTL_THRESHOLD`` and ``SCOPE_BOUNDARY`` in the Interface reference), and
+their reset values filter nothing, so the router then behaves exactly as
+release 1.0.
+
+A frame is filtered only when its lookup result is ``FWD``, from an (S,G)
+or a (\*,G) entry alike. ``RPF_FAIL``, ``NO_ROUTE``, ``ENTRY_DROP`` and
+``ABORT`` pass unchanged.
+
+TTL threshold
+    The copy to port *q* is removed when ``TTL_THRESHOLD[q]`` is greater than
+    the received TTL. A frame with a TTL equal to the threshold is sent. A
+    frame that reaches lookup has a TTL of 2 or more (class ``TTL`` takes
+    the rest), so thresholds 0, 1 and 2 remove nothing, and a TTL of 255
+    passes every threshold.
+
+Scope boundary
+    Boundary *i* covers the groups whose address starts with 239 and whose
+    bits 23:16 agree with its ``range`` field in their top *L* - 8 bits,
+    where *L* is its prefix length, taken as 8 below 8 and as 16 above 16.
+    *L* = 8 covers the whole administratively scoped block 239.0.0.0/8,
+    and 239.255.0.0/16 (local scope) and 239.192.0.0/14 (organization-local
+    scope) are *L* = 16 and 14. The boundary ports of a group are the union
+    of the port masks of every boundary that covers it. A boundary whose
+    port mask is zero covers nothing.
+
+    A frame that arrives on a boundary port of its group is given
+    ``RPF_FAIL`` in place of ``FWD``. It is punted with reason ``PUNT_RPF``
+    and its incoming port, no copy is forwarded and ``SCOPE_IN`` of the
+    incoming port counts it. Otherwise every boundary port is removed from
+    the outgoing list.
+
+The outgoing list after the filters is ``oif`` less the boundary ports and
+less the ports whose threshold exceeds the TTL. The incoming port is then
+removed as for every frame, and a frame with nothing left and without
+``punt_copy`` retires as ``FWD_EMPTY``. A punt copy is never filtered: it
+is made whenever the entry's ``punt_copy`` is set and the frame does not
+enter through a boundary, and it keeps reason ``FWD``.
+
+``SCOPE_DROP[q]`` counts the copies to port *q* removed by a boundary and
+``TTL_DROP[q]`` those removed by the threshold alone, of ports in
+``oif`` other than the incoming port. A copy that both filters remove
+counts in ``SCOPE_DROP`` only. Both count at the lookup result, also for a
+frame later dropped for a MAC error or whose other copies are dropped at
+admission, and like every counter they are 32 bits and wrap.
+
+A frame is filtered with the registers as they stood in one cycle between
+the one in which the lookup unit took its key and *t_FILTER* = 1 us later,
+and the frames of one port are filtered in the order in which their keys
+were taken. A write to a filter register therefore changes the treatment
+of one (S,G) once: every frame before some point in its stream sees the
+old value and every frame after it the new one, and their order is kept.
+The results of the filter stage reach the buffer one clk_core cycle later
+than the lookup result did in release 1.0, and the margin of *t_RETIRE*
+takes that cycle.
+
+Filtering after admission would not hold line rate: with seven ports
+sending minimum frames to one port that blocks six of the streams, that
+port would be queued 10.4 M copies/s of two cells each, against 12.5 M
+cell reads/s from its read slot.
 
 Figures that contradict
 -----------------------
