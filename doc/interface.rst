@@ -278,20 +278,22 @@ Address      Name                Acc  Reset      Contents
 0x0050+p     TTL_THRESHOLD[p]    RW   00000000   7:0 lowest received TTL that port p forwards
 0x0058+i     SCOPE_BOUNDARY[i]   RW   00000000   boundary i (0 to 3): 7:0 bits 23:16 of the
                                                  scoped range 239.x.0.0; 20:16 prefix length
-                                                 8 to 16; 31:24 boundary port mask
+                                                 8 to 16, read back as written; 31:24
+                                                 boundary port mask
 0x0100+32p   RX_REASON[p][r]     RO   0          frames of port p retired with reason r
   +r                                             (r = 0 to 22), 32 bits
 0x0118+32p   RX_BYTES[p]         RO   0          bytes received on port p, destination MAC
                                                  to FCS, low word; +1 high
-0x011A+32p   SCOPE_IN[p]         RO   0          frames of port p punted because port p
-                                                 bounds the scope of their group
+0x011A+32p   SCOPE_IN[p]         RO   0          frames of port p whose FWD result became
+                                                 RPF_FAIL because port p bounds the scope
+                                                 of their group, counted at the result
 0x0200+16p   TX_FRAMES[p]        RO   0          frames sent on port p
 0x0201+16p   TX_BYTES[p]         RO   0          bytes sent on port p with FCS, low word;
                                                  +1 high
 0x0203+16p   ADMIT_DROP[p]       RO   0          copies to port p dropped at admission,
                                                  host copies included
 0x0204+16p   TTL_DROP[p]         RO   0          copies to port p removed by its TTL
-                                                 threshold
+                                                 threshold alone
 0x0205+16p   SCOPE_DROP[p]       RO   0          copies to port p removed because port p
                                                  bounds the scope of their group
 0x0280       PUNT_ADMIT_DROP     RO   0          punt copies dropped at admission
@@ -518,7 +520,14 @@ core or lookup reset              which no ``RESET_CTRL`` reset touches, and the
 filter register written while     Acts when the command processor reaches it, which can be
 table accesses or a commit are    before earlier table writes have completed. A host that
 queued                            wants a change to follow a commit waits for TABLE_BUSY to
-                                  clear, or for ``DRAIN_STATUS`` after a ``DRAIN_CTRL``.
+                                  clear. A commit that must never meet a frame filtered
+                                  with the old value is written after a ``DRAIN_CTRL``
+                                  that follows the filter write has set ``DRAIN_STATUS``
+                                  bit 0, because a key taken just before the write can
+                                  still read the new entry.
+boundary moved between registers  The two writes act one after the other, so a range can
+                                  be unbounded between them. The host adds the new boundary
+                                  before it narrows or clears the old one.
 ``MDIO_CTRL`` written while a     Ignored: no frame starts and the register keeps the fields
 frame runs                        of the running frame.
 ``MDIO_DATA`` read while a read   Bit 16 reads 0 and bits 15:0 are undefined.

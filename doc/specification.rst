@@ -636,8 +636,9 @@ scope boundaries, after RFC 2365. Both act on the lookup result in the
 lookup unit, before admission, so a removed copy takes no queue space and
 no buffer read. The thresholds and boundaries are host registers
 (``TTL_THRESHOLD`` and ``SCOPE_BOUNDARY`` in the Interface reference), and
-their reset values filter nothing, so the router then behaves exactly as
-release 1.0.
+their reset values filter nothing, so the router then forwards, punts and
+counts every frame as release 1.0 does. Frames sent by the host do not pass
+the lookup and are never filtered.
 
 A frame is filtered only when its lookup result is ``FWD``, from an (S,G)
 or a (\*,G) entry alike. ``RPF_FAIL``, ``NO_ROUTE``, ``ENTRY_DROP`` and
@@ -662,8 +663,9 @@ Scope boundary
 
     A frame that arrives on a boundary port of its group is given
     ``RPF_FAIL`` in place of ``FWD``. It is punted with reason ``PUNT_RPF``
-    and its incoming port, no copy is forwarded and ``SCOPE_IN`` of the
-    incoming port counts it. Otherwise every boundary port is removed from
+    and its incoming port, and no copy is forwarded. The host tells it from
+    a frame that failed the RPF check by its group address and the
+    boundaries it has set. Otherwise every boundary port is removed from
     the outgoing list.
 
 The outgoing list after the filters is ``oif`` less the boundary ports and
@@ -674,14 +676,20 @@ is made whenever the entry's ``punt_copy`` is set and the frame does not
 enter through a boundary, and it keeps reason ``FWD``.
 
 ``SCOPE_DROP[q]`` counts the copies to port *q* removed by a boundary and
-``TTL_DROP[q]`` those removed by the threshold alone, of ports in
-``oif`` other than the incoming port. A copy that both filters remove
-counts in ``SCOPE_DROP`` only. Both count at the lookup result, also for a
-frame later dropped for a MAC error or whose other copies are dropped at
-admission, and like every counter they are 32 bits and wrap.
+``TTL_DROP[q]`` those removed by the threshold alone, of ports in ``oif``
+other than the incoming port, and only when the entry's ``forward`` bit is
+set, because an entry without it forwards nothing. A copy that both
+filters remove counts in ``SCOPE_DROP`` only. ``SCOPE_IN[p]`` counts the
+frames of port *p* whose ``FWD`` result the boundary check turned into
+``RPF_FAIL``. The three count at the lookup result, so they also count a
+frame that is later dropped for a MAC error or by a core reset, and a
+``COUNTER_CTRL`` clear can fall between a frame's filter count and its
+reason count. Like every frame counter they are 32 bits and wrap.
 
-A frame is filtered with the registers as they stood in one cycle between
-the one in which the lookup unit took its key and *t_FILTER* = 1 us later,
+The lookup unit keeps a copy of the filter registers that is reloaded in
+every cycle and has no reset. A frame is filtered with the registers as
+they stood in one cycle between the one in which the lookup unit took its
+key and *t_FILTER* = 1 us later,
 and the frames of one port are filtered in the order in which their keys
 were taken. A write to a filter register therefore changes the treatment
 of one (S,G) once: every frame before some point in its stream sees the
