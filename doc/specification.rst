@@ -467,6 +467,143 @@ length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in
 slot 9 and queued to the ports of the mask without rewrite, with its FCS
 appended by the transmit MAC. The host writes the frame without FCS.
 
+First-bit latency
+~~~~~~~~~~~~~~~~~
+
+A 1,518-byte frame forwarded to an idle port sends its first nibble with
+TX_EN, at the TXC edge, at most *t_FIRST* = 22.3 us after the receive clock
+edge that samples its first nibble with RX_DV. This is 2.3 us more than the
+20 us of the requirement, so the bound does not show the requirement met. The
+key leaves the parser with the class, after the last byte (Unit interfaces,
+mfib_parser), and the terms from the key to the result at the buffer take
+8.6 us.
+
+The bound holds while no domain is in reset, every receive clock is within
+100 ppm of 125 MHz, the frames of each port are at least 84 byte times apart,
+``ADMIT_CTRL.reserve`` is at least 48 cells, fewer than 48 freed frames wait
+for the free-list walker, and the egress port has nothing queued, being read
+or in its transmit FIFO and has ended its last frame at least 12 byte times
+earlier. The frame's lookup makes six reads in bank A and seven in bank B, the
+most that any lookup makes. The bound is a sum of the terms below, in cycles
+of the clock named:
+
+===================================  ===================================================  ======================
+Term                                 Worst case                                           Cycles
+===================================  ===================================================  ======================
+reception                            preamble and frame, first nibble to last byte        1,525 rxc
+receive MAC                          closing word, one cycle of synchronizer phase, two   4 rxc + 3 core
+                                     stages, stream register
+parser and key stage                 two band registers, input, decision, class and key   9 core
+                                     registers, send and arrive registers, take
+key arbiter                          eligibility, candidate and push, seven cycles to     10 core
+                                     the port's turn
+key crossing                         one cycle of synchronizer phase, two stages, head,   6 lookup
+                                     intake, one key ahead, one top-level host access
+top level                            read, two cycles to data, event select, context,     8 lookup
+                                     three step stages
+bank A walk                          first read, five reads of 32 sram cycles, last       182 sram + 8 lookup
+                                     return to the hand-over
+other intakes in the walk            15, each 1.25 lookup and 2 sram cycles               19 lookup + 30 sram
+host accesses in the walk            16, each three sram cycles                           48 sram
+hand-over                            queue write to the take                              2 lookup
+bank B credit                        the 16 credit holders end their walks (*W_B*), then  355 sram + 90 lookup
+                                     16 takes two lookup cycles apart
+bank B walk                          take to the first request, first read, six reads of  214 sram + 13 lookup
+                                     32 sram cycles, last return to the result
+other hand-overs in the walk         36, each 1.25 lookup and 2 sram cycles               45 lookup + 72 sram
+host accesses in the walk            23, each three sram cycles                           69 sram
+result to the buffer                 one cycle of synchronizer phase, two stages, valid   7 core
+                                     and result registers, filter stage, register
+                                     beside the buffer
+retirement                           readiness, nominee and pick, eight other picks       84 core
+                                     first at one pick in nine cycles
+admission and descriptor             four stages to the descriptor write, availability,   9 core
+                                     fetch, three loading registers
+read slot                            the port's read decision, at most ten cycles away    11 core
+cell to the egress unit              read address to the side register                    6 core
+transmit start                       five cells at one per rotation, 32 words stored      44 core
+preamble                             frame start to TX_EN, TXC 2 ns after its data        2 core + 2 ns
+*t_FIRST*                                                                                 22.3 us
+===================================  ===================================================  ======================
+
+The rows from the bank B walk to its host accesses make *W_B*, 2.99 us. The
+rxc cycles are counted at 100 ppm below 125 MHz, and the total is 22.22 us,
+rounded up.
+
+The key reaches the lookup core nine clk_core cycles after the receive MAC
+presents the last byte, and the key stage is empty, because the port's
+previous key left it at least 12.3 us earlier. The arbiter of the lookup core
+looks at one port per cycle. A port misses its turn only in the cycle after
+the port before it became the candidate, and that port has no second key
+within 672 ns, so a key waits at most seven cycles. Keys then pass the
+crossing one per lookup cycle, and the head waits at most for one key ahead
+and one top-level host access. A port's keys therefore reach the engine at
+least 671.9 ns apart, 84 byte times at a receive clock 100 ppm fast, less
+96 ns for these waits and the synchronizer phases.
+
+A read of a walk is counted from one grant of the lookup at its bank to the
+next. The SRAM controller never grants an engine in two consecutive clk_sram
+cycles, so an engine's returns come at most every other clk_sram cycle, slower
+than its event select takes them, and a return waits only behind events of
+other lookups. If the engine's request queue at the bank stays non-empty from
+one grant of the lookup to the next, the engine is granted every other cycle,
+and every grant in between belongs to one of the engine's other 15 credit
+holders, each at most once, because a lookup granted later returns later and
+asks later. The read then takes at most 32 clk_sram cycles (213.3 ns). If the
+queue empties in between, it fills again at some time *u* before the new
+request becomes visible at *v*, which is at most 10 clk_sram and 8 lookup
+cycles (152 ns) after the grant. The engine asks at most once per lookup cycle
+and is granted every other clk_sram cycle, so the request is granted at most
+0.25 (*v* - *u*) + 3.25 clk_sram cycles after *v*, and the read takes at most
+211.7 ns. At the first read of a walk the requests ahead belong to other
+credit holders. None granted in the 134.7 ns before *v*, the shortest time
+from a grant to the same lookup's next request, can be among them. A queue
+non-empty over that time was granted ten times in it, and one that emptied in
+it took at most five requests more than it was granted, so at most five
+requests are ahead and the first read waits at most 14 clk_sram cycles from
+its push.
+
+An event of another lookup that holds back one of this lookup's returns by a
+lookup cycle moves *u* and *v* together and lengthens the read by 1.25 lookup
+cycles, and a lookup that takes a credit during a read adds one grant ahead of
+it, 2 clk_sram cycles. In the group unit these events are the top-level data
+of other intakes. From intake to hand-over takes at most 2,107 ns, in which a
+port delivers at most four keys, so the walk meets at most 15 other intakes. In
+the source unit the events are the hand-overs of other lookups. At the take at
+most 16 lookups of the engine are in flight without a bank B credit, one per
+context, and during the 2.99 us walk the ports deliver at most 20 more keys, so
+the walk meets at most 36 hand-overs. The host's table accesses go one at a time
+through a four-phase handshake, so two accesses to one bank are at least 10
+clk_sram and 8 clk_core cycles (130.7 ns) apart, and each takes at most three
+clk_sram cycles from the engines, for a write that waits out a read and the
+cycle after it. A walk of *W* ns therefore loses at most 3 (floor(*W* /
+130.7 ns) + 1) clk_sram cycles.
+
+A lookup holds its bank A credit from intake to hand-over, at most 2,107 ns.
+A port delivers at most four keys in any 2,107 ns, so a key never finds the
+engine's 16 credits held, no key waits for one, and the key rule never refuses
+a key. A lookup holds its bank B credit from the take to its result, at most
+*W_B*. A hand-over that finds the credits held has at most 15 hand-overs ahead
+of it, because the engine has one context for each of its 32 lookups in flight.
+The 16 holders all end within *W_B*, and the takes that follow come at most two
+lookup cycles apart, so the hand-over takes a credit within *W_B* and 32 lookup
+cycles. No count of keys removes this wait. The hand-overs of one engine come
+from walks whose lengths differ by up to 1.1 us, and a port can deliver five
+keys in *W_B*, so 16 credits can all be held.
+
+The frame's own port has nothing pending when its result arrives, because the
+frame before it ended at least 12.3 us earlier and every frame retires within
+10 us of its last byte by the terms from the receive MAC to the retirement.
+Retirement picks the port after at most the eight other requesters, at least
+one pick in nine cycles (Punt path). The copy is admitted, because an empty
+queue takes the 48 cells of the frame. The idle port's reader starts the frame
+at its next read slot, a cell reaches the egress unit every rotation, and the
+transmit sequence starts once 32 words are stored, three words into the fifth
+cell.
+
+A register added on any of these paths adds its cycles to its term and to
+*t_FIRST*.
+
 Counters
 --------
 
@@ -563,7 +700,8 @@ takes the parser's next key three cycles after the lookup unit has taken its
 own. A frame of class lookup whose key is due while the parser still holds an
 earlier key gets ``NO_CONTEXT`` and no key. This happens when the lookup unit
 has taken neither of the port's two earlier keys, or took the older one two
-cycles before the new key is due or later.
+cycles before the new key is due or later. A key is due in the cycle before
+its frame's class pulse, in which the parser applies this rule.
 
 Lookup result
 ~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ sim-ports:
 	then echo "FAIL sim_ports:tb_rx_mac:ports_only"; else echo "PASS sim_ports:tb_rx_mac:ports_only"; fi \
 	    >> $(SIM_PORTS_RESULT)
 	$(call sim_ports_bench,tb_parser,tb/parser/tb_parser.v $(SIM_PORTS_PARSER))
-	$(call sim_ports_bench,tb_key_stage,tb/parser/tb_key_stage.v $(SIM_PORTS_KEY))
+	$(call sim_ports_bench,tb_key_stage,tb/parser/tb_key_stage.v $(SIM_PORTS_KEY) $(SIM_PORTS_PARSER))
 	$(call sim_ports_bench,tb_egress,tb/egress/tb_egress.v $(SIM_PORTS_MODELS) $(SIM_PORTS_EGRESS))
 	@echo "sim-ports: $$(grep -c '^PASS' $(SIM_PORTS_RESULT)) passed," \
 	    "$$(grep -c '^FAIL' $(SIM_PORTS_RESULT)) failed"

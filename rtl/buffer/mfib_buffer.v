@@ -76,8 +76,6 @@ module mfib_buffer (
         .clk(clk), .rst(rst), .onehot(rd_soon_meta), .slot());
     /* verilator lint_on PINCONNECTEMPTY */
 
-    reg        port_go_q;
-    reg        port_drop_q;
     reg  [7:0] port_pop_q;
 
     // free list
@@ -87,7 +85,7 @@ module mfib_buffer (
     wire        free_fifo_valid;
     wire [12:0] free_fifo_count;
     wire        free_fifo_next;
-    reg         free_avail;
+    wire        free_avail;
     wire [11:0] free_cell  = fresh_left ? fresh_next[11:0] : free_fifo_head;
     wire        alloc;
 
@@ -102,23 +100,33 @@ module mfib_buffer (
         .head_next(free_fifo_next), .count(free_fifo_count)
     );
 
-    // a free cell is promised a cycle ahead, from registers only, when one
-    // is left even after an allocation in this cycle
-    wire        fresh_two  = fresh_left & (fresh_next[11:0] != 12'hfff);
+    // A free cell is promised a cycle ahead, from registers only. The last
+    // cell is promised only in a cycle without an allocation. The promise
+    // forms its own allocation term in a kept module, so the alloc net and
+    // its many loads stay off that path. The host is offered a cell only
+    // when one is left after this cycle's allocation.
+    reg         fresh_two;
     wire        avail_next = fresh_two | (fresh_left & free_fifo_valid) | free_fifo_next;
+    reg         port_go_q;
+    reg         port_drop_q;
+    reg         host_write;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            free_avail <= 1'b0;
-        else
-            free_avail <= avail_next;
-    end
+    mfib_buffer_promise promise (
+        .clk(clk), .rst(rst),
+        .fresh_two(fresh_two), .fresh_left(fresh_left),
+        .fifo_valid(free_fifo_valid), .fifo_next(free_fifo_next),
+        .port_go(port_go_q), .port_drop(port_drop_q), .host_write(host_write),
+        .avail(free_avail));
 
+    // two or more fresh cells left, kept beside the count
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             fresh_next <= 13'd0;
-        else if (alloc & fresh_left)
+            fresh_two  <= 1'b1;
+        end else if (alloc & fresh_left) begin
             fresh_next <= fresh_next + 13'd1;
+            fresh_two  <= (fresh_next[11:0] < 12'hffe);
+        end
     end
 
     wire [12:0] free_count = (ALL_CELLS - fresh_next) + free_fifo_count;
@@ -315,7 +323,6 @@ module mfib_buffer (
     // a host cell is taken in slot 8, where no port writes, and written in
     // slot 9 from registers, so the handshake stays off the free list
     wire         host_take    = htx_valid & htx_ready;
-    reg          host_write;
     reg          host_sof_q, host_eof_q;
     reg  [10:0]  host_len_in;
     reg  [7:0]   host_mask_in;

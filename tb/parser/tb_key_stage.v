@@ -21,6 +21,35 @@ module tb_key_stage;
         .out_valid(out_valid), .out_key(out_key), .out_ready(out_ready)
     );
 
+    // a parser in front of a second stage, for the key rule at its boundary
+    reg                    chain_rst = 1'b1;
+    reg                    rx_valid = 1'b0, rx_sop = 1'b0, rx_eop = 1'b0;
+    reg  [7:0]             rx_data = 8'd0;
+    reg  [2:0]             chain_slot = 3'd0;
+    wire                   cls_valid;
+    wire [4:0]             cls_reason;
+    wire [2:0]             cls_slot;
+    wire                   parser_key_valid, parser_key_ready;
+    wire [`MFIB_KEY_W-1:0] parser_key;
+    wire                   chain_valid;
+    wire [`MFIB_KEY_W-1:0] chain_key;
+    reg                    chain_ready = 1'b0;
+
+    mfib_parser #(.PORT(2)) parser (
+        .clk(clk), .rst(chain_rst),
+        .rx_valid(rx_valid), .rx_sop(rx_sop), .rx_eop(rx_eop), .rx_data_ok(rx_valid),
+        .rx_data(rx_data), .rx_status(2'd0),
+        .slot_valid(1'b1), .slot(chain_slot),
+        .cls_valid(cls_valid), .cls_reason(cls_reason), .cls_slot(cls_slot),
+        .key_valid(parser_key_valid), .key(parser_key), .key_ready(parser_key_ready)
+    );
+
+    mfib_key_stage chain (
+        .clk(clk), .rst(chain_rst),
+        .in_valid(parser_key_valid), .in_key(parser_key), .in_ready(parser_key_ready),
+        .out_valid(chain_valid), .out_key(chain_key), .out_ready(chain_ready)
+    );
+
     integer errors = 0;
 
     task check;
@@ -264,6 +293,147 @@ module tb_key_stage;
         end
     endtask
 
+    // key rule at its boundary
+    // Frames 0 and 1 of class lookup leave one key in the stage and one in
+    // the parser. The lookup end then takes the first key in one cycle only,
+    // lead cycles before frame 2's key is due, which is the cycle before
+    // its class pulse. A negative lead takes it after that, and NEVER only
+    // when the keys are drained at the end of the case.
+    localparam NEVER     = 100;
+    localparam FRAME_LEN = 64;
+
+    reg [7:0]             lookup_frame [0:FRAME_LEN-1];
+    reg [`MFIB_KEY_W-1:0] frame_key;
+    reg [`MFIB_KEY_W-1:0] delivered [0:3];
+    integer               chain_cycle = 0, due_cycle, taken_cycle, pulses, delivered_count;
+    reg [4:0]             due_reason;
+    integer               rule_cases = 0, rule_wrong = 0;   // away from the boundary
+    integer               boundary_refused = 0, boundary_accepted = 0;
+    integer               offset;
+
+    // 239.1.2.3 from 10.0.0.1, TTL 64, UDP, with its header checksum
+    initial begin : lookup_frame_fill
+        integer    b;
+        reg [31:0] sum;
+        for (b = 0; b < FRAME_LEN; b = b + 1)
+            lookup_frame[b] = b * 5 + 1;
+        {lookup_frame[0], lookup_frame[1], lookup_frame[2]} = 24'h01005E;
+        {lookup_frame[3], lookup_frame[4], lookup_frame[5]} = 24'h010203;
+        {lookup_frame[12], lookup_frame[13]} = 16'h0800;
+        {lookup_frame[14], lookup_frame[15]} = 16'h4500;
+        {lookup_frame[16], lookup_frame[17]} = FRAME_LEN - 18;
+        {lookup_frame[20], lookup_frame[21]} = 16'h0000;
+        {lookup_frame[22], lookup_frame[23]} = 16'h4011;
+        {lookup_frame[24], lookup_frame[25]} = 16'h0000;
+        {lookup_frame[26], lookup_frame[27], lookup_frame[28], lookup_frame[29]} = 32'h0A000001;
+        {lookup_frame[30], lookup_frame[31], lookup_frame[32], lookup_frame[33]} = 32'hEF010203;
+        sum = 0;
+        for (b = 14; b < 34; b = b + 2)
+            sum = sum + {lookup_frame[b], lookup_frame[b + 1]};
+        sum = sum[15:0] + sum[31:16];
+        sum = sum[15:0] + sum[31:16];
+        {lookup_frame[24], lookup_frame[25]} = ~sum[15:0];
+        frame_key = {3'd2, 3'd2, 8'd64, 32'h0A000001, 28'hF010203, 4'd0};
+    end
+
+    always @(posedge clk) begin
+        chain_cycle = chain_cycle + 1;
+        if (!chain_rst) begin
+            if (cls_valid && cls_slot == 3'd2) begin
+                due_cycle  = chain_cycle - 1;
+                due_reason = cls_reason;
+                pulses     = pulses + 1;
+            end
+            if (chain_valid && chain_ready) begin
+                if (delivered_count == 0)
+                    taken_cycle = chain_cycle;
+                if (delivered_count < 4)
+                    delivered[delivered_count] = chain_key;
+                delivered_count = delivered_count + 1;
+            end
+        end
+    end
+
+    task send_lookup;
+        input [2:0] frame_slot;
+        integer b;
+        begin
+            for (b = 0; b < FRAME_LEN; b = b + 1) begin
+                @(negedge clk);
+                rx_valid   = 1'b1;
+                rx_sop     = (b == 0);
+                rx_eop     = (b == FRAME_LEN - 1);
+                rx_data    = lookup_frame[b];
+                chain_slot = frame_slot;
+            end
+            @(negedge clk);
+            rx_valid = 1'b0;
+            rx_sop   = 1'b0;
+            rx_eop   = 1'b0;
+        end
+    endtask
+
+    task boundary_case;
+        input integer lead;
+        integer before, expect_refused;
+        reg     ok;
+        begin
+            @(negedge clk);
+            chain_ready = 1'b0;
+            chain_rst   = 1'b1;
+            repeat (3) @(negedge clk);
+            chain_rst       = 1'b0;
+            pulses          = 0;
+            delivered_count = 0;
+            due_cycle       = -1;
+            taken_cycle     = -1;
+            repeat (4) @(negedge clk);
+            send_lookup(3'd0);
+            repeat (12) @(negedge clk);
+            send_lookup(3'd1);
+            repeat (12) @(negedge clk);
+
+            // the last beat of frame 2 is on the parser's inputs in the
+            // cycle after the FRAME_LEN-th falling edge
+            fork
+                send_lookup(3'd2);
+                if (lead != NEVER) begin
+                    repeat (FRAME_LEN + 4 - lead) @(negedge clk);
+                    chain_ready = 1'b1;
+                    @(negedge clk);
+                    chain_ready = 1'b0;
+                end
+            join
+            repeat (12) @(negedge clk);
+            chain_ready = 1'b1;
+            repeat (30) @(negedge clk);
+            chain_ready = 1'b0;
+
+            // the outcome follows from the cycles seen, by the rule alone
+            before = due_cycle - taken_cycle;
+            expect_refused = (taken_cycle < 0) || (before <= 2);
+            ok = (pulses == 1) && (taken_cycle >= 0) && (due_cycle >= 0)
+                 && (delivered_count == (expect_refused ? 2 : 3))
+                 && (delivered[0][`MFIB_KEY_SEQ] == 3'd0) && (delivered[1][`MFIB_KEY_SEQ] == 3'd1);
+            if (expect_refused)
+                ok = ok && (due_reason == `MFIB_RSN_NO_CONTEXT);
+            else
+                ok = ok && (due_reason == `MFIB_RSN_LOOKUP) && (delivered[2] === frame_key);
+            $display("key_stage: key rule, first key taken %0d cycles before frame 2's key is due, reason %0d, %0d keys delivered, %0s",
+                     before, due_reason, delivered_count,
+                     (ok === 1'b1) ? "as the rule says" : "against the rule");
+            if (before != 2 && before != 3) begin
+                rule_cases = rule_cases + 1;
+                if (ok !== 1'b1)
+                    rule_wrong = rule_wrong + 1;
+            end
+            if (ok === 1'b1 && before == 2 && expect_refused)
+                boundary_refused = boundary_refused + 1;
+            if (ok === 1'b1 && before == 3 && !expect_refused)
+                boundary_accepted = boundary_accepted + 1;
+        end
+    endtask
+
     integer i, d, w, sync_assert, reset_len, directed_bad;
     integer sent_before;
 
@@ -356,6 +526,14 @@ module tb_key_stage;
         in_valid  <= 1'b0;
         out_ready <= 1'b1;
         repeat (10) @(posedge clk);
+
+        // key rule at its boundary, through a parser and a second stage
+        for (offset = -2; offset <= 6; offset = offset + 1)
+            boundary_case(offset);
+        boundary_case(NEVER);
+        check("key_rule_no_context_taken_two_before", boundary_refused == 1);
+        check("key_rule_accepted_taken_three_before", boundary_accepted == 1);
+        check("key_rule_other_offsets", rule_wrong == 0 && rule_cases == 8);
 
         check("not_ready_in_reset", misses[R_RESET_READY] == 0 && reset_cycles > 100);
         check("no_key_offered_in_reset", misses[R_RESET_VALID] == 0);
