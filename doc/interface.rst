@@ -230,7 +230,7 @@ Address      Name                Acc  Reset      Contents
                                                  bit 1 reads 1; 8 REFUSED, sticky, a
                                                  register access was refused because the
                                                  logic behind it was in reset
-0x0003       HOST_STATUS_CLEAR   W1C  --         any write clears sticky bits 4:2 of the
+0x0003       HOST_STATUS_CLEAR   WO   --         any write clears sticky bits 4:2 of the
                                                  status byte and REFUSED; TABLE_ABORT clears
                                                  only through TABLE_CTRL
 0x0004       RESET_CTRL          WO   --         bit *n* (0 to 7): reset receive port *n*;
@@ -329,11 +329,19 @@ registers are served by the core datapath and refuse every access that the
 command processor executes while the core datapath is in reset. A refused
 write to ``PUNT_POP``, ``HOST_TX_DATA`` or ``HOST_TX_CTRL`` does nothing, a
 refused read of ``PUNT_DATA`` returns zero and leaves the read position, and
-each refused access sets REFUSED (``HOST_STATUS`` bit 8). ``PUNT_STATUS``
+each refused access sets REFUSED (``HOST_STATUS`` bit 8), a ``PUNT_POP``
+write with bit 0 clear included. A ``HOST_STATUS_CLEAR`` acts on REFUSED as
+it stands when the clear executes, so an access refused later in the same
+transfer sets it again. ``PUNT_STATUS``
 and ``HOST_TX_STATUS`` read zero during the reset and set no flag. An access
 executed in the first clk_core cycle after the core reset has ended is
 served as usual. The host waits for bit 16 to clear before it uses these
 registers, and checks REFUSED where it cannot.
+
+A register access is executed in the cycle in which the command processor
+issues it, one word a cycle, and a table access in the cycle in which it
+enters the table queue. For a domain on another clock, the first cycle
+after its reset is the first clk_core cycle that begins after the release.
 
 Every other register and every counter is held in the host partition, which
 only the reset pin and a loss of PLL lock reset, so accesses to them are
@@ -397,7 +405,8 @@ where each copy is admitted like a forwarded copy and a refused copy counts
 in ``ADMIT_DROP``. A mask of zero sends the frame to no port.
 ``HOST_TX_STATUS`` bit 0 is set from the ``HOST_TX_CTRL`` write until the last
 cell of the frame is in the buffer. The write position then returns to word
-0, ready for the next frame.
+0, ready for the next frame. A core reset also returns the write position
+to word 0 and leaves the words of the memory as they are.
 
 MDIO
 ~~~~

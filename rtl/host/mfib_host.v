@@ -36,6 +36,10 @@ module mfib_host (
     output wire [15:0]   cfg_punt_rate,
     output wire [23:0]   cfg_punt_burst,
     output wire [383:0]  cfg_port_mac,
+    output wire [63:0]   flt_threshold,
+    output wire [31:0]   flt_range,
+    output reg  [31:0]   flt_mask,
+    output wire [31:0]   flt_ports,
     input  wire [31:0]   punt_status,
     input  wire [31:0]   punt_data,
     output reg           punt_data_rd,
@@ -55,7 +59,10 @@ module mfib_host (
     input  wire          cnt_punt_rate_drop,
     input  wire          cnt_punt_frame,
     input  wire          cnt_host_tx,
-    input  wire [1:0]    cnt_lookup
+    input  wire [1:0]    cnt_lookup,
+    input  wire [15:0]   cnt_ttl_drop,
+    input  wire [15:0]   cnt_scope_drop,
+    input  wire [7:0]    cnt_scope_in
 );
 
     localparam CMD_NOP        = 8'h00;
@@ -76,7 +83,7 @@ module mfib_host (
     // register writes are decoded when they are issued and arrive one-hot
     localparam W_STATUS_CLEAR = 0, W_RESET = 1, W_COUNTER = 2, W_MDIO = 3, W_ADMIT = 4;
     localparam W_PUNT_RATE = 5, W_PUNT_BURST = 6, W_PUNT_POP = 7, W_HTX_DATA = 8;
-    localparam W_HTX_CTRL = 9, W_MAC = 10, W_COUNT = 26;
+    localparam W_HTX_CTRL = 9, W_MAC = 10, W_TTL = 26, W_SCOPE = 34, W_COUNT = 38;
 
     function [W_COUNT-1:0] write_select(input [15:0] address);
         begin
@@ -93,6 +100,10 @@ module mfib_host (
             write_select[W_HTX_CTRL]     = (address == 16'h0039);
             if (address[15:4] == 12'h004)
                 write_select[W_MAC + address[3:0]] = 1'b1;
+            if (address[15:3] == 13'h000A)
+                write_select[W_TTL + {2'd0, address[2:0]}] = 1'b1;
+            if (address[15:2] == 14'h0016)
+                write_select[W_SCOPE + {4'd0, address[1:0]}] = 1'b1;
         end
     endfunction
 
@@ -183,8 +194,15 @@ module mfib_host (
     wire [23:0] fifo_head  = xfer_fifo[fifo_rd[2:0]];
     wire        fifo_push  = (track == T_END) && !xfer_short && !xfer_lost &&
                              !xfer_empty && !fifo_full;
-    reg         clear_short, clear_bad, clear_overflow;
+    // a NOP has no effect to lose, so discarding one raises no flag
+    wire        raise_short    = (track == T_END) && xfer_short;
+    wire        raise_overflow = (track == T_END) && !first_nop &&
+                                 (xfer_lost || (!xfer_empty && fifo_full && !xfer_short));
+    wire        status_clear;
     reg         set_bad;
+    reg  [7:0]  short_later, overflow_later;
+    reg         short_later_cur, overflow_later_cur;
+    wire        fifo_pop;
 
     always @(posedge clk) begin
         xfer_edges    <= edges_seen - last_edges;
@@ -235,12 +253,6 @@ module mfib_host (
                     else
                         track_wait <= track_wait - 2'd1;
                 default: begin
-                    if (xfer_short)
-                        short_flag <= 1'b1;
-                    // a status poll (NOP) that met a full ring is not an error
-                    if ((xfer_lost && !first_nop) ||
-                        (!xfer_empty && fifo_full && !xfer_short))
-                        overflow_flag <= 1'b1;
                     if (fifo_push)
                         fifo_wr <= fifo_wr + 4'd1;
                     last_end   <= wptr_seen;
@@ -249,14 +261,51 @@ module mfib_host (
                 end
             endcase
 
-            if (clear_short)
+            // a flag raised in the cycle of a clear comes from a later
+            // transfer, so it wins
+            if (status_clear && !short_later_cur)
                 short_flag <= 1'b0;
-            if (clear_bad)
-                bad_flag <= 1'b0;
-            else if (set_bad)
-                bad_flag <= 1'b1;
-            if (clear_overflow)
+            if (raise_short)
+                short_flag <= 1'b1;
+            if (status_clear && !overflow_later_cur)
                 overflow_flag <= 1'b0;
+            if (raise_overflow)
+                overflow_flag <= 1'b1;
+            if (status_clear)
+                bad_flag <= 1'b0;
+            if (set_bad)
+                bad_flag <= 1'b1;
+        end
+    end
+
+    // HOST_STATUS_CLEAR keeps a flag raised by a transfer that ended after
+    // its own. Each waiting transfer and the one being executed has a bit
+    // per flag that is set when a later transfer raises the flag, and the
+    // clear looks at the bit of its own transfer.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            short_later        <= 8'd0;
+            overflow_later     <= 8'd0;
+            short_later_cur    <= 1'b0;
+            overflow_later_cur <= 1'b0;
+        end else begin
+            if (fifo_push) begin
+                short_later[fifo_wr[2:0]]    <= 1'b0;
+                overflow_later[fifo_wr[2:0]] <= 1'b0;
+            end
+            if (raise_short)
+                short_later <= 8'hFF;
+            if (raise_overflow)
+                overflow_later <= 8'hFF;
+
+            if (fifo_pop) begin
+                short_later_cur    <= short_later[fifo_rd[2:0]];
+                overflow_later_cur <= overflow_later[fifo_rd[2:0]];
+            end
+            if (raise_short)
+                short_later_cur <= 1'b1;
+            if (raise_overflow)
+                overflow_later_cur <= 1'b1;
         end
     end
 
@@ -287,6 +336,8 @@ module mfib_host (
     reg  [31:0] reg_wdata;
     reg         rd_en;
     reg  [15:0] rd_addr;
+    reg         rd_punt;
+    reg         step_addr;
     reg  [5:0]  rd_index;
     reg         ready_clear, ready_set;
 
@@ -301,7 +352,7 @@ module mfib_host (
     reg  [11:0] xfer_len, end_before;
     reg         last_byte;
     reg         len_write_ok, len_read_ok, len_table_write_ok, len_table_read_ok;
-    reg         byte_nop, byte_write, byte_read, byte_table_write, byte_table_read;
+    reg         byte_nop, byte_write, byte_read, byte_table_write, byte_table_read, byte_step;
     reg         byte_zero, byte_one, byte_over, byte_bad;
     wire        at_end    = (cur_ptr == xfer_end);
     wire        rbuf_free;
@@ -313,6 +364,8 @@ module mfib_host (
 
     wire byte_state = (pstate == P_CMD) || (pstate == P_SCAN) || (pstate == P_ADDR) ||
                       (pstate == P_WDATA) || (pstate == P_COUNT) || (pstate == P_REC);
+
+    assign fifo_pop = (pstate == P_IDLE) && !fifo_empty;
 
     always @* begin
         consume = 1'b0;
@@ -354,6 +407,7 @@ module mfib_host (
         byte_nop         <= (rx_byte == CMD_NOP);
         byte_write       <= (rx_byte == CMD_REG_WRITE) || (rx_byte == CMD_REG_WFIFO);
         byte_read        <= (rx_byte == CMD_REG_READ) || (rx_byte == CMD_REG_RFIFO);
+        byte_step        <= (rx_byte == CMD_REG_WRITE) || (rx_byte == CMD_REG_READ);
         byte_table_write <= (rx_byte == CMD_TAB_WRITE);
         byte_table_read  <= (rx_byte == CMD_TAB_READ);
         byte_zero        <= (rx_byte == 8'd0);
@@ -387,6 +441,12 @@ module mfib_host (
     // address compares are kept in flags that are set with reg_addr.
     reg  addr_drain, addr_table_ctrl, addr_punt;
     wire queued_reg = word[0] && (addr_drain || addr_table_ctrl);
+
+    // the cycles in which a register access is executed. The core reset is
+    // sampled at the end of them, and a punt or host transmit access is
+    // refused if it was set.
+    wire write_issue = (pstate == P_WISSUE) && !queued_reg;
+    wire read_issue  = (pstate == P_RISSUE) && (gap == 2'd0);
     wire [15:0] addr_loaded = {reg_addr[7:0], rx_byte};
 
     always @* begin
@@ -443,7 +503,7 @@ module mfib_host (
 
             if (!byte_state || byte_fresh) case (pstate)
                 P_IDLE:
-                    if (!fifo_empty) begin
+                    if (fifo_pop) begin
                         fifo_rd    <= fifo_rd + 4'd1;
                         xfer_start <= fifo_head[23:12];
                         xfer_end   <= fifo_head[11:0];
@@ -452,7 +512,8 @@ module mfib_host (
                     end
 
                 P_CMD: begin
-                    cmd      <= rx_byte;
+                    cmd       <= rx_byte;
+                    step_addr <= byte_step;
                     part     <= 3'd0;
                     scan_bad <= 1'b0;
                     pstate   <= P_IDLE;
@@ -463,6 +524,12 @@ module mfib_host (
                         pstate <= P_SCAN;
                     else if (!byte_nop)
                         set_bad <= 1'b1;
+
+                    // a bad read command also cancels the result before it
+                    if ((byte_read && !len_read_ok) || (byte_table_read && !len_table_read_ok)) begin
+                        serial      <= serial + 8'd1;
+                        ready_clear <= 1'b1;
+                    end
                 end
 
                 // check every record before any of them is queued
@@ -477,6 +544,10 @@ module mfib_host (
                         if (scan_bad || byte_bad) begin
                             set_bad <= 1'b1;
                             pstate  <= P_IDLE;
+                            if (cmd == CMD_TAB_READ) begin
+                                serial      <= serial + 8'd1;
+                                ready_clear <= 1'b1;
+                            end
                         end else begin
                             pstate <= P_REC;
                         end
@@ -506,10 +577,10 @@ module mfib_host (
 
                 P_WISSUE:
                     if (!(queued_reg && table_full)) begin
-                        if (!queued_reg)
+                        if (write_issue)
                             reg_wsel <= wsel_next;
                         reg_wdata <= word;
-                        if (cmd == CMD_REG_WRITE) begin
+                        if (step_addr) begin
                             reg_addr        <= reg_addr + 16'd1;
                             addr_drain      <= (reg_addr == ADDR_DRAIN_CTRL - 16'd1);
                             addr_table_ctrl <= (reg_addr == ADDR_TABLE_CTRL - 16'd1);
@@ -520,8 +591,10 @@ module mfib_host (
 
                 P_COUNT:
                     if (byte_over) begin
-                        set_bad <= 1'b1;
-                        pstate  <= P_IDLE;
+                        set_bad     <= 1'b1;
+                        serial      <= serial + 8'd1;
+                        ready_clear <= 1'b1;
+                        pstate      <= P_IDLE;
                     end else begin
                         left     <= byte_zero ? 7'd64 : rx_byte[6:0];
                         left_one <= byte_one;
@@ -543,11 +616,12 @@ module mfib_host (
                         pstate <= P_RISSUE;
 
                 P_RISSUE:
-                    if (gap != 2'd0) begin
+                    if (!read_issue) begin
                         gap <= gap - 2'd1;
                     end else begin
                         rd_en    <= 1'b1;
                         rd_addr  <= reg_addr;
+                        rd_punt  <= addr_punt;
                         rd_index <= issued[5:0];
                         issued   <= issued + 7'd1;
                         left     <= left - 7'd1;
@@ -555,7 +629,7 @@ module mfib_host (
                         // punt_data needs three cycles to show the next word
                         if (addr_punt)
                             gap <= 2'd3;
-                        if (cmd == CMD_REG_READ) begin
+                        if (step_addr) begin
                             reg_addr        <= reg_addr + 16'd1;
                             addr_drain      <= (reg_addr == ADDR_DRAIN_CTRL - 16'd1);
                             addr_table_ctrl <= (reg_addr == ADDR_TABLE_CTRL - 16'd1);
@@ -612,6 +686,26 @@ module mfib_host (
                 default:
                     pstate <= P_IDLE;
             endcase
+        end
+    end
+
+    // The counter block takes its own copy of the read address, with the
+    // address blocks decoded, and the filter counters a copy of the port
+    // bits (6:4) of their own, so no address decode is shared between the
+    // register muxes and the parts of the counter block. keep stops yosys
+    // from merging the copies.
+    reg  [7:0]  cnt_addr;
+    reg  [2:0]  cnt_filter_port;
+    reg         cnt_in_rx, cnt_in_tx, cnt_in_misc;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (read_issue) begin
+            cnt_addr        <= reg_addr[7:0];
+            cnt_filter_port <= reg_addr[6:4];
+            cnt_in_rx       <= (reg_addr[15:8] == 8'h01);
+            cnt_in_tx       <= (reg_addr[15:7] == 9'h004);
+            cnt_in_misc     <= (reg_addr[15:3] == 13'h0050);
         end
     end
 
@@ -681,6 +775,36 @@ module mfib_host (
     reg  [23:0] punt_burst;
     reg  [15:0] mac_hi [0:7];
     reg  [31:0] mac_lo [0:7];
+    reg  [7:0]  ttl_threshold [0:7];
+    reg  [7:0]  scope_range [0:3];
+    reg  [4:0]  scope_length [0:3];
+    reg  [7:0]  scope_ports [0:3];
+    reg         refused;
+
+    // Domain status lands in a register beside the host. Bit 0 is rst_core
+    // itself, so core_in_reset shows the core reset of the cycle in which
+    // the access now in reg_wsel or rd_en was issued.
+    reg  [3:0]  dom_q;
+    wire        core_in_reset = dom_q[0];
+
+    always @(posedge clk)
+        dom_q <= dom_in_reset;
+
+    wire punt_write = reg_wsel[W_PUNT_POP] || reg_wsel[W_HTX_DATA] || reg_wsel[W_HTX_CTRL];
+    wire refuse     = core_in_reset && (punt_write || (rd_en && rd_punt));
+
+    assign status_clear = reg_wsel[W_STATUS_CLEAR];
+
+    function [7:0] scope_mask(input [4:0] length);
+        begin
+            if (length <= 5'd8)
+                scope_mask = 8'h00;
+            else if (length >= 5'd16)
+                scope_mask = 8'hFF;
+            else
+                scope_mask = ~(8'hFF >> (length[3:0] - 4'd8));
+        end
+    endfunction
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -691,9 +815,7 @@ module mfib_host (
             htx_wdata      <= 32'd0;
             htx_ctrl       <= 32'd0;
             counter_clear  <= 1'b0;
-            clear_short    <= 1'b0;
-            clear_bad      <= 1'b0;
-            clear_overflow <= 1'b0;
+            refused        <= 1'b0;
             mdio_start     <= 1'b0;
             mdio_ctrl      <= 27'd0;
             admit_shift    <= 4'd1;
@@ -703,22 +825,25 @@ module mfib_host (
             for (m = 0; m < 8; m = m + 1) begin
                 mac_hi[m] <= 16'd0;
                 mac_lo[m] <= 32'd0;
+                ttl_threshold[m] <= 8'd0;
             end
+            for (m = 0; m < 4; m = m + 1) begin
+                scope_range[m]  <= 8'd0;
+                scope_length[m] <= 5'd0;
+                scope_ports[m]  <= 8'd0;
+            end
+            flt_mask <= 32'd0;
         end else begin
             rst_req        <= 12'd0;
             punt_pop       <= 1'b0;
             htx_data_wr    <= 1'b0;
             htx_ctrl_wr    <= 1'b0;
             counter_clear  <= 1'b0;
-            clear_short    <= 1'b0;
-            clear_bad      <= 1'b0;
-            clear_overflow <= 1'b0;
             mdio_start     <= 1'b0;
-            if (reg_wsel[W_STATUS_CLEAR]) begin
-                clear_short    <= reg_wdata[4];
-                clear_bad      <= reg_wdata[3];
-                clear_overflow <= reg_wdata[2];
-            end
+            if (status_clear)
+                refused <= 1'b0;
+            if (refuse)
+                refused <= 1'b1;
             if (reg_wsel[W_RESET])
                 rst_req <= reg_wdata[11:0];
             if (reg_wsel[W_COUNTER])
@@ -735,13 +860,13 @@ module mfib_host (
                 punt_rate <= reg_wdata[15:0];
             if (reg_wsel[W_PUNT_BURST])
                 punt_burst <= reg_wdata[23:0];
-            if (reg_wsel[W_PUNT_POP])
+            if (reg_wsel[W_PUNT_POP] && !core_in_reset)
                 punt_pop <= reg_wdata[0];
-            if (reg_wsel[W_HTX_DATA]) begin
+            if (reg_wsel[W_HTX_DATA] && !core_in_reset) begin
                 htx_data_wr <= 1'b1;
                 htx_wdata   <= reg_wdata;
             end
-            if (reg_wsel[W_HTX_CTRL]) begin
+            if (reg_wsel[W_HTX_CTRL] && !core_in_reset) begin
                 htx_ctrl_wr <= 1'b1;
                 htx_ctrl    <= reg_wdata;
             end
@@ -750,19 +875,46 @@ module mfib_host (
                     mac_hi[m] <= reg_wdata[15:0];
                 if (reg_wsel[W_MAC + 2*m + 1])
                     mac_lo[m] <= reg_wdata;
+                if (reg_wsel[W_TTL + m])
+                    ttl_threshold[m] <= reg_wdata[7:0];
+            end
+            for (m = 0; m < 4; m = m + 1) begin
+                if (reg_wsel[W_SCOPE + m]) begin
+                    scope_range[m]     <= reg_wdata[7:0];
+                    scope_length[m]    <= reg_wdata[20:16];
+                    scope_ports[m]     <= reg_wdata[31:24];
+                    flt_mask[8*m +: 8] <= scope_mask(reg_wdata[20:16]);
+                end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // A pulse to the punt unit goes out two cycles after its issue cycle,
+    // which saw the core out of reset. A RESET_CTRL write raises rst_core
+    // in the third cycle after its own issue cycle, and the next register
+    // access is issued at least 16 cycles after it, so no pulse can meet
+    // the core in reset.
+    always @(posedge clk) begin
+        if (dom_in_reset[0] && (punt_pop || htx_data_wr || htx_ctrl_wr || punt_data_rd))
+            $fatal(1, "mfib_host: punt or host transmit access sent during a core reset");
+    end
+`endif
 
     assign cfg_admit_shift   = admit_shift;
     assign cfg_admit_reserve = admit_reserve;
     assign cfg_punt_rate     = punt_rate;
     assign cfg_punt_burst    = punt_burst;
 
-    genvar port;
+    genvar port, boundary;
     generate
         for (port = 0; port < 8; port = port + 1) begin : mac
             assign cfg_port_mac[48*port +: 48] = {mac_hi[port], mac_lo[port]};
+            assign flt_threshold[8*port +: 8]  = ttl_threshold[port];
+        end
+        for (boundary = 0; boundary < 4; boundary = boundary + 1) begin : scope
+            assign flt_range[8*boundary +: 8] = scope_range[boundary];
+            assign flt_ports[8*boundary +: 8] = scope_ports[boundary];
         end
     endgenerate
 
@@ -849,8 +1001,15 @@ module mfib_host (
         .cnt_punt_frame     (cnt_punt_frame),
         .cnt_host_tx        (cnt_host_tx),
         .cnt_lookup         (cnt_lookup),
+        .cnt_ttl_drop       (cnt_ttl_drop),
+        .cnt_scope_drop     (cnt_scope_drop),
+        .cnt_scope_in       (cnt_scope_in),
         .rd_en              (rd_en),
-        .rd_addr            (rd_addr),
+        .rd_addr            (cnt_addr),
+        .rd_in_rx           (cnt_in_rx),
+        .rd_in_tx           (cnt_in_tx),
+        .rd_in_misc         (cnt_in_misc),
+        .rd_filter_port     (cnt_filter_port),
         .rd_data            (counter_data),
         .counter_hi         (counter_hi)
     );
@@ -919,11 +1078,13 @@ module mfib_host (
     localparam R_ID = 0, R_VERSION = 1, R_STATUS = 2, R_DOMAIN = 3, R_DRAIN = 4, R_TABLE = 5;
     localparam R_COUNTER_HI = 6, R_MDIO_CTRL = 7, R_MDIO_DATA = 8, R_ADMIT = 9;
     localparam R_PUNT_RATE = 10, R_PUNT_BURST = 11, R_PUNT_STATUS = 12, R_PUNT_DATA = 13;
-    localparam R_HTX = 14, R_MAC_HI = 15, R_MAC_LO = 16, R_COUNT = 17;
+    localparam R_HTX = 14, R_MAC_HI = 15, R_MAC_LO = 16, R_TTL = 17, R_SCOPE = 18, R_COUNT = 19;
 
     reg [R_COUNT-1:0] read_sel;
     reg [15:0]        mac_hi_a;
     reg [31:0]        mac_lo_a;
+    reg [7:0]         ttl_a;
+    reg [31:0]        scope_a;
     reg [7:0]         status_q;
     reg [1:0]         drain_status_q;
 
@@ -940,13 +1101,19 @@ module mfib_host (
         read_sel[R_ADMIT]       <= (rd_addr == 16'h0020);
         read_sel[R_PUNT_RATE]   <= (rd_addr == 16'h0021);
         read_sel[R_PUNT_BURST]  <= (rd_addr == 16'h0022);
-        read_sel[R_PUNT_STATUS] <= (rd_addr == 16'h0030);
-        read_sel[R_PUNT_DATA]   <= (rd_addr == ADDR_PUNT_DATA);
-        read_sel[R_HTX]         <= (rd_addr == 16'h003A);
+        // punt and host transmit registers read zero during a core reset
+        read_sel[R_PUNT_STATUS] <= (rd_addr == 16'h0030) && !core_in_reset;
+        read_sel[R_PUNT_DATA]   <= rd_punt && !core_in_reset;
+        read_sel[R_HTX]         <= (rd_addr == 16'h003A) && !core_in_reset;
         read_sel[R_MAC_HI]      <= (rd_addr[15:4] == 12'h004) && !rd_addr[0];
         read_sel[R_MAC_LO]      <= (rd_addr[15:4] == 12'h004) && rd_addr[0];
+        read_sel[R_TTL]         <= (rd_addr[15:3] == 13'h000A);
+        read_sel[R_SCOPE]       <= (rd_addr[15:2] == 14'h0016);
         mac_hi_a       <= mac_hi[rd_addr[3:1]];
         mac_lo_a       <= mac_lo[rd_addr[3:1]];
+        ttl_a          <= ttl_threshold[rd_addr[2:0]];
+        scope_a        <= {scope_ports[rd_addr[1:0]], 3'd0, scope_length[rd_addr[1:0]],
+                           8'd0, scope_range[rd_addr[1:0]]};
         status_q       <= status;
         drain_status_q <= drain_status;
     end
@@ -965,16 +1132,16 @@ module mfib_host (
             read_a       <= rd_en;
             read_b       <= read_a;
             read_c       <= read_b;
-            punt_data_rd <= rd_en && rd_addr == ADDR_PUNT_DATA;
+            punt_data_rd <= rd_en && rd_punt && !core_in_reset;
         end
     end
 
     // punt_data is taken in the cycle of punt_data_rd, before it moves
     always @(posedge clk) begin
         misc_b <= ({32{read_sel[R_ID]}}          & 32'h4D46_4942) |
-                  ({32{read_sel[R_VERSION]}}     & 32'h0001_0000) |
-                  ({32{read_sel[R_STATUS]}}      & {24'd0, status_q}) |
-                  ({32{read_sel[R_DOMAIN]}}      & {12'd0, dom_in_reset, port_clk_present, port_in_reset}) |
+                  ({32{read_sel[R_VERSION]}}     & 32'h0001_0100) |
+                  ({32{read_sel[R_STATUS]}}      & {23'd0, refused, status_q}) |
+                  ({32{read_sel[R_DOMAIN]}}      & {12'd0, dom_q, port_clk_present, port_in_reset}) |
                   ({32{read_sel[R_DRAIN]}}       & {30'd0, drain_status_q}) |
                   ({32{read_sel[R_TABLE]}}       & {completed, aborted, 6'd0, abort_flag, status_q[6]}) |
                   ({32{read_sel[R_COUNTER_HI]}}  & counter_hi) |
@@ -987,7 +1154,9 @@ module mfib_host (
                   ({32{read_sel[R_PUNT_DATA]}}   & punt_data) |
                   ({32{read_sel[R_HTX]}}         & {31'd0, htx_busy}) |
                   ({32{read_sel[R_MAC_HI]}}      & {16'd0, mac_hi_a}) |
-                  ({32{read_sel[R_MAC_LO]}}      & mac_lo_a);
+                  ({32{read_sel[R_MAC_LO]}}      & mac_lo_a) |
+                  ({32{read_sel[R_TTL]}}         & {24'd0, ttl_a}) |
+                  ({32{read_sel[R_SCOPE]}}       & scope_a);
         misc_c  <= misc_b;
         index_a <= rd_index;
         index_b <= index_a;
@@ -1027,27 +1196,36 @@ module mfib_host (
             res_settled <= res_valid && !res_done;
     end
 
+    // The position, count and data follow read_c and second_part alone,
+    // because they are used only with write_valid. This keeps the result
+    // handshake out of the 32-bit data choice.
     always @* begin
         write_valid = 1'b0;
-        write_pos   = {index_c, 2'b00};
-        write_count = 3'd4;
-        write_data  = read_word;
         res_done    = 1'b0;
         table_ready = 1'b0;
         if (read_c) begin
             write_valid = 1'b1;
         end else if (second_part) begin
             write_valid = 1'b1;
-            write_pos   = record_pos + 8'd4;
-            write_count = 3'd1;
-            write_data  = {res_data[7:0], 24'd0};
             res_done    = 1'b1;
             table_ready = res_last && serial_ok;
         end else if (res_present && !serial_ok) begin
             res_done = 1'b1;
         end else if (res_present && rbuf_free) begin
             write_valid = 1'b1;
+        end
+
+        if (read_c) begin
+            write_pos   = {index_c, 2'b00};
+            write_count = 3'd4;
+            write_data  = read_word;
+        end else if (second_part) begin
+            write_pos   = record_pos + 8'd4;
+            write_count = 3'd1;
+            write_data  = {res_data[7:0], 24'd0};
+        end else begin
             write_pos   = record_pos;
+            write_count = 3'd4;
             write_data  = {4'd0, res_data[35:8]};
         end
     end

@@ -17,9 +17,16 @@ module mfib_host_counters (
     input  wire         cnt_punt_frame,
     input  wire         cnt_host_tx,
     input  wire [1:0]   cnt_lookup,
+    input  wire [15:0]  cnt_ttl_drop,
+    input  wire [15:0]  cnt_scope_drop,
+    input  wire [7:0]   cnt_scope_in,
 
     input  wire         rd_en,
-    input  wire [15:0]  rd_addr,
+    input  wire [7:0]   rd_addr,
+    input  wire         rd_in_rx,
+    input  wire         rd_in_tx,
+    input  wire         rd_in_misc,
+    input  wire [2:0]   rd_filter_port,
     output reg  [31:0]  rd_data,
     output reg  [31:0]  counter_hi
 );
@@ -62,6 +69,34 @@ module mfib_host_counters (
         tx_frame_q <= cnt_tx_frame;
         for (j = 0; j < 8; j = j + 1)
             tx_bytes_q[11*j +: 11] <= cnt_tx_bytes[11*j +: 11] & {11{cnt_tx_frame[j]}};
+    end
+
+    // filter counters, registered on arrival from the lookup unit. Both
+    // engines can remove a copy to one port in the same cycle.
+    reg [15:0] ttl_drop_q, scope_drop_q;
+    reg [7:0]  scope_in_q;
+    reg [31:0] ttl_drop [0:7];
+    reg [31:0] scope_drop [0:7];
+    reg [31:0] scope_in [0:7];
+
+    always @(posedge clk) begin
+        ttl_drop_q   <= cnt_ttl_drop;
+        scope_drop_q <= cnt_scope_drop;
+        scope_in_q   <= cnt_scope_in;
+    end
+
+    always @(posedge clk) begin
+        for (j = 0; j < 8; j = j + 1) begin
+            if (wipe) begin
+                ttl_drop[j]   <= 32'd0;
+                scope_drop[j] <= 32'd0;
+                scope_in[j]   <= 32'd0;
+            end else begin
+                ttl_drop[j]   <= ttl_drop[j] + {30'd0, {1'b0, ttl_drop_q[j]} + {1'b0, ttl_drop_q[8 + j]}};
+                scope_drop[j] <= scope_drop[j] + {30'd0, {1'b0, scope_drop_q[j]} + {1'b0, scope_drop_q[8 + j]}};
+                scope_in[j]   <= scope_in[j] + {31'd0, scope_in_q[j]};
+            end
+        end
     end
 
     always @(posedge clk) begin
@@ -188,9 +223,10 @@ module mfib_host_counters (
 
     // host read, stage a: sample everything at the read cycle
     wire [7:0] index  = {rd_addr[7:5], rd_addr[4:0]};
-    wire       in_rx  = (rd_addr[15:8] == 8'h01);
-    wire       in_tx  = (rd_addr[15:7] == 9'h004);
-    wire       in_pt  = (rd_addr[15:3] == 13'h0050) && (rd_addr[2:0] <= 3'd5);
+    // the address blocks come decoded, registered with rd_addr
+    wire       in_rx  = rd_in_rx;
+    wire       in_tx  = rd_in_tx;
+    wire       in_pt  = rd_in_misc && (rd_addr[2:0] <= 3'd5);
     wire       is_reason = in_rx && (rd_addr[4:0] <= `MFIB_RSN_FIFO_OVERFLOW);
 
     wire [1:0] pipe_hits =
@@ -208,9 +244,12 @@ module mfib_host_counters (
     // ports, and then the word. The second step is chosen one-hot by group
     // and half of the ports.
     localparam G_RX_LO = 0, G_RX_HI = 1, G_TX_FRAMES = 2, G_TX_LO = 3, G_TX_HI = 4;
-    localparam G_ADMIT = 5, G_MISC = 6, G_COUNT = 7;
+    localparam G_ADMIT = 5, G_MISC = 6, G_SCOPE_IN = 7, G_TTL = 8, G_SCOPE = 9, G_COUNT = 10;
 
-    wire [G_COUNT-1:0] group = {in_pt,
+    wire [G_COUNT-1:0] group = {in_tx && rd_addr[3:0] == 4'd5,
+                                in_tx && rd_addr[3:0] == 4'd4,
+                                in_rx && rd_addr[4:0] == 5'd26,
+                                in_pt,
                                 in_tx && rd_addr[3:0] == 4'd3,
                                 in_tx && rd_addr[3:0] == 4'd2,
                                 in_tx && rd_addr[3:0] == 4'd1,
@@ -225,6 +264,9 @@ module mfib_host_counters (
     reg [31:0] a_tx_lo [0:1];
     reg [31:0] a_tx_hi [0:1];
     reg [31:0] a_admit [0:1];
+    reg [31:0] a_scope_in [0:1];
+    reg [31:0] a_ttl [0:1];
+    reg [31:0] a_scope [0:1];
     reg [31:0] a_misc;
     reg        a_port_hi;
 
@@ -253,6 +295,9 @@ module mfib_host_counters (
             a_tx_lo[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][31:0];
             a_tx_hi[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][63:32];
             a_admit[j]     <= admit_drop[{1'b0, j[0], rd_addr[5:4]}];
+            a_scope_in[j]  <= scope_in[{j[0], rd_filter_port[2:1]}];
+            a_ttl[j]       <= ttl_drop[{j[0], rd_filter_port[1:0]}];
+            a_scope[j]     <= scope_drop[{j[0], rd_filter_port[1:0]}];
         end
         case (rd_addr[2:0])
             3'd0:    a_misc <= admit_drop[8];
@@ -305,6 +350,12 @@ module mfib_host_counters (
                        ({32{a_word[2*G_TX_HI + 1]}}     & a_tx_hi[1]) |
                        ({32{a_word[2*G_ADMIT]}}         & a_admit[0]) |
                        ({32{a_word[2*G_ADMIT + 1]}}     & a_admit[1]) |
+                       ({32{a_word[2*G_SCOPE_IN]}}      & a_scope_in[0]) |
+                       ({32{a_word[2*G_SCOPE_IN + 1]}}  & a_scope_in[1]) |
+                       ({32{a_word[2*G_TTL]}}           & a_ttl[0]) |
+                       ({32{a_word[2*G_TTL + 1]}}       & a_ttl[1]) |
+                       ({32{a_word[2*G_SCOPE]}}         & a_scope[0]) |
+                       ({32{a_word[2*G_SCOPE + 1]}}     & a_scope[1]) |
                        ({32{a_word[2*G_MISC] || a_word[2*G_MISC + 1]}} & a_misc);
     end
 

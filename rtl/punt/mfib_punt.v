@@ -444,6 +444,10 @@ module mfib_punt (
             if (htx_data_wr & ~busy & (host_wr != 9'd511))
                 host_wr <= host_wr + 9'd1;
 
+            // a zero length abandons the words written so far
+            if (htx_ctrl_wr & ~busy & (ctrl_len == 11'd0))
+                host_wr <= 9'd0;
+
             // cell_need follows send_left a cycle late
             need_ok <= ~start & ~handed;
 

@@ -27,7 +27,7 @@ module tb_mfib_host;
     wire [11:0] rst_req;
     reg  [7:0]  port_in_reset    = 8'h81;
     reg  [7:0]  port_clk_present = 8'h7E;
-    reg  [3:0]  dom_in_reset     = 4'h5;
+    reg  [3:0]  dom_in_reset     = 4'h4;
     wire [2:0]  ta_req;
     wire        ta_write;
     wire [19:0] ta_addr;
@@ -59,6 +59,8 @@ module tb_mfib_host;
     reg         cnt_punt_rate_drop = 1'b0, cnt_punt_frame = 1'b0, cnt_host_tx = 1'b0;
     reg  [1:0]  cnt_lookup = 2'd0;
     reg         pll_lock = 1'b1;
+    wire [63:0] flt_threshold;
+    wire [31:0] flt_range, flt_mask, flt_ports;
 
     mfib_host dut (
         .clk(clk), .rst(rst),
@@ -83,7 +85,10 @@ module tb_mfib_host;
         .cnt_admit_drop(cnt_admit_drop), .cnt_tx_frame(cnt_tx_frame),
         .cnt_tx_bytes(cnt_tx_bytes),
         .cnt_punt_rate_drop(cnt_punt_rate_drop), .cnt_punt_frame(cnt_punt_frame),
-        .cnt_host_tx(cnt_host_tx), .cnt_lookup(cnt_lookup)
+        .cnt_host_tx(cnt_host_tx), .cnt_lookup(cnt_lookup),
+        .flt_threshold(flt_threshold), .flt_range(flt_range), .flt_mask(flt_mask),
+        .flt_ports(flt_ports),
+        .cnt_ttl_drop(16'd0), .cnt_scope_drop(16'd0), .cnt_scope_in(8'd0)
     );
 
     // test bookkeeping
@@ -632,8 +637,8 @@ module tb_mfib_host;
             reg_read(8'h20, 16'h0000, 8'd12);
             fetch(48);
             check(rx_word(0) == 32'h4D46_4942, "ID");
-            check(rx_word(1) == 32'h0001_0000, "VERSION");
-            check(rx_word(5) == 32'h0005_7E81, "DOMAIN_STATUS");
+            check(rx_word(1) == 32'h0001_0100, "VERSION");
+            check(rx_word(5) == 32'h0004_7E81, "DOMAIN_STATUS");
             check(rx_word(7) == 32'h0000_0003, "DRAIN_STATUS");
             check(rx_word(8) == 32'h0000_0000, "TABLE_STATUS");
             check(rx_word(4) == 32'h0 && rx_word(6) == 32'h0 && rx_word(3) == 32'h0, "write-only registers read zero");
@@ -792,7 +797,7 @@ module tb_mfib_host;
             // a later read command clears READ_READY until its own result is in
             reg_read(8'h20, 16'h0001, 8'd1);
             fetch(4);
-            check(rx_word(0) == 32'h0001_0000, "second read");
+            check(rx_word(0) == 32'h0001_0100, "second read");
             end_test;
 
             begin_test("counters");

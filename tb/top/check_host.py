@@ -1,12 +1,15 @@
-"""Top-level checks of host transmit, the MDIO master and the punt token bucket.
+"""Top-level checks of host transmit, the MDIO master, the punt token bucket and
+the command processor.
 
 check.py calls replay_host_tx and follow_punts from its replay, and the
 functions of CHECKS for the scenario checks of these kinds.
 """
 
+import json
 from collections import Counter
+from pathlib import Path
 
-from mfib import packets, spi
+from mfib import packets, refmodel, spi
 
 # An IPv4 frame that the host sends goes out as written, so a copy that
 # differs from it only in these bytes was rewritten like a forwarded frame.
@@ -368,23 +371,189 @@ def check_punt_bucket(check, context):
     results.check(f"punt-count-{phase}", not problems, "; ".join(problems))
 
 
-def check_punt_latency(check, context):
-    """Every punted frame is decided within t_PUNT of its last byte, seen through the counters.
+# The testbench logs the first cell of every punt frame as it reaches the
+# punt unit (punt.log), and the unit meets the token bucket in the next
+# cycle. The time taken is the end of that cycle.
+CORE_NS = 8
+CELL_BYTES = 32
+PUNT_WORDS = 2048
+PUNT_DESCRIPTORS = 128
+PUNT_LABELS = {"igmp": refmodel.PUNT_IGMP, "pim": refmodel.PUNT_PIM, "rpf": refmodel.PUNT_RPF}
 
-    PUNT_RATE_DROP and PUNT_FRAMES are read during the phase. A read samples
-    them between CS_N rising and its status byte showing READ_READY, and
-    PUNT_FRAMES counts a frame once its cells are in the punt memory. So a
-    frame that ended t_PUNT plus its copy time before CS_N rose must be
-    counted, and none that ended after the status byte may be.
+
+def punt_decisions(run):
+    """(port, reason, length, decision time) of every frame that met the bucket, in queue order."""
+    decisions = []
+    for line in (run / "punt.log").read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5 or fields[0] != "P":
+            raise ValueError(f"punt.log: unparsed line {line!r}")
+        decisions.append((int(fields[1]), int(fields[2]), int(fields[3]),
+                          float(fields[4]) / 1000 + CORE_NS))
+    return decisions
+
+
+def reset_windows(events):
+    """(assert, release) of every domain and port reset after the first."""
+    changes = [list(levels) for levels in events["resets"].values()]
+    changes.append([(mask != 0, time) for mask, time in events["ports"]])
+    windows = []
+    for levels in changes:
+        start = None
+        for level, time in levels:
+            if level and start is None:
+                start = time
+            elif not level and start is not None:
+                windows.append((start, time))
+                start = None
+        if start is not None:
+            windows.append((start, float("inf")))
+    return [window for window in windows if window[0] > 2000]
+
+
+def punt_queue(context):
+    """Every punted frame of the run in the order it met the bucket, matched to the probe.
+
+    The punt queue is one queue in retirement order, and the frames of one
+    port retire in arrival order, so the decisions of each port match its
+    punted frames one for one. Returns the entries and the mismatches.
+    """
+    run, record, rx = context["run"], context["record"], context["rx"]
+    decisions = punt_decisions(run)
+    read = Counter((status >> 16 & 7, data) for status, data in punts_read(run))
+    punted = [[] for _ in range(8)]
+    for port in range(8):
+        for index, frame in enumerate(record["frames"][port]):
+            kind = frame["label"].split(":")[-1]
+            if kind in PUNT_LABELS:
+                punted[port].append((index, frame["label"], PUNT_LABELS[kind],
+                                     bytes.fromhex(frame["data"])))
+    queue, wrong = [], []
+    taken = [0] * 8
+    for port, reason, length, decided in decisions:
+        if taken[port] >= len(punted[port]):
+            wrong.append(f"a decision at {decided:.0f} ns for port {port}, which punted no more")
+            continue
+        index, label, wanted, data = punted[port][taken[port]]
+        taken[port] += 1
+        end = rx[port].get(index, {}).get("end")
+        if reason != wanted or length != len(data) or end is None:
+            wrong.append(f"port {port} frame {index} ({label}, {len(data)} bytes) met the bucket "
+                         f"with reason {reason} and {length} bytes, end {end}")
+        accepted = read[(port, data)] > 0
+        if accepted:
+            read[(port, data)] -= 1
+        queue.append({"port": port, "index": index, "label": label, "length": length,
+                      "end": end, "decided": decided, "accepted": accepted,
+                      "words": (length + 3) // 4, "cells": (length + CELL_BYTES - 1) // CELL_BYTES})
+    for port in range(8):
+        for index, label, _, _ in punted[port][taken[port]:]:
+            wrong.append(f"port {port} frame {index} ({label}) never met the bucket")
+    return queue, wrong
+
+
+def punt_read_times(run):
+    """When the host began to read each punted frame, from the Q lines of spi.log."""
+    return sorted(float(line.split()[2]) / 1000 for line in (run / "spi.log").read_text().splitlines()
+                  if line.startswith("Q "))
+
+
+def punt_memory(queue, pops, time):
+    """Words and descriptors in use at time, and the first frame not yet decided.
+
+    Each accepted frame takes its space at its decision, and the host pops
+    frames in queue order. A pop is taken at the start of the host's read
+    of the frame, before it really happens, so the memory is never shown
+    fuller than it was.
+    """
+    accepted = [entry for entry in queue if entry["accepted"] and entry["decided"] <= time]
+    popped = sum(1 for pop in pops if pop <= time)
+    held = accepted[popped:]
+    head = next((entry for entry in queue if entry["decided"] > time), None)
+    return sum(entry["words"] for entry in held), len(held), head
+
+
+def check_punt_latency(check, context):
+    """Every punted frame meets the token bucket within t_PUNT of its last byte on the pins.
+
+    The bound holds with no domain in reset and with room in the punt memory
+    for every frame ahead in the punt queue, and each frame of another port
+    ahead in the queue adds a rotation per cell and one more. Frames of
+    another port decided after this one's last byte and before its decision
+    were ahead of it. A frame that waited for room has no bound in the
+    specification, and must find room when it is decided, as every frame
+    must. Every punted frame of the phase is checked.
+
+    PUNT_RATE_DROP and PUNT_FRAMES are also read during the phase. A read
+    samples them between CS_N rising and its status byte showing READ_READY,
+    and PUNT_FRAMES counts a frame once its cells are in the punt memory, so
+    every decision its copy time before CS_N rose must be counted, and none
+    after the status byte.
     """
     _, phase, config = check
     results, record, steps = context["results"], context["record"], context["steps"]
-    frames = phase_frames(context, phase, config["port"])
+    problems = []
+    try:
+        queue, wrong = punt_queue(context)
+    except (OSError, ValueError) as error:
+        results.check(f"punt-latency-{phase}", False, str(error))
+        if config["samples"]:
+            results.check(f"punt-counters-{phase}", False, str(error))
+        return
+    problems += wrong
+    pops = punt_read_times(context["run"])
+    resets = reset_windows(context["events"])
+    mine = [entry for entry in queue if entry["label"].startswith(f"{phase}:")]
+    bounded = waited = 0
+    worst = None
+    for entry in mine:
+        end, decided = entry["end"], entry["decided"]
+        if end is None:
+            continue
+        words, descriptors, _ = punt_memory(queue, pops, decided - CORE_NS)
+        if words + entry["words"] > PUNT_WORDS or descriptors >= PUNT_DESCRIPTORS:
+            problems.append(f"port {entry['port']} frame {entry['index']} met the bucket at "
+                            f"{decided:.0f} ns with {words} words and {descriptors} frames held")
+        if any(begin < decided and end < finish for begin, finish in resets):
+            continue
+        events = sorted({end} | {other["decided"] for other in queue if end < other["decided"] < decided}
+                        | {pop for pop in pops if end < pop < decided})
+        full = False
+        for time in events:
+            words, descriptors, head = punt_memory(queue, pops, time)
+            if head is not None and (words + head["words"] > PUNT_WORDS
+                                     or descriptors >= PUNT_DESCRIPTORS):
+                full = True
+        if full:
+            waited += 1
+            continue
+        ahead = sum((other["cells"] + 1) * ROTATION_NS for other in queue
+                    if other["port"] != entry["port"] and end < other["decided"] < decided)
+        bounded += 1
+        late = decided - end - ahead
+        worst = late if worst is None else max(worst, late)
+        if late > T_PUNT_NS:
+            problems.append(f"port {entry['port']} frame {entry['index']} ({entry['label']}) met "
+                            f"the bucket {decided - end:.0f} ns after its last byte, "
+                            f"{ahead:.0f} ns of it for frames of other ports")
+    if not mine or bounded == 0:
+        problems.append(f"{len(mine)} punted frames in the phase, {bounded} within the bound's "
+                        f"conditions")
+    results.notes[f"punt-latency-{phase}"] = (len(mine), bounded, waited, worst)
+    print(f"punt latency {phase}: {len(mine)} frames, {bounded} against t_PUNT, worst "
+          f"{worst if worst is None else round(worst)} ns, {waited} waited for room")
+    results.check(f"punt-latency-{phase}", not problems, "; ".join(problems[:4]))
+    if config["samples"]:
+        check_punt_counters(phase, config, context, mine)
+
+
+def check_punt_counters(phase, config, context, mine):
+    results, record, steps = context["results"], context["record"], context["steps"]
     base = register_pair(record, steps, f"{phase}-start")
     problems = []
     samples = 0
-    if not frames or any(frame[0] is None for frame in frames) or base is None:
-        problems.append("punted frames or the start read missing")
+    if base is None:
+        problems.append("the start read missing")
     for index, step in enumerate(record["steps"]):
         label = step["info"].get("label") or ""
         if problems or step["kind"] != "reg_read" or not label.startswith(f"{phase}-sample"):
@@ -398,15 +567,15 @@ def check_punt_latency(check, context):
         low = steps[command][0]["time"] - T_CSW_NS
         high = min(low + READ_READY_NS, steps[index][-1]["time"] - FETCH_STATUS_NS)
         decided = (counts[0] - base[0] & 0xFFFFFFFF) + (counts[1] - base[1] & 0xFFFFFFFF)
-        due = sum(1 for end, length, _, _ in frames
-                  if end + T_PUNT_NS + ((length + 31) // 32 + 1) * ROTATION_NS + COUNT_NS <= low)
-        ended = sum(1 for end, _, _, _ in frames if end < high)
-        if not due <= decided <= ended:
+        due = sum(1 for entry in mine
+                  if entry["decided"] + (entry["cells"] + 1) * ROTATION_NS + COUNT_NS <= low)
+        met = sum(1 for entry in mine if entry["decided"] - CORE_NS < high)
+        if not due <= decided <= met:
             problems.append(f"{label} at {low:.0f} to {high:.0f} ns counts {decided} decisions, "
-                            f"{due} due and {ended} ended")
+                            f"{due} due and {met} made")
     if not problems and samples < config["samples"]:
         problems.append(f"{samples} of {config['samples']} reads during the phase")
-    results.check(f"punt-latency-{phase}", not problems, "; ".join(problems[:4]))
+    results.check(f"punt-counters-{phase}", not problems, "; ".join(problems[:4]))
 
 
 def check_punt_fill(check, context):
@@ -689,3 +858,415 @@ def follow_punts(router, seen_punts, config):
 
     router._punt = punt
     return dict(config, punt_rate=0, punt_burst=0)
+
+
+# command processor probe
+
+# The testbench writes host.log at each rising edge of clk_core, from the
+# values of the cycle that the edge ends: a register write or read issued in
+# cycle c shows as reg_wsel or rd_en in cycle c + 1, a table access is pushed
+# in its own cycle and a RESET_CTRL write reaches rst_req in cycle c + 2.
+# ISSUE_CYCLES gives how many cycles before the logged edge each issue cycle
+# began.
+ISSUE_CYCLES = {"W": 2, "R": 2, "T": 1, "Q": 3}
+CORE_PS = 8000
+EDGE_PS = 1000
+# the transfer times in spi.log include the CS_N high time that follows
+CSW_NS = 120
+
+
+def read_probe(run):
+    """(kind, issue cycle start in ps, detail) of every line of host.log, in time order."""
+    entries = []
+    for line in (run / "host.log").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] in ("W", "T") and len(fields) == 2:
+            entries.append((fields[0], round(float(fields[1])), None))
+        elif fields and fields[0] in ("R", "Q") and len(fields) == 3:
+            entries.append((fields[0], round(float(fields[2])), int(fields[1], 16)))
+        elif fields and fields[0] == "E" and len(fields) == 4:
+            entries.append(("E", round(float(fields[3])), (int(fields[1]), int(fields[2]))))
+        else:
+            raise ValueError(f"host.log: unparsed line {line!r}")
+    return [(kind, time - ISSUE_CYCLES.get(kind, 0) * CORE_PS, detail)
+            for kind, time, detail in entries]
+
+
+def domain_windows(events, domain):
+    """(assert, release) in ps of every reset of a domain name or receive port number."""
+    if isinstance(domain, int):
+        changes = [(mask >> domain & 1, time) for mask, time in events["ports"]]
+    else:
+        changes = events["resets"].get(domain, [])
+    windows = []
+    start = None
+    for level, time in changes:
+        if level and start is None:
+            start = round(time * 1000)
+        elif not level and start is not None:
+            windows.append((start, round(time * 1000)))
+            start = None
+    if start is not None:
+        windows.append((start, None))
+    return windows
+
+
+def first_edge(release, phase):
+    """First rising edge of clk_core at or after release, for edges at phase modulo a period."""
+    return release + (phase - release) % CORE_PS
+
+
+def check_first_cycle(check, context):
+    """Each timed access was issued in the first clk_core cycle after its reset ended."""
+    _, cases = check
+    results, record, steps, events = (context["results"], context["record"], context["steps"],
+                                       context["events"])
+    try:
+        probe = read_probe(context["run"])
+    except (OSError, ValueError) as error:
+        results.check("first-cycle-probe", False, str(error))
+        return
+    results.check("first-cycle-probe", bool(probe) and bool(cases),
+                  f"{len(probe)} probe lines, {len(cases)} cases")
+    issues = [entry for entry in probe if entry[0] in ("W", "R", "T")]
+    requests = [entry for entry in probe if entry[0] == "Q"]
+    misses = []
+    for case in cases:
+        label, domain, bits = case["label"], case["domain"], case["bits"]
+        logged = steps.get(case["reset"])
+        if not logged:
+            results.check(f"first-cycle-{label}", False, "the RESET_CTRL transfer never ran")
+            continue
+        sent = round((logged[0]["time"] - CSW_NS) * 1000)
+        request = next((entry for entry in requests if entry[1] > sent and entry[2] & bits == bits),
+                       None)
+        if request is None:
+            results.check(f"first-cycle-{label}", False, "no RESET_CTRL write issued")
+            continue
+        windows = [window for window in domain_windows(events, domain)
+                   if window[0] >= request[1] and (window[1] or 0) > request[1]]
+        issue = next((entry for entry in issues if entry[1] > request[1]), None)
+        if not windows or windows[0][1] is None or issue is None:
+            results.check(f"first-cycle-{label}", False,
+                          "no reset window after the write" if not windows or windows[0][1] is None
+                          else "no access issued after the reset")
+            continue
+        assert_time, release = windows[0]
+        phase = request[1] % CORE_PS
+        first = first_edge(release, phase)
+        miss = round((issue[1] - first) / CORE_PS) - case.get("cycle", 0)
+        detail = (f"access issued at {issue[1] / 1000:.0f} ns, {miss} cycles after the "
+                  + ("first cycle after the reset" if case.get("cycle", 0) == 0
+                     else f"cycle {case['cycle']:+d} from it")
+                  + f" (released at {release / 1000:.1f} ns)")
+        problems = [detail] if miss else []
+        # A release within EDGE_PS of a clk_core edge on another clock, or a
+        # CS_N rise of the access as close to one, would make the hit a
+        # matter of rounding in the clock models.
+        early = (release - phase) % CORE_PS
+        if 0 < early < EDGE_PS or early > CORE_PS - EDGE_PS:
+            problems.append(f"the reset ends {early} ps after a clk_core edge")
+        access = steps.get(case["access_step"])
+        rise = round((access[0]["time"] - CSW_NS) * 1000) if access else None
+        if rise is None or not EDGE_PS <= (rise - phase) % CORE_PS <= CORE_PS - EDGE_PS:
+            problems.append(f"CS_N of the access rises {None if rise is None else (rise - phase) % CORE_PS}"
+                            " ps after a clk_core edge")
+        if case.get("restart"):
+            again = [window for window in domain_windows(events, domain)
+                     if issue[1] < window[0] <= issue[1] + 1_000_000]
+            if not again:
+                problems.append("the RESET_CTRL write in the first cycle started no reset")
+        results.check(f"first-cycle-{label}", not problems, "; ".join(problems))
+        if miss:
+            misses.append(f"{label} {miss:+d}")
+    results.notes["first-cycle-misses"] = misses
+    if misses:
+        (context["run"] / "first_cycle_misses.txt").write_text("\n".join(misses) + "\n")
+
+
+def check_mdio_started(check, context):
+    """Each MDIO_CTRL write that starts a frame puts exactly that frame on the bus."""
+    _, started = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    try:
+        frames, clashes, totals, _ = read_mdio(context["run"])
+    except (OSError, ValueError) as error:
+        results.check("mdio-started", False, str(error))
+        return
+    problems = []
+    if len(frames) != len(started) or not started:
+        problems.append(f"{len(frames)} frames on the bus, {len(started)} started")
+    for frame, index in zip(frames, started):
+        operation = record["steps"][index]["info"]
+        issued = steps.get(index, [{}])[0].get("time")
+        if issued is None or frame["start"] < issued:
+            problems.append(f"{operation['label']}: frame at {frame['start']:.0f} ns before its write")
+        problems += [f"{operation['label']}: {error}" for error in frame_errors(frame, operation, True)]
+    if clashes:
+        problems.append(f"router and PHY drove MDIO together {len(clashes)} times")
+    results.check("mdio-started", not problems, "; ".join(problems[:6]))
+
+
+def fetched_word(steps, index, word=0):
+    entry = steps.get(index)
+    if not entry or entry[-1].get("tries", -1) <= 0:
+        return None
+    miso = entry[-1]["miso"]
+    return int.from_bytes(miso[2 + 4 * word:6 + 4 * word], "big")
+
+
+def check_counter_reads(check, context):
+    """Counter reads during the run never go back and never pass the final value."""
+    _, reads = check
+    results, record, steps = context["results"], context["record"], context["steps"]
+    final = final_registers(record, steps)
+    problems = []
+    last = {}
+    for index, address in reads:
+        value = fetched_word(steps, index)
+        if value is None:
+            problems.append(f"step {index} not read")
+            continue
+        if value < last.get(address, 0):
+            problems.append(f"{address:#06x} read {value} after {last[address]}")
+        if address not in final or value > final[address]:
+            problems.append(f"{address:#06x} read {value}, final {final.get(address)}")
+        last[address] = value
+    results.check("counter-reads", bool(reads) and not problems, "; ".join(problems[:6]))
+
+
+def transfer_rise(steps, index):
+    """CS_N rise of a transfer step in ps, or None."""
+    entry = steps.get(index)
+    return round((entry[0]["time"] - CSW_NS) * 1000) if entry else None
+
+
+def check_queue_full(check, context):
+    """The transfer found this many transfers waiting when it ended, and was not queued."""
+    _, label, index, waiting = check
+    results, steps = context["results"], context["steps"]
+    rise = transfer_rise(steps, index)
+    try:
+        ends = [entry for entry in read_probe(context["run"]) if entry[0] == "E"]
+    except (OSError, ValueError) as error:
+        results.check(f"queue-full-{label}", False, str(error))
+        return
+    end = next((entry for entry in ends if rise is not None and entry[1] > rise), None)
+    ok = end is not None and end[2] == (waiting, 0)
+    results.check(f"queue-full-{label}", ok,
+                  "transfer never ran" if rise is None else "no transfer end after CS_N rose"
+                  if end is None else f"{end[2][0]} transfers waiting, queued {end[2][1]}, "
+                                      f"expected {waiting} waiting and not queued")
+
+
+def check_status_byte(check, context):
+    """MISO byte 1 of one transfer, under a mask."""
+    _, label, index, mask, value = check
+    entry = context["steps"].get(index)
+    miso = entry[-1].get("miso", b"") if entry else b""
+    ok = len(miso) > 1 and miso[1] & mask == value
+    context["results"].check(f"status-byte-{label}", ok,
+                             f"status byte {miso[1]:#04x}, expected {value:#04x} under {mask:#04x}"
+                             if len(miso) > 1 else "transfer never ran")
+
+
+def check_clear_order(check, context):
+    """The HOST_STATUS_CLEAR write was issued after the later transfer had ended."""
+    _, label, clear, later = check
+    results, steps = context["results"], context["steps"]
+    clear_rise, later_rise = transfer_rise(steps, clear), transfer_rise(steps, later)
+    try:
+        writes = [entry for entry in read_probe(context["run"]) if entry[0] == "W"]
+    except (OSError, ValueError) as error:
+        results.check(f"clear-order-{label}", False, str(error))
+        return
+    issue = next((entry[1] for entry in writes if clear_rise is not None and entry[1] > clear_rise),
+                 None)
+    ok = issue is not None and later_rise is not None and issue > later_rise
+    results.check(f"clear-order-{label}", ok,
+                  f"clear issued at {issue} ps, later transfer ended at {later_rise} ps")
+
+
+def check_ready_data(check, context):
+    """Every fetch that shows READ_READY carries the expected bytes, and the last one shows it."""
+    _, label, fetches, expected = check
+    problems = []
+    ready = []
+    for index in fetches:
+        entry = context["steps"].get(index)
+        miso = entry[-1].get("miso", b"") if entry else b""
+        if len(miso) < 2 + len(expected):
+            problems.append(f"step {index} not run")
+            continue
+        ready.append(bool(miso[1] & 0x80))
+        if miso[1] & 0x80 and list(miso[2:2 + len(expected)]) != expected:
+            problems.append(f"step {index} shows READ_READY with {miso[2:2 + len(expected)].hex()}")
+    if not ready or not ready[-1]:
+        problems.append(f"READ_READY in fetches: {ready}")
+    context["results"].check(f"ready-data-{label}", not problems, "; ".join(problems[:4]))
+
+
+def issue_after(probe, kind, rise):
+    """Issue time in ns of the first access of a kind after a CS_N rise in ps."""
+    entry = next((entry for entry in probe if entry[0] == kind and rise is not None
+                  and entry[1] > rise), None)
+    return entry[1] / 1000 if entry else None
+
+
+def check_admit_switch(check, context):
+    """Copies decided while ADMIT_CTRL refuses every copy are dropped, the others admitted.
+
+    A copy is decided when its frame retires, between its last byte and
+    T_RETIRE_NS later, and the new fields apply from the third cycle after
+    the write.
+    """
+    _, label, egress, refuse_step, admit_step = check
+    results, record, rx, steps = (context["results"], context["record"], context["rx"],
+                                  context["steps"])
+    try:
+        probe = read_probe(context["run"])
+    except (OSError, ValueError) as error:
+        results.check(f"admit-switch-{label}", False, str(error))
+        return
+    refuse = issue_after(probe, "W", transfer_rise(steps, refuse_step))
+    admit = issue_after(probe, "W", transfer_rise(steps, admit_step))
+    if refuse is None or admit is None:
+        results.check(f"admit-switch-{label}", False, "ADMIT_CTRL writes not issued")
+        return
+    refuse, admit = refuse + 3 * CORE_NS, admit + 3 * CORE_NS
+    sent = {frame["data"][26:-4] for frame in context["observed"][egress]}
+    wrong = []
+    counts = {"admitted": 0, "dropped": 0, "free": 0}
+    for port in range(8):
+        for index, frame in enumerate(record["frames"][port]):
+            end = rx[port].get(index, {}).get("end")
+            if frame["label"] != label or end is None:
+                continue
+            seen = bytes.fromhex(frame["data"])[26:-4] in sent
+            latest = end + T_RETIRE_NS
+            if latest < refuse or end > admit:
+                counts["admitted"] += 1
+                if not seen:
+                    wrong.append(f"port {port} frame {index} ending {end:.0f} ns dropped")
+            elif end > refuse and latest < admit - 3 * CORE_NS:
+                counts["dropped"] += 1
+                if seen:
+                    wrong.append(f"port {port} frame {index} ending {end:.0f} ns admitted")
+            else:
+                counts["free"] += 1
+    if not counts["dropped"] or not counts["admitted"]:
+        wrong.append(f"no frame decided for certain in each setting: {counts}")
+    results.notes[f"admit-switch-{label}"] = counts
+    results.check(f"admit-switch-{label}", not wrong, "; ".join(wrong[:4]) + f" ({counts})")
+
+
+CHECKS.update({
+    "ready_data": check_ready_data,
+    "admit_switch": check_admit_switch,
+    "queue_full": check_queue_full,
+    "status_byte": check_status_byte,
+    "clear_order": check_clear_order,
+    "first_cycle": check_first_cycle,
+    "mdio_started": check_mdio_started,
+    "counter_reads": check_counter_reads,
+})
+
+
+# PORT_MAC changed under traffic
+
+def own_run(run):
+    try:
+        record = json.loads((Path(run) / "scenario.json").read_text())
+    except (OSError, ValueError):
+        return False
+    return "mac_change" in record.get("notes", {})
+
+
+def check_mac_run(run, name, results_path):
+    """Frames on the port whose PORT_MAC changes, against the register values over time.
+
+    The generic egress check cannot take a choice of source addresses, so
+    this run has its own: the standard checks, every frame of the stream out
+    once with the rest of its bytes as the model rewrites them, and each
+    frame's address held by the registers at one instant between its last
+    byte in and its first byte out, never going back.
+    """
+    import check
+    import check_admission
+
+    run = Path(run)
+    opened = check.open_run(run, name, results_path)
+    if opened is None:
+        return 1
+    results, record, (events, rx, tx, glitches, steps, punts) = opened
+    check_admission.standard_checks(record, rx, tx, steps, events, results)
+    config = record["notes"]["mac_change"]
+    port, source = config["port"], config["source"]
+
+    # register values between the writes
+    try:
+        probe = read_probe(run)
+    except (OSError, ValueError) as error:
+        results.check("mac-probe", False, str(error))
+        results.write()
+        return 0
+    hi, lo = config["old"] >> 32, config["old"] & 0xFFFFFFFF
+    states = [(float("-inf"), hi, lo)]
+    for index, part, word in config["writes"]:
+        issued = issue_after(probe, "W", transfer_rise(steps, index))
+        if issued is None:
+            results.check("mac-writes", False, f"write step {index} not issued")
+            results.write()
+            return 0
+        hi, lo = (word & 0xFFFF, lo) if part == "hi" else (hi, word)
+        states.append((issued + CORE_NS, hi, lo))
+    results.check("mac-writes", True)
+
+    router = refmodel.Router(port_mac=[bytes(6)] * 8)
+    router.configure(port_mac=[bytes(6)] * 8)
+    for step in record["steps"]:
+        if step["kind"] == "table_write":
+            for target, address, data in step["info"]["records"]:
+                router.table_write(target, address, data)
+    expected = []
+    for index, frame in enumerate(record["frames"][source]):
+        before = len(router.egress[port])
+        router.receive(source, bytes.fromhex(frame["data"]), 0, "ok")
+        copies = router.egress[port][before:]
+        expected.append((rx[source].get(index, {}).get("end"), bytes(copies[0]) if copies else None))
+
+    frames = [frame for frame in tx[port]]
+    problems, order, mixed = [], [], set()
+    if len(frames) != len(expected):
+        problems.append(f"{len(frames)} frames on port {port}, {len(expected)} sent")
+    for number, (frame, (end, wanted)) in enumerate(zip(frames, expected)):
+        data = frame["data"]
+        if wanted is None or data[12:-4] != wanted[12:-4] or not packets.fcs_ok(data):
+            problems.append(f"frame {number} differs outside its source address")
+            continue
+        address = int.from_bytes(data[6:12], "big")
+        found = [state for state, (_, hi_value, lo_value) in enumerate(states)
+                 if address == (hi_value << 32 | lo_value)]
+        if not found:
+            problems.append(f"frame {number} carries {address:012x}, never held")
+            continue
+        state = found[0]
+        begin = states[state][0]
+        finish_time = states[state + 1][0] if state + 1 < len(states) else float("inf")
+        if end is None or not (begin <= frame["time"] and end <= finish_time):
+            problems.append(f"frame {number} carries the address of {begin:.0f} to "
+                            f"{finish_time:.0f} ns, in at {end} ns, out at {frame['time']:.0f} ns")
+        if order and state < order[-1]:
+            problems.append(f"frame {number} goes back to an earlier address")
+        order.append(state)
+        if 0 < state < len(states) - 1 and state % 2:
+            mixed.add(state)
+    results.check("mac-frames", not problems, "; ".join(problems[:4]))
+    results.check("mac-mixed", len(mixed) == (len(states) - 1) // 2,
+                  f"frames with one new and one old part after writes {sorted(mixed)}")
+    results.write()
+    summary = (f"{name}: {len(expected)} frames in, {len(frames)} out on port {port}, "
+               f"addresses {[order.count(state) for state in range(len(states))]}")
+    print(summary)
+    (run / "summary.txt").write_text(summary + "\n")
+    return 0

@@ -14,7 +14,7 @@ module tb_top #(
     localparam real T_IN  = T_FLIGHT + D_IN;
 
     reg [1023:0] dir;
-    integer      spi_log, event_log;
+    integer      spi_log, event_log, punt_log;
     reg [63:0]   timeout_ns;
 
     initial begin
@@ -26,6 +26,7 @@ module tb_top #(
             timeout_ns = 64'd20_000_000;
         spi_log   = $fopen($sformatf("%0s/spi.log", dir), "w");
         event_log = $fopen($sformatf("%0s/events.log", dir), "w");
+        punt_log  = $fopen($sformatf("%0s/punt.log", dir), "w");
     end
 
     // reference clock and reset pin
@@ -443,6 +444,7 @@ module tb_top #(
             $fwrite(event_log, "END %0.0f\n", $realtime);
             $fflush(spi_log);
             $fflush(event_log);
+            $fflush(punt_log);
             $finish;
             // $finish only takes effect when this process yields
             forever #(1_000_000.0);
@@ -656,6 +658,13 @@ module tb_top #(
                     $realtime);
         ready_last <= dut.key_ready;
     end
+
+    // the first cell of each punt frame at the punt unit's inputs, which
+    // meets the token bucket in the next cycle
+    always @(posedge dut.clk_core)
+        if (dut.pq_valid && dut.eg_sof)
+            $fwrite(punt_log, "P %0d %0d %0d %0.0f\n", dut.eg_port, dut.eg_reason, dut.eg_len,
+                    $realtime);
 
 endmodule
 

@@ -35,9 +35,12 @@ and the first form is used when the upper bound of every frame from f to d
 stays below B - R. PUNT_RATE_DROP and PUNT_FRAMES must rise by exactly the
 punted frames that the host did not read and those it read.
 
-Decision latency. The host reads both counters every 6.5 us through each
-phase, and every punted frame that ended t_PUNT and its copy time before a
-read must be counted in it.
+Decision latency. Every punted frame must meet the bucket within t_PUNT of
+the end of its last byte on the pins. The pins do not show the decision, so
+the testbench logs each frame's first cell at the punt unit, which decides
+in the next cycle. The host also reads both counters every 6.5 us through
+each phase, and each read must count every decision made its copy time
+before the read, and none made after it.
 """
 
 import random

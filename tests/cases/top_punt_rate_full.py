@@ -5,8 +5,9 @@ three more than the memory holds. PUNT_STATUS must then count exactly the
 frames that fit, and once the host empties the memory every waiting frame
 must reach it, in arrival order and without a rate drop. The bucket passes
 everything (PUNT_RATE 0xFFFF, PUNT_BURST 0xFFFFFF), so the outcome does not
-depend on whether a waiting frame meets the token check before or after
-its wait, which the specification leaves open.
+depend on the tokens. Each frame that fits must meet the bucket within
+t_PUNT of its last byte, and each waiting frame only once the host has read
+enough frames to make room for it.
 """
 
 import random
@@ -44,6 +45,7 @@ def build(long=False):
     scenario.checks.append(("punt_bucket", "full", {"rate": 0xFFFF, "burst": 0xFFFFFF, "port": PORT}))
     scenario.checks.append(("punt_fill", "full", {"memory": PUNT_MEMORY, "length": LENGTH,
                                                   "port": PORT, "status": "full-status"}))
+    scenario.checks.append(("punt_latency", "full", {"port": PORT, "samples": 0}))
     scenario.checks.append(("all_forwarded", "full:forward", 8))
     finish(scenario)
     return scenario
