@@ -318,8 +318,11 @@ Changes during the design
        that cycle's allocation, so it refuses a cell with one still free,
        where the specification says ``NO_BUFFER`` means no free cell.
        (minor)
-     - None yet. The buffer keeps one cell of 4,096 unused.
-     - Buffer unit test, a listed miss.
+     - The last cell is promised in a cycle without an allocation, from a
+       kept copy of the allocation term, so the promise path stays off the
+       busy allocation net.
+     - Buffer unit test, in which the list empties to 0 before the first
+       refusal; out-of-context buffer runs on seeds 1 to 4.
    * - DR-31
      - The 20 us first-bit bound for a 1,518-byte frame to an idle port has
        no worst case in the design. Retirement is bounded only by
@@ -336,8 +339,9 @@ Changes during the design
        assumed 8 us. (minor)
      - *t_RETIRE* and *t_PUNT* are derived from the pipeline term by term
        and given in the specification.
-     - Punt scenarios, which read the punt counters every 6.5 us and fail
-       on a decision later than *t_PUNT*.
+     - Punt scenarios, which check every punted frame from a testbench log
+       of its first cell at the punt unit against *t_PUNT*, and the counter
+       reads against those decisions.
    * - DR-33
      - The receive MAC drops a frame whose first word meets a full crossing
        with no end, status or count, where the specification counts a frame
@@ -371,3 +375,130 @@ Changes during the design
        reach it.
      - Top-level scenario ``no_buffer_lookup_hold``; ``no_buffer`` stays a
        listed miss.
+
+Release 1.1
+-----------
+
+Rows DR-36 to DR-45 come from the review of the field upgrade's
+specification before its RTL, and the later rows from the release 1.1
+work on the host bus and from its tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - Row
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-36
+     - One filter decision per engine, with the threshold compares written
+       as ``>``, adds about 560 LUT4 and 72 CCU2C to the lookup unit, whose
+       tenth is 368 LUT4 and 20 CCU2C. (serious)
+     - One decision unit shared by both engines, with each threshold
+       compare a ripple of LUT4 and no carry chain. Engine 0's takes wait
+       in a 15-entry queue. Spreading a key over several cycles saved
+       nothing, because the selects cost as much as the compares.
+     - ``make unit-sizes`` against release 1.0 (CI).
+   * - DR-37
+     - The floorplan placed the filters in the engines' result stage on
+       clk_lookup, which needs the 148 register bits across a new crossing
+       and grows each engine far past a tenth. (minor)
+     - The filters sit in the lookup unit's core side on clk_core, after
+       each engine's result register. No crossing is added.
+     - ``make unit-sizes``: the engine does not grow.
+   * - DR-38
+     - The host registers sit about 100 tiles from engine 0's key push, 5 to
+       7 ns of route before any compare, against 8 ns with 0.37 ns of
+       slack. (minor)
+     - The filter register buses, the take reports and the counter events
+       are registered at both ends, as the other cross-die stages are.
+     - Place and route of release 1.1 on every seed.
+   * - DR-39
+     - Both engines deliver a result listing port 7 in one cycle, and port
+       7's threshold removes both copies. A one-bit event per port loses one
+       count. (minor)
+     - Events per engine, and each drop counter adds 0 to 2 a cycle.
+     - Filter stage unit test (two engines in one cycle); top-level filter
+       counter checks.
+   * - DR-40
+     - A scoped frame entering through a boundary with a bad FCS retires
+       ``BAD_FCS``, but the result carries no scope flag, so ``SCOPE_IN``
+       counts it with no ``PUNT_RPF``. (minor)
+     - The specification counts ``SCOPE_IN`` at the lookup result, like the
+       drop counters, and says that a frame later dropped still counts.
+     - No test sends a scoped frame with a MAC error; listed.
+   * - DR-41
+     - With the register copy one cycle deep, a decision made in the cycle
+       of the take sees the value of the cycle before the take, against
+       "a key taken after the write sees the new value". (minor)
+     - The decision is made from two to 32 cycles after the take, and a
+       simulation check stops on a copy outside that window.
+     - Filter stage unit test (register windows); ``filter_change`` and
+       ``filter_resets`` with the logged takes.
+   * - DR-42
+     - A boundary is written, then a commit adds the bounded port to an
+       entry. A key taken just before the write can read the new entry and
+       be filtered with the old value, so one scoped frame leaves. (minor)
+     - A host rule in the interface reference: a commit that must follow a
+       filter change is written after a drain that follows the write.
+     - None; a rule for the host.
+   * - DR-43
+     - Moving a boundary between two registers takes two writes, and the
+       range is unbounded between them. (minor)
+     - A host rule: add the new boundary before narrowing the old one.
+     - None; a rule for the host.
+   * - DR-44
+     - The unit interfaces had no filter ports or cross-die rows, and the
+       *t_RETIRE* table no filter cycle. (minor)
+     - Both documents updated; the result term is 1 lookup + 7 core and
+       the margin 15 core cycles.
+     - Document check in CI.
+   * - DR-45
+     - ``TTL_DROP`` in the register map said "removed by its threshold"
+       where the specification says by the threshold alone, and
+       ``SCOPE_IN`` said "punted". (minor)
+     - The register map now uses the specification's words.
+     - Top-level filter counter checks.
+   * - DR-46
+     - Writes to ``PUNT_POP``, ``HOST_TX_DATA`` and ``HOST_TX_CTRL`` during a
+       core reset were accepted over SPI and lost, against the rule that no
+       port accepts a transfer while the logic behind it is in reset.
+       (serious)
+     - The host unit refuses them, and reads of ``PUNT_DATA``, by the core
+       reset in the cycle of issue, and sets ``REFUSED``.
+     - ``host_refused`` and ``host_reset_access_*``, with an access in the
+       first cycle after each domain's reset.
+   * - DR-47
+     - A NOP that found eight transfers waiting set ``OVERFLOW``, although
+       it loses nothing. (minor)
+     - A discarded NOP raises no flag.
+     - ``host_bus_rules``.
+   * - DR-48
+     - ``HOST_STATUS_CLEAR`` cleared a flag of a transfer that ended after
+       it. (minor)
+     - The clear keeps the flags of transfers that ended after its own.
+     - ``host_bus_rules``.
+   * - DR-49
+     - After a bad read command, ``READ_READY`` showed the previous result.
+       (minor)
+     - A bad read command clears ``READ_READY``.
+     - ``host_bus_rules``.
+   * - DR-50
+     - A ``HOST_TX_CTRL`` of length 0 left the write position, so the next
+       frame went out behind the abandoned words. (minor)
+     - Length 0 returns the write position to word 0.
+     - ``host_bus_rules``.
+   * - DR-51
+     - The older key taken three cycles before the new key's class pulse:
+       the specification accepted the new key, the parser refused it.
+       (minor)
+     - The specification now says that a key is due in the cycle before
+       its class pulse, where the parser decides.
+     - Key stage unit test at the boundary and at every offset around it.
+   * - DR-52
+     - A core reset in the cycle after a frame's last byte leaves the
+       transmit MAC lets the frame out whole but loses its ``TX_FRAMES``
+       and ``TX_BYTES`` count. (minor)
+     - None yet.
+     - ``filter_resets``, a listed miss.

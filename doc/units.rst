@@ -68,13 +68,20 @@ taken pulse                                                                     
 ``port_reset``                                                                               reset controller  receive MAC  one band register
 ``clk_present``, ``in_reset``                                                                receive MAC       host         one register, middle
 ``port_mac``                                                                                 host              egress       the egress unit's input register
+``flt_threshold``, ``flt_range``, ``flt_mask``, ``flt_ports``                                host              lookup       the filter stage's input register
+``cnt_ttl_drop``, ``cnt_scope_drop``, ``cnt_scope_in``                                       lookup            host         the filter stage's output register, and
+                                                                                                                            one more on arrival in the host
+``take_valid``, ``take_ctx``, ``take_ttl``, ``take_group``                                   lookup core side  filter       the filter stage's input register
 ===========================================================================================  ================  ===========  =========================================
 
 The results run between two central units. They are registered because the
 lookup's result FIFO and the buffer's retirement logic are wide apart in
-the placement. The punt path reads the buffer's own read bus. The cycles
-that the stages add are counted in the specification's latency, rotation
-and key figures.
+the placement. The filter registers and counters are registered for the
+same reason, because the host unit takes the upper right quarter of the die
+and the lookup unit the lower half, and so are the key takes, whose core
+sides sit at opposite ends of the lookup unit. The punt path reads the
+buffer's own read bus. The cycles that the stages add are counted in the
+specification's latency, rotation and key figures.
 
 mfib_clocks
 -----------
@@ -139,7 +146,7 @@ mfib_parser
     input  wire        slot_valid,     // from mfib_buffer
     input  wire [2:0]  slot,
     output wire        cls_valid,
-    output wire [4:0]  cls_reason,     // class, or MFIB_RSN_LOOKUP
+    output wire [4:0]  cls_reason,     // class, MFIB_RSN_LOOKUP or MFIB_RSN_LOOKUP_BAD_LENGTH
     output wire [2:0]  cls_slot,
     output wire        key_valid,
     output wire [77:0] key,
@@ -152,10 +159,18 @@ level the parser's stream passes two band registers and the buffer's stream
 one, and the slot comes back through one band register, so the parser
 samples the slot that the buffer gave at the frame's sop. A frame without a slot gets no class
 and no key. Every other frame gets exactly one ``cls_valid`` pulse, four
-cycles after its eop beat, with the slot captured at its sop. A frame of
-class lookup presents its key from that pulse until ``key_ready``. If the key
-of the previous frame is still waiting when a new key is due, the new frame
-gets ``NO_CONTEXT`` and no key. In the top level ``key_ready`` is the
+cycles after its eop beat, with the slot captured at its sop.
+
+A frame whose header class is lookup presents its key from the cycle after
+its due point (Router specification, Lookup key) until ``key_ready``. The
+key is due four cycles after byte 33 is on the parser's inputs, so it is
+presented 38 cycles after the sop beat when the bytes come one per cycle,
+long before the eop of any frame of 64 bytes or more. If the key of the
+previous frame is still waiting in the due cycle, the new frame sends no key
+and its class is ``NO_CONTEXT`` where it would be lookup. A frame whose key
+was sent gets ``MFIB_RSN_LOOKUP``, or ``MFIB_RSN_LOOKUP_BAD_LENGTH`` when it
+fails the frame-length rule, whatever its end status and length, because the
+buffer must wait for its result. In the top level ``key_ready`` is the
 registered ready of the port's key stage.
 
 mfib_key_stage
@@ -205,6 +220,11 @@ mfib_lookup
     output wire [2:0]    ta_abort,
     output wire [107:0]  ta_rdata,
     output wire [1:0]    cnt_lookup,    // clk_core pulse per completed lookup
+    input  wire [63:0]   flt_threshold, // from mfib_host
+    input  wire [31:0]   flt_range, flt_mask, flt_ports,
+    output wire [15:0]   cnt_ttl_drop,  // engine e, port q at 8e+q
+    output wire [15:0]   cnt_scope_drop,
+    output wire [7:0]    cnt_scope_in,  // port p
     output wire          sram_a_clk, sram_a_ce1_n, sram_a_ce2,
     output wire          sram_a_we_n, sram_a_adv_ld, sram_a_oe_n,
     output wire [19:0]   sram_a_addr,
@@ -216,6 +236,8 @@ mfib_lookup
 Results need no ready: the buffer takes one per engine per cycle. Keys and
 results cross with an epoch of the core side, which changes at every release
 of ``rst_core``, so a result for a key sent before a core reset is dropped.
+Every result passes the filter stage (``mfib_filter``) on its way out, one
+clk_core cycle later than in release 1.0.
 ``lk_drain_done`` falls in the cycle after ``lk_drain_start``, stays low for
 at least two cycles and rises two cycles after every lookup that the engines
 held at the start has ended. ``ta_rdata``
@@ -232,6 +254,106 @@ with ``ta_write``, ``ta_addr`` and ``ta_wdata`` stable. The receiver raises
 ``ta_ack`` with ``ta_abort`` and ``ta_rdata`` stable, the host lowers the
 request, and the receiver lowers ``ta_ack``. The host synchronizes
 ``ta_ack`` and samples the other two only after it has seen ``ta_ack`` high.
+
+mfib_filter
+-----------
+
+.. code-block:: verilog
+
+    input  wire         clk, rst,           // clk_core, rst_core
+    input  wire [63:0]  threshold,          // flt_threshold
+    input  wire [31:0]  range, mask, ports, // flt_range, flt_mask, flt_ports
+    input  wire [1:0]   take_valid,         // a take reported by engine e
+    input  wire [9:0]   take_ctx,           // {port[1:0], seq} at 5e+4:5e
+    input  wire [15:0]  take_ttl,           // TTL at 8e+7:8e
+    input  wire [23:0]  take_group,         // G[27:16] at 12e+11:12e
+    input  wire [1:0]   res_in_valid,       // results of the two core sides
+    input  wire [39:0]  res_in_data,
+    output reg  [1:0]   res_valid,          // one cycle after res_in_valid
+    output reg  [39:0]  res_data,
+    output reg  [15:0]  cnt_ttl_drop,       // engine e, port q at 8e+q
+    output reg  [15:0]  cnt_scope_drop,
+    output reg  [7:0]   cnt_scope_in        // port p
+
+The filter stage applies the TTL thresholds and scope boundaries of the
+specification (Filters) to the results of both engines. It decides the
+treatment of each key shortly after the lookup unit takes it, keeps the
+decision per context (engine, port[1:0], seq) in distributed RAM, and applies
+it to the key's result, which leaves one clk_core cycle after it arrived. The
+stored decisions have no reset, because a result of an older epoch is dropped
+before the stage and every take is decided again before its own result.
+Frames sent by the host do not pass the lookup unit and are not filtered.
+
+Each core side reports every key that it takes, once, in its port's turn of
+the key arbiter, which comes within four cycles of the take. A port takes its
+next key at least four cycles after the last, because a key is held for
+three, so the report still shows the key's own sequence number, TTL and
+G[27:16]. A take of engine 1 goes straight to the decision unit, and a take of
+engine 0 waits in a queue of 15 entries for a cycle without one. The decision
+unit takes one key a cycle. In its first cycle it compares the TTL with the
+eight thresholds and G[23:16] with the four boundaries, and in its second it
+forms the boundary ports of the group and writes the decision: the boundary
+ports, and the ports whose threshold is above the TTL, less the incoming port.
+Each threshold is compared one LUT a bit, from the low bit up.
+
+A result of kind ``FWD`` is changed as below, where *i* is its incoming port
+4e + port[1:0]. Every other kind passes unchanged and counts nothing.
+
+================================  ========  ==================================================
+Case                              Kind      Outputs
+================================  ========  ==================================================
+port *i* is a boundary port       RPF_FAIL  ``cnt_scope_in`` of port *i*
+any other, ``forward`` set        FWD       oif less the boundary ports and the ports above
+                                            the TTL, ``cnt_scope_drop`` for every boundary
+                                            port in oif and ``cnt_ttl_drop`` for every other
+                                            removed port in oif
+any other, ``forward`` clear      FWD       oif as above, no count
+================================  ========  ==================================================
+
+Both engines can remove a copy to one port in the same cycle, so the counter
+events are kept per engine and the host adds the two.
+
+In the cycles below, *r* is the cycle of the report and *w* the cycles that
+a take of engine 0 waits in the queue. The compares use the registers as
+they stood in the cycle before, through the stage's one register copy, and
+the port masks of that same cycle come from a second register.
+
+====================================  ========================
+Step                                  clk_core cycle
+====================================  ========================
+take by the core side                 *t*
+report                                *r*, *t* + 1 to *t* + 4
+report registered in the stage        *r* + 1
+compares, engine 1                    *r* + 2
+compares, engine 0                    *r* + 3 + *w*
+decision written, engine 1            end of *r* + 3
+decision written, engine 0            end of *r* + 4 + *w*
+====================================  ========================
+
+A core side takes at most one key every two cycles, apart from one per port,
+because every later take of a port needs the port's last key accepted and
+accepts pass the candidate register at least two cycles apart. After a
+lookup-side reset no key is taken until the aborts have gone out, at least 33
+cycles. In any *n* cycles engine 1 therefore uses at most *n*/2 + 4 cycles of
+the decision unit and engine 0 brings at most *n*/2 + 4 takes, so at most nine
+takes of engine 0 wait at once and *w* is at most 26. A key is filtered with
+the registers of a cycle between *t* + 2 and *t* + 32, inside *t_FILTER*
+(125 cycles), and its decision is written by the end of cycle *t* + 34.
+
+A result of kind ``FWD`` needs an entry. The shortest lookup that reaches one
+reads the top level, the three group nodes and two record words in bank A and
+the (\*,G) entry in bank B, one after another. At the idle read time of the
+specification (9 lookup and 13 sram cycles a read) these six reads take
+1.09 us, 137 clk_core cycles, so every decision is written more than 100
+cycles before its result can arrive.
+
+Simulation checks (``ifndef SYNTHESIS``) stop the run when a port takes a key
+before its last take was reported, when a take of engine 0 finds 15 waiting,
+when the compares do not use the registers of the cycle before or use them
+more than 120 cycles after the take was registered, when the port masks are
+not of the same cycle, and when a ``FWD`` result arrives before the decision
+of its context. They run in every simulation of the lookup unit and the top
+level. The stage is timed alone at 167 MHz by ``make ooc-lookup``.
 
 mfib_buffer
 -----------
@@ -394,6 +516,10 @@ mfib_host
     output wire [15:0]   cfg_punt_rate,
     output wire [23:0]   cfg_punt_burst,
     output wire [383:0]  cfg_port_mac,
+    output wire [63:0]   flt_threshold,             // TTL_THRESHOLD[p] at 8p+7:8p
+    output wire [31:0]   flt_range,                 // SCOPE_BOUNDARY[i] 7:0 at 8i+7:8i
+    output wire [31:0]   flt_mask,                  // compare mask of boundary i
+    output wire [31:0]   flt_ports,                 // SCOPE_BOUNDARY[i] 31:24
     input  wire [31:0]   punt_status, punt_data,
     output wire          punt_data_rd, punt_pop,
     output wire          htx_data_wr,
@@ -409,7 +535,38 @@ mfib_host
     input  wire [7:0]    cnt_tx_frame,
     input  wire [87:0]   cnt_tx_bytes,
     input  wire          cnt_punt_rate_drop, cnt_punt_frame, cnt_host_tx,
-    input  wire [1:0]    cnt_lookup
+    input  wire [1:0]    cnt_lookup,
+    input  wire [15:0]   cnt_ttl_drop,              // engine e, port q at 8e+q
+    input  wire [15:0]   cnt_scope_drop,            // as cnt_ttl_drop
+    input  wire [7:0]    cnt_scope_in               // port p
 
 The host partition runs on clk_core and is reset only by ``rst_host``, so a
 core reset neither clears the counters nor cuts a table access in flight.
+
+Every filter output comes straight from a flip-flop. For boundary *i*,
+``flt_mask`` has the top *L* - 8 bits set, where *L* is bits 20:16 of the
+register taken as 8 below 8 and as 16 above 16 (``8'h00`` for 8, ``8'hFC``
+for 14, ``8'hFF`` for 16). The mask is decoded when the register is written,
+and the register reads back the length as written. The filter counter inputs
+are registered where they arrive and counted a cycle later. A drop counter
+adds both engines' bits of its port, so it can gain 2 in one cycle.
+
+A register access is executed in the cycle in which the command processor
+issues it, marked by ``write_issue`` or ``read_issue``. ``dom_in_reset`` is
+registered where it arrives, so the register shows ``rst_core`` as it stood
+in the issue cycle. Bit 0 must therefore be ``rst_core`` itself, with no
+stage on the way. A write to ``PUNT_POP``, ``HOST_TX_DATA`` or
+``HOST_TX_CTRL`` or a read of ``PUNT_DATA`` issued while ``rst_core`` is high
+sends no pulse to the punt unit, a read returns zero and REFUSED is set.
+``PUNT_STATUS`` and ``HOST_TX_STATUS`` read zero in the same case, without
+the flag. An access issued in the first cycle after the release sends its
+pulse two cycles later. A served pulse never meets the core in reset, because
+a ``RESET_CTRL`` write raises ``rst_core`` in the third cycle after its own
+issue cycle, the next register access is issued at least 16 cycles after it,
+and the reset pin resets the host as well. A simulation assertion stops the
+run on a pulse while ``dom_in_reset[0]`` is high.
+
+``HOST_STATUS_CLEAR`` keeps a SHORT_XFER or OVERFLOW raised by a transfer that
+ended after its own. Each waiting transfer and the one being executed has a
+bit per flag that is set when a later transfer raises the flag, and the clear
+acts on a flag only if the bit of its own transfer is clear.

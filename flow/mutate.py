@@ -34,6 +34,7 @@ DRAW_FILES = {
     "rtl/lookup/mfib_group_unit.v": ("sim-lookup", []),
     "rtl/lookup/mfib_source_unit.v": ("sim-lookup", []),
     "rtl/lookup/mfib_top_table.v": ("sim-top-table", []),
+    "rtl/lookup/mfib_filter.v": ("sim-filter", []),
     "rtl/sram/mfib_sram_ctrl.v": ("sim-lookup", []),
     "rtl/mac/mfib_rx_mac.v": ("sim-ports", [
         (r"// framing, receive domain", r"// clock crossing"),

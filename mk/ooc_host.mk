@@ -12,11 +12,13 @@ ooc-host-seeds: $(HOST_OOC)/mfib_host.json
 	$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(HOST_SEEDS),ooc-host-seed-$(seed)); \
 	    status=$$?; cat $(foreach seed,$(HOST_SEEDS),$(HOST_OOC)/seed$(seed)/fmax.txt); exit $$status
 
+# an out-of-context netlist has no pads, so the MISO output cell register
+# stays in the fabric here
 $(HOST_OOC)/mfib_host.json: $(HOST_SRC)
 	mkdir -p $(HOST_OOC)
 	yosys -q -l $(HOST_OOC)/yosys.log \
 		-p "read_verilog -I$(RTL_INC) $(HOST_SRC)" \
-		-p "synth_ecp5 -nowidelut -top mfib_host -json $@.tmp" \
+		-p "synth_ecp5 -nowidelut -top mfib_host; setattr -unset syn_useioff; write_json $@.tmp" \
 		-p "tee -o $(HOST_OOC)/utilization.txt stat"
 	mv $@.tmp $@
 

@@ -5,8 +5,8 @@ OOC_LOOKUP_SEED  ?= 1
 OOC_LOOKUP_SEEDS ?= 1 2 3 4
 
 # the engine at 125 MHz (93.75 MHz in the design), the controller at 200 MHz
-# (150 MHz) and the core side at 167 MHz (125 MHz)
-OOC_LOOKUP_UNITS := mfib_lookup_engine:125 mfib_sram_ctrl:200 mfib_lookup_core:167
+# (150 MHz), and the core side and the filter stage at 167 MHz (125 MHz)
+OOC_LOOKUP_UNITS := mfib_lookup_engine:125 mfib_sram_ctrl:200 mfib_lookup_core:167 mfib_filter:167
 OOC_LOOKUP_TOPS  := $(foreach unit,$(OOC_LOOKUP_UNITS),$(word 1,$(subst :, ,$(unit))))
 
 # outside CI. Each run is one nextpnr on one core, and ooc-lookup-seeds runs

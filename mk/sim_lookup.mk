@@ -64,3 +64,15 @@ sim-top-table:
 	-timeout 300 vvp -n $(SIM_TOP_TABLE)/tb.vvp > $(SIM_TOP_TABLE)/top_table.log 2>&1
 	$(PYTHON) tb/lookup/collect.py sim_top_table $(SIM_TOP_TABLE)/top_table.log \
 	    > $(RESULTS)/sim_top_table.txt
+
+TEST_STEPS += sim-filter
+
+SIM_FILTER := $(BUILD)/sim_filter
+
+# filter stage alone, with its registers moved between keys and results
+.PHONY: sim-filter
+sim-filter:
+	mkdir -p $(SIM_FILTER) $(RESULTS)
+	iverilog -g2005 -I$(RTL_INC) -o $(SIM_FILTER)/tb.vvp tb/lookup/tb_filter.v rtl/lookup/mfib_filter.v
+	-timeout 300 vvp -n $(SIM_FILTER)/tb.vvp > $(SIM_FILTER)/filter.log 2>&1
+	$(PYTHON) tb/lookup/collect.py sim_filter $(SIM_FILTER)/filter.log > $(RESULTS)/sim_filter.txt

@@ -1,6 +1,6 @@
 SIM_TOP       := $(BUILD)/sim_top
 SIM_TOP_CASES := $(patsubst tests/cases/top_%.py,%,$(sort $(wildcard tests/cases/top_*.py)))
-SIM_TOP_TB    := tb/top/tb_top.v tb/top/tb_rgmii_rx.v tb/top/tb_rgmii_tx.v \
+SIM_TOP_TB    := tb/top/tb_top.v tb/top/tb_rgmii_rx.v tb/top/tb_rgmii_tx.v tb/top/tb_filter_probe.v tb/top/tb_host_probe.v \
                  tb/models/sram_nobl.v tb/models/ecp5_ddr.v tb/models/ecp5_pll.v tb/models/mdio_phy.v
 SIM_TOP_BIN   := $(SIM_TOP)/obj/tb_top
 # wall-clock limit of one scenario, in seconds
@@ -49,7 +49,7 @@ sim-top: sim-top-build
 
 # full-length traffic at line rate on every port, also through replicated
 # groups; outside CI
-SIM_TOP_LONG_CASES := rate rate_replicated
+SIM_TOP_LONG_CASES := rate rate_replicated filter_rate
 
 sim-top-long: sim-top-build
 	@mkdir -p $(SIM_TOP)/long

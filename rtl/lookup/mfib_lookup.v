@@ -30,6 +30,14 @@ module mfib_lookup (
     output wire [107:0]  ta_rdata,
     output wire [1:0]    cnt_lookup,
 
+    input  wire [63:0]   flt_threshold,
+    input  wire [31:0]   flt_range,
+    input  wire [31:0]   flt_mask,
+    input  wire [31:0]   flt_ports,
+    output wire [15:0]   cnt_ttl_drop,
+    output wire [15:0]   cnt_scope_drop,
+    output wire [7:0]    cnt_scope_in,
+
     output wire          sram_a_clk,
     output wire          sram_a_ce1_n,
     output wire          sram_a_ce2,
@@ -75,6 +83,14 @@ module mfib_lookup (
 
     wire [1:0] abort_busy;
 
+    // results and takes of the two core sides, into the filter stage
+    wire [1:0]  core_res_valid;
+    wire [39:0] core_res_data;
+    wire [1:0]  take_valid;
+    wire [9:0]  take_ctx;
+    wire [15:0] take_ttl;
+    wire [23:0] take_group;
+
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : engines
@@ -91,8 +107,10 @@ module mfib_lookup (
                 .kf_push(kf_push), .kf_word(kf_wdata), .kf_full(kf_full), .kf_run(kf_run),
                 .rf_empty(rf_empty), .rf_word(rf_rdata), .rf_pop(rf_pop), .rf_run(rf_run),
                 .sram_reset(sram_reset_core),
-                .res_valid(res_valid[e]), .res_data(res_data[20*e +: 20]),
+                .res_valid(core_res_valid[e]), .res_data(core_res_data[20*e +: 20]),
                 .cnt_lookup(cnt_lookup[e]),
+                .take_valid(take_valid[e]), .take_ctx(take_ctx[5*e +: 5]),
+                .take_ttl(take_ttl[8*e +: 8]), .take_group(take_group[12*e +: 12]),
                 .drain_start(lk_drain_start), .drain_idle(drain_idle[e]),
                 .abort_busy(abort_busy[e]), .peer_abort_busy(abort_busy[1 - e])
             );
@@ -168,6 +186,17 @@ module mfib_lookup (
             );
         end
     endgenerate
+
+    mfib_filter filter (
+        .clk(clk_core), .rst(rst_core),
+        .threshold(flt_threshold), .range(flt_range), .mask(flt_mask), .ports(flt_ports),
+        .take_valid(take_valid), .take_ctx(take_ctx), .take_ttl(take_ttl),
+        .take_group(take_group),
+        .res_in_valid(core_res_valid), .res_in_data(core_res_data),
+        .res_valid(res_valid), .res_data(res_data),
+        .cnt_ttl_drop(cnt_ttl_drop), .cnt_scope_drop(cnt_scope_drop),
+        .cnt_scope_in(cnt_scope_in)
+    );
 
     // drain, low for at least the two cycles after a start, while the
     // engines' idle flags still show the sets from before it

@@ -9,7 +9,7 @@ module mfib_lookup_core #(
 
     input  wire [3:0]    key_valid,
     // verilator lint_off UNUSEDSIGNAL
-    // the port, TTL and zero fields of each key are not needed here
+    // the port and zero fields of each key are not needed here
     input  wire [311:0]  key_data,
     // verilator lint_on UNUSEDSIGNAL
     output wire [3:0]    key_ready,
@@ -29,6 +29,12 @@ module mfib_lookup_core #(
     output reg           res_valid,
     output reg  [19:0]   res_data,
     output reg           cnt_lookup,
+
+    // every take, reported once in its port's turn of the arbiter
+    output wire          take_valid,
+    output wire [4:0]    take_ctx,
+    output wire [7:0]    take_ttl,
+    output wire [11:0]   take_group,
 
     input  wire          drain_start,
     output wire          drain_idle,
@@ -88,6 +94,8 @@ module mfib_lookup_core #(
     reg  [3:0]  held;
     reg  [3:0]  eligible_q;
     reg  [62:0] fields [0:3];
+    reg  [7:0]  ttl [0:3];
+    reg  [3:0]  unreported;
     reg  [1:0]  pick;
     reg         pick_valid;
     reg         cand_valid;
@@ -99,8 +107,8 @@ module mfib_lookup_core #(
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : ports
-            // seq, src and group, in key order. The port is taken from the
-            // slice index, and the TTL is not used by the lookup.
+            // seq, src and group, in key order, and the TTL for the filter
+            // stage. The port is taken from the slice index.
             always @(posedge clk or posedge rst) begin
                 if (rst)
                     held[p] <= 1'b0;
@@ -113,9 +121,33 @@ module mfib_lookup_core #(
             end
 
             always @(posedge clk) begin
-                if (~held[p])
+                if (~held[p]) begin
                     fields[p] <= {key_data[78*p + 74 : 78*p + 72], key_data[78*p + 63 : 78*p + 4]};
+                    ttl[p]    <= key_data[78*p + 71 : 78*p + 64];
+                end
             end
+
+            // The port's turn comes within four cycles of a take. Its next
+            // take is at least four cycles later, because the key is held
+            // for three, so the fields are still those of the reported key.
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    unreported[p] <= 1'b0;
+                else if (down_rise)
+                    unreported[p] <= 1'b0;
+                else if (key_valid[p] & key_ready[p])
+                    unreported[p] <= 1'b1;
+                else if (pick == p)
+                    unreported[p] <= 1'b0;
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk) begin
+                if (~rst & key_valid[p] & key_ready[p] & unreported[p] & (pick != p))
+                    $fatal(1, "mfib_lookup_core: engine %0d port %0d took a key before its last take was reported",
+                           ENGINE, p);
+            end
+`endif
 
             // the context test is registered, and the live held bit keeps a
             // key that was pushed in the cycle before from being picked again
@@ -167,6 +199,11 @@ module mfib_lookup_core #(
     wire [31:0] pick_src    = cand_fields[59:28];
     wire [27:0] pick_group  = cand_fields[27:0];
     wire [4:0]  pick_ctx    = {cand_port, pick_seq};
+
+    assign take_valid = unreported[pick];
+    assign take_ctx   = {pick, fields[pick][62:60]};
+    assign take_ttl   = ttl[pick];
+    assign take_group = fields[pick][27:16];
 
     assign kf_push   = accept;
     assign kf_word   = {epoch, pick_ctx, pick_src, pick_group};

@@ -289,6 +289,10 @@ module mfib_top (
     wire [35:0]  ta_wdata;
     wire [107:0] ta_rdata;
     wire [1:0]   cnt_lookup;
+    wire [63:0]  flt_threshold;
+    wire [31:0]  flt_range, flt_mask, flt_ports;
+    wire [15:0]  cnt_ttl_drop, cnt_scope_drop;
+    wire [7:0]   cnt_scope_in;
     wire [35:0]  sram_a_dq_o, sram_a_dq_t, sram_a_dq_i;
     wire [35:0]  sram_b_dq_o, sram_b_dq_t, sram_b_dq_i;
 
@@ -315,6 +319,13 @@ module mfib_top (
         .ta_abort       (ta_abort),
         .ta_rdata       (ta_rdata),
         .cnt_lookup     (cnt_lookup),
+        .flt_threshold  (flt_threshold),
+        .flt_range      (flt_range),
+        .flt_mask       (flt_mask),
+        .flt_ports      (flt_ports),
+        .cnt_ttl_drop   (cnt_ttl_drop),
+        .cnt_scope_drop (cnt_scope_drop),
+        .cnt_scope_in   (cnt_scope_in),
         .sram_a_clk     (sram_a_clk),
         .sram_a_ce1_n   (sram_a_ce1_n),
         .sram_a_ce2     (sram_a_ce2),
@@ -626,6 +637,10 @@ module mfib_top (
         .cfg_punt_rate      (cfg_punt_rate),
         .cfg_punt_burst     (cfg_punt_burst),
         .cfg_port_mac       (cfg_port_mac),
+        .flt_threshold      (flt_threshold),
+        .flt_range          (flt_range),
+        .flt_mask           (flt_mask),
+        .flt_ports          (flt_ports),
         .punt_status        (punt_status),
         .punt_data          (punt_data),
         .punt_data_rd       (punt_data_rd),
@@ -645,7 +660,10 @@ module mfib_top (
         .cnt_punt_rate_drop (cnt_punt_rate_drop),
         .cnt_punt_frame     (cnt_punt_frame),
         .cnt_host_tx        (cnt_host_tx),
-        .cnt_lookup         (cnt_lookup)
+        .cnt_lookup         (cnt_lookup),
+        .cnt_ttl_drop       (cnt_ttl_drop),
+        .cnt_scope_drop     (cnt_scope_drop),
+        .cnt_scope_in       (cnt_scope_in)
     );
 
     assign mdio = mdio_oe ? mdio_o : 1'bz;

@@ -13,7 +13,7 @@ raises TableError, because the SRAM contents are undefined at power-up and
 such a read in the RTL would return whatever the memory held.
 """
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from mfib import packets, spi
 
@@ -78,6 +78,14 @@ STATUSES = ("ok", "rx_er", "abort", "overflow", "no_buffer", "no_context", "key_
 
 class TableError(Exception):
     """A lookup met a word that the builder should never have left."""
+
+
+# filter registers
+
+BOUNDARIES = 4
+ADMIN_SCOPE_OCTET = 239
+THRESHOLD_BITS = 0xFF
+BOUNDARY_BITS = 0xFF1F00FF
 
 
 # table words
@@ -157,6 +165,12 @@ class LookupResult:
     for FWD, RPF_FAIL and ENTRY_DROP, so for NO_ROUTE the model gives
     False and 0 except star, which tells whether the entry read, if any, was
     the (*,G) entry. entry_address is None when no entry was read.
+
+    After filter_result, oif is the list that the filters leave, and
+    scope_removed and ttl_removed are the copies that they took away and
+    that SCOPE_DROP and TTL_DROP count. A frame that enters through a
+    boundary has kind RPF_FAIL with scope_in set and its other fields as the
+    lookup gave them.
     """
 
     port: int
@@ -171,6 +185,9 @@ class LookupResult:
     addresses_a: list = field(default_factory=list)
     addresses_b: list = field(default_factory=list)
     top_index: int = None
+    scope_in: bool = False
+    scope_removed: int = 0
+    ttl_removed: int = 0
 
     @property
     def out_ports(self):
@@ -191,6 +208,57 @@ class LookupResult:
         return ((self.port << 17) | (seq << 14) | (KIND_CODES[self.kind] << 11)
                 | (int(self.star) << 10) | (int(self.punt_copy) << 9)
                 | (int(self.forward) << 8) | self.oif)
+
+
+def boundary_fields(word):
+    """(range, prefix length as used, port mask) of a SCOPE_BOUNDARY word."""
+    length = min(max(word >> 16 & 0x1F, 8), 16)
+    return word & 0xFF, length, word >> 24 & 0xFF
+
+
+def boundary_covers(word, group):
+    """Whether the boundary covers the group; group may be the address or G alone."""
+    scope, length, ports = boundary_fields(word)
+    group = group & 0x0FFFFFFF | 0xE0000000
+    if not ports or group >> 24 != ADMIN_SCOPE_OCTET:
+        return False
+    mask = 0xFF << (16 - length) & 0xFF
+    return (group >> 16 ^ scope) & mask == 0
+
+
+def boundary_ports(boundaries, group):
+    """Union of the port masks of every boundary that covers the group."""
+    ports = 0
+    for word in boundaries:
+        if boundary_covers(word, group):
+            ports |= boundary_fields(word)[2]
+    return ports
+
+
+def threshold_ports(thresholds, ttl):
+    """Ports whose TTL threshold exceeds the received TTL."""
+    return sum(1 << port for port, threshold in enumerate(thresholds) if threshold > ttl)
+
+
+def filter_result(result, ttl, group, thresholds, boundaries):
+    """The lookup result as the filter stage passes it on.
+
+    Only FWD is filtered. A frame whose incoming port bounds the scope of
+    its group becomes RPF_FAIL. Otherwise the boundary ports and the ports
+    whose threshold exceeds the TTL leave oif, and the copies that they
+    remove are recorded for the counters: a port that both filters remove
+    counts as removed by the boundary. There are no copies to remove, and
+    nothing is counted, where forward is clear or for the incoming port.
+    """
+    if result.kind != "FWD":
+        return replace(result)
+    bounded = boundary_ports(boundaries, group)
+    if bounded >> result.port & 1:
+        return replace(result, kind="RPF_FAIL", scope_in=True)
+    blocked = threshold_ports(thresholds, ttl)
+    copies = result.oif & ~(1 << result.port) & 0xFF if result.forward else 0
+    return replace(result, oif=result.oif & ~(bounded | blocked) & 0xFF,
+                   scope_removed=copies & bounded, ttl_removed=copies & blocked & ~bounded)
 
 
 class _Walk:
@@ -472,8 +540,9 @@ class Router:
     * punts: (port, reason, frame) of every frame placed in the punt
       memory, frame as received with its FCS
     * RX_REASON[p][r], RX_BYTES[p], TX_FRAMES[p], TX_BYTES[p],
-      ADMIT_DROP[p], PUNT_ADMIT_DROP, PUNT_RATE_DROP, PUNT_FRAMES,
-      HOST_TX_FRAMES, LOOKUPS[engine]: the counters, unwrapped
+      ADMIT_DROP[p], SCOPE_IN[p], TTL_DROP[p], SCOPE_DROP[p],
+      PUNT_ADMIT_DROP, PUNT_RATE_DROP, PUNT_FRAMES, HOST_TX_FRAMES,
+      LOOKUPS[engine]: the counters, unwrapped
     * registers(): the expected register values by address
     * log: a FrameRecord per received frame
 
@@ -498,16 +567,19 @@ class Router:
       queue, so a frame within one tick of a token boundary can go either
       way, and a full punt memory (the host is assumed to keep it empty).
     * which frames a table write overtakes when it lands while their
-      lookups are in flight.
+      lookups are in flight, or which frames a filter register write
+      reaches within t_FILTER of their keys.
     * HOST_STATUS, DOMAIN_STATUS, COUNTER_HI, MDIO, PUNT_STATUS and
       PUNT_DATA, and the effect of resets other than the reset pin.
     """
 
     def __init__(self, tables=None, port_mac=None, admit_shift=1, admit_reserve=96,
                  punt_rate=0x80, punt_burst=0x2000, admission="unlimited",
-                 punt_latency_ns=0):
+                 punt_latency_ns=0, ttl_threshold=None, scope_boundary=None):
         self.tables = Tables()
         self.port_mac = [bytes(6)] * PORTS
+        self.ttl_threshold = [0] * PORTS
+        self.scope_boundary = [0] * BOUNDARIES
         self.admit_shift = admit_shift
         self.admit_reserve = admit_reserve
         self.punt_rate = punt_rate
@@ -525,15 +597,30 @@ class Router:
         self.clear_counters()
         self.configure(tables=tables, port_mac=port_mac, admit_shift=admit_shift,
                        admit_reserve=admit_reserve, punt_rate=punt_rate,
-                       punt_burst=punt_burst, admission=admission)
+                       punt_burst=punt_burst, admission=admission,
+                       ttl_threshold=ttl_threshold, scope_boundary=scope_boundary)
 
     def configure(self, port_mac=None, admit_shift=None, admit_reserve=None,
-                  punt_rate=None, punt_burst=None, tables=None, admission=None):
+                  punt_rate=None, punt_burst=None, tables=None, admission=None,
+                  ttl_threshold=None, scope_boundary=None):
         """Set what the host configures. Arguments left as None keep their value.
 
         tables replaces the whole table contents without counting table
         accesses (a preload). port_mac is a list of eight MAC addresses.
+        ttl_threshold (eight values) and scope_boundary (four words) are
+        register words, of which only the bits that the registers hold are
+        kept.
         """
+        if ttl_threshold is not None:
+            if len(ttl_threshold) != PORTS:
+                raise ValueError("ttl_threshold needs eight values")
+            for port, word in enumerate(ttl_threshold):
+                self.register_write(spi.ttl_threshold(port), word)
+        if scope_boundary is not None:
+            if len(scope_boundary) != BOUNDARIES:
+                raise ValueError("scope_boundary needs four words")
+            for index, word in enumerate(scope_boundary):
+                self.register_write(spi.scope_boundary(index), word)
         if port_mac is not None:
             if len(port_mac) != PORTS:
                 raise ValueError("port_mac needs eight addresses")
@@ -570,11 +657,30 @@ class Router:
         self.TX_FRAMES = [0] * PORTS
         self.TX_BYTES = [0] * PORTS
         self.ADMIT_DROP = [0] * PORTS
+        self.SCOPE_IN = [0] * PORTS
+        self.TTL_DROP = [0] * PORTS
+        self.SCOPE_DROP = [0] * PORTS
         self.PUNT_ADMIT_DROP = 0
         self.PUNT_RATE_DROP = 0
         self.PUNT_FRAMES = 0
         self.HOST_TX_FRAMES = 0
         self.LOOKUPS = [0, 0]
+
+    def register_write(self, address, word):
+        """A host write to a filter register; unlisted bits are dropped."""
+        if not 0 <= word <= 0xFFFFFFFF:
+            raise ValueError(f"register word out of range: {word:#x}")
+        if spi.ttl_threshold(0) <= address < spi.ttl_threshold(PORTS):
+            self.ttl_threshold[address - spi.ttl_threshold(0)] = word & THRESHOLD_BITS
+        elif spi.scope_boundary(0) <= address < spi.scope_boundary(BOUNDARIES):
+            self.scope_boundary[address - spi.scope_boundary(0)] = word & BOUNDARY_BITS
+        else:
+            raise ValueError(f"register {address:#06x} is not modelled as a write")
+
+    def reset_filters(self):
+        """The reset values, which filter nothing."""
+        self.ttl_threshold = [0] * PORTS
+        self.scope_boundary = [0] * BOUNDARIES
 
     # tables
 
@@ -644,8 +750,13 @@ class Router:
                 record.reason = LOOKUP_ABORT
             else:
                 source, group = packets.parse_sg(frame)
-                result = lookup(self.tables, port, source, group)
+                result = filter_result(lookup(self.tables, port, source, group), frame[22],
+                                       group, self.ttl_threshold, self.scope_boundary)
                 self.LOOKUPS[port // 4] += 1
+                self.SCOPE_IN[port] += int(result.scope_in)
+                for egress_port in range(PORTS):
+                    self.SCOPE_DROP[egress_port] += result.scope_removed >> egress_port & 1
+                    self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
                 record.lookup = result
                 record.reason = result.reason
                 record.out_ports = result.out_ports
@@ -715,6 +826,12 @@ class Router:
                 values[low + 1] = count >> 32 & 0xFFFFFFFF
             values[spi.tx_frames(port)] = self.TX_FRAMES[port] & 0xFFFFFFFF
             values[spi.admit_drop(port)] = self.ADMIT_DROP[port] & 0xFFFFFFFF
+            values[spi.scope_in(port)] = self.SCOPE_IN[port] & 0xFFFFFFFF
+            values[spi.ttl_drop(port)] = self.TTL_DROP[port] & 0xFFFFFFFF
+            values[spi.scope_drop(port)] = self.SCOPE_DROP[port] & 0xFFFFFFFF
+            values[spi.ttl_threshold(port)] = self.ttl_threshold[port]
+        for index in range(BOUNDARIES):
+            values[spi.scope_boundary(index)] = self.scope_boundary[index]
         return values
 
 

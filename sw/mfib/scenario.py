@@ -23,8 +23,8 @@ PORT_MACS = [f"02:4d:46:49:42:{port:02x}" for port in range(8)]
 SOURCE_MAC = "02:00:00:00:00:{:02x}"
 
 # register blocks read back at the end of a run
-COUNTER_BLOCKS = [(0x0000, 12), (0x0020, 3), (0x0040, 16), (0x0100, 64), (0x0140, 64),
-                  (0x0180, 64), (0x01C0, 64), (0x0200, 64), (0x0240, 64), (0x0280, 6)]
+COUNTER_BLOCKS = [(0x0000, 12), (0x0020, 3), (0x0040, 16), (0x0050, 12), (0x0100, 64),
+                  (0x0140, 64), (0x0180, 64), (0x01C0, 64), (0x0200, 64), (0x0240, 64), (0x0280, 6)]
 
 
 @dataclass
@@ -275,6 +275,16 @@ class Scenario:
         return self.transfer(spi.reg_write_fifo(spi.HOST_TX_CTRL, words), kind="host_tx",
                              frame=frame.hex(), mask=mask,
                              second=list(second) if second is not None else None, label=label)
+
+    def filters(self, thresholds=None, boundaries=None, label="filter"):
+        """TTL_THRESHOLD words from port 0 and SCOPE_BOUNDARY words from boundary 0,
+        each list in one REG_WRITE; the checker replays every write to these registers."""
+        steps = []
+        if thresholds is not None:
+            steps.append(self.write_registers(spi.TTL_THRESHOLD, list(thresholds), label=label))
+        if boundaries is not None:
+            steps.append(self.write_registers(spi.SCOPE_BOUNDARY, list(boundaries), label=label))
+        return steps
 
     def mdio(self, phy, register, read=False, data=0, label=None):
         """MDIO_CTRL write that starts one clause 22 frame."""

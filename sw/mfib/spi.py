@@ -52,6 +52,8 @@ PUNT_POP = 0x0032
 HOST_TX_DATA = 0x0038
 HOST_TX_CTRL = 0x0039
 HOST_TX_STATUS = 0x003A
+TTL_THRESHOLD = 0x0050
+SCOPE_BOUNDARY = 0x0058
 PUNT_ADMIT_DROP = 0x0280
 PUNT_RATE_DROP = 0x0281
 PUNT_FRAMES = 0x0282
@@ -68,7 +70,7 @@ HOST_TX_BUSY = 0x1
 HOST_TX_MAX = 1514
 
 ID_VALUE = 0x4D464942
-VERSION_VALUE = 0x00010000
+VERSION_VALUE = 0x00010100
 
 
 def port_mac_hi(port):
@@ -105,6 +107,26 @@ def lookups(engine):
     return LOOKUPS + engine
 
 
+def ttl_threshold(port):
+    return TTL_THRESHOLD + port
+
+
+def scope_boundary(index):
+    return SCOPE_BOUNDARY + index
+
+
+def scope_in(port):
+    return 0x011A + 32 * port
+
+
+def ttl_drop(port):
+    return 0x0204 + 16 * port
+
+
+def scope_drop(port):
+    return 0x0205 + 16 * port
+
+
 # register words
 
 def mdio_ctrl(phy, register, read=False, data=0, start=True):
@@ -112,6 +134,14 @@ def mdio_ctrl(phy, register, read=False, data=0, start=True):
     _check(0 <= phy <= 31 and 0 <= register <= 31, "PHY and register addresses are 5 bits")
     _check(0 <= data <= 0xFFFF, "MDIO data are 16 bits")
     return (MDIO_START if start else 0) | (MDIO_READ if read else 0) | phy << 21 | register << 16 | data
+
+
+def boundary_word(scope, length, ports):
+    """SCOPE_BOUNDARY word: bits 23:16 of the range, prefix length as written, port mask."""
+    _check(0 <= scope <= 0xFF, "the range field holds bits 23:16 of the group, 8 bits")
+    _check(0 <= length <= 31, "the prefix length field is 5 bits")
+    _check(0 <= ports <= 0xFF, "the port mask is 8 bits")
+    return ports << 24 | length << 16 | scope
 
 
 def host_tx_ctrl(length, mask):

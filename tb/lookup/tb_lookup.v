@@ -87,6 +87,8 @@ module tb_lookup;
         .ta_req(ta_req), .ta_write(ta_write), .ta_addr(ta_addr), .ta_wdata(ta_wdata),
         .ta_ack(ta_ack), .ta_abort(ta_abort), .ta_rdata(ta_rdata),
         .cnt_lookup(cnt_lookup),
+        .flt_threshold(64'd0), .flt_range(32'd0), .flt_mask(32'd0), .flt_ports(32'd0),
+        .cnt_ttl_drop(), .cnt_scope_drop(), .cnt_scope_in(),
         .sram_a_clk(a_clk), .sram_a_ce1_n(a_ce1_n), .sram_a_ce2(a_ce2),
         .sram_a_we_n(a_we_n), .sram_a_adv_ld(a_adv_ld), .sram_a_oe_n(a_oe_n),
         .sram_a_addr(a_addr), .sram_a_dq_o(a_dq_o), .sram_a_dq_t(a_dq_t),
