@@ -82,7 +82,9 @@ sequence count on. The held-stable data are the SPI status byte, which stops
 following the status about 22 clk_core cycles (176 ns) after CS_N falls and
 is loaded on the sck side at least 320 ns after CS_N falls. A pin path is
 budgeted in the I/O timing budgets, and its bound here only catches a
-register placed far from its pin.
+register placed far from its pin. A register packed into its I/O cell drives
+the pad through the cell's own connection, which nextpnr does not time, so
+the SRAM and RGMII pin registers and the SPI MISO register have no row.
 
 ================================  ============  ============  ==============  ==========
 Crossing                          From          To            Kind            Bound (ns)
@@ -122,7 +124,6 @@ SPI CS_N to core                  pin           clk_core      synchronizer    8.
 SPI CS_N clear                    pin           spi_sck       reset           40.00
 SPI MOSI                          pin           spi_sck       pin             40.00
 MDC and MDIO output               clk_core      pin           pin             8.00
-SPI MISO                          spi_sck       pin           pin             40.00
 ================================  ============  ============  ==============  ==========
 
 The request of the SPI first byte is CS_N rising, seen through its own
@@ -133,9 +134,9 @@ The registers of each crossing are named as in the synthesized netlist. A
 name matches a register whose cell or output net carries it, followed by a
 bit index or a lower level of hierarchy, and ``*`` stands for any text. A
 register whose name synthesis replaces, such as a bit of the SPI status or
-shift register, is named by its source file. A pin is named by its port, and
-the PLL lock output counts as a pin. A path takes the first crossing whose
-clocks and registers fit it.
+shift register, is named by its source file. A pin is named by its port, as
+is a register packed into an I/O cell, and the PLL lock output counts as a
+pin. A path takes the first crossing whose clocks and registers fit it.
 
 ================================  ========================================  ========================================
 Crossing                          Sending registers                         Receiving registers
@@ -202,18 +203,19 @@ SPI first byte                    ``host.spi.first_byte``                   ``ho
                                                                             ``host.first_is_read``
 SPI ring stop                     ``host.ring_stop``                        ``host.spi.stop_sck``
 SPI status                        ``rtl/host/mfib_host.v``                  ``rtl/host/mfib_host_spi.v``
+                                                                            ``spi_miso``
 reset pin and PLL lock            ``rst_n``                                 ``rtl/common/mfib_reset_sync.v``
                                   ``pll_lock``
 MDIO input                        ``mdio``                                  ``host.mdio.sync_mdio``
 SPI CS_N to core                  ``spi_cs_n``                              ``host.sync_cs``
 SPI CS_N clear                    ``spi_cs_n``                              ``rtl/host/mfib_host_spi.v``
+                                                                            ``spi_miso``
 SPI MOSI                          ``spi_mosi``                              ``host.spi.shift_in``
                                                                             ``host.spi.first_byte``
                                                                             ``host.spi.ring``
 MDC and MDIO output               ``mdc``                                   ``mdc``
                                   ``host.mdio.mdio_o``                      ``mdio``
                                   ``host.mdio.mdio_oe``
-SPI MISO                          ``spi_miso``                              ``spi_miso``
 ================================  ========================================  ========================================
 
 The place-and-route report (``flow/pnr_report.py``) reads the detailed net
@@ -224,20 +226,41 @@ only the launching clock of the first path of each net. Where an input is
 reached from more than one clock, its delay is the longest of its arrival
 times, but no more than the longest path that nextpnr logs between the two
 clocks. The check fails on a path that fits no crossing, on a delay or gray
-spread at or over its bound, and on a clock without a frequency constraint.
-It also fails when the netlist and the timing report disagree on the
-launching clocks of an input, when its clock pairs differ from those in the
-log of nextpnr, and when a bound above differs from the one computed from the
-constraints. It writes every crossing path to ``crossings.txt`` beside the
-summary.
+spread at or over its bound, on a row of the tables that no routed path
+takes, and on a clock without a frequency constraint. It also fails when the
+netlist and the timing report disagree on the launching clocks of an input,
+when its clock pairs differ from those in the log of nextpnr, and when a
+bound above differs from the one computed from the constraints. It writes
+every crossing path to ``crossings.txt`` beside the summary.
 
-nextpnr times no path from the write clock of a distributed RAM to its read
-output, nor through an EBR whose ports have different clocks. The data words
-of the gray-pointer FIFOs, the SPI read buffer and the command ring are
-therefore in no routed path and have no routed bound. Each FIFO word and ring
-byte is written at least two periods of the reading clock before its pointer
-reaches the reader, and the read buffer is written only while no transfer
-reads it.
+Every gray and synchronizer crossing must end in a two-stage synchronizer,
+which the report reads from the routed netlist. The receiving register, the
+first stage, takes the sending register or pin directly on its data input.
+Its output drives the data input of one other register, the second stage,
+with no logic between, and the second stage is on the same clock net and
+edge. Neither stage has a clock enable, and a set or reset of either comes
+only from its own clock, such as the synchronous clear of the FIFO pointers
+by their flush barrier. A first stage may drive further loads only where a
+table under this section, with the columns Crossing, First stage and Other
+loads, names them. No first stage in the design drives anything but its
+second stage, so this plan has no such table. A crossing whose synchronizer
+is not found in this way fails, and ``crossings.txt`` names the second
+stage that it finds. The reset crossings end in the release chain of
+``mfib_reset_sync``, whose structure is not read.
+
+nextpnr cannot bound the data words that a memory carries between two
+clocks. In its ECP5 timing model the write port of a distributed RAM
+(DPR16X4) ends the paths of the write clock at its data, address and enable
+inputs, and the read output starts paths only from the read address. An EBR
+(DP16KD) ends and starts the paths of each port at that port's own clock,
+with no arc from one port through the array to the other. The report test
+routes a distributed RAM and an EBR, each written on one clock and read on
+another, and fails if nextpnr reports a path between the two clocks. The
+data words of the gray-pointer FIFOs, the SPI read buffer and the command
+ring are therefore in no routed path and have no routed bound. Each FIFO
+word and ring byte is written at least two periods of the reading clock
+before its pointer reaches the reader, and the read buffer is written only
+while no transfer reads it.
 
 Resets
 ------

@@ -208,13 +208,35 @@ SPI
 SPI runs in mode 0 at up to 25 MHz (40 ns period). MOSI is set by the host on
 the falling edge and sampled by the router on the rising edge, so it has
 about 20 ns of setup, less the host's clock-to-output of up to 8 ns *(a)* and
-t_fl, and about 20 ns of hold. MISO changes on the falling edge of SCK
-inside the router, after the SCK input buffer and clock insertion (3.0 ns
-*(a)*), the register and its route to the output cell (1.3 ns in the small nextpnr
-test, 2.0 ns allowed) and the output
-buffer at 8 mA slow (3.0 ns *(a)*), and must reach the host 5 ns *(a)*
-before the next rising edge. That leaves 20 - 3.0 - 2.0 - 3.0 - 0.7 - 5 =
-6.3 ns.
+t_fl, and about 20 ns of hold.
+
+MISO changes on the falling edge of SCK. Its register, the top bit of the
+transmit shift register, is packed into the output cell of spi_miso, which
+takes SCK inverted and CS_N as its asynchronous set, so no fabric route lies
+between the register and the pad. The bit leaves after the SCK input buffer
+and clock insertion (3.0 ns *(a)*), the clock-to-output of the I/O register
+(0.5 ns *(a)*, as in d_out) and the output buffer at 8 mA slow (3.0 ns
+*(a)*), and must reach the host 5 ns *(a)* before the next rising edge. That
+leaves 20 - 3.0 - 0.5 - 3.0 - 0.7 - 5 = 7.8 ns.
+
+The table gives the routed figures of each seed, from the detailed timing
+report of nextpnr. In release 1.0 the register sat in the fabric, and its
+path to the pad, clock-to-output included, was over the 2.0 ns that the
+budget then allowed on every seed. In the output cell nextpnr reports no
+path from the register to the pad, because the cell drives the pad through
+its own connection. What remains in the fabric is the path from the shift
+register and the loaded byte to the data input of the output cell, which
+has one SCK period.
+
+====  =======================  ============================
+Seed  Fabric register to pad,  Fabric to the output cell,
+      release 1.0 (ns)         shortest and longest (ns)
+====  =======================  ============================
+1     2.27                     2.91, 6.61
+2     2.81                     3.23, 7.00
+3     2.32                     2.98, 6.77
+4     2.47                     3.65, 8.08
+====  =======================  ============================
 
 MDIO
 ----
@@ -231,7 +253,14 @@ What is not checked
 -------------------
 
 No figure in this document has been measured. The I/O buffer, clock
-insertion, PHY and SRAM figures are assumed as marked, and the capture
-crossing bound is checked only when a routed design with the SRAM controller
-is available. The 2.0 ns lag of clk_txc is shown only by the PLL simulation
-model, which derives it from the same settings.
+insertion, PHY and SRAM figures are assumed as marked. The 2.0 ns lag of
+clk_txc is shown only by the PLL simulation model, which derives it from the
+same settings.
+
+nextpnr gives every I/O cell register the same fixed figures rather than the
+device's (0.5 ns from clock to output, 0.1 ns of setup and no hold), and
+times the register on the rising edge of its clock whatever the cell's clock
+inversion. The path into the MISO output cell is therefore checked against
+half the SCK period rather than a whole one, which also sets the spi_sck
+frequency that nextpnr reports, and its hold is not checked. Its shortest
+arrival is 2.91 ns on the four seeds.

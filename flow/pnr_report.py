@@ -67,6 +67,9 @@ except (ImportError, OSError) as error:
     table_errors.append(f"cannot read the crossing tables: {error}")
 plan = next((grid[1:] for grid in grids if grid[0] == ["Crossing", "From", "To", "Kind", "Bound (ns)"]), None)
 registers = next((grid[1:] for grid in grids if grid[0] == ["Crossing", "Sending registers", "Receiving registers"]), None)
+# the first stage of a synchronizer drives only its second stage, unless an
+# optional table names its other loads
+other_loads = next((grid[1:] for grid in grids if grid[0] == ["Crossing", "First stage", "Other loads"]), [])
 if not table_errors and (plan is None or registers is None):
     table_errors.append(f"{args.crossings}: no crossing or register table under Crossings")
 rows = []
@@ -88,10 +91,18 @@ for name, source, capture, kind, stated in plan or []:
         table_errors.append(f"{name}: stated bound {stated} ns differs from the constraints")
     rows.append({"name": name, "slug": re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-"),
                  "source": source, "capture": capture, "kind": kind, "bound": stated,
-                 "sending": found[0][1].split(), "receiving": found[0][2].split()})
+                 "sending": found[0][1].split(), "receiving": found[0][2].split(), "others": []})
 for row in registers or []:
     if not any(row[0] == entry[0] for entry in plan or []):
         table_errors.append(f"{row[0]}: registers of a crossing that has no row of its own")
+SYNCHRONIZED = ("gray", "synchronizer")
+for name, first, loads in other_loads:
+    row = next((row for row in rows if row["name"] == name), None)
+    if row is None or row["kind"] not in SYNCHRONIZED or not first.split() or not loads.split():
+        table_errors.append(f"{name}: other loads of a first stage need a gray or synchronizer crossing, "
+                            f"a first stage and a load")
+    else:
+        row["others"].append((first.split(), loads.split()))
 result(not table_errors, "crossing-table")
 if args.check_table:
     print("\n".join(table_errors), file=sys.stderr)
@@ -288,7 +299,7 @@ register_memo = {}
 def register_names(name):
     if name not in register_memo:
         cell = cells[name]
-        found = {name, re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\$tr_io)$", "", name)}
+        found = {name, re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\$tr_io(\$IOL)?)$", "", name)}
         for port, bits in cell["connections"].items():
             if cell["port_directions"].get(port) == "output" or cell["type"] == "TRELLIS_IO":
                 found |= {net for bit in bits if isinstance(bit, int) for net in bit_names.get(bit, [])
@@ -341,14 +352,81 @@ for path in paths:
         path["spread"] = high - low
         path["ok"] = path["ok"] and high - low < path["bound"]
 
+# two-stage synchronizers, read from the routed netlist. The first stage
+# takes the sending register or pin straight on its data input, and drives
+# only the data input of a second stage on the same clock edge, apart from
+# loads that the table names. Neither stage has a clock enable, and a set or
+# reset of either comes from its own clock.
+fanout = {}
+for name, cell in cells.items():
+    for port, bits in cell["connections"].items():
+        if cell.get("port_directions", {}).get(port) == "input":
+            for bit in bits:
+                if isinstance(bit, int):
+                    fanout.setdefault(bit, []).append((name, port))
+DATA_PORTS = ("M", "DI")
+
+
+def data_bits(name):
+    return [bit for port in DATA_PORTS for bit in cells[name]["connections"].get(port, []) if isinstance(bit, int)]
+
+
+def side_inputs(name, capture):
+    if endpoint_launches(name, "CE", event_memo, False):
+        return "a clock enable"
+    if any(domain(event) != capture for event, _ in endpoint_launches(name, "LSR", event_memo, False)):
+        return "a set or reset from another clock"
+    return None
+
+
+def second_stage(path):
+    first = path["cell"]
+    cell = cells[first]
+    if cell["type"] != "TRELLIS_FF" or path["port"] not in DATA_PORTS:
+        return None, f"the crossing reaches {path['port']} of a {cell['type']}"
+    bits = data_bits(first)
+    if len(bits) != 1 or cells.get(drivers.get(bits[0], (None,))[0], {}).get("type") in (None, "TRELLIS_COMB",
+                                                                                          "TRELLIS_RAMW"):
+        return None, "logic ahead of the first stage"
+    problem = side_inputs(first, path["capture"])
+    if problem:
+        return None, f"the first stage has {problem}"
+    allowed = [loads for stages, loads in path["row"]["others"] if named(stages, first)]
+    output = [bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int)]
+    seconds = []
+    for load, port in fanout.get(output[0], []) if output else []:
+        if any(named(loads, load) for loads in allowed):
+            continue
+        if cells[load]["type"] != "TRELLIS_FF" or port not in DATA_PORTS or data_bits(load) != output:
+            return None, f"the first stage also drives {load}.{port}"
+        seconds.append(load)
+    if len(seconds) != 1:
+        return None, f"the first stage drives {len(seconds)} registers"
+    if clock_event(cells[seconds[0]], "CLK", "CLKMUX") != clock_event(cell, "CLK", "CLKMUX"):
+        return None, f"{seconds[0]} is on another clock or edge"
+    problem = side_inputs(seconds[0], path["capture"])
+    if problem:
+        return None, f"the second stage has {problem}"
+    return seconds[0], None
+
+
+synchronizers = {}
+for path in paths:
+    if path["row"] and path["row"]["kind"] in SYNCHRONIZED:
+        key = (path["cell"], path["row"]["name"])
+        if key not in synchronizers:
+            synchronizers[key] = second_stage(path)
+        path["second"], path["unsynchronized"] = synchronizers[key]
+        path["ok"] = path["ok"] and path["unsynchronized"] is None
+
 unclassified = [path for path in paths if path["row"] is None]
 result(bool(design) and bool(timings) and not unclassified, "crossing-unclassified")
 path_pairs = {path["pair"] for path in paths}
 result(bool(final) and path_pairs == log_pairs, "crossing-log")
+# a row that no routed path takes is not checked, so it fails
 for row in rows:
     own = [path for path in paths if path["row"] is row]
-    if own:
-        result(routed and all(path["ok"] for path in own), f"crossing-{row['slug']}")
+    result(routed and bool(own) and all(path["ok"] for path in own), f"crossing-{row['slug']}")
 clock_pairs = {(domain(source), domain(sink)) for source, sink in path_pairs | log_pairs}
 for source, capture in sorted(clock_pairs):
     own = [path for path in paths if (path["source"], path["capture"]) == (source, capture)]
@@ -373,19 +451,25 @@ for row in rows:
         continue
     worst = max(path["high"] for path in own)
     spread = max((path.get("spread", 0.0) for path in own), default=0.0)
-    verdict = "" if all(path["ok"] for path in own) else "  over the bound"
+    over = any(path["bound"] is None or max(path["high"], path.get("spread", 0.0)) >= path["bound"] for path in own)
+    verdict = "  over the bound" if over else ""
+    verdict += "  no synchronizer" if any(path.get("unsynchronized") for path in own) else ""
     lines.append(f"{row['name']:40} {row['kind']:14} {clocks:30} {len(own):5} {worst:9.2f} {row['bound']:9.2f} "
                  f"{spread if row['kind'] == 'gray' else 0.0:9.2f}{verdict}")
 lines.extend(f"unclassified crossing {path['source']} -> {path['capture']}: {path['senders'][0]} -> "
              f"{path['cell']}.{path['port']}  {path['high']:.2f} ns" for path in unclassified[:30])
+lines.extend(f"synchronizer not found: {path['row']['name']}: {path['cell']}: {path['unsynchronized']}"
+             for path in [path for path in paths if path.get("unsynchronized")][:30])
 lines.extend(f"crossing table: {error}" for error in table_errors)
 lines.extend(f"netlist and report disagree: {line}" for line in mismatched[:20])
 lines.extend(f"crossing in the log only: {source} -> {sink}" for source, sink in sorted(log_pairs - path_pairs))
 lines.extend(f"crossing in the report only: {source} -> {sink}" for source, sink in sorted(path_pairs - log_pairs))
 (run / "crossings.txt").write_text("".join(
     f"{path['row']['name'] if path['row'] else 'unclassified':40} {path['source']:>13} -> {path['capture']:13} "
-    f"{path['low']:6.2f} {path['high']:6.2f} {path['bound'] or 0.0:6.2f} {'ok' if path['ok'] else 'over':4} "
-    f"{path['cell']}.{path['port']} <- {' '.join(path['senders'][:4])}\n" for path in paths))
+    f"{path['low']:6.2f} {path['high']:6.2f} {path['bound'] or 0.0:6.2f} "
+    f"{'ok' if path['ok'] else 'nosync' if path.get('unsynchronized') else 'over':6} "
+    f"{path['cell']}.{path['port']} <- {' '.join(path['senders'][:4])}"
+    f"{' -> ' + path['second'] if path.get('second') else ''}\n" for path in paths))
 
 # utilization
 lines.append("")

@@ -12,28 +12,38 @@ TEST_STEPS += pnr-check
 # handshake back. Routed direct, every crossing must pass. With the count
 # delayed to between the two periods, the data past two fast periods and
 # one register crossing that the table leaves out, those three must fail.
-# A report whose launching clocks disagree with the netlist must fail, the
-# crossing tables of the clock and reset plan must agree with the
+# The request must fail through one stage, and with logic between its two
+# stages. A second load on a first stage of the gray count must fail, and
+# pass where the table names it. A table row that no routed path takes, and
+# a first-stage load named for a crossing without a synchronizer, must
+# fail. A report whose launching clocks disagree with the netlist must
+# fail, the crossing tables of the clock and reset plan must agree with the
 # constraints, and a table that gives the gray count the capturing period
 # must not.
 #
-# name, LUTs on each count bit, LUTs on each data bit, stray register
-PNR_CHECK_CROSSING := good:0:0:0 slow:40:60:1
+# a distributed RAM and a block RAM written on one clock and read on the
+# other must give no crossing path, which is why the clock and reset plan
+# leaves the FIFO data words without a routed bound
+#
+# name, then the parameters of tests/cases/pnr_crossing/crossing.v
+PNR_CHECK_CROSSING := good:STRAY=0 slow:GRAY_DELAY=40:DATA_DELAY=60:STRAY=1 single:REQUEST_STAGES=1 \
+	gated:REQUEST_LOGIC=1 tapped:GRAY_TAP=1
 
 .PHONY: pnr-check
 pnr-check:
 	@command -v nextpnr-ecp5 >/dev/null || { echo "pnr-check: nextpnr-ecp5 not found"; exit 1; }
 	@rm -rf $(PNR_CHECK)
 	@mkdir -p $(RESULTS)
-	@for design in clean planted late_capture $(PNR_CHECK_CROSSING); do \
+	@for design in clean planted late_capture $(PNR_CHECK_CROSSING) memories; do \
 		name=$${design%%:*}; \
 		mkdir -p $(PNR_CHECK)/$$name; \
-		if [ "$$name" = "$$design" ]; then \
+		if [ "$$name" = memories ]; then \
+			source=tests/cases/pnr_crossing/memories.v; top=memories; lpf=tests/cases/pnr_crossing/pins.lpf; delays=""; \
+		elif [ "$$name" = "$$design" ]; then \
 			source="tests/cases/pnr_hold/$$design.v"; top=$$design; lpf=tests/cases/pnr_hold/pins.lpf; delays=""; \
 		else \
 			source=tests/cases/pnr_crossing/crossing.v; top=crossing; lpf=tests/cases/pnr_crossing/pins.lpf; \
-			set -- $$(echo $$design | tr : ' '); \
-			delays="chparam -set GRAY_DELAY $$2 -set DATA_DELAY $$3 -set STRAY $$4 crossing"; \
+			delays="chparam $$(echo $${design#*:} | tr : '\n' | sed 's/=/ /; s/^/-set /' | tr '\n' ' ') crossing"; \
 		fi; \
 		yosys -q -p "read_verilog $$source" -p "$$delays" \
 			-p "synth_ecp5 -top $$top -json $(PNR_CHECK)/$$name/netlist.json" \
@@ -48,17 +58,28 @@ pnr-check:
 	@sed -i '/Routing complete/q' $(PNR_CHECK)/truncated/nextpnr.log
 	@echo 0 > $(PNR_CHECK)/truncated/rc
 	@cp -r $(PNR_CHECK)/good $(PNR_CHECK)/relabelled
+	@cp -r $(PNR_CHECK)/tapped $(PNR_CHECK)/listed
+	@cp -r $(PNR_CHECK)/good $(PNR_CHECK)/stale
 	@sed -i 's/"<async>"/"posedge $$glbnet$$clk_fast$$TRELLIS_IO_IN"/g' $(PNR_CHECK)/relabelled/report.json
 	@for design in clean planted late_capture truncated; do \
 		$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/$$design --lpf tests/cases/pnr_hold/pins.lpf \
 			--crossings tests/cases/pnr_hold/crossings.rst --results $$design > $(PNR_CHECK)/$$design/results.txt \
 			|| { echo "pnr-check: flow/pnr_report.py failed on $$design"; exit 1; }; \
 	done
-	@for design in good slow relabelled; do \
+	@for design in good slow single gated tapped relabelled; do \
 		$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/$$design --lpf tests/cases/pnr_crossing/pins.lpf \
 			--crossings tests/cases/pnr_crossing/crossings.rst --results $$design > $(PNR_CHECK)/$$design/results.txt \
 			|| { echo "pnr-check: flow/pnr_report.py failed on $$design"; exit 1; }; \
 	done
+	@$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/listed --lpf tests/cases/pnr_crossing/pins.lpf \
+		--crossings tests/cases/pnr_crossing/tapped.rst --results listed > $(PNR_CHECK)/listed/results.txt \
+		|| { echo "pnr-check: flow/pnr_report.py failed on listed"; exit 1; }
+	@$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/stale --lpf tests/cases/pnr_crossing/pins.lpf \
+		--crossings tests/cases/pnr_crossing/stale.rst --results stale > $(PNR_CHECK)/stale/results.txt \
+		|| { echo "pnr-check: flow/pnr_report.py failed on stale"; exit 1; }
+	@$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/memories --lpf tests/cases/pnr_crossing/pins.lpf \
+		--crossings tests/cases/pnr_crossing/memories.rst --results memories > $(PNR_CHECK)/memories/results.txt \
+		|| { echo "pnr-check: flow/pnr_report.py failed on memories"; exit 1; }
 	@$(PYTHON) flow/pnr_report.py --check-table --crossings doc/clocks_resets.rst --lpf constraints/mfib.lpf \
 		--results plan > $(PNR_CHECK)/plan.txt 2> $(PNR_CHECK)/plan.log \
 		|| { echo "pnr-check: flow/pnr_report.py failed on the clock and reset plan"; exit 1; }
@@ -84,12 +105,41 @@ pnr-check:
 	  grep -q "FAIL slow:crossing-gray-count" $(PNR_CHECK)/slow/results.txt \
 		&& awk '/^gray count / { found = 1; inside = $$8 > 10 && $$8 < 40 } END { exit !(found && inside) }' \
 			$(PNR_CHECK)/slow/summary.txt \
+		&& grep -q "^gray count .* over the bound" $(PNR_CHECK)/slow/summary.txt \
 		&& echo "PASS pnr-check:gray-between-periods-fails" || echo "FAIL pnr-check:gray-between-periods-fails"; \
 	  grep -q "FAIL slow:crossing-request-data" $(PNR_CHECK)/slow/results.txt \
 		&& echo "PASS pnr-check:handshake-data-fails" || echo "FAIL pnr-check:handshake-data-fails"; \
 	  grep -q "FAIL slow:crossing-unclassified" $(PNR_CHECK)/slow/results.txt \
 		&& grep -q "unclassified crossing clk_fast -> clk_slow: count.* -> stray" $(PNR_CHECK)/slow/summary.txt \
 		&& echo "PASS pnr-check:unclassified-fails" || echo "FAIL pnr-check:unclassified-fails"; \
+	  grep -qx "FAIL single:crossing-request" $(PNR_CHECK)/single/results.txt \
+		&& grep -qx "PASS single:crossing-gray-count" $(PNR_CHECK)/single/results.txt \
+		&& grep -q "synchronizer not found: request: request_meta.*: the first stage also drives" \
+			$(PNR_CHECK)/single/summary.txt \
+		&& echo "PASS pnr-check:one-stage-fails" || echo "FAIL pnr-check:one-stage-fails"; \
+	  grep -qx "FAIL gated:crossing-request" $(PNR_CHECK)/gated/results.txt \
+		&& grep -qx "PASS gated:crossing-gray-count" $(PNR_CHECK)/gated/results.txt \
+		&& grep -q "synchronizer not found: request: request_meta.*: the first stage also drives" \
+			$(PNR_CHECK)/gated/summary.txt \
+		&& echo "PASS pnr-check:logic-between-stages-fails" || echo "FAIL pnr-check:logic-between-stages-fails"; \
+	  grep -qx "FAIL tapped:crossing-gray-count" $(PNR_CHECK)/tapped/results.txt \
+		&& grep -qx "PASS tapped:crossing-request" $(PNR_CHECK)/tapped/results.txt \
+		&& grep -q "synchronizer not found: gray count: gray_meta.*: the first stage drives 2 registers" \
+			$(PNR_CHECK)/tapped/summary.txt \
+		&& echo "PASS pnr-check:second-load-fails" || echo "FAIL pnr-check:second-load-fails"; \
+	  ! grep -q "FAIL" $(PNR_CHECK)/listed/results.txt \
+		&& grep -qx "PASS listed:crossing-gray-count" $(PNR_CHECK)/listed/results.txt \
+		&& echo "PASS pnr-check:listed-load-passes" || echo "FAIL pnr-check:listed-load-passes"; \
+	  grep -qx "FAIL stale:crossing-spare-request" $(PNR_CHECK)/stale/results.txt \
+		&& grep -qx "PASS stale:crossing-request" $(PNR_CHECK)/stale/results.txt \
+		&& grep -qx "FAIL stale:crossing-table" $(PNR_CHECK)/stale/results.txt \
+		&& grep -q "crossing table: request data: other loads" $(PNR_CHECK)/stale/summary.txt \
+		&& echo "PASS pnr-check:stale-rows-fail" || echo "FAIL pnr-check:stale-rows-fail"; \
+	  ! grep -q "FAIL" $(PNR_CHECK)/memories/results.txt \
+		&& grep -qx "PASS memories:crossing-unclassified" $(PNR_CHECK)/memories/results.txt \
+		&& grep -q '"type": "TRELLIS_RAMW"' $(PNR_CHECK)/memories/routed.json \
+		&& grep -q '"type": "DP16KD"' $(PNR_CHECK)/memories/routed.json \
+		&& echo "PASS pnr-check:memory-words-untimed" || echo "FAIL pnr-check:memory-words-untimed"; \
 	  grep -q "FAIL relabelled:crossing-trace" $(PNR_CHECK)/relabelled/results.txt \
 		&& echo "PASS pnr-check:relabelled-report-fails" || echo "FAIL pnr-check:relabelled-report-fails"; \
 	  grep -qx "PASS plan:crossing-table" $(PNR_CHECK)/plan.txt \

@@ -110,28 +110,32 @@ module mfib_host_spi (
     end
 
     // transmit shift, mode 0: first bit is out from cs_n fall, the rest
-    // change on the falling edge
-    reg [7:0] shift_out;
+    // change on the falling edge. The top bit is packed into the output
+    // cell of spi_miso (inverted clock, asynchronous set), because from a
+    // fabric register the route to the pad alone was over the SPI budget.
+    (* syn_useioff *) reg pin_miso;
+    reg [6:0] shift_out;
     reg [2:0] out_count;
+    wire [7:0] load_byte = (out_byte == 9'd0) ? status_frozen : next_byte;
 
     always @(negedge spi_sck or posedge spi_cs_n) begin
         if (spi_cs_n) begin
-            shift_out <= 8'hA5;
+            {pin_miso, shift_out} <= 8'hA5;
             out_count <= 3'd0;
             out_byte  <= 9'd0;
         end else begin
             out_count <= out_count + 3'd1;
             if (out_count == 3'd7) begin
-                shift_out <= (out_byte == 9'd0) ? status_frozen : next_byte;
+                {pin_miso, shift_out} <= load_byte;
                 if (out_byte != 9'h1FF)
                     out_byte <= out_byte + 9'd1;
             end else begin
-                shift_out <= {shift_out[6:0], 1'b0};
+                {pin_miso, shift_out} <= {shift_out, 1'b0};
             end
         end
     end
 
-    assign spi_miso = shift_out[7];
+    assign spi_miso = pin_miso;
 
 endmodule
 

@@ -1,7 +1,10 @@
 module crossing #(
     parameter GRAY_DELAY = 0,
     parameter DATA_DELAY = 0,
-    parameter STRAY = 0
+    parameter STRAY = 0,
+    parameter REQUEST_STAGES = 2,
+    parameter REQUEST_LOGIC = 0,
+    parameter GRAY_TAP = 0
 ) (
     input  wire clk_fast,
     input  wire clk_slow,
@@ -48,35 +51,38 @@ module crossing #(
     end
 
     wire [7:0] data_late;
-    (* async_reg = "true" *) reg request_meta, request_seen;
+    (* async_reg = "true" *) reg request_meta, request_second;
+    reg       flip = 1'b0;
     reg       request_last;
     reg [7:0] taken;
 
     chain #(.WIDTH(8), .LENGTH(DATA_DELAY)) data_chain (.in(data), .out(data_late));
 
+    // the request through two stages, through one, or with logic between
+    // the two
+    wire request_seen = (REQUEST_STAGES == 1) ? request_meta : request_second;
+
     always @(posedge clk_fast) begin
-        request_meta <= request;
-        request_seen <= request_meta;
-        request_last <= request_seen;
+        flip           <= flip ^ enable;
+        request_meta   <= request;
+        request_second <= REQUEST_LOGIC ? request_meta ^ flip : request_meta;
+        request_last   <= request_seen;
         if (request_seen && !request_last)
             taken <= data_late;
         q_fast <= ^taken;
     end
 
-    // a register taken straight into the slow clock, which no table lists
-    generate
-        if (STRAY) begin : stray
-            reg stray_slow;
+    // a register taken straight into the slow clock, which no table lists,
+    // and a second load on a first stage of the gray count. The load starts
+    // at one, so that synthesis does not merge it with the second stage.
+    reg stray_slow;
+    reg gray_tap = 1'b1;
 
-            always @(posedge clk_slow) begin
-                stray_slow <= count[0];
-                q_slow     <= ^data ^ stray_slow;
-            end
-        end else begin : plain
-            always @(posedge clk_slow)
-                q_slow <= ^data;
-        end
-    endgenerate
+    always @(posedge clk_slow) begin
+        stray_slow <= count[0];
+        gray_tap   <= gray_meta[0];
+        q_slow     <= ^data ^ (STRAY ? stray_slow : 1'b0) ^ (GRAY_TAP ? gray_tap : 1'b0);
+    end
 
 endmodule
 
