@@ -329,11 +329,16 @@ Changes during the design
        *t_RETIRE* (20.8 us after the last byte, Specification, Punt path),
        and receiving the frame takes 12.2 us, so the sum is about 33 us.
        (serious)
-     - None in this release. Every simulation meets it: 15.2 to 15.3 us
-       for idle-port probes under line-rate replication, and the fan-in
-       scenario of DR-5.
-     - Latency checks of the replicated line-rate and fan-in scenarios; a
-       known issue.
+     - The key leaves the parser after the IPv4 header instead of with the
+       class after the last byte, as the architecture planned, and the SRAM
+       controller never grants one engine in two cycles running, which
+       bounds each read and removes the bank A credit wait. The
+       specification derives *t_FIRST* = 13.7 us term by term (First-bit
+       latency). Before the two changes the derivation gave 28.6 us, and
+       22.2 us with the arbiter change alone.
+     - ``latency_worst`` checks every probe from the pins against 20 us and
+       against *t_FIRST*; the replicated line-rate and fan-in scenarios
+       keep their latency checks.
    * - DR-32
      - The punt decision had no latency bound, and the punt scenarios
        assumed 8 us. (minor)

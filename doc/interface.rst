@@ -465,7 +465,9 @@ in one cycle                      of that cycle is stalled one cycle, so a read 
                                   just written returns the new word.
 both engines on one bank          The controller alternates between the engines' request
                                   FIFOs. The order between engines is free, and each
-                                  engine's requests are served in its own order.
+                                  engine's requests are served in its own order. An engine
+                                  is never granted in two cycles running, so a lone engine
+                                  is served every other cycle.
 two table writes to one word,     They complete in queue order, the second after the first
 two commits included              has completed, and the word keeps the second value. A
                                   lookup reads the word as it stands at its read.

@@ -49,7 +49,7 @@ sim-top: sim-top-build
 
 # full-length traffic at line rate on every port, also through replicated
 # groups; outside CI
-SIM_TOP_LONG_CASES := rate rate_replicated filter_rate
+SIM_TOP_LONG_CASES := rate rate_replicated filter_rate latency_worst
 
 sim-top-long: sim-top-build
 	@mkdir -p $(SIM_TOP)/long

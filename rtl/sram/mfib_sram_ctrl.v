@@ -189,8 +189,15 @@ module mfib_sram_ctrl #(
     wire after_rd   = cmd_valid & ~cmd_write;
     assign grant_host = host_pend & (host_write ? ~after_rd : ~after_wr);
     wire engine_ok  = ~rst_arb & ~host_pend & ~after_wr;
-    assign grant0   = engine_ok & head0_valid & (~head1_valid | ~prefer1);
-    assign grant1   = engine_ok & head1_valid & ~grant0;
+
+    // No engine is granted in two cycles running. Its returns then come at
+    // most every other clk_sram cycle, slower than its event select takes
+    // them, which bounds the lookup latency (Specification, First-bit
+    // latency).
+    wire ready0     = head0_valid & ~(cmd_valid & (cmd_src == SRC_E0));
+    wire ready1     = head1_valid & ~(cmd_valid & (cmd_src == SRC_E1));
+    assign grant0   = engine_ok & ready0 & (~ready1 | ~prefer1);
+    assign grant1   = engine_ok & ready1 & ~grant0;
 
     always @(posedge clk) begin
         if (rst_arb) begin
