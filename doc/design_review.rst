@@ -498,8 +498,9 @@ work on the host bus and from its tests.
      - The older key taken three cycles before the new key's class pulse:
        the specification accepted the new key, the parser refused it.
        (minor)
-     - The specification now says that a key is due in the cycle before
-       its class pulse, where the parser decides.
+     - The specification now gives the cycle in which a key is due and the
+       parser applies the rule: four cycles after byte 33 of its frame is on
+       the parser's inputs, since the key leaves after the header.
      - Key stage unit test at the boundary and at every offset around it.
    * - DR-52
      - A core reset in the cycle after a frame's last byte leaves the
@@ -507,3 +508,14 @@ work on the host bus and from its tests.
        and ``TX_BYTES`` count. (minor)
      - None yet.
      - ``filter_resets``, a listed miss.
+   * - DR-53
+     - With the key sent after the header, a runt of 37 to 63 bytes with a
+       good header takes a lookup. Four ports of one engine sending such
+       runts offer about 8.8 M keys/s against the 5.95 M/s that the engine
+       is built for, so a good frame among them can get ``NO_CONTEXT``.
+       (minor)
+     - None. The first-bit bound states frames at least 84 byte times apart
+       as a condition. A key due after byte 63 would keep runts out of the
+       lookup at about 0.24 us of latency, but needs the key rule decided in
+       the eop cycle of a 64-byte frame.
+     - No test; a known issue.

@@ -244,7 +244,17 @@ Code  Reason              Cause
 ====  ==================  ==============================================
 
 Each retired frame increments exactly one reason counter of its incoming port.
-Codes 23 to 31 are unused. The reason code is five bits wide everywhere.
+A frame whose key was sent (Lookup key) must wait for its result before it
+retires, so its class stays lookup whatever its end brings. If it then fails
+the frame-length rule of ``BAD_LENGTH``, the parser gives it the marker
+``LOOKUP_BAD_LENGTH`` (code 25) instead, and the buffer waits for its result
+and retires it as ``BAD_LENGTH``. The buffer finds ``RX_ABORT``,
+``FIFO_OVERFLOW``, ``BAD_FCS``, ``RUNT`` and ``GIANT`` from the stream itself,
+so these still override the class of such a frame.
+
+Codes 25 and 31 (lookup) pass only from the parser to the buffer and are
+never counted. Codes 23, 24 and 26 to 30 are unused. The reason code is five
+bits wide everywhere.
 
 Buffer
 ------
@@ -471,21 +481,21 @@ First-bit latency
 ~~~~~~~~~~~~~~~~~
 
 A 1,518-byte frame forwarded to an idle port sends its first nibble with
-TX_EN, at the TXC edge, at most *t_FIRST* = 22.3 us after the receive clock
-edge that samples its first nibble with RX_DV. This is 2.3 us more than the
-20 us of the requirement, so the bound does not show the requirement met. The
-key leaves the parser with the class, after the last byte (Unit interfaces,
-mfib_parser), and the terms from the key to the result at the buffer take
-8.6 us.
+TX_EN, at the TXC edge, at most *t_FIRST* = 13.7 us after the receive clock
+edge that samples its first nibble with RX_DV, against the 20 us of the
+requirement. The frame's key leaves the parser five cycles after byte 33,
+the last byte of an IPv4 header without options, reaches the parser's inputs
+(Lookup key), so the lookup runs while the rest of the frame arrives. Its result reaches the buffer at most 9.11 us after
+the first nibble, at least 3 us before the last byte, and the bound is set by
+the reception, the frame's last cell, retirement and the egress path.
 
 The bound holds while no domain is in reset, every receive clock is within
 100 ppm of 125 MHz, the frames of each port are at least 84 byte times apart,
+the buffer has a free cell for every cell of the frame,
 ``ADMIT_CTRL.reserve`` is at least 48 cells, fewer than 48 freed frames wait
 for the free-list walker, and the egress port has nothing queued, being read
 or in its transmit FIFO and has ended its last frame at least 12 byte times
-earlier. The frame's lookup makes six reads in bank A and seven in bank B, the
-most that any lookup makes. The bound is a sum of the terms below, in cycles
-of the clock named:
+earlier. It is a sum of the terms below, in cycles of the clock named:
 
 ===================================  ===================================================  ======================
 Term                                 Worst case                                           Cycles
@@ -493,8 +503,34 @@ Term                                 Worst case                                 
 reception                            preamble and frame, first nibble to last byte        1,525 rxc
 receive MAC                          closing word, one cycle of synchronizer phase, two   4 rxc + 3 core
                                      stages, stream register
-parser and key stage                 two band registers, input, decision, class and key   9 core
-                                     registers, send and arrive registers, take
+last cell at the buffer              register in the middle, push, hold queue, ten        14 core
+                                     cycles to the port's write slot
+retirement                           readiness, nominee and pick, eight other picks       84 core
+                                     first at one pick in nine cycles
+admission and descriptor             four stages to the descriptor write, availability,   9 core
+                                     fetch, three loading registers
+read slot                            the port's read decision, at most ten cycles away    11 core
+cell to the egress unit              read address to the side register                    6 core
+transmit start                       five cells at one per rotation, 32 words stored      44 core
+preamble                             frame start to TX_EN, TXC 2 ns after its data        2 core + 2 ns
+*t_FIRST*                                                                                 13.7 us
+===================================  ===================================================  ======================
+
+The rxc cycles are counted at 100 ppm below 125 MHz, and the total is
+13.62 us, rounded up. The class reaches the buffer eight cycles after the
+receive MAC presents the last byte, before the last cell has left the hold
+queue. The result of the lookup has arrived long before, as the terms of its
+own path show, counted from the first nibble:
+
+===================================  ===================================================  ======================
+Term                                 Worst case                                           Cycles
+===================================  ===================================================  ======================
+header                               preamble and bytes 0 to 33                           41 rxc
+receive MAC                          byte 33 written, one cycle of synchronizer phase,    4 rxc + 3 core
+                                     two stages, stream register
+parser and key stage                 two band registers, input, three cycles to the key   10 core
+                                     decision, key register, send and arrive registers,
+                                     take
 key arbiter                          eligibility, candidate and push, seven cycles to     10 core
                                      the port's turn
 key crossing                         one cycle of synchronizer phase, two stages, head,   6 lookup
@@ -515,31 +551,25 @@ host accesses in the walk            23, each three sram cycles                 
 result to the buffer                 one cycle of synchronizer phase, two stages, valid   7 core
                                      and result registers, filter stage, register
                                      beside the buffer
-retirement                           readiness, nominee and pick, eight other picks       84 core
-                                     first at one pick in nine cycles
-admission and descriptor             four stages to the descriptor write, availability,   9 core
-                                     fetch, three loading registers
-read slot                            the port's read decision, at most ten cycles away    11 core
-cell to the egress unit              read address to the side register                    6 core
-transmit start                       five cells at one per rotation, 32 words stored      44 core
-preamble                             frame start to TX_EN, TXC 2 ns after its data        2 core + 2 ns
-*t_FIRST*                                                                                 22.3 us
+result at the buffer                                                                      9.11 us
 ===================================  ===================================================  ======================
 
 The rows from the bank B walk to its host accesses make *W_B*, 2.99 us. The
-rxc cycles are counted at 100 ppm below 125 MHz, and the total is 22.22 us,
-rounded up.
+frame's last byte comes at least 12.19 us after its first nibble, at a receive
+clock 100 ppm fast. Every lookup, of six reads in bank A and seven in bank B at
+most, is bounded by the same terms.
 
-The key reaches the lookup core nine clk_core cycles after the receive MAC
-presents the last byte, and the key stage is empty, because the port's
-previous key left it at least 12.3 us earlier. The arbiter of the lookup core
-looks at one port per cycle. A port misses its turn only in the cycle after
-the port before it became the candidate, and that port has no second key
-within 672 ns, so a key waits at most seven cycles. Keys then pass the
-crossing one per lookup cycle, and the head waits at most for one key ahead
-and one top-level host access. A port's keys therefore reach the engine at
-least 671.9 ns apart, 84 byte times at a receive clock 100 ppm fast, less
-96 ns for these waits and the synchronizer phases.
+A port's keys leave its parser at least 84 byte times apart, because every key
+leaves at the same point of its frame. The arbiter of the lookup core looks at
+one port per cycle. A port misses its turn only in the cycle after the port
+before it became the candidate, and that port has no second key within
+672 ns, so a key waits at most seven cycles. Keys then pass the crossing one
+per lookup cycle, and the head waits at most for one key ahead and one
+top-level host access. A port's keys therefore reach the engine at least
+671.9 ns apart, 84 byte times at a receive clock 100 ppm fast, less 96 ns for
+these waits and the synchronizer phases. The key stage of a port has taken
+the lookup core's ready back long before the port's next key is due, so the
+key rule refuses no key.
 
 A read of a walk is counted from one grant of the lookup at its bank to the
 next. The SRAM controller never grants an engine in two consecutive clk_sram
@@ -581,28 +611,29 @@ cycle after it. A walk of *W* ns therefore loses at most 3 (floor(*W* /
 
 A lookup holds its bank A credit from intake to hand-over, at most 2,107 ns.
 A port delivers at most four keys in any 2,107 ns, so a key never finds the
-engine's 16 credits held, no key waits for one, and the key rule never refuses
-a key. A lookup holds its bank B credit from the take to its result, at most
-*W_B*. A hand-over that finds the credits held has at most 15 hand-overs ahead
-of it, because the engine has one context for each of its 32 lookups in flight.
-The 16 holders all end within *W_B*, and the takes that follow come at most two
-lookup cycles apart, so the hand-over takes a credit within *W_B* and 32 lookup
-cycles. No count of keys removes this wait. The hand-overs of one engine come
-from walks whose lengths differ by up to 1.1 us, and a port can deliver five
-keys in *W_B*, so 16 credits can all be held.
+engine's 16 credits held and no key waits for one. A lookup holds its bank B
+credit from the take to its result, at most *W_B*. A hand-over that finds the
+credits held has at most 15 hand-overs ahead of it, because the engine has one
+context for each of its 32 lookups in flight. The 16 holders all end within
+*W_B*, and the takes that follow come at most two lookup cycles apart, so the
+hand-over takes a credit within *W_B* and 32 lookup cycles. No count of keys
+removes this wait. The hand-overs of one engine come from walks whose lengths
+differ by up to 1.1 us, and a port can deliver five keys in *W_B*, so 16
+credits can all be held.
 
-The frame's own port has nothing pending when its result arrives, because the
-frame before it ended at least 12.3 us earlier and every frame retires within
-10 us of its last byte by the terms from the receive MAC to the retirement.
-Retirement picks the port after at most the eight other requesters, at least
-one pick in nine cycles (Punt path). The copy is admitted, because an empty
-queue takes the 48 cells of the frame. The idle port's reader starts the frame
-at its next read slot, a cell reaches the egress unit every rotation, and the
-transmit sequence starts once 32 words are stored, three words into the fifth
-cell.
+The frame's own port has nothing pending when the frame is ready, because
+every earlier frame of the port ended at least 12.2 us before its last byte,
+and a frame is ready at most 9.2 us after its first nibble or 22 clk_core
+cycles after its last byte, whichever is later. Retirement picks the port
+after at most the eight other requesters, at least one pick in nine cycles
+(Punt path). The copy is admitted, because an empty queue takes the 48 cells
+of the frame. The idle port's reader starts the frame at its next read slot,
+a cell reaches the egress unit every rotation, and the transmit sequence
+starts once 32 words are stored, three words into the fifth cell.
 
 A register added on any of these paths adds its cycles to its term and to
-*t_FIRST*.
+*t_FIRST*, and one on the lookup's path to the result at the buffer, which
+stays below the last byte while it gains less than 3 us.
 
 Counters
 --------
@@ -691,17 +722,30 @@ Bits   Name    Meaning
 The engine's context number is ``{port[1:0], seq}``, so a context is never
 allocated and no two lookups in flight share one.
 
+A frame's key leaves the parser long before the frame ends. The header class
+of a frame is its class by every rule of the class table except the
+frame-length part of ``BAD_LENGTH``. Only a header without options can be of
+class lookup, and its last byte is byte 33 of the frame, so the header class
+is known once byte 33 is in. The key of a frame whose header class is lookup
+is due four clk_core cycles after byte 33 is on the parser's inputs, which is
+37 cycles after the first byte when the bytes come one per cycle, and the
+parser presents it from the next cycle. A frame whose eop beat reaches the
+parser less than three cycles after byte 33, or that has no byte 33, has no
+due point and sends no key. Such a frame is shorter than 37 bytes and takes
+its class from the tables, ``RUNT`` or a MAC error.
+
 Each port's key passes from its parser through a key stage whose parser end
 sits in the port band and whose lookup end sits beside the lookup unit. The
 parser's key register and the key stage hold one key each, and every signal
 between the band and the lookup end starts and ends at a register. A key
 reaches the lookup unit two cycles after the stage takes it, and the stage
 takes the parser's next key three cycles after the lookup unit has taken its
-own. A frame of class lookup whose key is due while the parser still holds an
-earlier key gets ``NO_CONTEXT`` and no key. This happens when the lookup unit
-has taken neither of the port's two earlier keys, or took the older one two
-cycles before the new key is due or later. A key is due in the cycle before
-its frame's class pulse, in which the parser applies this rule.
+own. A frame whose key is due while the parser still holds an earlier key
+sends no key, and its class is ``NO_CONTEXT`` where the tables would give
+lookup at its end. This happens when the lookup unit has taken neither of the
+port's two earlier keys, or took the older one two cycles before the new key
+is due or later. The parser applies this rule in the due cycle, so a key
+taken after that cycle no longer helps the frame.
 
 Lookup result
 ~~~~~~~~~~~~~

@@ -514,7 +514,8 @@ module mfib_buffer (
                     eop_mem[eop_slot_q] <= {in_short[gp], ~in_fits[gp], eop_status_q,
                                             in_bytes[16*gp +: 16]};
                 if (cls_valid[gp])
-                    cls_mem[cls_slot[3*gp +: 3]] <= cls_reason[5*gp +: 5];
+                    cls_mem[cls_slot[3*gp +: 3]] <= (cls_reason[5*gp +: 5] == `MFIB_RSN_LOOKUP_BAD_LENGTH)
+                                                  ? `MFIB_RSN_BAD_LENGTH : cls_reason[5*gp +: 5];
                 if (res_hit0[gp])
                     res_mem[res_data[16:14]] <= {res_data[13:11], res_data[9:0]};
                 else if (res_hit1[gp])
@@ -1462,7 +1463,8 @@ module mfib_buffer (
 
                 if (cls_valid[i]) begin
                     fr_cls[{i[2:0], cls_slot[3*i +: 3]}] <= 1'b1;
-                    fr_wait_res[{i[2:0], cls_slot[3*i +: 3]}] <= (cls_reason[5*i +: 5] == `MFIB_RSN_LOOKUP);
+                    fr_wait_res[{i[2:0], cls_slot[3*i +: 3]}] <= (cls_reason[5*i +: 5] == `MFIB_RSN_LOOKUP)
+                                                               | (cls_reason[5*i +: 5] == `MFIB_RSN_LOOKUP_BAD_LENGTH);
                 end
             end
 

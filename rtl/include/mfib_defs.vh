@@ -77,7 +77,8 @@
 `define MFIB_RSN_NO_BUFFER      5'd20
 `define MFIB_RSN_RX_ABORT       5'd21
 `define MFIB_RSN_FIFO_OVERFLOW  5'd22
-// parser-only marker, never counted
+// parser-only markers, never counted
+`define MFIB_RSN_LOOKUP_BAD_LENGTH 5'd25
 `define MFIB_RSN_LOOKUP         5'd31
 
 // buffer

@@ -177,7 +177,7 @@ module mfib_parser #(
         end
     end
 
-    // header checks, settled long before the eop of any frame of 64 bytes
+    // header checks
     reg [16:0] needed_minus_one;
     reg        non_ipv4, unicast, bad_header_length, bad_csum, bad_da;
     reg        igmp, pim, link_local, ttl_expired, options;
@@ -200,7 +200,34 @@ module mfib_parser #(
         options           <= (ihl > 4'd5);
     end
 
-    // length checks at the eop beat, on the count before its byte
+    // key due point
+    // Byte 33 ends an IPv4 header without options, and only such a header
+    // can be of class lookup, so the checks above have settled two cycles
+    // after its beat. The key rule is applied one cycle later. A frame
+    // whose eop beat comes within two cycles of byte 33 is a runt and is
+    // left without a key, so every key decision comes before the class
+    // decision of its own frame.
+    reg header_in, header_checked, key_due, key_due_lookup;
+
+    wire header_lookup = !(non_ipv4 || unicast || bad_header_length || bad_csum || bad_da ||
+                           igmp || pim || link_local || ttl_expired || options);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            header_in      <= 1'b0;
+            header_checked <= 1'b0;
+            key_due        <= 1'b0;
+            key_due_lookup <= 1'b0;
+        end else begin
+            header_in      <= take && (position == 12'd33) && !in_eop && frame_has_slot;
+            header_checked <= header_in && !ends;
+            key_due        <= header_checked && !ends;
+            key_due_lookup <= header_lookup;
+        end
+    end
+
+    // length checks at the eop beat, on the count before its byte, which
+    // is the whole length when the beat carries no byte
     reg       decide;
     reg [1:0] end_status;
     reg       runt, giant, short;
@@ -218,7 +245,8 @@ module mfib_parser #(
                 end_status <= in_status;
                 runt       <= position < (`MFIB_MIN_FRAME - 1);
                 giant      <= position >= `MFIB_MAX_FRAME;
-                short      <= {5'd0, position} < needed_minus_one;
+                short      <= ({5'd0, position} < needed_minus_one) ||
+                              (!in_data_ok && {5'd0, position} == needed_minus_one);
             end
         end
     end
@@ -226,10 +254,19 @@ module mfib_parser #(
     wire       has_slot  = frame_has_slot;
     wire [2:0] this_slot = frame_slot;
 
+    // key outcome of the frame, held from its due point to its decision
+    reg key_sent, key_refused;
+
+    // A frame whose key was sent must wait for its result at the buffer,
+    // so it is classed lookup whatever its end brings. The buffer finds the
+    // MAC errors, runts and giants itself, and the marker tells it that the
+    // frame failed the length rule.
     reg [4:0] reason;
 
     always @* begin
-        if (end_status == `MFIB_RXST_ABORT)       reason = `MFIB_RSN_RX_ABORT;
+        if (key_sent)                             reason = short ? `MFIB_RSN_LOOKUP_BAD_LENGTH
+                                                                 : `MFIB_RSN_LOOKUP;
+        else if (end_status == `MFIB_RXST_ABORT)  reason = `MFIB_RSN_RX_ABORT;
         else if (end_status == `MFIB_RXST_OVF)    reason = `MFIB_RSN_FIFO_OVERFLOW;
         else if (end_status == `MFIB_RXST_FCS)    reason = `MFIB_RSN_BAD_FCS;
         else if (runt)                            reason = `MFIB_RSN_RUNT;
@@ -244,6 +281,7 @@ module mfib_parser #(
         else if (link_local)                      reason = `MFIB_RSN_PUNT_LINK_LOCAL;
         else if (ttl_expired)                     reason = `MFIB_RSN_TTL;
         else if (options)                         reason = `MFIB_RSN_PUNT_OPTIONS;
+        else if (key_refused)                     reason = `MFIB_RSN_NO_CONTEXT;
         else                                      reason = `MFIB_RSN_LOOKUP;
     end
 
@@ -275,13 +313,28 @@ module mfib_parser #(
     end
 
     always @(posedge clk) begin
-        if (decide)
+        if (header_in)
             next_key <= {PORT_ID, this_slot, ttl, src, dst[27:0], 4'd0};
     end
 
     wire key_waiting = out_key_valid && !key_ready;
-    wire lookup      = (classed_reason == `MFIB_RSN_LOOKUP);
-    wire send_key    = classed && classed_slot_valid && lookup && !key_waiting;
+    wire send_key    = key_due && key_due_lookup && !key_waiting;
+    wire refuse_key  = key_due && key_due_lookup && key_waiting;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            key_sent    <= 1'b0;
+            key_refused <= 1'b0;
+        end else if (decide) begin
+            key_sent    <= 1'b0;
+            key_refused <= 1'b0;
+        end else begin
+            if (send_key)
+                key_sent <= 1'b1;
+            if (refuse_key)
+                key_refused <= 1'b1;
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -292,7 +345,7 @@ module mfib_parser #(
         end else begin
             out_cls_valid <= classed && classed_slot_valid;
             if (classed) begin
-                out_reason <= (lookup && key_waiting) ? `MFIB_RSN_NO_CONTEXT : classed_reason;
+                out_reason <= classed_reason;
                 out_slot   <= classed_slot;
             end
             if (send_key)
@@ -304,7 +357,7 @@ module mfib_parser #(
 
     // The key register loads whenever it holds no waiting key, which
     // includes every cycle of send_key, so its 78 enables see two flops
-    // and not the class decision.
+    // and not the key decision.
     always @(posedge clk) begin
         if (!out_key_valid || key_ready)
             out_key <= next_key;

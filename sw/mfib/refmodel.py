@@ -41,6 +41,8 @@ NO_CONTEXT = 19
 NO_BUFFER = 20
 RX_ABORT = 21
 FIFO_OVERFLOW = 22
+# parser-only markers, never counted
+LOOKUP_BAD_LENGTH = 25
 LOOKUP = 31
 
 REASON_NAMES = {
@@ -52,7 +54,8 @@ REASON_NAMES = {
     UNICAST: "UNICAST", BAD_DA: "BAD_DA", HDR_CSUM: "HDR_CSUM", TTL: "TTL",
     BAD_LENGTH: "BAD_LENGTH", LOOKUP_ABORT: "LOOKUP_ABORT",
     NO_CONTEXT: "NO_CONTEXT", NO_BUFFER: "NO_BUFFER", RX_ABORT: "RX_ABORT",
-    FIFO_OVERFLOW: "FIFO_OVERFLOW", LOOKUP: "LOOKUP",
+    FIFO_OVERFLOW: "FIFO_OVERFLOW", LOOKUP_BAD_LENGTH: "LOOKUP_BAD_LENGTH",
+    LOOKUP: "LOOKUP",
 }
 
 PUNTED_REASONS = {PUNT_IGMP, PUNT_PIM, PUNT_LINK_LOCAL, PUNT_OPTIONS, PUNT_RPF, PUNT_NO_ROUTE}
@@ -68,6 +71,8 @@ ADDRESS_MASK = 0xFFFFF
 WORD_MASK = (1 << 36) - 1
 MIN_FRAME = 64
 MAX_FRAME = 1518
+# bytes from destination MAC through the group address, after which the key leaves
+KEY_BYTES = 34
 MAX_COUNTED = 65535
 CELL_BYTES = 32
 PUNT_TICK_NS = 1024
@@ -436,6 +441,20 @@ def parser_class(frame):
     return LOOKUP
 
 
+def key_sent(frame, status="ok"):
+    """Whether the parser sent the frame's key, from its header alone.
+
+    The key leaves once the IPv4 header is in (KEY_BYTES bytes), before the
+    frame's length, FCS and end are known, so a frame later dropped for a
+    MAC error or the length rule of BAD_LENGTH still has its lookup.
+    """
+    if status in ("no_context", "key_busy") or len(frame) < KEY_BYTES:
+        return False
+    frame = bytes(frame)
+    padded = frame + bytes(max(0, 14 + int.from_bytes(frame[16:18], "big") + 4 - len(frame)))
+    return parser_class(padded) == LOOKUP
+
+
 def classify(frame, status="ok"):
     """Reason code of a received frame, or LOOKUP when it goes to lookup.
 
@@ -744,6 +763,16 @@ class Router:
         record = FrameRecord(index=index, port=port, time_ns=time_ns, status=status,
                              reason=classify(frame, status), length=len(frame))
         self.log.append(record)
+
+        if record.reason != LOOKUP and status != "lookup_abort" and key_sent(frame, status):
+            source, group = packets.parse_sg(frame)
+            result = filter_result(lookup(self.tables, port, source, group), frame[22],
+                                   group, self.ttl_threshold, self.scope_boundary)
+            self.LOOKUPS[port // 4] += 1
+            self.SCOPE_IN[port] += int(result.scope_in)
+            for egress_port in range(PORTS):
+                self.SCOPE_DROP[egress_port] += result.scope_removed >> egress_port & 1
+                self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
 
         if record.reason == LOOKUP:
             if status == "lookup_abort":

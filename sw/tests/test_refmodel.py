@@ -92,7 +92,7 @@ def test_reason_codes_match_header():
     found = {name[len("MFIB_RSN_"):]: int(value.split("'d")[1])
              for name, value in defines().items()
              if name.startswith("MFIB_RSN_") and "'d" in value}
-    assert len(found) == 24
+    assert len(found) == 25
     for name, code in found.items():
         assert getattr(refmodel, name) == code, name
         assert refmodel.REASON_NAMES[code] == name
@@ -525,7 +525,8 @@ def test_router_classes_and_statuses():
     assert counts[refmodel.NON_IPV4] == 1
     assert sum(counts) == 8
     assert router.RX_BYTES[0] == 64 * 5 + 30 + 68
-    assert router.LOOKUPS == [1, 0]
+    # the keys of the bad-FCS and overflow frames left with their headers
+    assert router.LOOKUPS == [3, 0]
     assert router.punts == [(0, refmodel.PUNT_IGMP, igmp), (0, refmodel.PUNT_IGMP, igmp),
                             (1, refmodel.PUNT_NO_ROUTE, sg_frame(group="239.1.1.3"))]
     assert all(not frames for frames in router.egress)

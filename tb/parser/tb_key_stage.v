@@ -296,9 +296,9 @@ module tb_key_stage;
     // key rule at its boundary
     // Frames 0 and 1 of class lookup leave one key in the stage and one in
     // the parser. The lookup end then takes the first key in one cycle only,
-    // lead cycles before frame 2's key is due, which is the cycle before
-    // its class pulse. A negative lead takes it after that, and NEVER only
-    // when the keys are drained at the end of the case.
+    // lead cycles before frame 2's key is due, four cycles after its byte 33
+    // is on the parser's inputs. A negative lead takes it after that, and
+    // NEVER only when the keys are drained at the end of the case.
     localparam NEVER     = 100;
     localparam FRAME_LEN = 64;
 
@@ -306,6 +306,8 @@ module tb_key_stage;
     reg [`MFIB_KEY_W-1:0] frame_key;
     reg [`MFIB_KEY_W-1:0] delivered [0:3];
     integer               chain_cycle = 0, due_cycle, taken_cycle, pulses, delivered_count;
+    integer               key_out_cycle;
+    reg                   byte33_driven = 1'b0;
     reg [4:0]             due_reason;
     integer               rule_cases = 0, rule_wrong = 0;   // away from the boundary
     integer               boundary_refused = 0, boundary_accepted = 0;
@@ -339,8 +341,11 @@ module tb_key_stage;
     always @(posedge clk) begin
         chain_cycle = chain_cycle + 1;
         if (!chain_rst) begin
+            if (rx_valid && byte33_driven && chain_slot == 3'd2)
+                due_cycle = chain_cycle + 4;
+            if (parser_key_valid && parser_key[`MFIB_KEY_SEQ] == 3'd2 && key_out_cycle < 0)
+                key_out_cycle = chain_cycle;
             if (cls_valid && cls_slot == 3'd2) begin
-                due_cycle  = chain_cycle - 1;
                 due_reason = cls_reason;
                 pulses     = pulses + 1;
             end
@@ -365,11 +370,13 @@ module tb_key_stage;
                 rx_eop     = (b == FRAME_LEN - 1);
                 rx_data    = lookup_frame[b];
                 chain_slot = frame_slot;
+                byte33_driven = (b == 33);
             end
             @(negedge clk);
             rx_valid = 1'b0;
             rx_sop   = 1'b0;
             rx_eop   = 1'b0;
+            byte33_driven = 1'b0;
         end
     endtask
 
@@ -387,18 +394,20 @@ module tb_key_stage;
             delivered_count = 0;
             due_cycle       = -1;
             taken_cycle     = -1;
+            key_out_cycle   = -1;
             repeat (4) @(negedge clk);
             send_lookup(3'd0);
             repeat (12) @(negedge clk);
             send_lookup(3'd1);
             repeat (12) @(negedge clk);
 
-            // the last beat of frame 2 is on the parser's inputs in the
-            // cycle after the FRAME_LEN-th falling edge
+            // byte b of frame 2 is driven at the (b+1)-th falling edge, so
+            // the ready pulse driven at edge 38 - lead is in the cycle lead
+            // cycles before the due cycle
             fork
                 send_lookup(3'd2);
                 if (lead != NEVER) begin
-                    repeat (FRAME_LEN + 4 - lead) @(negedge clk);
+                    repeat (38 - lead) @(negedge clk);
                     chain_ready = 1'b1;
                     @(negedge clk);
                     chain_ready = 1'b0;
@@ -416,9 +425,10 @@ module tb_key_stage;
                  && (delivered_count == (expect_refused ? 2 : 3))
                  && (delivered[0][`MFIB_KEY_SEQ] == 3'd0) && (delivered[1][`MFIB_KEY_SEQ] == 3'd1);
             if (expect_refused)
-                ok = ok && (due_reason == `MFIB_RSN_NO_CONTEXT);
+                ok = ok && (due_reason == `MFIB_RSN_NO_CONTEXT) && (key_out_cycle < 0);
             else
-                ok = ok && (due_reason == `MFIB_RSN_LOOKUP) && (delivered[2] === frame_key);
+                ok = ok && (due_reason == `MFIB_RSN_LOOKUP) && (delivered[2] === frame_key)
+                        && (key_out_cycle == due_cycle + 1);
             $display("key_stage: key rule, first key taken %0d cycles before frame 2's key is due, reason %0d, %0d keys delivered, %0s",
                      before, due_reason, delivered_count,
                      (ok === 1'b1) ? "as the rule says" : "against the rule");

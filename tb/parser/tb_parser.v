@@ -95,7 +95,7 @@ module tb_parser;
     endtask
 
     // stream driver
-    integer eop_cycle;
+    integer eop_cycle, sop_cycle, byte33_cycle;
     integer next_slot = 0;
     reg     give_slot = 1'b1;
     integer byte_gap = 0;
@@ -104,6 +104,7 @@ module tb_parser;
     task send(input [1:0] status, input abort);
         integer k, g;
         begin
+            byte33_cycle = -100;
             for (k = 0; k < frame_len; k = k + 1) begin
                 @(negedge clk);
                 rx_valid   = 1'b1;
@@ -112,6 +113,10 @@ module tb_parser;
                 rx_data_ok = 1'b1;
                 rx_data    = frame[k];
                 rx_status  = rx_eop ? status : 2'd0;
+                if (rx_sop)
+                    sop_cycle = cycle;
+                if (k == 33)
+                    byte33_cycle = cycle;
                 if (rx_eop)
                     eop_cycle = cycle;
                 for (g = 0; g < byte_gap && k < frame_len - 1; g = g + 1) begin
@@ -167,18 +172,20 @@ module tb_parser;
 
     // key monitor: the key must hold still until it is taken
     integer    keys_taken = 0;
+    integer    key_cycle;
     reg [77:0] last_key, held_key;
     reg        key_was_waiting = 1'b0;
     integer    key_errors = 0;
 
     always @(posedge clk) begin
-        if (key_was_waiting && (!key_valid || key !== held_key))
+        if (key_was_waiting && !rst && (!key_valid || key !== held_key))
             key_errors <= key_errors + 1;
         key_was_waiting <= key_valid && !key_ready;
         held_key        <= key;
         if (key_valid && key_ready) begin
             keys_taken <= keys_taken + 1;
             last_key   <= key;
+            key_cycle  <= cycle;
         end
     end
 
@@ -196,6 +203,13 @@ module tb_parser;
     endtask
 
     // send one frame and check its class, timing and key
+    // A frame classed lookup, or lookup with the length marker, has sent
+    // its key four cycles after byte 33 was on the inputs, so with
+    // key_ready high the key is taken in the cycle after that.
+    function key_class(input [4:0] reason);
+        key_class = (reason == `MFIB_RSN_LOOKUP) || (reason == `MFIB_RSN_LOOKUP_BAD_LENGTH);
+    endfunction
+
     task check(input [8*40-1:0] name, input [1:0] status, input abort, input [4:0] reason);
         integer before, keys_before;
         reg ok;
@@ -205,27 +219,34 @@ module tb_parser;
             send(status, abort);
             repeat (6) @(negedge clk);
             ok = (cls_count == before + 1) && (got_reason == reason) &&
-                 (got_slot == sent_slot[2:0]) && (cls_cycle - eop_cycle <= 4);
-            if (reason == `MFIB_RSN_LOOKUP && key_ready)
+                 (got_slot == sent_slot[2:0]) && (cls_cycle - eop_cycle == 4);
+            if (key_class(reason) && key_ready)
                 ok = ok && (keys_taken == keys_before + 1) &&
+                     (key_cycle - byte33_cycle == 5) &&
                      (last_key == {3'd5, sent_slot[2:0], frame[22],
                                    frame[26], frame[27], frame[28], frame[29],
                                    frame[30][3:0], frame[31], frame[32], frame[33], 4'd0});
             else if (key_ready)
                 ok = ok && (keys_taken == keys_before);
             if (!ok)
-                $display("  %0s: classes %0d reason %0d slot %0d/%0d delay %0d keys %0d",
+                $display("  %0s: classes %0d reason %0d slot %0d/%0d delay %0d keys %0d key at byte 33 + %0d",
                          name, cls_count - before, got_reason, got_slot, sent_slot,
-                         cls_cycle - eop_cycle, keys_taken - keys_before);
+                         cls_cycle - eop_cycle, keys_taken - keys_before, key_cycle - byte33_cycle);
             report(ok, name);
         end
     endtask
 
 
     // reference classifier, written from the class table rule by rule
-    function [4:0] reference_class(input [1:0] status, input abort);
-        integer    ihl, total, k;
+    // The frame bytes come one per cycle. A frame whose header class is
+    // lookup sends its key when its eop beat comes three cycles or more
+    // after byte 33, and its class is then lookup, or the length marker when
+    // it fails the frame-length rule. Otherwise the table applies in full,
+    // with NO_CONTEXT for lookup when key_free is clear at the due point.
+    function [4:0] reference_class(input [1:0] status, input abort, input key_free);
+        integer    ihl, total, k, eop_index;
         reg [31:0] sum, dst;
+        reg        header_lookup, key_due, length_short;
         begin
             ihl   = frame[14][3:0];
             total = {frame[16], frame[17]};
@@ -235,7 +256,20 @@ module tb_parser;
                 sum = sum + {frame[14 + k], frame[15 + k]};
             while (sum[31:16] != 0)
                 sum = sum[15:0] + sum[31:16];
-            if (abort)
+            header_lookup = !({frame[12], frame[13]} != 16'h0800 || frame[14][7:4] != 4'd4) &&
+                            !(!frame[0][0] || {frame[0], frame[1], frame[2], frame[3], frame[4],
+                                               frame[5]} == 48'hFFFFFFFFFFFF) &&
+                            !(ihl < 5 || total < ihl * 4) && sum[15:0] == 16'hFFFF &&
+                            !(dst[31:28] != 4'hE || {frame[0], frame[1], frame[2]} != 24'h01005E ||
+                              {frame[3], frame[4], frame[5]} != {1'b0, dst[22:0]}) &&
+                            frame[23] != 8'd2 && frame[23] != 8'd103 &&
+                            dst[31:8] != 24'hE00000 && frame[22] > 8'd1 && ihl == 5;
+            eop_index     = abort ? frame_len : frame_len - 1;
+            key_due       = header_lookup && frame_len >= 34 && eop_index - 33 >= 3;
+            length_short  = frame_len < 14 + total + 4;
+            if (key_due && key_free)
+                reference_class = length_short ? `MFIB_RSN_LOOKUP_BAD_LENGTH : `MFIB_RSN_LOOKUP;
+            else if (abort)
                 reference_class = `MFIB_RSN_RX_ABORT;
             else if (status == `MFIB_RXST_OVF)
                 reference_class = `MFIB_RSN_FIFO_OVERFLOW;
@@ -267,6 +301,8 @@ module tb_parser;
                 reference_class = `MFIB_RSN_TTL;
             else if (ihl > 5)
                 reference_class = `MFIB_RSN_PUNT_OPTIONS;
+            else if (key_due && !key_free)
+                reference_class = `MFIB_RSN_NO_CONTEXT;
             else
                 reference_class = `MFIB_RSN_LOOKUP;
         end
@@ -334,19 +370,19 @@ module tb_parser;
         integer before, keys_before;
         reg [4:0] want;
         begin
-            want        = reference_class(status, abort);
+            want        = reference_class(status, abort, 1'b1);
             class_seen[want] = 1'b1;
-            if (want == `MFIB_RSN_LOOKUP)
+            if (key_class(want))
                 random_lookups = random_lookups + 1;
             before      = cls_count;
             keys_before = keys_taken;
             send(status, abort);
             repeat (6) @(negedge clk);
             if (cls_count != before + 1 || got_reason != want ||
-                keys_taken != keys_before + (want == `MFIB_RSN_LOOKUP) ||
-                (want == `MFIB_RSN_LOOKUP && last_key[71:0] !=
+                keys_taken != keys_before + key_class(want) ||
+                (key_class(want) && (key_cycle - byte33_cycle != 5 || last_key[71:0] !=
                     {frame[22], frame[26], frame[27], frame[28], frame[29],
-                     frame[30][3:0], frame[31], frame[32], frame[33], 4'd0})) begin
+                     frame[30][3:0], frame[31], frame[32], frame[33], 4'd0}))) begin
                 if (random_failures < 5)
                     $display("  random frame of %0d bytes: reason %0d, reference %0d, classes %0d, keys %0d, key %h",
                              frame_len, got_reason, want, cls_count - before,
@@ -372,9 +408,13 @@ module tb_parser;
         check("lookup_min_frame", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(1518, SRC, 32'hEF000001, 8'd2, 8'd17, 5); seal(5);
         check("lookup_max_frame_ttl2", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        report(key_cycle - sop_cycle == 38 && eop_cycle - key_cycle == 1479,
+               "key_38_cycles_after_sop");
         byte_gap = 2;
         make_frame(100, 32'hC0A80001, 32'hE1020304, 8'd9, 8'd6, 5); seal(5);
         check("lookup_sparse_bytes", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("sparse_35_bytes_key_by_cycle", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
         byte_gap = 0;
         make_frame(80, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         frame[40] = ~frame[40];
@@ -398,7 +438,11 @@ module tb_parser;
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd19); seal(5);
         check("bad_length_total_below_header", 2'd0, 1'b0, `MFIB_RSN_BAD_LENGTH);
         make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
-        check("bad_length_frame_short", 2'd0, 1'b0, `MFIB_RSN_BAD_LENGTH);
+        check("marker_frame_short_after_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(1518, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd1501); seal(5);
+        check("marker_max_frame_one_short", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(100, SRC, GRP, 8'd64, 8'd2, 5); put16(16, 16'd83); seal(5);
+        check("bad_length_frame_short_no_key", 2'd0, 1'b0, `MFIB_RSN_BAD_LENGTH);
         make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd82); seal(5);
         check("length_exact_fits", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5); frame[25] = frame[25] ^ 8'h01;
@@ -454,23 +498,58 @@ module tb_parser;
         make_frame(80, SRC, GRP, 8'd1, 8'd17, 6); seal(6);
         check("prio_ttl_over_options", 2'd0, 1'b0, `MFIB_RSN_TTL);
 
-        // frame-level reasons ahead of every parser class
-        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        // frame-level reasons ahead of every parser class, for frames
+        // without a key
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); put16(12, 16'h86DD); seal(5);
         check("runt_63", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         make_frame(20, SRC, GRP, 8'd64, 8'd17, 5);
         check("runt_20", 2'd0, 1'b0, `MFIB_RSN_RUNT);
-        make_frame(1519, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        make_frame(1519, SRC, GRP, 8'd1, 8'd17, 5); seal(5);
         check("giant_1519", 2'd0, 1'b0, `MFIB_RSN_GIANT);
         make_frame(2000, SRC, GRP, 8'd64, 8'd17, 5); put16(12, 16'h86DD);
         check("giant_over_non_ipv4", 2'd0, 1'b0, `MFIB_RSN_GIANT);
-        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        make_frame(64, SRC, GRP, 8'd64, 8'd2, 5); seal(5);
         check("bad_fcs", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_BAD_FCS);
-        make_frame(40, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        make_frame(40, SRC, GRP, 8'd1, 8'd17, 5); seal(5);
         check("bad_fcs_over_runt", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_BAD_FCS);
-        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 6); seal(6);
         check("fifo_overflow", `MFIB_RXST_OVF, 1'b0, `MFIB_RSN_FIFO_OVERFLOW);
         make_frame(30, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("rx_abort", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
+
+        // a frame whose key was sent stays lookup whatever its end brings
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("runt_63_after_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(1519, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("giant_1519_after_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("bad_fcs_after_key", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(40, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("bad_fcs_runt_after_key", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("fifo_overflow_after_key", `MFIB_RXST_OVF, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("rx_abort_after_key", 2'd0, 1'b1, `MFIB_RSN_LOOKUP);
+        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
+        check("marker_with_bad_fcs", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+
+        // a frame that ends before its header checks settle sends no key
+        make_frame(34, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_eop_at_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_eop_one_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        make_frame(36, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_eop_two_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        make_frame(37, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("key_eop_three_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_abort_two_after_byte_33", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
+        make_frame(36, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("key_abort_three_after_byte_33", 2'd0, 1'b1, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
+        check("marker_abort_after_all_bytes", 2'd0, 1'b1, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd82); seal(5);
+        check("no_marker_abort_after_all_bytes", 2'd0, 1'b1, `MFIB_RSN_LOOKUP);
 
         // one-beat frame, its slot arrives after its eop
         frame_len = 1;
@@ -493,6 +572,12 @@ module tb_parser;
         check("no_context_while_key_waits", 2'd0, 1'b0, `MFIB_RSN_NO_CONTEXT);
         make_frame(64, SRC, GRP, 8'd64, 8'd2, 5); seal(5);
         check("punt_class_while_key_waits", 2'd0, 1'b0, `MFIB_RSN_PUNT_IGMP);
+        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
+        check("refused_short_is_bad_length", 2'd0, 1'b0, `MFIB_RSN_BAD_LENGTH);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("refused_bad_fcs_is_bad_fcs", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_BAD_FCS);
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("refused_runt_is_runt", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         repeat (20) @(negedge clk);
         before = keys_taken;
         key_ready = 1'b1;
@@ -501,6 +586,12 @@ module tb_parser;
                "key_held_until_ready");
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("lookup_after_release", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+
+        // the key rule is applied at the due point, four cycles after
+        // byte 33, and not at the class pulse
+        release_case(4);
+        release_case(5);
+        release_case(20);
 
         // back-to-back frames, sop right after eop
         before = cls_count;
@@ -530,10 +621,30 @@ module tb_parser;
         @(negedge clk); rst = 1'b1; @(negedge clk); rst = 1'b0;
         check("frame_first_cycle_after_reset", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
 
+        // reset after the key went out and before the eop
+        key_ready = 1'b0;
+        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        before = cls_count;
+        fork
+            send(2'd0, 1'b0);
+            begin
+                repeat (60) @(negedge clk);
+                report(key_valid, "key_out_before_reset");
+                rst = 1'b1;
+                repeat (3) @(negedge clk);
+                rst = 1'b0;
+            end
+        join
+        repeat (6) @(negedge clk);
+        report(cls_count == before && !key_valid, "reset_after_key_silent");
+        key_ready = 1'b1;
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("lookup_after_reset_with_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+
         random_frames(1500);
         $display("  random frames: %0d to lookup, failures %0d, classes seen %b", random_lookups,
                  random_failures, class_seen);
-        report(random_failures == 0 && random_lookups > 250 && class_seen == 32'h8063FE3C,
+        report(random_failures == 0 && random_lookups > 250 && class_seen == 32'h8263FE3C,
                "random_1500_against_reference");
 
         report(key_errors == 0, "key_stable_while_waiting");
@@ -555,6 +666,53 @@ module tb_parser;
                 if (k != frame_len - 1)
                     @(negedge clk);
             end
+        end
+    endtask
+
+    // A lookup frame A leaves its key waiting. key_ready rises lead cycles
+    // after byte 33 of the next lookup frame B is on the inputs and stays
+    // high. At lead 4 it is high in B's due cycle, so A's key is taken then
+    // and B's key goes out. From lead 5 on B gets NO_CONTEXT.
+    task release_case(input integer lead);
+        integer keys_before, classes_before;
+        reg [77:0] key_b;
+        reg ok, sent;
+        begin
+            key_ready = 1'b1;
+            repeat (4) @(negedge clk);
+            key_ready = 1'b0;
+            make_frame(64, 32'h0A0A0A0A, GRP, 8'd64, 8'd17, 5); seal(5);
+            send(2'd0, 1'b0);
+            repeat (6) @(negedge clk);
+            keys_before    = keys_taken;
+            classes_before = cls_count;
+            make_frame(64, 32'h0B0B0B0B, GRP, 8'd64, 8'd17, 5); seal(5);
+            fork
+                send(2'd0, 1'b0);
+                begin
+                    @(negedge clk);
+                    while (!(byte33_cycle >= 0 && cycle >= byte33_cycle + lead))
+                        @(negedge clk);
+                    key_ready = 1'b1;
+                end
+            join
+            repeat (6) @(negedge clk);
+            key_b = {3'd5, sent_slot[2:0], 8'd64, 32'h0B0B0B0B, GRP[27:0], 4'd0};
+            sent  = (lead <= 4);
+            ok = (cls_count == classes_before + 1) &&
+                 (got_reason == (sent ? `MFIB_RSN_LOOKUP : `MFIB_RSN_NO_CONTEXT)) &&
+                 (keys_taken == keys_before + (sent ? 2 : 1));
+            if (sent)
+                ok = ok && (last_key == key_b) && (key_cycle - byte33_cycle == 5);
+            else
+                ok = ok && (last_key[63:32] == 32'h0A0A0A0A);
+            if (!ok)
+                $display("  release at byte 33 + %0d: reason %0d, keys %0d, last key %h at byte 33 + %0d",
+                         lead, got_reason, keys_taken - keys_before, last_key,
+                         key_cycle - byte33_cycle);
+            report(ok, sent ? "key_rule_released_in_due_cycle" :
+                       (lead == 5) ? "key_rule_released_cycle_after_due" :
+                       "key_rule_released_before_eop");
         end
     endtask
 

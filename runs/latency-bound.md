@@ -25,7 +25,7 @@ by the holders' own walks and the engine's 32 contexts.
 
 ## Attempts
 
-1. With the key sent at the class, after the last byte, and the release 1.1
+1. With the key sent at the class, after the last byte, and the release 1.0
    arbiter, the derivation gives 28.6 us. A lone engine is granted every
    cycle, so its returns can queue eight deep at its event select, a read
    takes up to 318 ns, the bank A credit wait cannot be excluded (2.94 us
@@ -49,11 +49,11 @@ result take 20.8 us, so no change inside the lookup unit can meet the
 requirement. With the key sent after byte 33 the lookup runs during the
 reception: its result reaches the buffer at most 9.11 us after the first
 nibble, 3 us before the last byte, and the bound becomes 13.62 us, set by the
-reception, the last cell, retirement and the egress path. On the release 1.1
+reception, the last cell, retirement and the egress path. On the release 1.0
 arbiter the result could come 15.4 us after the first nibble, after the last
 byte, and the bound would be 16.7 us.
 
-| Figure | Release 1.1 arbiter | No engine granted twice running |
+| Figure | Release 1.0 arbiter | No engine granted twice running |
 |---|---|---|
 | read, grant to grant (bound) | 318.3 ns | 213.3 ns |
 | bank A walk with events and host (bound) | 2.86 us | 2.02 us |
@@ -93,7 +93,7 @@ the receive MAC presented its last byte, the worst case of the last-cell term.
 
 The other 37 scenarios were run with the arbiter change on the tree before
 the parser change: all pass apart from the listed `no_buffer` miss and a
-counter miss in `filter_resets`, which fails the same way on the release 1.1
+counter miss in `filter_resets`, which fails the same way on the release 1.0
 arbiter. On the tree with the parser change, seven more scenarios fail:
 `LOOKUPS` counts the lookups of frames that end with a receive error, which
 the reference model does not yet count (`smoke`, `reasons`, `dr1_clock_loss`,
