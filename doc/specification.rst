@@ -431,11 +431,11 @@ bank A credit                        the engine's 16 credit holders end their gr
 group walk                           top level, then 6 bank A reads                       10 lookup + 6 *R_A*
 hand-over and bank B credit          the 16 bank B credit holders end their walks         19 lookup + 7 *R_B*
 source walk                          7 bank B reads                                       7 *R_B*
-result to the buffer                 result crossing and two registers                    1 lookup + 6 core
+result to the buffer                 result crossing, filter stage and two registers      1 lookup + 7 core
 retirement                           seven older frames of the port and this one, each    652 core
                                      behind nine other picks, at least one pick in nine
                                      cycles
-margin                                                                                    16 core
+margin                                                                                    15 core
 *t_RETIRE*                                                                                20.8 us
 retirement to decision               admission, descriptor fetch, punt reader start,      34 core
                                      slot 8, cell path, decision cycle
@@ -470,7 +470,9 @@ the reader gains on the wire, and the decision comes at most the 48 cells of
 the earlier frame and three rotations after retirement.
 
 A register added on one of these paths adds its cycles to its term, and the
-margin takes them up to 16 clk_core cycles.
+margin takes them up to 15 clk_core cycles. The key leaves the parser
+before the last byte (Lookup key), so the lookup terms, counted here from the
+last byte, are an upper bound of the lookup's share.
 
 The host sends a frame by writing it to ``HOST_TX_DATA`` and then writing its
 length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in

@@ -21,23 +21,25 @@ sim-top-build:
 		$(SIM_TOP_TB) $(RTL_SRC) > $(SIM_TOP)/build.log 2>&1 \
 		|| { tail -20 $(SIM_TOP)/build.log; echo "sim-top: verilator build failed"; exit 1; }
 
-# every scenario runs side by side; a scenario that fails is recorded, one
+# the scenarios run as many at a time as there are cores, so that none is
+# slowed past its wall-clock limit; a scenario that fails is recorded, one
 # that cannot be generated or checked stops the step
+SIM_TOP_PAR ?= $(shell nproc)
+
+sim-top-case-%:
+	@run=$(SIM_TOP)/$*; rm -rf $$run; \
+	$(PYTHON) tb/top/gen.py $* $$run > $(SIM_TOP)/$*.gen.log 2>&1 \
+		|| { cat $(SIM_TOP)/$*.gen.log; echo "sim-top: $*: generator failed"; exit 1; }; \
+	rc=0; timeout $(SIM_TOP_LIMIT) $(SIM_TOP_BIN) +dir=$$run +timeout_ns=$$(cat $$run/timeout.txt) \
+		+verilator+error+limit+1000000 > $$run/sim.log 2>&1 || rc=$$?; \
+	echo $$rc > $$run/sim.rc; \
+	$(PYTHON) tb/top/check.py $$run $* $$run/results.txt > $$run/check.log 2>&1 \
+		|| { cat $$run/check.log; echo "FAIL sim-top:$*:checker" >> $$run/results.txt; exit 1; }
+
 sim-top: sim-top-build
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESULTS)/sim_top.txt
-	@pids=""; for case in $(SIM_TOP_CASES); do \
-		( run=$(SIM_TOP)/$$case; rm -rf $$run; \
-		  $(PYTHON) tb/top/gen.py $$case $$run > $(SIM_TOP)/$$case.gen.log 2>&1 \
-			|| { cat $(SIM_TOP)/$$case.gen.log; echo "sim-top: $$case: generator failed"; exit 1; }; \
-		  rc=0; timeout $(SIM_TOP_LIMIT) $(SIM_TOP_BIN) +dir=$$run +timeout_ns=$$(cat $$run/timeout.txt) \
-			+verilator+error+limit+1000000 > $$run/sim.log 2>&1 || rc=$$?; \
-		  echo $$rc > $$run/sim.rc; \
-		  $(PYTHON) tb/top/check.py $$run $$case $$run/results.txt > $$run/check.log 2>&1 \
-			|| { cat $$run/check.log; echo "FAIL sim-top:$$case:checker" >> $$run/results.txt; exit 1; } \
-		) & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(SIM_TOP_PAR) $(addprefix sim-top-case-,$(SIM_TOP_CASES)) || status=1; \
 	for case in $(SIM_TOP_CASES); do \
 		if [ -s $(SIM_TOP)/$$case/results.txt ]; then cat $(SIM_TOP)/$$case/results.txt; \
 		else echo "FAIL sim-top:$$case:no-results"; status=1; fi; \
