@@ -71,8 +71,10 @@ ADDRESS_MASK = 0xFFFFF
 WORD_MASK = (1 << 36) - 1
 MIN_FRAME = 64
 MAX_FRAME = 1518
-# bytes from destination MAC through the group address, after which the key leaves
-KEY_BYTES = 34
+# a frame of this many bytes or more sends its key when its header class is
+# lookup; one of 34 to 36 bytes can go either way with the receive timing,
+# and no scenario sends one
+KEY_BYTES = 37
 MAX_COUNTED = 65535
 CELL_BYTES = 32
 PUNT_TICK_NS = 1024
@@ -444,8 +446,8 @@ def parser_class(frame):
 def key_sent(frame, status="ok"):
     """Whether the parser sent the frame's key, from its header alone.
 
-    The key leaves once the IPv4 header is in (KEY_BYTES bytes), before the
-    frame's length, FCS and end are known, so a frame later dropped for a
+    The key leaves once the IPv4 header is in, before the frame's length,
+    FCS and end are known, so a frame later dropped for a
     MAC error or the length rule of BAD_LENGTH still has its lookup.
     """
     if status in ("no_context", "key_busy") or len(frame) < KEY_BYTES:

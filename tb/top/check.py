@@ -10,6 +10,7 @@ against the range that the remaining choices leave.
 Usage: check.py RUN_DIR SCENARIO [RESULTS_FILE]
 """
 
+import bisect
 import json
 import sys
 from collections import Counter, defaultdict
@@ -20,10 +21,37 @@ from mfib import packets, refmodel, scenario, spi
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_host  # noqa: E402
 import check_admission  # noqa: E402
+import check_filter  # noqa: E402
 
-# the parser sends a frame's key after its last byte, and the result follows
-# within this many ns
-LOOKUP_TO_NS = 6000
+# A lookup reads the tables after the lookup unit has taken the frame's key,
+# and its result reaches the buffer within the lookup terms of the t_RETIRE
+# table of the specification (Punt path) after the frame's last byte:
+# receive MAC to the buffer, class, key stage, key into the engine, bank A
+# credit, group walk, hand-over and bank B credit, source walk and result to
+# the buffer. The margin is added because a register on any of these paths
+# takes its cycles from it. The bound holds while no domain is in reset.
+RXC_NS = CORE_NS = 8.0
+LOOKUP_CLK_NS = 1000 / 93.75
+SRAM_NS = 1000 / 150
+R_A_NS = 31 * LOOKUP_CLK_NS + 47 * SRAM_NS
+R_B_NS = 16 * LOOKUP_CLK_NS + 47 * SRAM_NS
+LOOKUP_TO_NS = (4 * RXC_NS + (4 + 6 + 2 + 14 + 6) * CORE_NS
+                + (4 + 26 + 10 + 19 + 1) * LOOKUP_CLK_NS + (6 + 6) * R_A_NS + (7 + 7) * R_B_NS
+                + 16 * CORE_NS)
+# A frame's key is due after byte 33, the last byte of an IPv4 header without
+# options (Specification, Lookup key), so no lookup starts before that byte
+# has ended on the pins, counted from the first preamble byte. The receive
+# pipeline behind it is far longer than any drift of the receive clock over
+# 42 bytes.
+KEY_FROM_NS = (scenario.PREAMBLE_BYTES + 34) * scenario.BYTE_NS
+# A key take that the probe logged on the frame's port with the frame's TTL,
+# S and G, from KEY_FROM_NS after its start to this long after its last byte,
+# is its own take or that of an earlier frame held up in the key stage,
+# because the next frame starts after this one ends and its key comes
+# KEY_FROM_NS later. The keys of a port are taken in order, so the earliest
+# such take is never later than the frame's own and starts its lookup
+# window. Without one the window starts KEY_FROM_NS after the frame.
+TAKE_AFTER_NS = 300
 # A TABLE_WRITE transfer is checked whole before its records go out, about
 # 260 ns apiece for each step (four clk_core cycles a byte), so its last
 # record lands within this from CS_N rising, unless earlier transfers are
@@ -173,7 +201,41 @@ def read_events(run):
             events["errors"].append(line)
         else:
             raise ValueError(f"events.log: unparsed line {line!r}")
+    events["takes"] = read_takes(run)
     return events
+
+
+def read_takes(run):
+    """Key takes of the filter probe, per port as (ns, TTL, S, G[27:0]), or None without its log."""
+    path = run / "filter_probe.log"
+    if not path.exists():
+        return None
+    takes = [[] for _ in range(8)]
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[:1] != ["K"]:
+            continue
+        if len(fields) != 5:
+            raise ValueError(f"filter_probe.log: unparsed line {line!r}")
+        key = int(fields[4], 16)
+        takes[int(fields[3])].append((float(fields[2]) / 1000, key >> 64 & 0xFF,
+                                      key >> 32 & 0xFFFFFFFF, key >> 4 & 0x0FFFFFFF))
+    return takes
+
+
+def lookup_from(data, logged, takes):
+    """Earliest time at which a frame's lookup can read the tables."""
+    earliest = logged["start"] + KEY_FROM_NS
+    if takes is None or len(data) < 34:
+        return earliest
+    identity = (data[22], int.from_bytes(data[26:30], "big"),
+                int.from_bytes(data[30:34], "big") & 0x0FFFFFFF)
+    for time, *fields in takes[bisect.bisect_left(takes, (earliest,)):]:
+        if time > logged["end"] + TAKE_AFTER_NS:
+            break
+        if tuple(fields) == identity:
+            return time
+    return earliest
 
 
 def intervals(changes, initial_time=0.0):
@@ -232,15 +294,17 @@ def slot_refusal_possible(held, start, cleared):
     return pending >= 8
 
 
-def key_rule_possible(held, end, stalls):
+def key_rule_possible(held, start, end, stalls):
     """Whether the parser may still hold a key when this frame's key is due.
 
     The lookup unit takes a key within a few cycles unless it is stalled, and
     the parser's key register and the key stage hold one key each, so the
-    rule needs a stall and two keys of the port due since it began.
+    rule needs a stall and two keys of the port due since it began. A key is
+    due between KEY_FROM_NS after its frame's start and a few cycles after
+    its last byte, which the stall windows take up.
     """
     for begin, finish in stalls:
-        if begin <= end <= finish:
+        if overlaps((start + KEY_FROM_NS, end), (begin, finish)):
             keys = sum(1 for entry in held if entry["keyed"] and entry["end"] >= begin - 1000)
             if keys >= 2:
                 return True
@@ -262,6 +326,7 @@ class Outcome:
 def outcome(config, tables, port, frame, status, lost=False, partial=False):
     router = refmodel.Router(tables=tables, port_mac=scenario.PORT_MACS,
                              punt_rate=config["punt_rate"], punt_burst=config["punt_burst"])
+    check_filter.configure(router, tables)
     base = router.registers()
     if lost:
         return Outcome({}, None, {}, None, lost=True)
@@ -373,10 +438,12 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
         elif step["kind"] == "reg_write" and logged and step["info"].get("label") in (
                 "port_mac", "punt_config"):
             timeline.append((logged[0]["time"], 0, step["info"]["label"], index))
+        elif step["kind"] == "reg_write" and logged and check_filter.filter_words(step):
+            timeline.append((logged[0]["time"], 0, "filter", index))
         elif step["kind"] == "host_tx" and logged:
             timeline.append((logged[0]["time"], 0, "host_tx", index))
 
-    tables = refmodel.Tables()
+    tables = check_filter.FilteredTables()
     landed = {}
     for time, _, kind, index in sorted(timeline):
         if kind == "table":
@@ -386,6 +453,8 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
                 tables.write(target, address, data)
             records = len(step["info"]["records"])
             snapshots.append((time, time + LANDING_NS + RECORD_NS * records, tables.copy()))
+        elif kind == "filter":
+            snapshots += check_filter.snapshots(tables, record["steps"][index], time, LANDING_NS)
 
     # windows in which a reset may end a frame
     resets = events["resets"]
@@ -479,6 +548,9 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             words = record["steps"][item]["info"]["words"]
             router.configure(punt_rate=words[0], punt_burst=words[1])
             continue
+        if kind == "filter":
+            check_filter.replay_write(router, record["steps"][item])
+            continue
         if kind == "host_tx":
             check_host.replay_host_tx(router, record, item, expected, tx_seen)
             continue
@@ -488,6 +560,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             router.configure(punt_rate=0x80, punt_burst=0x2000)
             router.port_mac = [bytes(6)] * 8
             router.table_accesses = 0
+            router.reset_filters()
             continue
 
         port, index = item
@@ -497,10 +570,16 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
         start, end = logged["start"], logged["end"]
         status = "rx_er" if frame_record["er_at"] >= 0 else "ok"
 
-        # table states that the lookup may have seen
-        lookup_window = (end, end + LOOKUP_TO_NS)
+        # table states that the lookup may have seen; a key held through a
+        # lookup stall is looked up after it
+        takes = events["takes"][port] if events.get("takes") else None
+        lookup_window = (lookup_from(data, logged, takes), end + LOOKUP_TO_NS)
+        reach = lookup_window[1]
+        for begin, finish in stalls:
+            if overlaps(lookup_window, (begin, finish)):
+                reach = max(reach, finish + LOOKUP_TO_NS)
         first = sum(1 for snapshot in snapshots if snapshot[1] < lookup_window[0]) - 1
-        last = sum(1 for snapshot in snapshots if snapshot[0] <= lookup_window[1]) - 1
+        last = sum(1 for snapshot in snapshots if snapshot[0] <= reach) - 1
         states = list(range(max(first, 0), last + 1))
 
         options = []
@@ -519,7 +598,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             if slot_refusal_possible(held[port], start, cleared):
                 options += [("no_context", states[-1], False, False)]
             if refmodel.classify(data, status) == refmodel.LOOKUP \
-                    and key_rule_possible(held[port], end, stalls):
+                    and key_rule_possible(held[port], start, end, stalls):
                 options += [("key_busy", state, False, False) for state in states]
             if any(overlaps((start - 1000, end + 20000), (reset[0], reset[1] + 1000))
                    for reset in core_windows):
@@ -585,11 +664,10 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             "start": start, "end": end, "ready": ready, "sent": min(sent) if sent else None,
             "holds": any(options[number][0] != "no_context" and not options[number][2]
                          for number in fitting),
-            "keyed": refmodel.classify(data, status) == refmodel.LOOKUP
-                     and bool(kinds - {"no_context", "key_busy", "abort", None})})
+            "keyed": refmodel.key_sent(data) and bool(kinds - {"no_context", "key_busy", None})})
 
         decisions[(port, index)] = {"options": len(options), "status": option_status,
-                                    "lost": lost, "partial": partial,
+                                    "fitting": kinds, "lost": lost, "partial": partial,
                                     "copies": dict(chosen.copies), "label": frame_record["label"],
                                     "seen": all(seen_copies[egress][data] > 0
                                                 for egress, data in chosen.copies.items())}
@@ -597,10 +675,12 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             continue
         saved = router.tables
         router.tables = snapshots[state][2]
+        kept = check_filter.configure(router, snapshots[state][2])
         before = [len(router.egress[egress]) for egress in range(8)]
         punts_before = len(router.punts)
         router.receive(port, data, max(int(time), router._time), option_status)
         router.tables = saved
+        check_filter.configure(router, kept)
         for egress in range(8):
             for sent in router.egress[egress][before[egress]:]:
                 if (partial or egress in optional_ports) and seen_copies[egress][bytes(sent)] == 0:
@@ -675,7 +755,8 @@ def check_run(run, name, results_path):
     results.check("host-waits", not failed_waits, "; ".join(failed_waits[:6]))
 
     flagged = [index for index, entries in steps.items() for entry in entries
-               if "miso" in entry and len(entry["miso"]) > 1 and entry["miso"][1] & 0x0C]
+               if "miso" in entry and len(entry["miso"]) > 1 and entry["miso"][1] & 0x0C
+               and index not in record["notes"].get("flagged_steps", ())]
     results.check("host-no-overflow-or-bad-command", not flagged,
                   f"OVERFLOW or BAD_CMD shown from step {min(flagged) if flagged else 0} on, "
                   f"{len(flagged)} transfers")
@@ -1031,6 +1112,9 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
                     offset = spi.admit_drop(port) - info["address"]
                     value = int.from_bytes(steps[index][-1]["miso"][2 + 4 * offset:6 + 4 * offset], "big")
             results.check(f"admit-drop-port{port}", bool(value), f"ADMIT_DROP[{port}] reads {value}")
+        elif kind == "first_bit_latency":
+            import check_latency
+            check_latency.extra_check(check, run, record, rx, observed, results)
         elif kind in check_host.CHECKS:
             check_host.CHECKS[kind](check, {
                 "run": run, "record": record, "rx": rx, "observed": observed, "steps": steps,
@@ -1043,6 +1127,9 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
         elif kind == "key_rule":
             import check_keyrule
             check_keyrule.extra_check(check, run, record, rx, observed, steps, events, results)
+        elif kind.startswith("filter_"):
+            check_filter.extra_check(check, run, record, rx, observed, steps, events, results, router,
+                                     decisions)
         else:
             results.check(f"unknown-check-{kind}", False)
 
@@ -1056,6 +1143,8 @@ def main():
         return check_rx.check_run(run, name, results_path)
     if check_admission.own_run(run):
         return check_admission.check_run(run, name, results_path)
+    if check_host.own_run(run):
+        return check_host.check_mac_run(run, name, results_path)
     return check_run(run, name, results_path)
 
 

@@ -268,7 +268,8 @@ def held_frames(record, rx, windows):
     for port in range(8):
         for index, logged in rx[port].items():
             end = logged.get("end")
-            if end is not None and any(start - check.LOOKUP_TO_NS <= end <= stop + hold["slack_ns"]
+            if end is not None and any(start - check.LOOKUP_TO_NS <= end
+                                       and logged["start"] + check.KEY_FROM_NS <= stop + hold["slack_ns"]
                                        for start, stop in windows):
                 held.add((port, index))
     return held
@@ -293,7 +294,8 @@ def accounting(record, rx, tx, steps, punts, results, held=frozenset()):
             result = check.outcome(config, tables, port, data, status)
             frames[(port, index)] = {
                 "result": result, "label": frame["label"], "data": data, "status": status,
-                "lookup": refmodel.classify(data, status) == refmodel.LOOKUP,
+                "lookup": refmodel.classify(data, status) == refmodel.LOOKUP
+                          or refmodel.key_sent(data, status),
                 "may_look": refmodel.parser_class(data) == refmodel.LOOKUP}
             for egress, copy in result.copies.items():
                 owner[egress][copy] = (port, index)

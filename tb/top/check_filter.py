@@ -19,7 +19,8 @@ KIND_ABORT = refmodel.KIND_CODES["ABORT"]
 # probe domains: receive ports 0 to 7, then these
 DOMAINS = {**{f"port{port}": port for port in range(8)},
            "core": 8, "lookup": 9, "sram_a": 10, "sram_b": 11}
-# a key is taken after its frame's last byte, well within this
+# a key is taken from KEY_FROM_NS of check.py after its frame's start, and
+# well within this after its last byte
 TAKE_NS = 60_000
 # A frame that a reset may have cut short is left to the replay of check.py:
 # a port reset about its own frame, a lookup or SRAM reset while its key is
@@ -178,6 +179,8 @@ def match_takes(record, rx, keys, decisions):
     S, G and TTL; scenarios vary the TTL from frame to frame so that this
     names one frame.
     """
+    from check import KEY_FROM_NS
+
     takes = {}
     for port in range(8):
         frames = []
@@ -190,12 +193,13 @@ def match_takes(record, rx, keys, decisions):
             if refmodel.classify(data) != refmodel.LOOKUP:
                 continue
             source, group = packets.parse_sg(data)
-            frames.append((logged["end"], index, (data[22], source, group & 0x0FFFFFFF)))
+            frames.append((logged["start"], logged["end"], index,
+                           (data[22], source, group & 0x0FFFFFFF)))
         for key in keys[port]:
             wanted = (key["ttl"], key["source"], key["group"])
             best = None
-            for end, index, identity in frames:
-                if identity == wanted and end <= key["time"] <= end + TAKE_NS:
+            for start, end, index, identity in frames:
+                if identity == wanted and start + KEY_FROM_NS <= key["time"] <= end + TAKE_NS:
                     best = index
             if best is not None:
                 takes[(port, best)] = key
@@ -244,7 +248,7 @@ def changeover(check, context):
     punts_seen = Counter(context["punts"])
     takes = match_takes(record, rx, probe["keys"], context["decisions"])
 
-    unexplained, judged, untaken, switching, near_reset = [], 0, 0, 0, 0
+    unexplained, judged, untaken, switching, near_reset, refused = [], 0, 0, 0, 0, 0
     streams = defaultdict(list)
     for port in range(8):
         for index, frame in enumerate(record["frames"][port]):
@@ -262,6 +266,9 @@ def changeover(check, context):
             if overlaps_any(span, core) or overlaps_any(span[:1] + (logged["end"] + 1_000,), own[port]) \
                     or aborted and overlaps_any(span, lookup):
                 near_reset += 1
+                continue
+            if take is None and decision["fitting"] & {"no_context", "key_busy"}:
+                refused += 1
                 continue
             if take is None:
                 untaken += 1
@@ -297,7 +304,7 @@ def changeover(check, context):
                   f"{untaken} frames that reached lookup have no key in the probe log")
     summary = (f"{label}: {judged} frames judged against {len(states)} filter states, "
                f"{switching} with more than one state in their window, {untaken} without a key, "
-               f"{near_reset} left out near a reset")
+               f"{near_reset} left out near a reset, {refused} left out as possibly refused")
     results.notes[f"filter-{label}"] = summary
     (context["run"] / f"filter_changeover_{label}.txt").write_text(summary + "\n")
 

@@ -9,7 +9,7 @@ from collections import Counter
 
 from mfib import refmodel, spi
 
-from check import intervals as check_intervals
+from check import KEY_FROM_NS, intervals as check_intervals
 from check_host import T_RETIRE_NS
 
 # payload after the Ethernet header, IPv4 addresses and TTL; untouched by
@@ -17,7 +17,8 @@ from check_host import T_RETIRE_NS
 BODY = slice(26, -4)
 SLOTS = 8
 HELD_KEYS = 2
-# a key is due a few clk_core cycles after the frame's last byte
+# a key is due at most a few clk_core cycles after its frame's last byte, and
+# no earlier than KEY_FROM_NS after its start
 KEY_DUE_NS = 500
 
 
@@ -82,11 +83,12 @@ def extra_check(check, run, record, rx, observed, steps, events, results):
                                 f"{begin:.0f} to {release:.0f} ns")
     for source in range(8):
         for index, data, logged in frames(source):
-            if refmodel.classify(data) != refmodel.LOOKUP or "end" not in logged:
+            if not refmodel.key_sent(data) or "end" not in logged:
                 continue
-            if begin - T_RETIRE_NS < logged["end"] < begin:
-                problems.append(f"port {source} frame {index} ended "
-                                f"{begin - logged['end']:.0f} ns before the hold")
+            if logged["start"] + KEY_FROM_NS < begin < logged["end"] + T_RETIRE_NS:
+                problems.append(f"port {source} frame {index} may send its key "
+                                f"{begin - logged['start'] - KEY_FROM_NS:.0f} ns before the hold "
+                                f"and retire in it")
             if record["frames"][source][index]["label"] == spec["after"] \
                     and logged.get("start", 0.0) < release:
                 problems.append(f"port {source} frame {index} of {spec['after']} starts in the hold")

@@ -6,15 +6,16 @@ a burst of ten minimum frames inside the hold. The first two keys wait in
 the parser and the key stage, the next six frames take a slot but get
 NO_CONTEXT by the key rule, and the last two find all eight slots busy.
 Port 1 sends two frames inside the hold, which both wait and are forwarded.
-The other ports keep sending, 1,518-byte frames with one key due in the
-hold, and IGMP reports on port 4, which take no key.
+Ports 2, 3, 5, 6 and 7 each receive one 1,518-byte frame that starts and
+ends in the hold, so that one key of each is due in it, and port 4 sends
+IGMP reports, which take no key.
 """
 
 from mfib import packets, spi
 from mfib.scenario import (SOURCE_MAC, Scenario, finish, flow_group, flow_out, flow_source,
                            load_flows, stream)
 
-HOLD_WORDS = 72
+HOLD_WORDS = 128
 BURST = 10
 # SPI master: CS_N low 20 ns before the first edge, then 40 ns a bit
 SPI_LEAD_NS = 20
@@ -52,10 +53,9 @@ def build(long=False):
     for count in range(2):
         scenario.send(1, scenario.mcast(1, flow_source(1), flow_group(1)), label="pair")
     for port in (2, 3, 5, 6, 7):
-        scenario.idle_until(port, quiet_ns + 1_200 + 150 * port)
-        for count in range(2):
-            scenario.send(port, scenario.mcast(port, flow_source(port), flow_group(port),
-                                               length=1518), label="during")
+        scenario.idle_until(port, hold_ns + 1_200 + 150 * port)
+        scenario.send(port, scenario.mcast(port, flow_source(port), flow_group(port), length=1518),
+                      label="during")
     # each punted frame takes 60 us to read out at the end, so port 4 sends few
     for count in range(3):
         tag = scenario.tag()
