@@ -72,6 +72,8 @@ taken pulse                                                                     
 ``cnt_ttl_drop``, ``cnt_scope_drop``, ``cnt_scope_in``                                       lookup            host         the filter stage's output register, and
                                                                                                                             one more on arrival in the host
 ``take_valid``, ``take_ctx``, ``take_ttl``, ``take_group``                                   lookup core side  filter       the filter stage's input register
+counter read address and issue                                                               host              host         the command processor's copy, and one
+                                                                                                                            more on arrival in the counter block
 ===========================================================================================  ================  ===========  =========================================
 
 The results run between two central units. They are registered because the
@@ -79,7 +81,13 @@ lookup's result FIFO and the buffer's retirement logic are wide apart in
 the placement. The filter registers and counters are registered for the
 same reason, because the host unit takes the upper right quarter of the die
 and the lookup unit the lower half, and so are the key takes, whose core
-sides sit at opposite ends of the lookup unit. The punt path reads the
+sides sit at opposite ends of the lookup unit. The host's counter block
+is placed beside the lookup unit, where the filter counter events arrive,
+so the host's counter read reaches it through a register at each end. The
+lookup core uses its key FIFO's full flag a cycle late, so that the take
+that runs to the key stages starts from flops: a push then waits one cycle
+after a read frees a full FIFO, which the key rates of the specification
+never fill. The punt path reads the
 buffer's own read bus. The cycles that the stages add are counted in the
 specification's latency, rotation and key figures.
 

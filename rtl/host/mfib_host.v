@@ -694,20 +694,33 @@ module mfib_host (
     // bits (6:4) of their own, so no address decode is shared between the
     // register muxes and the parts of the counter block. keep stops yosys
     // from merging the copies.
+    //
+    // The counter block sits beside the lookup unit and registers the copy
+    // once more on arrival, so the copy must hold the address of a read in
+    // its issue cycle. It follows the value that reg_addr takes next, which
+    // a read command changes only by the step at an issue.
     reg  [7:0]  cnt_addr;
     reg  [2:0]  cnt_filter_port;
     reg         cnt_in_rx, cnt_in_tx, cnt_in_misc;
 
+    wire [15:0] cnt_next = (read_issue && step_addr) ? reg_addr + 16'd1 : reg_addr;
+
     (* keep *)
     always @(posedge clk) begin
-        if (read_issue) begin
-            cnt_addr        <= reg_addr[7:0];
-            cnt_filter_port <= reg_addr[6:4];
-            cnt_in_rx       <= (reg_addr[15:8] == 8'h01);
-            cnt_in_tx       <= (reg_addr[15:7] == 9'h004);
-            cnt_in_misc     <= (reg_addr[15:3] == 13'h0050);
-        end
+        cnt_addr        <= cnt_next[7:0];
+        cnt_filter_port <= cnt_next[6:4];
+        cnt_in_rx       <= (cnt_next[15:8] == 8'h01);
+        cnt_in_tx       <= (cnt_next[15:7] == 9'h004);
+        cnt_in_misc     <= (cnt_next[15:3] == 13'h0050);
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && read_issue && cnt_addr != reg_addr[7:0])
+            $fatal(1, "mfib_host: counter address copy %h behind reg_addr %h at a read issue",
+                   cnt_addr, reg_addr);
+    end
+`endif
 
     always @* begin
         scan_fail = 1'b0;
@@ -1004,7 +1017,7 @@ module mfib_host (
         .cnt_ttl_drop       (cnt_ttl_drop),
         .cnt_scope_drop     (cnt_scope_drop),
         .cnt_scope_in       (cnt_scope_in),
-        .rd_en              (rd_en),
+        .rd_issue           (read_issue),
         .rd_addr            (cnt_addr),
         .rd_in_rx           (cnt_in_rx),
         .rd_in_tx           (cnt_in_tx),

@@ -21,7 +21,7 @@ module mfib_host_counters (
     input  wire [15:0]  cnt_scope_drop,
     input  wire [7:0]   cnt_scope_in,
 
-    input  wire         rd_en,
+    input  wire         rd_issue,
     input  wire [7:0]   rd_addr,
     input  wire         rd_in_rx,
     input  wire         rd_in_tx,
@@ -221,13 +221,33 @@ module mfib_host_counters (
         end
     end
 
+    // The read comes from the command processor on the far side of the die
+    // and is registered here before any decode. The host sends it in its
+    // issue cycle, so the read cycle is still the one after the issue.
+    reg        read_en;
+    reg [7:0]  read_addr;
+    reg [2:0]  read_port;
+    reg        in_rx, in_tx, in_misc;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            read_en <= 1'b0;
+        else
+            read_en <= rd_issue;
+    end
+
+    always @(posedge clk) begin
+        read_addr <= rd_addr;
+        read_port <= rd_filter_port;
+        in_rx     <= rd_in_rx;
+        in_tx     <= rd_in_tx;
+        in_misc   <= rd_in_misc;
+    end
+
     // host read, stage a: sample everything at the read cycle
-    wire [7:0] index  = {rd_addr[7:5], rd_addr[4:0]};
-    // the address blocks come decoded, registered with rd_addr
-    wire       in_rx  = rd_in_rx;
-    wire       in_tx  = rd_in_tx;
-    wire       in_pt  = rd_in_misc && (rd_addr[2:0] <= 3'd5);
-    wire       is_reason = in_rx && (rd_addr[4:0] <= `MFIB_RSN_FIFO_OVERFLOW);
+    wire [7:0] index  = read_addr;
+    wire       in_pt  = in_misc && (read_addr[2:0] <= 3'd5);
+    wire       is_reason = in_rx && (read_addr[4:0] <= `MFIB_RSN_FIFO_OVERFLOW);
 
     wire [1:0] pipe_hits =
         {1'b0, s1_valid && s1_addr == index} +
@@ -246,16 +266,16 @@ module mfib_host_counters (
     localparam G_RX_LO = 0, G_RX_HI = 1, G_TX_FRAMES = 2, G_TX_LO = 3, G_TX_HI = 4;
     localparam G_ADMIT = 5, G_MISC = 6, G_SCOPE_IN = 7, G_TTL = 8, G_SCOPE = 9, G_COUNT = 10;
 
-    wire [G_COUNT-1:0] group = {in_tx && rd_addr[3:0] == 4'd5,
-                                in_tx && rd_addr[3:0] == 4'd4,
-                                in_rx && rd_addr[4:0] == 5'd26,
+    wire [G_COUNT-1:0] group = {in_tx && read_addr[3:0] == 4'd5,
+                                in_tx && read_addr[3:0] == 4'd4,
+                                in_rx && read_addr[4:0] == 5'd26,
                                 in_pt,
-                                in_tx && rd_addr[3:0] == 4'd3,
-                                in_tx && rd_addr[3:0] == 4'd2,
-                                in_tx && rd_addr[3:0] == 4'd1,
-                                in_tx && rd_addr[3:0] == 4'd0,
-                                in_rx && rd_addr[4:0] == 5'd25,
-                                in_rx && rd_addr[4:0] == 5'd24};
+                                in_tx && read_addr[3:0] == 4'd3,
+                                in_tx && read_addr[3:0] == 4'd2,
+                                in_tx && read_addr[3:0] == 4'd1,
+                                in_tx && read_addr[3:0] == 4'd0,
+                                in_rx && read_addr[4:0] == 5'd25,
+                                in_rx && read_addr[4:0] == 5'd24};
     reg [G_COUNT-1:0] a_group;
     reg [2*G_COUNT-1:0] a_word;
     reg [31:0] a_rx_lo [0:1];
@@ -283,23 +303,23 @@ module mfib_host_counters (
         a_fwd_value <= s4_value;
         a_hits      <= pipe_hits;
         a_group     <= group;
-        a_port_hi   <= in_rx ? rd_addr[7] : rd_addr[6];
+        a_port_hi   <= in_rx ? read_addr[7] : read_addr[6];
         for (j = 0; j < G_COUNT; j = j + 1) begin
-            a_word[2*j]     <= rd_en && group[j] && !(in_rx ? rd_addr[7] : rd_addr[6]);
-            a_word[2*j + 1] <= rd_en && group[j] && (in_rx ? rd_addr[7] : rd_addr[6]);
+            a_word[2*j]     <= read_en && group[j] && !(in_rx ? read_addr[7] : read_addr[6]);
+            a_word[2*j + 1] <= read_en && group[j] && (in_rx ? read_addr[7] : read_addr[6]);
         end
         for (j = 0; j < 2; j = j + 1) begin
-            a_rx_lo[j]     <= rx_bytes[{j[0], rd_addr[6:5]}][31:0];
-            a_rx_hi[j]     <= rx_bytes[{j[0], rd_addr[6:5]}][63:32];
-            a_tx_frames[j] <= tx_frames[{j[0], rd_addr[5:4]}];
-            a_tx_lo[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][31:0];
-            a_tx_hi[j]     <= tx_bytes[{j[0], rd_addr[5:4]}][63:32];
-            a_admit[j]     <= admit_drop[{1'b0, j[0], rd_addr[5:4]}];
-            a_scope_in[j]  <= scope_in[{j[0], rd_filter_port[2:1]}];
-            a_ttl[j]       <= ttl_drop[{j[0], rd_filter_port[1:0]}];
-            a_scope[j]     <= scope_drop[{j[0], rd_filter_port[1:0]}];
+            a_rx_lo[j]     <= rx_bytes[{j[0], read_addr[6:5]}][31:0];
+            a_rx_hi[j]     <= rx_bytes[{j[0], read_addr[6:5]}][63:32];
+            a_tx_frames[j] <= tx_frames[{j[0], read_addr[5:4]}];
+            a_tx_lo[j]     <= tx_bytes[{j[0], read_addr[5:4]}][31:0];
+            a_tx_hi[j]     <= tx_bytes[{j[0], read_addr[5:4]}][63:32];
+            a_admit[j]     <= admit_drop[{1'b0, j[0], read_addr[5:4]}];
+            a_scope_in[j]  <= scope_in[{j[0], read_port[2:1]}];
+            a_ttl[j]       <= ttl_drop[{j[0], read_port[1:0]}];
+            a_scope[j]     <= scope_drop[{j[0], read_port[1:0]}];
         end
-        case (rd_addr[2:0])
+        case (read_addr[2:0])
             3'd0:    a_misc <= admit_drop[8];
             3'd1:    a_misc <= misc_count[0];
             3'd2:    a_misc <= misc_count[1];
@@ -315,7 +335,7 @@ module mfib_host_counters (
             a_valid    <= 1'b0;
             counter_hi <= 32'd0;
         end else begin
-            a_valid <= rd_en;
+            a_valid <= read_en;
             if (a_valid && a_group[G_RX_LO])
                 counter_hi <= a_rx_hi[a_port_hi];
             else if (a_valid && a_group[G_TX_LO])

@@ -118,9 +118,7 @@ module mfib_filter (
     reg [7:0]  cmp_over;
     reg [3:0]  cmp_cover;
 
-    // Each threshold is compared with the TTL from the low bit up, one LUT
-    // a bit, in steps that synthesis keeps apart. Left to itself, synthesis
-    // builds faster trees with about a third more LUTs.
+    // each threshold against the TTL, from the low bit up
     wire [7:0] above;
 
     genvar port, index;
@@ -283,7 +281,6 @@ module mfib_filter (
 endmodule
 
 /* verilator lint_off DECLFILENAME */
-(* keep_hierarchy *)
 module mfib_filter_step (
     input  wire limit,
     input  wire ttl,

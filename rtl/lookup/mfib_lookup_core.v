@@ -160,7 +160,25 @@ module mfib_lookup_core #(
         end
     endgenerate
 
-    wire accept_ok = ~rst_q & ~down & ~aborting & ~kf_full;
+    // The key FIFO's full flag is used a cycle late, so the accept that runs
+    // to the held bits at the port ends starts from flops. Pushes are never
+    // in consecutive cycles and only a read can change the flag between
+    // them, so the late flag just holds off a push for one cycle after a
+    // read frees a full FIFO. The run flag stays live, because a FIFO that
+    // stops running refuses a push at once.
+    reg kf_full_q;
+
+    always @(posedge clk)
+        kf_full_q <= kf_full;
+
+    wire accept_ok = ~rst_q & ~down & ~aborting & ~kf_full_q & kf_run;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (~rst & accept & kf_full)
+            $fatal(1, "mfib_lookup_core: engine %0d accepted a key that the full key FIFO refuses", ENGINE);
+    end
+`endif
 
     // The arbiter looks at one port per cycle in turn, which is fair and
     // needs no priority search. A port waits at most four cycles, against

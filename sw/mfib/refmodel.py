@@ -748,6 +748,18 @@ class Router:
         self.punts.append((port, reason, bytes(frame)))
         return True
 
+    def _look_up(self, port, frame):
+        """Look the frame up and count the lookup and its filter events."""
+        source, group = packets.parse_sg(frame)
+        result = filter_result(lookup(self.tables, port, source, group), frame[22],
+                               group, self.ttl_threshold, self.scope_boundary)
+        self.LOOKUPS[port // 4] += 1
+        self.SCOPE_IN[port] += int(result.scope_in)
+        for egress_port in range(PORTS):
+            self.SCOPE_DROP[egress_port] += result.scope_removed >> egress_port & 1
+            self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
+        return source, group, result
+
     def receive(self, port, frame, time_ns, status="ok"):
         """Take one received frame and return its FrameRecord.
 
@@ -767,27 +779,13 @@ class Router:
         self.log.append(record)
 
         if record.reason != LOOKUP and status != "lookup_abort" and key_sent(frame, status):
-            source, group = packets.parse_sg(frame)
-            result = filter_result(lookup(self.tables, port, source, group), frame[22],
-                                   group, self.ttl_threshold, self.scope_boundary)
-            self.LOOKUPS[port // 4] += 1
-            self.SCOPE_IN[port] += int(result.scope_in)
-            for egress_port in range(PORTS):
-                self.SCOPE_DROP[egress_port] += result.scope_removed >> egress_port & 1
-                self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
+            self._look_up(port, frame)
 
         if record.reason == LOOKUP:
             if status == "lookup_abort":
                 record.reason = LOOKUP_ABORT
             else:
-                source, group = packets.parse_sg(frame)
-                result = filter_result(lookup(self.tables, port, source, group), frame[22],
-                                       group, self.ttl_threshold, self.scope_boundary)
-                self.LOOKUPS[port // 4] += 1
-                self.SCOPE_IN[port] += int(result.scope_in)
-                for egress_port in range(PORTS):
-                    self.SCOPE_DROP[egress_port] += result.scope_removed >> egress_port & 1
-                    self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
+                source, group, result = self._look_up(port, frame)
                 record.lookup = result
                 record.reason = result.reason
                 record.out_ports = result.out_ports

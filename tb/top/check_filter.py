@@ -340,14 +340,8 @@ def counters(check, context):
     record, steps, results, router = (context["record"], context["steps"], context["results"],
                                       context["router"])
     names = check[1] if len(check) > 1 else ("SCOPE_IN", "TTL_DROP", "SCOPE_DROP")
-    final = {}
-    for index, step in enumerate(record["steps"]):
-        info = step["info"]
-        if step["kind"] == "reg_read" and info.get("label") == "final" and steps.get(index) \
-                and steps[index][-1].get("tries", -1) > 0:
-            miso = steps[index][-1]["miso"]
-            for word in range(info["words"]):
-                final[info["address"] + word] = int.from_bytes(miso[2 + 4 * word:6 + 4 * word], "big")
+    from check_host import final_registers
+    final = final_registers(record, steps)
     model = router.registers()
     wrong = []
     moved = Counter()
