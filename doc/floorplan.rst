@@ -11,11 +11,11 @@ the design is built so that it does not depend on where the placer puts a
 unit: every signal between a port unit and a central unit is registered at
 both ends (Unit interfaces, Cross-die register stages).
 
-The figures below come from the routed design of the committed seed, 3,
-written by ``flow/floorplan_report.py`` into ``floorplan.txt`` beside each
-seed's results. The README names the run. Other seeds place the units
-differently; the pins, the clock resources and the transmit FIFO sites were
-the same on all four seeds of that run.
+The figures below come from the routed design of release 1.1 on the
+committed seed, 3, written by ``flow/floorplan_report.py`` into
+``floorplan.txt`` beside each seed's results. The README names the run.
+Other seeds place the units differently; the pins, the clock resources and
+the transmit FIFO sites are the same on every seed.
 
 Pins by side
 ------------
@@ -57,34 +57,33 @@ that holds their transmit FIFOs. The buffer fills the left half from top to
 bottom with the data blocks of EBR rows 22 and 46. The parsers and the
 lookup end of their key stages sit in the lower corners, ports 0 to 3 on the
 left and 4 to 7 on the right, and the lookup unit between them across the
-lower half, with the top-level table in EBR row 70. The host unit takes
-the upper right quarter and the punt unit sits between the buffer and the
-egress band.
+lower half, with the top-level table and the filter stage beside it. The
+host unit takes the right half of the upper middle, and its counter block
+reaches down beside the lookup unit, where the filter's counter events
+arrive. The punt unit sits between the buffer and the egress band.
 
 5th to 95th percentile of the tiles of each unit's logic cells:
 
 ==============  ======  ========  ========
 Unit            Cells   Columns   Rows
 ==============  ======  ========  ========
-receive MAC      3,204  2-18 and  9-63
-                        98-124
-parser, key      6,207  14-119    61-91
-stage
-lookup          10,029  30-108    61-88
-SRAM control     1,350  25-121    4-89
-buffer          27,713  7-69      12-87
-egress          12,545  13-110    15-50
-punt             2,735  28-76     18-48
-host            10,362  71-120    15-59
+receive MAC      3,231  3-123     28-62
+parser           6,622  4-117     53-86
+lookup          11,062  32-100    60-90
+SRAM control     1,350  18-118    7-89
+buffer          27,643  15-68     4-83
+egress          12,530  15-102    21-48
+punt             2,766  35-66     19-56
+host            13,369  65-119    14-91
 ==============  ======  ========  ========
 
-The SRAM controllers sit with the lookup unit, so their read path crosses
-the die from SRAM A's pads on the top edge. The first fabric register behind
-each read capture is a median of 20 tiles from its nearest SRAM A pad and
-at most 62; for SRAM B, whose pins are split over both bottom corners, a
-median of 18 and at most 54. clk_sram met its period with 0.81 ns to spare.
-On seed 2 of the same run the lookup unit sat farther from SRAM A and
-clk_sram missed by 0.32 ns.
+The receive MACs' range spans both sides; each port's own cells lie within
+about 15 columns of its pins. The SRAM controllers sit with the lookup unit,
+so their read path crosses the die from SRAM A's pads on the top edge. The
+first fabric register behind each read capture is a median of 29 tiles from
+its nearest SRAM A pad and at most 84; for SRAM B, whose pins are split over
+both bottom corners, a median of 24 and at most 58. clk_sram met its period
+with 0.80 ns to spare on the committed seed.
 
 Cross-die register stages
 -------------------------
@@ -94,15 +93,15 @@ Centres of the stage registers on the committed seed, in tiles:
 =============================  ===============  ===============
 Stage                          Ports 0 to 3     Ports 4 to 7
 =============================  ===============  ===============
-receive stream, buffer copies  (16, 58)         (50, 56)
-receive stream, band           (16, 62)         (108, 64)
-slot, band                     (36, 82)         (63, 84)
-class, middle                  (41, 80)         (62, 84)
-key stage, lookup end          (25, 71)         (110, 78)
-read bus copy                  (51, 25)         (62, 24)
+receive stream, buffer copies  (14, 41)         (69, 37)
+receive stream, band           (13, 52)         (108, 62)
+slot, band                     (17, 68)         (41, 76)
+class, middle                  (22, 69)         (37, 76)
+key stage, lookup end          (18, 66)         (105, 74)
+read bus copy                  (54, 29)         (68, 28)
 =============================  ===============  ===============
 
-The result register sits at (66, 83), between the lookup unit and the
+The result registers sit at (50, 73), between the lookup unit and the
 buffer's retirement logic. The read bus copies each sit between the
 buffer's output register and the four egress units that they feed. The
 egress ready register carries no name that the report can find after
@@ -117,15 +116,15 @@ The die has four block RAM rows (rows 22, 46, 70 and 82). The design uses
 =======================================  =====  ===========  ==========
 Memory                                   EBR    Columns      Rows
 =======================================  =====  ===========  ==========
-buffer cell data, 8 groups of 8             64  4-100        22, 46
-buffer descriptor queues                     9  31-49        46, 70
-buffer link memories, reader and walker      6  44-71        70
-buffer free FIFO                             3  60-64        70
-buffer reference counts                      1  55           70
-top-level table, 4 banks of 2                8  80-96        70
+buffer cell data, 8 groups of 8             64  4-120        22, 46
+buffer descriptor queues                     9  40-55        70, 82
+buffer link memories, reader and walker      6  13-42        46, 70
+buffer free FIFO                             3  35-40        46
+buffer reference counts                      1  53           70
+top-level table, 4 banks of 2                8  71-87        70
 transmit FIFOs                               8  22-84        46
-punt memory and host transmit memory         5  28-87        22, 46
-host counters and SPI ring                   3  91-102       22, 46
+punt memory and host transmit memory         5  51-75        46
+host counters and SPI ring                   3  93-118       22, 82
 =======================================  =====  ===========  ==========
 
 The transmit FIFOs are the only cells with a location constraint.
@@ -158,12 +157,20 @@ are used. The trials are recorded in ``runs/``:
 Field upgrade
 -------------
 
-The upgrade adds the TTL threshold and scope filters in the lookup engines'
-result stage and grows each lookup and egress unit by up to a tenth. It may
-change the logic inside those units and the placement that the placer
-chooses for them. It must keep the pins and the LPF, the PLL and its four
-outputs, the 13 global clocks, the cross-die register stages and their rule,
-the transmit FIFO sites, the static placer and router1, and it must close
-again on the committed seed and one other. This release leaves 0.37 ns of
-slack on clk_core on the committed seed, short of the 0.4 ns that the
-upgrade was meant to have, and 0.81 ns on clk_sram.
+Release 1.1 adds the TTL and scope filters, and they sit where the
+specification puts them, in the lookup unit's core side on clk_core, with no
+new clock crossing. The lookup unit grew by 7.9% in LUT4 and 8.4% in
+flip-flops, and the engines and egress units not at all (``make
+unit-sizes``). The release keeps the pins and the LPF, the PLL and its four
+outputs, the 13 global clocks, the transmit FIFO sites, the static placer
+and router1, and the cross-die register stages with their rule. It adds
+stages under the same rule: the filter register buses from the host, the
+key take reports from the two core sides, the filter's counter events to the
+host, and the host's counter read address into its counter block.
+
+The new logic moved the placement. The counter block moved down beside the
+lookup unit, the result registers moved left, and the key take from the
+lookup core to the key stages became the late path on two seeds until the
+take started from flops. On the committed seed clk_core has 0.565 ns of
+slack and clk_sram 0.80 ns, against 0.366 and 0.81 ns in release 1.0
+(twenty-second to twenty-fifth runs).
