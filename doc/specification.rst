@@ -724,30 +724,44 @@ Bits   Name    Meaning
 The engine's context number is ``{port[1:0], seq}``, so a context is never
 allocated and no two lookups in flight share one.
 
-A frame's key leaves the parser long before the frame ends. The header class
-of a frame is its class by every rule of the class table except the
-frame-length part of ``BAD_LENGTH``. Only a header without options can be of
-class lookup, and its last byte is byte 33 of the frame, so the header class
-is known once byte 33 is in. The key of a frame whose header class is lookup
-is due four clk_core cycles after byte 33 is on the parser's inputs, which is
-37 cycles after the first byte when the bytes come one per cycle, and the
-parser presents it from the next cycle. A frame whose eop beat reaches the
-parser less than three cycles after byte 33, or that has no byte 33, has no
-due point and sends no key. Such a frame is shorter than 37 bytes and takes
-its class from the tables, ``RUNT`` or a MAC error.
+A frame's key leaves the parser before the frame ends. The header class of a
+frame is its class by every rule of the class table except the frame-length
+part of ``BAD_LENGTH``. Only a header without options can be of class lookup,
+and its last byte is byte 33, so the header class is settled long before byte
+63. The key of a frame whose header class is lookup is due two clk_core
+cycles after byte 63 is on the parser's inputs, which is 65 cycles after the
+first byte when the bytes come one per cycle, and the parser presents it from
+the next cycle. When byte 63 ends the frame, the due cycle is also the cycle
+in which the parser decides the class, and the class takes the key's outcome
+of that cycle. A frame that has no byte 63 has no due point and sends no key.
+Such a frame is shorter than the 64-byte minimum and retires as ``RUNT``, or
+with its MAC error, whatever its header holds.
 
 Each port's key passes from its parser through a key stage whose parser end
 sits in the port band and whose lookup end sits beside the lookup unit. The
 parser's key register and the key stage hold one key each, and every signal
 between the band and the lookup end starts and ends at a register. A key
-reaches the lookup unit two cycles after the stage takes it, and the stage
-takes the parser's next key three cycles after the lookup unit has taken its
-own. A frame whose key is due while the parser still holds an earlier key
-sends no key, and its class is ``NO_CONTEXT`` where the tables would give
-lookup at its end. This happens when the lookup unit has taken neither of the
-port's two earlier keys, or took the older one two cycles before the new key
-is due or later. The parser applies this rule in the due cycle, so a key
-taken after that cycle no longer helps the frame.
+reaches the lookup unit two cycles after the stage takes it. The stage takes
+the parser's next key no sooner than three cycles after the lookup unit has
+taken its own, and no sooner than 80 cycles after its own previous take, so a
+port's keys enter the lookup at least 640 ns apart whatever the port
+receives. Keys due at least 80 cycles apart are never held by this spacing,
+and the keys of frames that start at least 84 byte times apart are due at
+least 82 cycles apart at a receive clock 100 ppm fast, so well-formed traffic
+meets it with two cycles to spare.
+
+A frame whose key is due while the parser still holds an earlier key sends no
+key, and its class is ``NO_CONTEXT`` where the tables would give lookup at
+its end. This happens when the stage has not taken the earlier key by the due
+cycle, because the lookup unit has taken neither of the port's two earlier
+keys, or took the older one two cycles before the new key is due or later, or
+because the stage took the older key fewer than 80 cycles before the due
+cycle. A key taken in the due cycle itself leaves room for the new key. The
+parser applies this rule in the due cycle, so a take after that cycle no
+longer helps the frame. A frame refused by the rule is counted as
+``NO_CONTEXT`` with all its bytes, is dropped and is not punted. A frame whose
+key waits in the parser for the spacing keeps its key, and the frames behind
+it on its port retire after it in order.
 
 Lookup result
 ~~~~~~~~~~~~~
