@@ -201,28 +201,23 @@ module mfib_parser #(
     end
 
     // key due point
-    // Byte 33 ends an IPv4 header without options, and only such a header
-    // can be of class lookup, so the checks above have settled two cycles
-    // after its beat. The key rule is applied one cycle later. A frame
-    // whose eop beat comes within two cycles of byte 33 is a runt and is
-    // left without a key, so every key decision comes before the class
-    // decision of its own frame.
-    reg header_in, header_checked, key_due, key_due_lookup;
+    // Only a header without options can be of class lookup, so its checks
+    // have settled by byte 35 and are steady at byte 63. The key is due two
+    // cycles after byte 63 is on the inputs, and for a 64-byte frame that is
+    // also the decision cycle, so the reason below takes the due cycle's
+    // outcome directly.
+    reg header_in, key_due;
 
     wire header_lookup = !(non_ipv4 || unicast || bad_header_length || bad_csum || bad_da ||
                            igmp || pim || link_local || ttl_expired || options);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            header_in      <= 1'b0;
-            header_checked <= 1'b0;
-            key_due        <= 1'b0;
-            key_due_lookup <= 1'b0;
+            header_in <= 1'b0;
+            key_due   <= 1'b0;
         end else begin
-            header_in      <= take && (position == 12'd33) && !in_eop && frame_has_slot;
-            header_checked <= header_in && !ends;
-            key_due        <= header_checked && !ends;
-            key_due_lookup <= header_lookup;
+            header_in <= take && (position == 12'd33);
+            key_due   <= take && (position == 12'd63) && frame_has_slot && header_lookup;
         end
     end
 
@@ -254,8 +249,14 @@ module mfib_parser #(
     wire       has_slot  = frame_has_slot;
     wire [2:0] this_slot = frame_slot;
 
-    // key outcome of the frame, held from its due point to its decision
-    reg key_sent, key_refused;
+    // key outcome, held from the due cycle to the decision
+    reg  key_sent, key_refused, out_key_valid;
+
+    wire key_waiting = out_key_valid && !key_ready;
+    wire send_key    = key_due && !key_waiting;
+    wire refuse_key  = key_due && key_waiting;
+    wire sent        = key_sent || send_key;
+    wire refused     = key_refused || refuse_key;
 
     // A frame whose key was sent must wait for its result at the buffer,
     // so it is classed lookup whatever its end brings. The buffer finds the
@@ -264,7 +265,7 @@ module mfib_parser #(
     reg [4:0] reason;
 
     always @* begin
-        if (key_sent)                             reason = short ? `MFIB_RSN_LOOKUP_BAD_LENGTH
+        if (sent)                                 reason = short ? `MFIB_RSN_LOOKUP_BAD_LENGTH
                                                                  : `MFIB_RSN_LOOKUP;
         else if (end_status == `MFIB_RXST_ABORT)  reason = `MFIB_RSN_RX_ABORT;
         else if (end_status == `MFIB_RXST_OVF)    reason = `MFIB_RSN_FIFO_OVERFLOW;
@@ -281,7 +282,7 @@ module mfib_parser #(
         else if (link_local)                      reason = `MFIB_RSN_PUNT_LINK_LOCAL;
         else if (ttl_expired)                     reason = `MFIB_RSN_TTL;
         else if (options)                         reason = `MFIB_RSN_PUNT_OPTIONS;
-        else if (key_refused)                     reason = `MFIB_RSN_NO_CONTEXT;
+        else if (refused)                         reason = `MFIB_RSN_NO_CONTEXT;
         else                                      reason = `MFIB_RSN_LOOKUP;
     end
 
@@ -292,7 +293,6 @@ module mfib_parser #(
     reg        out_cls_valid;
     reg [4:0]  out_reason;
     reg [2:0]  out_slot;
-    reg        out_key_valid;
     reg [77:0] out_key;
     reg [77:0] next_key;
 
@@ -316,10 +316,6 @@ module mfib_parser #(
         if (header_in)
             next_key <= {PORT_ID, this_slot, ttl, src, dst[27:0], 4'd0};
     end
-
-    wire key_waiting = out_key_valid && !key_ready;
-    wire send_key    = key_due && key_due_lookup && !key_waiting;
-    wire refuse_key  = key_due && key_due_lookup && key_waiting;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

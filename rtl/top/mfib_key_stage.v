@@ -20,13 +20,29 @@ module mfib_key_stage (
     reg                   held, ready_q, send, returned;
     reg                   arrive, waiting, taken;
     reg [`MFIB_KEY_W-1:0] key_q;
+    reg [6:0]             spacing;
 
     wire take      = in_valid & ready_q;
     wire held_next = take | (held & ~returned);
+    wire spaced    = (spacing == 7'd0);
 
     always @(posedge clk) begin
         if (take)
             key_q <= in_key;
+    end
+
+    // take spacing
+    // The count starts at 78 in the cycle after a take and ready_q is set
+    // from its zero, so the next take comes 80 cycles after this one at the
+    // earliest. A reset leaves it at zero, so the first take waits only for
+    // ready_q.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            spacing <= 7'd0;
+        else if (take)
+            spacing <= 7'd78;
+        else if (!spaced)
+            spacing <= spacing - 7'd1;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -37,7 +53,7 @@ module mfib_key_stage (
             returned <= 1'b0;
         end else begin
             held     <= held_next;
-            ready_q  <= ~held_next;
+            ready_q  <= ~held_next & spaced;
             send     <= take;
             returned <= taken;
         end

@@ -440,6 +440,27 @@ def stream(scenario, port, until_ns, length=64, label="", source=None, group=Non
     return count
 
 
+def header_runt(port, source, group, length, ident=0):
+    """A runt of 37 to 63 bytes whose first 34 bytes are a good IPv4 header
+    and whose FCS is good.
+
+    At 37 bytes the FCS overlaps the header's last byte, so the IP
+    identification is stepped from ident until the first FCS byte equals
+    it. Shorter frames would need two or more bytes to agree.
+    """
+    if not 37 <= length <= 63:
+        raise ValueError("a runt with a whole header and a good FCS has 37 to 63 bytes")
+    overlap = max(0, 38 - length)
+    for step in range(1 << 16):
+        frame = packets.ipv4_mcast_frame(SOURCE_MAC.format(port), source, group, length=64,
+                                         ident=(ident + step) & 0xFFFF)
+        body = frame[:length - 4]
+        check = packets.fcs(body)
+        if check[:overlap] == frame[length - 4:34]:
+            return body + check
+    raise ValueError(f"no identification gives a {length}-byte runt with a good header")
+
+
 def punt_mix(scenario, port, count, rng, lengths=(64,), label="punt", rpf_port=None):
     """count punted frames (IGMP, PIM and RPF-fail in turn) at line rate, every fourth frame forwarded.
 

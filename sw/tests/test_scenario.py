@@ -3,7 +3,7 @@ from pathlib import Path
 
 import pytest
 
-from mfib import refmodel, scenario, spi
+from mfib import packets, refmodel, scenario, spi
 
 ROOT = Path(__file__).resolve().parents[2]
 
@@ -173,3 +173,17 @@ def test_unparsed_log_line_is_a_failure(clean, tmp_path):
     path = clean / "rxlog0.txt"
     path.write_text(path.read_text() + "garbage\n")
     assert results_of(clean, tmp_path) == {"logs": "FAIL"}
+
+
+def test_header_runt():
+    source, group = packets.ip("10.0.3.1"), packets.ip("239.1.1.4")
+    for length in (37, 38, 50, 63):
+        runt = scenario.header_runt(3, source, group, length, ident=length)
+        assert len(runt) == length and packets.fcs_ok(runt)
+        assert refmodel.classify(runt) == refmodel.RUNT
+        # the first 34 bytes are a whole header of class lookup
+        assert refmodel.parser_class(runt[:34] + bytes(30)) == refmodel.LOOKUP
+        assert not refmodel.key_sent(runt)
+    for length in (36, 64):
+        with pytest.raises(ValueError):
+            scenario.header_runt(3, source, group, length)

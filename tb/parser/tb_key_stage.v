@@ -74,11 +74,13 @@ module tb_key_stage;
     // every value is sampled at the rising edge that ends its cycle, so a
     // take in cycle t shows its out_valid at the edge that ends cycle t+2
     localparam M_RESET = 0, M_WAKE = 1, M_IDLE = 2, M_SENT = 3, M_OFFER = 4,
-               M_BACK1 = 5, M_BACK2 = 6;
+               M_BACK1 = 5, M_BACK2 = 6, M_SPACE = 7;
+    localparam SPACING = 80;
 
     integer                cycle = 0;
     integer                state = M_RESET;
     integer                offer_cycles = 0;
+    integer                last_take = -1000;
     reg                    idle_after_reset = 1'b1;
     reg [`MFIB_KEY_W-1:0]  model_key = 0;
 
@@ -86,7 +88,7 @@ module tb_key_stage;
                R_READY_FALL = 3, R_VALID_EARLY = 4, R_VALID_RISE = 5,
                R_VALID_HOLD = 6, R_KEY = 7, R_READY_EARLY = 8,
                R_VALID_AFTER = 9, R_READY_RISE = 10, R_IDLE_VALID = 11,
-               R_STALE = 12, RULES = 13;
+               R_STALE = 12, R_SPACING = 13, RULES = 14;
 
     integer misses [0:RULES-1];
     integer shown = 0, r;
@@ -110,6 +112,7 @@ module tb_key_stage;
             R_VALID_AFTER: rule_name = "valid_after";
             R_READY_RISE:  rule_name = "ready_rise";
             R_IDLE_VALID:  rule_name = "idle_valid";
+            R_SPACING:     rule_name = "spacing";
             default:       rule_name = "stale";
         endcase
     endfunction
@@ -126,6 +129,7 @@ module tb_key_stage;
 
     integer reset_cycles = 0, wakes = 0, takes = 0, handshakes = 0;
     integer waited_handshakes = 0, quick_handshakes = 0, quick_takes = 0;
+    integer spaced_takes = 0, spacing_waits = 0;
     integer offered_while_changing = 0;
 
     reg [`MFIB_KEY_W-1:0] key_last_cycle = 0;
@@ -139,6 +143,7 @@ module tb_key_stage;
             if (out_valid !== 1'b0)
                 miss(R_RESET_VALID);
             state = M_RESET;
+            last_take = -1000;
         end else begin
             case (state)
                 M_RESET: begin
@@ -167,11 +172,25 @@ module tb_key_stage;
                     if (in_valid) begin
                         if (state == M_WAKE && !idle_after_reset)
                             quick_takes = quick_takes + 1;
+                        if (cycle - last_take == SPACING)
+                            spaced_takes = spaced_takes + 1;
                         takes     = takes + 1;
                         model_key = in_key;
+                        last_take = cycle;
                         state     = M_SENT;
                     end else
                         state = M_IDLE;
+                end
+                // a take no sooner than SPACING cycles after the last
+                M_SPACE: begin
+                    if (in_ready !== 1'b0)
+                        miss(R_SPACING);
+                    if (out_valid !== 1'b0)
+                        miss(R_IDLE_VALID);
+                    if (in_valid)
+                        spacing_waits = spacing_waits + 1;
+                    if (cycle + 1 - last_take >= SPACING)
+                        state = M_WAKE;
                 end
                 M_SENT: begin
                     if (in_ready !== 1'b0)
@@ -210,7 +229,8 @@ module tb_key_stage;
                     if (out_valid !== 1'b0)
                         miss(R_VALID_AFTER);
                     idle_after_reset = 1'b0;
-                    state = (state == M_BACK1) ? M_BACK2 : M_WAKE;
+                    state = (state == M_BACK1) ? M_BACK2 :
+                            (cycle + 1 - last_take >= SPACING) ? M_WAKE : M_SPACE;
                 end
             endcase
         end
@@ -282,13 +302,13 @@ module tb_key_stage;
         begin
             waited = 0;
             @(posedge clk);
-            while (!(in_valid && in_ready && !rst) && waited < 50) begin
+            while (!(in_valid && in_ready && !rst) && waited < 100) begin
                 @(posedge clk);
                 waited = waited + 1;
             end
-            if (waited == 50) begin
+            if (waited == 100) begin
                 stuck = stuck + 1;
-                $display("key_stage: cycle %0d, no take for 50 cycles", cycle);
+                $display("key_stage: cycle %0d, no take for 100 cycles", cycle);
             end
         end
     endtask
@@ -296,7 +316,7 @@ module tb_key_stage;
     // key rule at its boundary
     // Frames 0 and 1 of class lookup leave one key in the stage and one in
     // the parser. The lookup end then takes the first key in one cycle only,
-    // lead cycles before frame 2's key is due, four cycles after its byte 33
+    // lead cycles before frame 2's key is due, two cycles after its byte 63
     // is on the parser's inputs. A negative lead takes it after that, and
     // NEVER only when the keys are drained at the end of the case.
     localparam NEVER     = 100;
@@ -307,7 +327,10 @@ module tb_key_stage;
     reg [`MFIB_KEY_W-1:0] delivered [0:3];
     integer               chain_cycle = 0, due_cycle, taken_cycle, pulses, delivered_count;
     integer               key_out_cycle;
-    reg                   byte33_driven = 1'b0;
+    reg                   byte63_driven = 1'b0;
+    integer               chain_due [0:7];
+    integer               chain_take [0:7];
+    reg [4:0]             chain_reason [0:7];
     reg [4:0]             due_reason;
     integer               rule_cases = 0, rule_wrong = 0;   // away from the boundary
     integer               boundary_refused = 0, boundary_accepted = 0;
@@ -341,8 +364,14 @@ module tb_key_stage;
     always @(posedge clk) begin
         chain_cycle = chain_cycle + 1;
         if (!chain_rst) begin
-            if (rx_valid && byte33_driven && chain_slot == 3'd2)
-                due_cycle = chain_cycle + 4;
+            if (rx_valid && byte63_driven)
+                chain_due[chain_slot] = chain_cycle + 2;
+            if (parser_key_valid && parser_key_ready)
+                chain_take[parser_key[`MFIB_KEY_SEQ]] = chain_cycle;
+            if (cls_valid)
+                chain_reason[cls_slot] = cls_reason;
+            if (rx_valid && byte63_driven && chain_slot == 3'd2)
+                due_cycle = chain_cycle + 2;
             if (parser_key_valid && parser_key[`MFIB_KEY_SEQ] == 3'd2 && key_out_cycle < 0)
                 key_out_cycle = chain_cycle;
             if (cls_valid && cls_slot == 3'd2) begin
@@ -370,13 +399,104 @@ module tb_key_stage;
                 rx_eop     = (b == FRAME_LEN - 1);
                 rx_data    = lookup_frame[b];
                 chain_slot = frame_slot;
-                byte33_driven = (b == 33);
+                byte63_driven = (b == 63);
             end
             @(negedge clk);
             rx_valid = 1'b0;
             rx_sop   = 1'b0;
             rx_eop   = 1'b0;
-            byte33_driven = 1'b0;
+            byte63_driven = 1'b0;
+        end
+    endtask
+
+    // frames one after another, sop in the cycle after the last eop, with
+    // last_gap idle cycles before the last frame
+    task send_lookup_run;
+        input [2:0] first_slot;
+        input integer count, last_gap;
+        integer b, f;
+        begin
+            for (f = 0; f < count; f = f + 1) begin
+                if (f == count - 1)
+                    repeat (last_gap) begin
+                        @(negedge clk);
+                        rx_valid = 1'b0;
+                        rx_sop   = 1'b0;
+                        rx_eop   = 1'b0;
+                        byte63_driven = 1'b0;
+                    end
+                for (b = 0; b < FRAME_LEN; b = b + 1) begin
+                    @(negedge clk);
+                    rx_valid   = 1'b1;
+                    rx_sop     = (b == 0);
+                    rx_eop     = (b == FRAME_LEN - 1);
+                    rx_data    = lookup_frame[b];
+                    chain_slot = first_slot + f;
+                    byte63_driven = (b == 63);
+                end
+            end
+            @(negedge clk);
+            rx_valid = 1'b0;
+            rx_sop   = 1'b0;
+            rx_eop   = 1'b0;
+            byte63_driven = 1'b0;
+        end
+    endtask
+
+    // spacing at its boundary
+    // With the lookup end always ready, five 64-byte frames back to back
+    // have keys due 64 cycles apart and taken 80 apart, so each waits 16
+    // cycles longer than the one before, and frame 4's key is taken 65
+    // cycles after its due cycle. Frame 5 follows after gap idle cycles,
+    // so that take falls 1 - gap cycles after frame 5's due cycle. The
+    // outcome is checked against the rule from the cycles seen.
+    integer spacing_cases = 0, spacing_wrong = 0, spacing_refused = 0, spacing_accepted = 0;
+    integer spacing_exact = 0;
+
+    task spacing_case;
+        input integer gap;
+        integer k, margin, expect_refused, takes_seen;
+        reg     ok;
+        begin
+            @(negedge clk);
+            chain_ready = 1'b1;
+            chain_rst   = 1'b1;
+            repeat (3) @(negedge clk);
+            chain_rst = 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                chain_due[k]    = -1;
+                chain_take[k]   = -1;
+                chain_reason[k] = 5'd0;
+            end
+            repeat (4) @(negedge clk);
+            send_lookup_run(3'd0, 6, gap);
+            repeat (200) @(negedge clk);
+
+            ok = 1'b1;
+            for (k = 0; k < 5; k = k + 1)
+                ok = ok && (chain_reason[k] == `MFIB_RSN_LOOKUP) && (chain_take[k] >= 0);
+            for (k = 1; k < 5; k = k + 1)
+                if (chain_take[k] - chain_take[k - 1] == 80)
+                    spacing_exact = spacing_exact + 1;
+                else
+                    ok = 1'b0;
+            ok = ok && (chain_take[0] == chain_due[0] + 1);
+            margin = chain_take[4] - chain_due[5];
+            expect_refused = (margin > 0);
+            if (expect_refused)
+                ok = ok && (chain_reason[5] == `MFIB_RSN_NO_CONTEXT) && (chain_take[5] < 0);
+            else
+                ok = ok && (chain_reason[5] == `MFIB_RSN_LOOKUP) && (chain_take[5] >= 0);
+            $display("key_stage: spacing, gap %0d, frame 4's key taken %0d cycles after frame 5's due cycle, takes %0d %0d %0d %0d %0d, reason %0d, %0s",
+                     gap, margin, chain_take[0], chain_take[1], chain_take[2], chain_take[3],
+                     chain_take[4], chain_reason[5], ok ? "as the rule says" : "against the rule");
+            spacing_cases = spacing_cases + 1;
+            if (!ok)
+                spacing_wrong = spacing_wrong + 1;
+            if (ok && margin == 1 && expect_refused)
+                spacing_refused = spacing_refused + 1;
+            if (ok && margin == 0 && !expect_refused)
+                spacing_accepted = spacing_accepted + 1;
         end
     endtask
 
@@ -402,12 +522,12 @@ module tb_key_stage;
             repeat (12) @(negedge clk);
 
             // byte b of frame 2 is driven at the (b+1)-th falling edge, so
-            // the ready pulse driven at edge 38 - lead is in the cycle lead
+            // the ready pulse driven at edge 66 - lead is in the cycle lead
             // cycles before the due cycle
             fork
                 send_lookup(3'd2);
                 if (lead != NEVER) begin
-                    repeat (38 - lead) @(negedge clk);
+                    repeat (66 - lead) @(negedge clk);
                     chain_ready = 1'b1;
                     @(negedge clk);
                     chain_ready = 1'b0;
@@ -415,7 +535,7 @@ module tb_key_stage;
             join
             repeat (12) @(negedge clk);
             chain_ready = 1'b1;
-            repeat (30) @(negedge clk);
+            repeat (120) @(negedge clk);
             chain_ready = 1'b0;
 
             // the outcome follows from the cycles seen, by the rule alone
@@ -445,7 +565,8 @@ module tb_key_stage;
     endtask
 
     integer i, d, w, sync_assert, reset_len, directed_bad;
-    integer sent_before;
+    integer sent_before, spaced_before;
+    reg     held_79, taken_80;
 
     initial begin
         directed_bad = 0;
@@ -464,26 +585,49 @@ module tb_key_stage;
         @(posedge clk);
         out_ready <= 1'b0;
         repeat (6) @(posedge clk);
+        if (in_ready || out_valid)
+            directed_bad = directed_bad + 1;
+        repeat (64) @(posedge clk);
         if (!in_ready || out_valid)
             directed_bad = directed_bad + 1;
         check("one_key_waits_for_lookup",
               directed_bad == 0 && sent == 1 && received == 1);
 
-        // parser and lookup always ready, one key per five cycles
+        // parser and lookup always ready, one key per 80 cycles
+        repeat (80) @(posedge clk);
         sent_before = sent;
+        spaced_before = spaced_takes;
         in_valid  <= 1'b1;
         out_ready <= 1'b1;
-        repeat (100) @(posedge clk);
+        repeat (800) @(posedge clk);
         in_valid  <= 1'b0;
         out_ready <= 1'b0;
         repeat (8) @(posedge clk);
-        check("one_key_per_five_cycles", sent - sent_before == 20);
+        check("one_key_per_80_cycles", sent - sent_before == 10 &&
+                                       spaced_takes - spaced_before == 9);
+
+        // a take, then one offer 79 cycles after it and one 80 after
+        out_ready <= 1'b1;
+        repeat (80) @(posedge clk);
+        in_valid <= 1'b1;
+        wait_take;
+        in_valid <= 1'b0;
+        repeat (78) @(posedge clk);
+        sent_before = sent;
+        in_valid <= 1'b1;
+        @(posedge clk);
+        #1 held_79 = (sent == sent_before);
+        @(posedge clk);
+        #1 taken_80 = (sent == sent_before + 1);
+        in_valid <= 1'b0;
+        check("spacing_held_79_cycles_after_take", held_79);
+        check("spacing_take_80_cycles_after_take", taken_80);
 
         // random valid and ready at several loads
         for (i = 0; i < 16; i = i + 1) begin
             in_bias  = 1 + (i % 4);
             out_bias = 1 + (i / 4);
-            drive_random(1500);
+            drive_random(8000);
         end
 
         // reset swept across a take and a handshake
@@ -545,35 +689,47 @@ module tb_key_stage;
         check("key_rule_accepted_taken_three_before", boundary_accepted == 1);
         check("key_rule_other_offsets", rule_wrong == 0 && rule_cases == 8);
 
+        // spacing at its boundary, through a parser and a second stage
+        for (offset = 0; offset <= 3; offset = offset + 1)
+            spacing_case(offset);
+        check("spacing_no_context_taken_cycle_after_due", spacing_refused == 1);
+        check("spacing_accepted_taken_in_due_cycle", spacing_accepted == 1);
+        check("spacing_all_cases",
+              spacing_wrong == 0 && spacing_cases == 4 && spacing_exact == 16);
+
         check("not_ready_in_reset", misses[R_RESET_READY] == 0 && reset_cycles > 100);
         check("no_key_offered_in_reset", misses[R_RESET_VALID] == 0);
         check("ready_first_cycle_after_reset", misses[R_WAKE] == 0 && wakes == 2 + 2*3*9);
-        check("ready_falls_after_take", misses[R_READY_FALL] == 0 && takes > 3000);
+        check("ready_falls_after_take", misses[R_READY_FALL] == 0 && takes > 1000);
         check("valid_two_cycles_after_take",
               misses[R_VALID_EARLY] == 0 && misses[R_VALID_RISE] == 0);
-        check("valid_held_until_ready", misses[R_VALID_HOLD] == 0 && waited_handshakes > 500);
+        check("valid_held_until_ready", misses[R_VALID_HOLD] == 0 && waited_handshakes > 300);
         check("key_steady_and_taken",
-              misses[R_KEY] == 0 && offered_while_changing > 500);
+              misses[R_KEY] == 0 && offered_while_changing > 300);
         check("ready_three_cycles_after_handshake",
               misses[R_READY_EARLY] == 0 && misses[R_READY_RISE] == 0 && quick_takes > 500);
+        check("ready_80_cycles_after_take",
+              misses[R_SPACING] == 0 && spacing_waits > 10000 && spaced_takes > 500);
         check("no_valid_between_keys", misses[R_VALID_AFTER] == 0 && misses[R_IDLE_VALID] == 0);
         check("no_stale_key_after_reset", misses[R_STALE] == 0 && phantom == 0);
         check("one_key_at_a_time", second_key == 0);
         check("takes_again_after_each_key", stuck == 0);
         check("keys_once_in_order",
               wrong == 0 && held == 0 && received == sent - dropped_by_reset &&
-              sent > 3000 && quick_handshakes > 500);
+              sent > 1000 && quick_handshakes > 300);
 
         $display("key_stage: %0d cycles, %0d keys taken, %0d delivered, %0d dropped by reset",
                  cycle, sent, received, dropped_by_reset);
         $display("key_stage: model saw %0d handshakes, %0d after a wait, %0d keys taken at the first ready cycle, %0d resets, %0d rule breaks",
                  handshakes, waited_handshakes, quick_takes, wakes, shown);
+        $display("key_stage: %0d takes exactly 80 cycles after the last, %0d offers held by the spacing, %0d offers of a changing key, %0d quick handshakes",
+                 spaced_takes, spacing_waits, offered_while_changing, quick_handshakes);
         $display("DONE key_stage failures=%0d", errors);
         $finish;
     end
 
     initial begin
-        #2000000;
+        #8000000;
         $display("FAIL key_stage:timeout");
         $finish;
     end

@@ -95,7 +95,7 @@ module tb_parser;
     endtask
 
     // stream driver
-    integer eop_cycle, sop_cycle, byte33_cycle;
+    integer eop_cycle, sop_cycle, byte63_cycle;
     integer next_slot = 0;
     reg     give_slot = 1'b1;
     integer byte_gap = 0;
@@ -104,7 +104,7 @@ module tb_parser;
     task send(input [1:0] status, input abort);
         integer k, g;
         begin
-            byte33_cycle = -100;
+            byte63_cycle = -100;
             for (k = 0; k < frame_len; k = k + 1) begin
                 @(negedge clk);
                 rx_valid   = 1'b1;
@@ -115,8 +115,8 @@ module tb_parser;
                 rx_status  = rx_eop ? status : 2'd0;
                 if (rx_sop)
                     sop_cycle = cycle;
-                if (k == 33)
-                    byte33_cycle = cycle;
+                if (k == 63)
+                    byte63_cycle = cycle;
                 if (rx_eop)
                     eop_cycle = cycle;
                 for (g = 0; g < byte_gap && k < frame_len - 1; g = g + 1) begin
@@ -204,7 +204,7 @@ module tb_parser;
 
     // send one frame and check its class, timing and key
     // A frame classed lookup, or lookup with the length marker, has sent
-    // its key four cycles after byte 33 was on the inputs, so with
+    // its key two cycles after byte 63 was on the inputs, so with
     // key_ready high the key is taken in the cycle after that.
     function key_class(input [4:0] reason);
         key_class = (reason == `MFIB_RSN_LOOKUP) || (reason == `MFIB_RSN_LOOKUP_BAD_LENGTH);
@@ -222,29 +222,28 @@ module tb_parser;
                  (got_slot == sent_slot[2:0]) && (cls_cycle - eop_cycle == 4);
             if (key_class(reason) && key_ready)
                 ok = ok && (keys_taken == keys_before + 1) &&
-                     (key_cycle - byte33_cycle == 5) &&
+                     (key_cycle - byte63_cycle == 3) &&
                      (last_key == {3'd5, sent_slot[2:0], frame[22],
                                    frame[26], frame[27], frame[28], frame[29],
                                    frame[30][3:0], frame[31], frame[32], frame[33], 4'd0});
             else if (key_ready)
                 ok = ok && (keys_taken == keys_before);
             if (!ok)
-                $display("  %0s: classes %0d reason %0d slot %0d/%0d delay %0d keys %0d key at byte 33 + %0d",
+                $display("  %0s: classes %0d reason %0d slot %0d/%0d delay %0d keys %0d key at byte 63 + %0d",
                          name, cls_count - before, got_reason, got_slot, sent_slot,
-                         cls_cycle - eop_cycle, keys_taken - keys_before, key_cycle - byte33_cycle);
+                         cls_cycle - eop_cycle, keys_taken - keys_before, key_cycle - byte63_cycle);
             report(ok, name);
         end
     endtask
 
 
     // reference classifier, written from the class table rule by rule
-    // The frame bytes come one per cycle. A frame whose header class is
-    // lookup sends its key when its eop beat comes three cycles or more
-    // after byte 33, and its class is then lookup, or the length marker when
-    // it fails the frame-length rule. Otherwise the table applies in full,
+    // A frame whose header class is lookup sends its key when it has a
+    // byte 63, and its class is then lookup, or the length marker when it
+    // fails the frame-length rule. Otherwise the table applies in full,
     // with NO_CONTEXT for lookup when key_free is clear at the due point.
     function [4:0] reference_class(input [1:0] status, input abort, input key_free);
-        integer    ihl, total, k, eop_index;
+        integer    ihl, total, k;
         reg [31:0] sum, dst;
         reg        header_lookup, key_due, length_short;
         begin
@@ -264,8 +263,7 @@ module tb_parser;
                               {frame[3], frame[4], frame[5]} != {1'b0, dst[22:0]}) &&
                             frame[23] != 8'd2 && frame[23] != 8'd103 &&
                             dst[31:8] != 24'hE00000 && frame[22] > 8'd1 && ihl == 5;
-            eop_index     = abort ? frame_len : frame_len - 1;
-            key_due       = header_lookup && frame_len >= 34 && eop_index - 33 >= 3;
+            key_due       = header_lookup && frame_len >= 64;
             length_short  = frame_len < 14 + total + 4;
             if (key_due && key_free)
                 reference_class = length_short ? `MFIB_RSN_LOOKUP_BAD_LENGTH : `MFIB_RSN_LOOKUP;
@@ -330,6 +328,7 @@ module tb_parser;
                 random_length = (pick == 0) ? 20 + {$random(seed)} % 44 :
                                 (pick == 1) ? 1519 + {$random(seed)} % 80 :
                                 (pick == 2) ? 1400 + {$random(seed)} % 119 :
+                                (pick == 3) ? 56 + {$random(seed)} % 16 :
                                 64 + {$random(seed)} % 100;
                 pick = {$random(seed)} % 16;
                 random_ihl = (pick == 0) ? {$random(seed)} % 16 : (pick == 1) ? 6 : 5;
@@ -380,7 +379,7 @@ module tb_parser;
             repeat (6) @(negedge clk);
             if (cls_count != before + 1 || got_reason != want ||
                 keys_taken != keys_before + key_class(want) ||
-                (key_class(want) && (key_cycle - byte33_cycle != 5 || last_key[71:0] !=
+                (key_class(want) && (key_cycle - byte63_cycle != 3 || last_key[71:0] !=
                     {frame[22], frame[26], frame[27], frame[28], frame[29],
                      frame[30][3:0], frame[31], frame[32], frame[33], 4'd0}))) begin
                 if (random_failures < 5)
@@ -408,13 +407,15 @@ module tb_parser;
         check("lookup_min_frame", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(1518, SRC, 32'hEF000001, 8'd2, 8'd17, 5); seal(5);
         check("lookup_max_frame_ttl2", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
-        report(key_cycle - sop_cycle == 38 && eop_cycle - key_cycle == 1479,
-               "key_38_cycles_after_sop");
+        report(key_cycle - sop_cycle == 66 && eop_cycle - key_cycle == 1451,
+               "key_66_cycles_after_sop");
         byte_gap = 2;
         make_frame(100, 32'hC0A80001, 32'hE1020304, 8'd9, 8'd6, 5); seal(5);
         check("lookup_sparse_bytes", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
-        make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("sparse_35_bytes_key_by_cycle", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("sparse_64_bytes_key_after_byte_63", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("sparse_63_bytes_no_key", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         byte_gap = 0;
         make_frame(80, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         frame[40] = ~frame[40];
@@ -518,14 +519,10 @@ module tb_parser;
         check("rx_abort", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
 
         // a frame whose key was sent stays lookup whatever its end brings
-        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
-        check("runt_63_after_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(1519, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("giant_1519_after_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("bad_fcs_after_key", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP);
-        make_frame(40, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
-        check("bad_fcs_runt_after_key", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("fifo_overflow_after_key", `MFIB_RXST_OVF, 1'b0, `MFIB_RSN_LOOKUP);
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
@@ -533,19 +530,39 @@ module tb_parser;
         make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
         check("marker_with_bad_fcs", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
 
-        // a frame that ends before its header checks settle sends no key
+        // a frame without byte 63 sends no key, whatever its header holds
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("runt_63_no_key", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        make_frame(40, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        check("bad_fcs_runt_no_key", `MFIB_RXST_FCS, 1'b0, `MFIB_RSN_BAD_FCS);
         make_frame(34, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("no_key_eop_at_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        check("no_key_34_bytes", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("no_key_eop_one_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        check("no_key_35_bytes", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         make_frame(36, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("no_key_eop_two_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        check("no_key_36_bytes", 2'd0, 1'b0, `MFIB_RSN_RUNT);
         make_frame(37, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("key_eop_three_after_byte_33", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        check("no_key_37_bytes", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+        make_frame(62, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_62_bytes", 2'd0, 1'b0, `MFIB_RSN_RUNT);
+
+        // byte 63 is the due point, also when it ends the frame
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("key_64_bytes_eop_on_byte_63", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(65, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("key_65_bytes", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd47); seal(5);
+        check("key_64_bytes_marker", 2'd0, 1'b0, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+
+        // an eop that carries no byte
         make_frame(35, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("no_key_abort_two_after_byte_33", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
-        make_frame(36, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
-        check("key_abort_three_after_byte_33", 2'd0, 1'b1, `MFIB_RSN_LOOKUP_BAD_LENGTH);
+        check("no_key_abort_after_35_bytes", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
+        make_frame(63, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("no_key_abort_after_63_bytes", 2'd0, 1'b1, `MFIB_RSN_RX_ABORT);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd20); seal(5);
+        check("key_abort_after_64_bytes", 2'd0, 1'b1, `MFIB_RSN_LOOKUP);
+        make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd47); seal(5);
+        check("marker_abort_after_64_bytes", 2'd0, 1'b1, `MFIB_RSN_LOOKUP_BAD_LENGTH);
         make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd83); seal(5);
         check("marker_abort_after_all_bytes", 2'd0, 1'b1, `MFIB_RSN_LOOKUP_BAD_LENGTH);
         make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); put16(16, 16'd82); seal(5);
@@ -587,11 +604,15 @@ module tb_parser;
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("lookup_after_release", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
 
-        // the key rule is applied at the due point, four cycles after
-        // byte 33, and not at the class pulse
-        release_case(4);
-        release_case(5);
-        release_case(20);
+        // the key rule is applied at the due point, two cycles after byte
+        // 63, and not at the class pulse; a 64-byte frame decides its class
+        // in the due cycle
+        release_case(64, 2);
+        release_case(64, 3);
+        release_case(64, 6);
+        release_case(100, 2);
+        release_case(100, 3);
+        release_case(100, 30);
 
         // back-to-back frames, sop right after eop
         before = cls_count;
@@ -623,12 +644,12 @@ module tb_parser;
 
         // reset after the key went out and before the eop
         key_ready = 1'b0;
-        make_frame(100, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
+        make_frame(120, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         before = cls_count;
         fork
             send(2'd0, 1'b0);
             begin
-                repeat (60) @(negedge clk);
+                repeat (80) @(negedge clk);
                 report(key_valid, "key_out_before_reset");
                 rst = 1'b1;
                 repeat (3) @(negedge clk);
@@ -670,10 +691,10 @@ module tb_parser;
     endtask
 
     // A lookup frame A leaves its key waiting. key_ready rises lead cycles
-    // after byte 33 of the next lookup frame B is on the inputs and stays
-    // high. At lead 4 it is high in B's due cycle, so A's key is taken then
-    // and B's key goes out. From lead 5 on B gets NO_CONTEXT.
-    task release_case(input integer lead);
+    // after byte 63 of the next lookup frame B is on the inputs and stays
+    // high. At lead 2 it is high in B's due cycle, so A's key is taken then
+    // and B's key goes out. From lead 3 on B gets NO_CONTEXT.
+    task release_case(input integer length, input integer lead);
         integer keys_before, classes_before;
         reg [77:0] key_b;
         reg ok, sent;
@@ -686,33 +707,37 @@ module tb_parser;
             repeat (6) @(negedge clk);
             keys_before    = keys_taken;
             classes_before = cls_count;
-            make_frame(64, 32'h0B0B0B0B, GRP, 8'd64, 8'd17, 5); seal(5);
+            make_frame(length, 32'h0B0B0B0B, GRP, 8'd64, 8'd17, 5); seal(5);
             fork
                 send(2'd0, 1'b0);
                 begin
                     @(negedge clk);
-                    while (!(byte33_cycle >= 0 && cycle >= byte33_cycle + lead))
+                    while (!(byte63_cycle >= 0 && cycle >= byte63_cycle + lead))
                         @(negedge clk);
                     key_ready = 1'b1;
                 end
             join
             repeat (6) @(negedge clk);
             key_b = {3'd5, sent_slot[2:0], 8'd64, 32'h0B0B0B0B, GRP[27:0], 4'd0};
-            sent  = (lead <= 4);
+            sent  = (lead <= 2);
             ok = (cls_count == classes_before + 1) &&
                  (got_reason == (sent ? `MFIB_RSN_LOOKUP : `MFIB_RSN_NO_CONTEXT)) &&
                  (keys_taken == keys_before + (sent ? 2 : 1));
             if (sent)
-                ok = ok && (last_key == key_b) && (key_cycle - byte33_cycle == 5);
+                ok = ok && (last_key == key_b) && (key_cycle - byte63_cycle == 3);
             else
                 ok = ok && (last_key[63:32] == 32'h0A0A0A0A);
             if (!ok)
-                $display("  release at byte 33 + %0d: reason %0d, keys %0d, last key %h at byte 33 + %0d",
-                         lead, got_reason, keys_taken - keys_before, last_key,
-                         key_cycle - byte33_cycle);
-            report(ok, sent ? "key_rule_released_in_due_cycle" :
-                       (lead == 5) ? "key_rule_released_cycle_after_due" :
-                       "key_rule_released_before_eop");
+                $display("  %0d bytes, release at byte 63 + %0d: reason %0d, keys %0d, last key %h at byte 63 + %0d",
+                         length, lead, got_reason, keys_taken - keys_before, last_key,
+                         key_cycle - byte63_cycle);
+            report(ok, (length == 64) ?
+                       (sent ? "key_rule_64_released_in_due_cycle" :
+                        (lead == 3) ? "key_rule_64_released_cycle_after_due" :
+                        "key_rule_64_released_after_class") :
+                       (sent ? "key_rule_released_in_due_cycle" :
+                        (lead == 3) ? "key_rule_released_cycle_after_due" :
+                        "key_rule_released_before_eop"));
         end
     endtask
 

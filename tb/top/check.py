@@ -38,12 +38,19 @@ R_B_NS = 16 * LOOKUP_CLK_NS + 47 * SRAM_NS
 LOOKUP_TO_NS = (4 * RXC_NS + (4 + 6 + 2 + 14 + 6) * CORE_NS
                 + (4 + 26 + 10 + 19 + 1) * LOOKUP_CLK_NS + (6 + 6) * R_A_NS + (7 + 7) * R_B_NS
                 + 16 * CORE_NS)
-# A frame's key is due after byte 33, the last byte of an IPv4 header without
-# options (Specification, Lookup key), so no lookup starts before that byte
-# has ended on the pins, counted from the first preamble byte. The receive
-# pipeline behind it is far longer than any drift of the receive clock over
-# 42 bytes.
-KEY_FROM_NS = (scenario.PREAMBLE_BYTES + 34) * scenario.BYTE_NS
+# A frame's key is due two cycles after byte 63 reaches the parser
+# (Specification, Lookup key), so no lookup starts before that byte has ended
+# on the pins, counted from the first preamble byte. The receive pipeline
+# behind it is far longer than any drift of the receive clock over 72 bytes.
+# A frame sent with a shorter preamble (notes preamble_bytes) starts its
+# count that much later.
+KEY_FROM_NS = (scenario.PREAMBLE_BYTES + 64) * scenario.BYTE_NS
+# The key stage takes a port's keys at least 80 cycles apart, and the replay
+# finds each frame's key outcome with the reference model's key rule from
+# the due times on the pins. The receive crossing moves a due cycle by a
+# cycle or two against the wire, so a key within this of the boundary may
+# go either way.
+KEY_JITTER_NS = 24
 # A key take that the probe logged on the frame's port with the frame's TTL,
 # S and G, from KEY_FROM_NS after its start to this long after its last byte,
 # is its own take or that of an earlier frame held up in the key stage,
@@ -223,9 +230,21 @@ def read_takes(run):
     return takes
 
 
-def lookup_from(data, logged, takes):
+def preamble_bytes(record, port, index):
+    """Preamble and SFD bytes of a frame on the wire."""
+    short = record["notes"].get("preamble_bytes", {}).get(str(port), {})
+    return short.get(str(index), scenario.PREAMBLE_BYTES)
+
+
+def key_due(record, port, index, logged):
+    """Time at which the frame's byte 63 has ended on the pins."""
+    return logged["start"] + KEY_FROM_NS - (scenario.PREAMBLE_BYTES
+                                            - preamble_bytes(record, port, index)) * scenario.BYTE_NS
+
+
+def lookup_from(data, logged, takes, due=None):
     """Earliest time at which a frame's lookup can read the tables."""
-    earliest = logged["start"] + KEY_FROM_NS
+    earliest = logged["start"] + KEY_FROM_NS if due is None else due
     if takes is None or len(data) < 34:
         return earliest
     identity = (data[22], int.from_bytes(data[26:30], "big"),
@@ -469,6 +488,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
     pin_windows = [window for window in intervals(resets.get("host", [])) if window[0] > 2000]
     stalls = [(begin - STALL_BEFORE_NS, release + STALL_AFTER_NS)
               for begin, release in lookup_windows]
+    key_rules = [refmodel.KeyRule(KEY_JITTER_NS, stalls) for _ in range(8)]
     clears = sorted(window[1] for window in core_windows + pin_windows)
 
     # when each copy seen left, the latest if the same bytes left twice
@@ -478,7 +498,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             sent_at[egress][frame["data"]] = max(sent_at[egress].get(frame["data"], 0.0),
                                                  frame["time"])
     held = [[] for _ in range(8)]
-    refusals = {"slot": 0, "key": 0, "either": 0,
+    refusals = {"slot": 0, "key": 0, "either": 0, "spacing": 0,
                 "ports": [{"slot": 0, "key": 0, "shortest": None, "most": 0} for _ in range(8)]}
 
     # frames in the order they ended
@@ -561,6 +581,7 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             router.port_mac = [bytes(6)] * 8
             router.table_accesses = 0
             router.reset_filters()
+            key_rules = [refmodel.KeyRule(KEY_JITTER_NS, stalls) for _ in range(8)]
             continue
 
         port, index = item
@@ -570,10 +591,22 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
         start, end = logged["start"], logged["end"]
         status = "rx_er" if frame_record["er_at"] >= 0 else "ok"
 
+        # the key rule from the due times on the pins
+        due = key_due(record, port, index, logged)
+        keyed = not logged.get("cut") and refmodel.key_sent(data, status)
+        key_outcomes = {"sent"}
+        if keyed:
+            rule = key_rules[port]
+            key_outcomes = rule.offer(due)
+            if key_outcomes == {"refused"}:
+                refusals["spacing"] += 1
+        keyed_status = status if "sent" in key_outcomes else "key_busy"
+        key_wait = rule.wait_ns if keyed else 0
+
         # table states that the lookup may have seen; a key held through a
         # lookup stall is looked up after it
         takes = events["takes"][port] if events.get("takes") else None
-        lookup_window = (lookup_from(data, logged, takes), end + LOOKUP_TO_NS)
+        lookup_window = (lookup_from(data, logged, takes, due), end + LOOKUP_TO_NS + key_wait)
         reach = lookup_window[1]
         for begin, finish in stalls:
             if overlaps(lookup_window, (begin, finish)):
@@ -587,23 +620,25 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
             options += [("abort", states[-1], False, False), (None, states[-1], True, False)]
         else:
             for state in states:
-                options.append((status, state, False, False))
+                options.append((keyed_status, state, False, False))
             window = (start - 1000, end + 1000)
             if any(overlaps(window, reset) for reset in port_windows[port]):
                 options += [("abort", states[-1], False, False), (None, states[-1], True, False)]
             if any(overlaps(lookup_window, (reset[0], reset[1] + 1000))
-                   for reset in lookup_windows):
+                   for reset in lookup_windows) and "sent" in key_outcomes:
                 options += [("lookup_abort", state, False, False) for state in states]
             cleared = max([time for time in clears if time <= start], default=float("-inf"))
             if slot_refusal_possible(held[port], start, cleared):
                 options += [("no_context", states[-1], False, False)]
-            if refmodel.classify(data, status) == refmodel.LOOKUP \
-                    and key_rule_possible(held[port], start, end, stalls):
+            if keyed and key_outcomes == {"sent", "refused"} or \
+                    refmodel.classify(data, status) == refmodel.LOOKUP \
+                    and key_rule_possible(held[port], start, end, stalls) \
+                    and keyed_status != "key_busy":
                 options += [("key_busy", state, False, False) for state in states]
             if any(overlaps((start - 1000, end + 20000), (reset[0], reset[1] + 1000))
                    for reset in core_windows):
                 options += [(None, states[-1], True, False)]
-                options += [(status, state, False, True) for state in states]
+                options += [(keyed_status, state, False, True) for state in states]
             if any(overlaps((start - 1000, end + 20000), reset) for reset in pin_windows):
                 options += [(None, states[-1], True, False)]
 
@@ -638,9 +673,24 @@ def replay(record, rx, steps, events, tx_seen, punts_seen, results):
                     widen[address][1] += delta
         if option_status == "abort" or any(options[number][0] == "abort" for number in fitting):
             loose.add(spi.rx_bytes(port))
+        if keyed:
+            taken = set()
+            for number in fitting:
+                if scores[number] != scores[best]:
+                    continue
+                kind = options[number][0]
+                if kind == "key_busy":
+                    taken.add("refused" if "refused" in key_outcomes else "skipped")
+                else:
+                    taken.add("sent" if kind in (status, "lookup_abort") else "skipped")
+            try:
+                rule.settle(taken)
+            except ValueError:
+                unresolved.append((port, index, f"{frame_record['label']}, key {sorted(taken)} "
+                                                f"against the key rule's {sorted(key_outcomes)}"))
 
         # what this frame leaves for the slot and key rules of later frames
-        ready = end + check_host.T_RETIRE_NS
+        ready = end + check_host.T_RETIRE_NS + key_wait
         for begin, finish in stalls:
             if overlaps((end, ready), (begin, finish)):
                 ready = max(ready, finish + check_host.T_RETIRE_NS)
@@ -1127,9 +1177,15 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
         elif kind == "key_rule":
             import check_keyrule
             check_keyrule.extra_check(check, run, record, rx, observed, steps, events, results)
+        elif kind == "key_spacing":
+            import check_keyrule
+            check_keyrule.spacing_check(check, record, observed, events, steps, results, decisions)
         elif kind.startswith("filter_"):
             check_filter.extra_check(check, run, record, rx, observed, steps, events, results, router,
                                      decisions)
+        elif kind == "punt_ports":
+            import check_punt_ports
+            check_punt_ports.extra_check(check, run, record, rx, steps, events, results)
         else:
             results.check(f"unknown-check-{kind}", False)
 

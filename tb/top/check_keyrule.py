@@ -187,3 +187,48 @@ def extra_check(check, run, record, rx, observed, steps, events, results):
         if value != wanted:
             problems.append(f"LOOKUPS[{engine}] reads {value}, {wanted} expected")
     results.check("key-rule-no-key", not problems, "; ".join(problems))
+
+
+def spacing_check(check, record, observed, events, steps, results, decisions):
+    """Scenario check of kind key_spacing, for a port whose keys are due closer than the spacing.
+
+    The lookup unit's key takes on the port, from the filter probe, must be
+    at least the key stage's spacing apart. Some frames of the label must
+    have been refused, as the replay decided them with the key rule, every
+    other one forwarded, and the port's NO_CONTEXT count must equal the
+    refusals.
+    """
+    _, port, label = check
+    takes = events.get("takes")
+    if takes is None:
+        results.check("key-spacing-takes", False, "no filter_probe.log")
+        return
+    times = [take[0] for take in takes[port]]
+    close = [(first, second) for first, second in zip(times, times[1:])
+             if second - first < refmodel.KEY_SPACING_NS]
+    results.check("key-spacing-takes", len(times) > 10 and not close,
+                  f"{len(times)} takes on port {port}, {len(close)} closer than "
+                  f"{refmodel.KEY_SPACING_NS} ns, first at "
+                  + ", ".join(f"{first:.0f} and {second:.0f} ns" for first, second in close[:3]))
+
+    chosen = {index: decision for (source, index), decision in decisions.items()
+              if source == port and decision["label"] == label}
+    # a frame without copies that the slot rule could also have refused is
+    # counted either way, and NO_CONTEXT tells them apart only by bytes
+    refused = [index for index, decision in chosen.items()
+               if decision["status"] in ("key_busy", "no_context")]
+    forwarded = [index for index, decision in chosen.items()
+                 if decision["status"] == "ok" and decision["copies"] and decision["seen"]]
+    seen = Counter(frame["data"][BODY] for egress in range(8) for frame in observed[egress])
+    leaked = [index for index in refused
+              if seen[bytes.fromhex(record["frames"][port][index]["data"])[BODY]]]
+    results.check("key-spacing-refused",
+                  refused and not leaked and len(refused) + len(forwarded) == len(chosen),
+                  f"{len(chosen)} frames of {label}: {len(refused)} refused by the key rule, "
+                  f"{len(forwarded)} forwarded, {len(leaked)} refused ones seen on the pins")
+    final = final_registers(record, steps)
+    counted = final.get(spi.rx_reason(port, refmodel.NO_CONTEXT))
+    wanted = sum(1 for (source, _), decision in decisions.items()
+                 if source == port and decision["status"] in ("key_busy", "no_context"))
+    results.check("key-spacing-no-context", counted == wanted and wanted > 0,
+                  f"RX_REASON[{port}][NO_CONTEXT] reads {counted}, {wanted} refused")
