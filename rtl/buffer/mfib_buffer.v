@@ -153,10 +153,12 @@ module mfib_buffer (
     reg [7:0]    slot_valid_q;
     reg [23:0]   slot_q;
 
-    reg [15:0]   hold_valid;
+    wire [15:0]  hold_valid;
     reg [4095:0] hold_data;
-    reg [47:0]   hold_slot;
-    reg [15:0]   hold_first;
+    wire [47:0]  hold_slot;
+    wire [15:0]  hold_first;
+    wire [7:0]   hold_write_lower, hold_write_upper;
+    wire [7:0]   hold_space, hold_upper;
 
     reg [63:0]   fr_busy;
     reg [63:0]   fr_eop;
@@ -166,7 +168,9 @@ module mfib_buffer (
     reg [63:0]   fr_nobuf;
     reg [63:0]   fr_written;
 
-    reg [7:0]    nc_pending;
+    reg [7:0]    nc_pending, nc_in;
+    reg [23:0]   nc_count;
+    reg          nc_any;
 
     wire [7:0]    ig_overflow;
     wire [7:0]    ig_alloc, ig_push, ig_space, ig_pop, ig_eop_write, ig_nc;
@@ -222,6 +226,20 @@ module mfib_buffer (
             assign ig_overflow[gp]       = push_q[gp] & ~ig_space[gp];
             assign ig_eop_write[gp]      = eop & store;
             assign ig_nc[gp]             = eop & ~store & (rx_sop[gp] | in_noslot[gp]);
+
+            // hold queue of two cells
+            mfib_buffer_hold hold (
+                .clk(clk), .rst(rst),
+                .push(push_q[gp]), .pop(port_pop_q[gp]),
+                .push_slot(push_slot_q[3*gp +: 3]), .push_first(push_first_q[gp]),
+                .pop_next(wr_soon[gp] & hold_valid[2*gp]),
+                .valid(hold_valid[2*gp +: 2]), .slot(hold_slot[6*gp +: 6]),
+                .first(hold_first[2*gp +: 2]),
+                .space_ahead(hold_space[gp]), .upper_ahead(hold_upper[gp]));
+
+            // the data's own write enables, apart from the queue state
+            assign hold_write_lower[gp] = push_q[gp] & hold_space[gp] & ~hold_upper[gp];
+            assign hold_write_upper[gp] = push_q[gp] & hold_space[gp] & hold_upper[gp];
         end
     endgenerate
 
@@ -550,7 +568,6 @@ module mfib_buffer (
     // retirement pick, one frame per cycle round-robin
     reg  [8:0]   ret_ready;
     reg  [8:0]   ready_q;
-    reg  [8:0]   rr_upper;
     reg  [8:0]   last_pick, last_pick2;
     reg          dec1_valid, dec2_valid;
     reg          read_go_q, rq_eof;
@@ -578,6 +595,10 @@ module mfib_buffer (
     // count write never meets a decrement. A port stays masked from its
     // nomination until its readiness shows the next head, so it retires at
     // most every fourth cycle while the unit retires one frame per cycle.
+    // The round-robin point is the nominee's own, and both are kept through
+    // a hold. A point that followed the picks a cycle late could pass over
+    // a waiting port for two rounds, and one chosen afresh in a hold could
+    // pass over it for good.
     function [8:0] lowest;
         input [8:0] vector;
         integer k;
@@ -591,9 +612,22 @@ module mfib_buffer (
         end
     endfunction
 
-    reg  [8:0]   nominee;
+    function [8:0] above;
+        input [8:0] vector;
+        integer k;
+        reg     below;
+        begin
+            below = 1'b0;
+            for (k = 0; k < 9; k = k + 1) begin
+                above[k] = below;
+                below    = below | vector[k];
+            end
+        end
+    endfunction
+
+    reg  [8:0]   nominee, nominee_above;
     wire [8:0]   candidates  = ready_q & ~nominee & ~last_pick & ~last_pick2;
-    wire [8:0]   upper       = candidates & rr_upper;
+    wire [8:0]   upper       = candidates & nominee_above;
     wire         pick_block  = block_q;
     wire [8:0]   pick_onehot = nominee & {9{~pick_block}};
     wire         pick_valid  = |nominee & ~pick_block;
@@ -606,21 +640,23 @@ module mfib_buffer (
         if (rst) begin
             ready_q   <= 9'd0;
             nominee   <= 9'd0;
-            rr_upper  <= 9'h1ff;
+            nominee_above <= 9'd0;
             last_pick <= 9'd0;
             last_pick2 <= 9'd0;
             block_q   <= 1'b0;
         end else begin
             ready_q   <= ret_ready;
-            nominee   <= (|upper) ? lowest(upper) : lowest(candidates);
+            if (~pick_block) begin
+                nominee       <= (|upper) ? lowest(upper) : lowest(candidates);
+                nominee_above <= (|upper) ? above(upper) : above(candidates);
+            end
             last_pick <= pick_onehot;
             last_pick2 <= last_pick;
-            // its own copy of the last-read flag, so it sits by the pick
-            block_q   <= (read_go_q & rq_eof) | (freeq_count >= 7'd48) | (|nc_pending);
-            // the round-robin point follows the pick of the cycle before,
-            // which keeps the subtraction off the pick path
-            if (|last_pick)
-                rr_upper <= ~(last_pick | (last_pick - 9'd1));
+            // its own copy of the last-read flag, so it sits by the pick.
+            // A NO_CONTEXT count holds a pick off only after a cycle that
+            // was not held, so refused frames take at most every other pick.
+            block_q   <= (read_go_q & rq_eof) | (freeq_count >= 7'd48)
+                       | (nc_any & ~block_q);
         end
     end
 
@@ -1030,6 +1066,14 @@ module mfib_buffer (
     // frame's cells is taken a stage early, from the limit of that cycle.
     // A queue's frame count falls in the cycle after its fetch, which only
     // makes the full check a cycle late in releasing.
+    wire [8:0]   count_loading, count_read;
+
+    // the counters take the reader's fetch and read from copies beside them
+    mfib_buffer_copy #(.WIDTH(9)) loading_copy (
+        .clk(clk), .rst(rst), .d(dq_fetch), .q(count_loading));
+    mfib_buffer_copy #(.WIDTH(9)) read_copy (
+        .clk(clk), .rst(rst), .d(rn_go), .q(count_read));
+
     reg  [12:0]  q_sum, q_read;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [13:0]  q_room;                // only its borrow is used
@@ -1041,13 +1085,13 @@ module mfib_buffer (
     always @(*) begin
         for (fi = 0; fi < 9; fi = fi + 1) begin
             q_sum  = queued_cells[13*fi +: 13] + {7'd0, r2_cells};
-            q_read = {12'd0, read_onehot_q[fi]};
+            q_read = {12'd0, count_read[fi]};
             q_room = {1'b0, r2_space[12:0]} - {1'b0, queued_cells[13*fi +: 13]};
             r2_fits[fi] = ~r2_space[13] & ~q_room[13] & ~queued_frames[10*fi+9];
             q_if_admit[13*fi +: 13] = q_sum - q_read;
             q_if_not[13*fi +: 13]   = queued_cells[13*fi +: 13] - q_read;
-            f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, rdr_loading[fi]};
-            f_if_not[10*fi +: 10]   = queued_frames[10*fi +: 10] - {9'd0, rdr_loading[fi]};
+            f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, count_loading[fi]};
+            f_if_not[10*fi +: 10]   = queued_frames[10*fi +: 10] - {9'd0, count_loading[fi]};
         end
     end
 
@@ -1215,13 +1259,32 @@ module mfib_buffer (
     reg  [2:0]   nc_port;
     wire         nc_emit = nc_ready & ~(r3_valid & r3_count);
 
+    reg  [7:0]   nc_upper, nc_select;
+    reg  [7:0]   nc_take, nc_pending_next;
+    reg  [23:0]  nc_count_next;
+    wire [7:0]   nc_first = (|(nc_pending & nc_upper)) ? (nc_pending & nc_upper) : nc_pending;
+
+    // refused frames are counted per port from a register of the refusals
+    // and sent round-robin, one event each; a count stops at seven
     always @(*) begin
         nc_lowest_valid = 1'b0;
         nc_lowest       = 3'd0;
         for (ni = 0; ni < 8; ni = ni + 1) begin
-            if (nc_pending[ni] & ~nc_lowest_valid)
+            if (nc_first[ni] & ~nc_lowest_valid)
                 nc_lowest = nc_lowest | ni[2:0];
-            nc_lowest_valid = nc_lowest_valid | nc_pending[ni];
+            nc_lowest_valid = nc_lowest_valid | nc_first[ni];
+        end
+        for (ni = 0; ni < 8; ni = ni + 1) begin
+            nc_take[ni] = nc_emit & nc_select[ni];
+            nc_count_next[3*ni +: 3] = nc_count[3*ni +: 3];
+            if (nc_in[ni] & ~nc_take[ni]) begin
+                if (nc_count[3*ni +: 3] != 3'd7)
+                    nc_count_next[3*ni +: 3] = nc_count[3*ni +: 3] + 3'd1;
+            end else if (~nc_in[ni] & nc_take[ni]) begin
+                nc_count_next[3*ni +: 3] = nc_count[3*ni +: 3] - 3'd1;
+            end
+            nc_pending_next[ni] = nc_in[ni] | nc_count[3*ni+2] | nc_count[3*ni+1]
+                                | (nc_count[3*ni] & ~nc_take[ni]);
         end
     end
 
@@ -1229,11 +1292,26 @@ module mfib_buffer (
     // the cycle of an emit, so a port is never counted twice
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            nc_ready <= 1'b0;
-            nc_port  <= 3'd0;
+            nc_ready   <= 1'b0;
+            nc_port    <= 3'd0;
+            nc_select  <= 8'd0;
+            nc_upper   <= 8'd0;
+            nc_in      <= 8'd0;
+            nc_count   <= 24'd0;
+            nc_pending <= 8'd0;
+            nc_any     <= 1'b0;
         end else begin
-            nc_ready <= nc_lowest_valid & ~nc_emit;
-            nc_port  <= nc_lowest;
+            nc_ready   <= nc_lowest_valid & ~nc_emit;
+            nc_port    <= nc_lowest;
+            nc_in      <= ig_nc;
+            nc_count   <= nc_count_next;
+            nc_pending <= nc_pending_next;
+            nc_any     <= |nc_pending_next;
+            for (ni = 0; ni < 8; ni = ni + 1) begin
+                nc_select[ni] <= (nc_lowest == ni[2:0]);
+                if (nc_emit)
+                    nc_upper[ni] <= (ni[2:0] > nc_port);
+            end
         end
     end
 
@@ -1253,12 +1331,10 @@ module mfib_buffer (
                                           : {in_pos_data[32*di +: 31], in_pos_data[32*di + 31]};
             if (ig_pop[di])
                 hold_data[512*di +: 256] <= hold_data[512*di+256 +: 256];
-            if (push_q[di] & ig_space[di]) begin
-                if ((hold_valid[2*di] & ~ig_pop[di]) | (hold_valid[2*di+1] & ig_pop[di]))
-                    hold_data[512*di+256 +: 256] <= in_data[256*di +: 256];
-                else
-                    hold_data[512*di +: 256] <= in_data[256*di +: 256];
-            end
+            if (hold_write_upper[di])
+                hold_data[512*di+256 +: 256] <= in_data[256*di +: 256];
+            if (hold_write_lower[di])
+                hold_data[512*di +: 256] <= in_data[256*di +: 256];
         end
     end
 
@@ -1280,9 +1356,6 @@ module mfib_buffer (
             ring_room     <= 8'hff;
             slot_valid_q  <= 8'd0;
             slot_q        <= 24'd0;
-            hold_valid    <= 16'd0;
-            hold_slot     <= 48'd0;
-            hold_first    <= 16'd0;
             push_q        <= 8'd0;
             push_slot_q   <= 24'd0;
             push_first_q  <= 8'd0;
@@ -1293,7 +1366,6 @@ module mfib_buffer (
             fr_res        <= 64'd0;
             fr_nobuf      <= 64'd0;
             fr_written    <= 64'd0;
-            nc_pending    <= 8'd0;
             wr_prev       <= 96'd0;
             wr_cells      <= 48'd0;
             wr_first_cell <= 96'd0;
@@ -1431,30 +1503,10 @@ module mfib_buffer (
                         in_noslot[i] <= 1'b0;
                     end
                 end
-                if (ig_nc[i])
-                    nc_pending[i] <= 1'b1;
 
-                // hold queue of two cells per port
-                if (ig_pop[i]) begin
-                    hold_valid[2*i]   <= hold_valid[2*i+1];
-                    hold_valid[2*i+1] <= 1'b0;
-                    hold_slot[6*i +: 3]     <= hold_slot[6*i+3 +: 3];
-                    hold_first[2*i]         <= hold_first[2*i+1];
-                end
                 push_q[i]             <= ig_push[i];
                 push_slot_q[3*i +: 3] <= ig_slot[3*i +: 3];
                 push_first_q[i]       <= in_first[i] | rx_sop[i];
-                if (push_q[i] & ig_space[i]) begin
-                    if ((hold_valid[2*i] & ~ig_pop[i]) | (hold_valid[2*i+1] & ig_pop[i])) begin
-                        hold_valid[2*i+1] <= 1'b1;
-                        hold_slot[6*i+3 +: 3] <= push_slot_q[3*i +: 3];
-                        hold_first[2*i+1] <= push_first_q[i];
-                    end else begin
-                        hold_valid[2*i] <= 1'b1;
-                        hold_slot[6*i +: 3] <= push_slot_q[3*i +: 3];
-                        hold_first[2*i] <= push_first_q[i];
-                    end
-                end
                 if (ig_overflow[i])
                     fr_nobuf[{i[2:0], push_slot_q[3*i +: 3]}] <= 1'b1;
 
@@ -1599,7 +1651,6 @@ module mfib_buffer (
                 cnt_port_q   <= nc_port;
                 cnt_reason_q <= `MFIB_RSN_NO_CONTEXT;
                 cnt_bytes_q  <= 16'd0;
-                nc_pending[nc_port] <= ig_nc[nc_port];
             end else begin
                 cnt_valid_q <= 1'b0;
             end

@@ -33,6 +33,8 @@ module tb_buffer;
     reg          f_host    [0:NF-1];
     reg  [5:0]   f_counted [0:NF-1];
     reg  [15:0]  f_counted_bytes [0:NF-1];
+    reg  [63:0]  f_counted_at [0:NF-1];
+    reg  [63:0]  f_result_at  [0:NF-1];
     integer      nframes = 0;
 
     integer      errors = 0;
@@ -123,6 +125,8 @@ module tb_buffer;
                 f_reason[id] = `MFIB_RSN_BAD_FCS;
             else if (f_len[id] < 64)
                 f_reason[id] = `MFIB_RSN_RUNT;
+            else if (f_cls[id] == `MFIB_RSN_LOOKUP_BAD_LENGTH)
+                f_reason[id] = (f_len[id] > 1518) ? `MFIB_RSN_GIANT : `MFIB_RSN_BAD_LENGTH;
             else if (f_cls[id] != `MFIB_RSN_LOOKUP) begin
                 f_reason[id] = f_cls[id];
                 if (f_cls[id] >= 5'd2 && f_cls[id] <= 5'd5)
@@ -169,6 +173,7 @@ module tb_buffer;
             f_host[nframes]    = 1'b0;
             f_first_out[nframes] = 64'd0;
             f_start[nframes]   = ~64'd0;
+            f_result_at[nframes] = ~64'd0;
             expect_frame(nframes);
             nframes = nframes + 1;
         end
@@ -263,7 +268,8 @@ module tb_buffer;
                 cls_valid[p] <= 1'b1;
                 cls_reason[5*p +: 5] <= (f_len[id] < 64) ? `MFIB_RSN_RUNT : f_cls[id];
                 cls_slot[3*p +: 3] <= pr_slot[p];
-                if (f_cls[id] == `MFIB_RSN_LOOKUP && f_len[id] >= 64) begin
+                if ((f_cls[id] == `MFIB_RSN_LOOKUP || f_cls[id] == `MFIB_RSN_LOOKUP_BAD_LENGTH)
+                    && f_len[id] >= 64) begin
                     e = p / 4;
                     res_id[e][res_count[e]]  = id;
                     res_due[e][res_count[e]] = cycle + f_latency[id];
@@ -284,6 +290,7 @@ module tb_buffer;
                 res_valid[e] <= 1'b1;
                 res_data[20*e +: 20] <= {f_port[id], res_seq[e][best], f_kind[id], 1'b0,
                                          f_punt[id], f_fwd[id], f_oif[id]};
+                f_result_at[id] = cycle;
                 for (j = best; j < res_count[e] - 1; j = j + 1) begin
                     res_id[e][j]  = res_id[e][j+1];
                     res_due[e][j] = res_due[e][j+1];
@@ -428,6 +435,7 @@ module tb_buffer;
             if (track_next[cnt_rx_port] < track_count[cnt_rx_port]) begin
                 f_counted[track_id[cnt_rx_port][track_next[cnt_rx_port]]]       = {1'b0, cnt_rx_reason};
                 f_counted_bytes[track_id[cnt_rx_port][track_next[cnt_rx_port]]] = cnt_rx_bytes;
+                f_counted_at[track_id[cnt_rx_port][track_next[cnt_rx_port]]]    = cycle;
                 f_count_times[track_id[cnt_rx_port][track_next[cnt_rx_port]]] =
                     f_count_times[track_id[cnt_rx_port][track_next[cnt_rx_port]]] + 1;
                 track_next[cnt_rx_port] = track_next[cnt_rx_port] + 1;
@@ -814,6 +822,47 @@ module tb_buffer;
         check("giant_bytes_counted", count_errors == 0 && extra == 0 && missing == 0);
         settle_free(settled);
         check("no_leak_after_giants", settled == 4096);
+
+        // the parser's LOOKUP_BAD_LENGTH marker with every result kind, with
+        // and without a frame error, then a forwarded frame on each port.
+        // The results come 1,500 cycles after the class, long after the
+        // frame could otherwise retire.
+        first_of_phase = nframes;
+        for (n = 0; n < 20; n = n + 1)
+            add_frame(n % 8, 64 + 71 * n, `MFIB_RSN_LOOKUP_BAD_LENGTH, n % 5, 8'hff, n % 2,
+                      n / 5, 1500);
+        add_frame(3, 1600, `MFIB_RSN_LOOKUP_BAD_LENGTH, 3'd0, 8'hff, 1'b1, 2'd0, 1500);
+        add_frame(6, 1600, `MFIB_RSN_LOOKUP_BAD_LENGTH, 3'd2, 8'hff, 1'b0, 2'd0, 1500);
+        for (n = 0; n < 8; n = n + 1)
+            add_frame(n, 300, `MFIB_RSN_LOOKUP, 3'd0, 8'hff, 1'b0, 2'd0, 40);
+        gap_cycles = 20;
+        limit_id = nframes;
+        track_frames(first_of_phase, nframes);
+        run_until_idle(100000);
+        tracking = 1'b0;
+        wrong = miscounted(first_of_phase, nframes);
+        tally_expected(first_of_phase, nframes);
+        compare_counts(count_errors);
+        compare_bytes(extra);
+        check("lookup_bad_length_counted", wrong == 0 && count_errors == 0 && extra == 0
+                                           && untracked_events == 0);
+        counted_early = 0;
+        for (id = first_of_phase; id < first_of_phase + 22; id = id + 1)
+            if (f_result_at[id] == ~64'd0 || f_count_times[id] != 1
+                || f_counted_at[id] <= f_result_at[id]) begin
+                if (counted_early < 10)
+                    $display("ERROR frame %0d port %0d: result at cycle %0d, counted at cycle %0d",
+                             id, f_port[id], f_result_at[id], f_counted_at[id]);
+                counted_early = counted_early + 1;
+            end
+        check("lookup_bad_length_waits_for_result", counted_early == 0);
+        missing = 0;
+        for (id = first_of_phase; id < nframes; id = id + 1)
+            if (f_got[id] != f_mask[id])
+                missing = missing + 1;
+        check("lookup_bad_length_not_sent", missing == 0 && data_errors == 0 && order_errors == 0);
+        settle_free(settled);
+        check("no_leak_after_lookup_bad_length", settled == 4096);
 
         // seven ports into port 7 with a concurrent stream to idle port 3
         for (q = 0; q < 8; q = q + 1)
