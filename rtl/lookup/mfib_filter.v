@@ -190,20 +190,12 @@ module mfib_filter (
             wire [7:0]  over    = stored[7:0];
             wire        fwd     = res_in_valid[e] & (result[13:11] == `MFIB_KIND_FWD);
             wire        entered = scope[4*e + result[18:17]];
-            wire        sent    = fwd & ~entered & result[8];
 
             always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    res_valid[e]             <= 1'b0;
-                    cnt_ttl_drop[8*e +: 8]   <= 8'd0;
-                    cnt_scope_drop[8*e +: 8] <= 8'd0;
-                    cnt_scope_in[4*e +: 4]   <= 4'd0;
-                end else begin
-                    res_valid[e]             <= res_in_valid[e];
-                    cnt_ttl_drop[8*e +: 8]   <= {8{sent}} & result[7:0] & over & ~scope;
-                    cnt_scope_drop[8*e +: 8] <= {8{sent}} & result[7:0] & scope;
-                    cnt_scope_in[4*e +: 4]   <= {4{fwd & entered}} & (4'd1 << result[18:17]);
-                end
+                if (rst)
+                    res_valid[e] <= 1'b0;
+                else
+                    res_valid[e] <= res_in_valid[e];
             end
 
             always @(posedge clk) begin
@@ -211,6 +203,42 @@ module mfib_filter (
                                          (fwd & entered) ? `MFIB_KIND_RPF_FAIL : result[13:11],
                                          result[10:8],
                                          fwd ? result[7:0] & ~(scope | over) : result[7:0]};
+            end
+
+            // The counter events are formed a cycle after the result leaves,
+            // from a register of its decision, so the decision read does not
+            // also run to the host's counter block.
+            reg        event_fwd, event_forward;
+            reg [1:0]  event_port;
+            reg [7:0]  event_oif;
+            reg [15:0] event_decision;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    event_fwd <= 1'b0;
+                else
+                    event_fwd <= fwd;
+            end
+
+            always @(posedge clk) begin
+                event_forward  <= result[8];
+                event_port     <= result[18:17];
+                event_oif      <= result[7:0];
+                event_decision <= stored;
+            end
+
+            wire [7:0] event_scope   = event_decision[15:8];
+            wire [7:0] event_over    = event_decision[7:0];
+            wire       event_entered = event_scope[4*e + event_port];
+            wire       event_sent    = event_fwd & event_forward & ~event_entered;
+
+            // The outputs have no reset, so a result that has left is counted
+            // even when a core reset follows at once. The cleared event_fwd
+            // zeroes them a cycle into a reset.
+            always @(posedge clk) begin
+                cnt_ttl_drop[8*e +: 8]   <= {8{event_sent}} & event_oif & event_over & ~event_scope;
+                cnt_scope_drop[8*e +: 8] <= {8{event_sent}} & event_oif & event_scope;
+                cnt_scope_in[4*e +: 4]   <= {4{event_fwd & event_entered}} & (4'd1 << event_port);
             end
         end
     endgenerate

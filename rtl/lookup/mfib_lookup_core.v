@@ -340,16 +340,25 @@ module mfib_lookup_core #(
     reg [31:0] drain_set;
     reg        drain_idle_q;
 
+    // An abort leaves its context a cycle before it is sent, whereas a
+    // result leaves in the cycle it is sent. The idle flag is held low for
+    // one more cycle after an abort sent while the set was not empty or at
+    // the start, so the done flag trails an ABORT by as many cycles as a
+    // result.
+    reg        drain_abort;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             drain_set    <= 32'd0;
+            drain_abort  <= 1'b0;
             drain_idle_q <= 1'b1;
         end else begin
             if (drain_start)
                 drain_set <= outstanding | held_ctx;
             else
                 drain_set <= drain_set & (outstanding | held_ctx);
-            drain_idle_q <= ~|drain_set;
+            drain_abort  <= emit & (drain_start | (|drain_set));
+            drain_idle_q <= ~|drain_set & ~drain_abort;
         end
     end
 
