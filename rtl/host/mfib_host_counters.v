@@ -31,7 +31,7 @@ module mfib_host_counters (
     output reg  [31:0]  counter_hi
 );
 
-    integer i, j;
+    integer i, j, k;
 
     // rx bytes, one event per cycle. Each port has its own adder, which
     // costs about what a shared adder and its 64-bit port mux did, and keeps
@@ -222,8 +222,9 @@ module mfib_host_counters (
     end
 
     // The read comes from the command processor on the far side of the die
-    // and is registered here before any decode. The host sends it in its
-    // issue cycle, so the read cycle is still the one after the issue.
+    // and is registered here, with one LUT of decode at most on the way in.
+    // The host sends it in its issue cycle, so the read cycle is still the
+    // one after the issue.
     reg        read_en;
     reg [7:0]  read_addr;
     reg [2:0]  read_port;
@@ -236,12 +237,20 @@ module mfib_host_counters (
             read_en <= rd_issue;
     end
 
+    // The zero-flag group is decoded to one-hot on arrival. Its select in
+    // the read cycle is then an and-or from flops that can sit beside the
+    // flags, where a 16-way mux from the shared read_addr took five or six
+    // LUTs and a route across the counter block.
+    reg [15:0] read_group;
+
     always @(posedge clk) begin
         read_addr <= rd_addr;
         read_port <= rd_filter_port;
         in_rx     <= rd_in_rx;
         in_tx     <= rd_in_tx;
         in_misc   <= rd_in_misc;
+        for (i = 0; i < 16; i = i + 1)
+            read_group[i] <= (rd_addr[7:4] == i[3:0]);
     end
 
     // host read, stage a: sample everything at the read cycle
@@ -259,6 +268,14 @@ module mfib_host_counters (
     reg [15:0] a_zero_group;
     reg [1:0]  a_hits;
     reg [31:0] a_fwd_value;
+
+    reg [15:0] zero_group;
+
+    always @* begin
+        zero_group = 16'd0;
+        for (k = 0; k < 16; k = k + 1)
+            zero_group = zero_group | (zero[16*k +: 16] & {16{read_group[k]}});
+    end
 
     // Flip-flop counters in two steps: two words per group, each from four
     // ports, and then the word. The second step is chosen one-hot by group
@@ -298,7 +315,7 @@ module mfib_host_counters (
     always @(posedge clk) begin
         a_reason    <= is_reason;
         a_index     <= index[3:0];
-        a_zero_group <= zero[16*index[7:4] +: 16];
+        a_zero_group <= zero_group;
         a_fwd       <= s4_valid && s4_addr == index;
         a_fwd_value <= s4_value;
         a_hits      <= pipe_hits;

@@ -512,15 +512,15 @@ module mfib_top (
                 reg         mid_frame;
                 reg  [10:0] mid_bytes;
 
-                always @(posedge clk_core or posedge rst_core) begin
-                    if (rst_core)
-                        mid_frame <= 1'b0;
-                    else
-                        mid_frame <= egress_frame;
-                end
-
-                always @(posedge clk_core)
+                // No reset here. A core reset can land in the cycle after a
+                // frame's count leaves the egress unit, when its last byte is
+                // already in the ODDR and leaves whole, and the count must
+                // still reach the host counters. The egress unit holds the
+                // event low throughout a reset.
+                always @(posedge clk_core) begin
+                    mid_frame <= egress_frame;
                     mid_bytes <= egress_bytes;
+                end
 
                 assign cnt_tx_frame[p]            = mid_frame;
                 assign cnt_tx_bytes[11*p+10:11*p] = mid_bytes;

@@ -71,10 +71,17 @@ ADDRESS_MASK = 0xFFFFF
 WORD_MASK = (1 << 36) - 1
 MIN_FRAME = 64
 MAX_FRAME = 1518
-# a frame of this many bytes or more sends its key when its header class is
-# lookup; one of 34 to 36 bytes can go either way with the receive timing,
-# and no scenario sends one
-KEY_BYTES = 37
+# a frame sends its key when its header class is lookup and it has a byte 63
+KEY_BYTES = 64
+# the key stage takes a port's keys at least 80 clk_core cycles apart, and
+# the parser presents a key from the cycle after its due cycle
+CORE_NS = 8
+KEY_SPACING_NS = 80 * CORE_NS
+KEY_PRESENT_NS = CORE_NS
+# the lookup end offers a key two cycles after the stage took it, and the
+# stage takes again three cycles after the lookup unit took its key
+KEY_ARRIVE_NS = 2 * CORE_NS
+KEY_RETURN_NS = 3 * CORE_NS
 MAX_COUNTED = 65535
 CELL_BYTES = 32
 PUNT_TICK_NS = 1024
@@ -444,11 +451,12 @@ def parser_class(frame):
 
 
 def key_sent(frame, status="ok"):
-    """Whether the parser sent the frame's key, from its header alone.
+    """Whether the parser sent the frame's key, from its header and length.
 
-    The key leaves once the IPv4 header is in, before the frame's length,
-    FCS and end are known, so a frame later dropped for a
-    MAC error or the length rule of BAD_LENGTH still has its lookup.
+    The key is due after byte 63, before the frame's FCS and end are known,
+    so a frame of 64 bytes or more later dropped for a MAC error or the
+    length rule of BAD_LENGTH still has its lookup. A shorter frame sends no
+    key whatever its header holds.
     """
     if status in ("no_context", "key_busy") or len(frame) < KEY_BYTES:
         return False
@@ -477,6 +485,97 @@ def classify(frame, status="ok"):
     if status == "key_busy" and reason == LOOKUP:
         return NO_CONTEXT
     return reason
+
+
+class KeyRule:
+    """The key rule of one port, from the due times of its keys.
+
+    A key is due at a time given by the caller, in ns. The parser refuses a
+    key that is due while it still holds the port's previous key. The key
+    stage takes that key no sooner than the cycle after it was due, no
+    sooner than KEY_SPACING_NS after its own previous take, and no sooner
+    than KEY_RETURN_NS after the lookup unit took the stage's previous key.
+    The lookup unit takes a key KEY_ARRIVE_NS after the stage took it, or,
+    when that falls in one of the stalls given, at any time up to the
+    stall's end.
+
+    The due times seen through the receive crossing move by a cycle or two
+    against the wire, so a key whose margin lies within tolerance_ns of the
+    boundary may go either way. The state is kept as a few branches, each
+    with an interval of possible times of the stage's last take and one of
+    the lookup unit's take of that key, and the caller prunes them with
+    settle() once it knows what the frame did.
+    """
+
+    MAX_BRANCHES = 8
+
+    def __init__(self, tolerance_ns=0, stalls=()):
+        self.tolerance_ns = tolerance_ns
+        self.stalls = sorted(stalls)
+        never = float("-inf")
+        self.branches = [(never, never, never, never)]
+        self.wait_ns = 0
+        self._pending = None
+
+    def _taken(self, due_ns, branch):
+        take_low, take_high, lookup_low, lookup_high = branch
+        low = max(due_ns + KEY_PRESENT_NS, take_low + KEY_SPACING_NS, lookup_low + KEY_RETURN_NS)
+        high = max(due_ns + KEY_PRESENT_NS, take_high + KEY_SPACING_NS,
+                   lookup_high + KEY_RETURN_NS)
+        arrive_low, arrive_high = low + KEY_ARRIVE_NS, high + KEY_ARRIVE_NS
+        for begin, finish in self.stalls:
+            if begin <= arrive_high and arrive_low <= finish:
+                arrive_high = max(arrive_high, finish)
+        return (low, high, arrive_low, arrive_high)
+
+    def offer(self, due_ns):
+        """The outcomes that a key due at due_ns can have: a subset of {"sent", "refused"}.
+
+        wait_ns is then the longest that a sent key can wait in the parser
+        beyond the cycle after its due cycle.
+        """
+        sent, refused = [], []
+        for take_low, take_high, lookup_low, lookup_high in self.branches:
+            # each outcome bounds the take of the key before
+            if take_low - due_ns <= self.tolerance_ns:
+                sent.append(self._taken(due_ns, (take_low, min(take_high, due_ns + self.tolerance_ns),
+                                                 lookup_low, lookup_high)))
+            if take_high - due_ns > -self.tolerance_ns:
+                refused.append((max(take_low, due_ns - self.tolerance_ns), take_high,
+                                lookup_low, lookup_high))
+        self._pending = {"sent": sent, "refused": refused}
+        self.wait_ns = max([branch[1] - due_ns - KEY_PRESENT_NS for branch in sent] + [0])
+        outcomes = {outcome for outcome, branches in self._pending.items() if branches}
+        self._pending["skipped"] = list(self.branches)
+        return outcomes
+
+    def settle(self, outcomes=None):
+        """Keep the branches of the outcomes given after offer(), both by default.
+
+        "skipped" keeps the state from before the offer, for a frame that
+        never reached the rule, such as one refused for want of a slot.
+        """
+        pending, self._pending = self._pending, None
+        if pending is None:
+            raise ValueError("settle() without offer()")
+        outcomes = {"sent", "refused"} if outcomes is None else set(outcomes)
+        branches = sorted({branch for outcome in outcomes for branch in pending.get(outcome, ())})
+        if not branches:
+            raise ValueError(f"no branch gives {sorted(outcomes)}")
+        if len(branches) > self.MAX_BRANCHES:
+            branches = [tuple(min(values) if number % 2 == 0 else max(values)
+                              for number, values in enumerate(zip(*branches)))]
+        self.branches = branches
+
+
+def key_outcomes(due_times_ns, tolerance_ns=0, stalls=()):
+    """Outcome sets of keys due at the times given, with every branch kept."""
+    rule = KeyRule(tolerance_ns, stalls)
+    outcomes = []
+    for due in due_times_ns:
+        outcomes.append(rule.offer(due))
+        rule.settle()
+    return outcomes
 
 
 # egress rewrite
@@ -558,6 +657,9 @@ class Router:
 
     * egress[p]: frames transmitted on port p (Sent objects, with FCS), in
       the order of the frames that caused them
+    * cut[p]: copies for port p that a core reset stopped before they left
+      whole, in the buffer or on the wire. They are not sent and count in
+      neither TX_FRAMES nor TX_BYTES.
     * punts: (port, reason, frame) of every frame placed in the punt
       memory, frame as received with its FCS
     * RX_REASON[p][r], RX_BYTES[p], TX_FRAMES[p], TX_BYTES[p],
@@ -592,12 +694,16 @@ class Router:
       reaches within t_FILTER of their keys.
     * HOST_STATUS, DOMAIN_STATUS, COUNTER_HI, MDIO, PUNT_STATUS and
       PUNT_DATA, and the effect of resets other than the reset pin.
+    * which copies a core reset stops before they leave whole. The caller
+      gives them as cut_ports of receive() and host_transmit().
     """
 
     def __init__(self, tables=None, port_mac=None, admit_shift=1, admit_reserve=96,
                  punt_rate=0x80, punt_burst=0x2000, admission="unlimited",
-                 punt_latency_ns=0, ttl_threshold=None, scope_boundary=None):
+                 punt_latency_ns=0, ttl_threshold=None, scope_boundary=None,
+                 key_tolerance_ns=0):
         self.tables = Tables()
+        self.key_rules = [KeyRule(key_tolerance_ns) for _ in range(PORTS)]
         self.port_mac = [bytes(6)] * PORTS
         self.ttl_threshold = [0] * PORTS
         self.scope_boundary = [0] * BOUNDARIES
@@ -608,6 +714,7 @@ class Router:
         self.admission = admission
         self.punt_latency_ns = punt_latency_ns
         self.egress = [[] for _ in range(PORTS)]
+        self.cut = [[] for _ in range(PORTS)]
         self.punts = []
         self.log = []
         self.table_accesses = 0
@@ -728,11 +835,20 @@ class Router:
             raise ValueError(f"time went back from {self._time} to {time_ns} ns")
         self._time = time_ns
 
-    def _send(self, port, data, ingress, index, source, group):
+    def _send(self, port, data, ingress, index, source, group, cut=False):
         sent = Sent(data, ingress, index, source, group)
+        if cut:
+            self.cut[port].append(sent)
+            return
         self.egress[port].append(sent)
         self.TX_FRAMES[port] += 1
         self.TX_BYTES[port] += len(sent)
+
+    @staticmethod
+    def _cut_mask(cut_ports):
+        if not 0 <= cut_ports <= 0xFF:
+            raise ValueError("cut_ports is a mask of eight ports")
+        return cut_ports
 
     def _punt(self, port, reason, frame, time_ns):
         tick = (time_ns + self.punt_latency_ns) // PUNT_TICK_NS
@@ -760,7 +876,7 @@ class Router:
             self.TTL_DROP[egress_port] += result.ttl_removed >> egress_port & 1
         return source, group, result
 
-    def receive(self, port, frame, time_ns, status="ok"):
+    def receive(self, port, frame, time_ns, status="ok", key_due_ns=None, cut_ports=0):
         """Take one received frame and return its FrameRecord.
 
         frame runs from destination MAC to FCS, as far as it was received.
@@ -768,11 +884,26 @@ class Router:
         "no_context", "key_busy" or "lookup_abort" (see classify and
         mac_error). A "no_context" frame took no slot, so its bytes are not
         counted in RX_BYTES, and a frame adds at most MAX_COUNTED bytes.
+        With key_due_ns, the time at which the frame's key is due, the port's
+        KeyRule decides whether a frame that sends a key gets it taken or is
+        given "key_busy"; where both can happen, the key is taken.
+        cut_ports is a mask of the egress ports whose copy a core reset
+        stopped before it left whole. Such a copy goes to cut[p] and is not
+        counted.
         """
         if not 0 <= port < PORTS:
             raise ValueError(f"no port {port}")
+        cut_ports = self._cut_mask(cut_ports)
         self._advance(time_ns)
         frame = bytes(frame)
+        if key_due_ns is not None and status not in ("no_context", "key_busy") \
+                and key_sent(frame, status):
+            rule = self.key_rules[port]
+            outcomes = rule.offer(key_due_ns)
+            outcome = "sent" if "sent" in outcomes else "refused"
+            rule.settle({outcome})
+            if outcome == "refused":
+                status = "key_busy"
         index = len(self.log)
         record = FrameRecord(index=index, port=port, time_ns=time_ns, status=status,
                              reason=classify(frame, status), length=len(frame))
@@ -792,7 +923,7 @@ class Router:
                 for egress_port in range(PORTS):
                     if result.out_ports >> egress_port & 1:
                         self._send(egress_port, rewrite(frame, self.port_mac[egress_port]),
-                                   port, index, source, group)
+                                   port, index, source, group, cut_ports >> egress_port & 1)
                 if result.punt_copy and result.kind == "FWD":
                     record.punted = self._punt(port, FWD, frame, time_ns)
                     record.punt_rate_dropped = not record.punted
@@ -806,8 +937,13 @@ class Router:
             self.RX_BYTES[port] += min(len(frame), MAX_COUNTED)
         return record
 
-    def host_transmit(self, frame, port_mask, time_ns=None):
-        """A host frame, written without FCS, sent as written to every port of the mask."""
+    def host_transmit(self, frame, port_mask, time_ns=None, cut_ports=0):
+        """A host frame, written without FCS, sent as written to every port of the mask.
+
+        cut_ports is a mask of the ports whose copy a core reset stopped
+        before it left whole, as in receive().
+        """
+        cut_ports = self._cut_mask(cut_ports)
         if time_ns is not None:
             self._advance(time_ns)
         frame = bytes(frame)
@@ -821,7 +957,8 @@ class Router:
         sg = packets.parse_sg(frame) or (None, None)
         for port in range(PORTS):
             if port_mask >> port & 1:
-                self._send(port, packets.with_fcs(frame), "host", index, *sg)
+                self._send(port, packets.with_fcs(frame), "host", index, *sg,
+                           cut=cut_ports >> port & 1)
 
     # registers
 

@@ -628,6 +628,37 @@ def test_host_transmit():
         router.receive(0, sg_frame(), 5)
 
 
+def test_cut_copy_is_not_sent():
+    router = make_router()
+    frame = sg_frame(length=100)
+    record = router.receive(2, frame, 1000, cut_ports=0x20)
+    assert record.reason == refmodel.FWD and record.out_ports == 0x22
+    assert router.egress[1] == [refmodel.rewrite(frame, PORT_MACS[1])]
+    assert router.egress[5] == []
+    assert router.cut[5] == [refmodel.rewrite(frame, PORT_MACS[5])]
+    assert router.TX_FRAMES[1] == 1 and router.TX_BYTES[1] == 100
+    assert router.TX_FRAMES[5] == 0 and router.TX_BYTES[5] == 0
+    # the frame was received and looked up whole
+    assert router.RX_REASON[2][refmodel.FWD] == 1 and router.RX_BYTES[2] == 100
+    assert router.LOOKUPS == [1, 0]
+    values = router.registers()
+    assert values[spi.tx_frames(5)] == 0 and values[spi.tx_bytes(5)] == 0
+    assert values[spi.tx_frames(1)] == 1 and values[spi.tx_bytes(1)] == 100
+
+    host = sg_frame()[:-4]
+    router.host_transmit(host, 0b110, 2000, cut_ports=0b100)
+    assert router.egress[1][-1] == host + packets.fcs(host)
+    assert router.cut[2] == [host + packets.fcs(host)]
+    assert router.HOST_TX_FRAMES == 1
+    assert router.TX_FRAMES[2] == 0 and router.TX_BYTES[2] == 0
+    assert router.TX_FRAMES[1] == 2 and router.TX_BYTES[1] == 164
+
+    with pytest.raises(ValueError):
+        router.receive(2, frame, 3000, cut_ports=0x100)
+    with pytest.raises(ValueError):
+        router.host_transmit(host, 1, cut_ports=-1)
+
+
 def test_registers():
     router = make_router(admit_shift=2, admit_reserve=0x40)
     router.receive(2, sg_frame(length=100), 0)
@@ -747,3 +778,136 @@ def test_order_checker_duplicates():
     expected = {0: [b"a" * 64, b"a" * 64]}
     assert refmodel.check_order({0: [b"a" * 64]}, expected).ports[0].missing == [1]
     assert refmodel.check_order({0: [b"a" * 64] * 3}, expected).ports[0].extra == [2]
+
+
+# key rule
+
+def test_key_needs_byte_63():
+    for length in (34, 35, 36, 37, 60, 63):
+        runt = packets.runt_frame(HOST, SOURCE, GROUP, length)
+        assert not refmodel.key_sent(runt), length
+        assert classify(runt) == refmodel.RUNT
+        assert not refmodel.key_sent(packets.corrupt_fcs(runt))
+    for length in (64, 65, 1518, 1519):
+        frame = packets.ipv4_mcast_frame(HOST, SOURCE, GROUP, length=length)
+        assert refmodel.key_sent(frame), length
+        assert refmodel.key_sent(packets.corrupt_fcs(frame))
+        assert not refmodel.key_sent(frame, "key_busy")
+    # a 64-byte frame aborted after its last byte still had byte 63
+    assert refmodel.key_sent(sg_frame(), "abort")
+    assert not refmodel.key_sent(sg_frame()[:63], "abort")
+
+
+def test_router_runts_take_no_lookup():
+    router = make_router()
+    for length in (34, 36, 37, 63):
+        record = router.receive(2, packets.runt_frame(HOST, SOURCE, GROUP, length), length)
+        assert record.reason == refmodel.RUNT and record.lookup is None
+    router.receive(2, packets.corrupt_fcs(packets.runt_frame(HOST, SOURCE, GROUP, 40)), 100)
+    assert router.RX_REASON[2][refmodel.RUNT] == 4
+    assert router.RX_REASON[2][refmodel.BAD_FCS] == 1
+    assert router.RX_BYTES[2] == 34 + 36 + 37 + 63 + 40
+    assert router.LOOKUPS == [0, 0]
+    record = router.receive(2, packets.corrupt_fcs(sg_frame()), 200)
+    assert record.reason == refmodel.BAD_FCS and router.LOOKUPS == [1, 0]
+
+
+def test_key_rule_well_formed_traffic_never_refused():
+    # minimum frames 84 byte times apart, at 100 ppm fast
+    dues = [number * 84 * 8 * (1 - 100e-6) for number in range(200)]
+    assert all(outcome == {"sent"} for outcome in refmodel.key_outcomes(dues))
+    assert all(outcome == {"sent"} for outcome in refmodel.key_outcomes(dues, 24))
+
+
+def test_key_rule_spacing_boundary():
+    # the stage takes key 0 in cycle 1, the cycle after it is due, and key 1
+    # in cycle 81, so key 2 is refused when due before that take
+    cycle = refmodel.CORE_NS
+    for gap in (1, 79, 80, 81):
+        assert refmodel.key_outcomes([0, gap * cycle])[1] == {"sent"}
+    for due, wanted in ((81, {"sent"}), (82, {"sent"}), (80, {"refused"}), (10, {"refused"})):
+        assert refmodel.key_outcomes([0, 10 * cycle, due * cycle])[2] == wanted, due
+    # the take in the due cycle leaves room, one cycle later refuses
+    assert refmodel.key_outcomes([0, cycle])[1] == {"sent"}
+    assert refmodel.key_outcomes([0, cycle - 1])[1] == {"refused"}
+    assert refmodel.key_outcomes([0, cycle, 81 * cycle])[2] == {"sent"}
+    assert refmodel.key_outcomes([0, cycle, 80 * cycle])[2] == {"refused"}
+    # near the boundary both, away from it one
+    assert refmodel.key_outcomes([0, 10 * cycle, 81 * cycle], 24)[2] == {"sent", "refused"}
+    assert refmodel.key_outcomes([0, 10 * cycle, 84 * cycle], 24)[2] == {"sent"}
+    assert refmodel.key_outcomes([0, 10 * cycle, 77 * cycle], 24)[2] == {"refused"}
+
+
+def test_key_rule_broken_sender():
+    # 64-byte frames with an SFD-only preamble and a one-byte gap are 66
+    # byte times apart: five keys wait a little longer each, the sixth is
+    # refused, and so on
+    dues = [number * 66 * 8 for number in range(30)]
+    refused = [number for number, outcome in enumerate(refmodel.key_outcomes(dues))
+               if outcome == {"refused"}]
+    assert refused == [6, 12, 18, 23, 29]
+
+
+def test_key_rule_settle():
+    rule = refmodel.KeyRule(tolerance_ns=24)
+    assert rule.offer(0) == {"sent"}
+    rule.settle({"sent"})
+    assert rule.offer(80) == {"sent"}
+    rule.settle()
+    assert [branch[:2] for branch in rule.branches] == [(648, 648)]
+    assert rule.offer(81 * 8) == {"sent", "refused"}
+    rule.settle({"refused"})
+    assert [branch[:2] for branch in rule.branches] == [(648, 648)]
+    assert rule.offer(82 * 8) == {"sent", "refused"}
+    rule.settle({"sent"})
+    assert [branch[:2] for branch in rule.branches] == [(1288, 1288)]
+    with pytest.raises(ValueError):
+        rule.settle()
+    rule.offer(5000)
+    with pytest.raises(ValueError):
+        rule.settle({"never"})
+
+
+def test_key_rule_lookup_stall():
+    # minimum frames while the lookup unit may take nothing from 1.5 to
+    # 10 us: the stage can hold the first key due in the stall and the
+    # parser the second, so every later key due in the stall, and the next
+    # two, may be refused, and the keys after that are sent again
+    dues = [1000 + number * 84 * 8 for number in range(30)]
+    outcomes = refmodel.key_outcomes(dues, 24, stalls=[(1500, 10_000)])
+    assert outcomes[:3] == [{"sent"}] * 3
+    assert outcomes[3:16] == [{"sent", "refused"}] * 13
+    assert outcomes[16:] == [{"sent"}] * 14
+    # without the stall nothing is refused
+    assert all(outcome == {"sent"} for outcome in refmodel.key_outcomes(dues, 24))
+
+
+def test_router_key_rule_refuses_and_counts():
+    router = make_router()
+    frame = sg_frame(length=64)
+    reasons = [router.receive(2, frame, 1000 * number, key_due_ns=66 * 8 * number).reason
+               for number in range(8)]
+    assert reasons == [refmodel.FWD] * 6 + [refmodel.NO_CONTEXT, refmodel.FWD]
+    assert router.RX_REASON[2][refmodel.NO_CONTEXT] == 1
+    assert router.RX_BYTES[2] == 8 * 64
+    assert router.LOOKUPS == [7, 0]
+    assert len(router.egress[1]) == 7
+    # a refused frame with a MAC error keeps its error and is not punted
+    router = make_router()
+    for number in range(6):
+        router.receive(2, frame, 1000 * number, key_due_ns=66 * 8 * number)
+    record = router.receive(2, packets.corrupt_fcs(frame), 7000, key_due_ns=66 * 8 * 6)
+    assert record.reason == refmodel.BAD_FCS and router.punts == []
+    assert router.LOOKUPS == [6, 0]
+
+
+def test_key_rule_wait():
+    rule = refmodel.KeyRule()
+    rule.offer(0)
+    rule.settle()
+    assert rule.wait_ns == 0
+    # due 66 cycles later, taken 80 after the first take
+    assert rule.offer(66 * 8) == {"sent"}
+    assert rule.wait_ns == 14 * 8
+    rule.settle()
+    assert rule.offer(200 * 8) == {"sent"} and rule.wait_ns == 0
