@@ -23,17 +23,37 @@ module mfib_host_spi (
     // receive shift, reset by cs_n so that no synchronizer sits between the
     // first sck edge of a transfer and the shift register
     reg [2:0] bit_count;
-    reg [6:0] shift_in;
+    reg       byte_end;
+    reg       byte_keep;
+    reg [1:0] stop_sck;
+
+    initial stop_sck = 2'd0;
 
     always @(posedge spi_sck or posedge spi_cs_n) begin
-        if (spi_cs_n)
+        if (spi_cs_n) begin
             bit_count <= 3'd0;
-        else
+            byte_end  <= 1'b0;
+            byte_keep <= 1'b0;
+        end else begin
             bit_count <= bit_count + 3'd1;
+            byte_end  <= (bit_count == 3'd7);
+            byte_keep <= (bit_count == 3'd7) && !stop_sck[1];
+        end
     end
 
-    always @(posedge spi_sck)
-        shift_in <= {shift_in[5:0], spi_mosi};
+    // MOSI is sampled in its input cell, so the last bit of a byte is held
+    // there only after the rising edge that ends the byte. The byte is
+    // written on the falling edge that follows, which mode 0 gives at least
+    // t_CSH before cs_n rises.
+    (* syn_useioff *) reg pin_mosi;
+    reg [6:0] shift_in;
+
+    always @(posedge spi_sck) begin
+        pin_mosi <= spi_mosi;
+        shift_in <= {shift_in[5:0], pin_mosi};
+    end
+
+    wire [7:0] rx_byte = {shift_in, pin_mosi};
 
     // ring pointer and edge count survive cs_n, so the core can read them
     // after the transfer has ended. Both are gray coded for the crossing.
@@ -41,25 +61,25 @@ module mfib_host_spi (
     // dropped on a full ring, and a remainder means it ended inside a byte.
     reg [11:0] wptr;
     reg [15:0] edge_count;
-    reg [1:0]  stop_sck;
 
     initial begin
         wptr       = 12'd0;
         wptr_gray  = 12'd0;
         edge_count = 16'd0;
         edge_gray  = 16'd0;
-        stop_sck   = 2'd0;
     end
 
-    wire [11:0] wptr_next  = wptr + 12'd1;
-    wire [15:0] edge_next  = edge_count + 16'd1;
-    wire        ring_write = (bit_count == 3'd7) && !stop_sck[1];
+    wire [11:0] wptr_next = wptr + 12'd1;
+    wire [15:0] edge_next = edge_count + 16'd1;
 
     always @(posedge spi_sck) begin
         stop_sck   <= {stop_sck[0], ring_stop};
         edge_count <= edge_next;
         edge_gray  <= edge_next ^ (edge_next >> 1);
-        if (ring_write) begin
+    end
+
+    always @(negedge spi_sck) begin
+        if (byte_keep) begin
             wptr      <= wptr_next;
             wptr_gray <= wptr_next ^ (wptr_next >> 1);
         end
@@ -69,17 +89,17 @@ module mfib_host_spi (
     // READ_READY as soon as a read command has arrived
     reg [8:0] out_byte;
 
-    always @(posedge spi_sck) begin
-        if (bit_count == 3'd7 && out_byte == 9'd0)
-            first_byte <= {shift_in, spi_mosi};
+    always @(negedge spi_sck) begin
+        if (byte_end && out_byte == 9'd0)
+            first_byte <= rx_byte;
     end
 
     // command ring
     reg [7:0] ring [0:2047];
 
-    always @(posedge spi_sck) begin
-        if (ring_write)
-            ring[wptr[10:0]] <= {shift_in, spi_mosi};
+    always @(negedge spi_sck) begin
+        if (byte_keep)
+            ring[wptr[10:0]] <= rx_byte;
     end
 
     always @(posedge clk)
