@@ -506,16 +506,215 @@ work on the host bus and from its tests.
      - A core reset in the cycle after a frame's last byte leaves the
        transmit MAC lets the frame out whole but loses its ``TX_FRAMES``
        and ``TX_BYTES`` count. (minor)
-     - None yet.
-     - ``filter_resets``, a listed miss.
+     - The egress unit raises the count in the cycle in which the last FCS
+       byte enters its output register, and a core reset in that cycle
+       clears both, so the copy is cut and not counted. From the next cycle
+       the byte is in the output DDR registers, which no reset touches, and
+       the count reaches the host counters through registers that the core
+       reset does not clear. The specification states which copies count,
+       and the reference model leaves a cut copy out of both counters.
+     - ``filter_resets`` and ``dr2_domain_resets`` compare ``TX_FRAMES``
+       and ``TX_BYTES`` with the frames seen whole on the pins, but reach
+       the cycle only where their resets happen to land in it. Reference
+       model unit test of a cut copy.
    * - DR-53
      - With the key sent after the header, a runt of 37 to 63 bytes with a
        good header takes a lookup. Four ports of one engine sending such
        runts offer about 8.8 M keys/s against the 5.95 M/s that the engine
        is built for, so a good frame among them can get ``NO_CONTEXT``.
        (minor)
-     - None. The first-bit bound states frames at least 84 byte times apart
-       as a condition. A key due after byte 63 would keep runts out of the
-       lookup at about 0.24 us of latency, but needs the key rule decided in
-       the eop cycle of a 64-byte frame.
-     - No test; a known issue.
+     - The key is due two cycles after byte 63, so a frame shorter than 64
+       bytes sends no key, and the key stage takes a port's keys at least 80
+       cycles apart (Lookup key). The result reaches the buffer 0.22 us
+       later than before, 9.33 us after the first nibble, and *t_FIRST*
+       stays 13.7 us. The key rule is decided in the eop cycle of a 64-byte
+       frame (DR-74), and the first-bit bound no longer needs frames 84 byte
+       times apart (DR-75).
+     - Parser unit test (no key without byte 63, key 66 cycles after sop,
+       64-byte frames released in and after the due cycle), key stage unit
+       test (80-cycle spacing at its boundary), ``runt_flood_port`` and
+       ``runt_flood_engine`` top-level scenarios.
+   * - DR-54
+     - Frames of one byte after the SFD with a one-byte gap, three byte
+       times each, on two ports hold every retirement pick off: each
+       refused frame sets its port's pending ``NO_CONTEXT`` bit, and a pick
+       is held off while any bit is set. No port retires, and a port with
+       well-formed frames loses every frame after its eighth as
+       ``NO_CONTEXT``. The pick hold-off of the retirement term assumed at
+       most eight refusals in 84 cycles. (serious)
+     - See the buffer's retirement rule (Retirement, Punt path).
+     - ``short_frames`` top-level scenario and the buffer unit test.
+   * - DR-55
+     - ``NO_CONTEXT`` refusals that meet a pending refusal of the same
+       port merge with it, and the lowest pending port is always counted
+       first, so counts are lost when several ports are refused at once.
+       (minor)
+     - See DR-54.
+     - As DR-54, with the refusals counted per port.
+   * - DR-56
+     - The first-bit latency terms still described the key after byte 33.
+       (minor)
+     - Header term 71 rxc, parser and key stage term 8 core, the result at
+       the buffer 9.33 us, 2.86 us before the last byte; *t_FIRST* stays
+       13.7 us.
+     - ``latency_worst`` and the runt flood scenarios.
+   * - DR-57
+     - A key that waits for the 80-cycle spacing, on a port whose frames
+       start less than 84 byte times apart, waits up to 79 cycles, beyond
+       the 15-cycle margin of *t_RETIRE* and *t_PUNT*. (minor)
+     - The bounds state that a frame whose key waited for the spacing
+       retires and meets the bucket at most that wait later.
+     - Key stage unit test with keys due 66 cycles apart.
+   * - DR-58
+     - Keys due 80 cycles apart are held by the spacing after the lookup
+       unit has been slow to take a key, as after a reset of the lookup or
+       an SRAM domain. The spacing count's reset state was not given.
+       (minor)
+     - The rule is stated with its condition, and ``rst_core`` leaves the
+       stage free to take the next key at once.
+     - Key stage unit test with the lookup's ready held low, then keys due
+       80 cycles apart.
+   * - DR-59
+     - "A frame refused by the rule is counted as ``NO_CONTEXT``" read as
+       if it covered a refused frame with a MAC error or a length fault,
+       which retires with that reason. (minor)
+     - The sentence now covers only a frame given ``NO_CONTEXT`` by the
+       rule.
+     - Parser unit test: refused frames with ``BAD_FCS`` and with a length
+       fault.
+   * - DR-62
+     - With worst-case keys back to back on every port, so that the 16 credit
+       holders of both engines walk bank A in step, a read takes 33 clk_sram
+       cycles from one grant of its lookup to the next with no host access
+       and no other intake in between, against the 32 of the specification
+       (First-bit latency). The request queue empties for one cycle while
+       the 15 other holders are each granted once. A first read waits up to
+       14.8 clk_sram cycles from its push beyond its host accesses, against
+       14. With keys 84 byte times apart the worst are 25 and 9.9. (minor)
+     - None yet. The read bound and the first-read bound need a derivation
+       that combines a queue that empties with 15 grants ahead. The figures
+       of *t_FIRST* keep about 3 us of margin.
+     - ``lookup_terms`` lookup unit test (``read_a_burst``,
+       ``read_b_burst``, ``first_read_a_burst``, ``first_read_b_burst``),
+       listed misses.
+   * - DR-74
+     - With the key due two cycles after byte 63, the due cycle of a 64-byte
+       frame is its class decision cycle, while the parser's reason logic
+       read the key outcome registered one cycle before. A sent key with a
+       bad FCS would retire as ``BAD_FCS`` while its result is still to
+       come, and a refused key with a good frame would leave the frame
+       waiting for a result that never comes. (serious)
+     - The reason logic takes the send or refusal of the current cycle
+       together with the registered outcome, so the class is exact in the
+       due cycle. The parser keeps its 167 MHz out-of-context target.
+     - Parser unit test (``key_rule_64_*``, ``bad_fcs_after_key``,
+       ``no_context_while_key_waits``) and key stage unit test; both fail
+       when the reason logic reads the registered outcome alone.
+   * - DR-75
+     - The first-bit bound held only while the frames of every port were at
+       least 84 byte times apart, because the key arrivals, the arbiter wait
+       and the credit counts all rested on the key leaving at a fixed point
+       of each frame. One port breaking the gap left the bound open for all
+       eight. (minor)
+     - The stage's 80-cycle spacing bounds every port's key arrivals at
+       *k* x 640 - 96 ns whatever it receives, so the condition is dropped
+       (First-bit latency). A key of the frame's own port can wait up to 79
+       cycles, which leaves its result before the last byte, and a frame
+       refused by the key rule is not forwarded.
+     - Key stage unit test (spacing). No top-level scenario sends keyed
+       frames less than 84 byte times apart while a probe is timed.
+   * - DR-60
+     - A lookup or SRAM reset ends the last lookup of a drain's snapshot
+       with ``ABORT``. Its context leaves the drain set when the abort is
+       found, a cycle before the ``ABORT`` is sent, so ``lk_drain_done``
+       rose in the cycle in which the ``ABORT`` was in the register beside
+       the buffer, one cycle before the buffer held it. A drain ended by a
+       result already rose in the first cycle in which the buffer held it.
+       The specification did not say when a lookup had ended. (minor)
+     - A lookup ends when the buffer holds its result or ``ABORT``. Each
+       core side holds its idle flag low one more cycle after an ``ABORT``
+       sent while its drain set is not empty or in the start cycle, so the
+       flag rises two cycles after the last result leaves the lookup unit
+       for both kinds (Table commit, Drain register).
+     - Lookup unit test (``drain_idle``, ``drain_traffic``), which checks
+       that the flag does not rise while a lookup of the snapshot is in
+       flight. No check compares the cycle of the rise with the last
+       result or ``ABORT``.
+   * - DR-61
+     - On seed 1 of the release 1.1 netlist the filter's ``SCOPE_IN``
+       event missed clk_core by 0.166 ns. The path ran from the lookup
+       core's result register through the decision read and the result
+       logic, then 2.38 ns of route to the event register, 1.29 ns of
+       logic and 6.87 ns of routing in all. (minor)
+     - The decision read and the result fields are registered, and the
+       counter events are formed from those registers a cycle later. The
+       event registers have no reset, so a result that has left is still
+       counted across a core reset. The counter rule is argued in Unit
+       interfaces (mfib_filter).
+     - Filter unit test (directed counts, counter totals against the
+       explained results, reset in flight), the lookup unit test and the
+       out-of-context runs of the filter stage on seeds 1 to 4.
+   * - DR-69
+     - MOSI went from its pad straight into the receive shift register and
+       the data input of the command ring's block RAM, 2.6 to 2.8 ns of
+       route that no budget covered. (minor)
+     - MOSI is sampled in its input cell on the rising edge of SCK, and each
+       byte is written into the ring on the falling edge that follows, at
+       least t_CSH before CS_N rises. Nothing changes on the pins.
+     - Host unit tests, ``dr4_spi`` and the host bus scenarios. The routed
+       figure is in the I/O timing budgets (SPI).
+   * - DR-70
+     - The allowance of *t_PUNT* for frames of other ports ahead in the punt
+       queue was reached by no test, since every punt scenario punted from
+       one port, and a frame that waited for punt memory had no bound at
+       all. (minor)
+     - *t_ROOM* bounds a frame that waited for room from the last
+       ``PUNT_POP`` before its decision (Specification, Punt path).
+     - ``punt_ports``: six ports punting at once, then a full punt memory,
+       three waiting frames of three ports and one pop.
+   * - DR-66
+     - A sender of frames with one byte after the SFD and a one-byte gap
+       offers a frame every three cycles, and its port can retire one in
+       four, so most of its frames are refused for want of a slot. Every
+       pick of every port was held off while any refusal waited for its
+       ``NO_CONTEXT`` event. Two such ports stopped retirement for as long
+       as they sent, and then every port refused its frames. A port's
+       second refusal before its first was counted was lost, about 3% of
+       them with one such port. (serious)
+     - Refusals are counted per port, up to seven waiting, and sent
+       round-robin in cycles without a retirement event. A waiting count
+       holds a pick off only in a cycle that follows a cycle without a
+       hold, so at least five of any 20 cycles are free for picks
+       (Specification, Retirement and Punt path).
+     - No test in the tree sends such a flood. A bench outside the tree,
+       with one to four flooding ports and 64-byte frames every 84 cycles
+       on the others, counted every refusal with one or two flooding ports
+       (at most three waiting) and retired every other frame within 27
+       cycles of its last byte, against about 20,000 before the change with
+       two flooding ports. With three or more, 10% to 43% of the refusals
+       were not counted. The unit testbench passes.
+   * - DR-67
+     - The round-robin point of the retirement pick followed the pick of
+       the cycle before, and a held pick chose a new nominee that left out
+       the one it held. With every port ready the point stepped back
+       between picks, so a waiting frame could see 18 picks of other ports
+       before its own, against the nine that *t_RETIRE* counted, and with
+       a hold in every other cycle a port could be passed over for good.
+       (serious)
+     - The point is the nominee's own, and the nominee and its point are
+       kept through a hold. A ready frame is picked after at most eight
+       other picks, within ten cycles without a hold, and a port that
+       always has a frame ready is picked again within twelve
+       (Specification, Retirement and Punt path).
+     - An exhaustive model of the pick outside the tree, over any
+       readiness of the other ports and any holds, gives these figures,
+       and 18 other picks and no bound for the pick before the change.
+       No test in the tree measures them.
+   * - DR-68
+     - The pick bound took the holds after last-cell reads to come at most
+       every other cycle, because a frame has two cells or more. Each slot
+       of the rotation belongs to another reader, so nine reads in a row
+       can each end a frame and hold nine picks in a row. (minor)
+     - The bound allows nine such holds in any 20 cycles, one per reader
+       (Specification, Punt path).
+     - Arithmetic only.

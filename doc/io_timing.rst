@@ -206,9 +206,40 @@ SPI
 ---
 
 SPI runs in mode 0 at up to 25 MHz (40 ns period). MOSI is set by the host on
-the falling edge and sampled by the router on the rising edge, so it has
-about 20 ns of setup, less the host's clock-to-output of up to 8 ns *(a)* and
-t_fl, and about 20 ns of hold.
+the falling edge of SCK and sampled on the rising edge by a register in the
+input cell of spi_mosi, so no fabric route lies between the pad and the
+register. SCK and MOSI are taken to have the same flight time, and the host
+to change MOSI no earlier than the falling edge *(a)*. The SCK input buffer
+and clock insertion (3.0 ns *(a)*) put the sample that much after the rising
+edge at the pin, which adds to setup and takes from hold.
+
+=====================================  ========
+Check                                  Margin
+=====================================  ========
+setup, 20 + 3.0 - 8 - d_in - t_su      13.7 ns
+hold, 20 - 3.0 + d_in - t_h            17.7 ns
+=====================================  ========
+
+The last bit of a byte is in the input cell only after the rising edge that
+samples it, so the byte is written into the command ring on the falling edge
+that follows, from the input cell register and the seven bits shifted in
+before it. The last falling edge of a transfer comes at least t_CSH (20 ns)
+before CS_N rises (Interface reference, SPI host bus), so the last byte and
+the ring pointer are written before the end of the transfer can be seen, and
+the pointer has been still for at least 20 ns when CS_N rises. The core takes
+the pointer only after CS_N has passed its own two-stage synchronizer and
+three more cycles. The bytes, the status byte and the turnaround that the
+host sees are unchanged.
+
+nextpnr times the ring write and the first-byte register on the falling edge,
+so the route from the input cell has half an SCK period (20 ns). On seed 3
+the routed arrival from the input cell register is 2.49 ns at the ring's data
+input, 2.75 ns at the first-byte register and 2.51 ns at the shift register,
+clock-to-output included. The other seven bits reach the ring from the shift
+register in 1.09 to 1.71 ns. Before the change the pad drove the ring's data
+input through 2.6 to 2.8 ns of route that no budget covered. These figures
+come from one seed, and the input cell register carries nextpnr's fixed
+figures, as the MISO output cell does.
 
 MISO changes on the falling edge of SCK. Its register, the top bit of the
 transmit shift register, is packed into the output cell of spi_miso, which

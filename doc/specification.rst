@@ -320,6 +320,27 @@ Frames of one port therefore retire in arrival order, and the frames of one
 (S,G), which all arrive on one port, leave in order. One frame retires per
 clk_core cycle, chosen round-robin over the ports.
 
+The pick takes two cycles. A nominee is chosen from the registered readiness
+of the ports and the host, and the next cycle retires it unless the pick is
+held off. The nominee and its round-robin point are kept through a held
+cycle. A ready frame is therefore picked after at most eight picks of other
+ports, and a port that always has a frame ready is picked again after at
+most ten. A port retires at most one frame in four cycles, because it stays
+masked until its readiness shows the next frame.
+
+A frame refused for want of a slot sends its ``NO_CONTEXT`` event on the
+counter interface, which retirement also uses, one cycle at a time. Each port
+counts its refused frames whose events are still to be sent, up to seven.
+The ports with a count are served round-robin, at most one event in two
+cycles, in cycles without a retirement event. While any count is waiting, a
+pick is held off in every cycle that follows a cycle without a hold, which
+frees a counter cycle five cycles later. Events therefore leave at one in two
+cycles or faster, and the count of one port refusing frames as fast as its
+wire allows (one in three cycles, with one byte after the SFD and a one-byte
+gap) never reaches seven. Refusals come faster than events only when several
+ports refuse frames together, and then a port's refusals beyond seven waiting
+are not counted.
+
 At retirement a frame is dropped (its cells are freed), punted, or queued to
 each port of its outgoing list in the same cycle. The reference count of the
 frame is set to the number of copies admitted.
@@ -407,15 +428,29 @@ at least *L* tokens. A frame decided in a cycle with *t* = 124 or 125 is
 charged with the refill, after the cap, so near a full bucket it can leave up
 to its own length less in the bucket than a charge before the refill would.
 
-Every frame retires at most *t_RETIRE* = 20.8 us after its last byte on the
-receive pins, and a punted frame meets the bucket at most *t_PUNT* = 25.2 us
+Every frame whose key did not wait for the key stage's spacing (Lookup key)
+retires at most *t_RETIRE* = 20.8 us after its last byte on the receive pins, and a punted frame meets the bucket at most *t_PUNT* = 25.2 us
 after it. Both bounds hold while no domain is in reset, the punt memory has
 room for every frame ahead in the punt queue, no frame of another port is
 ahead in the punt queue, and fewer than 48 freed frames wait for the
 free-list walker, which holds retirement above that. Each frame of another
 port ahead in the punt queue adds one rotation (80 ns) for each of its cells
-and one more. The bounds are sums of worst cases, in cycles of the clock
-named:
+and one more.
+
+A frame has waited for room when, at some time between its last byte and
+its decision, the punt memory lacked room for the frame at the head of the
+punt queue. *t_PUNT* does not bound such a frame. It meets the bucket at
+most *t_ROOM* = 304 ns after the issue of the last ``PUNT_POP`` write before
+its decision, or *t_PUNT* after its last byte if that is later, and every
+frame that meets the bucket between that pop and it adds one rotation for
+each of its cells and one more, whatever its port. *t_ROOM* is 38 clk_core
+cycles: 6 from the issue of the write to the punt unit's ready (the write
+select, the ``PUNT_POP`` register, the free pointer, the words in use, room
+and ready), up to 10 to the read decision of slot 8, 7 through the cell path
+and the punt unit's input register to the end of the decision cycle, and the
+15-cycle margin.
+
+The bounds are sums of worst cases, in cycles of the clock named:
 
 ===================================  ===================================================  ======================
 Term                                 Worst case                                           Cycles
@@ -424,17 +459,19 @@ receive MAC to the buffer            closing word through the crossing, one cycl
                                      synchronizer phase, stream register in the middle
 class at the buffer                  two band registers, parser, class register in the    6 core
                                      middle
-key stage                            send and arrive registers                            2 core
-key into the engine                  three other ports picked first, key crossing         14 core + 4 lookup
+key stage                            send and arrive registers after the take, which      2 core
+                                     follows the due point as the class register follows
+                                     the decision
+key into the engine                  three other ports picked first, one key each, key    14 core + 4 lookup
+                                     crossing
 bank A credit                        the engine's 16 credit holders end their group       26 lookup + 6 *R_A*
                                      walks, then 16 intakes
 group walk                           top level, then 6 bank A reads                       10 lookup + 6 *R_A*
 hand-over and bank B credit          the 16 bank B credit holders end their walks         19 lookup + 7 *R_B*
 source walk                          7 bank B reads                                       7 *R_B*
 result to the buffer                 result crossing, filter stage and two registers      1 lookup + 7 core
-retirement                           seven older frames of the port and this one, each    652 core
-                                     behind nine other picks, at least one pick in nine
-                                     cycles
+retirement                           seven older frames of the port and this one, 94      380 core
+                                     free cycles, at least five free in any 20 cycles
 margin                                                                                    15 core
 *t_RETIRE*                                                                                20.8 us
 retirement to decision               admission, descriptor fetch, punt reader start,      34 core
@@ -454,10 +491,19 @@ group unit top-level data take the event select first, up to 16 cycles. So
 *R_A* is 31 lookup and 47 sram cycles (644 ns) and *R_B* is 16 lookup and
 47 sram cycles (484 ns).
 
-Picks are held off after each last-cell read, at most every other cycle
-because a frame has two cells or more, and for four cycles while a refused
-frame's ``NO_CONTEXT`` is counted, at most eight times in 84 cycles, which
-leaves at least one pick in nine cycles.
+Picks are held off in the cycle after each last-cell read, and while a
+refused frame's ``NO_CONTEXT`` count waits only in a cycle that follows one
+without a hold (Retirement). Each of the nine readers reads one cell per
+rotation and a frame has two cells or more, so at most nine of any 20
+consecutive cycles are held for last-cell reads. Every cycle held for a
+count, except perhaps the first of the 20, follows a cycle without a hold,
+so at least five of the 20 are free, one pick in four cycles. A ready frame
+needs at most ten free cycles to be picked and its port at most twelve more
+for each later frame, so this frame and the seven older frames of its port
+need 10 + 7 x 12 = 94 free cycles, which 19 x 20 = 380 cycles contain. The
+walker frees a chain of *n* cells in 2\ *n* cycles. A port retires at most
+one frame in four cycles, so one port alone, even with frames of one cell,
+cannot hold picks off for the walker.
 
 The earlier punted frames of the port cost one maximum frame, not seven,
 because every frame pending at a time *t* ended after *t* - *t_RETIRE*. The
@@ -470,9 +516,20 @@ the reader gains on the wire, and the decision comes at most the 48 cells of
 the earlier frame and three rotations after retirement.
 
 A register added on one of these paths adds its cycles to its term, and the
-margin takes them up to 15 clk_core cycles. The key leaves the parser
-before the last byte (Lookup key), so the lookup terms, counted here from the
-last byte, are an upper bound of the lookup's share.
+margin takes them up to 15 clk_core cycles. A frame's key is due no later than
+its class decision, in the same cycle when byte 63 is its last byte (Lookup
+key). Unless the key waits for the spacing, the stage takes it in the next
+cycle, so the lookup terms, counted here from the last byte, are an upper
+bound of the lookup's share.
+
+While the lookup unit takes every key within 77 cycles of the stage's take, a
+key waits for the spacing only when the keyed frames of its port start less
+than 84 byte times apart (Lookup key). It is then taken at most 79 clk_core
+cycles (632 ns) after it is presented, and its frame retires and meets the
+bucket at most that wait later, within 21.5 us and 25.8 us of its last byte.
+A later frame of the port whose key did not wait is not held back by it,
+because its key was presented at least 80 cycles after the earlier take,
+more than the wait after the earlier frame's last byte.
 
 The host sends a frame by writing it to ``HOST_TX_DATA`` and then writing its
 length and port mask to ``HOST_TX_CTRL``. The frame is stored in the buffer in
@@ -485,15 +542,15 @@ First-bit latency
 A 1,518-byte frame forwarded to an idle port sends its first nibble with
 TX_EN, at the TXC edge, at most *t_FIRST* = 13.7 us after the receive clock
 edge that samples its first nibble with RX_DV, against the 20 us of the
-requirement. The frame's key leaves the parser five cycles after byte 33,
-the last byte of an IPv4 header without options, reaches the parser's inputs
-(Lookup key), so the lookup runs while the rest of the frame arrives. Its result reaches the buffer at most 9.11 us after
-the first nibble, at least 3 us before the last byte, and the bound is set by
-the reception, the frame's last cell, retirement and the egress path.
+requirement. The frame's key is due two cycles after byte 63 reaches the
+parser's inputs and leaves the parser in the next cycle (Lookup key), so the
+lookup runs while the rest of the frame arrives. Its result reaches the
+buffer at most 9.33 us after the first nibble, at least 2.8 us before the last
+byte, and the bound is set by the reception, the frame's last cell,
+retirement and the egress path.
 
 The bound holds while no domain is in reset, every receive clock is within
-100 ppm of 125 MHz, the frames of each port are at least 84 byte times apart,
-the buffer has a free cell for every cell of the frame,
+100 ppm of 125 MHz, the buffer has a free cell for every cell of the frame,
 ``ADMIT_CTRL.reserve`` is at least 48 cells, fewer than 48 freed frames wait
 for the free-list walker, and the egress port has nothing queued, being read
 or in its transmit FIFO and has ended its last frame at least 12 byte times
@@ -527,12 +584,12 @@ own path show, counted from the first nibble:
 ===================================  ===================================================  ======================
 Term                                 Worst case                                           Cycles
 ===================================  ===================================================  ======================
-header                               preamble and bytes 0 to 33                           41 rxc
-receive MAC                          byte 33 written, one cycle of synchronizer phase,    4 rxc + 3 core
+header                               preamble and bytes 0 to 63                           71 rxc
+receive MAC                          byte 63 written, one cycle of synchronizer phase,    4 rxc + 3 core
                                      two stages, stream register
-parser and key stage                 two band registers, input, three cycles to the key   10 core
-                                     decision, key register, send and arrive registers,
-                                     take
+parser and key stage                 two band registers, input, one cycle to the due      8 core
+                                     point, key register with the stage's take, send and
+                                     arrive registers, take
 key arbiter                          eligibility, candidate and push, seven cycles to     10 core
                                      the port's turn
 key crossing                         one cycle of synchronizer phase, two stages, head,   6 lookup
@@ -553,7 +610,7 @@ host accesses in the walk            23, each three sram cycles                 
 result to the buffer                 one cycle of synchronizer phase, two stages, valid   7 core
                                      and result registers, filter stage, register
                                      beside the buffer
-result at the buffer                                                                      9.11 us
+result at the buffer                                                                      9.33 us
 ===================================  ===================================================  ======================
 
 The rows from the bank B walk to its host accesses make *W_B*, 2.99 us. The
@@ -561,17 +618,27 @@ frame's last byte comes at least 12.19 us after its first nibble, at a receive
 clock 100 ppm fast. Every lookup, of six reads in bank A and seven in bank B at
 most, is bounded by the same terms.
 
-A port's keys leave its parser at least 84 byte times apart, because every key
-leaves at the same point of its frame. The arbiter of the lookup core looks at
-one port per cycle. A port misses its turn only in the cycle after the port
-before it became the candidate, and that port has no second key within
-672 ns, so a key waits at most seven cycles. Keys then pass the crossing one
-per lookup cycle, and the head waits at most for one key ahead and one
-top-level host access. A port's keys therefore reach the engine at least
-671.9 ns apart, 84 byte times at a receive clock 100 ppm fast, less 96 ns for
-these waits and the synchronizer phases. The key stage of a port has taken
-the lookup core's ready back long before the port's next key is due, so the
-key rule refuses no key.
+The key stage of a port takes its keys at least 80 clk_core cycles (640 ns)
+apart, whatever the port receives (Lookup key). The arbiter of the lookup
+core looks at one port per cycle. A port misses its turn only in the cycle
+after the port before it became the candidate, and that port has no second
+key until 80 cycles after its last take, so a key waits at most seven cycles.
+Keys then pass the crossing one per lookup cycle, and the head waits at most
+for one key ahead and one top-level host access. These waits and the
+synchronizer phases add at most 96 ns to the fixed path from a take to the
+engine. Each key's waits count from its own take and do not add up, so the
+*k*-th key of a port after a first one reaches the engine at least
+*k* x 640 - 96 ns after it, and in any window of *W* ns a port delivers at
+most floor((*W* + 96) / 640) + 1 keys. That is four keys in the 2,107 ns of a
+bank A credit, because five need 2,464 ns, and five in *W_B*, because six
+need 3,104 ns, which makes 20 for the four ports of an engine.
+
+Outside a reset the spacing holds a key only while the port's frames start
+less than 84 byte times apart, because keys due at least 80 cycles apart are
+never held (Lookup key). Such a key is taken at most 79 cycles (632 ns) after the cycle
+in which it is presented, and the frame's result then reaches the buffer at
+most 9.97 us after the first nibble, still before the last byte. A frame
+refused by the key rule is not forwarded and has no first bit.
 
 A read of a walk is counted from one grant of the lookup at its bank to the
 next. The SRAM controller never grants an engine in two consecutive clk_sram
@@ -625,17 +692,19 @@ credits can all be held.
 
 The frame's own port has nothing pending when the frame is ready, because
 every earlier frame of the port ended at least 12.2 us before its last byte,
-and a frame is ready at most 9.2 us after its first nibble or 22 clk_core
-cycles after its last byte, whichever is later. Retirement picks the port
-after at most the eight other requesters, at least one pick in nine cycles
-(Punt path). The copy is admitted, because an empty queue takes the 48 cells
-of the frame. The idle port's reader starts the frame at its next read slot,
+and a frame is ready at most 9.5 us after its first nibble (10.1 us when its
+key waited for the spacing) or 22 clk_core cycles after its last byte,
+whichever is later. Retirement picks the port after at most the eight other
+requesters, at least one pick in nine cycles (Punt path). The copy is
+admitted, because an empty queue takes the 48 cells of the frame. The idle
+port's reader starts the frame at its next read slot,
 a cell reaches the egress unit every rotation, and the transmit sequence
 starts once 32 words are stored, three words into the fifth cell.
 
 A register added on any of these paths adds its cycles to its term and to
 *t_FIRST*, and one on the lookup's path to the result at the buffer, which
-stays below the last byte while it gains less than 3 us.
+stays below the last byte while it gains less than 2.2 us, the 2.8 us of the
+table less the longest wait for the spacing.
 
 Counters
 --------
@@ -659,7 +728,13 @@ error, and not the lookups ended by a reset. A punt copy keeps reason ``FWD``.
 The filter counters are given under Filters.
 The punt length and ``PUNT_STATUS`` include the FCS. The token bucket is full
 after the reset pin. Transmit counters count frames and bytes sent, and copies
-dropped at admission.
+dropped at admission. A copy, host frames included, is sent when its last FCS
+byte has been driven on TXD with TX_CTL high. It then adds one to
+``TX_FRAMES`` and its bytes from destination MAC to FCS to ``TX_BYTES``. A
+core reset stops transmit at once. A copy whose last FCS byte is already in
+the output DDR registers when the reset is asserted leaves whole and is
+counted. A copy that the reset cuts on the wire, so that TX_CTL falls before
+its last FCS byte, is not sent and adds nothing to either counter.
 
 MDIO
 ----
@@ -748,7 +823,10 @@ port's keys enter the lookup at least 640 ns apart whatever the port
 receives. Keys due at least 80 cycles apart are never held by this spacing,
 and the keys of frames that start at least 84 byte times apart are due at
 least 82 cycles apart at a receive clock 100 ppm fast, so well-formed traffic
-meets it with two cycles to spare.
+meets it with two cycles to spare, while the lookup unit takes every key
+within 77 cycles of the stage's take, which it does outside a reset of the
+lookup or an SRAM domain and the aborts that follow. ``rst_core`` leaves the
+stage free to take the next key at once.
 
 A frame whose key is due while the parser still holds an earlier key sends no
 key, and its class is ``NO_CONTEXT`` where the tables would give lookup at
@@ -758,7 +836,7 @@ keys, or took the older one two cycles before the new key is due or later, or
 because the stage took the older key fewer than 80 cycles before the due
 cycle. A key taken in the due cycle itself leaves room for the new key. The
 parser applies this rule in the due cycle, so a take after that cycle no
-longer helps the frame. A frame refused by the rule is counted as
+longer helps the frame. A frame given ``NO_CONTEXT`` by the rule is counted as
 ``NO_CONTEXT`` with all its bytes, is dropped and is not punted. A frame whose
 key waits in the parser for the spacing keeps its key, and the frames behind
 it on its port retire after it in order.

@@ -67,10 +67,26 @@ DRAIN_STATUS   1            retirement drain done
 
 When every earlier table access has completed, the drain takes a snapshot.
 The lookup drain is done when every lookup that the engines held at the
-snapshot has ended, by a result or by an abort. The retirement drain is
-done when every frame that held a retirement slot at the snapshot has
-retired. Lookups and frames that start after the snapshot are not waited
-for, because they read the parent word after the commit.
+snapshot has ended, by a result or by an abort. A lookup has ended when the
+buffer holds its result, ``ABORT`` included, in its retirement state. The
+engines hold a lookup from the cycle in which its key is in a core side's
+key register until its result or ``ABORT`` is in the core side's output
+register. An ``ABORT`` that is waiting to be sent in the snapshot cycle
+also counts as held.
+
+Let *s* be the clk_core cycle in which ``lk_drain_start`` is high and *L*
+the last cycle in which the result of a lookup held at *s* is on the
+lookup unit's ``res_valid``. That result is in the register beside the
+buffer in cycle *L* + 1 and is held by the buffer from *L* + 2.
+``lk_drain_done`` is low in cycles *s* + 1 and *s* + 2 and rises in cycle
+*L* + 2, or in *s* + 3 if that is later or no lookup was held. A core
+reset sets it at once, because it ends every lookup and empties the
+buffer.
+
+The retirement drain is done when every frame that held a retirement slot
+at the snapshot has retired. Lookups and frames that start after the
+snapshot are not waited for, because they read the parent word after the
+commit.
 
 Both status bits read 0 from the ``DRAIN_CTRL`` write until the drain that
 this write started is done. A drain still running when a new

@@ -171,15 +171,21 @@ cycles after its eop beat, with the slot captured at its sop.
 
 A frame whose header class is lookup presents its key from the cycle after
 its due point (Router specification, Lookup key) until ``key_ready``. The
-key is due four cycles after byte 33 is on the parser's inputs, so it is
-presented 38 cycles after the sop beat when the bytes come one per cycle,
-long before the eop of any frame of 64 bytes or more. If the key of the
-previous frame is still waiting in the due cycle, the new frame sends no key
-and its class is ``NO_CONTEXT`` where it would be lookup. A frame whose key
-was sent gets ``MFIB_RSN_LOOKUP``, or ``MFIB_RSN_LOOKUP_BAD_LENGTH`` when it
-fails the frame-length rule, whatever its end status and length, because the
-buffer must wait for its result. In the top level ``key_ready`` is the
-registered ready of the port's key stage.
+key is due two cycles after byte 63 is on the parser's inputs, so it is
+presented 66 cycles after the sop beat when the bytes come one per cycle. A
+frame without byte 63 sends no key. The key register is filled from the
+header one cycle after byte 33, and the due point only decides whether it is
+sent. If the key of the previous frame is still waiting in the due cycle,
+the new frame sends no key and its class is ``NO_CONTEXT`` where it would be
+lookup. A frame whose key was sent gets ``MFIB_RSN_LOOKUP``, or
+``MFIB_RSN_LOOKUP_BAD_LENGTH`` when it fails the frame-length rule, whatever
+its end status and length, because the buffer must wait for its result.
+
+When byte 63 is the last byte, the due cycle is the cycle in which the class
+is decided, two cycles after the eop beat is on the inputs. The class then
+takes the send or refusal of that same cycle. In a longer frame it takes the
+outcome registered at the due point. In the top level
+``key_ready`` is the registered ready of the port's key stage.
 
 mfib_key_stage
 --------------
@@ -202,9 +208,13 @@ a taken pulse, which returns the stage's single credit, coming back.
 A key is taken when ``in_valid`` and ``in_ready`` are both high, and
 ``in_ready`` falls in the next cycle. ``out_valid`` rises two cycles after
 the take and stays high until ``out_ready`` is high with it. ``in_ready``
-rises again three cycles after that handshake. ``out_key`` is steady while
-``out_valid`` is high. ``in_ready`` is low while ``rst`` is asserted and
-rises in the first cycle after it.
+rises again three cycles after that handshake, but no sooner than 80 cycles
+after the take, so a port's keys leave the stage at least 640 ns apart. The
+spacing is counted by a seven-bit register in the parser end, loaded at the
+take and decremented to zero, and ``in_ready`` is registered from it.
+``out_key`` is steady while ``out_valid`` is high. ``in_ready`` is low while
+``rst`` is asserted and rises in the first cycle after it, with the spacing
+count at zero.
 
 mfib_lookup
 -----------
@@ -246,9 +256,12 @@ results cross with an epoch of the core side, which changes at every release
 of ``rst_core``, so a result for a key sent before a core reset is dropped.
 Every result passes the filter stage (``mfib_filter``) on its way out, one
 clk_core cycle later than in release 1.0.
-``lk_drain_done`` falls in the cycle after ``lk_drain_start``, stays low for
-at least two cycles and rises two cycles after every lookup that the engines
-held at the start has ended. ``ta_rdata``
+``lk_drain_done`` falls in the cycle after ``lk_drain_start`` and rises in
+the first cycle in which the buffer holds the result of every lookup that
+the engines held at the start, in the cycle given in Table commit (Drain
+register). An ``ABORT`` leaves the drain set a cycle before it is sent, so
+each core side holds its idle flag low for one more cycle after it sends
+one. ``ta_rdata``
 carries the word read from target *t* in bits ``36t+35`` to ``36t``.
 
 Every SRAM address, control, data and tristate bit is a flop packed into its
@@ -320,6 +333,20 @@ any other, ``forward`` clear      FWD       oif as above, no count
 
 Both engines can remove a copy to one port in the same cycle, so the counter
 events are kept per engine and the host adds the two.
+
+The counter events are on ``cnt_*`` in the cycle after their result is on
+``res_valid``. The decision read and the result fields are registered
+first, and the events are formed from those registers, because the path from
+the distributed-RAM read through the result logic to the event registers,
+which drive the host's counter block, missed clk_core on one seed. The event
+registers have no reset, so every result that has left the stage is
+counted, also when a core reset follows at once, and they read zero from the
+second cycle of a reset. A counter read in the cycle of an increment still
+returns the value before it. No rule ties the cycle of an increment to
+another counter or status bit, and the host cannot place a read within a
+cycle of a lookup result, because a register read acts when the command
+processor reaches its transfer, which takes at least 160 clk_core cycles on
+the bus.
 
 In the cycles below, *r* is the cycle of the report and *w* the cycles that
 a take of engine 0 waits in the queue. The compares use the registers as
@@ -427,6 +454,11 @@ frame (with FCS) for at least the four cycles before ``pq_ready`` is sampled
 for it, because the punt reader starts four cycles after it loads the frame.
 ``htx_ready`` is high only in slot 8, and a cell taken then is written in
 slot 9.
+
+``cnt_rx_*`` carries at most one event per cycle, either a retired frame or
+one refused frame (``NO_CONTEXT``, with ``cnt_rx_bytes`` 0). The refusals of
+each port wait in a count of up to seven and are sent round-robin over the
+ports in cycles without a retirement event (Specification, Retirement).
 
 mfib_egress
 -----------
