@@ -399,14 +399,34 @@ module mfib_punt (
     reg         send_valid, send_sof, send_eof, send_first;
     reg         host_tx_q;
 
-    wire [10:0] ctrl_len = (htx_ctrl[10:0] > HOST_MAX) ? HOST_MAX : htx_ctrl[10:0];
-    wire        start    = htx_ctrl_wr & ~busy & (ctrl_len != 11'd0);
+    // The control write comes from the host unit across the die, so it is
+    // registered with its length clamped before it starts the send. The
+    // cycle in which it waits counts as busy.
+    reg         ctrl_wr_q, ctrl_zero_q;
+    reg  [10:0] ctrl_len_q;
+    reg  [7:0]  ctrl_mask_q;
+
+    wire        busy_any = busy | ctrl_wr_q;
+    wire        start    = ctrl_wr_q & ~ctrl_zero_q;
     wire        handed   = send_valid & htx_ready;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            ctrl_wr_q <= 1'b0;
+        else
+            ctrl_wr_q <= htx_ctrl_wr & ~busy_any;
+    end
+
+    always @(posedge clk) begin
+        ctrl_len_q  <= (htx_ctrl[10:0] > HOST_MAX) ? HOST_MAX : htx_ctrl[10:0];
+        ctrl_zero_q <= (htx_ctrl[10:0] == 11'd0);
+        ctrl_mask_q <= htx_ctrl[23:16];
+    end
 
     // the block output is registered beside the block before it fans out
     // into the cell
     always @(posedge clk) begin
-        if (htx_data_wr & ~busy)
+        if (htx_data_wr & ~busy_any)
             host_mem[host_wr] <= htx_wdata;
         host_q    <= host_mem[fetch_addr];
         fill_data <= host_q;
@@ -441,11 +461,11 @@ module mfib_punt (
             host_tx_q    <= 1'b0;
         end else begin
             host_tx_q <= 1'b0;
-            if (htx_data_wr & ~busy & (host_wr != 9'd511))
+            if (htx_data_wr & ~busy_any & (host_wr != 9'd511))
                 host_wr <= host_wr + 9'd1;
 
             // a zero length abandons the words written so far
-            if (htx_ctrl_wr & ~busy & (ctrl_len == 11'd0))
+            if (ctrl_wr_q & ctrl_zero_q)
                 host_wr <= 9'd0;
 
             // cell_need follows send_left a cycle late
@@ -453,9 +473,9 @@ module mfib_punt (
 
             if (start) begin
                 busy        <= 1'b1;
-                send_len    <= ctrl_len;
-                send_mask   <= htx_ctrl[23:16];
-                send_left   <= ctrl_len;
+                send_len    <= ctrl_len_q;
+                send_mask   <= ctrl_mask_q;
+                send_left   <= ctrl_len_q;
                 fetch_addr  <= 9'd0;
                 fetch_count <= 4'd0;
                 fill_count  <= 4'd0;
@@ -504,7 +524,7 @@ module mfib_punt (
     assign htx_eof     = send_eof;
     assign htx_len     = send_len;
     assign htx_mask    = send_mask;
-    assign htx_busy    = busy;
+    assign htx_busy    = busy_any;
     assign cnt_host_tx = host_tx_q;
 
 endmodule
