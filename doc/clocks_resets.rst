@@ -18,7 +18,8 @@ clk_lookup     93.75 MHz      PLL, 750 / 8            lookup engines, top-level 
 clk_sram       150 MHz        PLL, 750 / 5            SRAM controllers, pin and capture registers
 clk_txc        125 MHz        PLL, 750 / 6, 2.0 ns    TXC output cells of the eight ports
                               after clk_core
-spi_sck        up to 25 MHz   host, bursty            SPI shift register, command ring write end
+spi_sck        up to 25 MHz   host, bursty            MOSI input cell, SPI shift registers,
+                                                      command ring write end, first-byte register
 =============  =============  ======================  ==========================================
 
 Thirteen clocks use the primary network, of the 16 that the device has, and
@@ -27,6 +28,14 @@ clocks only the TXC cells, whose data inputs are constants, so it has no
 crossing. Its phase settings and the transmit budget are in the I/O timing
 budgets. MDC is clk_core divided by 64 through a clock enable, so the MDIO
 logic is clocked by clk_core and is timed at that clock.
+
+The sck domain uses both edges of spi_sck. MOSI is sampled in its input cell
+and shifted in on the rising edge. The byte that the eighth rising edge completes is
+written into the command ring, with the ring pointer and the first-byte
+register, on the falling edge that follows, because the last bit is held
+only in the input cell until then. The MISO shift register also changes on
+the falling edge. nextpnr times each path from a rising-edge register to a
+falling-edge register in half an SCK period (20 ns).
 
 Hold
 ----
@@ -84,7 +93,9 @@ is loaded on the sck side at least 320 ns after CS_N falls. A pin path is
 budgeted in the I/O timing budgets, and its bound here only catches a
 register placed far from its pin. A register packed into its I/O cell drives
 the pad through the cell's own connection, which nextpnr does not time, so
-the SRAM and RGMII pin registers and the SPI MISO register have no row.
+the SRAM and RGMII pin registers and the SPI MISO register have no row. The
+same holds for the SPI MOSI register, which is packed into its input cell
+and takes the pad on the cell's own connection.
 
 ================================  ============  ============  ==============  ==========
 Crossing                          From          To            Kind            Bound (ns)
@@ -122,7 +133,6 @@ reset pin and PLL lock            pin           clk_core      reset           8.
 MDIO input                        pin           clk_core      synchronizer    8.00
 SPI CS_N to core                  pin           clk_core      synchronizer    8.00
 SPI CS_N clear                    pin           spi_sck       reset           40.00
-SPI MOSI                          pin           spi_sck       pin             40.00
 MDC and MDIO output               clk_core      pin           pin             8.00
 ================================  ============  ============  ==============  ==========
 
@@ -210,9 +220,6 @@ MDIO input                        ``mdio``                                  ``ho
 SPI CS_N to core                  ``spi_cs_n``                              ``host.sync_cs``
 SPI CS_N clear                    ``spi_cs_n``                              ``rtl/host/mfib_host_spi.v``
                                                                             ``spi_miso``
-SPI MOSI                          ``spi_mosi``                              ``host.spi.shift_in``
-                                                                            ``host.spi.first_byte``
-                                                                            ``host.spi.ring``
 MDC and MDIO output               ``mdc``                                   ``mdc``
                                   ``host.mdio.mdio_o``                      ``mdio``
                                   ``host.mdio.mdio_oe``
@@ -308,12 +315,24 @@ Receive port *n*
     change.
 
 Core datapath
-    The buffer, every queue, the parsers, the egress units and the punt
-    memory are cleared, and every frame in them is lost without being
-    counted. Transmit stops at once, so a frame on the wire is cut short and
-    the PHY sees TX_EN fall mid-frame. Keys already sent to the engines
-    return with a stale epoch and are dropped. Counters, registers and table
-    accesses in flight survive, because the host partition is not reset.
+    The buffer, every queue, the parsers, the key stages, the egress units
+    and the punt memory are cleared, and every frame in them is lost without
+    being counted. Transmit stops at once, so a frame on the wire is cut
+    short and the PHY sees TX_EN fall mid-frame. Keys already sent to the
+    engines return with a stale epoch and are dropped. The key stages' spacing
+    counts clear, so each stage can take the first key after the reset at
+    once. Counters, registers and table accesses in flight survive, because
+    the host partition is not reset.
+
+    Two register sets on the way to the host counters have no reset: the
+    transmit count register of each port in the middle of the die, and the
+    filter stage's counter event registers. A copy whose last FCS byte is
+    already in the output DDR registers when the reset is asserted leaves
+    whole, and a filter result that has left the stage has been decided, so
+    a count already on its way when the reset is asserted must still reach
+    the counters. Both read zero from the second cycle of the reset, because
+    the egress unit holds its count event low during the reset and the filter
+    stage's cleared valid register zeroes its events.
 
 Lookup
     Every lookup in flight ends. The core side returns ``ABORT`` for each
@@ -328,8 +347,13 @@ SRAM A or SRAM B
     either engine end with ``ABORT``. The SRAM contents survive.
 
 sck
-    The shift register and bit counter clear. A transfer in progress when
-    CS_N rises is taken only if it holds a whole number of bytes.
+    CS_N high clears the bit counter and the byte-end flags, so the first byte
+    of the next transfer is written on the falling edge after its eighth
+    rising edge. The MOSI input register and the shift register have no
+    reset, because every byte is shifted in whole before it is written. The
+    ring pointer and the edge counter survive, so that the core can read them
+    after the transfer. A transfer in progress when CS_N rises is taken only
+    if it holds a whole number of bytes.
 
 While a domain is in reset, every crossing into it reports not ready, so no
 port accepts a transfer while the logic behind it is in reset. The SPI bus is

@@ -386,7 +386,7 @@ Release 1.1
 
 Rows DR-36 to DR-45 come from the review of the field upgrade's
 specification before its RTL, and the later rows from the release 1.1
-work on the host bus and from its tests.
+work on the host bus, from its tests and from the changes made since.
 
 .. list-table::
    :header-rows: 1
@@ -543,14 +543,17 @@ work on the host bus and from its tests.
        ``NO_CONTEXT``. The pick hold-off of the retirement term assumed at
        most eight refusals in 84 cycles. (serious)
      - See the buffer's retirement rule (Retirement, Punt path).
-     - ``short_frames`` top-level scenario and the buffer unit test.
+     - No test in the tree sends the flood (DR-66). ``broken_sender`` sends
+       frames of one to eight bytes with a one-byte gap on one port beside
+       ports at line rate, and the buffer unit test counts three refusals of
+       one port (``no_context_counted``).
    * - DR-55
      - ``NO_CONTEXT`` refusals that meet a pending refusal of the same
        port merge with it, and the lowest pending port is always counted
        first, so counts are lost when several ports are refused at once.
        (minor)
      - See DR-54.
-     - As DR-54, with the refusals counted per port.
+     - No test in the tree refuses frames of several ports at once (DR-66).
    * - DR-56
      - The first-bit latency terms still described the key after byte 33.
        (minor)
@@ -564,7 +567,10 @@ work on the host bus and from its tests.
        the 15-cycle margin of *t_RETIRE* and *t_PUNT*. (minor)
      - The bounds state that a frame whose key waited for the spacing
        retires and meets the bucket at most that wait later.
-     - Key stage unit test with keys due 66 cycles apart.
+     - Key stage unit test (``spacing_all_cases``: keys due 64 cycles
+       apart, the fifth taken 65 cycles after its due cycle), and
+       ``broken_sender``, whose port 2 sends keys due 66 cycles apart and
+       whose checker allows each frame its key's wait.
    * - DR-58
      - Keys due 80 cycles apart are held by the spacing after the lookup
        unit has been slow to take a key, as after a reset of the lookup or
@@ -572,8 +578,10 @@ work on the host bus and from its tests.
        (minor)
      - The rule is stated with its condition, and ``rst_core`` leaves the
        stage free to take the next key at once.
-     - Key stage unit test with the lookup's ready held low, then keys due
-       80 cycles apart.
+     - Key stage unit test: ``one_key_waits_for_lookup`` (the lookup not
+       ready for nine cycles, the stage ready again 80 cycles after its
+       take) and ``ready_first_cycle_after_reset``. No check offers keys due
+       80 cycles apart after a slow lookup.
    * - DR-59
      - "A frame refused by the rule is counted as ``NO_CONTEXT``" read as
        if it covered a refused frame with a MAC error or a length fault,
@@ -582,47 +590,6 @@ work on the host bus and from its tests.
        rule.
      - Parser unit test: refused frames with ``BAD_FCS`` and with a length
        fault.
-   * - DR-62
-     - With worst-case keys back to back on every port, so that the 16 credit
-       holders of both engines walk bank A in step, a read takes 33 clk_sram
-       cycles from one grant of its lookup to the next with no host access
-       and no other intake in between, against the 32 of the specification
-       (First-bit latency). The request queue empties for one cycle while
-       the 15 other holders are each granted once. A first read waits up to
-       14.8 clk_sram cycles from its push beyond its host accesses, against
-       14. With keys 84 byte times apart the worst are 25 and 9.9. (minor)
-     - None yet. The read bound and the first-read bound need a derivation
-       that combines a queue that empties with 15 grants ahead. The figures
-       of *t_FIRST* keep about 3 us of margin.
-     - ``lookup_terms`` lookup unit test (``read_a_burst``,
-       ``read_b_burst``, ``first_read_a_burst``, ``first_read_b_burst``),
-       listed misses.
-   * - DR-74
-     - With the key due two cycles after byte 63, the due cycle of a 64-byte
-       frame is its class decision cycle, while the parser's reason logic
-       read the key outcome registered one cycle before. A sent key with a
-       bad FCS would retire as ``BAD_FCS`` while its result is still to
-       come, and a refused key with a good frame would leave the frame
-       waiting for a result that never comes. (serious)
-     - The reason logic takes the send or refusal of the current cycle
-       together with the registered outcome, so the class is exact in the
-       due cycle. The parser keeps its 167 MHz out-of-context target.
-     - Parser unit test (``key_rule_64_*``, ``bad_fcs_after_key``,
-       ``no_context_while_key_waits``) and key stage unit test; both fail
-       when the reason logic reads the registered outcome alone.
-   * - DR-75
-     - The first-bit bound held only while the frames of every port were at
-       least 84 byte times apart, because the key arrivals, the arbiter wait
-       and the credit counts all rested on the key leaving at a fixed point
-       of each frame. One port breaking the gap left the bound open for all
-       eight. (minor)
-     - The stage's 80-cycle spacing bounds every port's key arrivals at
-       *k* x 640 - 96 ns whatever it receives, so the condition is dropped
-       (First-bit latency). A key of the frame's own port can wait up to 79
-       cycles, which leaves its result before the last byte, and a frame
-       refused by the key rule is not forwarded.
-     - Key stage unit test (spacing). No top-level scenario sends keyed
-       frames less than 84 byte times apart while a probe is timed.
    * - DR-60
      - A lookup or SRAM reset ends the last lookup of a drain's snapshot
        with ``ABORT``. Its context leaves the drain set when the abort is
@@ -638,8 +605,12 @@ work on the host bus and from its tests.
        for both kinds (Table commit, Drain register).
      - Lookup unit test (``drain_idle``, ``drain_traffic``), which checks
        that the flag does not rise while a lookup of the snapshot is in
-       flight. No check compares the cycle of the rise with the last
-       result or ``ABORT``.
+       flight, and the lookup drain bench (``lookup_drain``), which times
+       the rise against the register beside the buffer for results and for
+       the ABORTs of a lookup reset. That bench accepts a rise one cycle
+       early: with the fix taken out, every abort drain is done in the
+       cycle in which the register holds the last ``ABORT``, and all its
+       checks still pass.
    * - DR-61
      - On seed 1 of the release 1.1 netlist the filter's ``SCOPE_IN``
        event missed clk_core by 0.166 ns. The path ran from the lookup
@@ -654,24 +625,21 @@ work on the host bus and from its tests.
      - Filter unit test (directed counts, counter totals against the
        explained results, reset in flight), the lookup unit test and the
        out-of-context runs of the filter stage on seeds 1 to 4.
-   * - DR-69
-     - MOSI went from its pad straight into the receive shift register and
-       the data input of the command ring's block RAM, 2.6 to 2.8 ns of
-       route that no budget covered. (minor)
-     - MOSI is sampled in its input cell on the rising edge of SCK, and each
-       byte is written into the ring on the falling edge that follows, at
-       least t_CSH before CS_N rises. Nothing changes on the pins.
-     - Host unit tests, ``dr4_spi`` and the host bus scenarios. The routed
-       figure is in the I/O timing budgets (SPI).
-   * - DR-70
-     - The allowance of *t_PUNT* for frames of other ports ahead in the punt
-       queue was reached by no test, since every punt scenario punted from
-       one port, and a frame that waited for punt memory had no bound at
-       all. (minor)
-     - *t_ROOM* bounds a frame that waited for room from the last
-       ``PUNT_POP`` before its decision (Specification, Punt path).
-     - ``punt_ports``: six ports punting at once, then a full punt memory,
-       three waiting frames of three ports and one pop.
+   * - DR-62
+     - With worst-case keys back to back on every port, so that the 16 credit
+       holders of both engines walk bank A in step, a read takes 33 clk_sram
+       cycles from one grant of its lookup to the next with no host access
+       and no other intake in between, against the 32 of the specification
+       (First-bit latency). The request queue empties for one cycle while
+       the 15 other holders are each granted once. A first read waits up to
+       14.8 clk_sram cycles from its push beyond its host accesses, against
+       14. With keys 84 byte times apart the worst are 25 and 9.9. (minor)
+     - None yet. The read bound and the first-read bound need a derivation
+       that combines a queue that empties with 15 grants ahead. The figures
+       of *t_FIRST* leave about 2.8 us before the last byte.
+     - ``lookup_terms`` lookup unit test (``read_a_burst``,
+       ``read_b_burst``, ``first_read_a_burst``, ``first_read_b_burst``),
+       listed misses.
    * - DR-66
      - A sender of frames with one byte after the SFD and a one-byte gap
        offers a frame every three cycles, and its port can retire one in
@@ -718,3 +686,49 @@ work on the host bus and from its tests.
      - The bound allows nine such holds in any 20 cycles, one per reader
        (Specification, Punt path).
      - Arithmetic only.
+   * - DR-69
+     - MOSI went from its pad straight into the receive shift register and
+       the data input of the command ring's block RAM, 2.6 to 2.8 ns of
+       route that no budget covered. (minor)
+     - MOSI is sampled in its input cell on the rising edge of SCK, and each
+       byte is written into the ring on the falling edge that follows, at
+       least t_CSH before CS_N rises. Nothing changes on the pins.
+     - Host unit tests, ``dr4_spi`` and the host bus scenarios. The routed
+       figure is in the I/O timing budgets (SPI).
+   * - DR-70
+     - The allowance of *t_PUNT* for frames of other ports ahead in the punt
+       queue was reached by no test, since every punt scenario punted from
+       one port, and a frame that waited for punt memory had no bound at
+       all. (minor)
+     - *t_ROOM* bounds a frame that waited for room from the last
+       ``PUNT_POP`` before its decision (Specification, Punt path).
+     - ``punt_ports``: six ports punting at once, then a full punt memory,
+       three waiting frames of three ports and one pop.
+   * - DR-74
+     - With the key due two cycles after byte 63, the due cycle of a 64-byte
+       frame is its class decision cycle, while the parser's reason logic
+       read the key outcome registered one cycle before. A sent key with a
+       bad FCS would retire as ``BAD_FCS`` while its result is still to
+       come, and a refused key with a good frame would leave the frame
+       waiting for a result that never comes. (serious)
+     - The reason logic takes the send or refusal of the current cycle
+       together with the registered outcome, so the class is exact in the
+       due cycle. The parser keeps its 167 MHz out-of-context target.
+     - Parser unit test (``key_rule_64_*``, ``bad_fcs_after_key``,
+       ``no_context_while_key_waits``) and key stage unit test; both fail
+       when the reason logic reads the registered outcome alone.
+   * - DR-75
+     - The first-bit bound held only while the frames of every port were at
+       least 84 byte times apart, because the key arrivals, the arbiter wait
+       and the credit counts all rested on the key leaving at a fixed point
+       of each frame. One port breaking the gap left the bound open for all
+       eight. (minor)
+     - The stage's 80-cycle spacing bounds every port's key arrivals at
+       *k* x 640 - 96 ns whatever it receives, so the condition is dropped
+       (First-bit latency). A key of the frame's own port can wait up to 79
+       cycles, which leaves its result before the last byte, and a frame
+       refused by the key rule is not forwarded.
+     - Key stage unit test (spacing), and ``broken_sender``, whose port 2
+       sends keyed frames 66 byte times apart while the probes of port 3, on
+       the same engine, are timed against *t_FIRST*. No scenario times a
+       probe whose own key waits for the spacing.

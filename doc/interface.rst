@@ -51,6 +51,61 @@ enables, clock enable, mode and sleep are tied on the board. The controller
 leaves one idle cycle between a write and a following read, and between a
 read and a following write.
 
+Frames
+------
+
+A frame that reaches the core takes a retirement slot of its port when one of
+the eight is free, is classified and, where its header allows, looked up. It
+then retires as the specification gives (Frame classes, Retirement) and is
+counted once in ``RX_REASON`` of its port. The frames of one port retire in
+arrival order, and a frame is sent only after its last byte has been
+received.
+
+A frame takes a lookup key when it took a slot, its header class is lookup,
+it has a byte 63 and the parser no longer holds the port's previous key in
+the cycle in which the new key is due (Specification, Lookup key). Bytes are
+counted from the first byte of the destination MAC, so a frame of fewer than
+64 bytes with its FCS takes no key and retires as ``RUNT``, or with its MAC
+error, whatever its header holds. A frame that took a key waits for its
+result, also when it then retires with a MAC error or as ``BAD_LENGTH``, and
+its lookup is counted as the specification gives (Counters, Filters).
+
+The key stage of a port takes its keys at least 80 clk_core cycles (640 ns)
+apart. The keys of frames that start at least 84 byte times apart are never
+held by this spacing while the lookup unit takes each key within 77 cycles
+of the stage's take, as it does outside a reset of the lookup or an SRAM
+domain and the aborts that follow. Frames that start closer together, and
+frames that find their port's slots full, meet the cases below.
+
+====================================  ========================================================
+Case                                  Outcome
+====================================  ========================================================
+eight frames of the port pending      The frame is not stored and is counted as
+when its first byte reaches the core  ``NO_CONTEXT`` without its bytes, as given below.
+key due while the parser still holds  No key is sent. The frame is counted as ``NO_CONTEXT``
+the port's previous key               with all its bytes, dropped and not punted, and waits
+                                      for no result of its own.
+key held by the spacing               The frame keeps its key, which the stage takes at most
+                                      79 cycles (632 ns) after it is presented. The frame
+                                      retires, and meets the token bucket when punted, at
+                                      most that wait later than the bounds of the
+                                      specification (Punt path), within 21.5 us and 25.8 us
+                                      of its last byte.
+frame behind a held key               Retires after the earlier frame, in arrival order. Its
+                                      own key is judged at its own due point. A key that is
+                                      not held is presented at least 80 cycles after the
+                                      earlier take, so its frame keeps its own bounds.
+====================================  ========================================================
+
+A frame refused for want of a slot is counted after its end, in a cycle in
+which no frame retires. Each port holds up to seven such refusals not yet
+counted, and the ports are served round-robin, at most one count in two
+cycles. A refusal that finds seven of its port waiting is not counted. A
+port that refuses frames as fast as its wire allows never has seven
+waiting, so counts are lost only while several ports refuse frames together
+(Specification, Retirement). While refusals wait, retirement slows but every
+other frame keeps its bounds (Colliding requests, Datapath).
+
 SPI host bus
 ------------
 
@@ -70,6 +125,12 @@ t_CSS      CS_N low to first SCK rise                   >= 20 ns
 t_CSH      last SCK fall to CS_N high                   >= 20 ns
 t_CSW      CS_N high between transfers                  >= 100 ns
 =========  ===========================================  ========
+
+MOSI is sampled on the rising edge of SCK by a register in the input cell of
+spi_mosi, with the setup and hold given in the I/O timing budgets (SPI). The
+byte that the eighth rising edge completes is written into the command ring
+on the falling edge that follows, so the last falling edge of a transfer
+must come t_CSH or more before CS_N rises, as in the table above.
 
 MOSI carries the command in byte 0 and its arguments after it. MISO carries
 0xA5 in byte 0, the status byte in byte 1 and byte *k* of the read buffer in
@@ -359,6 +420,13 @@ reads 0 from the cycle in which the command processor executes a
 ``DRAIN_CTRL`` write, and only the drain started by the latest write sets
 its bits. A drain is queued and runs also while the abort flag stands.
 
+Bit 0 of ``DRAIN_STATUS`` is set only in a read executed once the buffer
+holds the result, ``ABORT`` included, of every lookup that the engines held
+at the snapshot. That is from cycle *L* + 2 in the terms of Table commit
+(Drain register), or from the third cycle after the snapshot if that is
+later. Bit 1 is set once every frame that held a retirement slot at the
+snapshot has retired.
+
 Counters
 ~~~~~~~~
 
@@ -369,8 +437,9 @@ of ``RX_BYTES`` or ``TX_BYTES`` latches the high word of the same count into
 ``COUNTER_HI``, which keeps it until the next such read. The word at the low
 word's address + 1 is the live high word, so only the low word followed by
 ``COUNTER_HI`` reads a count atomically. ``TX_FRAMES`` and ``TX_BYTES`` count
-a frame when its FCS has been sent, host frames included, and
-``HOST_TX_FRAMES`` counts a host frame when its last cell is in the buffer.
+a copy, host frames included, when its last FCS byte has been driven on TXD
+with TX_CTL high, and ``HOST_TX_FRAMES`` counts a host frame when its last
+cell is in the buffer.
 
 Punt queue
 ~~~~~~~~~~
@@ -386,6 +455,12 @@ many words were read, and does nothing when no frame is queued.
 
 A read of ``PUNT_DATA`` with no frame queued returns an undefined word and
 leaves the read position where the next frame will start.
+
+A punted frame is copied into the punt memory only when the memory has room
+for it, so a frame can wait at the head of the punt queue until the host pops
+enough frames. Such a frame meets the token bucket within the bound
+*t_ROOM* of the specification (Punt path), counted from the issue of the last
+``PUNT_POP`` before its decision.
 
 Host transmit
 ~~~~~~~~~~~~~
@@ -448,6 +523,10 @@ raised by a later transfer        clears only flags raised by its own transfer o
 reset pin or PLL lock loss        The transfer is dropped without a flag, queued transfers
 during a transfer                 and table accesses are dropped, and the registers take
                                   their reset values.
+last byte of a transfer and       The byte and the ring pointer are written on the falling
+CS_N rising                       edge after the byte's eighth bit, t_CSH or more before
+                                  CS_N rises, and the core reads the pointer only after it
+                                  has seen CS_N high. Every byte of the transfer is taken.
 ================================  ==========================================================
 
 Tables
@@ -491,6 +570,9 @@ drain and a reset of the core     A core reset drops every frame and lookup resu
 datapath or the lookup domain     drain waits for and shows the drain done while it lasts.
                                   A lookup reset ends the lookups with ``ABORT``, and the
                                   drain is done when their results are in.
+``DRAIN_STATUS`` read and the     Bit 0 reads 1 only once the buffer holds that result, as
+last result of the snapshot       given under Table access and drain. A result and an
+                                  ``ABORT`` end a lookup alike.
 ================================  ==========================================================
 
 Registers and counters
@@ -506,6 +588,21 @@ counter read while it increments  The read returns the value before that increme
 increment                         after the clear. For an event within a few cycles of the
                                   clear, which of the two is free. ``COUNTER_HI`` keeps its
                                   value.
+retired and refused frames on     A retired frame is counted first. Refusals for want of a
+the receive counters              slot wait, up to seven a port, and are counted
+                                  round-robin in cycles without a retirement, so a
+                                  ``NO_CONTEXT`` count can rise after the counts of later
+                                  frames. A refusal beyond seven waiting is not counted
+                                  (Frames). The order in which the counts of different
+                                  ports rise is free.
+core reset and a copy on the      A copy whose last FCS byte is in the output DDR registers
+wire                              when the reset is asserted leaves whole and is counted in
+                                  ``TX_FRAMES`` and ``TX_BYTES``. A copy that the reset cuts,
+                                  so that TX_CTL falls before its last FCS byte, adds
+                                  nothing to either.
+core reset and a filter count     A result that has left the filter stage is counted in
+                                  ``TTL_DROP``, ``SCOPE_DROP`` or ``SCOPE_IN`` also when a
+                                  core reset follows at once and its frame is lost.
 ``PORT_MAC`` written during       The egress unit rewrites a frame's source MAC when it
 traffic                           moves the header into its transmit FIFO, and takes each
                                   register whole. A frame rewritten between the
@@ -551,6 +648,11 @@ Datapath
 ================================  ==========================================================
 Requests                          Outcome
 ================================  ==========================================================
+a key due less than 80 cycles     The key waits in the parser for the spacing, and a frame
+after the port's last take        whose key is due while it waits sends none (Frames).
+keys of the four ports of one     The lookup takes the ports' keys in turn, one a cycle. The
+engine                            order between ports is free, and each port's keys keep
+                                  their order.
 copies from several ports to one  One frame retires per cycle, round-robin over the ports.
 egress queue                      The order of frames from different ingress ports, and of
                                   host frames among them, in one queue is free. Frames of
@@ -565,6 +667,12 @@ while a frame is written to the   is in the memory, and a pop frees only the wor
 punt memory                       head frame.
 ``PUNT_DATA`` read with no frame  The word is undefined and the read position stays, so the
 queued                            next frame reads from its first word.
+frame waiting for punt memory     The pop frees the head frame's words, and the waiting frame
+and ``PUNT_POP``                  meets the bucket within *t_ROOM* of the last pop before its
+                                  decision (Punt queue).
+refused frames and retirement     While refusals wait to be counted, a retirement pick is
+                                  held off only in a cycle that follows a cycle without a
+                                  hold, so at least five of any 20 cycles are free for picks.
 ``HOST_TX_DATA`` or               Ignored while ``HOST_TX_STATUS`` bit 0 is set: the frame
 ``HOST_TX_CTRL`` written while    being sent keeps its data, length and ports, and no second
 a host frame is sent              frame is queued. The host waits for bit 0 to clear.

@@ -240,7 +240,8 @@ Code  Reason              Cause
 8     ``ENTRY_DROP``      ``ENTRY_DROP``
 18    ``LOOKUP_ABORT``    ``ABORT``
 19    ``NO_CONTEXT``      eight frames of the port already pending, or
-                          two of its keys not yet taken by the lookup
+                          its key due while the parser still holds the
+                          port's previous key (Lookup key)
 ====  ==================  ==============================================
 
 Each retired frame increments exactly one reason counter of its incoming port.
@@ -429,13 +430,13 @@ charged with the refill, after the cap, so near a full bucket it can leave up
 to its own length less in the bucket than a charge before the refill would.
 
 Every frame whose key did not wait for the key stage's spacing (Lookup key)
-retires at most *t_RETIRE* = 20.8 us after its last byte on the receive pins, and a punted frame meets the bucket at most *t_PUNT* = 25.2 us
-after it. Both bounds hold while no domain is in reset, the punt memory has
-room for every frame ahead in the punt queue, no frame of another port is
-ahead in the punt queue, and fewer than 48 freed frames wait for the
-free-list walker, which holds retirement above that. Each frame of another
-port ahead in the punt queue adds one rotation (80 ns) for each of its cells
-and one more.
+retires at most *t_RETIRE* = 20.8 us after its last byte on the receive pins,
+and a punted frame meets the bucket at most *t_PUNT* = 25.2 us after it. Both
+bounds hold while no domain is in reset, the punt memory has room for every
+frame ahead in the punt queue, no frame of another port is ahead in the punt
+queue, and fewer than 48 freed frames wait for the free-list walker, which
+holds retirement above that. Each frame of another port ahead in the punt
+queue adds one rotation (80 ns) for each of its cells and one more.
 
 A frame has waited for room when, at some time between its last byte and
 its decision, the punt memory lacked room for the frame at the head of the
@@ -565,7 +566,7 @@ receive MAC                          closing word, one cycle of synchronizer pha
 last cell at the buffer              register in the middle, push, hold queue, ten        14 core
                                      cycles to the port's write slot
 retirement                           readiness, nominee and pick, eight other picks       84 core
-                                     first at one pick in nine cycles
+                                     first, at least five free cycles in any 20
 admission and descriptor             four stages to the descriptor write, availability,   9 core
                                      fetch, three loading registers
 read slot                            the port's read decision, at most ten cycles away    11 core
@@ -695,16 +696,16 @@ every earlier frame of the port ended at least 12.2 us before its last byte,
 and a frame is ready at most 9.5 us after its first nibble (10.1 us when its
 key waited for the spacing) or 22 clk_core cycles after its last byte,
 whichever is later. Retirement picks the port after at most the eight other
-requesters, at least one pick in nine cycles (Punt path). The copy is
-admitted, because an empty queue takes the 48 cells of the frame. The idle
-port's reader starts the frame at its next read slot,
-a cell reaches the egress unit every rotation, and the transmit sequence
-starts once 32 words are stored, three words into the fifth cell.
+requesters, within ten free cycles, at least five in any 20 (Punt path). The
+copy is admitted, because an empty queue takes the 48 cells of the frame.
+The idle port's reader starts the frame at its next read slot, a cell
+reaches the egress unit every rotation, and the transmit sequence starts
+once 32 words are stored, three words into the fifth cell.
 
 A register added on any of these paths adds its cycles to its term and to
 *t_FIRST*, and one on the lookup's path to the result at the buffer, which
-stays below the last byte while it gains less than 2.2 us, the 2.8 us of the
-table less the longest wait for the spacing.
+stays below the last byte while it gains less than 2.2 us, the 2.86 us from
+the result to the last byte less the longest wait for the spacing (632 ns).
 
 Counters
 --------

@@ -460,6 +460,33 @@ one refused frame (``NO_CONTEXT``, with ``cnt_rx_bytes`` 0). The refusals of
 each port wait in a count of up to seven and are sent round-robin over the
 ports in cycles without a retirement event (Specification, Retirement).
 
+The unit is built from the modules below, all in ``rtl/buffer``. A kept
+module carries ``keep_hierarchy``, because yosys would otherwise merge its
+registers with others that have the same inputs, and each copy is meant to
+sit beside its own loads.
+
+=====================  ====  ============================================================
+Module                 Kept  Function
+=====================  ====  ============================================================
+mfib_buffer_group      yes   eight data blocks with their own copy of the write address,
+                             write enable and read address registers, eight instances
+mfib_buffer_ebr              one 4,096 x 4 block with its read output register on, for
+                             the cell data, the two link memories and the reference counts
+mfib_buffer_queue_ebr        one egress queue of 512 descriptors, nine instances
+mfib_buffer_fifo             the free FIFO of 4,096 cells, and the 64-entry queue of freed
+                             frames that waits for the free-list walker
+mfib_buffer_rotor      yes   one copy of the ten-cycle slot rotation for one group of
+                             selects, on time or a cycle early
+mfib_buffer_promise    yes   the free-cell promise of the next cycle
+mfib_buffer_hold       yes   the state of one port's two-cell hold queue, eight
+                             instances. Its choice of entry for a pushed cell is set
+                             a cycle ahead in registers, because each of the hold
+                             data's write enables drives 256 flops.
+mfib_buffer_copy       yes   a register copy of a vector for one group of loads. The
+                             admission counters take the readers' descriptor fetch and
+                             cell read pulses from two such copies.
+=====================  ====  ============================================================
+
 mfib_egress
 -----------
 
