@@ -481,6 +481,12 @@ earlier punted frames of the port    one maximum frame and three rotations      
 *t_PUNT*, with the margin once                                                            25.2 us
 ===================================  ===================================================  ======================
 
+The terms add up to 18.6 us, and to 23.0 us with the two punt rows.
+*t_RETIRE* and *t_PUNT* keep the larger values of release 1.1, which the
+testbench checks, and the difference is margin. It came when the retirement
+term fell from 652 to 380 clk_core cycles, once a refused frame's count no
+longer held picks off for four cycles.
+
 *R_A* and *R_B* are one read of a walk, from its request to the next request
 of the same lookup. An idle bank takes 9 lookup and 13 sram cycles for it:
 event select, context read, three step stages, the request crossing, head

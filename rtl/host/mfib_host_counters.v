@@ -125,8 +125,8 @@ module mfib_host_counters (
 
     // rx reason counters: read-modify-write on one copy, host reads from the
     // other. Both copies take every write.
-    reg        s1_valid, s2_valid, s3_valid, s4_valid, w1_valid;
-    reg [7:0]  s1_addr, s2_addr, s3_addr, s4_addr, w1_addr;
+    reg        s1_valid, s2_valid, s3_valid, s4_valid;
+    reg [7:0]  s1_addr, s2_addr, s3_addr, s4_addr;
     reg [31:0] s4_value, w1_value;
     reg [31:0] count_ram  [0:255];
     reg [31:0] shadow_ram [0:255];
@@ -139,28 +139,36 @@ module mfib_host_counters (
 
     wire rx_event = cnt_rx_valid && (cnt_rx_reason <= `MFIB_RSN_FIFO_OVERFLOW);
 
+    // The forwarding matches are found at s1, against the events that will
+    // sit in s4, w1 and w2 when this one reaches s3, so the select at s2
+    // comes from flops. Each match carries the valid and clear terms of the
+    // stage in between.
+    reg match_s3, match_s4, match_w1;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
             s4_valid <= 1'b0;
-            w1_valid <= 1'b0;
+            match_s3 <= 1'b0;
+            match_s4 <= 1'b0;
+            match_w1 <= 1'b0;
         end else begin
             // a clear drops the increments still in flight
             s1_valid <= rx_event && !clear;
             s2_valid <= s1_valid && !clear;
             s3_valid <= s2_valid && !clear;
             s4_valid <= s3_valid && !clear;
-            w1_valid <= s4_valid && !clear;
+            match_s3 <= s2_valid && s2_addr == s1_addr && !clear;
+            match_s4 <= s3_valid && s3_addr == s1_addr && !clear;
+            match_w1 <= s4_valid && s4_addr == s1_addr && !clear;
         end
     end
 
     // The zero flag is looked up in two steps from s1, a 16-bit group and
     // then the bit. It misses the writes at the end of s1 and s2, which are
-    // forwarded from w2 and w1 anyway. The forwarding matches are found one
-    // stage early, against the events that will sit in s4, w1 and w2 when
-    // this one reaches s3, and the w1 and w2 words are chosen there too.
+    // forwarded from w2 and w1 anyway. The w1 and w2 words are chosen at s2.
     reg [15:0] s2_zero_group;
     reg        s3_zero;
     reg        hit_s4, hit_fwd;
@@ -176,12 +184,11 @@ module mfib_host_counters (
         s3_addr       <= s2_addr;
         s2_zero_group <= zero[16*s1_addr[7:4] +: 16];
         s3_zero       <= s2_zero_group[s2_addr[3:0]];
-        hit_s4        <= s3_valid && s3_addr == s2_addr && !clear;
-        hit_fwd       <= (s4_valid && s4_addr == s2_addr || w1_valid && w1_addr == s2_addr) && !clear;
-        fwd_value     <= (s4_valid && s4_addr == s2_addr) ? s4_value : w1_value;
+        hit_s4        <= match_s3 && !clear;
+        hit_fwd       <= (match_s4 || match_w1) && !clear;
+        fwd_value     <= match_s4 ? s4_value : w1_value;
         s4_addr       <= s3_addr;
         s4_value      <= base + 32'd1;
-        w1_addr       <= s4_addr;
         w1_value      <= s4_value;
         count_q       <= count_ram[s1_addr];
         count_q2      <= count_q;
