@@ -15,10 +15,10 @@ module tb_lookup_drain;
     // by the start.
     localparam GUARD = 4;
 
-    // done may rise between the cycle in which the buffer-side register
-    // holds the last result and DONE_LATE cycles after it
+    // done may rise from the cycle after the buffer-side register holds the
+    // last result, when the buffer holds it, to done_late cycles after the
+    // register
     integer done_late = 1;
-    integer empty_late = 8;
 
     // drain monitor, in the same cycle numbering as the scoreboard: a
     // signal seen high at an edge was high in cycle core_cycle
@@ -103,7 +103,7 @@ module tb_lookup_drain;
                 offset = done_cycle - start_cycle;
                 if (offset < empty_min) empty_min = offset;
                 if (offset > empty_max) empty_max = offset;
-                if (offset < 3 || offset > empty_late) begin
+                if (offset < 3 || offset > 3 && done_cycle - last_hold_any > done_late) begin
                     empty_bad = empty_bad + 1;
                     $display("ERROR: %0s drain with nothing to wait for done %0d cycles after the start",
                              kind, offset);
@@ -115,10 +115,10 @@ module tb_lookup_drain;
                 if (offset > offset_max) offset_max = offset;
                 if (last_hold - start_cycle <= GUARD + 2)
                     boundary_hits = boundary_hits + 1;
-                if (offset < 0) begin
+                if (offset < 1) begin
                     early = early + 1;
-                    $display("ERROR: %0s drain done in cycle %0d, %0d cycles before the buffer-side register holds the last result (cycle %0d, start %0d)",
-                             kind, done_cycle, -offset, last_hold, start_cycle);
+                    $display("ERROR: %0s drain done in cycle %0d, before the buffer holds the last result (register in cycle %0d, start %0d)",
+                             kind, done_cycle, last_hold, start_cycle);
                 end else if (done_cycle - last_hold_any > done_late) begin
                     late = late + 1;
                     $display("ERROR: %0s drain done %0d cycles after the buffer-side register holds the last result, %0d allowed",

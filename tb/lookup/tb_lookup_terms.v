@@ -333,7 +333,10 @@ module tb_lookup_terms;
         end
     endtask
 
-    // SRAM side: grants, each read against 32 cycles plus what it met
+    // SRAM side: grants, each read against 32 cycles plus what it met. The
+    // closest host grants are taken only while a pattern runs, because the
+    // table load before it goes at the bench's own pace.
+    reg     host_on = 1'b0;
     integer si;
 
     always @(posedge clk_sram) begin
@@ -341,7 +344,7 @@ module tb_lookup_terms;
         for (b = 0; b < 2; b = b + 1) begin
             if (grant_host[b]) begin
                 host_grants[b] = host_grants[b] + 1;
-                if (now_ns - last_host_ns[b] < host_gap_min[b])
+                if (host_on && now_ns - last_host_ns[b] < host_gap_min[b])
                     host_gap_min[b] = now_ns - last_host_ns[b];
                 last_host_ns[b] = now_ns;
             end
@@ -414,7 +417,6 @@ module tb_lookup_terms;
     endtask
 
     // the host's table writes at their highest rate, into spare words
-    reg     host_on = 1'b0;
     integer host_target = 0, host_written = 0;
 
     task host_stream;

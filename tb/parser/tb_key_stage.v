@@ -129,7 +129,7 @@ module tb_key_stage;
 
     integer reset_cycles = 0, wakes = 0, takes = 0, handshakes = 0;
     integer waited_handshakes = 0, quick_handshakes = 0, quick_takes = 0;
-    integer spaced_takes = 0, spacing_waits = 0;
+    integer spaced_takes = 0, spacing_waits = 0, late_handshakes = 0;
     integer offered_while_changing = 0;
 
     reg [`MFIB_KEY_W-1:0] key_last_cycle = 0;
@@ -216,6 +216,8 @@ module tb_key_stage;
                     offer_cycles = offer_cycles + 1;
                     if (out_ready) begin
                         handshakes = handshakes + 1;
+                        if (cycle + 3 - last_take >= SPACING)
+                            late_handshakes = late_handshakes + 1;
                         if (offer_cycles > 1)
                             waited_handshakes = waited_handshakes + 1;
                         else
@@ -623,6 +625,23 @@ module tb_key_stage;
         check("spacing_held_79_cycles_after_take", held_79);
         check("spacing_take_80_cycles_after_take", taken_80);
 
+        // the lookup end takes a key at every distance from its take up to
+        // past the spacing, where the returned credit alone sets the ready
+        out_ready <= 1'b1;
+        repeat (4) @(posedge clk);
+        for (w = 30; w < 84; w = w + 1) begin
+            out_ready <= 1'b0;
+            repeat (80) @(posedge clk);
+            in_valid <= 1'b1;
+            wait_take;
+            in_valid <= 1'b0;
+            repeat (w) @(posedge clk);
+            out_ready <= 1'b1;
+            @(posedge clk);
+            out_ready <= 1'b0;
+            repeat (6) @(posedge clk);
+        end
+
         // random valid and ready at several loads
         for (i = 0; i < 16; i = i + 1) begin
             in_bias  = 1 + (i % 4);
@@ -707,7 +726,8 @@ module tb_key_stage;
         check("key_steady_and_taken",
               misses[R_KEY] == 0 && offered_while_changing > 300);
         check("ready_three_cycles_after_handshake",
-              misses[R_READY_EARLY] == 0 && misses[R_READY_RISE] == 0 && quick_takes > 500);
+              misses[R_READY_EARLY] == 0 && misses[R_READY_RISE] == 0 && quick_takes > 500 &&
+              late_handshakes >= 4);
         check("ready_80_cycles_after_take",
               misses[R_SPACING] == 0 && spacing_waits > 10000 && spaced_takes > 500);
         check("no_valid_between_keys", misses[R_VALID_AFTER] == 0 && misses[R_IDLE_VALID] == 0);
@@ -722,8 +742,8 @@ module tb_key_stage;
                  cycle, sent, received, dropped_by_reset);
         $display("key_stage: model saw %0d handshakes, %0d after a wait, %0d keys taken at the first ready cycle, %0d resets, %0d rule breaks",
                  handshakes, waited_handshakes, quick_takes, wakes, shown);
-        $display("key_stage: %0d takes exactly 80 cycles after the last, %0d offers held by the spacing, %0d offers of a changing key, %0d quick handshakes",
-                 spaced_takes, spacing_waits, offered_while_changing, quick_handshakes);
+        $display("key_stage: %0d takes exactly 80 cycles after the last, %0d offers held by the spacing, %0d offers of a changing key, %0d quick handshakes, %0d handshakes after the spacing ran out",
+                 spaced_takes, spacing_waits, offered_while_changing, quick_handshakes, late_handshakes);
         $display("DONE key_stage failures=%0d", errors);
         $finish;
     end

@@ -639,8 +639,16 @@ module tb_parser;
         repeat (4) @(negedge clk);
         report(cls_count == before && !key_valid, "reset_mid_frame_silent");
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
-        @(negedge clk); rst = 1'b1; @(negedge clk); rst = 1'b0;
-        check("frame_first_cycle_after_reset", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+        @(negedge clk); rst = 1'b1;
+        // rst falls at the edge that drives the sop, so the first rising
+        // edge after the reset samples it
+        fork
+            check("frame_first_cycle_after_reset", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
+            begin
+                @(negedge clk);
+                rst = 1'b0;
+            end
+        join
 
         // reset after the key went out and before the eop
         key_ready = 1'b0;
@@ -659,6 +667,10 @@ module tb_parser;
         repeat (6) @(negedge clk);
         report(cls_count == before && !key_valid, "reset_after_key_silent");
         key_ready = 1'b1;
+        // the first frame after the reset gets its own class, not the cut
+        // frame's key outcome
+        make_frame(64, SRC, GRP, 8'd1, 8'd2, 5); seal(5);
+        check("punt_after_reset_with_key", 2'd0, 1'b0, `MFIB_RSN_PUNT_IGMP);
         make_frame(64, SRC, GRP, 8'd64, 8'd17, 5); seal(5);
         check("lookup_after_reset_with_key", 2'd0, 1'b0, `MFIB_RSN_LOOKUP);
 

@@ -1105,6 +1105,19 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
                    or not decision["copies"] or not decision["seen"]]
             results.check(f"forwarded-{label}", len(chosen) >= minimum and not bad,
                           f"{len(chosen)} frames, {len(bad)} not forwarded whole")
+        elif kind == "no_refusal":
+            # NO_CONTEXT must not even be an allowed outcome for the frames
+            # of well-behaved ports, so that a lost frame there is never
+            # explained as a refusal
+            _, ports, labels = check
+            chosen = [(port, index, decision) for (port, index), decision in sorted(decisions.items())
+                      if port in ports or decision["label"] in labels]
+            allowed = [f"port {port} frame {index} ({decision['label']})"
+                       for port, index, decision in chosen
+                       if decision["fitting"] & {"no_context", "key_busy"}]
+            results.check("no-refusal-allowed", bool(chosen) and not allowed,
+                          f"{len(allowed)} of {len(chosen)} frames may have NO_CONTEXT: "
+                          + "; ".join(allowed[:6]))
         elif kind == "rate":
             _, label, minimum = check
             lines = []

@@ -136,6 +136,8 @@ def build(long=False):
     scenario.checks.append(("all_forwarded", "probe", probes))
     scenario.checks.append(("first_bit_latency", "probe", PROBE_PORT, IDLE_PORT,
                             REQUIRED_NS, BOUND_NS))
+    scenario.checks.append(("no_refusal", [port for port in range(8)
+                                           if port not in (FAST_PORT, TINY_PORT)], []))
     for port in range(8):
         if port not in (FAST_PORT, TINY_PORT):
             scenario.checks.append(("register_range", f"no-context-port{port}",

@@ -78,6 +78,7 @@ def build(long=False):
     scenario.checks.append(("all_forwarded", "probe", probes))
     scenario.checks.append(("first_bit_latency", "probe", PROBE_PORT, IDLE_PORT,
                             REQUIRED_NS, BOUND_NS))
+    scenario.checks.append(("no_refusal", [port for port in range(8) if port != FLOOD_PORT], []))
     scenario.checks.append(("register_range", "runts-counted", spi.rx_reason(FLOOD_PORT, refmodel.RUNT),
                             runts, runts))
     scenario.checks.append(("register_range", "runt-bytes", spi.rx_bytes(FLOOD_PORT),
