@@ -86,6 +86,7 @@ module mfib_buffer (
     wire [12:0] free_fifo_count;
     wire        free_fifo_next;
     wire        free_avail;
+    wire        free_fifo_pop;
     wire [11:0] free_cell  = fresh_left ? fresh_next[11:0] : free_fifo_head;
     wire        alloc;
 
@@ -95,7 +96,7 @@ module mfib_buffer (
     mfib_buffer_fifo #(.WIDTH(12), .ADDR_W(12)) free_fifo (
         .clk(clk), .rst(rst),
         .push(walk_push), .push_data(walk_cell),
-        .pop(alloc & ~fresh_left),
+        .pop(free_fifo_pop),
         .head(free_fifo_head), .head_valid(free_fifo_valid),
         .head_next(free_fifo_next), .count(free_fifo_count)
     );
@@ -116,7 +117,7 @@ module mfib_buffer (
         .fresh_two(fresh_two), .fresh_left(fresh_left),
         .fifo_valid(free_fifo_valid), .fifo_next(free_fifo_next),
         .port_go(port_go_q), .port_drop(port_drop_q), .host_write(host_write),
-        .avail(free_avail));
+        .avail(free_avail), .fifo_pop(free_fifo_pop));
 
     // two or more fresh cells left, kept beside the count
     always @(posedge clk or posedge rst) begin
@@ -157,8 +158,7 @@ module mfib_buffer (
     reg [4095:0] hold_data;
     wire [47:0]  hold_slot;
     wire [15:0]  hold_first;
-    wire [7:0]   hold_write_lower, hold_write_upper;
-    wire [7:0]   hold_space, hold_upper;
+    wire [7:0]   hold_write_lower, hold_write_upper, hold_load_lower;
 
     reg [63:0]   fr_busy;
     reg [63:0]   fr_eop;
@@ -188,7 +188,8 @@ module mfib_buffer (
             wire        eop     = rx_valid[gp] & rx_eop[gp];
             wire        room    = ring_room[gp];
             wire        store   = rx_sop[gp] ? room : in_store[gp];
-            wire [15:0] seen    = rx_sop[gp] ? 16'd0 : in_bytes[16*gp +: 16];
+            wire [15:0] seen    = in_bytes[16*gp +: 16];
+            wire [15:0] seen_up = seen + 16'd1;
             wire [31:0] pos     = rx_sop[gp] ? 32'd1 : in_pos[32*gp +: 32];
             wire        got     = rx_valid[gp] & rx_data_ok[gp];
             wire        later   = got & in_store[gp] & in_room[gp];
@@ -200,10 +201,12 @@ module mfib_buffer (
             // its frame.
             assign ig_pos_next[32*gp +: 32] = advance ? {pos[30:0], pos[31]} : pos;
 
-            // length flags follow the count one byte at a time, so no
-            // compare sits behind the adder; all three are clear long before
-            // the count saturates, so they step on every byte
-            wire        inc     = got & (seen != 16'hffff);
+            // the count stops at 65,535, and its saturation test runs
+            // beside the adder rather than in front of it. The length flags
+            // follow the count one byte at a time, so no compare sits behind
+            // the adder. All three are clear long before the count
+            // saturates, so they step on every byte.
+            wire        inc     = got & ~(&seen);
             wire        short   = rx_sop[gp] | in_short[gp];
             wire        room_in = rx_sop[gp] | in_room[gp];
             wire        fits    = rx_sop[gp] | in_fits[gp];
@@ -216,7 +219,7 @@ module mfib_buffer (
 
             assign ig_alloc[gp]          = sop & room;
             assign ig_slot[3*gp +: 3]    = rx_sop[gp] ? ring_tail[3*gp +: 3] : in_slot[3*gp +: 3];
-            assign ig_bytes[16*gp +: 16] = seen + {15'd0, inc};
+            assign ig_bytes[16*gp +: 16] = rx_sop[gp] ? {15'd0, got} : inc ? seen_up : seen;
             assign ig_push[gp]           = rx_sop[gp] ? (eop & room & got)
                                          : (rx_valid[gp] & in_store[gp]
                                             & ((later & in_pos[32*gp+31])
@@ -232,14 +235,11 @@ module mfib_buffer (
                 .clk(clk), .rst(rst),
                 .push(push_q[gp]), .pop(port_pop_q[gp]),
                 .push_slot(push_slot_q[3*gp +: 3]), .push_first(push_first_q[gp]),
-                .pop_next(wr_soon[gp] & hold_valid[2*gp]),
+                .push_next(ig_push[gp]), .pop_next(wr_soon[gp] & hold_valid[2*gp]),
                 .valid(hold_valid[2*gp +: 2]), .slot(hold_slot[6*gp +: 6]),
                 .first(hold_first[2*gp +: 2]),
-                .space_ahead(hold_space[gp]), .upper_ahead(hold_upper[gp]));
-
-            // the data's own write enables, apart from the queue state
-            assign hold_write_lower[gp] = push_q[gp] & hold_space[gp] & ~hold_upper[gp];
-            assign hold_write_upper[gp] = push_q[gp] & hold_space[gp] & hold_upper[gp];
+                .write_lower(hold_write_lower[gp]), .write_upper(hold_write_upper[gp]),
+                .load_lower(hold_load_lower[gp]));
         end
     endgenerate
 
@@ -568,7 +568,7 @@ module mfib_buffer (
     // retirement pick, one frame per cycle round-robin
     reg  [8:0]   ret_ready;
     reg  [8:0]   ready_q;
-    reg  [8:0]   last_pick, last_pick2;
+    reg  [8:0]   last_pick;
     reg          dec1_valid, dec2_valid;
     reg          read_go_q, rq_eof;
     reg          last_read;
@@ -599,35 +599,28 @@ module mfib_buffer (
     // a hold. A point that followed the picks a cycle late could pass over
     // a waiting port for two rounds, and one chosen afresh in a hold could
     // pass over it for good.
-    function [8:0] lowest;
+    // each bit is a flat OR of the bits below it, because a running OR
+    // maps to a chain of LUTs
+    function [8:0] any_below;
         input [8:0] vector;
         integer k;
-        reg     below;
         begin
-            below = 1'b0;
-            for (k = 0; k < 9; k = k + 1) begin
-                lowest[k] = vector[k] & ~below;
-                below     = below | vector[k];
-            end
+            for (k = 0; k < 9; k = k + 1)
+                any_below[k] = |(vector & ~(9'h1ff << k));
         end
     endfunction
 
-    function [8:0] above;
-        input [8:0] vector;
-        integer k;
-        reg     below;
-        begin
-            below = 1'b0;
-            for (k = 0; k < 9; k = k + 1) begin
-                above[k] = below;
-                below    = below | vector[k];
-            end
-        end
-    endfunction
-
-    reg  [8:0]   nominee, nominee_above;
-    wire [8:0]   candidates  = ready_q & ~nominee & ~last_pick & ~last_pick2;
-    wire [8:0]   upper       = candidates & nominee_above;
+    // The readiness is registered without the ports picked in this cycle
+    // and the last, and the round-robin point is kept as two masks, the
+    // ports above the nominee and the ports up to it, so every request
+    // is one gate from registers.
+    reg  [8:0]   nominee, nominee_above, nominee_upto;
+    wire [8:0]   upper       = ready_q & nominee_above;
+    wire [8:0]   lower       = ready_q & ~nominee_upto;
+    wire [8:0]   upper_below = any_below(upper);
+    wire [8:0]   lower_below = any_below(lower);
+    wire         upper_any   = |upper;
+    wire [8:0]   nominee_next = (upper & ~upper_below) | (lower & ~lower_below & {9{~upper_any}});
     wire         pick_block  = block_q;
     wire [8:0]   pick_onehot = nominee & {9{~pick_block}};
     wire         pick_valid  = |nominee & ~pick_block;
@@ -638,20 +631,20 @@ module mfib_buffer (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            ready_q   <= 9'd0;
-            nominee   <= 9'd0;
+            ready_q       <= 9'd0;
+            nominee       <= 9'd0;
             nominee_above <= 9'd0;
-            last_pick <= 9'd0;
-            last_pick2 <= 9'd0;
-            block_q   <= 1'b0;
+            nominee_upto  <= 9'd0;
+            last_pick     <= 9'd0;
+            block_q       <= 1'b0;
         end else begin
-            ready_q   <= ret_ready;
+            ready_q   <= ret_ready & ~pick_onehot & ~last_pick;
             if (~pick_block) begin
-                nominee       <= (|upper) ? lowest(upper) : lowest(candidates);
-                nominee_above <= (|upper) ? above(upper) : above(candidates);
+                nominee       <= nominee_next;
+                nominee_above <= upper_any ? upper_below : lower_below;
+                nominee_upto  <= upper_any ? (upper_below | upper) : (lower_below | lower);
             end
             last_pick <= pick_onehot;
-            last_pick2 <= last_pick;
             // its own copy of the last-read flag, so it sits by the pick.
             // A NO_CONTEXT count holds a pick off only after a cycle that
             // was not held, so refused frames take at most every other pick.
@@ -1079,6 +1072,13 @@ module mfib_buffer (
     reg  [13:0]  q_room;                // only its borrow is used
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [13:0]  r2_space;
+    wire [13:0]  space_next = {1'b0, admit_limit} - {8'd0, q2_cells};
+    wire [8:0]   mask_next  = q2_host ? {1'b0, q2_host_mask} : q2_mask;
+
+    // the counters select on a flag of their own (copy wanted, limit not
+    // passed) formed a stage early, so that only their compare and the
+    // queue-full bit stay in their loop
+    reg  [8:0]   r2_want, r2_take;
     reg  [116:0] q_if_admit, q_if_not;
     reg  [89:0]  f_if_admit, f_if_not;
 
@@ -1088,6 +1088,7 @@ module mfib_buffer (
             q_read = {12'd0, count_read[fi]};
             q_room = {1'b0, r2_space[12:0]} - {1'b0, queued_cells[13*fi +: 13]};
             r2_fits[fi] = ~r2_space[13] & ~q_room[13] & ~queued_frames[10*fi+9];
+            r2_take[fi] = r2_want[fi] & ~q_room[13] & ~queued_frames[10*fi+9];
             q_if_admit[13*fi +: 13] = q_sum - q_read;
             q_if_not[13*fi +: 13]   = queued_cells[13*fi +: 13] - q_read;
             f_if_admit[10*fi +: 10] = queued_frames[10*fi +: 10] + 10'd1 - {9'd0, count_loading[fi]};
@@ -1253,28 +1254,28 @@ module mfib_buffer (
     reg  [4:0]   cnt_reason_q;
     reg  [15:0]  cnt_bytes_q;
     reg  [8:0]   cnt_drop_q;
-    reg          nc_lowest_valid;
-    reg  [2:0]   nc_lowest;
     reg          nc_ready;
     reg  [2:0]   nc_port;
-    wire         nc_emit = nc_ready & ~(r3_valid & r3_count);
+
+    // an event is sent in a cycle without a retirement event. It is chosen
+    // a cycle ahead from the admission stage, so it leaves a register
+    reg          nc_go;
+    wire         nc_emit = nc_go;
 
     reg  [7:0]   nc_upper, nc_select;
-    reg  [7:0]   nc_take, nc_pending_next;
+    reg  [7:0]   nc_take, nc_pending_next, nc_more, nc_one;
     reg  [23:0]  nc_count_next;
-    wire [7:0]   nc_first = (|(nc_pending & nc_upper)) ? (nc_pending & nc_upper) : nc_pending;
+    reg  [7:0]   nc_above_below, nc_pending_below;
+    wire [7:0]   nc_above = nc_pending & nc_upper;
+    wire [7:0]   nc_next  = (nc_above & ~nc_above_below)
+                          | (nc_pending & ~nc_pending_below & {8{~|nc_above}});
 
     // refused frames are counted per port from a register of the refusals
     // and sent round-robin, one event each; a count stops at seven
     always @(*) begin
-        nc_lowest_valid = 1'b0;
-        nc_lowest       = 3'd0;
         for (ni = 0; ni < 8; ni = ni + 1) begin
-            if (nc_first[ni] & ~nc_lowest_valid)
-                nc_lowest = nc_lowest | ni[2:0];
-            nc_lowest_valid = nc_lowest_valid | nc_first[ni];
-        end
-        for (ni = 0; ni < 8; ni = ni + 1) begin
+            nc_above_below[ni]   = |(nc_above & ~(8'hff << ni));
+            nc_pending_below[ni] = |(nc_pending & ~(8'hff << ni));
             nc_take[ni] = nc_emit & nc_select[ni];
             nc_count_next[3*ni +: 3] = nc_count[3*ni +: 3];
             if (nc_in[ni] & ~nc_take[ni]) begin
@@ -1285,6 +1286,9 @@ module mfib_buffer (
             end
             nc_pending_next[ni] = nc_in[ni] | nc_count[3*ni+2] | nc_count[3*ni+1]
                                 | (nc_count[3*ni] & ~nc_take[ni]);
+            nc_more[ni] = nc_in[ni] | nc_count[3*ni+2] | nc_count[3*ni+1]
+                        | (nc_count[3*ni] & ~nc_select[ni]);
+            nc_one[ni]  = nc_count[3*ni] & nc_select[ni];
         end
     end
 
@@ -1293,6 +1297,7 @@ module mfib_buffer (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             nc_ready   <= 1'b0;
+            nc_go      <= 1'b0;
             nc_port    <= 3'd0;
             nc_select  <= 8'd0;
             nc_upper   <= 8'd0;
@@ -1301,17 +1306,18 @@ module mfib_buffer (
             nc_pending <= 8'd0;
             nc_any     <= 1'b0;
         end else begin
-            nc_ready   <= nc_lowest_valid & ~nc_emit;
-            nc_port    <= nc_lowest;
+            nc_ready   <= nc_any & ~nc_emit;
+            nc_go      <= nc_any & ~nc_emit & ~(r2_valid & r2_count);
+            nc_port    <= {|nc_next[7:4], |{nc_next[7:6], nc_next[3:2]},
+                           |{nc_next[7], nc_next[5], nc_next[3], nc_next[1]}};
+            nc_select  <= nc_next;
             nc_in      <= ig_nc;
             nc_count   <= nc_count_next;
             nc_pending <= nc_pending_next;
-            nc_any     <= |nc_pending_next;
-            for (ni = 0; ni < 8; ni = ni + 1) begin
-                nc_select[ni] <= (nc_lowest == ni[2:0]);
+            nc_any     <= (|nc_more) | ((|nc_one) & ~nc_emit);
+            for (ni = 0; ni < 8; ni = ni + 1)
                 if (nc_emit)
                     nc_upper[ni] <= (ni[2:0] > nc_port);
-            end
         end
     end
 
@@ -1329,12 +1335,11 @@ module mfib_buffer (
             if (rx_take[di])
                 in_pos_data[32*di +: 32] <= rx_first[di] ? 32'd2
                                           : {in_pos_data[32*di +: 31], in_pos_data[32*di + 31]};
-            if (ig_pop[di])
-                hold_data[512*di +: 256] <= hold_data[512*di+256 +: 256];
+            if (hold_load_lower[di])
+                hold_data[512*di +: 256] <= hold_write_lower[di] ? in_data[256*di +: 256]
+                                                                 : hold_data[512*di+256 +: 256];
             if (hold_write_upper[di])
                 hold_data[512*di+256 +: 256] <= in_data[256*di +: 256];
-            if (hold_write_lower[di])
-                hold_data[512*di +: 256] <= in_data[256*di +: 256];
         end
     end
 
@@ -1388,6 +1393,7 @@ module mfib_buffer (
             r2_mask       <= 9'd0;
             r2_cells      <= 6'd0;
             r2_space      <= 14'd0;
+            r2_want       <= 9'd0;
             r2_first      <= 12'd0;
             r2_len        <= 11'd0;
             r2_bytes      <= 16'd0;
@@ -1599,7 +1605,8 @@ module mfib_buffer (
 
             // admission inputs
             r2_valid <= q2_valid;
-            r2_space <= {1'b0, admit_limit} - {8'd0, q2_cells};
+            r2_space <= space_next;
+            r2_want  <= mask_next & {9{q2_valid & ~space_next[13]}};
             r2_cells <= q2_cells;
             r2_first <= q2_first;
             r2_len   <= q2_len;
@@ -1608,14 +1615,14 @@ module mfib_buffer (
                 r2_rewrite <= 1'b0;
                 r2_port    <= 3'd0;
                 r2_reason  <= `MFIB_RSN_FWD;
-                r2_mask    <= {1'b0, q2_host_mask};
+                r2_mask    <= mask_next;
                 r2_bytes   <= 16'd0;
             end else begin
                 r2_count   <= 1'b1;
                 r2_rewrite <= 1'b1;
                 r2_port    <= q2_port;
                 r2_reason  <= q2_reason;
-                r2_mask    <= q2_mask;
+                r2_mask    <= mask_next;
                 r2_bytes   <= q2_bytes;
             end
 
@@ -1624,8 +1631,8 @@ module mfib_buffer (
             free_scaled  <= free_count_q >> cfg_admit_shift;
             admit_limit  <= (free_scaled > {5'd0, cfg_admit_reserve}) ? free_scaled : {5'd0, cfg_admit_reserve};
             for (i = 0; i < 9; i = i + 1) begin
-                queued_cells[13*i +: 13]  <= r2_admit[i] ? q_if_admit[13*i +: 13] : q_if_not[13*i +: 13];
-                queued_frames[10*i +: 10] <= r2_admit[i] ? f_if_admit[10*i +: 10] : f_if_not[10*i +: 10];
+                queued_cells[13*i +: 13]  <= r2_take[i] ? q_if_admit[13*i +: 13] : q_if_not[13*i +: 13];
+                queued_frames[10*i +: 10] <= r2_take[i] ? f_if_admit[10*i +: 10] : f_if_not[10*i +: 10];
             end
             r3_valid  <= r2_valid;
             r3_count  <= r2_valid & r2_count;
@@ -1645,7 +1652,7 @@ module mfib_buffer (
                 cnt_port_q   <= r3_port;
                 cnt_reason_q <= r3_reason;
                 cnt_bytes_q  <= r3_bytes;
-            end else if (nc_emit) begin
+            end else if (nc_ready) begin
                 // a frame refused for want of a slot adds no bytes
                 cnt_valid_q  <= 1'b1;
                 cnt_port_q   <= nc_port;

@@ -74,6 +74,14 @@ module mfib_buffer_fifo #(
 
     assign fetch = (wr_ptr != rd_ptr) & (fetched < 3'd5);
 
+    // the small counters step up or down to values formed beside the pop,
+    // so the pop only selects. In adder form the pop ran through four LUTs
+    // in a row.
+    wire [2:0]      fetched_up    = fetched + 3'd1;
+    wire [2:0]      fetched_down  = fetched - 3'd1;
+    wire [2:0]      spare_up      = spare_count + 3'd1;
+    wire [2:0]      spare_down    = spare_count - 3'd1;
+
     always @(posedge clk) begin
         if (load)
             head_q <= spare[spare_rd];
@@ -108,8 +116,14 @@ module mfib_buffer_fifo #(
                 spare_rd <= spare_rd + 2'd1;
             if (pending2)
                 spare_wr <= spare_wr + 2'd1;
-            spare_count <= spare_count + {2'd0, pending2} - {2'd0, load};
-            fetched     <= fetched + {2'd0, fetch} - {2'd0, do_pop};
+            if (pending2 & ~load)
+                spare_count <= spare_up;
+            else if (load & ~pending2)
+                spare_count <= spare_down;
+            if (fetch & ~do_pop)
+                fetched <= fetched_up;
+            else if (do_pop & ~fetch)
+                fetched <= fetched_down;
         end
     end
 

@@ -1,7 +1,8 @@
 `default_nettype none
 
 // the free-cell promise of the next cycle, kept so that its copy of the
-// allocation term is not merged with the unit's own
+// allocation term is not merged with the unit's own. The pop of the free
+// FIFO is taken from the same copy, next to its register.
 (* keep_hierarchy *)
 module mfib_buffer_promise (
     input  wire clk,
@@ -13,10 +14,13 @@ module mfib_buffer_promise (
     input  wire port_go,
     input  wire port_drop,
     input  wire host_write,
-    output reg  avail
+    output reg  avail,
+    output wire fifo_pop
 );
 
     wire alloc = (port_go & ~port_drop & avail) | host_write;
+
+    assign fifo_pop = alloc & ~fresh_left;
 
     // one cell left after this cycle's allocation, or one cell and no
     // allocation

@@ -617,3 +617,142 @@ that drops the low bit of the count, the NO_CONTEXT and giant checks also
 on the RTL of run 31, and the cell check on a copy that frees one cell too
 few of a giant. Not run: the full design with these changes, seeds beyond
 4, and hold timing.
+
+## Runs 34 to 37
+
+Run 34 places commit b7e046e unchanged. Its buffer RTL is that of commit
+90a35ed, which counts NO_CONTEXT refusals per port, holds a pick only after
+a cycle without a hold, takes the hold queue's choice from registers and
+gives the admission counters their own copies of the reader's fetch and
+read. Runs 35 to 37 are three rounds of changes in the working tree after
+b7e046e, each fixing the late paths of the run before it. Every run used
+
+    make ooc-buffer-seeds BUILD=<folder> OOC_BUFFER_DIR=<folder>/ooc/<run>
+
+with a build folder outside the tree, yosys 0.69 and nextpnr-ecp5 0.11.1, seeds 1 to 4 side by side. LUT4 and
+FF are nextpnr's totals for seed 1, and CCU2C is the synthesis count. Every
+run reports 64 data blocks in 4,096 x 4 with the output register, 19 other
+blocks and no multiplier. The LUT4 total of run 34 is about 1,900 below
+that of run 33, and the commits in between were not placed alone, so that
+step was not traced.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 34 | commit b7e046e, as committed | 12,136 | 589 | 12,877 | 160.28 | 158.70 | 143.35 | 166.28 |
+| 35 | NO_CONTEXT event chosen a cycle ahead, pick masks in the readiness register, byte count saturation beside its adder | 12,152 | 589 | 12,872 | 155.45 | 165.04 | 175.96 | 160.72 |
+| 36 | flat prefix ORs in the pick and the NO_CONTEXT choice, registered hold data enables, free FIFO pop from the promise module, admission flag a stage early | 12,175 | 589 | 12,894 | 181.85 | 158.45 | 161.39 | 165.23 |
+| 37 | hold data enables one gate from the hold module's own registers, FIFO counters select a step up or down | 12,219 | 589 | 12,902 | 165.76 | 165.04 | 173.67 | 168.32 |
+
+The worst path of each run:
+
+| Run | Seed | From | To | Logic levels | Routing |
+|---|---|---|---|---|---|
+| 34 | 3 | `r3_count`, through `nc_emit` and the refusal counts | `nc_any` | 6 LUT | 5.50 of 6.98 ns |
+| 35 | 1 | `upper_ahead` in the hold module of port 2 | CE of `hold_data` | 2 LUT | 5.68 of 6.43 ns |
+| 36 | 2 | `in_pos` of port 3, through `ig_push` | registered hold enable of port 3 | 6 LUT | 4.84 of 6.31 ns |
+| 37 | 2 | `count_loading` copy, through the frame count adder | `queued_frames` of the punt queue | 2 LUT, 11 carry cells | 4.25 of 6.06 ns |
+
+Run 34 missed on every seed, and three path groups were late. The
+NO_CONTEXT event was decided from `r3_count`, which sits with the counter
+event registers, and its choice ran through the refusal counts into
+`nc_any` and the pick hold-off (seeds 1 and 3). The nominee of the pick was
+seven LUTs deep (seed 2), and the byte count's saturation test sat in front
+of its adder (seed 4). Seed 3 shows the first group, where yosys named the
+`r3_count` flop after the net of `r2_count`:
+
+    clk-to-q  0.40  0.40 Source r2_count_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    routing   2.74  3.78 Net nc_lowest_..._TRELLIS_FF_DI_Q[1] (74,27) -> (84,65)
+    setup     0.00  6.98 Source read_go_q_..._TRELLIS_FF_Q.DI
+    1.48 ns logic, 5.50 ns routing
+
+For run 35 the event is a register, `nc_go`, set a cycle ahead from
+`r2_valid` and `r2_count`. `nc_any` is formed from the count bits and the
+select register, with the event only in its last gate. The readiness
+register of the pick already leaves out the ports picked in this cycle and
+the last, which replaces `last_pick2`, and a mask of the ports up to the
+nominee (`nominee_upto`) makes every request one gate from registers. The
+byte count selects between the count and the count plus one, and its
+all-ones test runs beside the adder.
+
+Run 35 moved the late paths to the write enables of the hold data (seed 1,
+above), the free FIFO behind the allocation (seed 2) and the admission
+compare (seed 4). The synthesized netlist showed why the pick had stayed
+deep: yosys maps the running OR of the round-robin loops to a chain of LUTs.
+Synthesized alone, the pick of run 35 takes six LUT levels to the nominee,
+and the same pick with one flat OR per bit takes four. Run 36 used the flat
+form in the pick and in the NO_CONTEXT choice, which brought the deepest
+cone of the unit from seven levels to five. It also registered the hold
+data enables a cycle ahead from `ig_push`, took the free FIFO's pop from the
+kept promise module, and gave the admission counters their own flag,
+`r2_want`, formed a stage early from the mask and the limit, so that only
+their compare and the queue-full bit are left in their loop.
+
+Run 36 met the clock on seed 1 at 181.85 MHz. Two groups remained. The
+registered hold enables now took `ig_push`, five LUTs deep in the ingress
+logic, to the hold modules beside the data (seeds 2 and 4). The free FIFO's
+three-bit counters behind the pop were mapped from their adder form to four
+LUTs in a row (seed 3). For run 37 the hold module keeps its own copies of
+the push and the pop, registered straight from `ig_push` and the pop term,
+and the free entry found a cycle ahead, so each enable is one gate. The
+FIFO counters select one of two values formed beside the pop.
+
+Run 37 meets 167 MHz on seeds 3 and 4 and misses on seeds 1 and 2 by 45
+and 71 ps. Seed 1 ends in `ig_push` to the hold module's copy of the push,
+and seed 2 in the admission frame count, where the copy of the reader's
+fetch was placed beside the reader, 24 columns from the counters:
+
+    clk-to-q  0.40  0.40 Source ig_pos_next_LUT4_Z_96_B_TRELLIS_FF_Q.Q
+    routing   1.90  6.03 Net ig_push[1] (55,32) -> (73,44)
+    setup     0.00  6.03 Source ingress[1].hold.push_next_TRELLIS_FF_DI.M
+    1.29 ns logic, 4.74 ns routing
+
+    clk-to-q  0.40  0.40 Source loading_copy.q_TRELLIS_FF_Q_5.Q
+    routing   2.31  2.70 Net count_loading[8] (25,42) -> (49,27)
+    setup     0.00  6.06 Source r2_admit_..._TRELLIS_FF_Q.DI
+    1.81 ns logic, 4.25 ns routing
+
+Eight endpoints of run 37 arrive after the 5.99 ns period: two on seed 1
+(the push copy above), and on seed 2 two in the admission counters and four
+clock enables of the hold data at 6.03 ns. The load enable of the lower
+hold entry is one gate from registers but drives 256 flops, and it reaches
+5.95 ns on seed 1 as well. Every other group arrives by 5.94 ns (the pick,
+on seed 4). The working tree holds the RTL of run 37.
+
+## Effect at the unit's ports
+
+None of runs 35 to 37 changes a port of the unit in any cycle. A copy of
+the unit testbench outside the tree wrote every output of the unit and the
+retiring frame of each cycle to a file, 334,340 cycles, and the files of
+runs 35, 36 and 37 are identical to that of run 34. The comparison was seen
+to fail on a copy of the RTL of run 35 whose readiness register kept the
+ports picked in the last cycle: its file differs from line 699 on, and 22
+checks of the unit testbench fail. The specification is unchanged.
+
+## Checks run from run 34
+
+`make sim-buffer` passed all 71 checks (47 of the buffer with its lint and
+Icarus elaboration, 24 of the punt unit with its lint) on the RTL of each of
+runs 34 to 37, and `verilator --lint-only -Wall` with `mfib_buffer` as top
+is clean.
+The top-level scenarios that stress retirement (smoke, short_frames,
+broken_sender, runt_flood_port, runt_flood_engine, no_buffer_lookup_hold,
+punt_ports and reasons) were run on a snapshot of commit b7e046e with the
+buffer RTL of each run, four at a time. Each run gave 312 passes and no
+failure, and every file that the testbench writes (transmit logs with their
+times, counters, host and punt logs) is identical to that of run 34. The
+same comparison was seen to fail on the altered copy above, where smoke gave
+16 passes and 11 failures and every transmit log differs.
+
+## Open points after run 37
+
+* The 167 MHz target is missed on seeds 1 and 2 (165.76 and 165.04 MHz)
+  after three rounds. Three groups are left: `ig_push` to the hold
+  module's copy, whose five LUT levels come from logic shared with the
+  other ingress flags, the admission frame count behind the fetch copy,
+  which the placer put by the reader, and the load enable of the lower hold
+  entry with its 256 loads. A kept module for `ig_push`, a fetch copy for
+  each queue's counter and a register copy of the load enable per half of
+  the entry are the next steps.
+* Not run: the full design with these changes, seeds beyond 4, and hold
+  timing, which nextpnr does not report here. Synthesis still prints the two
+  warnings about `bi` noted in run 33.
