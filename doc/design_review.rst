@@ -543,9 +543,12 @@ work on the host bus, from its tests and from the changes made since.
        ``NO_CONTEXT``. The pick hold-off of the retirement term assumed at
        most eight refusals in 84 cycles. (serious)
      - See the buffer's retirement rule (Retirement, Punt path).
-     - No test in the tree sends the flood (DR-66). ``broken_sender`` sends
-       frames of one to eight bytes with a one-byte gap on one port beside
-       ports at line rate, and the buffer unit test counts three refusals of
+     - ``tiny_flood`` top-level scenario: ports 2 and 5 send frames of one
+       byte with a one-byte gap, port 2 alone and then both together, beside
+       six ports at line rate whose frames must all be forwarded without
+       ``NO_CONTEXT`` (``forwarded-load``, ``no-refusal-allowed``).
+       ``broken_sender`` sends frames of one to eight bytes with a one-byte
+       gap on one port, and the buffer unit test counts three refusals of
        one port (``no_context_counted``).
    * - DR-55
      - ``NO_CONTEXT`` refusals that meet a pending refusal of the same
@@ -553,7 +556,13 @@ work on the host bus, from its tests and from the changes made since.
        first, so counts are lost when several ports are refused at once.
        (minor)
      - See DR-54.
-     - No test in the tree refuses frames of several ports at once (DR-66).
+     - ``tiny_flood``: every refusal of port 2 flooding alone is counted
+       (``slot-refusals-counted-port2-alone``), and with ports 2 and 5
+       flooding together none is counted twice
+       (``slot-refusals-counted-port2-both``,
+       ``slot-refusals-counted-port5-both``). The specification lets counts
+       be lost while several ports refuse frames, so the scenario does not
+       ask for every refusal of the two ports to be counted.
    * - DR-56
      - The first-bit latency terms still described the key after byte 33.
        (minor)
@@ -568,9 +577,12 @@ work on the host bus, from its tests and from the changes made since.
      - The bounds state that a frame whose key waited for the spacing
        retires and meets the bucket at most that wait later.
      - Key stage unit test (``spacing_all_cases``: keys due 64 cycles
-       apart, the fifth taken 65 cycles after its due cycle), and
-       ``broken_sender``, whose port 2 sends keys due 66 cycles apart and
-       whose checker allows each frame its key's wait.
+       apart, the fifth taken 65 cycles after its due cycle, and
+       ``spacing_keys_due_66_apart``: each of eight keys due 66 cycles apart
+       taken at most 79 cycles after it is presented, and the seventh
+       refused by the key rule), and ``broken_sender``, whose port 2 sends
+       keys due 66 cycles apart and whose checker allows each frame its
+       key's wait.
    * - DR-58
      - Keys due 80 cycles apart are held by the spacing after the lookup
        unit has been slow to take a key, as after a reset of the lookup or
@@ -580,8 +592,12 @@ work on the host bus, from its tests and from the changes made since.
        stage free to take the next key at once.
      - Key stage unit test: ``one_key_waits_for_lookup`` (the lookup not
        ready for nine cycles, the stage ready again 80 cycles after its
-       take) and ``ready_first_cycle_after_reset``. No check offers keys due
-       80 cycles apart after a slow lookup.
+       take), ``keys_80_apart_after_slow_lookup`` (the lookup slow by 148
+       cycles, then taking each key exactly 77 cycles after the stage, and
+       keys due 80 cycles apart each taken in the cycle it is presented),
+       ``key_taken_at_once_after_reset`` (the parser and the stage reset with
+       a key in the stage, 76 cycles before the next key is due) and
+       ``ready_first_cycle_after_reset``.
    * - DR-59
      - "A frame refused by the rule is counted as ``NO_CONTEXT``" read as
        if it covered a refused frame with a MAC error or a length fault,

@@ -338,6 +338,16 @@ module tb_key_stage;
     integer               boundary_refused = 0, boundary_accepted = 0;
     integer               offset;
 
+    integer               stage_take_cycle = -1000;
+    integer               lookup_take [0:7];
+    integer               lookup_delay = -1;
+
+    // a lookup end that takes each key exactly lookup_delay cycles after
+    // the stage took it
+    always @(negedge clk)
+        if (lookup_delay >= 0)
+            chain_ready = chain_valid && (chain_cycle + 1 - stage_take_cycle == lookup_delay);
+
     // 239.1.2.3 from 10.0.0.1, TTL 64, UDP, with its header checksum
     initial begin : lookup_frame_fill
         integer    b;
@@ -380,6 +390,10 @@ module tb_key_stage;
                 due_reason = cls_reason;
                 pulses     = pulses + 1;
             end
+            if (parser_key_valid && parser_key_ready)
+                stage_take_cycle = chain_cycle;
+            if (chain_valid && chain_ready)
+                lookup_take[chain_key[`MFIB_KEY_SEQ]] = chain_cycle;
             if (chain_valid && chain_ready) begin
                 if (delivered_count == 0)
                     taken_cycle = chain_cycle;
@@ -442,6 +456,182 @@ module tb_key_stage;
             rx_sop   = 1'b0;
             rx_eop   = 1'b0;
             byte63_driven = 1'b0;
+        end
+    endtask
+
+    // frames of count, gap idle cycles before each after the first
+    task send_lookup_gapped;
+        input [2:0] first_slot;
+        input integer count, gap;
+        integer b, f;
+        begin
+            for (f = 0; f < count; f = f + 1) begin
+                if (f != 0)
+                    repeat (gap) begin
+                        @(negedge clk);
+                        rx_valid = 1'b0;
+                        rx_sop   = 1'b0;
+                        rx_eop   = 1'b0;
+                        byte63_driven = 1'b0;
+                    end
+                for (b = 0; b < FRAME_LEN; b = b + 1) begin
+                    @(negedge clk);
+                    rx_valid   = 1'b1;
+                    rx_sop     = (b == 0);
+                    rx_eop     = (b == FRAME_LEN - 1);
+                    rx_data    = lookup_frame[b];
+                    chain_slot = first_slot + f;
+                    byte63_driven = (b == 63);
+                end
+            end
+            @(negedge clk);
+            rx_valid = 1'b0;
+            rx_sop   = 1'b0;
+            rx_eop   = 1'b0;
+            byte63_driven = 1'b0;
+        end
+    endtask
+
+    task chain_restart;
+        integer k;
+        begin
+            @(negedge clk);
+            chain_rst = 1'b1;
+            repeat (3) @(negedge clk);
+            chain_rst = 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                chain_due[k]    = -1;
+                chain_take[k]   = -1;
+                chain_reason[k] = 5'd0;
+                lookup_take[k]  = -1;
+            end
+            repeat (4) @(negedge clk);
+        end
+    endtask
+
+    // keys due 66 cycles apart
+    // Eight frames of 64 bytes with two idle cycles between them and the
+    // lookup end always ready. Each key waits for the spacing 14 cycles
+    // longer than the one before until one is due while the parser still
+    // holds its predecessor. A taken key must be taken at most 79 cycles
+    // after it is presented, and a refusal must follow from the cycles seen.
+    integer due66_wrong = 0, due66_waits = 0, due66_refused = 0, due66_longest = 0;
+
+    task due66_case;
+        integer k, last, wait_cycles;
+        reg     ok;
+        begin
+            chain_ready = 1'b1;
+            chain_restart;
+            send_lookup_gapped(3'd0, 8, 2);
+            repeat (200) @(negedge clk);
+            ok = 1'b1;
+            last = -1000;
+            for (k = 0; k < 8; k = k + 1) begin
+                if (k > 0 && chain_due[k] - chain_due[k - 1] != 66)
+                    ok = 1'b0;
+                if (last > chain_due[k]) begin
+                    due66_refused = due66_refused + 1;
+                    ok = ok && (chain_reason[k] == `MFIB_RSN_NO_CONTEXT) && (chain_take[k] < 0);
+                end else begin
+                    wait_cycles = chain_take[k] - (chain_due[k] + 1);
+                    ok = ok && (chain_reason[k] == `MFIB_RSN_LOOKUP) && (chain_take[k] >= 0)
+                            && (wait_cycles >= 0) && (wait_cycles <= 79)
+                            && (chain_take[k] - last >= 80);
+                    if (wait_cycles > 0)
+                        due66_waits = due66_waits + 1;
+                    if (wait_cycles > due66_longest)
+                        due66_longest = wait_cycles;
+                    last = chain_take[k];
+                end
+            end
+            $display("key_stage: keys due 66 cycles apart, takes %0d %0d %0d %0d %0d %0d %0d %0d, %0d refused, longest wait %0d, %0s",
+                     chain_take[0], chain_take[1], chain_take[2], chain_take[3], chain_take[4],
+                     chain_take[5], chain_take[6], chain_take[7], due66_refused, due66_longest,
+                     ok ? "as the rule says" : "against the rule");
+            if (!ok)
+                due66_wrong = due66_wrong + 1;
+        end
+    endtask
+
+    // keys due 80 cycles apart after a slow lookup
+    // The lookup end leaves frame 0's key waiting for about 150 cycles, then
+    // takes every later key exactly 77 cycles after the stage took it, the
+    // limit of the condition under which keys due 80 cycles apart are never
+    // held. Each of frames 1 to 6 must be taken in the cycle it is presented.
+    integer slow_wrong = 0, slow_delays = 0;
+
+    task slow_lookup_case;
+        integer k;
+        reg     ok;
+        begin
+            lookup_delay = -1;
+            chain_ready  = 1'b0;
+            chain_restart;
+            send_lookup(3'd0);
+            repeat (150) @(negedge clk);
+            chain_ready = 1'b1;
+            @(negedge clk);
+            chain_ready  = 1'b0;
+            lookup_delay = 77;
+            repeat (4) @(negedge clk);
+            send_lookup_gapped(3'd1, 6, 16);
+            repeat (200) @(negedge clk);
+            lookup_delay = -1;
+            chain_ready  = 1'b0;
+            ok = (lookup_take[0] - chain_take[0] >= 140);
+            for (k = 1; k < 7; k = k + 1) begin
+                ok = ok && (chain_reason[k] == `MFIB_RSN_LOOKUP)
+                        && (chain_take[k] == chain_due[k] + 1);
+                if (k > 1)
+                    ok = ok && (chain_due[k] - chain_due[k - 1] == 80);
+                if (lookup_take[k] - chain_take[k] == 77)
+                    slow_delays = slow_delays + 1;
+            end
+            $display("key_stage: keys due 80 cycles apart after a lookup slow by %0d cycles, takes after due %0d %0d %0d %0d %0d %0d, lookup takes after the stage %0d %0d %0d %0d %0d %0d, %0s",
+                     lookup_take[0] - chain_take[0],
+                     chain_take[1] - chain_due[1], chain_take[2] - chain_due[2],
+                     chain_take[3] - chain_due[3], chain_take[4] - chain_due[4],
+                     chain_take[5] - chain_due[5], chain_take[6] - chain_due[6],
+                     lookup_take[1] - chain_take[1], lookup_take[2] - chain_take[2],
+                     lookup_take[3] - chain_take[3], lookup_take[4] - chain_take[4],
+                     lookup_take[5] - chain_take[5], lookup_take[6] - chain_take[6],
+                     ok ? "never held" : "held");
+            if (!ok)
+                slow_wrong = slow_wrong + 1;
+        end
+    endtask
+
+    // rst_core in the spacing with a key in the stage
+    // The lookup end is not ready, so the stage holds frame 0's key and its
+    // spacing has just started when the parser and the stage are reset.
+    // The first frame after the reset is due 71 cycles after that take and
+    // must be taken in the cycle it is presented.
+    integer reset_free_wrong = 0;
+
+    task reset_free_case;
+        integer since;
+        reg     ok;
+        begin
+            chain_ready = 1'b0;
+            chain_restart;
+            send_lookup(3'd0);
+            repeat (4) @(negedge clk);
+            since = chain_take[0];
+            ok = (since >= 0) && chain_valid;
+            chain_restart;
+            chain_ready     = 1'b1;
+            delivered_count = 0;
+            send_lookup(3'd3);
+            repeat (100) @(negedge clk);
+            since = chain_due[3] - since;
+            ok = ok && (chain_reason[3] == `MFIB_RSN_LOOKUP) && (chain_take[3] == chain_due[3] + 1)
+                    && (since < 80) && (delivered_count == 1) && (delivered[0] === {3'd2, 3'd3,
+                    frame_key[`MFIB_KEY_W-7:0]});
+            $display("key_stage: reset %0d cycles before the next key is due, taken %0d after due, %0d keys delivered, %0s",
+                     since, chain_take[3] - chain_due[3], delivered_count, ok ? "free" : "held");
+            if (!ok)
+                reset_free_wrong = reset_free_wrong + 1;
         end
     endtask
 
@@ -715,6 +905,15 @@ module tb_key_stage;
         check("spacing_accepted_taken_in_due_cycle", spacing_accepted == 1);
         check("spacing_all_cases",
               spacing_wrong == 0 && spacing_cases == 4 && spacing_exact == 16);
+
+        // keys held by the spacing, after a slow lookup and across a reset
+        due66_case;
+        check("spacing_keys_due_66_apart",
+              due66_wrong == 0 && due66_refused == 1 && due66_waits >= 4 && due66_longest >= 60);
+        slow_lookup_case;
+        check("keys_80_apart_after_slow_lookup", slow_wrong == 0 && slow_delays == 6);
+        reset_free_case;
+        check("key_taken_at_once_after_reset", reset_free_wrong == 0);
 
         check("not_ready_in_reset", misses[R_RESET_READY] == 0 && reset_cycles > 100);
         check("no_key_offered_in_reset", misses[R_RESET_VALID] == 0);

@@ -1118,6 +1118,8 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
             results.check("no-refusal-allowed", bool(chosen) and not allowed,
                           f"{len(allowed)} of {len(chosen)} frames may have NO_CONTEXT: "
                           + "; ".join(allowed[:6]))
+        elif kind == "slot_refusals_counted":
+            slot_refusals_counted(check, record, rx, steps, results)
         elif kind == "rate":
             _, label, minimum = check
             lines = []
@@ -1201,6 +1203,65 @@ def extra_checks(run, record, rx, observed, steps, events, results, router, deci
             check_punt_ports.extra_check(check, run, record, rx, steps, events, results)
         else:
             results.check(f"unknown-check-{kind}", False)
+
+
+def labelled_reads(record, steps, label):
+    """Words of the register reads of one label, and the time of the last."""
+    words, time = {}, None
+    for index, step in enumerate(record["steps"]):
+        if step["kind"] != "reg_read" or step["info"].get("label") != label or not steps.get(index):
+            continue
+        entry = steps[index][-1]
+        if entry.get("tries", 1) < 0:
+            continue
+        for word in range(step["info"]["words"]):
+            words[step["info"]["address"] + word] = int.from_bytes(
+                entry["miso"][2 + 4 * word:6 + 4 * word], "big")
+        time = entry["time"] if time is None else max(time, entry["time"])
+    return words, time
+
+
+def slot_refusals_counted(check, record, rx, steps, results):
+    """NO_CONTEXT counted for the refusals of one port's frames of a label.
+
+    A refused frame adds no bytes and no other reason, so the port's
+    refusals between two reads of its reason counters are its frames less
+    the rise of its other reasons. Exact asks for every refusal counted,
+    otherwise none may be counted twice. The port must send nothing else
+    between the reads.
+    """
+    _, port, label, before, after, exact, minimum = check
+    name = f"slot-refusals-counted-port{port}-{label}"
+    reasons = [spi.rx_reason(port, reason) for reason in range(23)]
+    first, first_time = labelled_reads(record, steps, before) if before else ({}, 0.0)
+    last, last_time = labelled_reads(record, steps, after)
+    missing = [address for address in reasons
+               if address not in last or (before and address not in first)]
+    if missing or last_time is None or first_time is None:
+        results.check(name, False, f"counters not read: {len(missing)} words missing")
+        return
+    indices = [index for index, frame in enumerate(record["frames"][port]) if frame["label"] == label]
+    others = [index for index, frame in enumerate(record["frames"][port])
+              if frame["label"] != label and first_time < rx[port].get(index, {}).get("start", -1)
+              < last_time]
+    ended = [rx[port][index]["end"] for index in indices if "end" in rx[port].get(index, {})]
+    starts = [rx[port][index]["start"] for index in indices if "start" in rx[port].get(index, {})]
+    if len(ended) != len(indices) or not indices or others \
+            or min(starts) < first_time or max(ended) > last_time:
+        results.check(name, False, f"{len(ended)} of {len(indices)} frames sent, {len(others)} "
+                                   f"others between the reads, or the frames not between them")
+        return
+    rise = {address: (last[address] - first.get(address, 0)) & 0xFFFFFFFF for address in reasons}
+    counted = rise[spi.rx_reason(port, refmodel.NO_CONTEXT)]
+    stored = sum(value for address, value in rise.items()
+                 if address != spi.rx_reason(port, refmodel.NO_CONTEXT))
+    refused = len(indices) - stored
+    ok = refused >= minimum and (counted == refused if exact else 0 <= counted <= refused)
+    detail = (f"{len(indices)} frames, {stored} stored, {refused} refused, {counted} counted as "
+              f"NO_CONTEXT, at least {minimum} refusals and "
+              + ("every one counted" if exact else "none counted twice") + " wanted")
+    print(f"port {port} {label}: {detail}")
+    results.check(name, ok, detail)
 
 
 def main():
