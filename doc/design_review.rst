@@ -670,13 +670,13 @@ work on the host bus, from its tests and from the changes made since.
        holds a pick off only in a cycle that follows a cycle without a
        hold, so at least five of any 20 cycles are free for picks
        (Specification, Retirement and Punt path).
-     - No test in the tree sends such a flood. A bench outside the tree,
-       with one to four flooding ports and 64-byte frames every 84 cycles
-       on the others, counted every refusal with one or two flooding ports
-       (at most three waiting) and retired every other frame within 27
-       cycles of its last byte, against about 20,000 before the change with
-       two flooding ports. With three or more, 10% to 43% of the refusals
-       were not counted. The unit testbench passes.
+     - ``tiny_flood`` top-level scenario, as DR-54 and DR-55. A bench
+       outside the tree, with one to four flooding ports and 64-byte frames
+       every 84 cycles on the others, counted every refusal with one or two
+       flooding ports (at most three waiting) and retired every other frame
+       within 27 cycles of its last byte, against about 20,000 before the
+       change with two flooding ports. With three or more, 10% to 43% of
+       the refusals were not counted.
    * - DR-67
      - The round-robin point of the retirement pick followed the pick of
        the cycle before, and a held pick chose a new nominee that left out
