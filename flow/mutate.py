@@ -17,6 +17,9 @@ from pathlib import Path
 root = Path(__file__).resolve().parent.parent
 table_path = root / "tests" / "mutations.tsv"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+known_path = root / "tests" / "known_misses.txt"
+KNOWN_MISSES = {line.split()[0] for line in (known_path.read_text().splitlines() if known_path.exists() else [])
+                if line.strip() and not line.startswith("#")}
 FIELDS = ["id", "seed", "file", "line", "operator", "original", "mutant", "checks", "status", "note"]
 
 # Lines are drawn only from these files, each with the check step that must
@@ -60,14 +63,15 @@ DRAW_FILES = {
     ]),
 }
 
-# seconds of each step alone on this tree, only to start the longest first
-STEP_SECONDS = {"sim-top": 300, "sim-host": 180, "sim-lookup": 95, "sim-buffer": 50, "sim-ports": 41}
+# seconds of a copy of each step in a full run, only to start the longest
+# first
+STEP_SECONDS = {"sim-top": 300, "sim-buffer": 200, "sim-host": 150, "sim-lookup": 100, "sim-ports": 65,
+                "sim-filter": 60}
 
-# Cores that a make of each step keeps busy, one where not listed. The jobs
-# of a run never hold more than -j cores between them, because sim-host
-# runs two simulations under a 300 s limit that an overloaded machine
-# exceeds, and a check that times out would count as a catch.
-STEP_CORES = {"sim-top": 4, "sim-host": 2, "sim-lookup": 2}
+# Cores that a make of each step keeps busy, one where not listed. The
+# copies of a run never hold more than -j cores between them, and a copy
+# with a simulation stopped at its time limit is judged not caught.
+STEP_CORES = {"sim-top": 4, "sim-host": 3, "sim-lookup": 2}
 
 
 # operators
@@ -287,11 +291,63 @@ def steps_for(checks):
     return steps, variables
 
 
-def run_checks(copy, steps, variables, limit):
+def read_results(results, running=False):
+    lines = {}
+    for path in results.glob("*.txt"):
+        text = path.read_text(errors="replace").split("\n")
+        # while the copy runs, a line still being written is left out
+        for line in text[:-1] if running else text:
+            if not line.strip():
+                continue
+            status, _, name = line.partition(" ")
+            lines[name.strip()] = status
+    return lines
+
+
+def read_limits(copy):
+    path = copy / "build" / "time-limits.txt"
+    return path.read_text().splitlines() if path.exists() else []
+
+
+# processes of a session, each with its state and the processor seconds of
+# itself and of the children that it has waited for
+def session_processes(session):
+    found = {}
+    for entry in Path("/proc").iterdir():
+        if not entry.name.isdigit():
+            continue
+        try:
+            fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        if int(fields[3]) == session:
+            found[int(entry.name)] = (fields[0], sum(map(int, fields[11:15])) / os.sysconf("SC_CLK_TCK"))
+    return found
+
+
+# timeout puts every limited simulation in a process group of its own, so a
+# copy is stopped by its session and not by the group of its make
+def stop_session(session):
+    for _ in range(20):
+        pids = [pid for pid, (state, _) in session_processes(session).items() if state != "Z"]
+        if not pids:
+            return
+        for pid in pids:
+            try:
+                os.kill(pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+        time.sleep(0.2)
+
+
+# A copy's make is stopped once decide() names a check that it failed, or
+# at the limit. Its output goes to a file, so that a long log never blocks.
+def run_checks(copy, steps, variables, limit, decide=None):
     results = copy / "build" / "results"
     if results.exists():
         shutil.rmtree(results)
     results.mkdir(parents=True)
+    (copy / "build" / "time-limits.txt").unlink(missing_ok=True)
     command = ["make", "--no-print-directory", "-C", str(copy), "lpf", *steps, *variables,
                f"PYTHON={PYTHON}", "BUILD=build", "RESULTS=build/results"]
     if STUBS:
@@ -303,24 +359,53 @@ def run_checks(copy, steps, variables, limit):
            if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 
     started = time.monotonic()
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                               env=env, start_new_session=True)
-    timed_out = False
-    try:
-        output, _ = process.communicate(timeout=limit)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        output, _ = process.communicate()
-        timed_out = True
+    output = copy / "build" / "make.log"
+    with open(output, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, text=True,
+                                   env=env, start_new_session=True)
+    timed_out, stopped = False, []
+    while True:
+        pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+        if pid:
+            processor = usage.ru_utime + usage.ru_stime
+            break
+        if time.monotonic() - started > limit:
+            timed_out = True
+        elif decide:
+            stopped = decide(copy)
+        if timed_out or stopped:
+            # the processes killed here are never waited for, so their
+            # processor time is taken from /proc first
+            processor = sum(seconds for _, seconds in session_processes(process.pid).values())
+            stop_session(process.pid)
+            pid, status, usage = os.wait4(process.pid, 0)
+            break
+        time.sleep(2)
+    process.returncode = os.waitstatus_to_exitcode(status)
     seconds = time.monotonic() - started
 
-    lines = {}
-    for path in results.glob("*.txt"):
-        for line in path.read_text().splitlines():
-            status, _, name = line.partition(" ")
-            lines[name.strip()] = status
-    record = f"$ {' '.join(command)}\nexit {process.returncode}, {seconds:.0f} s\n{output[-3000:]}\n"
-    return {"lines": lines, "timed_out": timed_out, "seconds": seconds, "record": record}
+    lines = read_results(results, running=bool(stopped))
+    record = (f"$ {' '.join(command)}\nexit {process.returncode}, {seconds:.0f} s, "
+              f"{processor:.0f} s of processor"
+              + (f", stopped on {stopped[0]}" if stopped else "") + "\n"
+              + output.read_text(errors="replace")[-3000:] + "\n")
+    return {"lines": lines, "timed_out": timed_out, "stopped": bool(stopped), "limits": read_limits(copy),
+            "seconds": seconds, "processor": processor, "record": record}
+
+
+# Checks that a copy failed and that pass on the clean tree, or before its
+# baseline is in, that are not listed as known misses. A copy with a
+# simulation past its time limit is never stopped early; the limit file is
+# read after the results, because it is written before them.
+def caught_so_far(copy, baseline):
+    lines = read_results(copy / "build" / "results", running=True)
+    if read_limits(copy):
+        return []
+    failed = [name for name, status in lines.items() if status == "FAIL"]
+    if baseline.done():
+        passed = baseline.result()["lines"]
+        return [name for name in failed if passed.get(name) == "PASS"]
+    return [name for name in failed if name not in KNOWN_MISSES]
 
 
 class Cores:
@@ -342,12 +427,54 @@ class Cores:
                 self.condition.notify_all()
 
 
-def run_row(build, row, steps, variables, limit):
+# Under a parallel make the copies take their cores from its job server, so
+# that they share the run's cores with the other steps. This process holds
+# one slot of its own, and every further core is a token read from the
+# server's named pipe and written back when the copy ends. One thread
+# gathers tokens at a time, so two half-served copies never wait on each
+# other.
+class JobServer:
+    def __init__(self, path, count):
+        self.fd = os.open(path, os.O_RDWR)
+        self.count = count
+        self.own_free = True
+        self.gather = threading.Lock()
+        self.condition = threading.Condition()
+
+    def run(self, steps, work, *args):
+        need = min(self.count, max(STEP_CORES.get(step, 1) for step in steps))
+        own, tokens = False, b""
+        with self.gather:
+            with self.condition:
+                if self.own_free:
+                    self.own_free, own = False, True
+            while len(tokens) + own < need:
+                tokens += os.read(self.fd, 1)
+        try:
+            return work(*args)
+        finally:
+            if tokens:
+                os.write(self.fd, tokens)
+            if own:
+                with self.condition:
+                    self.own_free = True
+
+
+def job_server():
+    flags = os.environ.get("MAKEFLAGS", "")
+    auth = re.search(r"--jobserver-auth=fifo:(\S+)", flags)
+    slots = re.search(r"(?:^|\s)-j(\d+)", flags)
+    if not auth or not slots:
+        return None
+    return JobServer(auth.group(1), int(slots.group(1)))
+
+
+def run_row(build, row, steps, variables, limit, baseline):
     copy = build / row["id"]
     copy_tree(copy)
     if not apply(copy, row):
         return None
-    result = run_checks(copy, steps, variables, limit)
+    result = run_checks(copy, steps, variables, limit, lambda copy: caught_so_far(copy, baseline))
     result["copy"] = copy
     return result
 
@@ -367,11 +494,21 @@ def verdict(row, base, mutant, limit):
         return False, f"the baseline of '{row['checks']}' ran past {limit} s"
     if not any(status == "PASS" for status in base["lines"].values()):
         return False, f"the baseline of '{row['checks']}' passed no check"
+    if base["limits"]:
+        return False, f"the baseline of '{row['checks']}' had a simulation stopped at its time limit ({base['limits'][0]})"
     if mutant["timed_out"]:
         return False, f"the mutant ran past {limit} s"
+    if mutant["limits"]:
+        return False, f"a simulation of the mutant was stopped at its time limit ({mutant['limits'][0]}), so its failures are no catch"
     if not mutant["lines"]:
         return False, "the step wrote no result on the mutant, so it did not build or run"
-    flipped = [name for name, status in base["lines"].items() if status == "PASS" and mutant["lines"].get(name) != "PASS"]
+    # a copy stopped early is judged on the failures that it reported
+    if mutant["stopped"]:
+        flipped = [name for name, status in mutant["lines"].items()
+                   if status == "FAIL" and base["lines"].get(name) == "PASS"]
+    else:
+        flipped = [name for name, status in base["lines"].items()
+                   if status == "PASS" and mutant["lines"].get(name) != "PASS"]
     if not flipped:
         return False, "caught by nothing"
     more = f" and {len(flipped) - 6} more" if len(flipped) > 6 else ""
@@ -408,24 +545,30 @@ def run_all(build, table, jobs, limit):
     def cost(row):
         return max(STEP_SECONDS.get(step, 10) for step in steps_for(row["checks"])[0])
 
-    cores = Cores(jobs)
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        baselines = {}
+    cores = job_server() if jobs is None else None
+    if cores is None:
+        jobs = jobs or len(os.sched_getaffinity(0))
+        cores = Cores(jobs)
+    with ThreadPoolExecutor(max_workers=cores.count) as pool:
+        baselines, processor = {}, 0.0
         for checks in sorted({row["checks"] for row in active}):
             steps, variables = steps_for(checks)
             baselines[checks] = pool.submit(cores.run, steps, run_baseline, build, checks, steps, variables, limit)
         mutants = {}
         for row in sorted(active, key=cost, reverse=True):
             steps, variables = steps_for(row["checks"])
-            mutants[row["id"]] = pool.submit(cores.run, steps, run_row, build, row, steps, variables, limit)
+            mutants[row["id"]] = pool.submit(cores.run, steps, run_row, build, row, steps, variables, limit,
+                                             baselines[row["checks"]])
 
         for checks, future in baselines.items():
             base = future.result()
+            processor += base["processor"]
             log.write(f"baseline of '{checks}': {tally(base['lines'])}\n{base['record']}\n")
         for row in active:
             base, mutant = baselines[row["checks"]].result(), mutants[row["id"]].result()
             caught, reason = verdict(row, base, mutant, limit)
             if mutant is not None:
+                processor += mutant["processor"]
                 log.write(mutant["record"])
                 # a mutant that was caught leaves no copy; one that was not is kept to look at
                 if caught:
@@ -434,7 +577,9 @@ def run_all(build, table, jobs, limit):
             log.write(f"{row['id']}: {row['file']}:{row['line']} {row['operator']}{seconds}, {reason}\n\n")
             verdicts[row["id"]] = caught
 
-    log.write(f"mutate: {len(active)} mutants on {jobs} cores in {time.monotonic() - started:.0f} s\n")
+    where = f"{cores.count} cores" if isinstance(cores, Cores) else f"{cores.count} job slots of make"
+    log.write(f"mutate: {len(active)} mutants on {where} in {time.monotonic() - started:.0f} s, "
+              f"{processor:.0f} s of processor\n")
     print("\n".join(f"{'PASS' if verdicts[row['id']] else 'FAIL'} mutate:{row['id']}"
                     for row in rows if row["id"] in verdicts))
 
@@ -451,8 +596,9 @@ run_parser.add_argument("--build", required=True)
 run_parser.add_argument("--table", default=str(table_path))
 run_parser.add_argument("--python", default="python3")
 run_parser.add_argument("--stubs", default="")
-run_parser.add_argument("-j", "--jobs", type=int, default=len(os.sched_getaffinity(0)),
-                        help="cores that the copies may keep busy together")
+run_parser.add_argument("-j", "--jobs", type=int,
+                        help="cores that the copies may keep busy together; without it, the job "
+                             "slots of the calling make, or else every core")
 run_parser.add_argument("--limit", type=int, default=1200, help="seconds for one make of a copy")
 args = parser.parse_args()
 
@@ -463,4 +609,5 @@ if args.command == "draw":
 else:
     PYTHON = args.python
     STUBS = args.stubs
-    run_all(Path(args.build).resolve(), Path(args.table).resolve(), max(1, args.jobs), args.limit)
+    run_all(Path(args.build).resolve(), Path(args.table).resolve(),
+            None if args.jobs is None else max(1, args.jobs), args.limit)

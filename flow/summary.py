@@ -46,6 +46,23 @@ for name in known:
         failed += 1
         unexpected.append(f"{name}: listed as a known miss, but it passed")
 
+# a simulation stopped at its time limit fails the run even where
+# its checks were not all lost
+if len(sys.argv) > 3 and Path(sys.argv[3]).exists():
+    for line in Path(sys.argv[3]).read_text().splitlines():
+        seconds, _, command = line.partition(" ")
+        failed += 1
+        unexpected.append(f"stopped at its limit of {seconds} s: {command}")
+
+# wall and processor seconds of each step, where the run timed them
+if len(sys.argv) > 2 and Path(sys.argv[2]).exists():
+    print(f"{'step':18} {'wall s':>7} {'cpu s':>8} {'cores':>6}")
+    for line in Path(sys.argv[2]).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and not line.startswith("Command"):
+            step, wall, user, system = fields[0], *map(float, fields[1:])
+            print(f"{step:18} {wall:7.0f} {user + system:8.0f} {(user + system) / max(wall, 1):6.1f}")
+
 for name in unexpected:
     print(f"FAILED: {name}")
 if passed + failed + missed == 0:

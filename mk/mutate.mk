@@ -3,7 +3,8 @@ TEST_STEPS += mutate
 FLOW_MUTATE := $(FLOW)/mutate
 MUTATE_CASE := tests/cases/mutate_uncaught.tsv
 
-# cores that the copies may keep busy together; empty takes them all
+# cores that the copies may keep busy together; empty takes the job slots
+# of a parallel make, or else every core
 MUTATE_JOBS ?=
 MUTATE_ARGS  = --python $(if $(findstring /,$(PYTHON)),$(abspath $(PYTHON)),$(PYTHON)) \
                $(if $(FLOW_STUBS),--stubs $(abspath $(FLOW_STUBS))) \

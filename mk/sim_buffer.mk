@@ -17,9 +17,9 @@ sim-buffer:
 	    > $(SIM_BUFFER_DIR)/lint_buffer.log 2>&1; echo $$? > $(SIM_BUFFER_DIR)/lint_buffer.rc
 	-verilator --lint-only -Wall -I$(RTL_INC) --top-module mfib_punt $(PUNT_RTL) \
 	    > $(SIM_BUFFER_DIR)/lint_punt.log 2>&1; echo $$? > $(SIM_BUFFER_DIR)/lint_punt.rc
-	-timeout 120 $(SIM_BUFFER_DIR)/vl/tb_buffer > $(SIM_BUFFER_DIR)/buffer.log 2>&1; \
+	-$(LIMIT) 120 $(SIM_BUFFER_DIR)/vl/tb_buffer > $(SIM_BUFFER_DIR)/buffer.log 2>&1; \
 	    echo $$? > $(SIM_BUFFER_DIR)/buffer.rc
-	-timeout 60 vvp -n $(SIM_BUFFER_DIR)/tb_punt.vvp > $(SIM_BUFFER_DIR)/punt.log 2>&1; \
+	-$(LIMIT) 60 vvp -n $(SIM_BUFFER_DIR)/tb_punt.vvp > $(SIM_BUFFER_DIR)/punt.log 2>&1; \
 	    echo $$? > $(SIM_BUFFER_DIR)/punt.rc
 	( if [ "$$(cat $(SIM_BUFFER_DIR)/lint_buffer.rc)" = 0 ]; then echo "PASS buffer.lint"; else echo "FAIL buffer.lint"; fi; \
 	  if [ "$$(cat $(SIM_BUFFER_DIR)/icarus_buffer.rc)" = 0 ]; then echo "PASS buffer.icarus_elab"; else echo "FAIL buffer.icarus_elab"; fi; \

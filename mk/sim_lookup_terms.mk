@@ -26,8 +26,8 @@ LOOKUP_TERMS_ARGS = +dir=data +sram_a_init=data/bank_a.hex +sram_b_init=data/ban
 sim-lookup-terms: sim-lookup-terms-build
 	mkdir -p $(RESULTS)
 	-cd $(SIM_LOOKUP_TERMS) && { \
-	    timeout 300 ./drain/tb $(LOOKUP_TERMS_ARGS) +limit_ps=20000000000 > lookup_drain.log 2>&1 & \
-	    timeout 300 ./terms/tb $(LOOKUP_TERMS_ARGS) +limit_ps=40000000000 > lookup_terms.log 2>&1; \
+	    $(LIMIT) 300 ./drain/tb $(LOOKUP_TERMS_ARGS) +limit_ps=20000000000 > lookup_drain.log 2>&1 & \
+	    $(LIMIT) 300 ./terms/tb $(LOOKUP_TERMS_ARGS) +limit_ps=40000000000 > lookup_terms.log 2>&1; \
 	    wait; }
 	$(PYTHON) tb/lookup/collect.py sim_lookup_terms $(SIM_LOOKUP_TERMS)/lookup_drain.log \
 	    $(SIM_LOOKUP_TERMS)/lookup_terms.log > $(RESULTS)/sim_lookup_terms.txt

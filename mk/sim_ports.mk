@@ -25,7 +25,7 @@ define sim_ports_bench
 	    > $(SIM_PORTS_DIR)/$(1).compile.log 2>&1 \
 	    || { cat $(SIM_PORTS_DIR)/$(1).compile.log; echo "FAIL sim_ports:$(1):compile" \
 	         >> $(SIM_PORTS_RESULT); exit 1; }
-	timeout 120 vvp -n $(SIM_PORTS_DIR)/$(1).vvp > $(SIM_PORTS_DIR)/$(1).log 2>&1 || true
+	$(LIMIT) 120 vvp -n $(SIM_PORTS_DIR)/$(1).vvp > $(SIM_PORTS_DIR)/$(1).log 2>&1 || true
 	grep -E '^(PASS|FAIL) ' $(SIM_PORTS_DIR)/$(1).log >> $(SIM_PORTS_RESULT) || true
 	grep -q '^DONE ' $(SIM_PORTS_DIR)/$(1).log \
 	    && echo "PASS sim_ports:$(1):completed" >> $(SIM_PORTS_RESULT) \

@@ -183,19 +183,25 @@ module tb_mfib_host;
         end
     endtask
 
-    // fetch n bytes of read buffer, repeating until READ_READY
+    // fetch n bytes of read buffer once READ_READY is set. The status byte
+    // is polled with two-byte NOPs, because a long fetch that comes too
+    // early costs up to 83 us of simulated time for nothing.
     task fetch(input integer nbytes);
         integer i, tries;
         begin
             tries = 0;
             rx_buf[1] = 8'h00;
-            while (!rx_buf[1][7] && tries < 100) begin
-                for (i = 0; i < nbytes + 2; i = i + 1)
-                    tx_buf[i] = 8'h00;
-                spi_transfer(nbytes + 2, 0);
+            while (!rx_buf[1][7] && tries < 1000) begin
+                tx_buf[0] = 8'h00;
+                tx_buf[1] = 8'h00;
+                spi_transfer(2, 0);
                 check(rx_buf[0] == 8'hA5, "byte 0 of MISO is not A5");
                 tries = tries + 1;
             end
+            for (i = 0; i < nbytes + 2; i = i + 1)
+                tx_buf[i] = 8'h00;
+            spi_transfer(nbytes + 2, 0);
+            check(rx_buf[0] == 8'hA5, "byte 0 of MISO is not A5");
             check(rx_buf[1][7], "READ_READY never set");
         end
     endtask
@@ -601,6 +607,26 @@ module tb_mfib_host;
         end
     endtask
 
+    // test groups
+    // A run takes the group named by +group= from its own reset, so the
+    // groups can run side by side. Without it every group runs in turn.
+    reg [8*16-1:0] group;
+    reg            every_group;
+
+    function in_group(input [8*16-1:0] name);
+        in_group = every_group || group == name;
+    endfunction
+
+    // transfers seen by the pins while the host side is in reset are
+    // dropped, so the host waits for the release
+    task restart;
+        begin
+            rst = 1'b1;
+            repeat (20) @(posedge clk);
+            #1 rst = 1'b0;
+        end
+    endtask
+
     // stimulus
     reg  [31:0] word, status_before;
     reg  [7:0]  status;
@@ -617,14 +643,16 @@ module tb_mfib_host;
             bank_mem[2][i] = 36'd0;
         end
 
-        // transfers seen by the pins while the host side was in reset are
-        // dropped, so the host waits for the release
-        repeat (20) @(posedge clk);
-        #1 rst = 1'b0;
+        every_group = !$value$plusargs("group=%s", group);
+        if (!every_group && !(group == "registers" || group == "counters" || group == "counter_atomic" ||
+                              group == "table" || group == "ring")) begin
+            $display("FAIL sim_host:group_%0s", group);
+            $finish;
+        end
 
-        // the ring tests are long, so a run can take them alone (+ring) or
-        // leave them out (+no_ring) and two runs go side by side
-        if (!$test$plusargs("ring")) begin
+        if (in_group("registers")) begin
+            restart;
+
             begin_test("first_transfer_after_reset");
             reg_write(16'h0020, 32'h0000_3A07);
             wait_idle;
@@ -799,6 +827,10 @@ module tb_mfib_host;
             fetch(4);
             check(rx_word(0) == 32'h0001_0100, "second read");
             end_test;
+        end
+
+        if (in_group("counters")) begin
+            restart;
 
             begin_test("counters");
             reg_write(16'h000A, 32'h1);
@@ -824,6 +856,10 @@ module tb_mfib_host;
             repeat (10) @(posedge clk);
             check_counter_read(16'h0100, 8'd0, "quiet");
             end_test;
+        end
+
+        if (in_group("counter_atomic")) begin
+            restart;
 
             begin_test("counter_64bit_atomic");
             @(negedge clk);
@@ -843,6 +879,10 @@ module tb_mfib_host;
             check_counter_read(16'h0221, 8'd2, "tx pair quiet");
             check(m_tx_bytes[2][63:32] != 32'h4, "tx bytes did not carry into the high word");
             end_test;
+        end
+
+        if (in_group("table")) begin
+            restart;
 
             begin_test("table_write_read");
             handshakes_before = handshakes[0] + handshakes[1] + handshakes[2];
@@ -1017,7 +1057,9 @@ module tb_mfib_host;
             end_test;
         end
 
-        if (!$test$plusargs("no_ring")) begin
+        if (in_group("ring")) begin
+            restart;
+
             begin_test("ring_overflow");
             before = htx_data_count;
             tx_buf[0] = 8'h11; tx_buf[1] = 8'h00; tx_buf[2] = 8'h38;

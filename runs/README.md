@@ -22,6 +22,10 @@ The figures come from the files that the flow writes under `build/flow/`:
 | `pnr/seedN/floorplan.txt` | `make pnr`, `make pnr-seeds` | where the clock resources, units, cross-die stages, block RAMs and SRAM capture registers were placed |
 | `mutate/mutate.log` | `make mutate` | each planted fault and the check that caught it |
 
+`make test` also writes `build/step-times.txt`, the wall and processor time
+of each step, and `build/time-limits.txt`, every simulation stopped at its
+time limit.
+
 Logs, netlists, routed designs and bitstreams stay in `build/` and are never
 committed. A record quotes the lines it needs.
 
