@@ -1,7 +1,8 @@
 # out-of-context timing of the port units, outside CI
 OOC_PORTS_DIR   := $(BUILD)/ports/ooc
-OOC_PORTS_UNITS := mfib_rx_mac mfib_parser mfib_egress
+OOC_PORTS_UNITS := mfib_rx_mac mfib_parser mfib_key_stage mfib_egress
 OOC_PORTS_RTL   := rtl/mac/mfib_crc32_byte.v rtl/mac/mfib_rx_mac.v rtl/parser/mfib_parser.v \
+                   rtl/top/mfib_key_stage.v \
                    rtl/egress/mfib_egress.v rtl/common/mfib_async_fifo.v \
                    rtl/common/mfib_flush_fsm.v rtl/common/mfib_sync.v rtl/common/mfib_reset_sync.v
 
