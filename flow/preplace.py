@@ -1,5 +1,5 @@
-# nextpnr-ecp5 pre-place script: the transmit FIFO sites and regions for the
-# SRAM A read registers are the only location constraints of the design.
+# nextpnr-ecp5 pre-place script: the transmit FIFO sites and bands for the
+# SRAM read registers are the only location constraints of the design.
 # Every other cell is left to the placer. Keeping the SRAM capture registers
 # beside their pads alone was tried and moved clk_sram's long route to the
 # next register (nineteenth and twentieth runs).
@@ -35,15 +35,18 @@ for name, cell in ctx.cells:
 if bound != len(COLUMNS):
     raise SystemExit(f"preplace: bound {bound} of {len(COLUMNS)} transmit FIFOs")
 
-# SRAM A read data. The 36 data pads span the top edge and the return FIFOs
-# sit with the engines low in the middle of the die, and the placer put the
-# one register between the capture cell and the FIFO at either end, which
-# left a route across the die in one clk_sram cycle (twenty-seventh run,
-# seeds 1, 3 and 4). Each register after the capture cell is kept within
-# three tiles of its pad, and the transfer register after it half way to
-# the engines, so the distance is split over two cycles.
-ENGINES = (72, 62)
-BAND = 8
+# SRAM read data. The data pads of SRAM A span the top edge and those of
+# SRAM B the bottom, and two registers lie between a capture cell and the
+# engines' return FIFO. Left alone, the placer put both registers at one
+# end, leaving a route across the die in one clk_sram cycle (twenty-seventh
+# run). Pinning them to fixed points moved the engines and the crossing to
+# the other bank (twenty-eighth run). Each register after a capture cell is
+# kept within a third of the die of its pad, and each transfer register in
+# the middle band, so no cycle holds more than about two thirds of the die.
+NEAR_ROWS = 32
+MIDDLE = (32, 63)
+ENGINES_X = 72
+SPREAD = 20
 
 
 def data_input(cell):
@@ -56,17 +59,19 @@ def data_input(cell):
     return net.driver.cell.name
 
 
-pad_x = {}
-for bit in range(36):
-    for key, value in ctx.cells[f"dq[{bit}].pad_a"].attrs:
-        if key == "BEL":
-            pad_x[bit] = int(value.split("/")[0][1:])
+pads = {}
+for side in ("a", "b"):
+    for bit in range(36):
+        for key, value in ctx.cells[f"dq[{bit}].pad_{side}"].attrs:
+            if key == "BEL":
+                x, y = value.split("/")[:2]
+                pads[f"dq[{bit}].pad_{side}$IOL"] = (int(x[1:]), int(y[1:]))
 
 near = {}
 for name, cell in ctx.cells:
     source = data_input(cell) if cell.type == "TRELLIS_FF" else None
-    if source and source.startswith("dq[") and source.endswith("].pad_a$IOL"):
-        near[name] = int(source[3:source.index("]")])
+    if source in pads:
+        near[name] = pads[source]
 
 xfer = {}
 for name, cell in ctx.cells:
@@ -74,17 +79,16 @@ for name, cell in ctx.cells:
     if source in near:
         xfer[name] = near[source]
 
-for name, bit in near.items():
-    x = pad_x[bit]
-    ctx.createRectangularRegion(f"near{bit}", max(x - 3, 1), 1, min(x + 3, 125), 4)
-    ctx.constrainCellToRegion(name, f"near{bit}")
+for index, (name, (x, y)) in enumerate(sorted(near.items())):
+    rows = (1, NEAR_ROWS) if y < 47 else (94 - NEAR_ROWS, 94)
+    ctx.createRectangularRegion(f"near{index}", max(x - SPREAD, 1), rows[0], min(x + SPREAD, 125), rows[1])
+    ctx.constrainCellToRegion(name, f"near{index}")
 
-for name, bit in xfer.items():
-    x = (pad_x[bit] + ENGINES[0]) // 2
-    y = ENGINES[1] // 2
-    ctx.createRectangularRegion(f"xfer{bit}", x - BAND, y - BAND, x + BAND, y + BAND)
-    ctx.constrainCellToRegion(name, f"xfer{bit}")
+for index, (name, (x, y)) in enumerate(sorted(xfer.items())):
+    low, high = min(x, ENGINES_X) - SPREAD // 2, max(x, ENGINES_X) + SPREAD // 2
+    ctx.createRectangularRegion(f"xfer{index}", max(low, 1), MIDDLE[0], min(high, 125), MIDDLE[1])
+    ctx.constrainCellToRegion(name, f"xfer{index}")
 
-print(f"preplace: {len(near)} SRAM A capture and {len(xfer)} transfer registers in regions")
-if len(near) != 36 or len(xfer) != 36:
-    raise SystemExit("preplace: SRAM A read registers not found")
+print(f"preplace: {len(near)} SRAM capture and {len(xfer)} transfer registers in bands")
+if len(near) != 72 or len(xfer) != 72:
+    raise SystemExit("preplace: SRAM read registers not found")
