@@ -6,12 +6,12 @@ which this document uses, x grows to the right and y grows downward, so row
 0 is the top edge. The pins fix the outline of the floorplan: the four PHYs
 of ports 0 to 3 on the left side, the four of ports 4 to 7 on the right,
 SRAM A along the top and SRAM B in the two bottom corners. Everything inside
-is left to the placer, apart from the eight transmit FIFO block RAMs, and
-the design is built so that it does not depend on where the placer puts a
-unit: every signal between a port unit and a central unit is registered at
+is left to the placer, apart from the eight transmit FIFO block RAMs and the
+bands of the SRAM read registers, and the design is built so that it does
+not depend on where the placer puts a unit: every signal between a port unit and a central unit is registered at
 both ends (Unit interfaces, Cross-die register stages).
 
-The figures below come from the routed design of release 1.1 on the
+The figures below come from the routed design of release 1.2 on the
 committed seed, 3, written by ``flow/floorplan_report.py`` into
 ``floorplan.txt`` beside each seed's results. The README names the run.
 Other seeds place the units differently; the pins, the clock resources and
@@ -54,36 +54,37 @@ Units
 On the committed seed the receive MACs sit against their pins, and the
 egress units form a band across the upper half of the die, over the EBR row
 that holds their transmit FIFOs. The buffer fills the left half from top to
-bottom with the data blocks of EBR rows 22 and 46. The parsers and the
+bottom with the data blocks of EBR rows 22, 46 and 70. The parsers and the
 lookup end of their key stages sit in the lower corners, ports 0 to 3 on the
-left and 4 to 7 on the right, and the lookup unit between them across the
-lower half, with the top-level table and the filter stage beside it. The
-host unit takes the right half of the upper middle, and its counter block
-reaches down beside the lookup unit, where the filter's counter events
-arrive. The punt unit sits between the buffer and the egress band.
+left and 4 to 7 on the right, and the lookup unit between them in the lower
+middle, with the top-level table and the filter stage beside it. The host
+unit takes the right half of the middle, and its counter block sits in EBR
+row 46 between the egress band and the lookup unit. The punt unit sits
+between the buffer and the egress band.
 
 5th to 95th percentile of the tiles of each unit's logic cells:
 
 ==============  ======  ========  ========
 Unit            Cells   Columns   Rows
 ==============  ======  ========  ========
-receive MAC      3,231  3-123     28-62
-parser           6,622  4-117     53-86
-lookup          11,062  32-100    60-90
-SRAM control     1,350  18-118    7-89
-buffer          27,643  15-68     4-83
-egress          12,530  15-102    21-48
-punt             2,766  35-66     19-56
-host            13,369  65-119    14-91
+receive MAC      3,186  2-123     29-63
+parser           6,815  14-112    61-90
+lookup          11,011  45-98     55-87
+SRAM control     1,373  14-115    7-87
+buffer          25,995  10-63     4-86
+egress          12,544  12-108    18-48
+punt             2,717  33-73     15-49
+host            13,538  63-119    15-88
 ==============  ======  ========  ========
 
 The receive MACs' range spans both sides; each port's own cells lie within
 about 15 columns of its pins. The SRAM controllers sit with the lookup unit,
-so their read path crosses the die from SRAM A's pads on the top edge. The
-first fabric register behind each read capture is a median of 29 tiles from
-its nearest SRAM A pad and at most 84; for SRAM B, whose pins are split over
-both bottom corners, a median of 24 and at most 58. clk_sram met its period
-with 0.80 ns to spare on the committed seed.
+so their read path crosses the die from SRAM A's pads on the top edge. It
+is split over two cycles by the bands of the pre-place script (Constraints).
+The first fabric register behind each read capture is a median of 27 tiles
+from its nearest SRAM A pad and at most 44; for SRAM B, whose pins are split
+over both bottom corners, a median of 20 and at most 33. clk_sram met its
+period with 1.29 ns to spare on the committed seed.
 
 Cross-die register stages
 -------------------------
@@ -93,15 +94,15 @@ Centres of the stage registers on the committed seed, in tiles:
 =============================  ===============  ===============
 Stage                          Ports 0 to 3     Ports 4 to 7
 =============================  ===============  ===============
-receive stream, buffer copies  (14, 41)         (69, 37)
-receive stream, band           (13, 52)         (108, 62)
-slot, band                     (17, 68)         (41, 76)
-class, middle                  (22, 69)         (37, 76)
-key stage, lookup end          (18, 66)         (105, 74)
-read bus copy                  (54, 29)         (68, 28)
+receive stream, buffer copies  (12, 43)         (62, 39)
+receive stream, band           (14, 64)         (108, 63)
+slot, band                     (28, 74)         (53, 84)
+class, middle                  (30, 75)         (48, 83)
+key stage, lookup end          (28, 71)         (101, 77)
+read bus copy                  (54, 25)         (68, 24)
 =============================  ===============  ===============
 
-The result registers sit at (50, 73), between the lookup unit and the
+The result registers sit at (52, 66), between the lookup unit and the
 buffer's retirement logic. The read bus copies each sit between the
 buffer's output register and the four egress units that they feed. The
 egress ready register carries no name that the report can find after
@@ -116,19 +117,18 @@ The die has four block RAM rows (rows 22, 46, 70 and 82). The design uses
 =======================================  =====  ===========  ==========
 Memory                                   EBR    Columns      Rows
 =======================================  =====  ===========  ==========
-buffer cell data, 8 groups of 8             64  4-120        22, 46
-buffer descriptor queues                     9  40-55        70, 82
-buffer link memories, reader and walker      6  13-42        46, 70
-buffer free FIFO                             3  35-40        46
-buffer reference counts                      1  53           70
-top-level table, 4 banks of 2                8  71-87        70
+buffer cell data, 8 groups of 8             64  4-120        22, 46, 70
+buffer descriptor queues                     9  15-69        46
+buffer link memories, reader and walker      6  8-49         46, 70
+buffer free FIFO                             3  40-44        70
+buffer reference counts                      1  37           46
+top-level table, 4 banks of 2                8  69-84        70
 transmit FIFOs                               8  22-84        46
-punt memory and host transmit memory         5  51-75        46
-host counters and SPI ring                   3  93-118       22, 82
+punt memory and host transmit memory         5  55-82        22, 46
+host counters and SPI ring                   3  64-87        22, 46
 =======================================  =====  ===========  ==========
 
-The transmit FIFOs are the only cells with a location constraint.
-``flow/preplace.py`` binds each one to the site of row 46 nearest a fixed
+``flow/preplace.py`` binds each transmit FIFO to the site of row 46 nearest a fixed
 column, 22, 26, 29 and 33 for ports 0 to 3 and 73, 77, 80 and 84 for ports
 4 to 7, so each FIFO sits on the half of the die of its port. Left free, the
 placer put a left port's FIFO on the right half on two seeds of the
@@ -138,9 +138,20 @@ die twice in one cycle.
 Constraints
 -----------
 
-Apart from the pins in ``constraints/mfib.lpf`` and the transmit FIFO sites,
-no region or location constraint is used, and the static placer and router1
-are used. The trials are recorded in ``runs/``:
+The same script keeps the two registers between each SRAM read capture cell
+and the engines' return FIFO in bands. The first is kept within 32 rows and
+20 columns of its pad, and the transfer register in the middle band (rows
+32 to 63), between its pad's column and the engines' usual column (72) and
+10 columns beyond. Left free, the placer put both registers at one end of
+the path, and one clk_sram cycle held a route across the die with no logic
+in it (twenty-seventh run). Fixed regions for SRAM A alone moved the engines
+and the crossing to SRAM B and stalled the router on one seed
+(twenty-eighth run).
+
+Apart from the pins in ``constraints/mfib.lpf``, the transmit FIFO sites and
+the SRAM read register bands, no region or location constraint is used, and
+the static placer and router1 are used. The trials are recorded in
+``runs/``:
 
 * regions for every unit, and bands for the port units, both with the
   static placer, whose legaliser stalled;
@@ -150,7 +161,8 @@ are used. The trials are recorded in ``runs/``:
   which lost every clock against the static placer;
 * the SRAM capture registers kept within three tiles of their pads, which
   moved clk_sram's long route to the next register and failed clk_sram on
-  more seeds;
+  more seeds, and fixed regions for both registers of SRAM A, which moved
+  the engines and the long route to SRAM B;
 * router2, which completed the seeds on which router1 stalled, at a lower
   clk_core.
 
@@ -174,3 +186,11 @@ lookup core to the key stages became the late path on two seeds until the
 take started from flops. On the committed seed clk_core has 0.565 ns of
 slack and clk_sram 0.80 ns, against 0.366 and 0.81 ns in release 1.0
 (twenty-second to twenty-fifth runs).
+
+Release 1.2 changes no pin, clock or PLL setting. Its changes to the key
+stage, the buffer's refusal counts and hold queue, the host's counter block
+and the punt unit's host transmit start moved the placement enough that the
+SRAM read path, which met clk_sram on the committed seed of release 1.1,
+crossed the die in one cycle and missed clk_sram on two seeds of four, and the bands above
+were added. On the committed seed clk_core has 0.763 ns of slack and
+clk_sram 1.285 ns (twenty-ninth run).
