@@ -238,7 +238,9 @@ input, 2.75 ns at the first-byte register and 2.51 ns at the shift register,
 clock-to-output included. The other seven bits reach the ring from the shift
 register in 1.09 to 1.71 ns. Before the change the pad drove the ring's data
 input through 2.6 to 2.8 ns of route that no budget covered. These figures
-come from one seed, and the input cell register carries nextpnr's fixed
+come from seed 3 of a routed trial of the change before release 1.2, not
+from the release itself, in which the input cell register was again placed
+in the MOSI pad's IOLOGIC. The input cell register carries nextpnr's fixed
 figures, as the MISO output cell does.
 
 MISO changes on the falling edge of SCK. Its register, the top bit of the
