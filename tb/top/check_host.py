@@ -411,7 +411,7 @@ def reset_windows(events):
     return [window for window in windows if window[0] > 2000]
 
 
-def punt_queue(context):
+def punt_queue(context, labels=PUNT_LABELS):
     """Every punted frame of the run in the order it met the bucket, matched to the probe.
 
     The punt queue is one queue in retirement order, and the frames of one
@@ -425,8 +425,8 @@ def punt_queue(context):
     for port in range(8):
         for index, frame in enumerate(record["frames"][port]):
             kind = frame["label"].split(":")[-1]
-            if kind in PUNT_LABELS:
-                punted[port].append((index, frame["label"], PUNT_LABELS[kind],
+            if kind in labels:
+                punted[port].append((index, frame["label"], labels[kind],
                                      bytes.fromhex(frame["data"])))
     queue, wrong = [], []
     taken = [0] * 8

@@ -1,5 +1,3 @@
-from collections import Counter
-
 import check_host
 from mfib import refmodel
 
@@ -16,38 +14,7 @@ LABELS = {"igmp": refmodel.PUNT_IGMP, "pim": refmodel.PUNT_PIM, "rpf": refmodel.
 
 def punt_queue(run, record, rx):
     """Every punted frame in the order it met the bucket, matched port by port to the probe."""
-    decisions = check_host.punt_decisions(run)
-    read = Counter((status >> 16 & 7, data) for status, data in check_host.punts_read(run))
-    punted = [[] for _ in range(8)]
-    for port in range(8):
-        for index, frame in enumerate(record["frames"][port]):
-            kind = frame["label"].split(":")[-1]
-            if kind in LABELS:
-                punted[port].append((index, frame["label"], LABELS[kind],
-                                     bytes.fromhex(frame["data"])))
-    queue, wrong = [], []
-    taken = [0] * 8
-    for port, reason, length, decided in decisions:
-        if taken[port] >= len(punted[port]):
-            wrong.append(f"a decision at {decided:.0f} ns for port {port}, which punted no more")
-            continue
-        index, label, wanted, data = punted[port][taken[port]]
-        taken[port] += 1
-        end = rx[port].get(index, {}).get("end")
-        if reason != wanted or length != len(data) or end is None:
-            wrong.append(f"port {port} frame {index} ({label}, {len(data)} bytes) met the bucket "
-                         f"with reason {reason} and {length} bytes, end {end}")
-        accepted = read[(port, data)] > 0
-        if accepted:
-            read[(port, data)] -= 1
-        queue.append({"port": port, "index": index, "label": label, "length": length,
-                      "end": end, "decided": decided, "accepted": accepted,
-                      "words": (length + 3) // 4,
-                      "cells": (length + check_host.CELL_BYTES - 1) // check_host.CELL_BYTES})
-    for port in range(8):
-        for index, label, _, _ in punted[port][taken[port]:]:
-            wrong.append(f"port {port} frame {index} ({label}) never met the bucket")
-    return queue, wrong
+    return check_host.punt_queue({"run": run, "record": record, "rx": rx}, LABELS)
 
 
 def pop_times(run):
