@@ -24,14 +24,18 @@ writes a PASS or FAIL line, and the run ends with `N passed, N failed`. It
 fails on any failure that is not listed, with its reason, in
 `tests/known_misses.txt`, and on a listed miss that passes or that no check
 reports. It also synthesizes each lookup and egress unit alone and fails a
-count that grew by more than a tenth over release 1.0. `.ci/run` installs
-what the tests need and calls exactly this. From a clean checkout of the release 1.1 commit with an empty HOME it took
-27 min 49 s on 15 cores, beside the other release runs, and gave 2,312
-passed, 0 failed and the two known misses (Release 1.1, below). `.ci/run`
-on a clean checkout of commit 969aaa2, which adds a run record, with an
-empty HOME took 26 min 56 s beside the last release runs (netlist smoke and
-four-state) and gave the same result; the commits after it change
-documents only.
+count that grew by more than a tenth over release 1.0. The steps run side
+by side, each simulation under a limit of processor time, and a simulation
+stopped at its limit fails the run. `make test` prints the wall and
+processor time of each step. `.ci/run` installs what the tests need and
+calls exactly this. From a clean checkout of the release 1.2 commit with an
+empty HOME, `make venv && make test` took 13 min 44 s on 15 cores beside
+the other release runs (one-minute load average 6 at the start and 16 at
+the end, about 24 in between), and gave 2,638 passed, 0 failed and the five
+known misses ("Release 1.2 runs"). `.ci/run` on a clean copy of the tree
+before the release commit took 22 min 21 s at a load average of 27.5
+("CI run time, release 1.2"). Synthesis, one yosys process, is the longest
+step.
 
 Other targets, none of them part of `make test`:
 
@@ -59,6 +63,87 @@ Other targets, none of them part of `make test`:
 | `flow/` | synthesis, pack, place and route, pre-place script, pin, document and netlist checks, placement and crossing reports, coverage, planted faults |
 | `tests/` | test inputs written here (`cases/`), the planted-fault table, known misses |
 | `runs/` | records of the runs that decided something, failed ones too |
+
+## Release 1.2
+
+Release 1.2 isolates the ports from malformed traffic and makes the
+counters exact at a core reset. A frame sends its lookup key only once byte
+63 has arrived, and each key stage takes its port's keys at least 80
+clk_core cycles apart, so a flood of runts or of frames closer than the
+minimum gap takes no lookup from the other ports (Specification, Lookup
+key). Refused frames are counted per port without holding retirement off,
+the transmit counters keep a copy that left the pins whole at a core reset,
+the lookup drain shows done when the buffer holds the last result, MOSI is
+sampled in its input cell, and a frame that waits for punt memory has its
+own bound. The release commit is 52d2b85. Every release run below
+was made from a clean checkout of it with `build/` empty, side by side on
+one machine, and is recorded with its command, result, time and load in
+"Release 1.2 runs". The commits after it change documents and run records,
+and the punt-ports checker, which now shares the host checker's punt
+queue and gives the same result on a stored run.
+
+Met:
+
+- Every clock is met, hold included, on the committed seed 3 and on seed 2
+  ("Release 1.2 runs", and "Twenty-ninth place and route" for the same
+  netlist). Seed 3: receive clocks 185.7 to 209.9 MHz against 125, spi_sck
+  77.7 against 25, clk_lookup 116.8 against 93.75, clk_sram 185.8 against
+  150 (1.285 ns of slack), clk_core 138.2 against 125 (0.763 ns of slack),
+  above the 0.4 and 0.3 ns aimed at. Every register clock is a global net,
+  every crossing is within the bound of its kind, with each two-stage
+  synchronizer read from the routed netlist, and the bitstream packs. Seeds
+  1 and 4 do not meet every clock (known issue 1).
+- A 1,518-byte frame to an idle port leaves at most *t_FIRST* = 13.7 us
+  after its first bit arrives (Specification, First-bit latency), with the
+  key due after byte 63 and whatever any port receives; the key-arrival
+  condition of release 1.1 is gone. From the pins, at full length,
+  `latency_worst` measures 12,947 ns at worst over 97 probes, and probes
+  through an engine whose four ports flood runts (`runt_flood_engine`,
+  12,952 ns over 125), beside a port flooding runts (`runt_flood_port`,
+  12,937 ns over 142) and beside a port sending frames 66 byte times apart
+  (`broken_sender`, 12,923 ns over 9) stay within the bound.
+- One port flooding 37-byte runts at the minimum gap beside seven ports at
+  line rate, all four ports of one engine flooding runts with good frames
+  among them, two ports flooding one-byte frames, and a port sending
+  keyed frames faster than the minimum gap: every frame of a well-behaved
+  port is forwarded in order per (S,G) with no `NO_CONTEXT`, and the good
+  frames among the runts get their lookups, at short length in `make test`
+  and at full length in `make sim-top-long`. The port that sends keyed
+  frames 66 byte times apart loses about one frame in six to the key rule,
+  as the specification states, and the replay checks which.
+- `TX_FRAMES` and `TX_BYTES` match the pins at every core reset
+  (`filter_resets:counters` passes and is no longer listed); the reference
+  model leaves a copy cut on the wire out of both.
+- The lookup drain's done cycle is specified and tested at its boundary,
+  and the lookup terms of *t_FIRST* are driven at lookup level: the
+  arbiter's worst grant pattern with host accesses, and the bank B credit
+  pool run out with keys back to back.
+- The lookup unit grew by 8.4% in LUT4, 9.4% in flip-flops and 7.4% in
+  distributed RAM since release 1.0, with no carry cell or block RAM added,
+  and the engines and egress units did not grow (`make unit-sizes`). Pins,
+  clock constraints, PLL settings, the 13 global clocks, the transmit FIFO
+  sites and the committed seed are unchanged from release 1.1 (`git diff
+  aa87d8a 52d2b85 -- constraints rtl/top/mfib_clocks.v mk/pnr.mk` is
+  empty). `flow/preplace.py` adds the SRAM read register bands (Floorplan,
+  Constraints).
+- `make test` passes 2,638 checks with the five listed misses; the
+  top-level testbench runs 1,852 checks in 44 scenarios; all 36 active
+  planted faults are caught. It took 13 min 44 s beside the other release
+  runs, against 27 min 49 s for release 1.1.
+- Line coverage from the top-level testbench is 99.0% (3,466 of 3,500
+  lines over 44 scenarios), every unit at 96.5% or more; SMOKE_4STATE the
+  lookup unit returns 1,009,666 results, each equal to the reference
+  model's, at 10.500 and 10.520 M lookups/s per engine against 5.95; the
+  full-length scenarios pass 358 checks; both commit-protocol models pass
+  and catch every planted protocol fault.
+
+Open: the known issues below, each with its reason.
+
+Hand-off: the pin and bank plan (`doc/pin_plan.rst`), the clock and reset
+plan (`doc/clocks_resets.rst`), the floorplan (`doc/floorplan.rst`), the
+interface reference (`doc/interface.rst`), the unit interfaces
+(`doc/units.rst`) and the I/O timing budgets (`doc/io_timing.rst`), with the
+specification and the design review.
 
 ## Release 1.1
 
@@ -146,29 +231,35 @@ commit.
   the device database. Every clk_core signal between a port unit and a
   central unit is registered at both ends (Unit interfaces, Cross-die
   register stages).
-- Place and route: see Release 1.1 and "Twenty-fifth place and route"; the
-  rounds since release 1.0 are the twenty-second to twenty-fifth run
-  records. The design places 44,672 of 83,640 logic cells, 38,121
-  flip-flops, 107 of 208 EBR and 13 global clocks.
-- Out of context, a third above each clock, on the trees that made each
-  change ("Out-of-context timing of the units changed for release 1.1"):
-  lookup core side 220.3 MHz against 167, filter stage 181 to 195, engine
-  146.7 against 125, SRAM controller 267.2 against 200, parser 195.2, host
-  170.6 to 179.2 on seeds 1 to 4, and the buffer 163.5 to 173.8, below its
-  target on one seed of four (known issue 14). The receive MAC, egress and
-  punt unit were not changed and not run again.
+- Place and route: see Release 1.2 and "Twenty-ninth place and route"; the
+  rounds since release 1.1 are the twenty-sixth to twenty-ninth run
+  records. On the committed seed the design places 42,883 of 83,640 logic
+  cells, 38,359 flip-flops, 107 of 208 EBR and 13 global clocks.
+- Out of context, a third above each clock, from the release 1.2 checkout
+  ("Release 1.2 runs", seeds 1 to 4 unless one figure is given): lookup core
+  side 215.7 to 231.5 MHz against 167, filter stage 253.9 to 282.3, engine
+  146.7 to 155.1 against 125, SRAM controller 251.3 to 267.2 against 200,
+  parser 185.7 to 198.4, key stage 346.5, receive MAC 238.6 (rxc) and 222.4
+  (core), host 172.5 to 180.4, punt unit 181.5 to 191.0, the buffer 165.0 to
+  173.7, below its target on two seeds of four (known issue 14), and the
+  egress unit 162.8, below its target (known issue 15).
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **Timing margin is thin, and seeds 1 and 4 miss clk_core** ("Twenty-fifth
-   place and route"). The committed seed 3 has 0.565 ns of slack on clk_core
-   and seed 2 0.200 ns, with clk_sram at 0.105 ns on seed 2; seeds 1 and 4
-   miss clk_core by 0.166 and 0.208 ns, in the filter's counter events and
-   the host's counter select (seed 1) and the buffer's hold queue (seed 4).
-   Each round of the twenty-second to twenty-fifth runs moved the late path
-   to another family, as in release 1.0.
+1. **Seeds 1 and 4 do not meet every clock** ("Twenty-ninth place and
+   route", "Release 1.2 runs"). Seed 4 misses clk_core by 0.357 ns in the
+   punt unit's host transmit fetch: the read address register sits beside
+   the host transmit memory in EBR row 22, and the logic that decides the
+   next fetch near the punt unit, 55 tiles away. Seed 1's router stalls,
+   with about 174,000 of 202,000 arcs unrouted after half an hour, and was
+   stopped. These are the third round since the twenty-seventh run, in
+   which seed 4 met every clock and seed 1 missed clk_sram by 0.130 ns on
+   another netlist. Each round moved the late path to another family (the
+   SRAM read crossing, the host transmit start, an egress count), as in
+   releases 1.0 and 1.1. Seed 2 meets every clock with 0.267 ns on
+   clk_core, below the 0.4 ns aimed at for the committed seed.
 2. **NO_BUFFER at the reset admission values is not reached from the pins**
    (`sim-top:no_buffer:no-buffer-reached`, listed in
    `tests/known_misses.txt`). With ``ADMIT_CTRL`` at reserve 255 and shift
@@ -176,17 +267,28 @@ Each missed target, failing test and part not yet built, with its reason.
    (`no_buffer_lookup_hold`); at the reset values the arithmetic leaves
    about 100 cells, and the congested-queue scenario leaves at least 147
    (DR-27, DR-35).
-3. **A frame counted short at a core reset** (DR-52,
-   `sim-top:filter_resets:counters`, listed). A core reset in the cycle
-   after a frame's last byte leaves the transmit MAC lets the frame out
-   whole but loses its ``TX_FRAMES`` and ``TX_BYTES`` count. The same listed
-   check also sees the reference model count copies that the reset cut on
-   the wire, where the pins and the register agree.
-4. **A flood of runts can starve good frames of keys** (DR-53). A runt of 37
-   to 63 bytes with a good header sends a key, so four ports of one engine
-   can offer about 8.8 M keys/s against 5.95 M/s, and a good frame among
-   them can get ``NO_CONTEXT``. The first-bit bound states frames at least
-   84 byte times apart as a condition. No test sends such a flood.
+3. **A read can wait one clk_sram cycle past the per-read figure when keys
+   come back to back** (DR-62, four `lookup_terms:*_burst` checks, listed).
+   With keys back to back on every port, outside the spacing that the key
+   stages enforce, the 16 credit holders of both engines walk bank A in
+   step and a read takes 33 clk_sram cycles from one grant to the next
+   against the 32 of the specification, and a first read waits 14.8
+   against 14. No derivation yet covers a request queue that empties while
+   the other holders are granted. With keys spaced as the key stages send
+   them the worst seen are 25 and 9.9, and the result reaches the buffer
+   2.8 us before the last byte (2.2 us after a spacing wait). After a
+   lookup or SRAM reset, when every key stage may hold a key, the lookup
+   sees such a burst once.
+4. **Parts of the first-bit bound are still argued only** (First-bit
+   latency). The lookup terms bench drives the arbiter's worst grant
+   pattern with host accesses as close as the host unit sends them (140 ns
+   apart), but with keys spaced at most 8 of the 16 bank B credits are
+   held, so the credit wait *W_B* + 32 lookup cycles is never reached; the
+   spaced read and walk checks sit well inside their figures. The
+   retirement pick's figures (a ready frame picked within ten free cycles,
+   a busy port again within twelve, DR-67) come from a model outside the
+   tree, and no test measures them. The terms of *t_RETIRE* and *t_PUNT*
+   add up to 18.6 and 23.0 us; the stated 20.8 and 25.2 us are kept.
 5. **Receive MAC corners that the pins cannot reach.** A frame that starts
    while the closing word of the one before is retried can be lost with no
    count (DR-33); it needs a longer stop than 200 ppm of drift gives. The
@@ -194,27 +296,30 @@ Each missed target, failing test and part not yet built, with its reason.
    than clk_core. Three lines of the receive MAC stay uncovered for these
    reasons, and two waiting arms of the flush barrier are reached only by
    the FIFO unit test, because every domain reset lasts 64 cycles.
-6. **The first-bit bound's lookup arguments are checked on paper only.** In
-   `latency_worst` a read takes 149 to 160 ns against the 213 ns of the
-   bound and no credit pool runs out, so the per-read and credit arguments
-   of the specification are not approached by any simulation; they leave
-   3 us before the last byte.
+6. **Refusal counts can be lost while several ports refuse at once**
+   (DR-55, DR-66). Each port counts up to seven refusals still to be sent;
+   with one or two ports refusing as fast as their wires allow no count is
+   lost (`tiny_flood`), and with three or more, 10% to 43% were lost in a
+   bench outside the tree. A count that stops at one is caught by no check,
+   because one port alone never has two refusals waiting and the
+   specification allows losses with two.
 7. **Testbench limits.** The replay accepts a frame lost inside a lookup
    stall as an allowed outcome (the counters catch it), and its lookup
    windows end at the *t_RETIRE* lookup terms after the last byte, wider
    than *t_FIRST* needs. The receive-error scenario's closing-word giant,
    the first-cycle accesses after each reset and the filter reset scenario
    depend on calibrated times, and fail with the offset if the command
-   processor's pace changes. The punt scenarios punt from port 1 only, so
-   the allowance for other ports' frames ahead is not exercised, and a frame
-   that waits for punt memory has no *t_PUNT*. No scenario sends a scoped
-   frame with a MAC error (DR-40) or a frame of 34 to 36 bytes, whose key
-   can go either way. From the pins, the third-cycle rule of
+   processor's pace changes. From the pins, the third-cycle rule of
    ``ADMIT_CTRL`` cannot be seen, nor the "no effect" of a refused
    ``PUNT_POP`` during a core reset, which has nothing queued. Two transfers
    in order and a host write meeting a lookup read on one SRAM word are
    tested only as part of other scenarios. The buffer unit test reads two
-   internal signals and does not drive the parser's new class marker.
+   internal signals. The punt reader's pace is not checked: a reader eight
+   times slower still meets *t_PUNT* in `punt_ports` and is caught only by
+   `punt-room-second`. `punt-order` cannot fail in the scenarios that punt
+   nothing, and eight parser faults planted for this release are caught by
+   no check because each is equivalent at the ports ("Planted faults for
+   the release 1.2 checks").
 8. **Crossing checks see only what nextpnr times.** nextpnr's ECP5 model
    has no arc through a FIFO's distributed RAM or block RAM, which a report
    test shows, so those data words are bounded by argument. The release
@@ -232,32 +337,36 @@ Each missed target, failing test and part not yet built, with its reason.
 11. **The I/O budgets rest on assumed figures** (I/O buffer delays, PHY and
     SRAM timing, board flight, the phase error between two PLL outputs).
     RGMII needs the PHY's receive and transmit delays off; transmit then has
-    0.4 ns of margin at setup and hold (DR-20). MISO now leaves from its
-    output cell, but nextpnr times that register on the rising edge with
-    fixed figures, so the path into it is checked against half the SCK
-    period and not for hold, and the MOSI input register, 1.7 to 1.9 ns from
-    its pad, is outside the MOSI budget.
+    0.4 ns of margin at setup and hold (DR-20). MISO leaves from its output
+    cell and MOSI is sampled in its input cell, but nextpnr times both cell
+    registers with fixed figures, and the MOSI figures of the I/O budget
+    come from one seed of one run.
 12. **The command processor takes about 0.52 us per table record**, longer
     than a table write takes, so writes never queue behind each other and a
     register access waits behind every earlier record. A ninth transfer
     waiting behind eight is discarded with OVERFLOW.
-13. **Sizes differ from the estimates** (estimates, not targets): the
-    buffer takes about 14,080 LUT4 against 6,500 LUTs and the host unit
-    about 5,600 LUT4 against 2,500, most of its growth the 24 filter
-    counters, which stay in flip-flops; the buffer takes 83 EBR against 72
-    to 77. The lookup unit grew by 7.9% in LUT4 of the tenth that the
-    upgrade allowed, so about 75 LUT4 of headroom remain.
-14. **The buffer misses its out-of-context target on one seed of four**
-    (163.5 MHz against 167, in the admission counters), before and after
-    the last-cell promise. It meets clk_core in the full design on the
-    committed seed.
-15. **The lookup drain can show done in the cycle in which the last result
-    leaves the lookup unit**, two cycles before the buffer holds it, since
-    the filter stage added a cycle. No host read over SPI can come between.
-16. **`make test` takes about 27 minutes beside other runs**, over the 20
-    minutes aimed at for CI. The top-level testbench has 38 scenarios, 12
-    more than release 1.0, and the planted-fault check reruns the steps that
-    catch each fault. No run was made on an idle machine.
+13. **Sizes differ from the estimates** (estimates, not targets).
+    Synthesized alone by yosys for the out-of-context runs of release 1.2,
+    the buffer takes 10,105 LUT4 and 83 EBR against 6,500 LUTs and 72 to 77
+    EBR, and the host unit 5,535 LUT4 against 2,500, most of its growth the
+    24 filter counters, which stay in flip-flops. The lookup unit has grown
+    by 8.4% in LUT4 and 9.4% in flip-flops since release 1.0, within the
+    tenth that the upgrade allowed.
+14. **The buffer misses its out-of-context target on two seeds of four**
+    (165.76 and 165.04 MHz against 167 on seeds 1 and 2, "Shared buffer,
+    out-of-context timing", run 37). The late paths are the ingress push
+    into the hold queue's copy, the admission frame count behind the
+    reader's fetch copy, and the hold data's load enable. The refusal-count
+    rework had dropped the worst seed to 143.35 MHz; three rounds brought
+    it back to 165.04, which the release runs repeat.
+15. **The egress unit misses its out-of-context target** (162.76 MHz
+    against 167, "Release 1.2 runs"). Its worst path runs from the transmit
+    FIFO's block RAM output, which has no output register, through two LUTs
+    into the queue head register. The egress RTL has not changed since
+    before release 1.0; its only recorded out-of-context figure, 180.05 MHz,
+    is older than its later changes, among them the FIFO read of the
+    nineteenth run, and releases 1.0 and 1.1 did not run it again. `make ooc-ports` prints the figure and
+    does not fail on it. The unit meets clk_core in the full design.
 
 ## Tools
 

@@ -1,0 +1,94 @@
+# Release 1.2 runs
+
+Every command below ran from a clean checkout of commit 52d2b85 with an
+empty `build/` (`make venv` first in each checkout) and an empty HOME, six
+checkouts side by side on one machine of 15 cores, all started at 16:21.
+Place and route and `make test` ran at normal priority and the rest under
+`nice -n 10`, so every time includes the others' load. The load column is
+the one-minute load average at the start and at the end of the command.
+
+| Command | Result | Time | Load |
+|---|---|---|---|
+| `make venv && make test` | 2,638 passed, 0 failed, the five known misses | 13 min 44 s | 6.0, 15.5 |
+| `make pnr-seeds` | PNR_SEEDS_RESULT | PNR_SEEDS_TIME | |
+| `make pnr` (seed 3) | PNR_RESULT | PNR_TIME | |
+| `make coverage` | 99.0% of lines (3,466 of 3,500), every unit at 96.5% or more; 44 scenarios run | 30 min 19 s | 6.0, 11.1 |
+| `make netlist-smoke` | SMOKE_RESULT | SMOKE_TIME | |
+| `make four-state` | FOUR_RESULT | FOUR_TIME | |
+| `make sim-lookup-long` | 29 checks pass, 1,009,666 results, 10.500 and 10.520 M lookups/s | 15 min 20 s | 6.0, 14.6 |
+| `make sim-top-long` | 358 checks pass in the eight full-length scenarios | 12 min 13 s | 14.6, 13.9 |
+| `make model` | both models pass, 166,488 and 728,624 states | 36 s | 13.9, 13.0 |
+| `make model-faults` | all 13 planted protocol faults caught | 2 min 36 s | 13.0, 11.1 |
+| `make ooc-buffer-seeds` | 165.76, 165.04, 173.67, 168.32 MHz against 167; fails on seeds 1 and 2 | 23 min 48 s | 6.0, 14.1 |
+| `make ooc-host-seeds` | 179.18, 172.50, 179.24, 180.38 MHz against 167 | 4 min 46 s | 14.1, 11.9 |
+| `make ooc-lookup-seeds` | every unit meets its target on seeds 1 to 4 (below) | 3 min 1 s | 11.9, 10.0 |
+| `make ooc-ports` | receive MAC 238.55 / 222.37, parser 194.63, key stage 346.50, egress 162.76 MHz against 167 | 2 min 5 s | 10.0, 7.8 |
+| `make ooc-parser` | 189.83, 185.67, 198.37, 187.76 MHz against 167 | 37 s | 7.8, 9.1 |
+| `make ooc-punt` | 188.25, 190.95, 181.52, 190.88 MHz against 167 | 1 min 18 s | 6.2, 8.8 |
+| `make unit-sizes` | every lookup and egress unit within a tenth of release 1.0 | 2 min 15 s | 9.1, 8.1 |
+
+`make ooc-punt` was started at 17:00 in the same checkout as the other
+out-of-context runs, after the script of the release runs had left it out.
+
+## make test
+
+Results by step: lint 25, software tests 244, FIFO unit 12, buffer and
+punt units 71, host unit 21 and host rules 7, lookup unit 77, lookup terms
+25 and the four listed burst misses, filter stage 32, top-level table 18,
+port units 186, top-level testbench 1,851 checks in 44 scenarios and the
+listed `sim-top:no_buffer:no-buffer-reached`, synthesis and pack 6, unit
+sizes 4, place-and-route report cases 18, planted faults 41 (36 active rows
+caught and five uncatchable cases rejected).
+
+The step times that `make test` printed (wall and processor seconds):
+
+    step                wall s    cpu s  cores
+    sim-host               273      360    1.3
+    sim-lookup             367      284    0.8
+    mutate                 657     1862    2.8
+    sim-top                743     3204    4.3
+    synth-pack             806      586    0.7
+
+Synthesis (yosys, 778 s) is the longest step. Release 1.1's `make test`
+took 27 min 49 s beside its release runs.
+
+## Place and route
+
+PNR_SECTION
+
+## Out of context
+
+| Unit | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lookup core side | 167 | 231.54 | 219.06 | 216.83 | 215.66 |
+| filter stage | 167 | 253.94 | 254.39 | 282.25 | 275.41 |
+| lookup engine | 125 | 146.65 | 153.78 | 148.48 | 155.06 |
+| SRAM controller | 200 | 267.24 | 255.56 | 255.43 | 251.32 |
+| host | 167 | 179.18 | 172.50 | 179.24 | 180.38 |
+| buffer | 167 | **165.76** | **165.04** | 173.67 | 168.32 |
+| punt unit | 167 | 188.25 | 190.95 | 181.52 | 190.88 |
+| parser | 167 | 189.83 | 185.67 | 198.37 | 187.76 |
+
+`make ooc-ports` runs one seed of the receive MAC, parser, key stage and
+egress unit. The egress unit, unchanged since before release 1.0, reaches
+162.76 MHz against 167: its worst path runs from the transmit FIFO's block
+RAM output through two LUTs into the queue head register. `make ooc-ports`
+prints the figure and does not fail on it. The buffer repeats the figures
+of run 37 ("Shared buffer, out-of-context timing") exactly.
+
+## Unit sizes
+
+| Unit | LUT4 | CCU2C | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|
+| lookup unit, 1.0 | 3,688 | 206 | 5,368 | 298 | 8 |
+| lookup unit, 1.2 | 3,999 (+8.4%) | 206 (0) | 5,871 (+9.4%) | 320 (+7.4%) | 8 (0) |
+| lookup engine, 1.0 and 1.2 | 784 | 64 | 1,029 | 90 | 0 |
+| egress unit, 1.0 | 677 | 84 | 692 | 0 | 1 |
+| egress unit, 1.2 | 676 | 84 | 692 | 0 | 1 |
+
+The lookup unit grew from release 1.1 (3,981 LUT4 and 5,819 flip-flops) by
+the filter's registered counter events and the drain's abort flag.
+
+## Not run or not met
+
+OPEN_SECTION
