@@ -10,8 +10,8 @@ the one-minute load average at the start and at the end of the command.
 | Command | Result | Time | Load |
 |---|---|---|---|
 | `make venv && make test` | 2,638 passed, 0 failed, the five known misses | 13 min 44 s | 6.0, 15.5 |
-| `make pnr-seeds` | PNR_SEEDS_RESULT | PNR_SEEDS_TIME | |
-| `make pnr` (seed 3) | PNR_RESULT | PNR_TIME | |
+| `make pnr-seeds` | seeds 2 and 3 meet every clock and pack; seed 4 misses clk_core by 0.357 ns; seed 1's router stalled and was stopped | 67 min 49 s | 6.0, 2.1 |
+| `make pnr` (seed 3) | every clock met, clk_core 0.763 ns and clk_sram 1.285 ns of slack; the same bitstream configuration as seed 3 of `make pnr-seeds` | 55 min 54 s | 6.0, 8.1 |
 | `make coverage` | 99.0% of lines (3,466 of 3,500), every unit at 96.5% or more; 44 scenarios run | 30 min 19 s | 6.0, 11.1 |
 | `make netlist-smoke` | SMOKE_RESULT | SMOKE_TIME | |
 | `make four-state` | FOUR_RESULT | FOUR_TIME | |
@@ -54,7 +54,38 @@ took 27 min 49 s beside its release runs.
 
 ## Place and route
 
-PNR_SECTION
+| Clock | Target MHz | Seed 1 | Seed 2 | **Seed 3** | Seed 4 | Release 1.1, seed 3 |
+|---|---|---|---|---|---|---|
+| rgmii_rxc[0] to [7] | 125 | stalled | 174.7 to 215.8 | 185.7 to 209.9 | 170.9 to 208.0 | 166.1 to 213.0 |
+| spi_sck | 25 | stalled | 78.1 | 77.7 | 75.0 | 77.2 |
+| clk_lookup | 93.75 | stalled | 125.6 | 116.8 | 115.9 | 116.7 |
+| clk_sram | 150 | stalled | 171.9 | 185.8 | 191.1 | 170.4 |
+| clk_sram slack, ns | | | 0.851 | 1.285 | 1.433 | 0.80 |
+| clk_core | 125 | stalled | 129.3 | 138.2 | **119.7** | 134.5 |
+| clk_core slack, ns | | | 0.267 | 0.763 | -0.357 | 0.565 |
+
+Release 1.1 on its four seeds gave clk_core 122.5, 128.2, 134.5 and 121.8
+MHz and clk_sram 160.8, 152.4, 170.4 and 160.4.
+
+Seeds 2 and 3 meet every clock with no hold violation, every register clock
+on a global net, every crossing within its bound and every two-stage
+synchronizer found in the routed netlist, and the bitstream packed
+(1,261,178 bytes on seed 3, not committed). Seed 4 misses clk_core in the
+punt unit's host transmit fetch (`punt.send_first` to `punt.fetch_addr`,
+8.36 ns), as in the twenty-ninth run. Seed 1's router stalled: after 33
+minutes of routing it still had 173,830 of 202,058 arcs to route, ripping
+up more than it routed, and it was stopped at 17:28, which fails every
+check of that seed. The three checkouts wrote the same netlist (MD5
+9e71367d...), the one of the twenty-ninth run, and seeds 2, 3 and 4 gave
+the same bitstream configurations as there, so the placement of seed 3 is
+`pnr-29-placement.png`. On seed 3 the design places 42,883 of 83,640 logic
+cells, 38,359 flip-flops, 107 of 208 EBR and 13 global clocks.
+
+Unchanged from release 1.1 (`git diff aa87d8a 52d2b85 -- constraints
+rtl/top/mfib_clocks.v mk/pnr.mk` is empty): the pins and the LPF, the clock
+constraints, the PLL settings and its four outputs, the 13 global clocks,
+the static placer, router1 and the committed seed. `flow/preplace.py` keeps
+the transmit FIFO sites and adds the SRAM read register bands.
 
 ## Out of context
 
@@ -91,4 +122,11 @@ the filter's registered counter events and the drain's abort flag.
 
 ## Not run or not met
 
-OPEN_SECTION
+Seeds 1 and 4 of `make pnr-seeds` do not meet every clock, after the three
+rounds of the twenty-seventh to twenty-ninth runs; the README lists them
+with their causes. The buffer misses its out-of-context target on seeds 1
+and 2, and the egress unit on the one seed that `make ooc-ports` runs.
+`make test` keeps five listed misses: the four burst reads of the lookup
+terms bench (DR-62) and `sim-top:no_buffer:no-buffer-reached`.
+`make ooc-cross` was run only in part (`ooc-parser` and `ooc-punt`). Nothing
+was run on hardware.
