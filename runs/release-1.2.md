@@ -128,5 +128,5 @@ with their causes. The buffer misses its out-of-context target on seeds 1
 and 2, and the egress unit on the one seed that `make ooc-ports` runs.
 `make test` keeps five listed misses: the four burst reads of the lookup
 terms bench (DR-62) and `sim-top:no_buffer:no-buffer-reached`.
-`make ooc-cross` was run only in part (`ooc-parser` and `ooc-punt`). Nothing
-was run on hardware.
+`make ooc-cross` is `ooc-punt` and `ooc-parser`, which ran separately, and
+`make ooc-ports` runs one seed. Nothing was run on hardware.
