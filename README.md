@@ -32,10 +32,14 @@ calls exactly this. From a clean checkout of the release 1.2 commit with an
 empty HOME, `make venv && make test` took 13 min 44 s on 15 cores beside
 the other release runs (one-minute load average 6 at the start and 16 at
 the end, about 24 in between), and gave 2,638 passed, 0 failed and the five
-known misses ("Release 1.2 runs"). `.ci/run` on a clean copy of the tree
-before the release commit took 22 min 21 s at a load average of 27.5
-("CI run time, release 1.2"). Synthesis, one yosys process, is the longest
-step.
+known misses ("Release 1.2 runs"). `.ci/run` on a clean checkout of
+commit e1c4607, which adds run records and documents to it and shares the
+punt queue of two checkers, with an empty HOME took 15 min 30 s beside the
+last release run (one-minute load average 10 at the end, 12 to 17 when
+sampled during it) and gave the same result. Earlier, on a clean copy of
+the tree before the release commit, it took 22 min 21 s at a load average
+of 27.5 ("CI run time, release 1.2"). The top-level testbench, the
+planted-fault copies and synthesis are the longest steps.
 
 Other targets, none of them part of `make test`:
 
