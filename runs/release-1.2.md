@@ -13,8 +13,8 @@ the one-minute load average at the start and at the end of the command.
 | `make pnr-seeds` | seeds 2 and 3 meet every clock and pack; seed 4 misses clk_core by 0.357 ns; seed 1's router stalled and was stopped | 67 min 49 s | 6.0, 2.1 |
 | `make pnr` (seed 3) | every clock met, clk_core 0.763 ns and clk_sram 1.285 ns of slack; the same bitstream configuration as seed 3 of `make pnr-seeds` | 55 min 54 s | 6.0, 8.1 |
 | `make coverage` | 99.0% of lines (3,466 of 3,500), every unit at 96.5% or more; 44 scenarios run | 30 min 19 s | 6.0, 11.1 |
-| `make netlist-smoke` | SMOKE_RESULT | SMOKE_TIME | |
-| `make four-state` | FOUR_RESULT | FOUR_TIME | |
+| `make netlist-smoke` | 27 checks pass on the synthesized netlist | 69 min 25 s | 11.1, 2.0 |
+| `make four-state` | 15 checks pass, 894 of 3,725 registers and 18 pins watched | 12 min 17 s | 2.0, 1.1 |
 | `make sim-lookup-long` | 29 checks pass, 1,009,666 results, 10.500 and 10.520 M lookups/s | 15 min 20 s | 6.0, 14.6 |
 | `make sim-top-long` | 358 checks pass in the eight full-length scenarios | 12 min 13 s | 14.6, 13.9 |
 | `make model` | both models pass, 166,488 and 728,624 states | 36 s | 13.9, 13.0 |
@@ -29,6 +29,12 @@ the one-minute load average at the start and at the end of the command.
 
 `make ooc-punt` was started at 17:00 in the same checkout as the other
 out-of-context runs, after the script of the release runs had left it out.
+`make four-state` also ran at 17:57 in a seventh clean checkout of the same
+commit, while the netlist smoke run held its turn, and gave the same 15
+passes in 13 min 2 s. `.ci/run` on a clean checkout of commit e1c4607
+(this commit with run records, documents and the shared punt queue of two
+checkers) with an empty HOME passed with the same 2,638 checks in 15 min
+30 s, beside the netlist smoke run.
 
 ## make test
 
