@@ -134,15 +134,14 @@ Met:
   top-level testbench runs 1,852 checks in 44 scenarios; all 36 active
   planted faults are caught. It took 13 min 44 s beside the other release
   runs, against 27 min 49 s for release 1.1.
-- Line coverage from the top-level testbench is 99.0% (3,466 of 3,500
-  lines over 44 scenarios), every unit at 96.5% or more; the smoke scenario passes on the
-  synthesized netlist (27 checks); the four-state run shows no unknown
-  control state or pin after the reset pin or any domain's reset alone (15
-  checks); the
-  lookup unit returns 1,009,666 results, each equal to the reference
-  model's, at 10.500 and 10.520 M lookups/s per engine against 5.95; the
-  full-length scenarios pass 358 checks; both commit-protocol models pass
-  and catch every planted protocol fault.
+- Line coverage from the top-level testbench is 99.0% (3,466 of 3,500 lines
+  over 44 scenarios), every unit at 96.5% or more; the smoke scenario passes
+  on the synthesized netlist (27 checks); the four-state run shows no
+  unknown control state or pin after the reset pin or any domain's reset
+  alone (15 checks); the lookup unit returns 1,009,666 results, each equal
+  to the reference model's, at 10.500 and 10.520 M lookups/s per engine
+  against 5.95; the full-length scenarios pass 358 checks; both commit-
+  protocol models pass and catch every planted protocol fault.
 
 Open: the known issues below, each with its reason.
 
