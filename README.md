@@ -140,8 +140,8 @@ Met:
   unknown control state or pin after the reset pin or any domain's reset
   alone (15 checks); the lookup unit returns 1,009,666 results, each equal
   to the reference model's, at 10.500 and 10.520 M lookups/s per engine
-  against 5.95; the full-length scenarios pass 358 checks; both commit-
-  protocol models pass and catch every planted protocol fault.
+  against 5.95; the full-length scenarios pass 358 checks; both
+  commit-protocol models pass and catch every planted protocol fault.
 
 Open: the known issues below, each with its reason.
 
