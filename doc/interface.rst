@@ -188,7 +188,8 @@ The command processor executes transfers one at a time, in the order in
 which they ended. Up to eight ended transfers wait behind the one being
 executed. The command ring holds 2,047 bytes, counted from the first byte of
 the transfer being executed, and a transfer whose bytes do not all fit
-behind the waiting ones is discarded.
+behind the waiting ones is discarded. The bytes of a discarded transfer are
+freed when it ends.
 
 A transfer's table records enter a 16-entry table queue. The processor reads
 the bytes of a table write twice, once to check every record and once to
@@ -250,7 +251,9 @@ cancels that result, which then never sets READ_READY, while its accesses
 still run and are counted in ``TABLE_STATUS``. A read command discarded as a
 bad command clears READ_READY, and READ_READY stays clear until the next
 read command has its complete result, so a fetch after a bad read command
-shows BAD_CMD and never an earlier result. A read writes only its own bytes of the read
+shows BAD_CMD and never an earlier result. A read command discarded for any
+reason clears READ_READY, as a bad one does, and no read command before it
+sets READ_READY when it completes. A read writes only its own bytes of the read
 buffer, and the bytes after them are undefined.
 
 A table read discarded under the abort flag sets READ_READY with zeros in
@@ -285,7 +288,7 @@ reset started through ``RESET_CTRL`` changes them.
 Address      Name                Acc  Reset      Contents
 ===========  ==================  ===  =========  =============================================
 0x0000       ID                  RO   4D464942   "MFIB"
-0x0001       VERSION             RO   00010100   image version, release 1.1
+0x0001       VERSION             RO   00010300   image version, release 1.3
 0x0002       HOST_STATUS         RO   --         status byte in bits 7:0, as it stands when
                                                  the read is issued, so bit 7 reads 0 and
                                                  bit 1 reads 1; 8 REFUSED, sticky, a

@@ -114,6 +114,8 @@ module mfib_host (
     wire [15:0] edge_gray;
     wire [7:0]  first_byte;
     reg         ring_stop;
+    reg  [11:0] last_end;
+    reg         rewind_pending;
     reg  [7:0]  status_frozen;
     reg  [3:0]  rbuf_we;
     reg  [23:0] rbuf_waddr;
@@ -131,6 +133,8 @@ module mfib_host (
         .edge_gray     (edge_gray),
         .first_byte    (first_byte),
         .ring_stop     (ring_stop),
+        .ring_base     (last_end),
+        .ring_rewind   (rewind_pending),
         .status_frozen (status_frozen),
         .rbuf_we       (rbuf_we),
         .rbuf_waddr    (rbuf_waddr),
@@ -180,7 +184,6 @@ module mfib_host (
 
     reg  [2:0]  track;
     reg  [1:0]  track_wait;
-    reg  [11:0] last_end;
     reg  [15:0] last_edges;
     reg  [15:0] xfer_edges;
     reg  [11:0] xfer_bytes;
@@ -198,15 +201,26 @@ module mfib_host (
     wire        raise_short    = (track == T_END) && xfer_short;
     wire        raise_overflow = (track == T_END) && !first_nop &&
                                  (xfer_lost || (!xfer_empty && fifo_full && !xfer_short));
+    // a read command discarded at its end cancels every earlier result. The
+    // command byte is known once the transfer has a whole byte.
+    wire        read_discard   = (track == T_END) && !fifo_push && first_is_read &&
+                                 (xfer_edges[15:3] != 13'd0);
     wire        status_clear;
     reg         set_bad;
-    reg  [7:0]  short_later, overflow_later;
-    reg         short_later_cur, overflow_later_cur;
+    reg  [7:0]  short_later, overflow_later, void_later;
+    reg         short_later_cur, overflow_later_cur, void_cur;
+    reg         read_discarded;
     wire        fifo_pop;
+
+    // After a discard the sck side moves its pointer back to last_end at the
+    // next transfer's first falling edge, a jump that the gray crossing can
+    // show as a mixture of the two values. Until the pointer is seen at
+    // last_end, last_end stands in for it.
+    wire [11:0] wptr_live = rewind_pending ? last_end : wptr_seen;
 
     always @(posedge clk) begin
         xfer_edges    <= edges_seen - last_edges;
-        xfer_bytes    <= wptr_seen - last_end;
+        xfer_bytes    <= wptr_live - last_end;
         xfer_short    <= (xfer_edges[2:0] != 3'd0);
         xfer_lost     <= (xfer_edges[15:3] != {1'b0, xfer_bytes});
         xfer_empty    <= (xfer_bytes == 12'd0);
@@ -222,9 +236,10 @@ module mfib_host (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            track         <= T_RESYNC;
-            track_wait    <= 2'd0;
-            last_end      <= 12'd0;
+            track          <= T_RESYNC;
+            track_wait     <= 2'd0;
+            last_end       <= 12'd0;
+            rewind_pending <= 1'b0;
             last_edges    <= 16'd0;
             fifo_wr       <= 4'd0;
             short_flag    <= 1'b0;
@@ -235,9 +250,10 @@ module mfib_host (
                 T_RESYNC:
                     // a transfer that was running during the reset is dropped
                     if (cs_high) begin
-                        last_end   <= wptr_seen;
-                        last_edges <= edges_seen;
-                        track      <= T_IDLE;
+                        last_end       <= wptr_seen;
+                        last_edges     <= edges_seen;
+                        rewind_pending <= 1'b0;
+                        track          <= T_IDLE;
                     end
                 T_IDLE:
                     if (!cs_high)
@@ -252,14 +268,21 @@ module mfib_host (
                         track <= T_END;
                     else
                         track_wait <= track_wait - 2'd1;
+                // a discarded transfer gives its bytes back to the ring
                 default: begin
-                    if (fifo_push)
-                        fifo_wr <= fifo_wr + 4'd1;
-                    last_end   <= wptr_seen;
+                    if (fifo_push) begin
+                        fifo_wr  <= fifo_wr + 4'd1;
+                        last_end <= wptr_seen;
+                    end else if (!xfer_empty) begin
+                        rewind_pending <= 1'b1;
+                    end
                     last_edges <= edges_seen;
                     track      <= T_IDLE;
                 end
             endcase
+
+            if (track != T_END && rewind_pending && wptr_seen == last_end)
+                rewind_pending <= 1'b0;
 
             // a flag raised in the cycle of a clear comes from a later
             // transfer, so it wins
@@ -282,30 +305,43 @@ module mfib_host (
     // its own. Each waiting transfer and the one being executed has a bit
     // per flag that is set when a later transfer raises the flag, and the
     // clear looks at the bit of its own transfer.
+    //
+    // A read command discarded at its end marks every read command before
+    // it in the same way, so that none of them sets READ_READY.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             short_later        <= 8'd0;
             overflow_later     <= 8'd0;
+            void_later         <= 8'd0;
             short_later_cur    <= 1'b0;
             overflow_later_cur <= 1'b0;
+            void_cur           <= 1'b0;
+            read_discarded     <= 1'b0;
         end else begin
             if (fifo_push) begin
                 short_later[fifo_wr[2:0]]    <= 1'b0;
                 overflow_later[fifo_wr[2:0]] <= 1'b0;
+                void_later[fifo_wr[2:0]]     <= 1'b0;
             end
             if (raise_short)
                 short_later <= 8'hFF;
             if (raise_overflow)
                 overflow_later <= 8'hFF;
+            if (read_discard)
+                void_later <= 8'hFF;
 
             if (fifo_pop) begin
                 short_later_cur    <= short_later[fifo_rd[2:0]];
                 overflow_later_cur <= overflow_later[fifo_rd[2:0]];
+                void_cur           <= void_later[fifo_rd[2:0]];
             end
             if (raise_short)
                 short_later_cur <= 1'b1;
             if (raise_overflow)
                 overflow_later_cur <= 1'b1;
+            if (read_discard)
+                void_cur <= 1'b1;
+            read_discarded <= read_discard;
         end
     end
 
@@ -643,7 +679,7 @@ module mfib_host (
 
                 P_RDRAIN:
                     if (settle == 3'd0) begin
-                        ready_set <= 1'b1;
+                        ready_set <= !void_cur;
                         pstate    <= P_IDLE;
                     end else begin
                         settle <= settle - 3'd1;
@@ -752,7 +788,7 @@ module mfib_host (
             ring_stop <= 1'b0;
         end else begin
             oldest_q  <= oldest;
-            ring_used <= wptr_seen - oldest_q;
+            ring_used <= wptr_live - oldest_q;
             ring_stop <= (ring_used >= 12'd2047);
         end
     end
@@ -1152,7 +1188,7 @@ module mfib_host (
     // punt_data is taken in the cycle of punt_data_rd, before it moves
     always @(posedge clk) begin
         misc_b <= ({32{read_sel[R_ID]}}          & 32'h4D46_4942) |
-                  ({32{read_sel[R_VERSION]}}     & 32'h0001_0100) |
+                  ({32{read_sel[R_VERSION]}}     & 32'h0001_0300) |
                   ({32{read_sel[R_STATUS]}}      & {23'd0, refused, status_q}) |
                   ({32{read_sel[R_DOMAIN]}}      & {12'd0, dom_q, port_clk_present, port_in_reset}) |
                   ({32{read_sel[R_DRAIN]}}       & {30'd0, drain_status_q}) |
@@ -1197,6 +1233,21 @@ module mfib_host (
     always @(posedge clk)
         serial_ok <= (res_serial == serial);
 
+    // A table read started for a voided command, or running when a later
+    // read is discarded, keeps its serial number, so its results are held
+    // off READ_READY here. The next read command started clears it, and a
+    // new serial number then makes every older result stale anyway.
+    reg        table_void;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            table_void <= 1'b0;
+        else if (read_discard)
+            table_void <= 1'b1;
+        else if (ready_clear)
+            table_void <= void_cur;
+    end
+
     wire       res_present = res_valid && res_settled;
 
     always @(posedge clk)
@@ -1221,7 +1272,7 @@ module mfib_host (
         end else if (second_part) begin
             write_valid = 1'b1;
             res_done    = 1'b1;
-            table_ready = res_last && serial_ok;
+            table_ready = res_last && serial_ok && !table_void;
         end else if (res_present && !serial_ok) begin
             res_done = 1'b1;
         end else if (res_present && rbuf_free) begin
@@ -1289,7 +1340,7 @@ module mfib_host (
             write_valid_q <= write_valid;
             rbuf_we       <= lane_we;
             // a newer read command cancels a result still on its way
-            table_ready_q <= ready_clear ? 2'd0 : {table_ready_q[0], table_ready};
+            table_ready_q <= (ready_clear || read_discarded) ? 2'd0 : {table_ready_q[0], table_ready};
         end
     end
 
@@ -1301,7 +1352,7 @@ module mfib_host (
     always @(posedge clk or posedge rst) begin
         if (rst)
             read_ready <= 1'b0;
-        else if (ready_clear)
+        else if (ready_clear || read_discarded)
             read_ready <= 1'b0;
         else if (ready_set || table_ready_q[1])
             read_ready <= 1'b1;

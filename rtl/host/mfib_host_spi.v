@@ -14,6 +14,8 @@ module mfib_host_spi (
     output reg  [15:0] edge_gray,
     output reg  [7:0]  first_byte,
     input  wire        ring_stop,
+    input  wire [11:0] ring_base,
+    input  wire        ring_rewind,
     input  wire [7:0]  status_frozen,
     input  wire [3:0]  rbuf_we,
     input  wire [23:0] rbuf_waddr,
@@ -78,8 +80,20 @@ module mfib_host_spi (
         edge_gray  <= edge_next ^ (edge_next >> 1);
     end
 
+    // The bytes of a discarded transfer are given back at the first falling
+    // edge of the next one, by moving the pointer back to the end of the
+    // last transfer taken. The core sets ring_base and ring_rewind within
+    // 72 ns of cs_n rising, and that edge comes at least t_CSW + t_CSS after
+    // it, so both are held stable here.
+    reg [8:0] out_byte;
+    reg [2:0] out_count;
+    wire      xfer_first_edge = (out_byte == 9'd0) && (out_count == 3'd0);
+
     always @(negedge spi_sck) begin
-        if (byte_keep) begin
+        if (xfer_first_edge && ring_rewind) begin
+            wptr      <= ring_base;
+            wptr_gray <= ring_base ^ (ring_base >> 1);
+        end else if (byte_keep) begin
             wptr      <= wptr_next;
             wptr_gray <= wptr_next ^ (wptr_next >> 1);
         end
@@ -87,7 +101,6 @@ module mfib_host_spi (
 
     // the command byte is kept after cs_n rises, so that the core can hide
     // READ_READY as soon as a read command has arrived
-    reg [8:0] out_byte;
 
     always @(negedge spi_sck) begin
         if (byte_end && out_byte == 9'd0)
@@ -135,7 +148,6 @@ module mfib_host_spi (
     // fabric register the route to the pad alone was over the SPI budget.
     (* syn_useioff *) reg pin_miso;
     reg [6:0] shift_out;
-    reg [2:0] out_count;
     wire [7:0] load_byte = (out_byte == 9'd0) ? status_frozen : next_byte;
 
     always @(negedge spi_sck or posedge spi_cs_n) begin
