@@ -13,7 +13,9 @@ Port                Width  Dir   Function
 ==================  =====  ====  ==========================================
 clk_ref             1      in    25 MHz reference, ULC_GPLL0T_IN
 rst_n               1      in    reset, active low, every domain
-rgmii_rxc           8      in    receive clock of port *n*, on a PCLKT pin
+rgmii_rxc           8      in    receive clock of port *n*, on a PCLKT pin,
+                                 edge-aligned with the data (PHY receive
+                                 delay off)
 rgmii_rx_ctl        8      in    RX_DV on the rising edge, RX_DV xor RX_ER on
                                  the falling edge
 rgmii_rxd           32     in    port *n* on bits 4n+3 to 4n; bits 3:0 on the
@@ -26,7 +28,8 @@ sram_a_ce1_n        1      out   chip enable, active low
 sram_a_ce2          1      out   chip enable, active high
 sram_a_we_n         1      out   write enable, active low
 sram_a_adv_ld       1      out   held low: every cycle loads a new address
-sram_a_oe_n         1      out   output enable, active low
+sram_a_oe_n         1      out   output enable, active low, low from edge
+                                 *n* + 1 to *n* + 3 of a read at edge *n*
 sram_a_addr         20     out   word address
 sram_a_dq           36     io    data
 sram_b_*            62     --    as sram_a_*
@@ -157,7 +160,8 @@ Code  Command           Bytes after the command
 ====  ================  =====================================================
 
 A register write therefore has 3 + 4\ *n* bytes, a register read exactly 4,
-a table write 1 + 8\ *n* and a table read exactly 5. A table record is::
+a table write 1 + 8\ *n* and a table read exactly 5. Register addresses wrap
+from 0xFFFF to 0x0000. A table record is::
 
     byte 0  target[1:0] in bits 7:6, address[19:16] in bits 3:0
     byte 1  address[15:8]
@@ -403,8 +407,10 @@ served as usual. The host waits for bit 16 to clear before it uses these
 registers, and checks REFUSED where it cannot.
 
 A register access is executed in the cycle in which the command processor
-issues it, one word a cycle, and a table access in the cycle in which it
-enters the table queue. For a domain on another clock, the first cycle
+issues it, and a table access in the cycle in which it enters the table
+queue. Read words are issued one a cycle (one in four cycles from
+``PUNT_DATA``) and write words one in 16 clk_core cycles, because the
+processor takes four cycles for each byte. For a domain on another clock, the first cycle
 after its reset is the first clk_core cycle that begins after the release.
 
 Every other register and every counter is held in the host partition, which
@@ -417,9 +423,9 @@ Table access and drain
 
 ``TABLE_STATUS`` counts in bits 31:16 the table reads and writes that
 completed at their target, and in bits 15:8 those that were aborted by their
-target or discarded under the abort flag. The order of table accesses, the
-abort flag and the drain are described in Table commit. ``DRAIN_STATUS``
-reads 0 from the cycle in which the command processor executes a
+target or discarded under the abort flag. Each word of a TABLE_READ is one
+access. The order of table accesses, the abort flag and the drain are
+described in Table commit. ``DRAIN_STATUS`` reads 0 from the cycle in which the command processor executes a
 ``DRAIN_CTRL`` write, and only the drain started by the latest write sets
 its bits. A drain is queued and runs also while the abort flag stands.
 
@@ -442,7 +448,8 @@ word's address + 1 is the live high word, so only the low word followed by
 ``COUNTER_HI`` reads a count atomically. ``TX_FRAMES`` and ``TX_BYTES`` count
 a copy, host frames included, when its last FCS byte has been driven on TXD
 with TX_CTL high, and ``HOST_TX_FRAMES`` counts a host frame when its last
-cell is in the buffer.
+cell is in the buffer. A frame cut short (``RX_ABORT``) counts the bytes that
+reached the core before the cut.
 
 Punt queue
 ~~~~~~~~~~

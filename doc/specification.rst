@@ -206,7 +206,8 @@ Code  Reason                Rule
 ====  ====================  ====================================================
 21    ``RX_ABORT``          frame cut short by a lost receive clock or a port reset
 22    ``FIFO_OVERFLOW``     receive CDC FIFO overflowed during the frame
-9     ``BAD_FCS``           FCS mismatch, or RX_ER asserted during the frame
+9     ``BAD_FCS``           FCS mismatch, also in a frame too short to hold an
+                            FCS, or RX_ER asserted during the frame
 10    ``RUNT``              fewer than 64 bytes from destination MAC to FCS
 11    ``GIANT``             more than 1,518 bytes; storage stops at 1,518 bytes
 20    ``NO_BUFFER``         no free cell while the frame was stored

@@ -87,8 +87,9 @@ module mfib_rx_mac (
     mfib_reset_sync #(.STAGES(3)) rx_reset (.clk(rgmii_rxc), .rst_in(hold), .rst_out(rx_rst));
 
     // rgmii capture
-    // Assumed: the PHY delays RXC internally (RGMII-ID), so data reach the
-    // IDDRX1F centred on the clock edges and no input delay is inserted.
+    // The PHY's receive delay is off, so RXC and the data are edge-aligned
+    // at the pins and the clock's insertion delay places the sample inside
+    // the bit. No input delay is inserted.
     wire       ctl_rise, ctl_fall;
     wire [3:0] rxd_rise, rxd_fall;
 

@@ -1,8 +1,10 @@
 `timescale 1ps/1fs
 `default_nettype none
 
-// One PHY's receive side. The clock is centred in the data eye (the PHY adds
-// its own receive delay), so data change a quarter period before each edge.
+// One PHY's receive side. On the board the clock and data are edge-aligned
+// (PHY receive delay off) and the clock's insertion delay places the sample.
+// The IDDRX1F model has no insertion delay, so the data here change a quarter
+// period before each edge, where the delayed clock would sample them.
 module tb_rgmii_rx #(
     parameter PORT = 0,
     parameter BYTES = 1 << 22,
