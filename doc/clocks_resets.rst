@@ -66,6 +66,7 @@ gray            the shorter of the two clock periods, for every bit and for
 handshake data  two periods of the capturing clock
 synchronizer    one period of the capturing clock
 reset           one period of the capturing clock
+CS_N release    t_CSS less the recovery time of the cleared registers
 held stable     one period of the capturing clock
 pin             one period of the clock at the register
 ==============  ============================================================
@@ -89,13 +90,24 @@ A synchronizer or reset input carries a level that lasts many cycles, and
 its bound only limits the latency that the handshakes and the reset
 sequence count on. The held-stable data are the SPI status byte, which stops
 following the status about 22 clk_core cycles (176 ns) after CS_N falls and
-is loaded on the sck side at least 320 ns after CS_N falls. A pin path is
+is loaded on the sck side at least 320 ns after CS_N falls, and the ring
+rewind. Its base and request change at most 72 ns after CS_N rises, when
+the core closes a transfer, and the sck side takes them at the first
+falling SCK edge of the next transfer, at least t_CSW + t_CSS = 120 ns after
+that rise. A pin path is
 budgeted in the I/O timing budgets, and its bound here only catches a
 register placed far from its pin. A register packed into its I/O cell drives
 the pad through the cell's own connection, which nextpnr does not time, so
 the SRAM and RGMII pin registers and the SPI MISO register have no row. The
 same holds for the SPI MOSI register, which is packed into its input cell
 and takes the pad on the cell's own connection.
+
+CS_N high clears the sck domain, and the first SCK rise can follow CS_N
+falling by t_CSS (Interface reference, SPI host bus). A CS_N release is
+therefore bounded by t_CSS less the largest LSR setup of a slice or output
+cell register at speed grade 8 (0.287 ns), which gives 19.71 ns. nextpnr
+reports no clock arrival at the registers, so the insertion delay of
+spi_sck, which would widen the bound, is not counted.
 
 ================================  ============  ============  ==============  ==========
 Crossing                          From          To            Kind            Bound (ns)
@@ -128,11 +140,12 @@ SPI ring pointer                  spi_sck       clk_core      gray            8.
 SPI edge counter                  spi_sck       clk_core      gray            8.00
 SPI first byte                    spi_sck       clk_core      handshake data  16.00
 SPI ring stop                     clk_core      spi_sck       synchronizer    40.00
+SPI ring rewind                   clk_core      spi_sck       held stable     40.00
 SPI status                        clk_core      spi_sck       held stable     40.00
 reset pin and PLL lock            pin           clk_core      reset           8.00
 MDIO input                        pin           clk_core      synchronizer    8.00
 SPI CS_N to core                  pin           clk_core      synchronizer    8.00
-SPI CS_N clear                    pin           spi_sck       reset           40.00
+SPI CS_N clear                    pin           spi_sck       CS_N release    19.71
 MDC and MDIO output               clk_core      pin           pin             8.00
 ================================  ============  ============  ==============  ==========
 
@@ -212,6 +225,8 @@ SPI edge counter                  ``host.spi.edge_gray``                    ``ho
 SPI first byte                    ``host.spi.first_byte``                   ``host.first_nop``
                                                                             ``host.first_is_read``
 SPI ring stop                     ``host.ring_stop``                        ``host.spi.stop_sck``
+SPI ring rewind                   ``host.last_end``                         ``host.spi.wptr``
+                                  ``host.rewind_pending``                   ``host.spi.wptr_gray``
 SPI status                        ``rtl/host/mfib_host.v``                  ``rtl/host/mfib_host_spi.v``
                                                                             ``spi_miso``
 reset pin and PLL lock            ``rst_n``                                 ``rtl/common/mfib_reset_sync.v``
@@ -237,7 +252,8 @@ spread at or over its bound, on a row of the tables that no routed path
 takes, and on a clock without a frequency constraint. It also fails when the
 netlist and the timing report disagree on the launching clocks of an input,
 when its clock pairs differ from those in the log of nextpnr, and when a
-bound above differs from the one computed from the constraints. It writes
+bound above differs from the one computed from the constraints (for a CS_N
+release, from the interface reference and the device's timing data). It writes
 every crossing path to ``crossings.txt`` beside the summary.
 
 Every gray and synchronizer crossing must end in a two-stage synchronizer,

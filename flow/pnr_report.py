@@ -10,6 +10,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir")
 parser.add_argument("--lpf", default="constraints/mfib.lpf")
 parser.add_argument("--crossings", default="doc/clocks_resets.rst", help="document with the crossing tables")
+parser.add_argument("--interface", default="doc/interface.rst", help="document with the SPI timing table")
+parser.add_argument("--timing", default="/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json",
+                    help="cell timing of the speed grade")
 parser.add_argument("--check-table", action="store_true", help="check the crossing tables alone")
 parser.add_argument("--results", required=True, help="step name for the PASS/FAIL lines")
 args = parser.parse_args()
@@ -36,7 +39,55 @@ def matches(pattern, name):
 
 # bound of each kind of crossing on its longest routed path. A pin has no
 # period, so a path between a pin and a register takes the register's clock
-KINDS = ("gray", "handshake data", "synchronizer", "reset", "held stable", "pin")
+KINDS = ("gray", "handshake data", "synchronizer", "reset", "held stable", "pin", "CS_N release")
+table_errors = []
+
+# the release of CS_N must reach the registers that it clears, with their
+# recovery time, before the first SCK rise. nextpnr gives no clock arrival
+# at the registers, so the clock insertion delay is not counted.
+RECOVERY_CELLS = {"TRELLIS_FF": "SLOGICB", "IOLOGIC": "IOLOGIC:MODE=OREG", "SIOLOGIC": "IOLOGIC:MODE=OREG"}
+release = {}
+
+
+def setup_time():
+    import docutils.core
+    import docutils.nodes
+    tree = docutils.core.publish_doctree(Path(args.interface).read_text(),
+                                         settings_overrides={"report_level": 5, "halt_level": 5,
+                                                             "doctitle_xform": False})
+    for section in tree.findall(docutils.nodes.section):
+        if section[0].astext() != "SPI host bus":
+            continue
+        for row in section.findall(docutils.nodes.row):
+            entries = [" ".join(entry.astext().split()) for entry in row.findall(docutils.nodes.entry)]
+            if entries and entries[0] == "t_CSS":
+                match = re.fullmatch(r">= ([0-9]+(\.[0-9]+)?) ns", entries[-1])
+                if not match:
+                    raise ValueError(f"t_CSS limit '{entries[-1]}' is not '>= N ns'")
+                return float(match.group(1))
+    raise ValueError("no t_CSS row under SPI host bus")
+
+
+def recovery_time():
+    figures = json.loads(Path(args.timing).read_text())
+    found = []
+    for name in sorted(set(RECOVERY_CELLS.values())):
+        setups = [max(entry["setup"]) for entry in figures.get(name, [])
+                  if entry.get("type") == "SetupHold" and entry.get("pin") == "LSR"]
+        if not setups:
+            raise ValueError(f"no LSR setup of {name}")
+        found.extend(setups)
+    return max(found) / 1000.0
+
+
+def release_bound():
+    if not release:
+        release["bound"] = None
+        try:
+            release["bound"] = setup_time() - recovery_time()
+        except (ImportError, OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+            table_errors.append(f"CS_N release: {error}")
+    return release["bound"]
 
 
 def bound(kind, source, capture):
@@ -44,13 +95,14 @@ def bound(kind, source, capture):
         return min(periods[source], periods[capture]) if source in periods and capture in periods else None
     if kind == "handshake data":
         return 2 * periods[capture] if capture in periods else None
+    if kind == "CS_N release":
+        return release_bound() if source == "pin" and capture in periods else None
     return periods.get(source if capture == "pin" else capture)
 
 
 # crossing tables of the clock and reset plan. One gives each crossing its
 # clocks, kind and bound in ns, and the other the registers that send and
 # receive it.
-table_errors = []
 grids = []
 try:
     import docutils.core
@@ -87,8 +139,8 @@ for name, source, capture, kind, stated in plan or []:
     figures = {bound(kind, one, other) for one in sources for other in captures}
     if not sources or not captures or None in figures or len({round(value, 2) for value in figures}) != 1:
         table_errors.append(f"{name}: no single bound for {source} -> {capture} as {kind}")
-    elif abs(figures.pop() - stated) > 0.005:
-        table_errors.append(f"{name}: stated bound {stated} ns differs from the constraints")
+    elif abs(min(figures) - stated) > 0.005:
+        table_errors.append(f"{name}: stated bound {stated:.2f} ns differs from the computed {min(figures):.2f} ns")
     rows.append({"name": name, "slug": re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-"),
                  "source": source, "capture": capture, "kind": kind, "bound": stated,
                  "sending": found[0][1].split(), "receiving": found[0][2].split(), "others": []})
@@ -338,6 +390,15 @@ for cell, port, capture_event in crossing_keys:
                       "group": re.sub(r"\[\d+\]$", "", named(row["receiving"], cell)[0]) if row else cell,
                       "ok": limit is not None and high < limit})
 
+# the recovery time of a CS_N release was read for the clear input of a
+# fabric or I/O cell register, and holds nowhere else
+for path in paths:
+    if path["row"] and path["row"]["kind"] == "CS_N release":
+        kind = cells[path["cell"]]["type"]
+        if kind not in RECOVERY_CELLS or path["port"] != "LSR":
+            path["ok"] = False
+            path["unreleased"] = f"{path['port']} of a {kind}"
+
 # the bits of one gray-coded bus must also arrive within the bound of each
 # other
 spreads = {}
@@ -454,12 +515,15 @@ for row in rows:
     over = any(path["bound"] is None or max(path["high"], path.get("spread", 0.0)) >= path["bound"] for path in own)
     verdict = "  over the bound" if over else ""
     verdict += "  no synchronizer" if any(path.get("unsynchronized") for path in own) else ""
+    verdict += "  not a clear input" if any(path.get("unreleased") for path in own) else ""
     lines.append(f"{row['name']:40} {row['kind']:14} {clocks:30} {len(own):5} {worst:9.2f} {row['bound']:9.2f} "
                  f"{spread if row['kind'] == 'gray' else 0.0:9.2f}{verdict}")
 lines.extend(f"unclassified crossing {path['source']} -> {path['capture']}: {path['senders'][0]} -> "
              f"{path['cell']}.{path['port']}  {path['high']:.2f} ns" for path in unclassified[:30])
 lines.extend(f"synchronizer not found: {path['row']['name']}: {path['cell']}: {path['unsynchronized']}"
              for path in [path for path in paths if path.get("unsynchronized")][:30])
+lines.extend(f"release not at a clear input: {path['row']['name']}: {path['cell']}: {path['unreleased']}"
+             for path in [path for path in paths if path.get("unreleased")][:30])
 lines.extend(f"crossing table: {error}" for error in table_errors)
 lines.extend(f"netlist and report disagree: {line}" for line in mismatched[:20])
 lines.extend(f"crossing in the log only: {source} -> {sink}" for source, sink in sorted(log_pairs - path_pairs))
@@ -467,7 +531,7 @@ lines.extend(f"crossing in the report only: {source} -> {sink}" for source, sink
 (run / "crossings.txt").write_text("".join(
     f"{path['row']['name'] if path['row'] else 'unclassified':40} {path['source']:>13} -> {path['capture']:13} "
     f"{path['low']:6.2f} {path['high']:6.2f} {path['bound'] or 0.0:6.2f} "
-    f"{'ok' if path['ok'] else 'nosync' if path.get('unsynchronized') else 'over':6} "
+    f"{'ok' if path['ok'] else 'nosync' if path.get('unsynchronized') else 'noclr' if path.get('unreleased') else 'over':6} "
     f"{path['cell']}.{path['port']} <- {' '.join(path['senders'][:4])}"
     f"{' -> ' + path['second'] if path.get('second') else ''}\n" for path in paths))
 

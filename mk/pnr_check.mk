@@ -25,9 +25,18 @@ TEST_STEPS += pnr-check
 # other must give no crossing path, which is why the clock and reset plan
 # leaves the FIFO data words without a routed bound
 #
-# name, then the parameters of tests/cases/pnr_crossing/crossing.v
+# the release runs clear registers of the 40 ns clock from a pin, as CS_N
+# clears the SPI receiver. Routed direct the release must pass, delayed to
+# between its bound and the period it must fail, and a second path from the
+# pin into a data input of a cleared register must fail. The plan's CS_N row
+# must fail at one period, and so must a bound whose t_CSS or recovery time
+# cannot be read.
+#
+# name, then the parameters of tests/cases/pnr_crossing/crossing.v, or of
+# release.v for a name that starts with release
 PNR_CHECK_CROSSING := good:STRAY=0 slow:GRAY_DELAY=40:DATA_DELAY=60:STRAY=1 single:REQUEST_STAGES=1 \
-	gated:REQUEST_LOGIC=1 tapped:GRAY_TAP=1
+	gated:REQUEST_LOGIC=1 tapped:GRAY_TAP=1 \
+	release_direct:CLEAR_DELAY=0 release_late:CLEAR_DELAY=60 release_sampled:SAMPLED=1
 
 .PHONY: pnr-check
 pnr-check:
@@ -43,7 +52,8 @@ pnr-check:
 			source="tests/cases/pnr_hold/$$design.v"; top=$$design; lpf=tests/cases/pnr_hold/pins.lpf; delays=""; \
 		else \
 			source=tests/cases/pnr_crossing/crossing.v; top=crossing; lpf=tests/cases/pnr_crossing/pins.lpf; \
-			delays="chparam $$(echo $${design#*:} | tr : '\n' | sed 's/=/ /; s/^/-set /' | tr '\n' ' ') crossing"; \
+			case $$name in release*) source="$$source tests/cases/pnr_crossing/release.v"; top=release;; esac; \
+			delays="chparam $$(echo $${design#*:} | tr : '\n' | sed 's/=/ /; s/^/-set /' | tr '\n' ' ') $$top"; \
 		fi; \
 		yosys -q -p "read_verilog $$source" -p "$$delays" \
 			-p "synth_ecp5 -top $$top -json $(PNR_CHECK)/$$name/netlist.json" \
@@ -77,6 +87,11 @@ pnr-check:
 	@$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/stale --lpf tests/cases/pnr_crossing/pins.lpf \
 		--crossings tests/cases/pnr_crossing/stale.rst --results stale > $(PNR_CHECK)/stale/results.txt \
 		|| { echo "pnr-check: flow/pnr_report.py failed on stale"; exit 1; }
+	@for design in release_direct release_late release_sampled; do \
+		$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/$$design --lpf tests/cases/pnr_crossing/pins.lpf \
+			--crossings tests/cases/pnr_crossing/release.rst --results $$design > $(PNR_CHECK)/$$design/results.txt \
+			|| { echo "pnr-check: flow/pnr_report.py failed on $$design"; exit 1; }; \
+	done
 	@$(PYTHON) flow/pnr_report.py --dir $(PNR_CHECK)/memories --lpf tests/cases/pnr_crossing/pins.lpf \
 		--crossings tests/cases/pnr_crossing/memories.rst --results memories > $(PNR_CHECK)/memories/results.txt \
 		|| { echo "pnr-check: flow/pnr_report.py failed on memories"; exit 1; }
@@ -86,6 +101,18 @@ pnr-check:
 	@$(PYTHON) flow/pnr_report.py --check-table --crossings tests/cases/pnr_crossing/wrong_bound.rst \
 		--lpf tests/cases/pnr_crossing/pins.lpf --results wrong_bound > $(PNR_CHECK)/wrong_bound.txt \
 		2> $(PNR_CHECK)/wrong_bound.log || { echo "pnr-check: flow/pnr_report.py failed on wrong_bound"; exit 1; }
+	@sed '/^SPI CS_N clear /s/  [0-9]*\.[0-9][0-9]$$/  40.00/' doc/clocks_resets.rst > $(PNR_CHECK)/old_bound.rst
+	@sed '/^t_CSS /d' doc/interface.rst > $(PNR_CHECK)/no_setup.rst
+	@sed '/^t_CSS /s/>= /=> /' doc/interface.rst > $(PNR_CHECK)/bad_setup.rst
+	@echo '{}' > $(PNR_CHECK)/no_recovery.json
+	@for variant in old_bound:--crossings=$(PNR_CHECK)/old_bound.rst no_setup:--interface=$(PNR_CHECK)/no_setup.rst \
+			bad_setup:--interface=$(PNR_CHECK)/bad_setup.rst no_timing:--timing=$(PNR_CHECK)/none.json \
+			no_recovery:--timing=$(PNR_CHECK)/no_recovery.json; do \
+		name=$${variant%%:*}; \
+		$(PYTHON) flow/pnr_report.py --check-table --crossings doc/clocks_resets.rst --lpf constraints/mfib.lpf \
+			$${variant#*:} --results $$name > $(PNR_CHECK)/$$name.txt 2> $(PNR_CHECK)/$$name.log \
+			|| { echo "pnr-check: flow/pnr_report.py failed on $$name"; exit 1; }; \
+	done
 	@{ ! grep -q "FAIL" $(PNR_CHECK)/clean/results.txt && grep -q "PASS clean:hold" $(PNR_CHECK)/clean/results.txt \
 		&& echo "PASS pnr-check:clean-passes" || echo "FAIL pnr-check:clean-passes"; \
 	  grep -q "FAIL planted:hold" $(PNR_CHECK)/planted/results.txt \
@@ -146,5 +173,34 @@ pnr-check:
 		&& echo "PASS pnr-check:plan-table-passes" || echo "FAIL pnr-check:plan-table-passes"; \
 	  grep -qx "FAIL wrong_bound:crossing-table" $(PNR_CHECK)/wrong_bound.txt \
 		&& echo "PASS pnr-check:wrong-bound-fails" || echo "FAIL pnr-check:wrong-bound-fails"; \
+	  ! grep -q "FAIL" $(PNR_CHECK)/release_direct/results.txt \
+		&& grep -qx "PASS release_direct:crossing-select-clear" $(PNR_CHECK)/release_direct/results.txt \
+		&& grep -q "^select clear .* 19\.71 " $(PNR_CHECK)/release_direct/summary.txt \
+		&& echo "PASS pnr-check:release-direct-passes" || echo "FAIL pnr-check:release-direct-passes"; \
+	  grep -qx "FAIL release_late:crossing-select-clear" $(PNR_CHECK)/release_late/results.txt \
+		&& grep -qx "PASS release_late:crossing-unclassified" $(PNR_CHECK)/release_late/results.txt \
+		&& awk '/^select clear / { found = 1; inside = $$9 > $$10 && $$9 < 40 } END { exit !(found && inside) }' \
+			$(PNR_CHECK)/release_late/summary.txt \
+		&& grep -q "^select clear .* over the bound" $(PNR_CHECK)/release_late/summary.txt \
+		&& echo "PASS pnr-check:release-between-bound-and-period-fails" \
+		|| echo "FAIL pnr-check:release-between-bound-and-period-fails"; \
+	  grep -qx "FAIL release_sampled:crossing-select-clear" $(PNR_CHECK)/release_sampled/results.txt \
+		&& grep -q "^release not at a clear input: select clear: .*: \(M\|DI\) of a TRELLIS_FF" \
+			$(PNR_CHECK)/release_sampled/summary.txt \
+		&& echo "PASS pnr-check:release-into-data-fails" || echo "FAIL pnr-check:release-into-data-fails"; \
+	  grep -qx "FAIL old_bound:crossing-table" $(PNR_CHECK)/old_bound.txt \
+		&& grep -q "^SPI CS_N clear .* CS_N release  *40\.00$$" $(PNR_CHECK)/old_bound.rst \
+		&& grep -q "^SPI CS_N clear: stated bound" $(PNR_CHECK)/old_bound.log \
+		&& echo "PASS pnr-check:release-old-bound-fails" || echo "FAIL pnr-check:release-old-bound-fails"; \
+	  grep -qx "FAIL no_setup:crossing-table" $(PNR_CHECK)/no_setup.txt \
+		&& grep -q "no t_CSS row" $(PNR_CHECK)/no_setup.log \
+		&& grep -qx "FAIL bad_setup:crossing-table" $(PNR_CHECK)/bad_setup.txt \
+		&& grep -q "t_CSS limit '=> " $(PNR_CHECK)/bad_setup.log \
+		&& echo "PASS pnr-check:release-setup-unread-fails" || echo "FAIL pnr-check:release-setup-unread-fails"; \
+	  grep -qx "FAIL no_timing:crossing-table" $(PNR_CHECK)/no_timing.txt \
+		&& grep -q "none.json" $(PNR_CHECK)/no_timing.log \
+		&& grep -qx "FAIL no_recovery:crossing-table" $(PNR_CHECK)/no_recovery.txt \
+		&& grep -q "no LSR setup" $(PNR_CHECK)/no_recovery.log \
+		&& echo "PASS pnr-check:release-recovery-unread-fails" || echo "FAIL pnr-check:release-recovery-unread-fails"; \
 	} > $(RESULTS)/pnr-check.txt
 	@cat $(RESULTS)/pnr-check.txt
