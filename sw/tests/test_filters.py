@@ -66,7 +66,7 @@ def test_register_addresses():
     assert [spi.scope_in(port) for port in (0, 7)] == [0x011A, 0x01FA]
     assert [spi.ttl_drop(port) for port in (0, 7)] == [0x0204, 0x0274]
     assert [spi.scope_drop(port) for port in (0, 7)] == [0x0205, 0x0275]
-    assert spi.VERSION_VALUE == 0x00010100
+    assert spi.VERSION_VALUE == 0x00010300
     # none of them lands on another counter
     others = {spi.rx_reason(port, reason) for port in range(8) for reason in range(23)}
     others |= {spi.rx_bytes(port) + half for port in range(8) for half in (0, 1)}

@@ -665,7 +665,7 @@ module tb_mfib_host;
             reg_read(8'h20, 16'h0000, 8'd12);
             fetch(48);
             check(rx_word(0) == 32'h4D46_4942, "ID");
-            check(rx_word(1) == 32'h0001_0100, "VERSION");
+            check(rx_word(1) == 32'h0001_0300, "VERSION");
             check(rx_word(5) == 32'h0004_7E81, "DOMAIN_STATUS");
             check(rx_word(7) == 32'h0000_0003, "DRAIN_STATUS");
             check(rx_word(8) == 32'h0000_0000, "TABLE_STATUS");
@@ -825,7 +825,7 @@ module tb_mfib_host;
             // a later read command clears READ_READY until its own result is in
             reg_read(8'h20, 16'h0001, 8'd1);
             fetch(4);
-            check(rx_word(0) == 32'h0001_0100, "second read");
+            check(rx_word(0) == 32'h0001_0300, "second read");
             end_test;
         end
 

@@ -1059,6 +1059,49 @@ def check_queue_full(check, context):
                                       f"expected {waiting} waiting and not queued")
 
 
+def check_transfer_end(check, context):
+    """The transfer found this many transfers waiting when it ended, and was queued or not."""
+    _, label, index, waiting, queued = check
+    results, steps = context["results"], context["steps"]
+    rise = transfer_rise(steps, index)
+    try:
+        ends = [entry for entry in read_probe(context["run"]) if entry[0] == "E"]
+    except (OSError, ValueError) as error:
+        results.check(f"transfer-end-{label}", False, str(error))
+        return
+    end = next((entry for entry in ends if rise is not None and entry[1] > rise), None)
+    ok = end is not None and end[2] == (waiting, int(queued))
+    results.check(f"transfer-end-{label}", ok,
+                  "transfer never ran" if rise is None else "no transfer end after CS_N rose"
+                  if end is None else f"{end[2][0]} transfers waiting, queued {end[2][1]}, "
+                                      f"expected {waiting} waiting and queued {int(queued)}")
+
+
+def check_still_executing(check, context):
+    """A table write was still queueing its records when a later transfer ended.
+
+    The table write is executed until its last record is in the table queue,
+    so its last push must come after the end of the later transfer. This
+    shows that the later transfer was judged against the table write's bytes.
+    """
+    _, label, table_index, later_index, records = check
+    results, steps = context["results"], context["steps"]
+    start, later = transfer_rise(steps, table_index), transfer_rise(steps, later_index)
+    try:
+        probe = read_probe(context["run"])
+    except (OSError, ValueError) as error:
+        results.check(f"still-executing-{label}", False, str(error))
+        return
+    pushes = [entry[1] for entry in probe if entry[0] == "T" and start is not None and entry[1] > start]
+    end = next((entry[1] for entry in probe if entry[0] == "E" and later is not None
+                and entry[1] > later), None)
+    ok = len(pushes) >= records and end is not None and pushes[records - 1] > end
+    results.check(f"still-executing-{label}", ok,
+                  f"{len(pushes)} table pushes after the table write, record {records} at "
+                  f"{pushes[records - 1] if len(pushes) >= records else None} ps, later transfer "
+                  f"ended at {end} ps")
+
+
 def check_status_byte(check, context):
     """MISO byte 1 of one transfer, under a mask."""
     _, label, index, mask, value = check
@@ -1164,6 +1207,8 @@ CHECKS.update({
     "ready_data": check_ready_data,
     "admit_switch": check_admit_switch,
     "queue_full": check_queue_full,
+    "transfer_end": check_transfer_end,
+    "still_executing": check_still_executing,
     "status_byte": check_status_byte,
     "clear_order": check_clear_order,
     "first_cycle": check_first_cycle,
