@@ -257,8 +257,9 @@ bad command clears READ_READY, and READ_READY stays clear until the next
 read command has its complete result, so a fetch after a bad read command
 shows BAD_CMD and never an earlier result. A read command discarded for any
 reason clears READ_READY, as a bad one does, and no read command before it
-sets READ_READY when it completes. A read writes only its own bytes of the read
-buffer, and the bytes after them are undefined.
+sets READ_READY when it completes. A transfer cut inside its first byte has
+no command and leaves READ_READY as it was. A read writes only its own bytes
+of the read buffer, and the bytes after them are undefined.
 
 A table read discarded under the abort flag sets READ_READY with zeros in
 place of the words and counts as aborted. A read that meets its target
