@@ -157,7 +157,7 @@ The registers of each crossing are named as in the synthesized netlist. A
 name matches a register whose cell or output net carries it, followed by a
 bit index or a lower level of hierarchy, and ``*`` stands for any text. A
 register whose name synthesis replaces, such as a bit of the SPI status or
-shift register, is named by its source file. A pin is named by its port, as
+shift register or the ring rewind request, is named by its source file. A pin is named by its port, as
 is a register packed into an I/O cell, and the PLL lock output counts as a
 pin. A path takes the first crossing whose clocks and registers fit it.
 
@@ -226,7 +226,7 @@ SPI first byte                    ``host.spi.first_byte``                   ``ho
                                                                             ``host.first_is_read``
 SPI ring stop                     ``host.ring_stop``                        ``host.spi.stop_sck``
 SPI ring rewind                   ``host.last_end``                         ``host.spi.wptr``
-                                  ``host.rewind_pending``                   ``host.spi.wptr_gray``
+                                  ``rtl/host/mfib_host.v``                  ``host.spi.wptr_gray``
 SPI status                        ``rtl/host/mfib_host.v``                  ``rtl/host/mfib_host_spi.v``
                                                                             ``spi_miso``
 reset pin and PLL lock            ``rst_n``                                 ``rtl/common/mfib_reset_sync.v``

@@ -748,3 +748,41 @@ work on the host bus, from its tests and from the changes made since.
        sends keyed frames 66 byte times apart while the probes of port 3, on
        the same engine, are timed against *t_FIRST*. No scenario times a
        probe whose own key waits for the spacing.
+   * - DR-76
+     - A transfer discarded when it ended kept its bytes counted in the
+       command ring until the executing transfer had ended. Behind a
+       2,001-byte table write, a 51-byte register write overflowed the ring
+       with 46 bytes kept, and a 7-byte write that fitted was then lost as
+       well, with no flag of its own. (serious)
+     - The core keeps the end of the last transfer taken, and after a
+       discard the sck side moves its write pointer back there at the first
+       falling SCK edge of the next transfer, so every discarded transfer
+       gives its bytes back (Interface reference, Command order).
+     - ``host_ring_discard``: the 7-byte write after a ring overflow and
+       after a short transfer of 40 bytes and 3 bits.
+   * - DR-77
+     - A read command discarded when its transfer ended, behind eight
+       waiting transfers, over the ring or cut inside a byte, left the
+       earlier result with ``READ_READY`` set, and an earlier read still
+       queued set it again when it completed. A host took an old result for
+       the new one. (serious)
+     - A discarded read clears ``READ_READY`` and marks every earlier read
+       command, queued or executing, so that none of them sets it.
+     - ``host_read_discard``: all three ways of discarding, with an earlier
+       register or table read still queued.
+   * - DR-78
+     - ``VERSION`` read the value of release 1.1 in release 1.2, so a host
+       could not tell the two images apart. (minor)
+     - ``VERSION`` names the release of the image, 0x00010300 for release
+       1.3.
+     - ``smoke`` and every scenario that reads ``VERSION``.
+   * - DR-79
+     - The crossing check gave the CS_N release into the sck domain one SCK
+       period, 40 ns, where t_CSS allows 20 ns, so a routed release between
+       the two passed while the first SCK rise met a register still in
+       reset. (minor)
+     - A CS_N release is bounded by t_CSS less the recovery time of the
+       registers it clears, 19.71 ns, and must end at a clear input (Clock
+       and reset plan, Crossings).
+     - ``pnr-check``: a planted release of 30.44 ns fails. The routed
+       figure is in the release 1.3 runs.
