@@ -28,18 +28,16 @@ count that grew by more than a tenth over release 1.0. The steps run side
 by side, each simulation under a limit of processor time, and a simulation
 stopped at its limit fails the run. `make test` prints the wall and
 processor time of each step. `.ci/run` installs what the tests need and
-calls exactly this. From a clean checkout of the release 1.2 commit with an
-empty HOME, `make venv && make test` took 13 min 44 s on 15 cores beside
-the other release runs (one-minute load average 6 at the start and 16 at
-the end, about 24 in between), and gave 2,638 passed, 0 failed and the five
-known misses ("Release 1.2 runs"). `.ci/run` on a clean checkout of
-commit e1c4607, which adds run records and documents to it and shares the
-punt queue of two checkers, with an empty HOME took 15 min 30 s beside the
-last release run (one-minute load average 10 at the end, 12 to 17 when
-sampled during it) and gave the same result. Earlier, on a clean copy of
-the tree before the release commit, it took 22 min 21 s at a load average
-of 27.5 ("CI run time, release 1.2"). The top-level testbench, the
-planted-fault copies and synthesis are the longest steps.
+calls exactly this. From a clean checkout of the release 1.3 commit with an
+empty HOME, `make venv && make test` took 6 min 13 s on 15 cores beside the
+other release runs (one-minute load average 7 at the start and 24 at the
+end), and gave 2,748 passed, 0 failed and the five known misses ("Release
+1.3 runs"). `.ci/run` on another clean checkout of that commit with an
+empty HOME then passed with the same result in 4 min 33 s, beside one
+place-and-route process. Release 1.2's `make test` took 13 min 44 s on
+another machine of the same size, and `.ci/run` there once took 22 min
+21 s at a load average of 27.5 ("CI run time, release 1.2"). The top-level
+testbench, the planted-fault copies and synthesis are the longest steps.
 
 Other targets, none of them part of `make test`:
 
@@ -67,6 +65,57 @@ Other targets, none of them part of `make test`:
 | `flow/` | synthesis, pack, place and route, pre-place script, pin, document and netlist checks, placement and crossing reports, coverage, planted faults |
 | `tests/` | test inputs written here (`cases/`), the planted-fault table, known misses |
 | `runs/` | records of the runs that decided something, failed ones too |
+
+## Release 1.3
+
+Release 1.3 repairs the host bus. The bytes of a transfer discarded when it
+ends (cut inside a byte, over the command ring or behind eight waiting
+transfers) are given back to the command ring, so a later transfer that
+fits is executed (DR-76). A read command discarded in any of these ways
+clears READ_READY, and no earlier read command sets it again (DR-77).
+`VERSION` reads 0x00010300 (DR-78). The crossing check bounds the CS_N
+release into the sck domain by t_CSS less the registers' recovery time,
+19.71 ns, where it allowed one SCK period (DR-79). The release commit is
+e62731e. Every release run below was made from a clean checkout of it with
+`build/` empty, side by side on one machine, and is recorded with its
+command, result, time and load in "Release 1.3 runs". The commits after it
+change the README and the run records.
+
+Met:
+
+- Every clock is met, hold included, on the committed seed 3 and on seeds 2
+  and 4 ("Release 1.3 runs", and "Thirtieth place and route" for the same
+  placement). Seed 3: receive clocks 176.7 to 219.5 MHz against 125, spi_sck
+  73.5 against 25, clk_lookup 116.3 against 93.75, clk_sram 178.2 against
+  150 (1.056 ns of slack), clk_core 131.4 against 125 (0.392 ns of slack).
+  Every register clock is a global net, every crossing is within the bound
+  of its kind, with each two-stage synchronizer read from the routed
+  netlist, and the bitstream packs. The CS_N release reaches its 25
+  registers in at most 2.32 ns against 19.71, and the ring rewind its 46 in
+  at most 2.94 ns against 40. Seed 1's router stalls and was stopped
+  (known issue 1).
+- `host_ring_discard` and `host_read_discard` drive each repair from the
+  pins, with an earlier register or table read still queued behind a
+  discarded one. They fail 8 and 15 checks on the RTL of release 1.2 and pass
+  all 43 and 61 here. `pnr-check` fails a planted CS_N release of 30.44 ns
+  that the bound of release 1.2 passed.
+- `make test` passes 2,748 checks with the five listed misses; the
+  top-level testbench runs 1,954 checks in 46 scenarios; all 36 active
+  planted faults are caught.
+- Line coverage from the top-level testbench is 99.0% (3,492 of 3,527 lines
+  over 46 scenarios), every unit at 96.5% or more; the smoke scenario passes
+  on the synthesized netlist (27 checks); the four-state run shows no
+  unknown control state or pin after the reset pin or any domain's reset
+  alone (15 checks); the host unit alone meets its out-of-context target
+  on all four seeds (171.7 to 179.3 MHz against 167).
+
+Not run again for this release, because their units did not change: the
+full-length simulations, the models and the out-of-context runs of every
+unit but the host, whose figures are those of release 1.2. Pins, clock
+constraints, PLL settings, the pre-place script and the committed seed are
+unchanged from release 1.2.
+
+Open: the known issues below, each with its reason.
 
 ## Release 1.2
 
@@ -96,7 +145,7 @@ Met:
   above the 0.4 and 0.3 ns aimed at. Every register clock is a global net,
   every crossing is within the bound of its kind, with each two-stage
   synchronizer read from the routed netlist, and the bitstream packs. Seeds
-  1 and 4 do not meet every clock (known issue 1).
+  1 and 4 did not meet every clock in that release.
 - A 1,518-byte frame to an idle port leaves at most *t_FIRST* = 13.7 us
   after its first bit arrives (Specification, First-bit latency), with the
   key due after byte 63 and whatever any port receives; the key-arrival
@@ -237,35 +286,34 @@ commit.
   the device database. Every clk_core signal between a port unit and a
   central unit is registered at both ends (Unit interfaces, Cross-die
   register stages).
-- Place and route: see Release 1.2 and "Twenty-ninth place and route"; the
-  rounds since release 1.1 are the twenty-sixth to twenty-ninth run
-  records. On the committed seed the design places 42,883 of 83,640 logic
-  cells, 38,359 flip-flops, 107 of 208 EBR and 13 global clocks.
-- Out of context, a third above each clock, from the release 1.2 checkout
-  ("Release 1.2 runs", seeds 1 to 4 unless one figure is given): lookup core
-  side 215.7 to 231.5 MHz against 167, filter stage 253.9 to 282.3, engine
-  146.7 to 155.1 against 125, SRAM controller 251.3 to 267.2 against 200,
-  parser 185.7 to 198.4, key stage 346.5, receive MAC 238.6 (rxc) and 222.4
-  (core), host 172.5 to 180.4, punt unit 181.5 to 191.0, the buffer 165.0 to
-  173.7, below its target on two seeds of four (known issue 14), and the
-  egress unit 162.8, below its target (known issue 15).
+- Place and route: see Release 1.3 and "Thirtieth place and route"; the
+  rounds since release 1.1 are the twenty-sixth to thirtieth run records.
+  On the committed seed the design places 43,009 of 83,640 logic cells,
+  38,371 flip-flops, 107 of 208 EBR and 13 global clocks.
+- Out of context, a third above each clock, seeds 1 to 4 unless one figure
+  is given: the host 171.7 to 179.3 MHz against 167 ("Release 1.3 runs"),
+  and from the release 1.2 checkout ("Release 1.2 runs"), whose RTL of these
+  units differs only in a comment of the receive MAC, lookup core side 215.7 to 231.5 MHz against 167,
+  filter stage 253.9 to 282.3, engine 146.7 to 155.1 against 125, SRAM
+  controller 251.3 to 267.2 against 200, parser 185.7 to 198.4, key stage
+  346.5, receive MAC 238.6 (rxc) and 222.4 (core), punt unit 181.5 to 191.0,
+  the buffer 165.0 to 173.7, below its target on two seeds of four (known
+  issue 14), and the egress unit 162.8, below its target (known issue 15).
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **Seeds 1 and 4 do not meet every clock** ("Twenty-ninth place and
-   route", "Release 1.2 runs"). Seed 4 misses clk_core by 0.357 ns in the
-   punt unit's host transmit fetch: the read address register sits beside
-   the host transmit memory in EBR row 22, and the logic that decides the
-   next fetch near the punt unit, 55 tiles away. Seed 1's router stalls,
-   with about 174,000 of 202,000 arcs unrouted after half an hour, and was
-   stopped. These are the third round since the twenty-seventh run, in
-   which seed 4 met every clock and seed 1 missed clk_sram by 0.130 ns on
-   another netlist. Each round moved the late path to another family (the
-   SRAM read crossing, the host transmit start, an egress count), as in
-   releases 1.0 and 1.1. Seed 2 meets every clock with 0.267 ns on
-   clk_core, below the 0.4 ns aimed at for the committed seed.
+1. **Seed 1 does not route** ("Release 1.3 runs", "Thirtieth place and
+   route"). Its router stalls: after 42 minutes of routing it still had
+   114,750 of 202,427 arcs to route, with stretches in which it ripped up
+   about as many arcs as it routed at up to 187 s per thousand iterations,
+   and it was stopped. Seed 1 stalled in the same way in release 1.2, on
+   another netlist, and so did seed 3 of the twenty-eighth run. Seeds 2, 3
+   and 4 meet every clock. Seed 2 has 0.018 ns of slack on clk_core, and the
+   committed seed 3 has 0.392 ns, 8 ps under the 0.4 ns aimed at for it;
+   its worst path runs from the buffer's ingress hold queue of port 5 to
+   the hold data register, 2 logic levels and 6.85 ns of route.
 2. **NO_BUFFER at the reset admission values is not reached from the pins**
    (`sim-top:no_buffer:no-buffer-reached`, listed in
    `tests/known_misses.txt`). With ``ADMIT_CTRL`` at reserve 255 and shift
@@ -325,13 +373,22 @@ Each missed target, failing test and part not yet built, with its reason.
    `punt-room-second`. `punt-order` cannot fail in the scenarios that punt
    nothing, and eight parser faults planted for this release are caught by
    no check because each is equivalent at the ports ("Planted faults for
-   the release 1.2 checks").
+   the release 1.2 checks"). A transfer discarded behind eight waiting ones
+   gives its ring bytes back by the same rewind as the others, but no
+   scenario can show it: by the processor's pace, the bytes that can arrive
+   while eight transfers wait are too few to fill the ring.
+   READ_READY after a discarded read is sampled in two fetches per case, so
+   a wrong READ_READY between them would pass, and no scenario cuts a read
+   inside its first byte.
 8. **Crossing checks see only what nextpnr times.** nextpnr's ECP5 model
    has no arc through a FIFO's distributed RAM or block RAM, which a report
    test shows, so those data words are bounded by argument. The release
    chains of the reset synchronizers are not read from the netlist, the PLL
    lock into the host's status synchronizer is in no timed path, and a few
    SPI registers are matched by source file because synthesis renames them.
+   The CS_N release bound counts neither the insertion delay of spi_sck nor
+   the input buffer delay of CS_N or SCK, which nextpnr does not give, and
+   applies the rising-edge figure to the falling-edge registers as well.
 9. **Hold rests on nextpnr's own analysis.** The router checks hold within
    each clock with the least routing delays and reports none; it shows no
    skew on global nets. It relates a clock built in fabric logic to its
